@@ -1,0 +1,105 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and who had only the requirements and the plan. Each finding below came with a failing case, and the plan was changed as stated. Findings N1 to N6 came from a second reading of the plan and the requirements, after the specification was written. The last column names the test run (``+test=NAME`` of the top-level testbench) or the flow run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The last update of a spectrum reads buffer X one cycle before the swap and writes it one cycle after. A dump that starts at the swap misses that update, and its zero write meets the accumulate write on port 0. With S = -0.99 and O = -10, bin 1,023 puts most of its power on word 0 in every spectrum.
+     - serious
+     - The dump starts only after the last accumulate write to its buffer has been committed. The forwarding compare includes the buffer bit. A dump finishes only after its last zero write.
+     - ``doppler`` (folded slope across every boundary, each frame checked against the model)
+   * - R2
+     - After a complete dump both FIFO pointers stand at the same non-zero value and the write side is gated. A readout reset that clears only the read pointer makes ``rd_valid`` rise on a stale entry; a core reset alone leaves 31 stale words the other way.
+     - serious
+     - Both pointers are reset by the AND of the core and readout resets, released through a synchronizer in each domain, so they return to zero together and neither side leaves the reset first.
+     - ``reset_rd``, ``reset_core`` (while the dump path is gated and in mid-dump)
+   * - R3
+     - A readout reset at bin 414 abandons the dump, and bins 415 to 1,023 keep their sums into the next integration of that buffer.
+     - serious
+     - An abandoned dump goes on reading and zeroing its buffer without writing the FIFO. The buffer is idle only after that.
+     - ``reset_rd`` (mid-dump, then the next integration in the same buffer checked)
+   * - R4
+     - A core reset while bin 299 is presented leaves the frame without ``rd_last``, so the receiver joins it to the next frame.
+     - serious
+     - The read side closes a cut frame with an abort word that carries ``rd_last``. See also N3.
+     - ``reset_core`` (mid-dump with ``rd_ready`` stalling)
+   * - R5
+     - The overrun event crosses as a toggle. After three overruns a clk_cfg reset alone clears the receiver's copy and raises a false overrun. A clk_cfg reset near a boundary can leave the core with a mix of old and default settings.
+     - serious
+     - Reset levels pass between the domains, receivers copy a toggle while either side is in reset, registers that clk_core reads are reset on clk_cfg edges, and the core takes no settings while the clk_cfg domain is in reset.
+     - ``reset_cfg``, ``reset_core`` (after overruns, and just before a boundary)
+   * - R6
+     - Writing O, S, dO and dS takes at least eight clk_cfg cycles, so a boundary can fall between them: with old S = 0.5 and new S = -0.5, bin 1,000 is dropped at word 1,500. Taking the settings at every boundary also reloads O, so dO never accumulates.
+     - serious
+     - Shadow registers and a load request. The core copies all four at the next boundary, once per request, advances O and S by dO and dS at every spectrum, and reports the spectrum of the load.
+     - ``doppler`` (loads on and beside a boundary, advance over many spectra)
+   * - R7
+     - One sample per cycle at 11.111 ns is 90.0009 MS/s. One extra cycle in a 2,048-sample window, or a testbench clock rounded to 11.112 ns, gives a figure under 90.0.
+     - moderate
+     - The figure counts the samples of checked dumps over the cycles from the first counted sample to one cycle after the last, over at least eight integrations, with the clock taken from the run's period.
+     - ``workload``
+   * - R8
+     - With the first plan's control zone and gaps, the north macro row needed more width than the outline gives at a small standard-cell area.
+     - serious
+     - A control channel of 150 um in the north row, gaps of 60 um and row ends of 40 um. The south row needs about 2.79 mm, which fits while the standard-cell area is at least about 0.34 mm^2.
+     - trial synthesis area; floorplan check
+   * - R9
+     - The locked cell count admits three times the estimate.
+     - serious
+     - None. The locked figure is a guard at twice the estimate, because synthesis settings alone move the count by half. The design is sized by the tap count, and the trial synthesis reports how near it comes.
+     - trial synthesis cell count (runs table)
+   * - R10
+     - Scaled slow and fast macro views count as real views, so any scale passes the sign-off.
+     - moderate
+     - The views are made at build time at exactly 1.25 and 0.8 times the typical tables, and a test holds them to that scale. The typical-view derate is 25%.
+     - ``make check-views``, seen to fail on a view at the wrong scale
+   * - R11
+     - One gate for buffer 0 drove two macros 1.58 mm apart, while their capture registers sat on ungated branches, and the tree builder balanced such branches only to 270 to 330 ps.
+     - moderate
+     - One gate at each accumulator macro clock pin, with the capture registers behind the read-clock gate. Macro clock pins are hung on the register tree after it is built.
+     - skew schedule report at ss and ff (clock tree stage)
+   * - R12
+     - Most of each macro's read address sits on its write edge. With the read edge facing the logic, every read address ran 0.5 to 0.8 mm round the macro to pins with a 0.04 ns slew limit.
+     - moderate
+     - The write edge faces the centre band, and only the registered read data go round each macro from capture registers in the outer channel.
+     - floorplan check (orientation); placed timing of the read address
+   * - N1
+     - In natural FFT order, k = 0 is DC and k = 512 to 1,023 are negative frequencies. With O = -3, a line at k = 1 is dropped instead of moving to -176 kHz, a line at k = 513 wraps to the other band edge, and S x k jumps by 1,024 S between two neighbouring frequencies.
+     - serious
+     - Bin k is in frequency order with DC at 512 (specification, Bin numbering), for the map, the drops and the dump order.
+     - ``doppler`` (shifts across DC and both band edges)
+   * - N2
+     - Under the strobe source with no strobe arriving, a change to the count source waits for an integration boundary that never comes. Only a core reset recovers.
+     - serious
+     - A changed source makes the next spectrum boundary a candidate and takes effect there.
+     - ``strobe`` (source change with the strobe held low)
+   * - N3
+     - The receiver has taken the header and bins 0 to 1,022 when a core reset comes. The abort word is then the 1,025th word, and a frame of full length cannot be told from a good one by ``rd_data``.
+     - serious
+     - A new output ``rd_abort``, valid with ``rd_last``, is the only mark of an aborted frame.
+     - ``reset_core`` (after exactly 1,024 accepted words)
+   * - N4
+     - An asynchronous core reset clears toggles and counters that clk_cfg samples without synchronizers, between two clk_cfg edges, so a receiver can see a false event or a half-cleared counter.
+     - serious
+     - Every clk_core register that clk_cfg samples is reset synchronously from a registered copy of the synchronized core reset. The same holds the other way.
+     - constraints (timed clk_core to clk_cfg paths); ``reset_core`` (no false event after the reset)
+   * - N5
+     - A readout reset after the dump's last FIFO write, with the last 16 words still in the FIFO, loses the frame's end without counting it, and the next header continues the cut frame.
+     - serious
+     - After every readout reset the stream starts with an abort word. A frame stays outstanding on the write side until its last word has been read, and a readout reset before that counts it as lost.
+     - ``reset_rd`` (after the last FIFO write)
+   * - N6
+     - The strobe is not tied to the samples. A strobe with the first sample of spectrum 10 reaches the accumulator after spectrum 9 has started there, so the new integration could start with spectrum 9.
+     - moderate
+     - The strobe is registered with the samples and tags the frame whose first sample arrives with or after it. The tag travels with the spectrum to the accumulator.
+     - ``strobe`` (power step at the strobe)
