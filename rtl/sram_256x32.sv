@@ -11,7 +11,6 @@ module sram_256x32 (
   output logic [31:0] read_data
 );
 
-  logic [31:0] macro_dout0;
   logic [31:0] macro_dout1;
   logic        read_pending;
 
@@ -23,7 +22,7 @@ module sram_256x32 (
     .wmask0 (4'hF),
     .addr0  (write_address),
     .din0   (write_data),
-    .dout0  (macro_dout0),
+    .dout0  (),
     .clk1   (clk_read),
     .csb1   (~read_enable),
     .addr1  (read_address),
