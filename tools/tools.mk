@@ -1,0 +1,26 @@
+# Tool commands
+
+# Synthesis
+SYNTH = gatesyn
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# Reference of the RTL for the equivalence proof
+SYNTH_REFERENCE = $(SYNTH) ref --top $(TOP)
+
+# Placement and routing: the stock flow runs this in place of openroad
+OPENROAD_EXE = /usr/local/bin/laypnr
+
+# Four-state simulation
+SIMULATOR = poppy sim --timescale 1ns/1ps
+
+# Equivalence
+EQUIVALENCE = eqcheck
+
+include tools/eqcheck.mk
+
+.PHONY: tool-versions
+tool-versions:
+	@$(SYNTH) --version
+	@laypnr -version
+	@poppy --version
+	@$(EQUIVALENCE) --version
