@@ -1,0 +1,166 @@
+# Spadebill build
+
+# Design
+TOP = spadebill
+PFB_TAPS ?= 4
+THREADS ?= 4
+BUILD ?= build
+
+# Installed kit and flow, by default where the design machine has them
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
+# Clocks, and the scan ports that the equivalence proof holds or drops
+DESIGN_CLOCKS = clk_core clk_cfg clk_rd scan_clk
+SCAN_ENABLE = scan_en
+SCAN_OUTPUTS = scan_out
+
+# Libraries
+SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+CELL_LIB_SLOW = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+RTL_FILES = $(wildcard rtl/*.sv)
+CLEAN_DIRS = $(BUILD)/views $(BUILD)/synth $(BUILD)/models $(BUILD)/equivalence $(BUILD)/signoff-bench
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+.DEFAULT_GOAL := help
+.PHONY: help views check-views check-views-bad models-test synth counts bench clean FORCE
+
+# ---------------------------------------------------------------- Macro views
+
+VIEWS_DIR = $(BUILD)/views
+VIEW_CORNERS = ss_100C_1v60 ff_n40C_1v95
+SLOW_FLOW_VIEWS = $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro)_ss_100C_1v60_flow.lib)
+FAST_FLOW_VIEWS = $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro)_ff_n40C_1v95_flow.lib)
+VIEW_FILES = $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro).lef \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(macro)_$(corner).lib $(VIEWS_DIR)/$(macro)_$(corner)_flow.lib))
+KIT_VIEWS = $(foreach macro,$(SRAM_MACROS),$(SRAM_KIT)/lib/$(macro)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(macro).lef)
+
+# The specification's macro timing: 1.25 times typical at ss, 0.8 at ff
+VIEW_SCALE_ss_100C_1v60 = 1.25
+VIEW_SCALE_ff_n40C_1v95 = 0.8
+
+CHECK_VIEW = tclsh tests/check_macro_views.tcl
+
+$(VIEW_FILES) &: scripts/macro_views.tcl $(KIT_VIEWS)
+	tclsh scripts/macro_views.tcl -out_dir $(VIEWS_DIR)
+
+views: $(VIEW_FILES)
+
+define check_view
+	$(CHECK_VIEW) -kit $(SRAM_KIT)/lib/$(1)_TT_1p8V_25C.lib -view $(VIEWS_DIR)/$(1)_$(2).lib -scale $(3)
+	$(CHECK_VIEW) -kit $(SRAM_KIT)/lib/$(1)_TT_1p8V_25C.lib -view $(VIEWS_DIR)/$(1)_$(2)_flow.lib -scale $(3) -no_pin_limit
+
+endef
+
+check-views: $(VIEW_FILES)
+	$(foreach macro,$(SRAM_MACROS),$(foreach corner,$(VIEW_CORNERS),$(call check_view,$(macro),$(corner),$(VIEW_SCALE_$(corner)))))
+	@echo "check-views: PASS"
+
+# Each bad view must be refused with its message
+BAD_DIR = $(VIEWS_DIR)/bad
+BAD_MACRO = sky130_sram_2kbyte_1rw1r_32x512_8
+BAD_KIT = $(SRAM_KIT)/lib/$(BAD_MACRO)_TT_1p8V_25C.lib
+BAD_VIEW = $(VIEWS_DIR)/$(BAD_MACRO)_ss_100C_1v60
+
+define expect_failure
+	@echo "check-views-bad: $(1)"
+	@if $(2) > $(BAD_DIR)/$(1).log 2>&1; then cat $(BAD_DIR)/$(1).log; \
+	    echo "check-views-bad: FAIL, $(1) passed"; exit 1; fi
+	@cat $(BAD_DIR)/$(1).log
+	@grep -q '$(3)' $(BAD_DIR)/$(1).log || { echo "check-views-bad: FAIL, $(1) gave no '$(3)'"; exit 1; }
+
+endef
+
+check-views-bad: $(VIEW_FILES)
+	@rm -rf $(BAD_DIR) && mkdir -p $(BAD_DIR)
+	tclsh scripts/macro_views.tcl -out_dir $(BAD_DIR) -macros $(BAD_MACRO) -scale ss_100C_1v60=1.2
+	sed '0,/values("\([0-9.-]*\)/s//values("\1x/' $(BAD_VIEW).lib > $(BAD_DIR)/unparsed_table.lib
+	$(call expect_failure,wrong_scale,$(CHECK_VIEW) -kit $(BAD_KIT) -view $(BAD_DIR)/$(BAD_MACRO)_ss_100C_1v60.lib -scale 1.25,off the 1.25 scale)
+	$(call expect_failure,missing_file,$(CHECK_VIEW) -kit $(BAD_KIT) -view $(BAD_DIR)/missing.lib -scale 1.25,cannot read)
+	$(call expect_failure,unparsed_table,$(CHECK_VIEW) -kit $(BAD_KIT) -view $(BAD_DIR)/unparsed_table.lib -scale 1.25,unparsed table value)
+	$(call expect_failure,pin_limit_kept,$(CHECK_VIEW) -kit $(BAD_KIT) -view $(BAD_VIEW).lib -scale 1.25 -no_pin_limit,added {max_transition)
+	$(call expect_failure,pin_limit_lost,$(CHECK_VIEW) -kit $(BAD_KIT) -view $(BAD_VIEW)_flow.lib -scale 1.25,missing {max_transition)
+	$(call expect_failure,kit_as_view,$(CHECK_VIEW) -kit $(BAD_KIT) -view $(BAD_KIT) -scale 1.25,keeps the kit)
+	@echo "check-views-bad: PASS, every bad view was refused"
+
+# ---------------------------------------------------------------- Memory models
+
+MODELS = $(foreach macro,$(SRAM_MACROS),models/$(macro).v)
+MODELS_DIR = $(BUILD)/models
+VERILATOR = verilator
+
+models-test: $(MODELS) tests/sram_model_tb.sv
+	@mkdir -p $(MODELS_DIR)
+	@echo "models-test: lint"
+	$(foreach model,$(MODELS),$(VERILATOR) --lint-only -Wall $(model) && ) true
+	@echo "models-test: four-state simulation"
+	$(SIMULATOR) $(MODELS) tests/sram_model_tb.sv --top sram_model_tb
+	@echo "models-test: two-state simulation"
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -j $(THREADS) --Mdir $(MODELS_DIR)/two_state \
+	    --top-module sram_model_tb $(MODELS) tests/sram_model_tb.sv > $(MODELS_DIR)/two_state.log 2>&1 \
+	    || { tail -n 30 $(MODELS_DIR)/two_state.log; exit 1; }
+	$(MODELS_DIR)/two_state/Vsram_model_tb +two_state
+
+# ---------------------------------------------------------------- Synthesis
+
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC = constraints/spadebill_flow.sdc
+SYNTH_OUTPUTS = $(SYNTH_NETLIST) $(SYNTH_DIR)/counts.txt $(SYNTH_DIR)/sources.f
+
+# Rebuild when the tap count changes
+$(SYNTH_DIR)/settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "PFB_TAPS=$(PFB_TAPS)" | cmp -s - $@ || echo "PFB_TAPS=$(PFB_TAPS)" > $@
+
+$(SYNTH_OUTPUTS) &: tools/synth.tcl $(RTL_FILES) $(wildcard design.json) $(wildcard $(SYNTH_SDC)) \
+    $(SLOW_FLOW_VIEWS) $(SYNTH_DIR)/settings.txt
+	@rm -f $(SYNTH_OUTPUTS)
+	@echo "synth: log in $(SYNTH_DIR)/synth.log"
+	@$(SYNTH_RUN) -pfb_taps $(PFB_TAPS) -threads $(THREADS) -out $(SYNTH_DIR) -views $(VIEWS_DIR) \
+	    -sdc $(SYNTH_SDC) > $(SYNTH_DIR)/synth.log 2>&1; status=$$?; \
+	    grep -E '^synth:|FLOW-04[0-2]|ERROR' $(SYNTH_DIR)/synth.log; exit $$status
+
+synth: $(SYNTH_OUTPUTS)
+
+counts: $(SYNTH_DIR)/counts.txt
+	@cat $<
+
+# ---------------------------------------------------------------- Tool commands and equivalence
+
+include tools/tools.mk
+
+# ---------------------------------------------------------------- Layout
+# Floorplan, placement, clock tree, routing and the hand-off views
+
+-include flow/flow.mk
+
+# ---------------------------------------------------------------- Sign-off
+
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench -j $(THREADS)
+
+# ---------------------------------------------------------------- Housekeeping
+
+help:
+	@echo "make views            SRAM timing views and abstracts in $(VIEWS_DIR)"
+	@echo "make check-views      hold the views to 1.25 and 0.8 times the kit's tables"
+	@echo "make check-views-bad  show the view check refusing bad views"
+	@echo "make models-test      SRAM simulation models in four and two states"
+	@echo "make synth            synthesis into $(SYNTH_DIR) (PFB_TAPS=$(PFB_TAPS))"
+	@echo "make counts           cell count and standard-cell area"
+	@echo "make equivalence      prove a netlist equal to the RTL (EQUIVALENCE_NETLIST=...)"
+	@echo "make bench            the testbench through sign-off"
+	@echo "make tool-versions    versions of the tools"
+	@echo "make clean            remove the build folders"
+
+clean:
+	rm -rf $(CLEAN_DIRS)
