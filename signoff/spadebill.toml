@@ -1,0 +1,46 @@
+# Spadebill sign-off configuration
+include = "signoff/spadebill.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/spadebill.v"
+def = "build/flow/results/sky130hd/spadebill/base/6_final.def"
+gds = "build/flow/results/sky130hd/spadebill/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/spadebill_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/spadebill_shift.sdc"]
+
+# Macros with the project's slow and fast views and simulation models
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
+lib = { slow = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8_ss_100C_1v60.lib", typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", fast = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8_ff_n40C_1v95.lib" }
+model = ["models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
+lib = { slow = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8_ss_100C_1v60.lib", typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib", fast = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8_ff_n40C_1v95.lib" }
+model = ["models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+# Scan added by the layout flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
+
+# Project faults
+[[fault]]
+name = "macro_view_scale"
+build = "sed -i 's/ss_100C_1v60 1.25/ss_100C_1v60 1.2/' scripts/macro_views.tcl"
+command = "make check-views"
+says = "off the 1.25 scale"
