@@ -44,3 +44,39 @@ name = "macro_view_scale"
 build = "sed -i 's/ss_100C_1v60 1.25/ss_100C_1v60 1.2/' scripts/macro_views.tcl"
 command = "make check-views"
 says = "off the 1.25 scale"
+
+# Macro pins with a limit that no cell meets
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the SRAM view's 0.04 ns limit on address and mask pins lies below any driver's slew; held to the constraints' 1.5 ns"
+
+# Scan ports in functional mode
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 4.4]
+output_ns = [0.0, 4.4]
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rd_fifo.wr_gray", "u_rd_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rd_fifo.storage"]
+to = ["u_rd_fifo.rd_data", "u_rd_fifo.rd_last"]
+reason = "FIFO words are read only once the synchronized write pointer covers them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n", "rst_rd_n"]
+modes = ["func"]
+reason = "reset pins, asserted asynchronously and released through two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n", "rst_rd_n"]
+modes = ["shift"]
+reason = "reset pins are held released while scan shifts, and test_mode holds every synchronized reset released"
