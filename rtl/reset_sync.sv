@@ -28,7 +28,7 @@ module reset_sync (
   // Registered level that changes only on clock edges, for registers that the
   // other domain of the clk_core and clk_cfg pair samples without synchronizers
   always_ff @(posedge clk) begin
-    in_reset <= ~rst_n;
+    in_reset <= ~(stage2 | test_mode);
   end
 
 endmodule
