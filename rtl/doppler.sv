@@ -83,6 +83,10 @@ module doppler (
   logic [35:0]        fraction_low_product;
   logic [35:0]        fraction_high_product;
   logic [1:0]         fraction_drops;
+  logic               fraction_nonzero;
+  logic               fraction_split;
+  logic               fraction_counted_low;
+  logic               fraction_counted_high;
 
   // Spectrum boundary and load
   assign first_bin = in_valid & (in_index == 10'd0);
@@ -205,12 +209,18 @@ module doppler (
     fraction_word         <= position[25:16];
     fraction_keep_low     <= position_keep_low;
     fraction_keep_high    <= position_keep_high;
+    fraction_nonzero      <= (position_power != 32'd0);
+    fraction_split        <= (position[15:8] != 8'd0);
     fraction_low_product  <= 36'(position_power) * 36'(position[11:8]);
     fraction_high_product <= 36'(position_power) * 36'(position[15:12]);
   end
 
-  // Count dropped updates
-  assign fraction_drops = {1'b0, fraction_valid & ~fraction_keep_low} + {1'b0, fraction_valid & ~fraction_keep_high};
+  // Count dropped updates that carry power; the unused second word of a bin
+  // that is not split is not counted
+  assign fraction_counted_low  = fraction_valid & ~fraction_keep_low & fraction_nonzero;
+  assign fraction_counted_high = fraction_valid & ~fraction_keep_high & fraction_nonzero & fraction_split;
+
+  assign fraction_drops = {1'b0, fraction_counted_low} + {1'b0, fraction_counted_high};
 
   always_ff @(posedge clk) begin
     if (core_in_reset) begin
@@ -224,7 +234,7 @@ module doppler (
   always_ff @(posedge clk) begin
     update_first <= fraction_first;
     update_tag   <= fraction_tag;
-    update_drop  <= ~fraction_keep_low | ~fraction_keep_high;
+    update_drop  <= fraction_counted_low | fraction_counted_high;
     update_power <= fraction_power;
     update_high  <= 32'((40'(fraction_low_product) + (40'(fraction_high_product) << 4)) >> 8);
     even_high    <= fraction_word[0];

@@ -133,7 +133,7 @@ module pfb #(
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < TAPS; t++) begin
-      coefficient[t] <= COEFFICIENTS[16 * t + int'(next_branch)];
+      coefficient[t] <= COEFFICIENTS[16 * (TAPS - 1 - t) + int'(next_branch)];
     end
   end
 
