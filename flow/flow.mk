@@ -1,0 +1,87 @@
+# Layout flow to detailed placement
+
+FLOW_HOME ?= /opt/orfs/flow
+LAYOUT_WORK = $(abspath $(or $(BUILD),build))/flow
+LAYOUT_VIEWS = $(abspath $(or $(VIEWS_DIR),build/views))
+LAYOUT_RESULTS = $(LAYOUT_WORK)/results/sky130hd/spadebill/base
+LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/sky130hd/spadebill/base
+LAYOUT_NETLIST ?= $(firstword $(SYNTH_NETLIST_FILES) $(or $(BUILD),build)/synth/spadebill.v)
+LAYOUT_SDC ?= constraints/spadebill_flow.sdc
+LAYOUT_SETTINGS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl \
+    flow/pdn.tcl $(wildcard flow/hooks/*.tcl)
+LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+    $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+    $(LAYOUT_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+    $(LAYOUT_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+LAYOUT_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+    $(LAYOUT_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_ss_100C_1v60_flow.lib \
+    $(LAYOUT_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8_ss_100C_1v60_flow.lib
+
+# Pictures and the floorplan check read the DEF in the open tool
+LAYOUT_VIEWER ?= openroad
+
+LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(LAYOUT_WORK) \
+    SDC_FILE=$(abspath $(LAYOUT_SDC)) SRAM_VIEW_DIR=$(LAYOUT_VIEWS) \
+    $(if $(OPENROAD_EXE),OPENROAD_EXE=$(OPENROAD_EXE)) \
+    -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+.PHONY: floorplan place picture check-floorplan check-floorplan-case
+
+# Stage the netlist and constraints
+# The flow takes them as its synthesis results. A copy is replaced only when
+# its content differs, and then, as after a change to the layout settings, the
+# flow starts again from the floorplan.
+.PHONY: layout-inputs-changed
+layout-inputs-changed:
+
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST) layout-inputs-changed
+	mkdir -p $(LAYOUT_RESULTS)
+	cmp -s $< $@ || { cp $< $@ && rm -f $(LAYOUT_RESULTS)/1_synth.odb; }
+
+$(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC) layout-inputs-changed
+	mkdir -p $(LAYOUT_RESULTS)
+	cmp -s $< $@ || { cp $< $@ && rm -f $(LAYOUT_RESULTS)/1_synth.odb; }
+
+$(LAYOUT_WORK)/settings.stamp: $(LAYOUT_SETTINGS)
+	mkdir -p $(LAYOUT_RESULTS)
+	rm -f $(LAYOUT_RESULTS)/1_synth.odb
+	touch $@
+
+LAYOUT_INPUTS = $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc \
+    $(LAYOUT_WORK)/settings.stamp $(LAYOUT_LEFS) $(LAYOUT_LIBS)
+
+floorplan: $(LAYOUT_INPUTS)
+	$(LAYOUT_MAKE) floorplan
+	cp $(LAYOUT_RESULTS)/2_4_floorplan_pdn.def $(LAYOUT_RESULTS)/2_floorplan.def
+
+# Place, then estimate congestion by a global route that is not kept
+place: $(LAYOUT_INPUTS)
+	$(LAYOUT_MAKE) place
+	cp $(LAYOUT_RESULTS)/2_4_floorplan_pdn.def $(LAYOUT_RESULTS)/2_floorplan.def
+	cp $(LAYOUT_RESULTS)/3_5_place_dp.def $(LAYOUT_RESULTS)/3_place.def
+	$(LAYOUT_MAKE) RUN_SCRIPT=$(CURDIR)/flow/congestion.tcl run > $(LAYOUT_REPORTS)/3_place_congestion.log 2>&1 \
+	    || { tail -20 $(LAYOUT_REPORTS)/3_place_congestion.log; exit 1; }
+	grep -E 'GRT-9011|Total  ' $(LAYOUT_REPORTS)/3_place_congestion.log
+
+# Draw the placed design
+picture: place
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(LAYOUT_RESULTS)/3_place.def \
+	LAYOUT_IMAGE=$(LAYOUT_WORK)/place.png QT_QPA_PLATFORM=offscreen \
+	$(LAYOUT_VIEWER) -exit -no_init -no_splash -threads 4 flow/picture.tcl
+
+# Hold the placed design to the floorplan and scan targets
+CHECK_FLOORPLAN = CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_LIBS="$(LAYOUT_LIBS)" CHECK_CONFIG=$(CURDIR)/flow/config.mk \
+    $(LAYOUT_VIEWER) -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
+
+check-floorplan: place
+	CHECK_FLOORPLAN_DEF=$(LAYOUT_RESULTS)/2_1_floorplan.def \
+	CHECK_PLACED_DEF=$(LAYOUT_RESULTS)/3_place.def $(CHECK_FLOORPLAN)
+
+# Show the check failing on a macro turned by R90
+check-floorplan-case: place
+	CASE_LEFS="$(LAYOUT_LEFS)" CASE_DEF=$(LAYOUT_RESULTS)/3_place.def \
+	CASE_OUTPUT=$(LAYOUT_WORK)/case_macro_r90.def \
+	$(LAYOUT_VIEWER) -exit -no_init -no_splash tests/cases/floorplan_macro_r90.tcl
+	! CHECK_FLOORPLAN_DEF=$(LAYOUT_RESULTS)/2_1_floorplan.def \
+	CHECK_PLACED_DEF=$(LAYOUT_WORK)/case_macro_r90.def $(CHECK_FLOORPLAN)

@@ -1,0 +1,13 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_area_um2,util_pct,notes
+place_01,2026-12-22,cbbe6aa,3_5 detailed placement,0.773,0.000,0.073,0,,454681.1,49.34,baseline; the stock macro step's 40 um soft halos cover the outer channels
+place_02,2026-12-22,cbbe6aa,3_5 detailed placement,0.498,0.000,0.008,0,,452612.8,49.30,stock macro halo set to 8 um; one soft halo still fills AE1's outer channel
+place_03,2026-12-22,cbbe6aa,3_5 detailed placement,0.745,0.000,0.068,0,,453730.2,49.32,stock soft halos dropped; capture registers 322 to 1057 um from dout1
+place_04a,2026-12-22,d8ed13a,2_2 macro placement (failed),,,,,,,,capture search found 31 of 32 flip-flops behind F1's dout1
+place_04b,2026-12-22,d8ed13a,3_5 detailed placement,0.705,0.000,0.017,0,,454068.0,49.33,capture cells fenced in the whole outer channel; 322 to 573 um from dout1
+place_04c,2026-12-22,d8ed13a,3_5 detailed placement,0.726,0.000,0.102,0,,454557.2,49.34,capture cells fenced in four rows along the read edge; 177 to 484 um from dout1
+place_05a,2026-12-22,d8ed13a,3_3 global placement (failed),,,,,,,,placer's internal error with fixed members in exclusive regions
+place_05b,2026-12-22,d8ed13a,3_5 detailed placement (failed),,,,,,,,check_placement: 63 cells break the tie cells' padding
+place_05c,2026-12-22,d8ed13a,3_5 detailed placement,0.635,0.000,0.014,0,,454318.2,49.33,capture cells fixed under their pins; capture flip-flops 18 to 26 um from dout1
+place_06,2026-12-22,c2a0b3f,3_5 detailed placement,0.635,0.000,0.014,0,,454318.2,49.33,clean rebuild of place_05c; the same DEF
+place_07,2026-12-22,c2a0b3f,3_5 detailed placement,0.604,0.000,0.018,0,,455983.6,49.37,netlist of the RTL at c2a0b3f; worst path from F1's capture register to the FFT64 stage-2 butterfly
+place_08,2026-12-22,c2a0b3f,3_5 detailed placement,0.615,0.000,0.015,0,,455146.5,49.35,capture cells freed after global placement for later sizing
