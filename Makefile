@@ -22,14 +22,15 @@ SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 CELL_LIB_SLOW = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
 RTL_FILES = $(wildcard rtl/*.sv)
-CLEAN_DIRS = $(BUILD)/views $(BUILD)/synth $(BUILD)/models $(BUILD)/equivalence $(BUILD)/signoff-bench
+CLEAN_DIRS = $(BUILD)/views $(BUILD)/synth $(BUILD)/models $(BUILD)/equivalence $(BUILD)/signoff-bench \
+    $(BUILD)/signoff-early $(BUILD)/model-test $(BUILD)/flow
 
 comma := ,
 empty :=
 space := $(empty) $(empty)
 
 .DEFAULT_GOAL := help
-.PHONY: help views check-views check-views-bad models-test synth counts bench clean FORCE
+.PHONY: help views check-views check-views-bad models-test model-test synth counts bench bench-mutants early ci clean FORCE
 
 # ---------------------------------------------------------------- Macro views
 
@@ -148,6 +149,39 @@ SIGNOFF_CONFIG = signoff/$(TOP).toml
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench -j $(THREADS)
 
+# The testbench with mutants, as continuous integration runs it
+bench-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-bench -j $(THREADS)
+
+# Constraints and taps of the placed design
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_RESULTS)/3_place.def --out $(BUILD)/signoff-early -j $(THREADS)
+
+# ---------------------------------------------------------------- Model
+
+MODEL_DIR = $(BUILD)/model-test
+
+model-test: model/spadebill_model.sv tests/model_selfcheck_tb.sv rtl/spadebill_tables_pkg.sv
+	@mkdir -p $(MODEL_DIR)
+	@echo "model-test: building the model's self-check"
+	$(VERILATOR) --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --Mdir $(MODEL_DIR) \
+	    --top-module model_selfcheck_tb rtl/spadebill_tables_pkg.sv model/spadebill_model.sv \
+	    tests/model_selfcheck_tb.sv > $(MODEL_DIR)/build.log 2>&1 || { tail -n 30 $(MODEL_DIR)/build.log; exit 1; }
+	$(MODEL_DIR)/Vmodel_selfcheck_tb | tee $(MODEL_DIR)/run.log
+	@grep -q '^SELFCHECK PASS' $(MODEL_DIR)/run.log
+
+# ---------------------------------------------------------------- Continuous integration
+
+PLACED_NETLIST = $(LAYOUT_RESULTS)/3_place.v
+
+ci:
+	$(MAKE) check-views check-views-bad models-test model-test
+	$(MAKE) bench-mutants
+	$(MAKE) place-checks place-checks-case check-floorplan check-floorplan-case
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) early
+	@echo "ci: PASS"
+
 # ---------------------------------------------------------------- Housekeeping
 
 help:
@@ -159,6 +193,10 @@ help:
 	@echo "make counts           cell count and standard-cell area"
 	@echo "make equivalence      prove a netlist equal to the RTL (EQUIVALENCE_NETLIST=...)"
 	@echo "make bench            the testbench through sign-off"
+	@echo "make bench-mutants    the testbench and its mutants through sign-off"
+	@echo "make model-test       the reference model's self-check"
+	@echo "make early            constraints and taps of the placed design through sign-off"
+	@echo "make ci               every check of continuous integration"
 	@echo "make tool-versions    versions of the tools"
 	@echo "make clean            remove the build folders"
 

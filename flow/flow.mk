@@ -26,7 +26,7 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     $(if $(OPENROAD_EXE),OPENROAD_EXE=$(OPENROAD_EXE)) \
     -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place picture check-floorplan check-floorplan-case
+.PHONY: floorplan place picture check-floorplan check-floorplan-case place-checks place-checks-case
 
 # Stage the netlist and constraints
 # The flow takes them as its synthesis results. A copy is replaced only when
@@ -85,3 +85,20 @@ check-floorplan-case: place
 	$(LAYOUT_VIEWER) -exit -no_init -no_splash tests/cases/floorplan_macro_r90.tcl
 	! CHECK_FLOORPLAN_DEF=$(LAYOUT_RESULTS)/2_1_floorplan.def \
 	CHECK_PLACED_DEF=$(LAYOUT_WORK)/case_macro_r90.def $(CHECK_FLOORPLAN)
+
+# Hold the placed design to its constraints, macros and supplies, and write its netlist
+# The stock run target pipes its log, so the verdict is read from the log.
+place-checks: place
+	$(LAYOUT_MAKE) RUN_SCRIPT=$(CURDIR)/flow/place_checks.tcl RUN_LOG_NAME_STEM=place_checks \
+	    PLACE_CHECK_LIBS="$(LAYOUT_LIBS)" PLACE_CHECK_SDC=$(abspath constraints/spadebill_func.sdc) run \
+	    > $(LAYOUT_REPORTS)/place_checks.log 2>&1 || true
+	grep '^place checks:' $(LAYOUT_REPORTS)/place_checks.log
+	grep -q '^place checks: PASS' $(LAYOUT_REPORTS)/place_checks.log
+
+# Show the placed checks failing on constraints that match nothing
+place-checks-case: place
+	$(LAYOUT_MAKE) RUN_SCRIPT=$(CURDIR)/flow/place_checks.tcl RUN_LOG_NAME_STEM=place_checks_case \
+	    PLACE_CHECK_LIBS="$(LAYOUT_LIBS)" PLACE_CHECK_SDC=$(abspath tests/cases/place_checks_unmatched.sdc) run \
+	    > $(LAYOUT_REPORTS)/place_checks_case.log 2>&1 || true
+	grep '^place checks:' $(LAYOUT_REPORTS)/place_checks_case.log
+	grep -q '^place checks: FAIL.*match nothing' $(LAYOUT_REPORTS)/place_checks_case.log
