@@ -30,7 +30,7 @@ empty :=
 space := $(empty) $(empty)
 
 .DEFAULT_GOAL := help
-.PHONY: help views check-views check-views-bad models-test model-test synth counts bench bench-mutants early ci clean FORCE
+.PHONY: help views check-views check-views-bad models-test model-test synth counts bench bench-mutants early ci reset-xprop reset-xprop-case clean FORCE
 
 # ---------------------------------------------------------------- Macro views
 
@@ -177,7 +177,8 @@ PLACED_NETLIST = $(LAYOUT_RESULTS)/3_place.v
 ci:
 	$(MAKE) check-views check-views-bad models-test model-test
 	$(MAKE) bench-mutants
-	$(MAKE) place-checks place-checks-case check-floorplan check-floorplan-case
+	$(MAKE) place-checks place-checks-case check-floorplan check-floorplan-case scan-shift scan-shift-case
+	$(MAKE) reset-xprop reset-xprop-case
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early
 	@echo "ci: PASS"
@@ -202,3 +203,14 @@ help:
 
 clean:
 	rm -rf $(CLEAN_DIRS)
+
+# ---------------------------------------------------------------- Scan and reset simulations
+
+# No control output unknown after reset, in four states
+reset-xprop:
+	SIMULATOR="$(SIMULATOR)" WORK=$(BUILD)/xprop/rtl scripts/reset_xprop_sim.sh rtl
+	SIMULATOR="$(SIMULATOR)" WORK=$(BUILD)/xprop/placed scripts/reset_xprop_sim.sh netlist $(PLACED_NETLIST)
+
+# Show the reset check failing on RTL that lost a reset
+reset-xprop-case:
+	SIMULATOR="$(SIMULATOR)" WORK=$(BUILD)/xprop/case tests/cases/reset_xprop_bvalid_reset_lost.sh

@@ -42,6 +42,7 @@ export CORE_MARGIN_UM = 10
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/post_floorplan.tcl
 export SCAN_SWAP_TCL = $(FLOW_DIR)/scan_swap.tcl
+export SCAN_STITCH_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # Macros
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

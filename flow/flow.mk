@@ -7,7 +7,7 @@ LAYOUT_RESULTS = $(LAYOUT_WORK)/results/sky130hd/spadebill/base
 LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/sky130hd/spadebill/base
 LAYOUT_NETLIST ?= $(firstword $(SYNTH_NETLIST_FILES) $(or $(BUILD),build)/synth/spadebill.v)
 LAYOUT_SDC ?= constraints/spadebill_flow.sdc
-LAYOUT_SETTINGS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl \
+LAYOUT_SETTINGS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/macros.tcl flow/pins.tcl \
     flow/pdn.tcl $(wildcard flow/hooks/*.tcl)
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
     $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
@@ -102,3 +102,11 @@ place-checks-case: place
 	    > $(LAYOUT_REPORTS)/place_checks_case.log 2>&1 || true
 	grep '^place checks:' $(LAYOUT_REPORTS)/place_checks_case.log
 	grep -q '^place checks: FAIL.*match nothing' $(LAYOUT_REPORTS)/place_checks_case.log
+
+# Flush a pattern through every scan chain of the placed netlist
+scan-shift: place-checks
+	scripts/scan_shift_sim.sh $(LAYOUT_RESULTS)/3_place.v $(LAYOUT_RESULTS)/scan_chains.txt $(LAYOUT_WORK)/scan_shift
+
+# Show the scan shift simulation failing on a chain that skips a flip-flop
+scan-shift-case: place-checks
+	! WORK=$(LAYOUT_WORK)/scan_shift_case tests/cases/scan_shift_skipped_flop.sh $(LAYOUT_RESULTS)/3_place.v $(LAYOUT_RESULTS)/scan_chains.txt

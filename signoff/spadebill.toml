@@ -80,3 +80,9 @@ scheme = "other"
 from = ["rst_core_n", "rst_cfg_n", "rst_rd_n"]
 modes = ["shift"]
 reason = "reset pins are held released while scan shifts, and test_mode holds every synchronized reset released"
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"

@@ -17,5 +17,11 @@ foreach name [split [string trim [read $stream]] \n] {
 close $stream
 puts "post_global_place: $freed capture cells freed"
 
+# Stitch the scan chains by placement
+source $::env(SCAN_STITCH_TCL)
+
+# Join the supply pins of the lockup latches and scan-out gates
+global_connect
+
 # Save the design as DEF
 write_def [file join $::env(RESULTS_DIR) 3_3_place_gp.def]
