@@ -109,4 +109,4 @@ scan-shift: place-checks
 
 # Show the scan shift simulation failing on a chain that skips a flip-flop
 scan-shift-case: place-checks
-	! WORK=$(LAYOUT_WORK)/scan_shift_case tests/cases/scan_shift_skipped_flop.sh $(LAYOUT_RESULTS)/3_place.v $(LAYOUT_RESULTS)/scan_chains.txt
+	WORK=$(LAYOUT_WORK)/scan_shift_case tests/cases/scan_shift_skipped_flop.sh $(LAYOUT_RESULTS)/3_place.v $(LAYOUT_RESULTS)/scan_chains.txt
