@@ -293,6 +293,8 @@ When requests meet
      - Taken at that boundary or the next, exactly once; ``LOAD_SPECTRUM`` says which.
    * - A shadow register written while a load is pending
      - The value held at the boundary is copied; the order is free.
+   * - A write to ``SCALE`` while samples flow
+     - Spectra whose first sample is taken after the write use the new value; the one or two spectra in flight are not defined.
    * - A change of ``CONTROL.SOURCE`` or ``SPECTRA`` during an integration
      - ``SPECTRA`` is taken at the next candidate boundary. A changed source makes the next spectrum boundary a candidate and is taken there.
    * - Two updates to one accumulator word in consecutive cycles, or one cycle apart

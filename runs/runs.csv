@@ -11,3 +11,4 @@ place_05c,2026-12-22,d8ed13a,3_5 detailed placement,0.635,0.000,0.014,0,,454318.
 place_06,2026-12-22,c2a0b3f,3_5 detailed placement,0.635,0.000,0.014,0,,454318.2,49.33,clean rebuild of place_05c; the same DEF
 place_07,2026-12-22,c2a0b3f,3_5 detailed placement,0.604,0.000,0.018,0,,455983.6,49.37,netlist of the RTL at c2a0b3f; worst path from F1's capture register to the FFT64 stage-2 butterfly
 place_08,2026-12-22,c2a0b3f,3_5 detailed placement,0.615,0.000,0.015,0,,455146.5,49.35,capture cells freed after global placement for later sizing
+synth_01,2026-12-22,c2a0b3f,1 synthesis,,,,,,389009.3,,four taps nearest 38000 cells: 38302 (3 taps 37016; 5 taps 39385; 6 taps 40953)
