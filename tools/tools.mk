@@ -24,3 +24,6 @@ tool-versions:
 	@laypnr -version
 	@poppy --version
 	@$(EQUIVALENCE) --version
+
+# Bound on the tree builder's skew, which it otherwise spends on timing
+CTS_TOOL_ARGS = -max_skew 0.1
