@@ -141,6 +141,7 @@ include tools/tools.mk
 # Floorplan, placement, clock tree, routing and the hand-off views
 
 -include flow/flow.mk
+-include flow/route.mk
 
 # ---------------------------------------------------------------- Sign-off
 

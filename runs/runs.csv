@@ -12,3 +12,8 @@ place_06,2026-12-22,c2a0b3f,3_5 detailed placement,0.635,0.000,0.014,0,,454318.2
 place_07,2026-12-22,c2a0b3f,3_5 detailed placement,0.604,0.000,0.018,0,,455983.6,49.37,netlist of the RTL at c2a0b3f; worst path from F1's capture register to the FFT64 stage-2 butterfly
 place_08,2026-12-22,c2a0b3f,3_5 detailed placement,0.615,0.000,0.015,0,,455146.5,49.35,capture cells freed after global placement for later sizing
 synth_01,2026-12-22,c2a0b3f,1 synthesis,,,,,,389009.3,,four taps nearest 38000 cells: 38302 (3 taps 37016; 5 taps 39385; 6 taps 40953)
+route_01,2026-12-22,c2a0b3f,4_1 clock tree,,,,,,,,clock buffers only and 120 um between tree cells: 46 levels and 11.5 ns; without the limit 5.1 ns; buf and inv cells 3.07 ns
+route_02,2026-12-22,c2a0b3f,4_1 clock tree,,,,,,,,on place_08 clusters of 24 in 150 um gave 862 leaves and 4.0 ns; 32 in 300 um 340 leaves and 3.23 ns
+route_03,2026-12-22,c2a0b3f,4_1 clock tree,0.260,0.000,0.100,,,461769.1,49.48,SRAM pins hung through buffers at the net driver; skew report passed at ss and ff (insertion 3.39 ns)
+route_04,2026-12-22,227dbac,6 final,0.757,0.000,0.060,2,0,473887.0,49.72,two gcell edges over the adjusted met1 capacity; AO0r 0.156 ns late at ss with rules on half the tree
+route_05,2026-12-22,227dbac,6 final,0.123,0.000,0.055,0,0,464010.0,49.53,hang buffers trimmed on extracted parasitics; skew report passed at ss and ff; insertion 3.42 ns at ss
