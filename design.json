@@ -26,29 +26,88 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 11.111, "target_ns": 11.111},
-    {"port": "clk_cfg", "period_ns": 22.222, "target_ns": 22.222},
-    {"port": "clk_rd", "period_ns": 16.0, "target_ns": 16.0},
-    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_core",
+      "period_ns": 11.111,
+      "target_ns": 11.111
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 22.222,
+      "target_ns": 22.222
+    },
+    {
+      "port": "clk_rd",
+      "period_ns": 16.0,
+      "target_ns": 16.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_cfg_n", "active": "low", "sync": false},
-    {"port": "rst_rd_n", "active": "low", "sync": false}
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rd_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "spadebill_tb",
-    "files": ["model/spadebill_model.sv", "tb/spadebill_tb_pkg.sv", "tb/spadebill_tb.sv"],
+    "files": [
+      "model/spadebill_model.sv",
+      "tb/spadebill_tb_pkg.sv",
+      "tb/axil_master.sv",
+      "tb/readout_monitor.sv",
+      "tb/spadebill_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=doppler",
+      "+test=saturation",
+      "+test=scaling",
+      "+test=strobe",
+      "+test=overrun",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=reset_rd",
+      "+test=axi"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/spadebill_model.sv",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/spadebill_flow.sdc"]},
-  "goal": {"figure": "bench_sustained_msps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/spadebill_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sustained_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

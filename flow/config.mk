@@ -72,6 +72,10 @@ export MIN_CLK_ROUTING_LAYER = met3
 
 # Placement
 export PLACE_DENSITY = 0.50
+# Space every cell by a site on each side: the multipliers of pfb and fft16
+# packed so tightly that global routing overflowed over them by one track.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/hooks/post_global_place_skip_io.tcl

@@ -6,6 +6,7 @@ set dbu [$block getDbUnitsPerMicron]
 set chain_count 8
 set lockup_master_name sky130_fd_sc_hd__dlxtn_1
 set gate_master_name sky130_fd_sc_hd__and2_2
+set buffer_master_name sky130_fd_sc_hd__buf_2
 
 if {[info exists ::env(SCAN_CHAINS_FILE)]} {
     set chains_file $::env(SCAN_CHAINS_FILE)
@@ -15,13 +16,14 @@ if {[info exists ::env(SCAN_CHAINS_FILE)]} {
     error "scan_stitch: neither SCAN_CHAINS_FILE nor RESULTS_DIR is set"
 }
 
-foreach name [list $lockup_master_name $gate_master_name] {
+foreach name [list $lockup_master_name $gate_master_name $buffer_master_name] {
     if {[$db findMaster $name] eq "NULL"} {
         error "scan_stitch: cell $name not found"
     }
 }
 set lockup_master [$db findMaster $lockup_master_name]
 set gate_master [$db findMaster $gate_master_name]
+set buffer_master [$db findMaster $buffer_master_name]
 
 # Find the driver of a net, as an instance pin or a port
 proc scan_net_driver {net} {
@@ -380,6 +382,52 @@ dict for {chain members} $bands {
     dict set chain_members $chain $ordered
 }
 
+# Put each synchronizer's second stage right behind its first stage
+# The first stage then feeds its own second stage alone, on D and on SCD, and
+# no chain ends on it. A second stage may move between chains.
+set chain_of [dict create]
+dict for {chain members} $chain_members {
+    foreach item $members {
+        dict set chain_of [lindex $item 0] $chain
+    }
+}
+set paired 0
+foreach chain [lsort -integer [dict keys $chain_members]] {
+    foreach item [dict get $chain_members $chain] {
+        if {![lindex $item 4]} {
+            continue
+        }
+        set first [lindex $item 0]
+        set seconds {}
+        foreach iterm [[[$first findITerm Q] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} {
+                lappend seconds [$iterm getInst]
+            }
+        }
+        if {[llength $seconds] != 1} {
+            error "scan_stitch: first stage [$first getName] feeds [llength $seconds] flip-flops, not one"
+        }
+        set second [lindex $seconds 0]
+        if {![dict exists $chain_of $second]} {
+            error "scan_stitch: second stage [$second getName] of [$first getName] is in no chain"
+        }
+        set from [dict get $chain_of $second]
+        set members [dict get $chain_members $from]
+        set index [lsearch -exact -index 0 $members $second]
+        set second_item [lindex $members $index]
+        if {[lindex $second_item 3] ne [lindex $item 3]} {
+            error "scan_stitch: [$first getName] and [$second getName] are on different clock trees"
+        }
+        dict set chain_members $from [lreplace $members $index $index]
+        set members [dict get $chain_members $chain]
+        set index [lsearch -exact -index 0 $members $first]
+        dict set chain_members $chain [linsert $members [expr {$index + 1}] $second_item]
+        dict set chain_of $second $chain
+        incr paired
+    }
+}
+puts "scan_stitch: $paired synchronizer second stages placed behind their first stages"
+
 # Connect a scan data pin to the previous stage
 proc scan_feed {iterm net} {
     if {[$iterm getNet] ne "NULL"} {
@@ -489,9 +537,20 @@ foreach chain [lsort -integer [dict keys $chain_members]] {
     set driver_inst [$driver getInst]
     set driver_name [[$driver_inst getMaster] getName]
     if {$driver_name eq "sky130_fd_sc_hd__conb_1"} {
+        # Drive the port through a buffer of its own, as every port has one
         $driver disconnect
         dict set tie_nets "scan_out\[$chain\]" $driver_inst
-        [$gate findITerm X] connect $out_net
+        set gate_net [odb::dbNet_create $block "scan_out_gate_${chain}_x"]
+        [$gate findITerm X] connect $gate_net
+        set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+        [$buffer findITerm A] connect $gate_net
+        [$buffer findITerm X] connect $out_net
+        lassign [scan_port_location $out_port] port_x port_y
+        if {$port_x ne ""} {
+            scan_place $buffer $port_x $port_y
+        } else {
+            scan_place $buffer [lindex $previous 1] [lindex $previous 2]
+        }
     } else {
         # A port buffer whose input hangs on the tie cell
         set inputs [scan_signal_pins [$driver_inst getMaster] INPUT]
