@@ -23,14 +23,14 @@ CELL_LIB_SLOW = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd
 
 RTL_FILES = $(wildcard rtl/*.sv)
 CLEAN_DIRS = $(BUILD)/views $(BUILD)/synth $(BUILD)/models $(BUILD)/equivalence $(BUILD)/signoff-bench \
-    $(BUILD)/signoff-early $(BUILD)/model-test $(BUILD)/flow
+    $(BUILD)/signoff-early $(BUILD)/model-test $(BUILD)/flow $(BUILD)/route $(BUILD)/xprop $(BUILD)/scan_shift_final
 
 comma := ,
 empty :=
 space := $(empty) $(empty)
 
 .DEFAULT_GOAL := help
-.PHONY: help views check-views check-views-bad models-test model-test synth counts bench bench-mutants early ci reset-xprop reset-xprop-case clean FORCE
+.PHONY: help views check-views check-views-bad models-test model-test synth counts bench bench-mutants early ci reset-xprop reset-xprop-case signoff clean FORCE
 
 # ---------------------------------------------------------------- Macro views
 
@@ -199,6 +199,7 @@ help:
 	@echo "make model-test       the reference model's self-check"
 	@echo "make early            constraints and taps of the placed design through sign-off"
 	@echo "make ci               every check of continuous integration"
+	@echo "make signoff          the block from the RTL to GDS, its own checks and the whole sign-off"
 	@echo "make tool-versions    versions of the tools"
 	@echo "make clean            remove the build folders"
 
@@ -215,3 +216,17 @@ reset-xprop:
 # Show the reset check failing on RTL that lost a reset
 reset-xprop-case:
 	SIMULATOR="$(SIMULATOR)" WORK=$(BUILD)/xprop/case tests/cases/reset_xprop_bvalid_reset_lost.sh
+
+# ---------------------------------------------------------------- Whole build and sign-off
+
+FINAL_NETLIST = $(ROUTE_RESULTS)/6_final.v
+
+# Rebuild the block from the RTL to GDS, run the project's own checks on the
+# final design, then the whole sign-off
+signoff:
+	$(MAKE) views check-views synth
+	$(MAKE) place-checks check-floorplan
+	$(MAKE) gds skew-report
+	scripts/scan_shift_sim.sh $(FINAL_NETLIST) $(LAYOUT_RESULTS)/scan_chains.txt $(BUILD)/scan_shift_final
+	SIMULATOR="$(SIMULATOR)" WORK=$(BUILD)/xprop/final scripts/reset_xprop_sim.sh netlist $(FINAL_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
