@@ -30,7 +30,7 @@ empty :=
 space := $(empty) $(empty)
 
 .DEFAULT_GOAL := help
-.PHONY: help views check-views check-views-bad models-test model-test synth counts bench bench-mutants early ci reset-xprop reset-xprop-case signoff clean FORCE
+.PHONY: help views check-views check-views-bad models-test model-test synth counts bench bench-checks early ci reset-xprop reset-xprop-case signoff clean FORCE
 
 # ---------------------------------------------------------------- Macro views
 
@@ -150,9 +150,9 @@ SIGNOFF_CONFIG = signoff/$(TOP).toml
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench -j $(THREADS)
 
-# The testbench with mutants, as continuous integration runs it
-bench-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-bench -j $(THREADS)
+# The testbench with coverage and mutants, as continuous integration runs it
+bench-checks:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench -j $(THREADS)
 
 # Constraints and taps of the placed design
 early: place
@@ -177,7 +177,7 @@ PLACED_NETLIST = $(LAYOUT_RESULTS)/3_place.v
 
 ci:
 	$(MAKE) check-views check-views-bad models-test model-test
-	$(MAKE) bench-mutants
+	$(MAKE) bench-checks
 	$(MAKE) place-checks place-checks-case check-floorplan check-floorplan-case scan-shift scan-shift-case
 	$(MAKE) reset-xprop reset-xprop-case
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(PLACED_NETLIST)
@@ -195,7 +195,7 @@ help:
 	@echo "make counts           cell count and standard-cell area"
 	@echo "make equivalence      prove a netlist equal to the RTL (EQUIVALENCE_NETLIST=...)"
 	@echo "make bench            the testbench through sign-off"
-	@echo "make bench-mutants    the testbench and its mutants through sign-off"
+	@echo "make bench-checks    the testbench, coverage and mutants through sign-off"
 	@echo "make model-test       the reference model's self-check"
 	@echo "make early            constraints and taps of the placed design through sign-off"
 	@echo "make ci               every check of continuous integration"
