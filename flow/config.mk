@@ -33,11 +33,12 @@ export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.
 export NUM_CORES = 4
 
 # Floorplan
-# The core is derived from the netlist by flow/floorplan.tcl. CORE_SIZE_UM
-# pins it to a fixed width and height once the outline is frozen.
+# flow/floorplan.tcl derives the core from the netlist at 48% and 1.6:1 unless
+# CORE_SIZE_UM pins it. The outline was frozen with the RTL at commit c2a0b3f:
+# 6,189 sites by 654 rows, as that netlist derived it.
 export CORE_UTIL_PERCENT = 48
 export CORE_WIDTH_OVER_HEIGHT = 1.6
-export CORE_SIZE_UM ?=
+export CORE_SIZE_UM ?= 2846.94 1778.88
 export CORE_MARGIN_UM = 10
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/post_floorplan.tcl
