@@ -88,7 +88,6 @@ module readout_monitor
       if (open_frame == null) begin
         open_frame = new();
         open_frame.epoch = frame_epoch;
-        open_frame.start_time = $realtime;
       end
       open_frame.aborted = 1'b1;
       open_frame.after_readout_reset = readout_reset_seen;
@@ -109,7 +108,6 @@ module readout_monitor
     if (open_frame == null) begin
       open_frame = new();
       open_frame.epoch = frame_epoch;
-      open_frame.start_time = $realtime;
     end
     open_frame.words.push_back(word[31:0]);
     if (word[32]) begin

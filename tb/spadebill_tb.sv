@@ -227,7 +227,6 @@ module spadebill_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
   // Samples and strobe
 
   int noise_amplitude = 0;
@@ -345,16 +344,12 @@ module spadebill_tb;
       current.model.push_sample(sample_i, sample_q);
       if (current.samples == 0)
         current.sample_zero_edge = core_edges + 1;
-      if (current.samples % BINS == 0)
-        current.frame_edges.push_back(core_edges + 1);
       if (current.samples % BINS == BINS - 1)
         current.frame_last_edges.push_back(core_edges + 1);
-      current.last_sample_edge = core_edges + 1;
       current.samples++;
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
   // Frame checks
 
   int complete_frames = 0;
@@ -440,7 +435,7 @@ module spadebill_tb;
       if (epoch.readout_resets == 0)
         bench_fail($sformatf("frame has SEQUENCE %0d where %0d was expected", sequence_number,
                              epoch.next_sequence % 4096));
-      if (epoch.source != 0 || epoch.relax > 0 || epoch.change_pending)
+      if (epoch.source != 0 || epoch.change_pending)
         bench_fail("frames were lost where the bench cannot tell which spectra they held");
       $display("%0d frame(s) lost to the readout reset, %0d spectra each", gap, epoch.count);
       epoch.next_first += gap * epoch.count;
@@ -479,11 +474,6 @@ module spadebill_tb;
       end
       epoch.source = epoch.change_source;
       epoch.change_pending = 1'b0;
-    end else if (epoch.relax > 0) begin
-      epoch.relax--;
-      overrun = header[2];
-      strobe = header[3];
-      $display("  SPECTRA %0d follows a settings change, so the rule does not fix it", count);
     end else if (epoch.source == 0) begin
       period = (epoch.first_period > 0) ? epoch.first_period : epoch.count;
       if (count < period || (count - period) % epoch.count != 0)
@@ -556,7 +546,6 @@ module spadebill_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
   // Register access
 
   function automatic string register_name(bit [11:0] address);
@@ -659,7 +648,6 @@ module spadebill_tb;
     return value[31:0];
   endfunction
 
-  // ---------------------------------------------------------------------------------------------
   // Resets
 
   function automatic void new_epoch();
@@ -774,10 +762,11 @@ module spadebill_tb;
     u_axil.random_delays = 1'b0;
     u_axil.write(REG_IRQ_ENABLE, value, 4'hF, response);
     u_axil.random_delays = saved;
+    if (response != 2'b00)
+      bench_fail($sformatf("write to IRQ_ENABLE gave response %0d", response));
     idle_write_latency = u_axil.write_latency;
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Waiting
 
   task automatic wait_core_cycles(input int cycles);
@@ -998,7 +987,6 @@ module spadebill_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Runs
 
   // R7: sustained samples through eight integrations with the throughput figure, and tones in their bins
@@ -1221,10 +1209,11 @@ module spadebill_tb;
           tone_amplitudes = '{4.0, 4.0, 4.0, 4.0};
         end
         1: begin
-          // Unscaled stages saturate
-          noise_amplitude = 40;
+          // Full-scale noise through unscaled stages saturates butterflies and twiddle products
+          full_scale = 1'b1;
         end
         2: begin
+          full_scale = 1'b0;
           noise_amplitude = 12;
           tone_bins = '{700};
           tone_amplitudes = '{60.0};
@@ -1328,6 +1317,7 @@ module spadebill_tb;
       // Stall the readout so that boundaries are skipped
       u_readout.ready_mode = READY_STALLED;
       wait_core_cycles((episode == 0) ? 4 * BINS + 300 : 7 * BINS);
+      reg_expect(REG_STATUS, 32'h2, "with the dump stalled by the readout", 32'h2);
       reg_read(REG_OVERRUN_COUNT, value);
       if (value == 0)
         bench_fail("OVERRUN_COUNT is 0 with the readout stalled for four spectra");
@@ -1975,7 +1965,6 @@ module spadebill_tb;
     u_axil.random_delays = 1'b1;
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Main
 
   longint watchdog_ns = 3_000_000;
@@ -1991,6 +1980,7 @@ module spadebill_tb;
   initial begin : main
     string name;
     int seed;
+    int lost_frames;
 
     if (!$value$plusargs("test=%s", name))
       name = "workload";
@@ -2018,8 +2008,11 @@ module spadebill_tb;
       @(negedge clk_rd);
     if (u_readout.readout_reset_seen)
       bench_fail("no abort word followed the last readout reset");
-    $display("%0d complete frames and %0d aborted ones checked over %0d core epochs", complete_frames,
-             aborted_frames, epochs.size());
+    lost_frames = 0;
+    foreach (epochs[e])
+      lost_frames += epochs[e].frames_lost;
+    $display("%0d complete frames and %0d aborted ones checked over %0d core epochs, %0d frames lost",
+             complete_frames, aborted_frames, epochs.size(), lost_frames);
     $display("BENCH PASS");
     $finish;
   end

@@ -14,11 +14,9 @@ package spadebill_tb_pkg;
   localparam int READY_STALL_AT = 3;
 
   string test_name = "";
-  bit failed = 0;
 
   // Stop the run with a reason
   function automatic void bench_fail(string reason);
-    failed = 1;
     $display("BENCH FAIL %s at %0.3f ns: %s", test_name, $realtime, reason);
     $finish;
   endfunction
@@ -54,7 +52,6 @@ package spadebill_tb_pkg;
     bit aborted;
     bit after_readout_reset;
     int epoch;
-    realtime start_time;
     realtime end_time;
   endclass
 
@@ -64,11 +61,9 @@ package spadebill_tb_pkg;
     spadebill_model model;
     bit [9:0] scale;
 
-    // Samples taken, with the clk_core edge of each frame's first sample
+    // Samples taken, with the clk_core edges of sample 0 and of each frame's last sample
     int samples;
     longint sample_zero_edge;
-    longint last_sample_edge;
-    longint frame_edges[$];
     longint frame_last_edges[$];
 
     // Spectra tagged by the strobe
@@ -77,7 +72,6 @@ package spadebill_tb_pkg;
     // Integration rule in force and the next frame expected
     int source;
     int count;
-    int relax;
     int next_first;
     int next_sequence;
     int frames_checked;
@@ -114,7 +108,6 @@ package spadebill_tb_pkg;
       this.count = count;
       model = new(taps, scale);
       samples = 0;
-      relax = 0;
       next_first = 0;
       next_sequence = 0;
       frames_checked = 0;
