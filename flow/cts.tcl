@@ -1,6 +1,7 @@
 # Clock tree
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Pad the tie cells for the legalisation after the tree
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -28,6 +29,230 @@ set stream [open [file join $::env(OBJECTS_DIR) macro_clock_pins.txt] w]
 puts $stream [join $::macro_clock_pins \n]
 close $stream
 
+proc trunk_buffer {name cell x y input} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$cell] $name]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    return $output
+}
+
+proc centre_of {iterms} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {$sum_x / [llength $iterms] / $dbu}] [expr {$sum_y / [llength $iterms] / $dbu}]]
+}
+
+proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Sort the loads of clk_core's mux
+# Registers and the write gates, whose macro pins are off their nets, go below
+# the centre of the trunk. Clock gates with registers behind them are fed apart.
+set mux [$block findInst u_clock_mux_core.u_cell]
+set root [[$mux findITerm X] getNet]
+set sinks {}
+set large_gates {}
+set read_gates {}
+foreach iterm [loads_of $root] {
+    set output [[$iterm getInst] findITerm GCLK]
+    set count 0
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        set count [llength [loads_of [$output getNet]]]
+    }
+    if {$count > 64} {
+        lappend large_gates $iterm
+    } elseif {$count > 0} {
+        lappend read_gates $iterm
+    } else {
+        lappend sinks $iterm
+    }
+}
+foreach iterm [loads_of $root] {
+    $iterm disconnect
+}
+
+# Build the trunk of clk_core
+# Left to itself, the builder runs its trunk about 3 mm from the north pin,
+# south past the centre and back, before the first branch, and then branches
+# two ways a level: 13 to 15 levels and 4.0 ns at ss. A buffer at the mux
+# drives one wire down the control channel to a buffer at the centre of the
+# sinks, and the builder grows the tree below that buffer alone. The mux is
+# sized up, since the builder leaves nets above the trunk as they are.
+replace_cell [$mux getName] sky130_fd_sc_hd__mux2_8
+lassign [centre_of $sinks] centre_x centre_y
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && $centre_x * $dbu > [$box xMin] && $centre_x * $dbu < [$box xMax]
+            && $centre_y * $dbu > [$box yMin] && $centre_y * $dbu < [$box yMax]} {
+        error "cts: the centre of clk_core's sinks lies on [$inst getName]"
+    }
+}
+lassign [$mux getLocation] mux_x mux_y
+set trunk [trunk_buffer clock_trunk buf_16 [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu - 10.0}] $root]
+set centre [trunk_buffer clock_centre buf_16 $centre_x $centre_y $trunk]
+foreach iterm $sinks {
+    $iterm connect $centre
+}
+set trunk_nets [list $trunk]
+set tree_nets [list [$centre getName]]
+puts [format "cts: clk_core trunk from the mux to %.0f, %.0f um, %d sinks below it" $centre_x $centre_y [llength $sinks]]
+
+# Feed the large clock gates from the trunk
+# The builder does not balance a gated branch against the tree of the net that
+# it is built on: the dump gate's registers came out 1.6 ns late as a sink of
+# the centre buffer, about the delay of the gate and its own tree. Fed from
+# beside the centre buffer, one level below the trunk, they come within about
+# 0.13 ns of the other registers.
+set count 0
+foreach iterm $large_gates {
+    set gate [$iterm getInst]
+    replace_cell [$gate getName] sky130_fd_sc_hd__sdlclkp_4
+    set feed [trunk_buffer clock_feed_$count buf_16 [expr {$centre_x + 10.0 * ($count + 1)}] $centre_y $trunk]
+    $iterm connect $feed
+    lappend trunk_nets $feed
+    lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+    puts "cts: [$gate getName] fed from the trunk, [llength [loads_of [[$gate findITerm GCLK] getNet]]] registers behind it"
+    incr count
+}
+
+# Feed the read gates by hand
+# Each read gate sits in an outer channel beside its macro's clk1 pin and its
+# capture registers, far from the other registers, and is hung on the register
+# tree once that is built. As sinks of the centre buffer they found no tree
+# net near them early enough. As sinks with their delay counted, the builder
+# delayed the whole tree by 0.8 ns to meet them, and on a tree of their own it
+# brought them 1.7 ns down, too late again. For each macro row a buffer at the
+# mux drives a junction at the row's inner edge, in the channel between the
+# two macros, and the hang puts a buffer at the junction for each gate. That
+# buffer drives 500 to 750 um, so the trim after routing can move its group
+# either way by resizing it. With a buffer beside each gate, fed from the
+# trunk, the gates took those buffers directly and AE0r came out 0.19 ns late
+# after routing, with nothing left to resize.
+if {[llength $read_gates] > 0} {
+    foreach side {north south} {
+        set group {}
+        foreach iterm $read_gates {
+            lassign [$iterm getAvgXY] found x y
+            if {($y > $centre_y * $dbu) == ($side eq "north")} {
+                lappend group $iterm
+            }
+        }
+        if {[llength $group] == 0} {
+            continue
+        }
+
+        # Find the channel between the macros of this row
+        set macros {}
+        foreach iterm $group {
+            set gated [[[$iterm getInst] findITerm GCLK] getNet]
+            foreach pin $::macro_clock_pins {
+                if {[lindex $pin 2] eq [$gated getName]} {
+                    lappend macros [[$block findInst [lindex $pin 0]] getBBox]
+                }
+            }
+        }
+        set macros [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $macros]
+        if {[llength $macros] < 2} {
+            error "cts: no channel between the macros of the $side read gates"
+        }
+        set junction_x [expr {([[lindex $macros 0] xMax] + [[lindex $macros 1] xMin]) / 2.0 / $dbu}]
+        if {$side eq "north"} {
+            set junction_y [expr {[[lindex $macros 0] yMin] / double($dbu) - 20.0}]
+        } else {
+            set junction_y [expr {[[lindex $macros 0] yMax] / double($dbu) + 20.0}]
+        }
+
+        # Run the feed from the mux to the junction and on to the gates
+        set feed [trunk_buffer clock_feed_$side buf_16 [expr {double($mux_x) / $dbu + 10.0 * ($count + 1)}] \
+            [expr {double($mux_y) / $dbu - 10.0}] $root]
+        incr count
+        set junction [trunk_buffer clock_junction_$side buf_16 $junction_x $junction_y $feed]
+        lappend trunk_nets $feed $junction
+        foreach iterm $group {
+            $iterm connect $junction
+        }
+    }
+
+    # Drive each gate's registers through a level of leaves
+    # The builder's own tree below a gate took three cells and 0.9 ns for 34
+    # registers, and the macro pin, hung on the gate's output, could not wait
+    # for them. Inverters built here would be copied out to each register by
+    # the step that follows, so the leaves are buffers.
+    foreach iterm $read_gates {
+        set gate [$iterm getInst]
+        replace_cell [$gate getName] sky130_fd_sc_hd__sdlclkp_4
+        set gated [[$gate findITerm GCLK] getNet]
+        set loads {}
+        foreach load [loads_of $gated] {
+            lappend loads [list [lindex [$load getAvgXY] 1] $load]
+            $load disconnect
+        }
+        set loads [lmap entry [lsort -integer -index 0 $loads] {lindex $entry 1}]
+        set groups [expr {([llength $loads] + 19) / 20}]
+        set size [expr {([llength $loads] + $groups - 1) / $groups}]
+        for {set index 0} {$index < $groups} {incr index} {
+            set group [lrange $loads [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+            set leaf [trunk_buffer [$gate getName]_leaf_$index buf_12 {*}[centre_of $group] $gated]
+            foreach load $group {
+                $load connect $leaf
+            }
+        }
+
+        # Put a leaf of its own beside the macro's read clock pin
+        # Hung on a register leaf, the pin took a wire of about 400 um, and
+        # after routing it came 0.2 to 0.3 ns after its capture registers,
+        # later than any hang buffer could bring it back. The post-CTS hang
+        # finds this leaf as a net of the gate's tree within reach of the pin.
+        foreach entry $::macro_clock_pins {
+            lassign $entry macro_name pin net_name
+            if {$pin ne "clk1" || $net_name ne [$gated getName]} {
+                continue
+            }
+            set macro_pin [[$block findInst $macro_name] findITerm clk1]
+            lassign [$macro_pin getAvgXY] found pin_x pin_y
+            if {!$found} {
+                error "cts: $macro_name/clk1 has no shape"
+            }
+            trunk_buffer [$gate getName]_leaf_macro buf_12 [expr {double($pin_x) / $dbu}] \
+                [expr {double($pin_y) / $dbu}] $gated
+        }
+    }
+    puts "cts: [llength $read_gates] read gates fed by hand from the trunk"
+}
+global_connect
+
+# The trunk takes no non-default rule
+# A rule is lost when the routed DEF is read back, as sign-off reads it: with
+# double width on the trunk, its resistance came out 1.6 times that of the
+# database, and with double spacing the tree's capacitance 5% higher. The
+# groups trimmed on the database then landed up to 0.26 ns off in the DEF.
+
+# List the roots of the other clocks
+# With -clk_nets the builder leaves every net that is not listed alone.
+foreach name {u_clock_mux_cfg.u_cell u_clock_mux_rd.u_cell} {
+    lappend tree_nets [[[[$block findInst $name] findITerm X] getNet] getName]
+}
+lappend tree_nets [[[$block findBTerm scan_clk] getNet] getName]
+
 # Build the trees
 # The list holds fast buffers and inverters: each stage costs about 0.3 ns at
 # the slow corner, and clock buffers alone gave a tree of 4.4 ns. Leaves drive
@@ -40,13 +265,11 @@ foreach cell {inv_4 inv_8 inv_16 clkinv_2 clkinv_4 clkinv_8 clkinv_16 buf_2 buf_
     lappend tree_cells sky130_fd_sc_hd__$cell
 }
 set ::env(CTS_ARGS) [list \
+    -clk_nets $tree_nets \
     -buf_list $tree_cells \
-    -sink_clustering_enable \
     -sink_clustering_size 32 \
     -sink_clustering_max_diameter 300 \
-    -balance_levels \
-    -repair_clock_nets \
-    -apply_ndr half]
+    -apply_ndr none]
 if {[info exists ::env(CTS_TOOL_ARGS)]} {
     lappend ::env(CTS_ARGS) {*}$::env(CTS_TOOL_ARGS)
 }

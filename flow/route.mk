@@ -41,6 +41,7 @@ ROUTE_GRT_SETTINGS = \
 # Detailed route, fill and the final report
 ROUTE_DRT_SETTINGS = \
     ROUTE_RCX_SLOW=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+    TRIM_VIEWER=$(ROUTE_VIEWER) \
     PRE_DETAIL_ROUTE_TCL=$(ROUTE_HOOKS)/pre_detail_route.tcl \
     POST_DETAIL_ROUTE_TCL=$(ROUTE_HOOKS)/post_detail_route.tcl \
     POST_FILLCELL_TCL=$(ROUTE_HOOKS)/post_fillcell.tcl \
@@ -77,7 +78,7 @@ $(ROUTE_RESULTS)/3_place.odb: $(ROUTE_PLACED)/3_place.odb $(ROUTE_PLACED)/3_plac
 endif
 
 $(ROUTE_RESULTS)/4_cts.odb: $(ROUTE_RESULTS)/3_place.odb flow/cts.tcl $(ROUTE_HOOKS)/post_cts.tcl \
-    $(ROUTE_HOOKS)/clock_procs.tcl $(ROUTE_HOOKS)/stage_report.tcl $(ROUTE_SDC)
+    $(ROUTE_HOOKS)/clock_procs.tcl $(ROUTE_HOOKS)/scan_clock.tcl $(ROUTE_HOOKS)/stage_report.tcl $(ROUTE_SDC)
 	$(call route_step,cts,do-4_1_cts do-4_cts)
 	@cat $(ROUTE_REPORTS)/4_cts_summary.rpt
 
@@ -133,7 +134,7 @@ grt: $(ROUTE_RESULTS)/5_1_grt.odb
 
 # Detailed route and filler cells
 $(ROUTE_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/5_1_grt.odb $(ROUTE_HOOKS)/pre_detail_route.tcl \
-    $(ROUTE_HOOKS)/post_detail_route.tcl $(ROUTE_HOOKS)/post_fillcell.tcl $(ROUTE_HOOKS)/clock_procs.tcl
+    $(ROUTE_HOOKS)/post_detail_route.tcl $(ROUTE_HOOKS)/trim_view.tcl $(ROUTE_HOOKS)/post_fillcell.tcl $(ROUTE_HOOKS)/clock_procs.tcl
 	$(call route_step,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	@grep -E 'DRT-0199|Number of violations' $(ROUTE_WORK)/route.log | tail -2
 

@@ -2,7 +2,7 @@
 
 # Buffers that hang SRAM clock pins and gates on the tree, slowest first
 set ::hang_cells {}
-foreach cell {clkbuf_1 buf_1 clkbuf_2 buf_2 buf_4 buf_8} {
+foreach cell {clkbuf_1 buf_1 clkbuf_2 buf_2 clkdlybuf4s15_2 clkdlybuf4s18_2 clkbuf_4 buf_4 buf_6 clkbuf_8 buf_8 buf_12} {
     lappend ::hang_cells sky130_fd_sc_hd__$cell
 }
 

@@ -243,9 +243,14 @@ foreach inst [$block getInsts] {
 puts [format "post_cts: clk_cfg mean arrival %.3f ns after %d buffers, clk_core %.3f ns" \
     [mean_arrival clk_cfg] $count $core_mean]
 
+# Balance scan_clk at the clock multiplexers for the shift mode
+source [file join [file dirname [info script]] scan_clock.tcl]
+balance_scan_clock
+
 # Read the constraints again, so that port budgets follow the finished tree
 read_sdc $::env(ROUTE_SDC_FILE)
 estimate_parasitics -placement
+puts [format "post_cts: mean clk_core arrival %.3f ns before repair" [mean_arrival clk_core]]
 
 # Keep the tree as built and trimmed through timing repair, which would
 # otherwise resize its buffers like any others
@@ -265,10 +270,13 @@ puts "post_cts: $kept clock tree cells kept from repair"
 # Repair setup and hold at both corners
 repair_timing_helper
 
+puts [format "post_cts: mean clk_core arrival %.3f ns after repair" [mean_arrival clk_core]]
+
 # Legalize the new cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+puts [format "post_cts: mean clk_core arrival %.3f ns after legalization" [mean_arrival clk_core]]
 
 source [file join [file dirname [info script]] stage_report.tcl]
 stage_report 4_cts

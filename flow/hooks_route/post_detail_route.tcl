@@ -3,50 +3,101 @@
 source [file join [file dirname [info script]] clock_procs.tcl]
 set block [ord::get_db_block]
 
-# Time the routed tree on extracted parasitics at the slow corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(ROUTE_RCX_SLOW)
-set spef [file join $::env(OBJECTS_DIR) 5_2_route_trim.spef]
-write_spef $spef
-read_spef $spef
-set core_mean [mean_arrival clk_core]
-
-# Resize the hang buffers of groups that routing moved off the mean
+# Trim the hang buffers on extracted parasitics at the slow corner
 # Before routing, the gated read branches came out up to 0.15 ns late at the
-# slow corner. Each buffer takes the size that lands its group nearest the
-# mean, and only nets at a resized buffer are routed again.
-set resized {}
-set stream [open [file join $::env(OBJECTS_DIR) clock_hangs.txt]]
-foreach job [split [string trim [read $stream]] \n] {
-    lassign $job buffer_name pin_names
-    set observed [lmap name $pin_names {get_pins $name}]
-    set before [expr {[observed_arrival $observed] - $core_mean}]
-    if {abs($before) <= 0.05} {
-        continue
+# slow corner. Each buffer of a group that routing moved more than 0.05 ns off
+# the mean takes the size that lands its group nearest the mean, and only the
+# nets at resized buffers are routed again. Routing them again moves the
+# groups a little once more, so the trim repeats, up to four rounds, until no
+# buffer changes. A group that is late even at the fastest size takes its
+# clock from one buffer further up the tree. The groups are measured on the
+# routed design written as DEF and read back in a session of its own
+# (trim_view.tcl) in the open tool, since that is how the skew report and
+# sign-off read it: measured on the database, or extracted by the layout
+# tool, long branches came out up to 0.19 ns apart.
+set jobs_file [file join $::env(OBJECTS_DIR) clock_hangs.txt]
+set stream [open $jobs_file]
+set jobs [split [string trim [read $stream]] \n]
+close $stream
+set ::env(TRIM_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+set ::env(TRIM_LIBS) $::env(SLOW_LIB_FILES)
+set ::env(TRIM_SDC) $::env(ROUTE_SDC_FILE)
+set ::env(TRIM_RULES) $::env(ROUTE_RCX_SLOW)
+set ::env(TRIM_JOBS) $jobs_file
+for {set round 1} {$round <= 4} {incr round} {
+    set ::env(TRIM_DEF) [file join $::env(OBJECTS_DIR) 5_2_route_trim_$round.def]
+    set ::env(TRIM_OUT) [file join $::env(OBJECTS_DIR) 5_2_route_trim_$round.txt]
+    write_def $::env(TRIM_DEF)
+    set log [file join $::env(LOG_DIR) 5_2_route_trim_$round.log]
+    if {[catch {exec $::env(TRIM_VIEWER) -exit -no_init -threads $::env(NUM_CORES) \
+            [file join [file dirname [info script]] trim_view.tcl] > $log 2>@1}]} {
+        error "post_detail_route: the trim measurement failed, see $log"
     }
-    set buffer [$block findInst $buffer_name]
-    set original [[$buffer getMaster] getName]
-    unset_dont_touch $buffer_name
-    set choice [list $original $before]
-    foreach cell $::hang_cells {
-        replace_cell $buffer_name $cell
-        set offset [expr {[observed_arrival $observed] - $core_mean}]
-        if {abs($offset) < abs([lindex $choice 1])} {
-            set choice [list $cell $offset]
+    set measured [dict create]
+    set stream [open $::env(TRIM_OUT)]
+    foreach line [split [string trim [read $stream]] \n] {
+        lassign $line name cell offset
+        dict set measured $name $cell $offset
+    }
+    close $stream
+
+    set resized {}
+    foreach job $jobs {
+        lassign $job buffer_name pin_names
+        if {![dict exists $measured $buffer_name current]} {
+            error "post_detail_route: $buffer_name was not measured"
+        }
+        set before [dict get $measured $buffer_name current]
+        if {abs($before) <= 0.05} {
+            continue
+        }
+        set buffer [$block findInst $buffer_name]
+        set original [[$buffer getMaster] getName]
+        unset_dont_touch $buffer_name
+        set choice [list $original $before]
+        foreach cell $::hang_cells {
+            set offset [dict get $measured $buffer_name $cell]
+            if {abs($offset) < abs([lindex $choice 1])} {
+                set choice [list $cell $offset]
+            }
+        }
+        replace_cell $buffer_name [lindex $choice 0]
+        set_dont_touch $buffer_name
+        puts [format "post_detail_route: round %d %-20s %-28s %-28s offset %+.3f to %+.3f ns" $round \
+            $buffer_name $original [lindex $choice 0] $before [lindex $choice 1]]
+        if {[lindex $choice 0] ne $original} {
+            lappend resized $buffer
+        }
+
+        # A group still late at the fastest size moves up the tree: the
+        # buffer takes its input from the net ahead of the buffer that drove
+        # it, which that net already reaches, and the next round sizes it
+        set input [$buffer findITerm A]
+        set source [driver [$input getNet]]
+        if {[lindex $choice 1] > 0.05 && [lindex $choice 0] eq [lindex $::hang_cells end] && $source ne "NULL"
+                && [regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} [[[$source getInst] getMaster] getName]]} {
+            set old_net [$input getNet]
+            set parent [[[$source getInst] findITerm A] getNet]
+            unset_dont_touch $buffer_name
+            $input disconnect
+            $input connect $parent
+            set_dont_touch $buffer_name
+            foreach net [list $old_net $parent] {
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            puts "post_detail_route: round $round $buffer_name moves from [$old_net getName] to [$parent getName]"
+            if {$buffer ni $resized} {
+                lappend resized $buffer
+            }
         }
     }
-    replace_cell $buffer_name [lindex $choice 0]
-    set_dont_touch $buffer_name
-    puts [format "post_detail_route: %-20s %-28s %-28s offset %+.3f to %+.3f ns" $buffer_name \
-        $original [lindex $choice 0] $before [lindex $choice 1]]
-    if {[lindex $choice 0] ne $original} {
-        lappend resized $buffer
+    if {[llength $resized] == 0} {
+        break
     }
-}
-close $stream
 
-# Route the nets at the resized buffers again
-if {[llength $resized] > 0} {
+    # Route the nets at the resized buffers again
     global_route -start_incremental
     detailed_placement
     foreach buffer $resized {

@@ -1,0 +1,95 @@
+# Measure the hang groups on the routed DEF, as sign-off reads it
+#
+# Run in a session of its own by the trim after detailed route. Timed on the
+# database, the long gated branches came out up to 0.18 ns apart from the
+# same layout read back from DEF and extracted afresh, which is what the skew
+# report and sign-off see. This script reads the DEF at the slow corner,
+# extracts it with the kit's maximum rules, and writes, for each hang buffer,
+# the offset of its group from the mean clk_core arrival at every buffer
+# size: one line "BUFFER CELL OFFSET" each.
+#
+# Inputs in the environment: TRIM_DEF, TRIM_LEFS, TRIM_LIBS, TRIM_SDC,
+# TRIM_RULES, TRIM_JOBS (the hang list) and TRIM_OUT.
+
+source [file join [file dirname [info script]] clock_procs.tcl]
+
+foreach name {TRIM_DEF TRIM_LEFS TRIM_LIBS TRIM_SDC TRIM_RULES TRIM_JOBS TRIM_OUT} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "trim_view: ERROR $name is not set"
+        exit 2
+    }
+}
+foreach file [concat $::env(TRIM_LEFS) $::env(TRIM_LIBS) \
+        [list $::env(TRIM_DEF) $::env(TRIM_SDC) $::env(TRIM_RULES) $::env(TRIM_JOBS)]] {
+    if {![file readable $file]} {
+        puts "trim_view: ERROR cannot read $file"
+        exit 2
+    }
+}
+
+foreach lib $::env(TRIM_LIBS) {
+    read_liberty $lib
+}
+foreach lef $::env(TRIM_LEFS) {
+    read_lef $lef
+}
+read_def $::env(TRIM_DEF)
+set ::clock_tree_built 1
+read_sdc $::env(TRIM_SDC)
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(TRIM_RULES)
+set spef [file rootname $::env(TRIM_OUT)].spef
+write_spef $spef
+read_spef $spef
+
+# One corner is loaded, so the arrivals need no scene
+proc clock_arrival {pin {scene ""}} {
+    sta::with_output_to_variable text [list report_arrival -digits 4 $pin]
+    if {[regexp {\(clk_core \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    error "trim_view: no clk_core arrival at [get_full_name $pin]"
+}
+
+# The mean over the flip-flops outside the scheduled groups, as the skew
+# report takes it
+proc reference_mean {} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^sky130_sram_|lclkp} [get_property $cell ref_name]]} {
+            continue
+        }
+        if {[regexp {^u_fft64\.u_f[1-4]\.|^u_accum\.u_(ae0|ae1|ao0|ao1|even|odd)\.} [get_full_name $cell]]} {
+            continue
+        }
+        set total [expr {$total + [clock_arrival $pin]}]
+        incr count
+    }
+    if {$count == 0} {
+        error "trim_view: no unscheduled flip-flops of clk_core"
+    }
+    return [expr {$total / $count}]
+}
+
+set reference [reference_mean]
+set stream [open $::env(TRIM_JOBS)]
+set jobs [split [string trim [read $stream]] \n]
+close $stream
+set out [open $::env(TRIM_OUT) w]
+foreach job $jobs {
+    lassign $job buffer_name pin_names
+    set observed [lmap name $pin_names {get_pins $name}]
+    set original [get_property [get_cells $buffer_name] ref_name]
+    catch {unset_dont_touch $buffer_name}
+    puts $out [format "%s current %.4f" $buffer_name [expr {[observed_arrival $observed] - $reference}]]
+    foreach cell $::hang_cells {
+        replace_cell $buffer_name $cell
+        puts $out [format "%s %s %.4f" $buffer_name $cell [expr {[observed_arrival $observed] - $reference}]]
+    }
+    replace_cell $buffer_name $original
+}
+close $out
+puts [format "trim_view: %d hang groups measured against a mean of %.3f ns" [llength $jobs] $reference]
