@@ -18,3 +18,4 @@ route_03,2026-12-22,c2a0b3f,4_1 clock tree,0.260,0.000,0.100,,,461769.1,49.48,SR
 route_04,2026-12-22,227dbac,6 final,0.757,0.000,0.060,2,0,473887.0,49.72,two gcell edges over the adjusted met1 capacity; AO0r 0.156 ns late at ss with rules on half the tree
 route_05,2026-12-22,227dbac,6 final,0.123,0.000,0.055,0,0,464010.0,49.53,hang buffers trimmed on extracted parasitics; skew report passed at ss and ff; insertion 3.42 ns at ss
 signoff_01,2026-12-22,227dbac,6 final (sign-off),0.256,0.000,0.031,0,0,464100,49.53,SIGNOFF FAIL: structure crossings coverage electrical clocks mutants record; drc lvs ir slack pass
+route_06,2026-12-22,20667bd,6 final,0.818,0.000,0.079,0,0,474685.3,49.74,clk_core trunk; scan_clk balanced at the muxes; hang groups trimmed on the DEF view; skew report passed at ss and ff; insertion 3.038 ns at ss
