@@ -19,3 +19,4 @@ route_04,2026-12-22,227dbac,6 final,0.757,0.000,0.060,2,0,473887.0,49.72,two gce
 route_05,2026-12-22,227dbac,6 final,0.123,0.000,0.055,0,0,464010.0,49.53,hang buffers trimmed on extracted parasitics; skew report passed at ss and ff; insertion 3.42 ns at ss
 signoff_01,2026-12-22,227dbac,6 final (sign-off),0.256,0.000,0.031,0,0,464100,49.53,SIGNOFF FAIL: structure crossings coverage electrical clocks mutants record; drc lvs ir slack pass
 route_06,2026-12-22,20667bd,6 final,0.818,0.000,0.079,0,0,474685.3,49.74,clk_core trunk; scan_clk balanced at the muxes; hang groups trimmed on the DEF view; skew report passed at ss and ff; insertion 3.038 ns at ss
+signoff_02,2026-12-22,20667bd,6 final (sign-off),0.888,0.000,0.076,0,0,474800,49.74,SIGNOFF PASS both modes all corners
