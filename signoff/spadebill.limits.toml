@@ -97,3 +97,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_sustained_msps"
 min = 90.0
+
+# Outline frozen with the RTL: core 2,846.94 x 1,778.88 um (1.6:1 at 48%
+# starting utilization), die 2,867.18 x 1,800.64 um
+[[goal]]
+figure = "die_area_um2"
+max = 5162760
