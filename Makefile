@@ -142,6 +142,8 @@ include tools/tools.mk
 
 -include flow/flow.mk
 -include flow/route.mk
+-include flow/handoff.mk
+-include flow/readback.mk
 
 # ---------------------------------------------------------------- Sign-off
 

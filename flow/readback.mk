@@ -1,0 +1,1 @@
+# Read-back of the hand-off views
