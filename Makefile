@@ -224,11 +224,11 @@ reset-xprop-case:
 FINAL_NETLIST = $(ROUTE_RESULTS)/6_final.v
 
 # Rebuild the block from the RTL to GDS, run the project's own checks on the
-# final design, then the whole sign-off
+# final design, then the whole sign-off (SIGNOFF_ARGS=--record keeps its figures)
 signoff:
 	$(MAKE) views check-views synth
 	$(MAKE) place-checks check-floorplan
 	$(MAKE) gds skew-report
 	scripts/scan_shift_sim.sh $(FINAL_NETLIST) $(LAYOUT_RESULTS)/scan_chains.txt $(BUILD)/scan_shift_final
 	SIMULATOR="$(SIMULATOR)" WORK=$(BUILD)/xprop/final scripts/reset_xprop_sim.sh netlist $(FINAL_NETLIST)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
