@@ -144,6 +144,7 @@ include tools/tools.mk
 -include flow/route.mk
 -include flow/handoff.mk
 -include flow/readback.mk
+-include flow/skew_schedule.mk
 
 # ---------------------------------------------------------------- Sign-off
 
@@ -201,6 +202,8 @@ help:
 	@echo "make model-test       the reference model's self-check"
 	@echo "make early            constraints and taps of the placed design through sign-off"
 	@echo "make ci               every check of continuous integration"
+	@echo "make skew-schedule    the skew schedule table in doc/skew_schedule.rst (RUN=name COMMIT=hash)"
+	@echo "make skew-schedule-case  show the table's generator refusing bad reports"
 	@echo "make signoff          the block from the RTL to GDS, its own checks and the whole sign-off"
 	@echo "make tool-versions    versions of the tools"
 	@echo "make clean            remove the build folders"

@@ -1,0 +1,284 @@
+#!/usr/bin/env python3
+# Skew schedule table
+
+import argparse
+import os
+import re
+import sys
+
+GROUPS = [
+    "F1w", "F2w", "F3w", "F4w",
+    "F1r", "F2r", "F3r", "F4r",
+    "AE0w", "AO0w", "AE1w", "AO1w",
+    "AE0r", "AO0r", "AE1r", "AO1r",
+    "loop_even", "loop_odd",
+]
+GROUP_TITLES = {"loop_even": "loop even", "loop_odd": "loop odd"}
+
+# The specification's limits
+OFFSET_LIMIT = 0.15
+INSERTION_LIMIT = 3.5
+SKEW_LIMIT = 0.6
+HOLD_SHARE_LIMIT = 8.0
+
+NUMBER = r"(-?[0-9]+(?:\.[0-9]+)?)"
+FIXED_LINES = {
+    "Arrivals are midway between the early and late clock arrival at each clock pin. A group",
+    "passes when every member lies within the limit of its plan.",
+}
+HEADER = re.compile(r"Group +Members +Plan +Mean +Earliest +Latest +Limit +Result$")
+TITLE = re.compile(r"Skew schedule at (ss|ff), parasitics: (.+)$")
+REFERENCE = re.compile(r"Reference: mean clk_core arrival of the unscheduled flip-flops %s ns$" % NUMBER)
+GROUP = re.compile(r"(\w+) +([0-9]+) +%s +%s +%s +%s +%s +(pass|FAIL)$" % ((NUMBER,) * 5))
+FIGURES = [
+    ("insertion", re.compile(r"clk_core insertion delay, latest register +%s ns \(limit %s\)$" % (NUMBER, NUMBER))),
+    ("insertion_mean", re.compile(r"clk_core insertion delay, mean of registers +%s ns$" % NUMBER)),
+    ("cfg_offset", re.compile(r"clk_cfg mean arrival from the reference +%s ns$" % NUMBER)),
+    ("skew", re.compile(r"skew among ([0-9]+) unscheduled flip-flops +%s ns \(limit %s\)$" % (NUMBER, NUMBER))),
+    ("cell_area", re.compile(r"standard-cell area +%s um2$" % NUMBER)),
+    ("hold_area", re.compile(r"hold buffers, ([0-9]+) instances named hold\* +%s um2$" % NUMBER)),
+    ("hold_share", re.compile(r"hold buffers of standard-cell area +%s %% \(limit %s\)$" % (NUMBER, NUMBER))),
+]
+RESULT = re.compile(r"Result: (PASS|FAIL, ([0-9]+) misses)$")
+
+
+class ReportError(Exception):
+    pass
+
+
+def parse_report(path, corner):
+    if not os.path.isfile(path):
+        raise ReportError("cannot read %s" % path)
+    with open(path) as stream:
+        lines = stream.read().splitlines()
+    report = {"groups": {}, "failures": []}
+    in_failures = False
+
+    for number, line in enumerate(lines, 1):
+        where = "%s line %d" % (path, number)
+        text = line.rstrip()
+        if in_failures and text.startswith("  ") and text.strip():
+            report["failures"].append(text.strip())
+            continue
+        in_failures = False
+        if text == "" or text in FIXED_LINES or HEADER.match(text):
+            continue
+
+        match = TITLE.match(text)
+        if match:
+            if match.group(1) != corner:
+                raise ReportError("%s: the report is at %s, expected %s" % (where, match.group(1), corner))
+            report["parasitics"] = match.group(2)
+            continue
+
+        match = REFERENCE.match(text)
+        if match:
+            report["reference"] = float(match.group(1))
+            continue
+
+        match = GROUP.match(text)
+        if match:
+            name = match.group(1)
+            if name not in GROUPS:
+                raise ReportError("%s: group %s is not in the schedule" % (where, name))
+            if name in report["groups"]:
+                raise ReportError("%s: group %s appears twice" % (where, name))
+            members = int(match.group(2))
+            plan, mean, earliest, latest, limit = (float(match.group(i)) for i in range(3, 8))
+            if abs(limit - OFFSET_LIMIT) > 1e-9:
+                raise ReportError("%s: group %s is held to %.3f ns, not %.2f ns" % (where, name, limit, OFFSET_LIMIT))
+            report["groups"][name] = {
+                "members": members, "plan": plan, "mean": mean,
+                "earliest": earliest, "latest": latest,
+                "worst": max(abs(earliest - plan), abs(latest - plan)),
+                "result": match.group(8),
+            }
+            continue
+
+        for key, pattern in FIGURES:
+            match = pattern.match(text)
+            if match:
+                if key in report:
+                    raise ReportError("%s: %s appears twice" % (where, key))
+                report[key] = match.groups()
+                break
+        else:
+            match = RESULT.match(text)
+            if not match:
+                raise ReportError("%s: cannot parse '%s'" % (where, text))
+            if "result" in report:
+                raise ReportError("%s: a second result" % where)
+            report["result"] = "PASS" if match.group(1) == "PASS" else "FAIL"
+            in_failures = report["result"] == "FAIL"
+
+    # Check that nothing is missing
+    for name in GROUPS:
+        if name not in report["groups"]:
+            raise ReportError("%s: group %s is missing" % (path, name))
+    for key in ["parasitics", "reference", "result"] + [key for key, _ in FIGURES]:
+        if key not in report:
+            raise ReportError("%s: no line gives %s" % (path, key))
+
+    # Hold the summary limits to the specification's
+    for key, index, limit in (("insertion", 1, INSERTION_LIMIT), ("skew", 2, SKEW_LIMIT),
+                              ("hold_share", 1, HOLD_SHARE_LIMIT)):
+        if abs(float(report[key][index]) - limit) > 1e-9:
+            raise ReportError("%s: %s is held to %s, not %s" % (path, key, report[key][index], limit))
+    return report
+
+
+def parasitics_sentence(ss, ff):
+    kinds = [text.split() for text in (ss, ff)]
+    if all(len(words) == 2 and words[0] == "extract" for words in kinds):
+        return "The parasitics were extracted with the kit's rule files, %s at ss and %s at ff." % (
+            os.path.basename(kinds[0][1]), os.path.basename(kinds[1][1]))
+    return "The parasitics were taken as '%s' at ss and '%s' at ff." % (ss, ff)
+
+
+def within(value, limit):
+    return "yes" if value <= limit + 1e-9 else "no"
+
+
+def list_table(title, widths, header, rows):
+    lines = [".. list-table:: %s" % title, "   :header-rows: 1", "   :widths: %s" % " ".join(map(str, widths)), ""]
+    for row in [header] + rows:
+        for index, cell in enumerate(row):
+            lines.append((("   * - %s" if index == 0 else "     - %s") % cell).rstrip())
+    lines.append("")
+    return lines
+
+
+def write_table(reports, run, commit):
+    ss, ff = reports["ss"], reports["ff"]
+
+    # Both reports must come from the same layout
+    for name in GROUPS:
+        if ss["groups"][name]["members"] != ff["groups"][name]["members"]:
+            raise ReportError("group %s has %d members at ss and %d at ff" % (
+                name, ss["groups"][name]["members"], ff["groups"][name]["members"]))
+    for key in ("cell_area", "hold_area", "hold_share"):
+        if ss[key] != ff[key]:
+            raise ReportError("%s differs between ss and ff" % key)
+
+    lines = [
+        "=============================",
+        "Spadebill-SPEC skew schedule",
+        "=============================",
+        "",
+        "This is the clk_core skew schedule of ``spadebill`` as built in run %s, at commit %s. "
+        "Each group's planned offset, and the reason for it, is given in the specification (Clock tree and "
+        "skew schedule). The realized offsets are read from the skew schedule report of the final layout at ss "
+        "and at ff (``make skew-report``), and this file is generated from that report by "
+        "scripts/skew_schedule_table.py (``make skew-schedule RUN=%s COMMIT=%s``), so edit the generator "
+        "or the schedule rather than this file." % (run, commit, run, commit),
+        "",
+        "Offsets are in ns from the mean clk_core arrival of the flip-flops outside the groups, which was "
+        "%.3f ns at ss and %.3f ns at ff. An arrival is taken midway between the early and late arrival at "
+        "each clock pin. %s"
+        % (float(ss["reference"]), float(ff["reference"]), parasitics_sentence(ss["parasitics"], ff["parasitics"])),
+        "",
+        "Groups",
+        "======",
+        "",
+        "The realized offset is the mean over the group's members, with the earliest and latest member in "
+        "parentheses. The limit of %.2f ns applies to every member, so the difference given is that of the "
+        "member furthest from its plan." % OFFSET_LIMIT,
+        "",
+    ]
+
+    rows = []
+    for name in GROUPS:
+        cells = [GROUP_TITLES.get(name, name), str(ss["groups"][name]["members"])]
+        for report in (ss, ff):
+            group = report["groups"][name]
+            realized = "%.3f" % group["mean"]
+            if group["members"] > 1:
+                realized += " (%.3f to %.3f)" % (group["earliest"], group["latest"])
+            cells += ["%.3f" % group["plan"], realized, "%.3f" % group["worst"]]
+        # Take the report's verdict, since its figures are rounded
+        passed = all(report["groups"][name]["result"] == "pass" for report in (ss, ff))
+        cells += ["%.2f" % OFFSET_LIMIT, "yes" if passed else "no"]
+        rows.append(cells)
+    lines += list_table(
+        "Planned and realized offsets (ns)", [10, 7, 7, 16, 8, 7, 16, 8, 6, 7],
+        ["Group", "Members", "Plan at ss", "Realized at ss", "Difference at ss",
+         "Plan at ff", "Realized at ff", "Difference at ff", "Limit", "Within"],
+        rows)
+
+    lines += [
+        "Tree and hold buffers",
+        "=====================",
+        "",
+    ]
+    insertion = [float(report["insertion"][0]) for report in (ss, ff)]
+    insertion_mean = [float(report["insertion_mean"][0]) for report in (ss, ff)]
+    cfg = [float(report["cfg_offset"][0]) for report in (ss, ff)]
+    skew = [float(report["skew"][1]) for report in (ss, ff)]
+    flops = "{:,}".format(int(ss["skew"][0]))
+    cell_area = float(ss["cell_area"][0])
+    hold_count, hold_area = ss["hold_area"][0], float(ss["hold_area"][1])
+    share = float(ss["hold_share"][0])
+    rows = [
+        ["clk_core insertion delay, latest register (ns)", "%.3f" % insertion[0], "%.3f" % insertion[1],
+         "%.1f" % INSERTION_LIMIT, within(max(insertion), INSERTION_LIMIT)],
+        ["clk_core insertion delay, mean of registers (ns)", "%.3f" % insertion_mean[0], "%.3f" % insertion_mean[1],
+         "", ""],
+        ["clk_cfg mean arrival from the reference (ns)", "%.3f" % cfg[0], "%.3f" % cfg[1], "", ""],
+        ["skew among the %s flip-flops outside the groups (ns)" % flops, "%.3f" % skew[0], "%.3f" % skew[1],
+         "%.1f" % SKEW_LIMIT, within(max(skew), SKEW_LIMIT)],
+        ["hold buffers of standard-cell area (%)", "%.2f" % share, "%.2f" % share,
+         "under %.0f" % HOLD_SHARE_LIMIT, "yes" if share < HOLD_SHARE_LIMIT else "no"],
+    ]
+    lines += list_table("Clock tree figures", [40, 10, 10, 10, 8],
+                        ["Figure", "ss", "ff", "Limit", "Within"], rows)
+    lines += [
+        "The hold buffers are the %s instances that hold repair named hold*, %s um2 of %s um2 "
+        "of standard cells, in which fill, decap, tap and antenna cells are not counted. The skew report's "
+        "verdict was %s at ss and %s at ff."
+        % (hold_count, "{:,.1f}".format(hold_area), "{:,.1f}".format(cell_area), ss["result"], ff["result"]),
+        "",
+    ]
+    for corner in ("ss", "ff"):
+        for failure in reports[corner]["failures"]:
+            lines.append("* Miss at %s: %s" % (corner, failure))
+    if ss["failures"] or ff["failures"]:
+        lines.append("")
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the skew schedule table from the skew report.")
+    parser.add_argument("--ss", required=True, help="skew report at ss")
+    parser.add_argument("--ff", required=True, help="skew report at ff")
+    parser.add_argument("--run", required=True, help="run that built the layout")
+    parser.add_argument("--commit", required=True, help="commit of the layout")
+    parser.add_argument("--output", required=True, help="table to write")
+    arguments = parser.parse_args()
+
+    for name in ("run", "commit"):
+        if not re.match(r"^[\w.-]+$", getattr(arguments, name)):
+            value = getattr(arguments, name)
+            print("skew_schedule_table: ERROR --%s '%s' is not a plain name" % (name, value), file=sys.stderr)
+            return 2
+
+    try:
+        reports = {}
+        for corner in ("ss", "ff"):
+            path = getattr(arguments, corner)
+            print("skew_schedule_table: reading %s at %s" % (path, corner))
+            reports[corner] = parse_report(path, corner)
+            print("skew_schedule_table: %d groups, verdict %s" % (len(reports[corner]["groups"]),
+                                                                  reports[corner]["result"]))
+        text = write_table(reports, arguments.run, arguments.commit)
+    except ReportError as error:
+        print("skew_schedule_table: ERROR %s" % error, file=sys.stderr)
+        return 2
+
+    with open(arguments.output, "w") as stream:
+        stream.write(text)
+    print("skew_schedule_table: wrote %s for run %s at %s" % (arguments.output, arguments.run, arguments.commit))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
