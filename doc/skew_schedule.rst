@@ -1,0 +1,248 @@
+=============================
+Spadebill-SPEC skew schedule
+=============================
+
+This is the clk_core skew schedule of ``spadebill`` as built in run signoff_03, at commit c2949ed. Each group's planned offset, and the reason for it, is given in the specification (Clock tree and skew schedule). The realized offsets are read from the skew schedule report of the final layout at ss and at ff (``make skew-report``), and this file is generated from that report by scripts/skew_schedule_table.py (``make skew-schedule RUN=signoff_03 COMMIT=c2949ed``), so edit the generator or the schedule rather than this file.
+
+Offsets are in ns from the mean clk_core arrival of the flip-flops outside the groups, which was 2.958 ns at ss and 1.123 ns at ff. An arrival is taken midway between the early and late arrival at each clock pin. The parasitics were extracted with the kit's rule files, rules.openrcx.sky130A.max.calibre at ss and rules.openrcx.sky130A.min.calibre at ff.
+
+Groups
+======
+
+The realized offset is the mean over the group's members, with the earliest and latest member in parentheses. The limit of 0.15 ns applies to every member, so the difference given is that of the member furthest from its plan.
+
+.. list-table:: Planned and realized offsets (ns)
+   :header-rows: 1
+   :widths: 10 7 7 16 8 7 16 8 6 7
+
+   * - Group
+     - Members
+     - Plan at ss
+     - Realized at ss
+     - Difference at ss
+     - Plan at ff
+     - Realized at ff
+     - Difference at ff
+     - Limit
+     - Within
+   * - F1w
+     - 1
+     - 0.000
+     - 0.037
+     - 0.037
+     - 0.000
+     - 0.005
+     - 0.005
+     - 0.15
+     - yes
+   * - F2w
+     - 1
+     - 0.000
+     - -0.026
+     - 0.026
+     - 0.000
+     - 0.006
+     - 0.006
+     - 0.15
+     - yes
+   * - F3w
+     - 1
+     - 0.000
+     - 0.021
+     - 0.021
+     - 0.000
+     - -0.013
+     - 0.013
+     - 0.15
+     - yes
+   * - F4w
+     - 1
+     - 0.000
+     - 0.032
+     - 0.032
+     - 0.000
+     - 0.008
+     - 0.008
+     - 0.15
+     - yes
+   * - F1r
+     - 34
+     - 0.000
+     - 0.073 (0.064 to 0.079)
+     - 0.079
+     - 0.000
+     - 0.018 (0.006 to 0.024)
+     - 0.024
+     - 0.15
+     - yes
+   * - F2r
+     - 34
+     - 0.000
+     - 0.010 (-0.017 to 0.033)
+     - 0.033
+     - 0.000
+     - 0.012 (-0.007 to 0.014)
+     - 0.014
+     - 0.15
+     - yes
+   * - F3r
+     - 34
+     - 0.000
+     - 0.069 (0.037 to 0.072)
+     - 0.072
+     - 0.000
+     - 0.013 (0.011 to 0.040)
+     - 0.040
+     - 0.15
+     - yes
+   * - F4r
+     - 34
+     - 0.000
+     - 0.051 (0.049 to 0.054)
+     - 0.054
+     - 0.000
+     - 0.017 (0.012 to 0.019)
+     - 0.019
+     - 0.15
+     - yes
+   * - AE0w
+     - 1
+     - 0.000
+     - 0.001
+     - 0.001
+     - 0.000
+     - -0.094
+     - 0.094
+     - 0.15
+     - yes
+   * - AO0w
+     - 1
+     - 0.000
+     - 0.062
+     - 0.062
+     - 0.000
+     - -0.035
+     - 0.035
+     - 0.15
+     - yes
+   * - AE1w
+     - 1
+     - 0.000
+     - 0.007
+     - 0.007
+     - 0.000
+     - -0.063
+     - 0.063
+     - 0.15
+     - yes
+   * - AO1w
+     - 1
+     - 0.000
+     - -0.024
+     - 0.024
+     - 0.000
+     - -0.076
+     - 0.076
+     - 0.15
+     - yes
+   * - AE0r
+     - 34
+     - 0.000
+     - -0.053 (-0.062 to -0.026)
+     - 0.062
+     - 0.000
+     - -0.105 (-0.109 to -0.096)
+     - 0.109
+     - 0.15
+     - yes
+   * - AO0r
+     - 34
+     - 0.000
+     - -0.014 (-0.044 to -0.002)
+     - 0.044
+     - 0.000
+     - -0.091 (-0.107 to -0.086)
+     - 0.107
+     - 0.15
+     - yes
+   * - AE1r
+     - 34
+     - 0.000
+     - -0.058 (-0.066 to -0.031)
+     - 0.066
+     - 0.000
+     - -0.105 (-0.108 to -0.095)
+     - 0.108
+     - 0.15
+     - yes
+   * - AO1r
+     - 34
+     - 0.000
+     - -0.007 (-0.015 to -0.002)
+     - 0.015
+     - 0.000
+     - -0.081 (-0.085 to -0.079)
+     - 0.085
+     - 0.15
+     - yes
+   * - loop even
+     - 208
+     - 0.000
+     - 0.053 (0.005 to 0.064)
+     - 0.064
+     - 0.000
+     - 0.023 (-0.008 to 0.030)
+     - 0.030
+     - 0.15
+     - yes
+   * - loop odd
+     - 208
+     - 0.000
+     - 0.039 (-0.011 to 0.064)
+     - 0.064
+     - 0.000
+     - 0.012 (0.003 to 0.031)
+     - 0.031
+     - 0.15
+     - yes
+
+Tree and hold buffers
+=====================
+
+.. list-table:: Clock tree figures
+   :header-rows: 1
+   :widths: 40 10 10 10 8
+
+   * - Figure
+     - ss
+     - ff
+     - Limit
+     - Within
+   * - clk_core insertion delay, latest register (ns)
+     - 3.038
+     - 1.154
+     - 3.5
+     - yes
+   * - clk_core insertion delay, mean of registers (ns)
+     - 2.961
+     - 1.123
+     -
+     -
+   * - clk_cfg mean arrival from the reference (ns)
+     - 0.085
+     - -0.021
+     -
+     -
+   * - skew among the 6,867 flip-flops outside the groups (ns)
+     - 0.173
+     - 0.091
+     - 0.6
+     - yes
+   * - hold buffers of standard-cell area (%)
+     - 0.09
+     - 0.09
+     - under 8
+     - yes
+
+The hold buffers are the 81 instances that hold repair named hold*, 430.4 um2 of 474,685.3 um2 of standard cells, in which fill, decap, tap and antenna cells are not counted. The skew report's verdict was PASS at ss and PASS at ff.
+
