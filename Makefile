@@ -205,6 +205,7 @@ help:
 	@echo "make skew-schedule    the skew schedule table in doc/skew_schedule.rst (RUN=name COMMIT=hash)"
 	@echo "make skew-schedule-case  show the table's generator refusing bad reports"
 	@echo "make signoff          the block from the RTL to GDS, its own checks and the whole sign-off"
+	@echo "make handoff          hand-off views of the routed block in $(BUILD)/handoff"
 	@echo "make tool-versions    versions of the tools"
 	@echo "make clean            remove the build folders"
 
