@@ -206,6 +206,7 @@ help:
 	@echo "make skew-schedule-case  show the table's generator refusing bad reports"
 	@echo "make signoff          the block from the RTL to GDS, its own checks and the whole sign-off"
 	@echo "make handoff          hand-off views of the routed block in $(BUILD)/handoff"
+	@echo "make handoff-check    read the hand-off views back and time the models against the flat block"
 	@echo "make tool-versions    versions of the tools"
 	@echo "make clean            remove the build folders"
 
