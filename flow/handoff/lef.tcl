@@ -36,8 +36,52 @@ foreach bterm [$block getBTerms] {
     dict set figures [$bterm getName] [list $gate $diffusion $layer]
 }
 
-# Rewrite the pins with those figures, and drop met5 from the obstructions
-# because its only shapes are the supply straps, which stand as pins
+# Block met5 between the supply straps, where the fill lies, and leave the
+# straps, which stand as pins, and the margins beyond their ends open, since
+# the chip grid joins the straps there
+set straps {}
+set strap_left ""
+set strap_right ""
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "met5"} {
+                continue
+            }
+            lappend straps [list [$box yMin] [$box yMax]]
+            if {$strap_left eq "" || [$box xMin] < $strap_left} {
+                set strap_left [$box xMin]
+            }
+            if {$strap_right eq "" || [$box xMax] > $strap_right} {
+                set strap_right [$box xMax]
+            }
+        }
+    }
+}
+if {![llength $straps]} {
+    puts "handoff: ERROR, no met5 supply straps found"
+    exit 1
+}
+set units [[$block getTech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set met5_gaps {}
+set bottom [$die yMin]
+foreach strap [lsort -integer -index 0 $straps] {
+    lassign $strap low high
+    if {$low > $bottom} {
+        lappend met5_gaps [list $bottom $low]
+    }
+    set bottom [expr {max($bottom, $high)}]
+}
+if {$bottom < [$die yMax]} {
+    lappend met5_gaps [list $bottom [$die yMax]]
+}
+puts "handoff: [llength $straps] met5 straps, [llength $met5_gaps] met5 obstructions between them"
+
+# Rewrite the pins with those figures, and the met5 obstructions
 set input [open $raw]
 set lines [split [string trimright [read $input] \n] \n]
 close $input
@@ -82,6 +126,14 @@ foreach line $lines {
         }
     } elseif {$keyword eq "OBS"} {
         set in_obstruction 1
+        puts $output $line
+        puts $output "    LAYER met5 ;"
+        foreach gap $met5_gaps {
+            lassign $gap low high
+            puts $output [format "      RECT %.3f %.3f %.3f %.3f ;" [expr {double($strap_left) / $units}] \
+                [expr {double($low) / $units}] [expr {double($strap_right) / $units}] [expr {double($high) / $units}]]
+        }
+        continue
     } elseif {$in_obstruction && $keyword eq "LAYER"} {
         set skip_layer [expr {[lindex $words 1] eq "met5"}]
         if {$skip_layer} {
