@@ -207,11 +207,44 @@ help:
 	@echo "make signoff          the block from the RTL to GDS, its own checks and the whole sign-off"
 	@echo "make handoff          hand-off views of the routed block in $(BUILD)/handoff"
 	@echo "make handoff-check    read the hand-off views back and time the models against the flat block"
+	@echo "make handoff-check-case  show the read-back refusing bad views"
+	@echo "make timing-figures   worst slack by clock, crossing and interface at ss and ff"
 	@echo "make tool-versions    versions of the tools"
 	@echo "make clean            remove the build folders"
 
 clean:
 	rm -rf $(CLEAN_DIRS)
+
+# ---------------------------------------------------------------- Timing figures
+
+# Worst slack of the block, each clock, the clk_core and clk_cfg crossings and
+# each interface, in each mode at ss and ff, one corner a session, on the
+# parasitics that sign-off extracted
+FIGURES_DIR = $(BUILD)/figures
+FIGURES_SPEF_DIR ?= $(BUILD)/signoff/$(TOP)/parasitics
+FIGURES_RUNS = func_ss_100C_1v60 func_ff_n40C_1v95 shift_ss_100C_1v60 shift_ff_n40C_1v95
+FINAL_DEF = $(ROUTE_RESULTS)/6_final.def
+
+# One session for each mode and corner; make -j runs them side by side
+$(FIGURES_DIR)/%.tsv: FORCE
+	@mkdir -p $(FIGURES_DIR)
+	@rm -f $@
+	@mode=$(word 1,$(subst _, ,$*)); corner=$(patsubst $(word 1,$(subst _, ,$*))_%,%,$*); \
+	echo "timing-figures: $$mode at $$corner"; \
+	FIGURES_MODE=$$mode FIGURES_CORNER=$$corner FIGURES_DEF=$(abspath $(FINAL_DEF)) FIGURES_LEFS="$(ROUTE_DEF_LEFS)" \
+	FIGURES_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib $(foreach macro,$(SRAM_MACROS),$(abspath $(VIEWS_DIR))/$(macro)_$$corner.lib)" \
+	FIGURES_SPEF=$(abspath $(FIGURES_SPEF_DIR))/$$corner.spef FIGURES_SDC=$(abspath constraints)/$(TOP)_$$mode.sdc \
+	FIGURES_OUT=$(abspath $@) \
+	$(ROUTE_VIEWER) -exit -no_init -no_splash -threads 1 scripts/timing_figures.tcl > $(FIGURES_DIR)/$*.log 2>&1 \
+	    || { tail -20 $(FIGURES_DIR)/$*.log; exit 1; }
+	@grep -q '^timing_figures: wrote' $(FIGURES_DIR)/$*.log
+	@grep -E '^(timing_figures|  )' $(FIGURES_DIR)/$*.log
+
+.PHONY: timing-figures
+timing-figures: $(foreach run,$(FIGURES_RUNS),$(FIGURES_DIR)/$(run).tsv)
+	head -1 $(FIGURES_DIR)/func_ss_100C_1v60.tsv > $(FIGURES_DIR)/timing.tsv
+	for run in $(FIGURES_RUNS); do tail -n +2 $(FIGURES_DIR)/$$run.tsv >> $(FIGURES_DIR)/timing.tsv; done
+	@echo "timing-figures: $(FIGURES_DIR)/timing.tsv"
 
 # ---------------------------------------------------------------- Scan and reset simulations
 
