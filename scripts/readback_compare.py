@@ -73,6 +73,8 @@ def check_log(path, session):
         else:
             match = re.match(r"((Warning|Error)( \d+)?|\[(WARNING|ERROR) [A-Z]+-\d+\])", line)
             if match:
+                # Name the views by file, so that runs on copies elsewhere compare
+                line = line.replace(f"{handoff}/", "").replace(f"{arguments.handoff}/", "")
                 messages.setdefault(match.group(1), []).append(line.strip())
     for code, lines in messages.items():
         fail(f"{session}: {len(lines)} x {code}, first: {lines[0]}")
