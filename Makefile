@@ -208,7 +208,6 @@ help:
 	@echo "make handoff          hand-off views of the routed block in $(BUILD)/handoff"
 	@echo "make handoff-check    read the hand-off views back and time the models against the flat block"
 	@echo "make handoff-check-case  show the read-back refusing bad views"
-	@echo "make handoff-check-case  show the read-back refusing bad views"
 	@echo "make timing-figures   worst slack by clock, crossing and interface at ss and ff"
 	@echo "make tool-versions    versions of the tools"
 	@echo "make clean            remove the build folders"
