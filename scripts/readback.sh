@@ -17,6 +17,8 @@ FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 STA=${READBACK_STA:-sta}
 OPENROAD=${READBACK_OPENROAD:-openroad}
 CELL_LIBS=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_LIBS=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib
+SRAM_MACROS="sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8"
 PLATFORM_LEFS=$FLOW_HOME/platforms/sky130hd/lef
 started=$(date +%s)
 
@@ -61,14 +63,23 @@ session() {
         "$OPENROAD -exit -no_init -threads 1 $SCRIPTS/readback_layout.tcl > $WORK/layout.log 2>&1;" \
         "echo \$? > $WORK/layout.status; grep -h '^readback:' $WORK/layout.log | tail -n 1"
 
-    # Flat runs, one corner a session, with the kit's cells and the SRAM views
-    for corner in ss_100C_1v60 ff_n40C_1v95; do
+    # Flat runs, one corner a session, with the kit's cells and the SRAM views.
+    # The SRAMs have typical Liberty alone, so the kit's serves at tt.
+    for corner in ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80; do
         case $corner in
             ss_*) spef=spadebill_max.spef ;;
             ff_*) spef=spadebill_min.spef ;;
+            tt_*) spef=spadebill_nom.spef ;;
         esac
-        libs="$CELL_LIBS/sky130_fd_sc_hd__$corner.lib $(ls $VIEWS/*_$corner.lib | grep -v _flow.lib | tr '\n' ' ')"
-        for mode in func shift; do
+        if [ $corner = tt_025C_1v80 ]; then
+            sram_libs=$(for macro in $SRAM_MACROS; do echo -n "$SRAM_LIBS/${macro}_TT_1p8V_25C.lib "; done)
+            modes=func
+        else
+            sram_libs=$(ls $VIEWS/*_$corner.lib | grep -v _flow.lib | tr '\n' ' ')
+            modes="func shift"
+        fi
+        libs="$CELL_LIBS/sky130_fd_sc_hd__$corner.lib $sram_libs"
+        for mode in $modes; do
             session flat_${mode}_$corner READBACK_ROLE=flat "READBACK_LIBS=\"$libs\"" \
                 READBACK_NETLIST=$HANDOFF/spadebill.v READBACK_SPEF=$HANDOFF/$spef \
                 READBACK_SDC=$HANDOFF/spadebill_$mode.sdc
@@ -77,16 +88,12 @@ session() {
 } > "$WORK/flat_sessions.sh"
 
 # Model runs, the corner's model alone, with the reference pins' latencies
-# from the flat run; the typical model is only loaded and listed
-{
-    for model in func_ss_100C_1v60 func_ff_n40C_1v95 shift_ss_100C_1v60 shift_ff_n40C_1v95; do
-        session model_$model READBACK_ROLE=model READBACK_LIBS=$HANDOFF/spadebill_$model.lib \
-            READBACK_NETLIST=$HANDOFF/spadebill.v READBACK_SDC=$HANDOFF/spadebill_${model%%_*}.sdc \
-            READBACK_LATENCY=$WORK/flat_$model.txt
-    done
-    session model_func_tt_025C_1v80 READBACK_ROLE=model READBACK_LIBS=$HANDOFF/spadebill_func_tt_025C_1v80.lib \
-        READBACK_NETLIST=$HANDOFF/spadebill.v
-} > "$WORK/model_sessions.sh"
+# from the flat run
+for model in func_ss_100C_1v60 func_tt_025C_1v80 func_ff_n40C_1v95 shift_ss_100C_1v60 shift_ff_n40C_1v95; do
+    session model_$model READBACK_ROLE=model READBACK_LIBS=$HANDOFF/spadebill_$model.lib \
+        READBACK_NETLIST=$HANDOFF/spadebill.v READBACK_SDC=$HANDOFF/spadebill_${model%%_*}.sdc \
+        READBACK_LATENCY=$WORK/flat_$model.txt
+done > "$WORK/model_sessions.sh"
 
 echo "readback: running $(cat "$WORK"/*_sessions.sh | wc -l) sessions, $THREADS at a time, logs in $WORK"
 for phase in flat model; do

@@ -2,6 +2,7 @@
 # Hand-off read-back verdict
 
 import argparse
+import hashlib
 import math
 import re
 import sys
@@ -23,7 +24,7 @@ CORNERS = {
 }
 MODELS = [("func", "ss_100C_1v60"), ("func", "tt_025C_1v80"), ("func", "ff_n40C_1v95"),
           ("shift", "ss_100C_1v60"), ("shift", "ff_n40C_1v95")]
-COMPARED = [("func", "ss_100C_1v60"), ("func", "ff_n40C_1v95"),
+COMPARED = [("func", "ss_100C_1v60"), ("func", "tt_025C_1v80"), ("func", "ff_n40C_1v95"),
             ("shift", "ss_100C_1v60"), ("shift", "ff_n40C_1v95")]
 
 # Instances that the kit's Liberty has no model for and that have no signal
@@ -96,6 +97,28 @@ def parse_arguments():
 arguments = parse_arguments()
 work = arguments.work
 handoff = arguments.handoff
+
+# Each file must match its manifest entry
+manifest = {}
+for line in (handoff / "MANIFEST.tsv").read_text().splitlines()[1:]:
+    fields = line.split("\t")
+    if len(fields) >= 3:
+        manifest[fields[0]] = fields
+    elif line.strip():
+        fail(f"MANIFEST.tsv line not understood: {line}")
+checked = 0
+for path, fields in manifest.items():
+    file = handoff / path
+    if not file.is_file():
+        continue
+    digest = hashlib.sha256()
+    with open(file, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    if str(file.stat().st_size) != fields[1] or digest.hexdigest() != fields[2]:
+        fail(f"{path} differs from its size or sha256 in MANIFEST.tsv")
+    checked += 1
+note(f"{checked} files checked against MANIFEST.tsv")
 
 # Step 1: every view loaded
 print("readback: step 1, loading")
@@ -178,6 +201,36 @@ else:
     note(f"netlist module header: {len(reference)} ports, bus bits expanded")
 
 sources = {}
+
+# The netlist with supplies must have the same ports, and the abstract's supplies
+pg_ports = {}
+with open(handoff / "spadebill_pg.v", errors="replace") as stream:
+    inside = False
+    for line in stream:
+        if re.match(r"\s*module\s+spadebill\b", line):
+            inside = True
+            continue
+        match = re.match(r"\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;", line)
+        if inside and match:
+            direction, msb, lsb, name = match.groups()
+            if msb is None:
+                pg_ports[name] = direction
+            else:
+                step = -1 if int(msb) >= int(lsb) else 1
+                for bit in range(int(msb), int(lsb) + step, step):
+                    pg_ports[f"{name}[{bit}]"] = direction
+        elif inside and re.match(r"\s*(endmodule|sky130_)", line):
+            break
+if layout:
+    lef_supplies = {name for name, _, use, _ in layout.get("lef", []) if use in ("power", "ground")}
+    pg_supplies = set(pg_ports) - set(reference)
+    if pg_supplies != lef_supplies:
+        fail(f"spadebill_pg.v adds ports {' '.join(sorted(pg_supplies))}, the LEF has supplies {' '.join(sorted(lef_supplies))}")
+    else:
+        note(f"spadebill_pg.v adds the LEF's supplies {' '.join(sorted(pg_supplies))}")
+sources["spadebill_pg.v header"] = {name: direction for name, direction in pg_ports.items()
+                                    if name in reference or name not in pg_supplies} if layout else pg_ports
+
 if layout:
     lef_ports = {}
     for name, direction, use, shapes in layout.get("lef", []):
@@ -256,10 +309,10 @@ for mode, corner in COMPARED:
                 continue
             timed = True
             difference = model_slack - flat_slack
-            # A reset port bounded by set_max_delay -ignore_clock_latency: the
-            # model's recovery arc has the clock latency folded in, which the
-            # exception removes in the flat run, so it is listed but not held
-            # to the tolerance.
+            # A port bounded by set_max_delay -ignore_clock_latency (the
+            # resets): the model's recovery arc has the clock latency folded
+            # in, which the exception removes in the flat run, so it is listed
+            # but not held to the tolerance.
             bounded = flat_class == "max_delay" and check == "setup"
             worst_rows.append((abs(difference), session, name, check, flat_slack, model_slack, difference, bounded))
             if not bounded and abs(difference) > TOLERANCE:
@@ -283,7 +336,7 @@ for session in [f"{mode} {corner}" for mode, corner in COMPARED]:
     rows = sorted((row for row in worst_rows if row[1] == session and not row[7]), reverse=True)
     for _, _, name, check, flat_slack, model_slack, difference, _ in rows[:3]:
         print(f"  {session:22} {name:18} {check:6} {flat_slack:9.3f} {model_slack:9.3f} {difference:+8.3f}")
-print("readback: reset ports under set_max_delay -ignore_clock_latency, not held to the tolerance")
+print("readback: ports whose worst setup path ends at a set_max_delay bound, not held to the tolerance")
 for row in sorted((row for row in worst_rows if row[7]), key=lambda row: (row[1], row[2])):
     _, session, name, check, flat_slack, model_slack, difference, _ = row
     print(f"  {session:22} {name:18} {check:6} {flat_slack:9.3f} {model_slack:9.3f} {difference:+8.3f}")
@@ -308,8 +361,8 @@ for mode, corner in COMPARED:
 
 # Step 4: the typical model
 print("readback: step 4, typical model")
-note("spadebill_func_tt_025C_1v80.lib loaded and its ports were compared in step 2; "
-     "its timing is not compared with flat timing")
+note("spadebill_func_tt_025C_1v80.lib loaded, its ports agree or are listed above, "
+     "and its timing was held to flat func timing at tt with the kit's typical SRAM views")
 
 if failures:
     print(f"readback: FAIL, {len(failures)} problems")
