@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and who had only the requirements and the plan. Each finding below came with a failing case, and the plan was changed as stated. Findings N1 to N6 came from a second reading of the plan and the requirements, after the specification was written. The last column names the test run (``+test=NAME`` of the top-level testbench) or the flow run that covers the finding.
+Each finding below is a fault found in the plan before design work, with a failing case, and the plan was changed as stated. Findings N1 to N6 came from a second reading of the plan and the requirements, after the specification was written. Findings D1 and D2 are weaknesses of the built design that remain open. The last column names the test run (``+test=NAME`` of the top-level testbench) or the flow run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -103,3 +103,13 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - moderate
      - The strobe is registered with the samples and tags the frame whose first sample arrives with or after it. The tag travels with the spectrum to the accumulator.
      - ``strobe`` (power step at the strobe)
+   * - D1
+     - A readout reset comes within about three clk_core cycles after the receiver has taken the last word of a frame. The write side still sees the frame as outstanding through the pointer synchronizer, so ``LOST_COUNT`` advances and ``IRQ_STATUS.LOST`` is set for a frame that was delivered whole.
+     - minor
+     - None after RTL freeze. The count errs only towards loss, the frame on the stream is complete and ends with ``rd_last``, and the specification (Dump and frame) states the window. A host that needs an exact count can tell from the SEQUENCE field of the headers that it received whether a frame was missed.
+     - not covered: no test places a readout reset inside the window, and the testbench accepts either count there
+   * - D2
+     - The register ``u_doppler.product_valid`` with its reset removed (mutant 99 of sign-off's control mutants in run signoff_03) survives every test.
+     - none
+     - No test can kill it, so the design is left as it is. Without its reset the register is a plain flip-flop loaded from ``bin_valid`` on every clk_core edge. ``bin_valid`` is held at 0 while the core reset is asserted, and the core reset is released only through its two-flop synchronizer on clk_core, so the register takes 0 from ``bin_valid`` on at least two clk_core edges before the release and holds 0 at the release, as with its reset. In test mode the synchronized resets are held released, and scan loads the register like every other flip-flop. From the first edge on, both forms follow ``bin_valid`` alike.
+     - argument here; sign-off mutants (survivor listed)
