@@ -278,6 +278,7 @@ for mode, corner in COMPARED:
         fail(f"{session}: no slack table")
         continue
     counts = {"compared": 0, "no path": 0, "clock": 0, "constant": 0, "max_delay": 0}
+    untimed = []
     beyond = []
     for name in sorted(flat_rows):
         if name not in model_rows:
@@ -289,15 +290,18 @@ for mode, corner in COMPARED:
         if {flat_class, model_class} == {"unused", "data"}:
             if {flat_setup, flat_hold, model_setup, model_hold} == {"INF"}:
                 counts["no path"] += 1
+                untimed.append(name)
                 continue
         if flat_class != model_class:
             fail(f"{session}: port {name} is {flat_class} in the flat run, {model_class} in the model run")
             continue
         if flat_class == "unused":
             counts["no path"] += 1
+            untimed.append(name)
             continue
         if flat_class in ("clock", "constant"):
             counts[flat_class] += 1
+            untimed.append(f"{name} ({flat_class})")
             continue
         timed = False
         for check, flat_text, model_text in (("setup", flat_setup, model_setup), ("hold", flat_hold, model_hold)):
@@ -324,11 +328,13 @@ for mode, corner in COMPARED:
             counts["compared"] += 1
         else:
             counts["no path"] += 1
+            untimed.append(name)
     for _, message in sorted(beyond, reverse=True)[:10]:
         fail(message)
     if len(beyond) > 10:
         fail(f"{session}: {len(beyond) - 10} more port checks beyond the tolerance")
     note(f"{session}: " + ", ".join(f"{count} {kind}" for kind, count in counts.items()))
+    note(f"{session}: untimed in both runs: {' '.join(untimed)}")
 
 print("readback: worst differences, model minus flat (ns)")
 print(f"  {'mode corner':22} {'port':18} {'check':6} {'flat':>9} {'model':>9} {'diff':>8}")
