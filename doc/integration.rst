@@ -1,0 +1,378 @@
+================================
+Spadebill-SPEC integration notes
+================================
+
+``spadebill`` is one zoom spectrometer core, a flat hard block of 2,867.18 x 1,800.64 um on the sky130 high-density library with eight SRAM macros inside. The back-end chip carries four copies, one for each polarization and sub-band. Each copy takes its samples at the west edge from the digital downconverter beside it, sends its frames from the east edge to the packetizer, and is programmed over AXI4-Lite at the north edge. What the ports and registers do is given in the Spadebill-SPEC interface, and how the core works in the Spadebill-SPEC specification. These notes cover what you need to place, power, clock, reset and time the block on the chip.
+
+Unless a figure names another run, the figures here come from run signoff_03, a rebuild from a clean checkout of commit c2949ed that gave SIGNOFF PASS in both modes at all three corners. Its layout is the same as that of runs route_06 and signoff_02. Slacks by clock and interface were read on that layout with sign-off's extracted parasitics (``make timing-figures``).
+
+Abstract and keep-outs
+======================
+
+The block is a rectangle with its origin at the lower left corner. Signals route inside it on met1 to met4, and met5 carries only its supply straps and metal fill. The abstract (spadebill.lef) obstructs li1 and met1 to met4 over the whole die. On met5 the straps are the VDD and VSS pins, and the gaps between them, where the fill lies, are obstructed from x = 10.12 to 2,857.06 um. Only the two margins of 10.12 um beyond the strap ends, at the west and east edges, are open on met5, so that the chip grid can reach the straps there. No chip wire can cross the block.
+
+The signal pins sit on the die edge. West and east pins are met3 rectangles of 0.80 x 0.30 um, and north pins are met2 rectangles of 0.14 x 0.48 um. The block was built and checked in orientation R0 only. The south edge has no pins.
+
+Pins
+====
+
+The pins of each interface lie together on one stretch of edge, placed by the flow's pin placer within that stretch, so the bits of a bus are not in index order. Positions below are pin centres in um from the block origin. Read the exact order and position of each pin from the abstract or the DEF.
+
+.. list-table:: Pins by edge and group
+   :header-rows: 1
+   :widths: 8 22 8 10 18 34
+
+   * - Edge
+     - Group
+     - Layer
+     - Pins
+     - Span along the edge
+     - Order
+   * - West
+     - Sample port and core reset: ``rst_core_n``, ``smp_i[7:0]``, ``smp_q[7:0]``, ``smp_valid``
+     - met3
+     - 18
+     - y = 907.46 to 930.58
+     - From south: ``rst_core_n``, ``smp_i[0]`` to ``smp_i[7]``, ``smp_q[0]`` to ``smp_q[7]``, ``smp_valid``, at a pitch of 1.36 um
+   * - West
+     - Scan: ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``scan_clk``, ``test_mode``
+     - met3
+     - 19
+     - y = 506.26 to 906.10
+     - From south: ``scan_out[1,4,5,6]`` and ``scan_in[7:3]`` (506.26 to 517.14), ``test_mode`` (655.86), ``scan_clk`` (674.90), ``scan_in[1,0,2]`` (850.34 to 853.06), ``scan_en`` (870.74), ``scan_out[0,2,3,7]`` (902.02 to 906.10)
+   * - North
+     - Control channel: ``clk_core``, ``clk_cfg``, ``rst_cfg_n``, ``integ_strobe``, ``irq`` and the 106 ``axil_*`` pins
+     - met2
+     - 111
+     - x = 1,249.59 to 1,382.99
+     - From west: ``axil_awaddr[1:0]`` and ``axil_araddr[1:0]`` (1,249.59 to 1,252.35), then from 1,285.47 ``rst_cfg_n``, ``irq``, ``integ_strobe``, ``clk_core``, ``clk_cfg``, and the write data, read data, write response, write address and read address channels in that order, at a pitch of 0.92 um
+   * - East
+     - Readout: ``clk_rd``, ``rst_rd_n``, ``rd_ready``, ``rd_valid``, ``rd_last``, ``rd_abort``, ``rd_data[31:0]``
+     - met3
+     - 38
+     - y = 670.82 to 895.22
+     - From south: ``rst_rd_n`` (670.82), ``clk_rd`` (676.26), ``rd_ready`` (785.06), ``rd_valid`` (789.14), then ``rd_data``, ``rd_last`` and ``rd_abort`` mixed up to 895.22
+   * - West and east
+     - Supplies ``VDD`` and ``VSS``
+     - met5
+     - 65 straps each
+     - y = 24.48 to 1,778.88
+     - See Power
+
+Power
+=====
+
+The block has one supply pair, VDD and VSS at 1.8 V, shared by the standard cells and the macros. Its grid has met1 rails, met4 straps upright over the cell areas, and met5 straps across the whole core, which are the block's supply pins. There are 65 VDD and 65 VSS straps, each 1.6 um wide, running east-west from x = 10.12 to x = 2,857.06 um (the core edges). VSS straps are centred at y = 24.48 um and every 27.2 um above, up to 1,765.28 um, and VDD straps at y = 38.08 um and every 27.2 um above, up to 1,778.88 um.
+
+Join the chip grid to both ends of every strap, at the west and east core edges, on met5 in the margins that the abstract leaves open. Sign-off judged the static IR drop with ideal sources at exactly these 130 points for each net, so a chip grid that feeds fewer strap ends raises the block's own drop above the figure below.
+
+.. list-table:: Power and IR drop
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Power of the sustained workload at tt, one copy
+     - 157.5 mW (estimate), of which the macros take 80.4 mW and the clock 18.0 mW
+     - signoff_03
+   * - Current in each rail, one copy
+     - 87.5 mA (estimate)
+     - signoff_03
+   * - Static IR drop inside the block
+     - VDD 7.38 mV (0.41%), VSS 7.33 mV (0.41%), worst near the core centre (estimate)
+     - signoff_03
+   * - Limit of the whole path from the chip's supply to a cell, per rail
+     - 54 mV (3% of 1.8 V)
+     - specification
+   * - Left for the chip grid up to the strap ends, per rail
+     - about 46.6 mV (2.6%)
+     - signoff_03
+
+The drops of the chip grid and of the block add, so the chip grid must keep its own drop at every strap end within what is left. The power and drop are estimates, because the SRAMs' power comes from their typical model and the 6 mW that the specification assumes for each active macro. The workload's activity comes from a simulation without cell delays, so glitch power is left out.
+
+Clocks
+======
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 10 10 36 22 22
+
+   * - Clock
+     - Period
+     - What you must provide
+     - Insertion at ss, latest register (mean)
+     - Insertion at ff, latest register (mean)
+   * - ``clk_core``
+     - 11.111 ns
+     - 90 MHz from the chip PLL. The sample port and ``integ_strobe`` are synchronous to it.
+     - 3.038 ns (2.961 ns)
+     - 1.154 ns (1.123 ns)
+   * - ``clk_cfg``
+     - 22.222 ns
+     - ``clk_core`` divided by 2 in the chip clock unit, with its rising edges aligned to those of ``clk_core`` at the block's pins within 0.17 ns (below).
+     - mean 0.085 ns after that of ``clk_core``
+     - mean 0.021 ns before that of ``clk_core``
+   * - ``clk_rd``
+     - 16.0 ns
+     - 62.5 MHz from the packetizer, asynchronous to both.
+     - mean 2.196 ns
+     - mean 0.793 ns
+   * - ``scan_clk``
+     - 40.0 ns
+     - 25 MHz, scan shift only. It is not used while ``test_mode`` is low.
+     - mean 4.399 ns in shift mode
+     - mean 1.693 ns in shift mode
+
+The insertion delay of ``clk_core`` is measured from the pin to the register clock pins, midway between the early and late arrival, on the final layout with extracted parasitics (Spadebill-SPEC skew schedule). The clk_cfg figures are its mean arrival against that of the clk_core flip-flops outside the scheduled groups, and the clk_rd and scan_clk figures are the mean arrivals that sign-off measured. Balance the downconverter's tree so that its registers that feed the sample port are clocked near the block's mean register arrival, 2.961 ns after the pin at ss and 1.123 ns at ff. The block's limit is 3.5 ns at every corner.
+
+``clk_cfg`` and ``clk_core`` are timed together inside the block, with no synchronizer between them, and the block's constraints take their edges as aligned at the pins. Any offset between the two pins comes straight off the slack of those crossings, and hold at ff binds it. clk_cfg can arrive up to 0.174 ns after clk_core (the hold slack from clk_core to clk_cfg) or up to 0.170 ns before it (the hold slack from clk_cfg to clk_core). These slacks already include the constraints' hold uncertainty of 0.05 ns. Keep the rising edges of the two clocks within 0.17 ns of each other at the pins of every copy, at every corner.
+
+.. list-table:: clk_core and clk_cfg crossings, worst slack (ns)
+   :header-rows: 1
+
+   * - Direction
+     - Setup at ss
+     - Hold at ss
+     - Setup at ff
+     - Hold at ff
+   * - clk_core to clk_cfg
+     - +2.819
+     - +0.550
+     - +4.409
+     - +0.174
+   * - clk_cfg to clk_core
+     - +1.069
+     - +0.889
+     - +7.730
+     - +0.170
+
+Port budgets
+============
+
+Every port delay counts from the mean clock arrival at the block's registers, not from the clock pin. An input delay of 4.4 ns therefore means that the data must be at the pin 4.4 ns after the clock reaches the block's registers, and a minimum delay of 0 means that it must not change before then. The timing models and the self-contained constraints of the hand-off resolve this to a reference register, so your chip timing sees it as ordinary arcs from the clock pin.
+
+.. list-table:: Port budgets, as the block's constraints assume them
+   :header-rows: 1
+   :widths: 18 28 10 14 16 14
+
+   * - Interface
+     - Ports
+     - Clock
+     - Outside delay, max and min
+     - Driver and load assumed
+     - Worst slack, setup at ss and hold at ff (ns)
+   * - Sample and strobe
+     - ``smp_valid``, ``smp_i``, ``smp_q``, ``integ_strobe`` (in)
+     - clk_core
+     - 4.4 ns, 0 ns
+     - sky130_fd_sc_hd__buf_4 driver
+     - +3.754, +0.133
+   * - AXI4-Lite, inputs
+     - ``axil_*`` inputs
+     - clk_cfg
+     - 10 ns, 0 ns
+     - buf_4 driver
+     - +6.413, +0.135
+   * - AXI4-Lite, outputs
+     - ``axil_*`` outputs, ``irq``
+     - clk_cfg
+     - 10 ns, 0 ns
+     - 10 fF load
+     - +9.732, +0.263
+   * - Readout, input
+     - ``rd_ready``
+     - clk_rd
+     - 7 ns, 0 ns
+     - buf_4 driver
+     - +5.612, +0.185
+   * - Readout, outputs
+     - ``rd_data``, ``rd_last``, ``rd_abort``, ``rd_valid``
+     - clk_rd
+     - 8 ns, 0 ns
+     - 20 fF load
+     - +6.130, +0.276
+   * - Resets
+     - ``rst_core_n``, ``rst_cfg_n``, ``rst_rd_n``
+     - none
+     - at most 11.111 ns from the pin to any register, no removal check
+     - buf_4 driver
+     - +5.319, no hold check
+   * - Scan, shift mode
+     - every input but the resets, every output
+     - scan_clk
+     - 10 ns, 0 ns
+     - buf_4 driver, 10 fF load (20 fF on the readout outputs)
+     - at least +24.150, +0.076 (``smp_q[0]``)
+
+Every input is driven by a sky130_fd_sc_hd__buf_4 in the block's constraints, every output drives 10 fF, and the readout outputs drive 20 fF because the packetizer is across the die. A chip wire that loads an output more, or an input driver weaker than buf_4, takes from the slack given here. In functional mode ``scan_in`` and ``scan_out`` carry nothing. ``scan_in`` is timed like the sample port on clk_core so that no path is left unconstrained (+3.906 ns and +0.148 ns), and ``scan_out`` is held at 0 by ``scan_en``. The readout outputs come straight from registers, and the sample inputs are registered near the west edge.
+
+Resets
+======
+
+The three resets are active low. Each is asserted asynchronously and released through a two-flop reset synchronizer in its own domain, so its clock must run for the release to take effect. The pointers of the readout FIFO are reset by both ``rst_core_n`` and ``rst_rd_n`` and released in both domains, so clk_core and clk_rd must both run while either of these resets ends.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 12 10 40 38
+
+   * - Reset
+     - Domain
+     - Effect of this reset alone
+     - First access after it
+   * - ``rst_cfg_n``
+     - clk_cfg
+     - Registers return to their defaults, and the three AXI ready outputs, ``axil_bvalid`` and ``axil_rvalid`` stay low. The core keeps running with its active settings.
+     - An AXI request presented once the synchronizer has released (two clk_cfg edges after the pin rises) is accepted as usual.
+   * - ``rst_rd_n``
+     - clk_rd
+     - ``rd_valid`` is low. An outstanding frame is lost and counted in ``LOST_COUNT``, and the dump in progress still zeroes its buffer.
+     - The first word presented is an abort word (``rd_last`` and ``rd_abort`` high, data 0), which ``rd_ready`` takes as usual.
+   * - ``rst_core_n``
+     - clk_core
+     - The data path restarts, samples are dropped, and both accumulator buffers are cleared by a sweep of 512 cycles, which ends before spectrum 0 reaches them. An open frame is closed with an abort word after the word presented has been taken. AXI goes on.
+     - The first sample with ``smp_valid`` high after the synchronizer has released is sample 0. In the testbench that is the third clk_core edge after the pin rises.
+
+At power-up, assert all three resets with all four clocks running, and hold them for at least 20 clk_core cycles. Then release ``rst_rd_n`` and ``rst_cfg_n``, program the registers over AXI4-Lite, and release ``rst_core_n`` last, so that the first integration starts with the settings that you wrote. This is the order that the testbench uses. ``STATUS`` bits 2 and 3 read 1 while the core and the readout domain are in reset. Any reset can later be asserted alone, in mid-traffic, with the effects above, which the testbench covers for each reset.
+
+Keep ``test_mode`` and ``scan_en`` low in normal operation. While ``test_mode`` is high, every synchronized reset is held released and scan_clk clocks every register.
+
+Throughput
+==========
+
+The core takes one sample per clk_core cycle and never pushes back. The sustained workload of the testbench measured 90.001 MS/s over at least eight integrations with their dumps, in the bench of run signoff_03 (the same figure as signoff_02). A frame of 1,025 words takes 16.4 us at one word per clk_rd cycle, and it must be read out before the next integration ends, or that integration's boundary is skipped and counted as an overrun. With the shortest integration of two spectra (22.8 us), the packetizer can therefore hold ``rd_ready`` low for only about 6 us of each frame.
+
+Timing at sign-off
+==================
+
+.. list-table:: Worst slack by clock (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Setup at ss
+     - Hold at ss
+     - Setup at ff
+     - Hold at ff
+   * - func
+     - clk_core
+     - +0.888
+     - +0.515
+     - +4.499
+     - +0.119
+   * - func
+     - clk_cfg
+     - +2.819
+     - +0.537
+     - +4.409
+     - +0.135
+   * - func
+     - clk_rd
+     - +5.319
+     - +0.502
+     - +7.152
+     - +0.147
+   * - shift
+     - scan_clk
+     - +5.319
+     - +0.353
+     - +9.078
+     - +0.076
+
+Setup here includes the recovery and maximum-delay checks, and hold includes removal. The worst setup path of the block runs inside the coarse FFT's twiddle multiplier, and the worst hold path from ``smp_q[0]`` into the filter bank in shift mode. At tt sign-off gave +3.914 ns of setup and +0.233 ns of hold in functional mode, and +8.001 ns and +0.146 ns in shift mode.
+
+Scan
+====
+
+The block is full scan with mux-D flip-flops in eight chains, chain i from ``scan_in[i]`` to ``scan_out[i]``. Shift mode is ``test_mode`` = 1 and ``scan_en`` = 1, with scan_clk at 25 MHz on every register. A negative-level lockup latch (sky130_fd_sc_hd__dlxtn_1) sits where a chain passes from one clock tree to another. A lockup latch holds a bit for half a cycle and adds no stage, so a chain shifts in as many cycles as it has flip-flops. Macros are not in the chains. The chains were flushed in simulation of the final netlist, 2,907 bits through each chain.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chain
+     - Flip-flops
+     - Lockup latches
+     - Trees passed, in shift order
+   * - 0
+     - 953
+     - 4
+     - clk_core, clk_cfg, clk_core, clk_rd, clk_core
+   * - 1
+     - 952
+     - 4
+     - clk_core, clk_rd, clk_core, clk_cfg, clk_core
+   * - 2
+     - 953
+     - 2
+     - clk_core, clk_cfg, clk_core
+   * - 3
+     - 953
+     - 4
+     - clk_core, clk_rd, clk_core, clk_cfg, clk_core
+   * - 4
+     - 953
+     - 4
+     - clk_core, clk_rd, clk_core, clk_cfg, clk_core
+   * - 5
+     - 952
+     - 4
+     - clk_core, clk_rd, clk_core, clk_cfg, clk_core
+   * - 6
+     - 953
+     - 2
+     - clk_core, clk_cfg, clk_core
+   * - 7
+     - 952
+     - 2
+     - clk_core, clk_cfg, clk_core
+
+Only shift mode is timed. No capture mode is defined or timed, and no test patterns come with the block.
+
+SRAM models
+===========
+
+The SRAM macros have a typical Liberty model only. Their arcs are timed at 1.25 times typical at ss and 0.8 times at ff, with 5% on-chip variation on top, and the tt timing models use the typical model as it is. The following figures therefore rest on that model and are estimates: the slack of every path through a macro at ss and ff, the macros' contribution to the timing models, the block's power, and its IR drop.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views from the final database into build/handoff/. ``make handoff-check`` then reads them back as the chip would. It checks that every view is present and listed in the manifest, reads the abstract with the kit's technology and cell abstracts, checks the ports of the supply netlist against the abstract, times the netlist flat with each corner's parasitics in each mode, and times each timing model alone at the same corner against that flat result.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - How to read it
+   * - spadebill.lef
+     - Abstract for placement and chip routing: antenna figures on the signal pins, the met5 supply straps as pins, everything else obstructed but the met5 margins at the strap ends
+   * - spadebill.gds
+     - Layout for the chip's GDS merge, with the SRAM macros and fill included
+   * - spadebill.def, spadebill.odb
+     - Routed design, for a flat view of the chip or an ECO; the .odb reads only in the router that wrote it
+   * - spadebill_func_ss_100C_1v60.lib, spadebill_func_tt_025C_1v80.lib, spadebill_func_ff_n40C_1v95.lib
+     - Timing models of functional mode, one corner each, written with that corner alone loaded and without the driving cell on the ports
+   * - spadebill_shift_ss_100C_1v60.lib, spadebill_shift_ff_n40C_1v95.lib
+     - Timing models of shift mode
+   * - spadebill.v, spadebill_pg.v
+     - Gate-level netlist without and with supply connections, for simulation and LVS
+   * - spadebill_max.spef, spadebill_nom.spef, spadebill_min.spef
+     - Parasitics extracted with the kit's max, nominal and min rules, to go with ss, tt and ff
+   * - spadebill_func.sdc, spadebill_shift.sdc
+     - Self-contained constraints of each mode, with every port delay resolved to a reference register
+   * - constraints/
+     - The source constraints of each mode, which need sign-off's helper to resolve the mean clock arrival
+   * - MANIFEST.tsv
+     - Every file with its size, SHA-256, commit and run
+
+Time the chip at each corner with the block's model of that corner and mode. The models time each port against its clock pin, so they include the block's insertion delay, and they were written without the driving cell on the ports, so the chip's own driver counts instead. For a flat check of the chip, read spadebill.v and the SPEF of the corner for each copy, with the kit's cell models and the SRAM views at 1.25 and 0.8 times typical (``make views``).
+
+What was not checked
+====================
+
+* Flat timing of the chip with four copies placed. The timing models leave out the paths inside the block.
+* The chip grid. IR drop was judged with ideal sources at the strap ends.
+* Any orientation but R0.
+* SRAM timing and power beyond the typical model (SRAM models, above).
+* Glitch power, since the workload's activity comes from a simulation without cell delays.
+* DRC inside the SRAM macros, which the deck takes as black boxes, and metal density. The block's DRC count was 0 on the rest of the kit's deck in run signoff_03.
+* A capture mode of scan, and test patterns.
