@@ -20,3 +20,4 @@ route_05,2026-12-22,227dbac,6 final,0.123,0.000,0.055,0,0,464010.0,49.53,hang bu
 signoff_01,2026-12-22,227dbac,6 final (sign-off),0.256,0.000,0.031,0,0,464100,49.53,SIGNOFF FAIL: structure crossings coverage electrical clocks mutants record; drc lvs ir slack pass
 route_06,2026-12-22,20667bd,6 final,0.818,0.000,0.079,0,0,474685.3,49.74,clk_core trunk; scan_clk balanced at the muxes; hang groups trimmed on the DEF view; skew report passed at ss and ff; insertion 3.038 ns at ss
 signoff_02,2026-12-22,20667bd,6 final (sign-off),0.888,0.000,0.076,0,0,474800,49.74,SIGNOFF PASS both modes all corners
+signoff_03,2026-12-22,c2949ed,6 final (sign-off),0.888,0.000,0.076,0,0,474800,49.74,clean rebuild from an empty build; SIGNOFF PASS both modes all corners; every figure as signoff_02
