@@ -42,12 +42,12 @@ HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_MODE
 HANDOFF_VIEWS = $(HANDOFF_COPIES) $(HANDOFF_NETLISTS) $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SPEFS) \
     $(HANDOFF_SDCS) $(HANDOFF_MODELS)
 
-# Run a script in the router with its log kept, show its progress lines, and
+# Run a script in the router, or the tool given fourth, with its log kept, show its progress lines, and
 # record the commit and run that made the target
 define handoff_run
 	@mkdir -p $(HANDOFF_LOGS)
 	@echo "handoff: $(notdir $@), log in $(HANDOFF_LOGS)/$(1).log"
-	@$(2) $(HANDOFF_TOOL) -exit -no_init -threads $(THREADS) $(HANDOFF_SCRIPTS)/$(3) > $(HANDOFF_LOGS)/$(1).log 2>&1 \
+	@$(2) $(or $(4),$(HANDOFF_TOOL)) -exit -no_init -threads $(THREADS) $(HANDOFF_SCRIPTS)/$(3) > $(HANDOFF_LOGS)/$(1).log 2>&1 \
 	    || { tail -20 $(HANDOFF_LOGS)/$(1).log; rm -f $@; exit 1; }
 	@grep -E '^handoff:|WARNING|ERROR' $(HANDOFF_LOGS)/$(1).log | sed 's/^/  /'
 endef
@@ -92,8 +92,12 @@ $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_ODB) $(HANDOFF_SCRIPTS)/lef.tcl
 	$(call handoff_record,$@)
 
 # Parasitics of each extraction corner
-$(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_ODB) $(HANDOFF_SCRIPTS)/spef.tcl
-	$(call handoff_run,spef_$*,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_RULES=$(call HANDOFF_RULES,$*) HANDOFF_SPEF=$@,spef.tcl)
+# They are extracted in the open tool from the DEF, as sign-off extracts them.
+# The router's own extraction of its database gave 10% more capacitance at the
+# maximum corner than sign-off's on the same layout.
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_DIR)/$(TOP).def $(HANDOFF_SCRIPTS)/spef.tcl
+	$(call handoff_run,spef_$*,HANDOFF_DEF=$(HANDOFF_DIR)/$(TOP).def HANDOFF_LEFS="$(ROUTE_DEF_LEFS)" \
+	    HANDOFF_RULES=$(call HANDOFF_RULES,$*) HANDOFF_SPEF=$@,spef.tcl,$(ROUTE_VIEWER))
 	$(call handoff_record,$@)
 
 # Constraints of each mode, read at ss with the tree built and written back

@@ -1,6 +1,10 @@
 # Parasitics of one extraction corner
 
-read_db $::env(HANDOFF_ODB)
+# Read the routed DEF, as sign-off reads the layout
+foreach lef $::env(HANDOFF_LEFS) {
+    read_lef $lef
+}
+read_def $::env(HANDOFF_DEF)
 
 # Extract with the kit's rules of this corner
 puts "handoff: extracting with [file tail $::env(HANDOFF_RULES)]"
