@@ -12,9 +12,11 @@ from pathlib import Path
 # The models differ from flat timing only where their tables interpolate:
 # the output arcs are indexed by load at a few points around the SDC's 10 and
 # 20 fF, and the input checks are taken at the ideal boundary slew that both
-# runs use. On the routed block these differences stayed within 3 ps at ss
-# and ff in both modes, so 20 ps leaves room for a changed load or table grid
-# while an arc at the wrong corner (hundreds of ps) still fails.
+# runs use. Models that OpenSTA wrote from the routed block's views stayed
+# within 5 ps of flat timing at every corner in both modes, so 20 ps leaves
+# room for a changed load or table grid, while a model at the wrong corner
+# (3 ns at ff) or one that carries part of the derates (100 to 400 ps at the
+# inputs) fails.
 TOLERANCE = 0.020
 
 CORNERS = {
