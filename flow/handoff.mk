@@ -101,13 +101,26 @@ $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_DIR)/$(TOP).def $(HANDOFF_SCRIPTS)/spef.
 	$(call handoff_record,$@)
 
 # Constraints of each mode, read at ss with the tree built and written back
-# without the helper
+# without the helper. The port delays then count from a register's clock pin,
+# and each is turned into a number against the clock port, maximum delays with
+# the clock arrival there at ss and minimum delays with that at ff.
 define handoff_sdc_rule
-$(HANDOFF_DIR)/$(TOP)_$(1).sdc: constraints/$(TOP)_$(1).sdc $(HANDOFF_ODB) $(HANDOFF_DIR)/$(TOP)_max.spef \
-    $(HANDOFF_SCRIPTS)/sdc.tcl $(HANDOFF_SCRIPTS)/check_sdc.tcl $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_LIBS_ss_100C_1v60)
+$(HANDOFF_LOGS)/$(TOP)_$(1)_reference.sdc: constraints/$(TOP)_$(1).sdc $(HANDOFF_ODB) $(HANDOFF_DIR)/$(TOP)_max.spef \
+    $(HANDOFF_SCRIPTS)/sdc.tcl $(HANDOFF_LIBS_ss_100C_1v60)
 	$$(call handoff_run,sdc_$(1),HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_LIBS="$(HANDOFF_LIBS_ss_100C_1v60)" \
 	    HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_max.spef HANDOFF_MODE_SDC=$(abspath constraints/$(TOP)_$(1).sdc) \
 	    HANDOFF_SDC=$$@,sdc.tcl)
+
+$(HANDOFF_LOGS)/$(TOP)_$(1)_latency_%.txt: $(HANDOFF_LOGS)/$(TOP)_$(1)_reference.sdc $(HANDOFF_DIR)/$(TOP).v \
+    $(HANDOFF_SPEFS) $(HANDOFF_SCRIPTS)/latency.tcl
+	$$(call handoff_run,latency_$(1)_$$*,HANDOFF_LIBS="$$(HANDOFF_LIBS_$$*)" HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP).v \
+	    HANDOFF_CELL=$(TOP) HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$$(HANDOFF_RC_$$*).spef \
+	    HANDOFF_SDC=$(HANDOFF_LOGS)/$(TOP)_$(1)_reference.sdc HANDOFF_LATENCY=$$@,latency.tcl,$(HANDOFF_TIMER))
+
+$(HANDOFF_DIR)/$(TOP)_$(1).sdc: $(HANDOFF_LOGS)/$(TOP)_$(1)_reference.sdc $(HANDOFF_LOGS)/$(TOP)_$(1)_latency_ss_100C_1v60.txt \
+    $(HANDOFF_LOGS)/$(TOP)_$(1)_latency_ff_n40C_1v95.txt $(HANDOFF_SCRIPTS)/resolve_sdc.tcl $(HANDOFF_SCRIPTS)/check_sdc.tcl
+	tclsh $(HANDOFF_SCRIPTS)/resolve_sdc.tcl $$(wordlist 1,3,$$^) $$@
+	@! grep -n 'reference_pin' $$@
 	@echo "handoff: loading $$(notdir $$@) in plain static timing"
 	@HANDOFF_LIBS="$(HANDOFF_LIBS_ss_100C_1v60)" HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP).v HANDOFF_CELL=$(TOP) \
 	    HANDOFF_SDC=$$@ $(HANDOFF_TIMER) -no_init -no_splash -exit $(HANDOFF_SCRIPTS)/check_sdc.tcl \
@@ -117,24 +130,29 @@ $(HANDOFF_DIR)/$(TOP)_$(1).sdc: constraints/$(TOP)_$(1).sdc $(HANDOFF_ODB) $(HAN
 	$$(call handoff_record,$$@)
 
 # The timing models are written from these constraints less set_driving_cell,
-# which the model would count into every arc
+# which the model would count into every arc, and less the on-chip variation
+# derates, which the chip's timing applies to the model's arcs itself
 $(HANDOFF_LOGS)/$(TOP)_$(1)_model.sdc: $(HANDOFF_DIR)/$(TOP)_$(1).sdc
 	@mkdir -p $$(@D)
-	grep -v '^set_driving_cell' $$< > $$@
-	@! grep -n 'set_driving_cell' $$@
+	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $$< > $$@
+	@! grep -n -e 'set_driving_cell' -e 'set_timing_derate' $$@
 	$$(call handoff_record,$$@)
 
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(mode))))
 
 # Timing model of one mode at one corner, each in a session with that corner
-# alone, or the fast models get the slow clock-to-output delays
+# alone, or the fast models get the slow clock-to-output delays. The open tool
+# writes them from the DEF: the router's models were up to 87 ps pessimistic in
+# hold at some AXI inputs against flat timing at ss, and took part of the
+# derates into the input checks.
 define handoff_model_rule
 $(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib: $(HANDOFF_LOGS)/$(TOP)_$(1)_model.sdc $(HANDOFF_DIR)/$(TOP)_$(HANDOFF_RC_$(2)).spef \
-    $(HANDOFF_ODB) $(HANDOFF_SCRIPTS)/model.tcl $(HANDOFF_LIBS_$(2))
-	$$(call handoff_run,model_$(1)_$(2),HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" \
+    $(HANDOFF_DIR)/$(TOP).def $(HANDOFF_SCRIPTS)/model.tcl $(HANDOFF_LIBS_$(2))
+	$$(call handoff_run,model_$(1)_$(2),HANDOFF_DEF=$(HANDOFF_DIR)/$(TOP).def HANDOFF_LEFS="$(ROUTE_DEF_LEFS)" \
+	    HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" \
 	    HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$(HANDOFF_RC_$(2)).spef HANDOFF_SDC=$(HANDOFF_LOGS)/$(TOP)_$(1)_model.sdc \
-	    HANDOFF_LIBRARY=$(TOP)_$(1)_$(2) HANDOFF_CELL=$(TOP) HANDOFF_MODEL=$$@,model.tcl)
+	    HANDOFF_LIBRARY=$(TOP)_$(1)_$(2) HANDOFF_CELL=$(TOP) HANDOFF_MODEL=$$@,model.tcl,$(ROUTE_VIEWER))
 	$$(call handoff_record,$$@)
 
 endef
@@ -145,7 +163,8 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_MODEL_CORNERS_$(mode)
 handoff-checks: $(HANDOFF_MODELS)
 	$(foreach mode,$(HANDOFF_MODES),tclsh $(HANDOFF_SCRIPTS)/check_models.tcl '$(HANDOFF_CHECK_PIN)' \
 	    $(foreach corner,$(HANDOFF_MODEL_CORNERS_$(mode)),$(corner)=$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib) \
-	    | tee $(HANDOFF_LOGS)/check_models_$(mode).log && ) true
+	    > $(HANDOFF_LOGS)/check_models_$(mode).log; status=$$?; cat $(HANDOFF_LOGS)/check_models_$(mode).log; \
+	    [ $$status -eq 0 ] && ) true
 
 # Manifest of every file, remade on every call since the commit can change
 $(HANDOFF_DIR)/MANIFEST.tsv: $(HANDOFF_VIEWS) scripts/handoff_manifest.py FORCE

@@ -42,6 +42,9 @@ foreach model $models {
             set wanted [expr {$current eq $pin && $type eq "rising_edge" && $delay eq ""}]
         } elseif {$wanted && [regexp {^\s*cell_rise} $line]} {
             gets $input values
+            if {[regexp {^\s*index_1} $values]} {
+                gets $input values
+            }
             if {![regexp {values\s*\(\s*"\s*([-0-9.eE+]+)} $values -> delay]} {
                 fail "$path: unparsed table of $pin: $values"
             }

@@ -2,9 +2,10 @@
 
 read_db $::env(HANDOFF_ODB)
 
-# Find the cells without logic: taps, fill, diodes and cells with supplies alone
+# Find the cells without logic: taps, fill and cells with supplies alone. Antenna
+# diodes stay, since the parasitics hold their pins
 set physical {}
-set physical_types {COVER COVER_BUMP RING PAD_SPACER CORE_FEEDTHROUGH CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP*}
+set physical_types {COVER COVER_BUMP RING PAD_SPACER CORE_FEEDTHROUGH CORE_SPACER CORE_WELLTAP ENDCAP*}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
         set signal 0
