@@ -149,7 +149,7 @@ The insertion delay of ``clk_core`` is measured from the pin to the register clo
 Port budgets
 ============
 
-Every port delay counts from the mean clock arrival at the block's registers, not from the clock pin. An input delay of 4.4 ns therefore means that the data must be at the pin 4.4 ns after the clock reaches the block's registers, and a minimum delay of 0 means that it must not change before then. The timing models and the self-contained constraints of the hand-off resolve this to a reference register, so your chip timing sees it as ordinary arcs from the clock pin.
+Every port delay counts from the mean clock arrival at the block's registers, not from the clock pin. An input delay of 4.4 ns therefore means that the data must be at the pin 4.4 ns after the clock reaches the block's registers, and a minimum delay of 0 means that it must not change before then. The timing models time each port against its clock pin, so your chip timing sees ordinary arcs that include the block's insertion delay. The self-contained constraints give each delay as a number against the clock port, with the clock arrival at ss added to maximum delays and that at ff to minimum delays.
 
 .. list-table:: Port budgets, as the block's constraints assume them
    :header-rows: 1
@@ -350,7 +350,7 @@ Hand-off views
    * - spadebill.def, spadebill.odb
      - Routed design, for a flat view of the chip or an ECO; the .odb reads only in the router that wrote it
    * - spadebill_func_ss_100C_1v60.lib, spadebill_func_tt_025C_1v80.lib, spadebill_func_ff_n40C_1v95.lib
-     - Timing models of functional mode, one corner each, written with that corner alone loaded and without the driving cell on the ports
+     - Timing models of functional mode, one corner each, written with that corner alone loaded, without the driving cell on the ports and without on-chip variation derates
    * - spadebill_shift_ss_100C_1v60.lib, spadebill_shift_ff_n40C_1v95.lib
      - Timing models of shift mode
    * - spadebill.v, spadebill_pg.v
@@ -358,13 +358,13 @@ Hand-off views
    * - spadebill_max.spef, spadebill_nom.spef, spadebill_min.spef
      - Parasitics extracted with the kit's max, nominal and min rules, to go with ss, tt and ff
    * - spadebill_func.sdc, spadebill_shift.sdc
-     - Self-contained constraints of each mode, with every port delay resolved to a reference register
+     - Self-contained constraints of each mode. Port delays are numbers against the clock ports, resolved with the clock arrival at ss for maximum delays and at ff for minimum delays, so setup at ss and hold at ff are exact. At other corners they are off by the change in arrival, and hold at ss reads about 1.8 ns worse than it is
    * - constraints/
      - The source constraints of each mode, which need sign-off's helper to resolve the mean clock arrival
    * - MANIFEST.tsv
      - Every file with its size, SHA-256, commit and run
 
-Time the chip at each corner with the block's model of that corner and mode. The models time each port against its clock pin, so they include the block's insertion delay, and they were written without the driving cell on the ports, so the chip's own driver counts instead. For a flat check of the chip, read spadebill.v and the SPEF of the corner for each copy, with the kit's cell models and the SRAM views at 1.25 and 0.8 times typical (``make views``).
+Time the chip at each corner with the block's model of that corner and mode. The models time each port against its clock pin, so they include the block's insertion delay, and they were written without the driving cell on the ports, so the chip's own driver counts instead. They carry no on-chip variation derate, so apply the chip's own to their arcs. The recovery arcs of the three reset pins include the block's clock latency, so they read 0.6 to 4.2 ns more slack than flat timing, which bounds the reset pins by set_max_delay without clock latency. ``make handoff-check`` held every other port of every model to flat timing within 20 ps, and the largest difference was 4 ps. For a flat check of the chip, read spadebill.v and the SPEF of the corner for each copy, with the kit's cell models and the SRAM views at 1.25 and 0.8 times typical (``make views``).
 
 What was not checked
 ====================
