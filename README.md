@@ -59,6 +59,8 @@ Every target above is met, and sign-off passes with nothing on the pending list.
 * The scan shift simulation of the final netlist runs without delays, so it shows that the chains connect and shift, not that they shift at speed. Shift timing rests on static timing in shift mode.
 * Power and IR drop rest on the SRAMs' typical-only Liberty and the specification's 6 mW a macro, so both are estimates.
 * DRC treats the SRAMs as black boxes and does not check density.
+* The timing models read 0.6 to 4.2 ns more slack than flat timing at the three reset pins, whose recovery arcs include the block's clock latency. Every other port agrees with flat timing within 4 ps (`make handoff-check`).
+* The self-contained constraints of the hand-off time setup at ss and hold at ff exactly. At other corners their port delays are off by the change in clock arrival.
 
 ## Building and testing
 
