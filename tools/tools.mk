@@ -4,6 +4,10 @@
 SYNTH = gatesyn
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
+# Lines of the synthesis log shown as it runs: progress, the timing estimate
+# and errors
+SYNTH_LOG_LINES = ^synth:|FLOW-04[0-2]|ERROR
+
 # Reference of the RTL for the equivalence proof
 SYNTH_REFERENCE = $(SYNTH) ref --top $(TOP)
 
