@@ -126,7 +126,7 @@ $(SYNTH_OUTPUTS) &: tools/synth.tcl $(RTL_FILES) $(wildcard design.json) $(wildc
 	@echo "synth: log in $(SYNTH_DIR)/synth.log"
 	@$(SYNTH_RUN) -pfb_taps $(PFB_TAPS) -threads $(THREADS) -out $(SYNTH_DIR) -views $(VIEWS_DIR) \
 	    -sdc $(SYNTH_SDC) > $(SYNTH_DIR)/synth.log 2>&1; status=$$?; \
-	    grep -E '^synth:|FLOW-04[0-2]|ERROR' $(SYNTH_DIR)/synth.log; exit $$status
+	    grep -E '$(SYNTH_LOG_LINES)' $(SYNTH_DIR)/synth.log; exit $$status
 
 synth: $(SYNTH_OUTPUTS)
 
