@@ -159,8 +159,10 @@ Power, IR, physical checks and the bench
   (0.41%), VSS 7.33 mV (0.41%), both beside the clock buffer
   clkbuf_6_19__f_clock_centre_net at (1285.7, 813.3) um, an estimate for the same
   reason.
-* DRC: 0 markers from the kit's KLayout deck (236 rules), the SRAMs as black
-  boxes, density not checked. LVS: 414,665 instances, 44,981 nets and 188 ports
+* DRC: 0 markers from the kit's KLayout deck sky130A_mr.drc (236 rules), the
+  SRAMs as black boxes, density not checked. The layout for LVS was extracted
+  by Magic with the kit's rules, and antennas were checked by the open tool on
+  the routed wires. LVS: 414,665 instances, 44,981 nets and 188 ports
   compared, 0 opens, 0 shorts. Antenna: 0 nets. Router: 0 violations.
 * Coverage: lines 99.11% (783 of 790), branches 98.51% (331 of 336). Mutants:
   30 of 30 caught, control mutants 19 of 20 (the survivor is argued in the

@@ -32,7 +32,7 @@ Every figure below comes from run signoff_03, a rebuild of commit c2949ed from a
 | Standard cells, about 38,000 | estimate | 38,302 with four filter taps | signoff_03 synthesis | closed |
 | Coverage of lines and branches | >= 90% | lines 99.11% (783 of 790), branches 98.51% (331 of 336) | signoff_03 | closed |
 | Mutants, all and control | >= 85%, >= 70% | 100% (30 of 30), 95% (19 of 20) | signoff_03 | closed, one survivor listed |
-| DRC, LVS and antenna | clean | DRC 0 (kit's KLayout deck, 236 rules), LVS 0 opens and 0 shorts over 414,665 instances, antenna 0 nets | signoff_03 | closed |
+| DRC, LVS and antenna | clean | DRC 0 (kit's KLayout deck sky130A_mr.drc, 236 rules, SRAMs as black boxes), LVS 0 opens and 0 shorts over 414,665 instances (layout extracted by Magic with the kit's rules), antenna 0 nets (the open tool's antenna check on the routed wires) | signoff_03 | closed |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | signoff_03, c2949ed | closed |
 
 ## Hand-off
