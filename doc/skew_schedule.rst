@@ -2,7 +2,7 @@
 Spadebill-SPEC skew schedule
 =============================
 
-This is the clk_core skew schedule of ``spadebill`` as built in run signoff_03, at commit c2949ed. Each group's planned offset, and the reason for it, is given in the specification (Clock tree and skew schedule). The realized offsets are read from the skew schedule report of the final layout at ss and at ff (``make skew-report``), and this file is generated from that report by scripts/skew_schedule_table.py (``make skew-schedule RUN=signoff_03 COMMIT=c2949ed``), so edit the generator or the schedule rather than this file.
+This is the clk_core skew schedule of ``spadebill`` as built in run release_1.0, at commit ada6ea7. Each group's planned offset, and the reason for it, is given in the specification (Clock tree and skew schedule). The realized offsets are read from the skew schedule report of the final layout at ss and at ff (``make skew-report``), and this file is generated from that report by scripts/skew_schedule_table.py (``make skew-schedule RUN=release_1.0 COMMIT=ada6ea7``), so edit the generator or the schedule rather than this file.
 
 Offsets are in ns from the mean clk_core arrival of the flip-flops outside the groups, which was 2.958 ns at ss and 1.123 ns at ff. An arrival is taken midway between the early and late arrival at each clock pin. The parasitics were extracted with the kit's rule files, rules.openrcx.sky130A.max.calibre at ss and rules.openrcx.sky130A.min.calibre at ff.
 
