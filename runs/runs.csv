@@ -21,3 +21,4 @@ signoff_01,2026-12-22,227dbac,6 final (sign-off),0.256,0.000,0.031,0,0,464100,49
 route_06,2026-12-22,20667bd,6 final,0.818,0.000,0.079,0,0,474685.3,49.74,clk_core trunk; scan_clk balanced at the muxes; hang groups trimmed on the DEF view; skew report passed at ss and ff; insertion 3.038 ns at ss
 signoff_02,2026-12-22,20667bd,6 final (sign-off),0.888,0.000,0.076,0,0,474800,49.74,SIGNOFF PASS both modes all corners
 signoff_03,2026-12-22,c2949ed,6 final (sign-off),0.888,0.000,0.076,0,0,474800,49.74,clean rebuild from an empty build; SIGNOFF PASS both modes all corners; every figure as signoff_02
+release_1.0,2026-12-22,ada6ea7,6 final (release sign-off),0.888,0.000,0.076,0,0,474800,49.74,clean clone; SIGNOFF PASS under --release; hand-off views built and read back (make handoff-check PASS); every figure as signoff_03
