@@ -262,7 +262,8 @@ reset-xprop-case:
 FINAL_NETLIST = $(ROUTE_RESULTS)/6_final.v
 
 # Rebuild the block from the RTL to GDS, run the project's own checks on the
-# final design, then the whole sign-off (SIGNOFF_ARGS=--record keeps its figures)
+# final design, then the whole sign-off. SIGNOFF_ARGS=--record keeps its figures
+# and --release applies the release bars; sign-off takes only one of the two a run.
 signoff:
 	$(MAKE) views check-views synth
 	$(MAKE) place-checks check-floorplan
