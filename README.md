@@ -4,7 +4,7 @@ Spadebill-SPEC is a Doppler-tracking zoom spectrometer core for a single-dish sp
 
 <img src="doc/layout.png" alt="Routed layout of spadebill" width="480">
 
-**Release 1.0 is commit ada6ea7.** Built from a clean clone of that commit with an empty `build/`, it gave SIGNOFF PASS under the release bars (`signoff run signoff/spadebill.toml --release`, nothing open), and its hand-off views passed `make handoff-check` (runs/release_1_0.rst). The release build repeated run signoff_03 exactly, so the figures below hold for the release.
+**Release 1.0 is commit ada6ea7.** Built from a clean clone of that commit with an empty `build/`, it gave SIGNOFF PASS under the release bars (`signoff run signoff/spadebill.toml --release`, nothing open), and its hand-off views passed `make handoff-check` (run record "Release 1.0" in [runs/](runs/)). The release build repeated run signoff_03 exactly, so the figures below hold for the release.
 
 The specification, the interface description and the review table are in [doc/](doc/). Run records are in [runs/](runs/). The synthesis, placement and routing, simulation and equivalence tools, with their versions and the step each one runs, are described in [tools/](tools/README.rst).
 
