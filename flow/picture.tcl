@@ -19,6 +19,37 @@ foreach lef $::env(LAYOUT_LEFS) {
 }
 read_def $::env(LAYOUT_DEF)
 
+# Mark the spare clusters, if the design holds spare cells
+# Each cluster's cells are highlighted and its name is written above them.
+proc mark_spares {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set boxes [dict create]
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_([a-z0-9]+)_} [$inst getName] -> cluster]} {
+            continue
+        }
+        gui::highlight_inst [$inst getName] 0
+        set box [$inst getBBox]
+        dict lappend boxes $cluster [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    dict for {cluster corners} $boxes {
+        set xs {}
+        set ys {}
+        foreach {lx ly ux uy} $corners {
+            lappend xs $lx $ux
+            lappend ys $ly $uy
+        }
+        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}]
+        set y [expr {[tcl::mathfunc::max {*}$ys] / double($dbu) + 5.0}]
+        gui::add_label $x $y $cluster "bottom center" yellow 12
+    }
+    if {[dict size $boxes] > 0} {
+        gui::set_display_controls "Misc/Labels" visible true
+        puts "picture: marked [dict size $boxes] spare clusters"
+    }
+}
+
 # Draw cells, macros and placement blockages, then the power straps as well
 # The display controls work only inside the window, which is opened off screen
 # for these commands and closed again. Pin names are hidden because the label
@@ -34,6 +65,7 @@ proc draw_layout {image} {
     gui::set_display_controls "Blockages/*" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
     gui::set_display_controls "Heat Maps/Placement Density" visible true
+    mark_spares
     save_image -width 800 [file rootname $image]_small.png
     gui::set_display_controls "Heat Maps/Placement Density" visible false
     gui::set_display_controls "Layers/*" visible true
