@@ -567,7 +567,7 @@ proc place_spare_cells {list_file {cell_target 380} {movable {}}} {
 
     # Write the spare list and the figures
     set stream [open $list_file w]
-    puts $stream [join {instance master kind cluster near x_um y_um} \t]
+    puts $stream [join {instance master kind cluster near x_um y_um area_um2} \t]
     set area 0.0
     array set by_kind {}
     array set spread {}
@@ -575,10 +575,11 @@ proc place_spare_cells {list_file {cell_target 380} {movable {}}} {
         lassign $spare inst kind cluster label
         set master [$inst getMaster]
         set box [$inst getBBox]
-        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        set area [expr {$area + $cell_area}]
         incr by_kind([$master getName])
         puts $stream [join [list [$inst getName] [$master getName] $kind $cluster $label \
-            [format %.3f [spare_um [$box xMin]]] [format %.3f [spare_um [$box yMin]]]] \t]
+            [format %.3f [spare_um [$box xMin]]] [format %.3f [spare_um [$box yMin]]] [format %.4f $cell_area]] \t]
         lappend spread($cluster) [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }
     close $stream

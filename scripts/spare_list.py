@@ -1,0 +1,293 @@
+#!/usr/bin/env python3
+# Spare cell document
+
+import argparse
+import re
+import sys
+
+LIST_HEADER = ["instance", "master", "kind", "cluster", "near", "x_um", "y_um", "area_um2"]
+TILE_HEADER = ["column", "row", "x_um", "y_um", "logic_cells", "clusters"]
+KINDS = {
+    "inv": "Inverter",
+    "nand2": "NAND2",
+    "nor2": "NOR2",
+    "a21oi": "AND-OR-invert, 2-1 inputs",
+    "o21ai": "OR-AND-invert, 2-1 inputs",
+    "a22oi": "AND-OR-invert, 2-2 inputs",
+    "mux2": "Multiplexer, 2 inputs",
+    "sdfxtp": "Scan flip-flop",
+    "sdfrtp": "Scan flip-flop with reset",
+    "tie": "Tie cell",
+}
+# Every spare is one row high
+ROW_HEIGHT = 2.72
+
+NAME = re.compile(r"spare_(c[0-9]+)_(?:([a-z0-9]+)_([0-9]+)|tie)$")
+
+
+class ListError(Exception):
+    pass
+
+
+def read_table(path, header):
+    try:
+        with open(path) as stream:
+            lines = stream.read().splitlines()
+    except OSError as error:
+        raise ListError("cannot read %s: %s" % (path, error.strerror))
+    if not lines or lines[0].split("\t") != header:
+        raise ListError("%s: the header is not %s" % (path, "\t".join(header)))
+    rows = []
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(header):
+            raise ListError("%s line %d: %d fields, expected %d" % (path, number, len(fields), len(header)))
+        rows.append((number, dict(zip(header, fields))))
+    if not rows:
+        raise ListError("%s: no entries" % path)
+    return rows
+
+
+def number(path, line, text):
+    try:
+        return float(text)
+    except ValueError:
+        raise ListError("%s line %d: %r is not a number" % (path, line, text))
+
+
+def read_spares(path):
+    clusters = {}
+    for line, row in read_table(path, LIST_HEADER):
+        match = NAME.match(row["instance"])
+        if not match:
+            raise ListError("%s line %d: %s is not a spare name" % (path, line, row["instance"]))
+        cluster, kind = match.group(1), match.group(2) or "tie"
+        if cluster != row["cluster"] or kind != row["kind"] or kind not in KINDS:
+            raise ListError("%s line %d: name, kind and cluster disagree" % (path, line))
+        if not row["master"].startswith("sky130_fd_sc_hd__"):
+            raise ListError("%s line %d: master %s is not of the cell library" % (path, line, row["master"]))
+        entry = clusters.setdefault(cluster, {"near": row["near"], "cells": []})
+        if entry["near"] != row["near"]:
+            raise ListError("%s line %d: cluster %s is near two units" % (path, line, cluster))
+        entry["cells"].append({
+            "kind": kind,
+            "master": row["master"],
+            "x": number(path, line, row["x_um"]),
+            "y": number(path, line, row["y_um"]),
+            "area": number(path, line, row["area_um2"]),
+        })
+    for cluster, entry in clusters.items():
+        ties = [cell for cell in entry["cells"] if cell["kind"] == "tie"]
+        if len(ties) != 1:
+            raise ListError("%s: cluster %s has %d tie cells" % (path, cluster, len(ties)))
+    return clusters
+
+
+def read_tiles(path):
+    tiles = {}
+    for line, row in read_table(path, TILE_HEADER):
+        try:
+            key = (int(row["column"]), int(row["row"]))
+            cells, clusters = int(row["logic_cells"]), int(row["clusters"])
+        except ValueError:
+            raise ListError("%s line %d: column, row and counts must be whole numbers" % (path, line))
+        tiles[key] = (number(path, line, row["x_um"]), number(path, line, row["y_um"]), cells, clusters)
+    return tiles
+
+
+def table(title, header, rows, widths=None):
+    lines = [".. list-table:: %s" % title, "   :header-rows: 1"]
+    if widths:
+        lines.append("   :widths: %s" % " ".join(str(width) for width in widths))
+    lines.append("")
+    for row in [header] + rows:
+        lines.append("   * - %s" % row[0])
+        lines.extend("     - %s" % cell for cell in row[1:])
+    return lines + [""]
+
+
+def document(clusters, tiles, run, list_name):
+    cells = [cell for entry in clusters.values() for cell in entry["cells"]]
+    area = sum(cell["area"] for cell in cells)
+    template = {}
+    for cell in cells:
+        template.setdefault((cell["kind"], cell["master"]), []).append(cell["area"])
+    first = sorted(clusters)[0]
+    per_cluster = {}
+    for cell in clusters[first]["cells"]:
+        per_cluster[cell["kind"]] = per_cluster.get(cell["kind"], 0) + 1
+    logic = sum(tile[2] for tile in tiles.values())
+    columns = max(key[0] for key in tiles) + 1
+    rows = max(key[1] for key in tiles) + 1
+    tile_width = tiles.get((1, 0), (0.0,))[0] - tiles.get((0, 0), (0.0,))[0]
+    tile_height = tiles.get((0, 1), (0, 0.0))[1] - tiles.get((0, 0), (0, 0.0))[1]
+
+    out = [
+        "===========================",
+        "Spadebill-SPEC spare cells",
+        "===========================",
+        "",
+        "This file is generated by scripts/spare_list.py from the spare list that flow/eco/spares.tcl writes "
+        "(%s and its tile table), so edit the generator or the script rather than this file. Its figures and "
+        "locations come from run %s." % (list_name, run),
+        "",
+        "``spadebill`` carries %d spare cells in %d clusters, %.1f um2 in all, so that a later fix can be made "
+        "in the metal and via layers alone. They are added by the ECO session of a release after its functional "
+        "patch and before its detailed placement, with ``place_spare_cells`` from flow/eco/spares.tcl, and they "
+        "are %.2f%% of the %s placed standard cells that the script counts (fill, taps, decap and diodes left "
+        "out). A release that adds the spares writes its own list, and this file is generated again from it." % (
+            len(cells), len(clusters), area, 100.0 * len(cells) / logic, "{:,}".format(logic)),
+        "",
+        "Clusters",
+        "========",
+        "",
+        "Every cluster holds the same gates and one tie cell. Each input of each spare, the clock and reset pins "
+        "of the flip-flops included, is held low by the tie cell's LO output on the cluster's own net, and "
+        "every output is left open. A spare sdfrtp is therefore held in reset, and its output is 0. The gates "
+        "and tie cells are dont_touch, so that timing repair leaves them alone. The flip-flops are not, because "
+        "the clock tree builder stops on a dont_touch flip-flop.",
+        "",
+    ]
+    kind_rows = []
+    for (kind, master), areas in sorted(template.items(), key=lambda item: list(KINDS).index(item[0][0])):
+        kind_rows.append([KINDS[kind], "``%s``" % kind, master, str(per_cluster.get(kind, 0)), str(len(areas)),
+                          "%.1f" % sum(areas)])
+    out += table("Cells of each cluster", ["Function", "Kind", "Master", "Per cluster", "In all", "Area (um2)"],
+                 kind_rows)
+    out += table("Names", ["Object", "Name"], [
+        ["Spare gate or flip-flop", "``spare_<cluster>_<kind>_<n>``, such as ``spare_%s_nand2_1``" % first],
+        ["Tie cell", "``spare_<cluster>_tie``"],
+        ["Tie net, on the tie cell's LO output", "``spare_<cluster>_lo``"],
+    ])
+    out += [
+        "The tie cell's HI output is left open. Take a logic 1 from it where a fix needs one.",
+        "",
+        "Placement",
+        "=========",
+        "",
+        "The core is cut into %d by %d tiles of about %.0f by %.0f um. The clusters are shared among the tiles in "
+        "proportion to their placed standard cells, by largest remainder. Each tile also gets at least one "
+        "cluster for each anchor that lies in it. The anchors are the readout port registers "
+        "(``u_rd_fifo.rd_*``), the AXI port registers (``u_cfg_regs.axil_*``), and the densest spot of each "
+        "unit's flip-flops, found by instance name. In a tile the clusters go on its anchors first, and the "
+        "rest where a k-means over the tile's cells puts them. A cluster is named after the unit with the most "
+        "flip-flops within 100 um of it, or after its anchor." % (columns, rows, tile_width, tile_height),
+        "",
+        "Each cluster takes the nearest window of 27.6 by 27.2 um that lies clear of every placement blockage "
+        "and has three times the sites that the cluster needs free. Its cells go into the free gaps there, the "
+        "largest first and nearest the window's centre first, with two free sites beside each cell, as the "
+        "flow's padding leaves between its own cells. Only the spares are then legalised, with every other "
+        "placed cell locked, and the script fails if any existing cell has moved or the placement check fails.",
+        "",
+    ]
+    grid_rows = []
+    for row in reversed(range(rows)):
+        line = ["%d (y from %.0f)" % (row, tiles.get((0, row), (0, 0.0))[1])]
+        for column in range(columns):
+            tile = tiles.get((column, row))
+            line.append("{:,} / {}".format(tile[2], tile[3]) if tile else "")
+        grid_rows.append(line)
+    header = ["Tile row"] + ["%d (x from %.0f)" % (column, tiles.get((column, 0), (0.0,))[0])
+                             for column in range(columns)]
+    out += table("Logic cells and clusters by tile (um), north at the top", header, grid_rows)
+    out += [
+        "Using a spare gate",
+        "==================",
+        "",
+        "To use a spare gate in a metal-only fix, take it from the cluster nearest the logic that you change "
+        "(table below, or the labels in the layout picture) and work on the routed database of the release:",
+        "",
+        "#. Clear its dont_touch (``$inst setDoNotTouch 0``). The database refuses to reconnect a pin of a "
+        "dont_touch instance.",
+        "#. Cut each input that the fix uses from ``spare_<cluster>_lo`` and connect it to its new net, and "
+        "connect the output to its loads. Inputs that the function does not need stay on the tie net, at 0, "
+        "and an input that must be 1 goes to the tie cell's HI output.",
+        "#. Destroy the wires of every net whose pins changed, the tie net included, and route them again "
+        "incrementally: ``global_route -start_incremental``, the edits, ``odb::dbWire_destroy`` on each such "
+        "net, ``global_route -end_incremental`` and ``detailed_route``. No cell moves, so only the metal and "
+        "via masks change, though the router may also move wires of neighbouring nets.",
+        "#. Repeat the antenna repair and the sign-off checks on the result as for any release.",
+        "",
+        "Using a spare flip-flop",
+        "=======================",
+        "",
+        "A spare flip-flop is clocked from the nearest leaf net of its clock's tree. Cut CLK from the tie net "
+        "and connect it to a leaf net that the tree's last buffer drives and that already clocks flip-flops of "
+        "the same clock within about 50 um of the cluster. Its arrival is then that of those flip-flops, which "
+        "keeps the skew and hold of the new paths near those of its neighbours. The extra wire and pin load "
+        "delay that leaf a little, so time setup and hold at ss and ff afterwards. Connect D and Q as the fix "
+        "needs. The RESET_B pin of an sdfrtp goes to the synchronized reset of its clock domain, the net that "
+        "resets the flip-flops beside it, or to the tie cell's HI output if the register needs no reset.",
+        "",
+        "The scan-enable (SCE) and scan-data (SCD) pins are tied low. Used as it is, a spare flip-flop therefore "
+        "stays out of the scan chains. It captures D in shift mode too, and its faults are not tested by scan. "
+        "To put it into a chain, cut one link of the chain, from a flip-flop's Q (or a lockup latch) to the "
+        "next one's SCD, route the link's source to the spare's SCD and the spare's Q to that next SCD, and "
+        "connect SCE to the scan-enable net of its neighbours. Choose a link between two flip-flops of the "
+        "spare's own clock tree, so that no lockup latch is needed, and never the link after a synchronizer's "
+        "first stage. The chain is then one flip-flop longer, so the scan shift test, which flushes every "
+        "chain in simulation of the final netlist, must expect the new length, and so must the chain table of "
+        "the integration notes.",
+        "",
+        "Cluster list",
+        "============",
+        "",
+        "Locations are the centre of the cluster's cells in um from the block origin, and the extent is the "
+        "width and height of the box round them.",
+        "",
+    ]
+    cluster_rows = []
+    for cluster in sorted(clusters):
+        entry = clusters[cluster]
+        xs = [cell["x"] for cell in entry["cells"]]
+        ys = [cell["y"] for cell in entry["cells"]]
+        right = max(cell["x"] + cell["area"] / ROW_HEIGHT for cell in entry["cells"])
+        top = max(ys) + ROW_HEIGHT
+        cluster_rows.append([
+            cluster,
+            entry["near"],
+            "%.1f, %.1f" % ((min(xs) + right) / 2, (min(ys) + top) / 2),
+            "%.1f x %.1f" % (right - min(xs), top - min(ys)),
+            str(len(entry["cells"])),
+            "``spare_%s_lo``" % cluster,
+        ])
+    out += table("Spare clusters", ["Cluster", "Near", "Location x, y (um)", "Extent (um)", "Cells", "Tie net"],
+                 cluster_rows, [8, 26, 18, 14, 6, 18])
+    out += [
+        "Regenerate this file from a new spare list with:",
+        "",
+        ".. code-block:: sh",
+        "",
+        "   scripts/spare_list.py --list LIST.tsv --tiles LIST_tiles.tsv --run RUN --output doc/spare_cells.rst",
+        "",
+    ]
+    return "\n".join(out)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the spare cell document from the spare list")
+    parser.add_argument("--list", required=True, help="spare list written by flow/eco/spares.tcl")
+    parser.add_argument("--tiles", required=True, help="tile table written beside it")
+    parser.add_argument("--run", required=True, help="name of the run that wrote the list")
+    parser.add_argument("--output", required=True, help="document to write")
+    args = parser.parse_args()
+    try:
+        clusters = read_spares(args.list)
+        tiles = read_tiles(args.tiles)
+    except ListError as error:
+        print("spare_list: ERROR %s" % error, file=sys.stderr)
+        return 1
+    planned = sum(tile[3] for tile in tiles.values())
+    if planned != len(clusters):
+        print("spare_list: ERROR the tiles plan %d clusters and the list holds %d" % (planned, len(clusters)),
+              file=sys.stderr)
+        return 1
+    with open(args.output, "w") as stream:
+        stream.write(document(clusters, tiles, args.run, "spare_cells.tsv"))
+    print("spare_list: %d clusters, %d cells, wrote %s" % (
+        len(clusters), sum(len(entry["cells"]) for entry in clusters.values()), args.output))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
