@@ -229,7 +229,8 @@ def document(clusters, tiles, figures, run, database, list_name):
         "==================",
         "",
         "To use a spare gate in a metal-only fix, take it from the cluster nearest the logic that you change "
-        "(table below, or the labels in the layout picture) and work on the routed database of the release:",
+        "(table below, or the cluster labels in the layout picture of a release with spares) and work on the "
+        "routed database of the release:",
         "",
         "#. Clear its dont_touch (``$inst setDoNotTouch 0``). The database refuses to reconnect a pin of a "
         "dont_touch instance.",
