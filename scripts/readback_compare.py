@@ -192,6 +192,22 @@ for mode in ("func", "shift"):
     else:
         note(f"spadebill_{mode}.sdc names ports and clocks only")
 
+# Ports that each mode bounds by set_max_delay without clock latency (the
+# resets), which must be timed in every run and not drop out of the comparison
+bounded_ports = {}
+for mode in ("func", "shift"):
+    text = (handoff / f"spadebill_{mode}.sdc").read_text(errors="replace").replace("\\\n", " ")
+    names = set()
+    for line in text.splitlines():
+        if not re.match(r"\s*set_max_delay\b", line) or "-ignore_clock_latency" not in line or " -from " not in line:
+            continue
+        source = re.split(r"\s-(?:to|through|rise_to|fall_to)\b", line.split(" -from ", 1)[1])[0]
+        for braced, plain in re.findall(r"get_ports\s+(?:\{([^}]*)\}|([^\s\]]+))", source):
+            names.update((braced or plain).split())
+    bounded_ports[mode] = sorted(names)
+    note(f"spadebill_{mode}.sdc bounds {' '.join(bounded_ports[mode]) or 'no port'} by set_max_delay "
+         f"without clock latency")
+
 # Step 2: the same ports everywhere
 print("readback: step 2, ports")
 flats = {(mode, corner): read_table(work / f"flat_{mode}_{corner}.txt") for mode, corner in COMPARED}
@@ -315,13 +331,9 @@ for mode, corner in COMPARED:
                 continue
             timed = True
             difference = model_slack - flat_slack
-            # A port bounded by set_max_delay -ignore_clock_latency (the
-            # resets): the model's recovery arc has the clock latency folded
-            # in, which the exception removes in the flat run, so it is listed
-            # but not held to the tolerance.
-            bounded = flat_class == "max_delay" and check == "setup"
+            bounded = flat_class == "max_delay"
             worst_rows.append((abs(difference), session, name, check, flat_slack, model_slack, difference, bounded))
-            if not bounded and abs(difference) > TOLERANCE:
+            if abs(difference) > TOLERANCE:
                 beyond.append((abs(difference), f"{session}: port {name} {check} slack {model_slack:.3f} "
                                f"in the model, {flat_slack:.3f} flat, {difference * 1000:+.0f} ps"))
         if flat_class == "max_delay":
@@ -331,6 +343,10 @@ for mode, corner in COMPARED:
         else:
             counts["no path"] += 1
             untimed.append(name)
+    for name in bounded_ports.get(mode, []):
+        if flat_rows.get(name, [""])[0] != "max_delay" or model_rows.get(name, [""])[0] != "max_delay":
+            fail(f"{session}: port {name} is bounded by set_max_delay in the constraints, but its setup does "
+                 f"not end at that bound in both runs")
     for _, message in sorted(beyond, reverse=True)[:10]:
         fail(message)
     if len(beyond) > 10:
@@ -344,7 +360,7 @@ for session in [f"{mode} {corner}" for mode, corner in COMPARED]:
     rows = sorted((row for row in worst_rows if row[1] == session and not row[7]), reverse=True)
     for _, _, name, check, flat_slack, model_slack, difference, _ in rows[:3]:
         print(f"  {session:22} {name:18} {check:6} {flat_slack:9.3f} {model_slack:9.3f} {difference:+8.3f}")
-print("readback: ports whose worst setup path ends at a set_max_delay bound, not held to the tolerance")
+print("readback: ports whose worst setup path ends at a set_max_delay bound (the resets), held to the same tolerance")
 for row in sorted((row for row in worst_rows if row[7]), key=lambda row: (row[1], row[2])):
     _, session, name, check, flat_slack, model_slack, difference, _ = row
     print(f"  {session:22} {name:18} {check:6} {flat_slack:9.3f} {model_slack:9.3f} {difference:+8.3f}")
