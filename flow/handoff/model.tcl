@@ -146,7 +146,17 @@ if {[lsort [dict keys $ends]] ne [lsort [dict keys $registers]]} {
 }
 
 # Refuse the pin latency where another port reaches those registers, since
-# its arcs would lose the clock latency too
+# its arcs would lose the clock latency too. Each search is judged before the
+# next, which frees the paths of the one before.
+proc refuse_shared {paths} {
+    if {[llength $paths]} {
+        set path [lindex $paths 0]
+        puts "handoff: ERROR, [get_full_name [get_property $path startpoint]] to\
+            [get_full_name [get_property $path endpoint]] passes a register of the reset pins"
+        file delete $::env(HANDOFF_MODEL)
+        exit 1
+    }
+}
 if {[llength $clock_pins]} {
     set others {}
     foreach port [all_inputs -no_clocks] {
@@ -160,15 +170,7 @@ if {[llength $clock_pins]} {
             lappend data_pins $pin
         }
     }
-    set shared [concat \
-        [find_timing_paths -unconstrained -from $others -to $data_pins -group_path_count 1] \
-        [find_timing_paths -unconstrained -from $clock_pins -to [all_outputs] -group_path_count 1]]
-    if {[llength $shared]} {
-        set path [lindex $shared 0]
-        puts "handoff: ERROR, [get_full_name [get_property $path startpoint]] to\
-            [get_full_name [get_property $path endpoint]] passes a register of the reset pins"
-        file delete $::env(HANDOFF_MODEL)
-        exit 1
-    }
+    refuse_shared [find_timing_paths -unconstrained -from $others -to $data_pins -group_path_count 1]
+    refuse_shared [find_timing_paths -unconstrained -from $clock_pins -to [all_outputs] -group_path_count 1]
     puts "handoff: the reset pins end at those [dict size $registers] registers alone, and no other port reaches them"
 }
