@@ -172,10 +172,12 @@ $(HANDOFF_DIR)/MANIFEST.tsv: $(HANDOFF_VIEWS) scripts/handoff_manifest.py FORCE
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --commit '$(HANDOFF_COMMIT)' --run '$(HANDOFF_RUN)'
 
 # Show the checks refusing bad inputs: the source constraints, which call the
-# helper, and a slow model given as the fast one
+# helper, a slow model given as the fast one, and constraints under which a
+# port other than the resets reaches a reset synchronizer
 HANDOFF_CASES = $(HANDOFF_LOGS)/cases
 
-handoff-case: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_func_ss_100C_1v60.lib
+handoff-case: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_func_ss_100C_1v60.lib $(HANDOFF_LOGS)/$(TOP)_func_model.sdc \
+    $(HANDOFF_DIR)/$(TOP)_max.spef $(HANDOFF_DIR)/$(TOP).def
 	@mkdir -p $(HANDOFF_CASES)
 	@echo "handoff-case: the source constraints must be refused"
 	@HANDOFF_LIBS="$(HANDOFF_LIBS_ss_100C_1v60)" HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP).v HANDOFF_CELL=$(TOP) \
@@ -188,4 +190,15 @@ handoff-case: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_func_ss_100C_1v60.li
 	    ss_100C_1v60=$(HANDOFF_DIR)/$(TOP)_func_ss_100C_1v60.lib ff_n40C_1v95=$(HANDOFF_DIR)/$(TOP)_func_ss_100C_1v60.lib \
 	    > $(HANDOFF_CASES)/slow_as_fast.log 2>&1; status=$$?; cat $(HANDOFF_CASES)/slow_as_fast.log; \
 	    [ $$status -eq 1 ] && grep -q 'not clearly under' $(HANDOFF_CASES)/slow_as_fast.log
-	@echo "handoff-case: PASS, both bad inputs were refused"
+	@echo "handoff-case: a model from constraints that leave rst_core_n unbounded must be refused, since"
+	@echo "handoff-case: rst_core_n then reaches registers of rst_rd_n that are written without clock latency"
+	@sed '/^ *\[get_ports {rst_core_n}\]\\$$/d' $(HANDOFF_LOGS)/$(TOP)_func_model.sdc > $(HANDOFF_CASES)/rst_core_n_unbounded.sdc
+	@! grep -n 'rst_core_n' $(HANDOFF_CASES)/rst_core_n_unbounded.sdc
+	@HANDOFF_DEF=$(HANDOFF_DIR)/$(TOP).def HANDOFF_LEFS="$(ROUTE_DEF_LEFS)" HANDOFF_LIBS="$(HANDOFF_LIBS_ss_100C_1v60)" \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_max.spef HANDOFF_SDC=$(HANDOFF_CASES)/rst_core_n_unbounded.sdc \
+	    HANDOFF_LIBRARY=$(TOP)_func_ss_100C_1v60 HANDOFF_CELL=$(TOP) HANDOFF_MODEL=$(HANDOFF_CASES)/rst_core_n_unbounded.lib \
+	    $(ROUTE_VIEWER) -exit -no_init -threads $(THREADS) $(HANDOFF_SCRIPTS)/model.tcl > $(HANDOFF_CASES)/rst_core_n_unbounded.log 2>&1; \
+	    status=$$?; grep '^handoff:' $(HANDOFF_CASES)/rst_core_n_unbounded.log; \
+	    [ $$status -eq 1 ] && grep -q '^handoff: ERROR, rst_core_n to .* passes a register of the reset pins' \
+	    $(HANDOFF_CASES)/rst_core_n_unbounded.log && [ ! -e $(HANDOFF_CASES)/rst_core_n_unbounded.lib ]
+	@echo "handoff-case: PASS, every bad input was refused"
