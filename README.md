@@ -61,7 +61,7 @@ Every target above is met, and sign-off passes with nothing on the pending list.
 * The scan shift simulation of the final netlist runs without delays, so it shows that the chains connect and shift, not that they shift at speed. Shift timing rests on static timing in shift mode.
 * Power and IR drop rest on the SRAMs' typical-only Liberty and the specification's 6 mW a macro, so both are estimates.
 * DRC treats the SRAMs as black boxes and does not check density.
-* The timing models read 0.6 to 4.2 ns more slack than flat timing at the three reset pins, whose recovery arcs include the block's clock latency. Every other port agrees with flat timing within 4 ps (`make handoff-check`).
+* The timing models of the release-1.0 views read 0.57 to 4.19 ns more slack than flat timing at the three reset pins, because the model writer took the block's clock latency off their recovery arcs, which the constraints bound without it. `make handoff` now writes those arcs without the latency, and `make handoff-check` holds the reset pins to the same 20 ps as every other port. On the release-1.0 layout at commit ef26fe2, the five models made this way agree with flat timing within 0.01 ps at the reset pins and 4 ps at every other port, and the release-1.0 models fail the read-back at the reset pins. The release-1.0 views themselves were not rebuilt.
 * The self-contained constraints of the hand-off time setup at ss and hold at ff exactly. At other corners their port delays are off by the change in clock arrival.
 
 ## Building and testing
