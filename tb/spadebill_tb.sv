@@ -429,12 +429,12 @@ module spadebill_tb;
     count = int'(header[31:16]);
     sequence_number = int'(header[15:4]);
 
-    // Account for frames lost to a readout reset
+    // Count frames that a readout reset took before any of their words, at most one for each reset
     if (sequence_number != epoch.next_sequence % 4096) begin
       gap = (sequence_number - epoch.next_sequence) & 4095;
-      if (epoch.readout_resets == 0)
-        bench_fail($sformatf("frame has SEQUENCE %0d where %0d was expected", sequence_number,
-                             epoch.next_sequence % 4096));
+      if (gap > epoch.readout_resets)
+        bench_fail($sformatf("frame has SEQUENCE %0d where %0d was expected, after %0d readout resets",
+                             sequence_number, epoch.next_sequence % 4096, epoch.readout_resets));
       if (epoch.source != 0 || epoch.change_pending)
         bench_fail("frames were lost where the bench cannot tell which spectra they held");
       $display("%0d frame(s) lost to the readout reset, %0d spectra each", gap, epoch.count);
@@ -1911,6 +1911,8 @@ module spadebill_tb;
     rst_rd_n = 1'b1;
     wait_core_cycles(20);
     reg_expect(REG_STATUS, 32'h0, "after the readout reset", 32'h8);
+    reg_expect(REG_LOST_COUNT, 0, "after a readout reset with the dump path idle");
+    current.readout_resets = 0;
 
     // W1C in the edge of the event: with the readout stalled every candidate is skipped, so the
     // overrun event repeats every 2,048 clk_core edges
@@ -2008,6 +2010,13 @@ module spadebill_tb;
       @(negedge clk_rd);
     if (u_readout.readout_reset_seen)
       bench_fail("no abort word followed the last readout reset");
+
+    // LOST_COUNT equals the frames whose last word was never taken, once every readout reset is settled
+    if (current != null) begin
+      if (current.readout_resets != 0)
+        bench_fail("the run ends before a frame shows what the last readout reset lost");
+      reg_expect(REG_LOST_COUNT, (rst_core_n === 1'b1) ? current.frames_lost : 0, "at the end of the run");
+    end
     lost_frames = 0;
     foreach (epochs[e])
       lost_frames += epochs[e].frames_lost;
