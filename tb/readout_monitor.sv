@@ -21,6 +21,7 @@ module readout_monitor
   int ready_mode = READY_ALWAYS;
   int stall_percent = 10;
   int stall_at = 0;
+  longint take_edge = 0;
   bit checking = 1'b0;
 
   // Frames for the checker
@@ -29,6 +30,11 @@ module readout_monitor
   int epoch = 0;
   longint words_taken = 0;
   longint release_edges = 0;
+
+  // clk_rd edges since the start, the time of the last one, and the edge that took the last frame's last word
+  longint edges = 0;
+  realtime edge_time = 0;
+  longint last_word_edge = -1;
 
   // Stream state across resets
   bit readout_reset_seen = 1'b0;
@@ -44,6 +50,11 @@ module readout_monitor
   bench_random random = new(32'h5EED_0001);
 
   initial rd_ready = 1'b0;
+
+  always @(posedge clk_rd) begin
+    edges <= edges + 1;
+    edge_time <= $realtime;
+  end
 
   // Count clk_rd edges since the readout reset ended
   always @(posedge clk_rd or negedge rst_rd_n)
@@ -111,6 +122,7 @@ module readout_monitor
     end
     open_frame.words.push_back(word[31:0]);
     if (word[32]) begin
+      last_word_edge = edges + 1;
       if (open_frame.words.size() != FRAME_WORDS)
         bench_fail($sformatf("rd_last without rd_abort on word %0d of a frame (rd_data %08h)",
                              open_frame.words.size(), word[31:0]));
@@ -178,6 +190,7 @@ module readout_monitor
       READY_RANDOM:   ready = !random.chance(stall_percent);
       READY_STALLED:  ready = 1'b0;
       READY_STALL_AT: ready = open_words() < stall_at;
+      READY_TAKE_AT:  ready = open_words() < stall_at || (take_edge > 0 && edges + 1 >= take_edge);
       default:        ready = 1'b1;
     endcase
     rd_ready = ready;

@@ -103,13 +103,15 @@ module spadebill_tb;
   end
 
   // Start clk_rd at an odd phase, since it is asynchronous to the others
+  localparam longint READOUT_PERIOD_PS = 16000;
+
   initial begin : readout_clock
     #3.217ns;
     forever begin
       clk_rd = 1'b1;
-      #8ns;
+      #(READOUT_PERIOD_PS / 2 * 1ps);
       clk_rd = 1'b0;
-      #8ns;
+      #(READOUT_PERIOD_PS / 2 * 1ps);
     end
   end
 
@@ -213,6 +215,11 @@ module spadebill_tb;
       core_release_edges <= 0;
     else
       core_release_edges <= core_release_edges + 1;
+
+  realtime core_edge_time = 0;
+
+  always @(posedge clk_core)
+    core_edge_time = $realtime;
 
   bench_random random = new(32'h0BE7_C0DE);
 
@@ -1659,6 +1666,136 @@ module spadebill_tb;
     wait_frames(current.frames_checked + 2);
   endtask
 
+  // Offset of a coming clk_rd edge after the clk_core edge before it, in picoseconds
+  function automatic longint readout_phase(longint readout_edge);
+    longint edge_ps;
+    longint core_ps;
+
+    edge_ps = longint'(u_readout.edge_time * 1000.0) + (readout_edge - u_readout.edges) * READOUT_PERIOD_PS;
+    core_ps = longint'(core_edge_time * 1000.0);
+    return (edge_ps - core_ps) % (core_low_ps + core_high_ps);
+  endfunction
+
+  // Take a frame's last word at a clk_rd edge near a phase, and assert the readout reset a quarter
+  // period after the edge that lies a number of edges from it
+  task automatic lost_window_trial(input longint phase_ps, input int position, inout bit [31:0] lost_count,
+                                   inout int failures);
+    longint period_ps;
+    longint take_edge;
+    longint distance;
+    longint best_distance;
+    longint limit;
+    longint reset_phase;
+    int aborted;
+    int lost_before;
+    bit lost;
+    bit [31:0] count;
+    bit [31:0] status;
+    string trial;
+
+    // Hold the last word of the next frame
+    u_readout.take_edge = 0;
+    u_readout.stall_at = FRAME_WORDS - 1;
+    u_readout.ready_mode = READY_TAKE_AT;
+    limit = core_edges + 8 * BINS;
+    while (!(u_readout.open_words() == FRAME_WORDS - 1 && rd_valid === 1'b1)) begin
+      @(negedge clk_rd);
+      if (core_edges > limit)
+        bench_fail("no frame reached its last word");
+    end
+
+    // Choose the taking edge at least five edges on, nearest the phase
+    period_ps = core_low_ps + core_high_ps;
+    best_distance = period_ps;
+    take_edge = 0;
+    for (longint candidate = u_readout.edges + 5; candidate < u_readout.edges + 37; candidate++) begin
+      distance = readout_phase(candidate) - phase_ps;
+      if (distance < 0)
+        distance = -distance;
+      if (period_ps - distance < distance)
+        distance = period_ps - distance;
+      if (distance < best_distance) begin
+        best_distance = distance;
+        take_edge = candidate;
+      end
+    end
+    u_readout.take_edge = take_edge;
+    trial = $sformatf("last word at clk_rd edge %0d, %0.3f ns after a clk_core edge; reset after edge %0d (%0d)",
+                      take_edge, real'(readout_phase(take_edge)) / 1000.0, take_edge + position, position);
+
+    // Assert the reset between two clk_rd edges, so that the taking edge is clearly before or after it
+    do begin
+      @(posedge clk_rd);
+      #(READOUT_PERIOD_PS / 4 * 1ps);
+    end while (u_readout.edges < take_edge + position);
+    reset_phase = (longint'($realtime * 1000.0) - longint'(core_edge_time * 1000.0)) % period_ps;
+    trial = {trial, $sformatf(" at %0.3f ns, %0.3f ns after a clk_core edge", $realtime,
+                              real'(reset_phase) / 1000.0)};
+    aborted = aborted_frames;
+    lost_before = current.frames_lost;
+    readout_reset(3, 1'b0);
+    wait_aborted(aborted + 1);
+
+    // The frame is lost exactly when its last word was not taken before the reset
+    lost = position < 0;
+    if (!lost && u_readout.last_word_edge != take_edge)
+      bench_fail($sformatf("%s: the last word was taken at edge %0d", trial, u_readout.last_word_edge));
+    if (lost && last_aborted_words != FRAME_WORDS - 1)
+      bench_fail($sformatf("%s: the frame was cut after %0d words", trial, last_aborted_words));
+    if (current.frames_lost - lost_before != int'(lost))
+      bench_fail($sformatf("%s: the checker counted %0d frames lost", trial, current.frames_lost - lost_before));
+
+    // Let the write side and the register domain settle, then read the count and the flag
+    wait_core_cycles(32);
+    reg_read(REG_LOST_COUNT, count);
+    reg_read(REG_IRQ_STATUS, status);
+    if (count - lost_count != 32'(lost) || status[2] != lost) begin
+      failures++;
+      $display("LOST WINDOW MISMATCH %s: LOST_COUNT advanced by %0d and IRQ_STATUS.LOST is %0d, expected %0d and %0d",
+               trial, count - lost_count, status[2], lost, lost);
+    end else begin
+      $display("lost window trial passed, %s: LOST_COUNT advanced by %0d, IRQ_STATUS.LOST %0d", trial,
+               count - lost_count, status[2]);
+    end
+    lost_count = count;
+    current.readout_resets = 0;
+
+    // Clear LOST for the next trial
+    reg_write(REG_IRQ_STATUS, IRQ_LOST);
+    reg_expect(REG_IRQ_STATUS, 0, "after clearing LOST", IRQ_LOST);
+  endtask
+
+  // D1: a readout reset from three clk_rd edges before to seven after the edge that takes a frame's
+  // last word, at three phases of that edge against clk_core
+  task automatic run_lost_window();
+    longint phases_ps[3] = '{1000, 4700, 8400};
+    bit [31:0] lost_count;
+    int failures;
+    int trials;
+
+    reg_write(REG_SPECTRA, 2);
+    noise_amplitude = 8;
+    tone_bins = '{520};
+    tone_amplitudes = '{30.0};
+    release_core();
+    lost_count = 0;
+    failures = 0;
+    trials = 0;
+    foreach (phases_ps[p]) begin
+      $display("lost window at phase %0.3f ns of the taking edge after a clk_core edge", real'(phases_ps[p]) / 1000.0);
+      for (int position = -3; position <= 7; position++) begin
+        lost_window_trial(phases_ps[p], position, lost_count, failures);
+        trials++;
+      end
+    end
+    u_readout.ready_mode = READY_ALWAYS;
+    if (failures > 0)
+      bench_fail($sformatf("%0d of %0d lost window trials gave a wrong LOST_COUNT or IRQ_STATUS.LOST", failures,
+                           trials));
+    else
+      $display("%0d lost window trials passed", trials);
+  endtask
+
   // Every register: reset values, byte strobes, access orders, the same-edge rules, unmapped
   // addresses, W1C and irq
   bit [31:0] register_value[bit [11:0]];
@@ -1992,17 +2129,18 @@ module spadebill_tb;
     $display("run %s, clk_core period %0.3f ns", name, period_ns);
     power_up();
     case (name)
-      "workload":   run_workload();
-      "doppler":    run_doppler();
-      "saturation": run_saturation();
-      "scaling":    run_scaling();
-      "strobe":     run_strobe();
-      "overrun":    run_overrun();
-      "reset_core": run_reset_core();
-      "reset_cfg":  run_reset_cfg();
-      "reset_rd":   run_reset_rd();
-      "axi":        run_axi();
-      default:      bench_fail($sformatf("unknown run %s", name));
+      "workload":    run_workload();
+      "doppler":     run_doppler();
+      "saturation":  run_saturation();
+      "scaling":     run_scaling();
+      "strobe":      run_strobe();
+      "overrun":     run_overrun();
+      "reset_core":  run_reset_core();
+      "reset_cfg":   run_reset_cfg();
+      "reset_rd":    run_reset_rd();
+      "axi":         run_axi();
+      "lost_window": run_lost_window();
+      default:       bench_fail($sformatf("unknown run %s", name));
     endcase
 
     // Let frames in flight reach the checker

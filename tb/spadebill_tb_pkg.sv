@@ -12,6 +12,7 @@ package spadebill_tb_pkg;
   localparam int READY_RANDOM = 1;
   localparam int READY_STALLED = 2;
   localparam int READY_STALL_AT = 3;
+  localparam int READY_TAKE_AT = 4;
 
   string test_name = "";
 
