@@ -86,7 +86,8 @@
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=reset_rd",
-      "+test=axi"
+      "+test=axi",
+      "+test=lost_window"
     ]
   },
   "spec": "doc/specification.rst",
