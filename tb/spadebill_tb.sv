@@ -1685,6 +1685,7 @@ module spadebill_tb;
     longint distance;
     longint best_distance;
     longint limit;
+    longint reset_ps;
     longint reset_phase;
     int aborted;
     int lost_before;
@@ -1728,8 +1729,9 @@ module spadebill_tb;
       @(posedge clk_rd);
       #(READOUT_PERIOD_PS / 4 * 1ps);
     end while (u_readout.edges < take_edge + position);
-    reset_phase = (longint'($realtime * 1000.0) - longint'(core_edge_time * 1000.0)) % period_ps;
-    trial = {trial, $sformatf(" at %0.3f ns, %0.3f ns after a clk_core edge", $realtime,
+    reset_ps = longint'(u_readout.edge_time * 1000.0) + READOUT_PERIOD_PS / 4;
+    reset_phase = (reset_ps - longint'(core_edge_time * 1000.0)) % period_ps;
+    trial = {trial, $sformatf(" at %0.3f ns, %0.3f ns after a clk_core edge", real'(reset_ps) / 1000.0,
                               real'(reset_phase) / 1000.0)};
     aborted = aborted_frames;
     lost_before = current.frames_lost;
