@@ -40,4 +40,5 @@ handoff-check-case: $(VIEW_FILES)
 	$(call readback_case,ff_model_is_ss_renamed,func ff_n40C_1v95: port .* slack .* [+-][0-9][0-9][0-9][0-9]+ ps$$)
 	$(call readback_case,min_spef_missing,spadebill_min.spef is missing or empty)
 	$(call readback_case,reset_arc_optimistic,func ss_100C_1v60: port rst_core_n setup slack .* [+](9[5-9]|10[0-5]) ps$$)
+	$(call readback_case,reset_pin_untimed,func ss_100C_1v60: port rst_core_n is bounded by set_max_delay in the constraints)
 	@echo "handoff-check-case: PASS, every bad copy was refused"
