@@ -21,7 +21,8 @@ module dump (
   output logic        fifo_last,
   input  logic [5:0]  fifo_free,
   input  logic        fifo_flush,
-  input  logic        fifo_drained
+  input  logic        fifo_drained,
+  input  logic        frame_taken_toggle
 );
 
   logic       busy;
@@ -31,6 +32,14 @@ module dump (
   logic       accept;
   logic       lost;
   logic       reader_idle;
+
+  logic       taken_sync;
+  logic       taken_seen;
+  logic       frame_taken;
+  logic       judging;
+  logic [1:0] judge_count;
+  logic       judge_start;
+  logic       judge_end;
 
   logic       issuing;
   logic       header_pending;
@@ -49,12 +58,31 @@ module dump (
   logic       capture_last;
   logic       output_valid;
 
+  // Bring the frame-taken toggle from the read clock
+  sync_cell #(
+    .WIDTH (1)
+  ) u_sync_frame_taken (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (frame_taken_toggle),
+    .q     (taken_sync)
+  );
+
+  assign frame_taken = taken_sync ^ taken_seen;
+
   // Start a dump once the buffer is ready and the previous frame has left the
   // FIFO, so that at most one frame is outstanding
   assign accept      = dump_request & ~busy & ~outstanding & ~fifo_flush;
-  assign lost        = outstanding & fifo_flush;
   assign reader_idle = ~issuing & ~issue_valid & ~fetch_valid & ~capture_valid & ~output_valid;
   assign dump_finish = busy & ~start & reader_idle;
+
+  // A frame still being written when the readout reset comes is lost at once.
+  // One written whole is lost only if no take of its last word arrives through
+  // the synchronizer within the judging window, which covers the synchronizer
+  // from a take on the last clk_rd edge before the reset.
+  assign judge_start = outstanding & ~busy & fifo_flush & ~judging & ~frame_taken;
+  assign judge_end   = judging & (judge_count == 2'd2);
+  assign lost        = outstanding & ((busy & fifo_flush) | (judge_end & ~frame_taken));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -71,15 +99,34 @@ module dump (
       end
       if (accept) begin
         outstanding <= 1'b1;
-      end else if (lost) begin
+      end else if (lost || frame_taken) begin
         outstanding <= 1'b0;
-      end else if (!busy && fifo_drained) begin
+      end else if (!busy && !judging && fifo_drained) begin
         outstanding <= 1'b0;
       end
       if (accept) begin
         discard <= 1'b0;
       end else if (lost) begin
         discard <= 1'b1;
+      end
+    end
+  end
+
+  // Judge a frame written whole against a readout reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken_seen  <= 1'b0;
+      judging     <= 1'b0;
+      judge_count <= 2'd0;
+    end else begin
+      taken_seen <= taken_sync;
+      if (judge_start) begin
+        judging     <= 1'b1;
+        judge_count <= 2'd0;
+      end else if (judge_end || frame_taken) begin
+        judging <= 1'b0;
+      end else if (judging) begin
+        judge_count <= judge_count + 2'd1;
       end
     end
   end

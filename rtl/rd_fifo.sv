@@ -14,6 +14,7 @@ module rd_fifo (
   output logic        fifo_flush,
   output logic        fifo_drained,
   output logic        readout_in_reset,
+  output logic        frame_taken_toggle,
 
   // read side, clk_rd
   input  logic        rd_clk,
@@ -32,6 +33,8 @@ module rd_fifo (
   logic        rd_pointer_rst_n;
   logic        rd_pointer_in_reset;
   logic        unused_readout_rst_n;
+  logic        rd_core_rst_n;
+  logic        unused_rd_core_in_reset;
 
   logic [32:0] storage [DEPTH];
 
@@ -76,6 +79,16 @@ module rd_fifo (
     .test_mode (test_mode),
     .rst_n     (rd_pointer_rst_n),
     .in_reset  (rd_pointer_in_reset)
+  );
+
+  // Core reset alone on the read clock, for the frame-taken toggle, which the
+  // readout reset must not clear
+  reset_sync u_reset_sync_rd_core (
+    .clk       (rd_clk),
+    .rst_n_raw (rst_core_n_raw),
+    .test_mode (test_mode),
+    .rst_n     (rd_core_rst_n),
+    .in_reset  (unused_rd_core_in_reset)
   );
 
   // Readout reset level for the status register
@@ -196,6 +209,17 @@ module rd_fifo (
 
   assign word_taken = word_held & rd_ready;
   assign done_next  = done_bin + 6'd1;
+
+  // Toggle once for each frame whose last word the port takes. The write side
+  // judges a frame cut by a readout reset from this toggle, because the reset
+  // clears the read pointer before the write side has seen it move.
+  always_ff @(posedge rd_clk or negedge rd_core_rst_n) begin
+    if (!rd_core_rst_n) begin
+      frame_taken_toggle <= 1'b0;
+    end else if (word_taken && rd_last) begin
+      frame_taken_toggle <= ~frame_taken_toggle;
+    end
+  end
 
   always_ff @(posedge rd_clk or negedge rd_pointer_rst_n) begin
     if (!rd_pointer_rst_n) begin

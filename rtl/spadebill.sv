@@ -106,6 +106,7 @@ module spadebill #(
   logic [5:0]  fifo_free;
   logic        fifo_flush;
   logic        fifo_drained;
+  logic        frame_taken_toggle;
   logic        readout_in_reset;
 
   // Settings, counters and events
@@ -315,7 +316,8 @@ module spadebill #(
     .fifo_last      (fifo_last),
     .fifo_free      (fifo_free),
     .fifo_flush     (fifo_flush),
-    .fifo_drained   (fifo_drained)
+    .fifo_drained   (fifo_drained),
+    .frame_taken_toggle (frame_taken_toggle)
   );
 
   // Readout
@@ -332,6 +334,7 @@ module spadebill #(
     .fifo_flush       (fifo_flush),
     .fifo_drained     (fifo_drained),
     .readout_in_reset (readout_in_reset),
+    .frame_taken_toggle (frame_taken_toggle),
     .rd_clk           (readout_clk),
     .rd_rst_n         (readout_rst_n),
     .rd_data          (rd_data),
