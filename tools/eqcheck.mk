@@ -3,16 +3,17 @@
 # The synthesized netlist by default; give the final one once scan is stitched
 EQUIVALENCE_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 EQUIVALENCE_HINTS ?= $(SYNTH_DIR)/stages
-EQUIVALENCE_DIR = $(BUILD)/equivalence
+EQUIVALENCE_SOURCES ?= $(SYNTH_DIR)/sources.f
+EQUIVALENCE_DIR ?= $(BUILD)/equivalence
 EQUIVALENCE_BUDGET_S ?= 3600
 
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs one level below.
 .PHONY: equivalence
-equivalence: $(EQUIVALENCE_NETLIST) $(SYNTH_DIR)/sources.f
+equivalence: $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_SOURCES)
 	@echo "equivalence: $(EQUIVALENCE_NETLIST) against the RTL"
 	@rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
-	$(SYNTH_REFERENCE) -f $(SYNTH_DIR)/sources.f \
+	$(SYNTH_REFERENCE) -f $(EQUIVALENCE_SOURCES) \
 	    $(foreach lib,$(CELL_LIB_SLOW) $(SLOW_FLOW_VIEWS),--lib $(lib)) \
 	    $(foreach port,$(SCAN_OUTPUTS),--remove-port $(port)) \
 	    --findings $(EQUIVALENCE_DIR)/in/findings.txt \
