@@ -22,6 +22,12 @@ SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 CELL_LIB_SLOW = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
 RTL_FILES = $(wildcard rtl/*.sv)
+
+# Release 1.0's layout is built from its own source list, which keeps the
+# readout units as released, and release 1.1 is that layout with the ECO of
+# the RTL in design.json (flow/eco.mk)
+BASE_DESIGN = design_1_0.json
+BASE_RTL = $(shell sed -n 's/^ *"\(rtl\/[^"]*\)",\{0,1\}$$/\1/p' $(BASE_DESIGN))
 CLEAN_DIRS = $(BUILD)/views $(BUILD)/synth $(BUILD)/models $(BUILD)/equivalence $(BUILD)/signoff-bench \
     $(BUILD)/signoff-early $(BUILD)/model-test $(BUILD)/flow $(BUILD)/route $(BUILD)/xprop $(BUILD)/scan_shift_final
 
@@ -120,12 +126,12 @@ $(SYNTH_DIR)/settings.txt: FORCE
 	@mkdir -p $(@D)
 	@echo "PFB_TAPS=$(PFB_TAPS)" | cmp -s - $@ || echo "PFB_TAPS=$(PFB_TAPS)" > $@
 
-$(SYNTH_OUTPUTS) &: tools/synth.tcl $(RTL_FILES) $(wildcard design.json) $(wildcard $(SYNTH_SDC)) \
+$(SYNTH_OUTPUTS) &: tools/synth.tcl $(BASE_RTL) $(BASE_DESIGN) $(wildcard $(SYNTH_SDC)) \
     $(SLOW_FLOW_VIEWS) $(SYNTH_DIR)/settings.txt
 	@rm -f $(SYNTH_OUTPUTS)
 	@echo "synth: log in $(SYNTH_DIR)/synth.log"
 	@$(SYNTH_RUN) -pfb_taps $(PFB_TAPS) -threads $(THREADS) -out $(SYNTH_DIR) -views $(VIEWS_DIR) \
-	    -sdc $(SYNTH_SDC) > $(SYNTH_DIR)/synth.log 2>&1; status=$$?; \
+	    -sdc $(SYNTH_SDC) -design $(BASE_DESIGN) > $(SYNTH_DIR)/synth.log 2>&1; status=$$?; \
 	    grep -E '$(SYNTH_LOG_LINES)' $(SYNTH_DIR)/synth.log; exit $$status
 
 synth: $(SYNTH_OUTPUTS)
@@ -145,6 +151,7 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include flow/readback.mk
 -include flow/skew_schedule.mk
+-include flow/eco.mk
 
 # ---------------------------------------------------------------- Sign-off
 
@@ -184,6 +191,7 @@ ci:
 	$(MAKE) place-checks place-checks-case check-floorplan check-floorplan-case scan-shift scan-shift-case
 	$(MAKE) reset-xprop reset-xprop-case
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) eco-synth-equivalence
 	$(MAKE) early
 	@echo "ci: PASS"
 
@@ -204,7 +212,9 @@ help:
 	@echo "make ci               every check of continuous integration"
 	@echo "make skew-schedule    the skew schedule table in doc/skew_schedule.rst (RUN=name COMMIT=hash)"
 	@echo "make skew-schedule-case  show the table's generator refusing bad reports"
-	@echo "make signoff          the block from the RTL to GDS, its own checks and the whole sign-off"
+	@echo "make signoff          release 1.1: release 1.0 to GDS, the ECO, its own checks and the whole sign-off"
+	@echo "make signoff-1.0      release 1.0 as released: to GDS, its own checks and its sign-off"
+	@echo "make eco              the ECO of release 1.1 on the routed release 1.0, to GDS and the skew report"
 	@echo "make handoff          hand-off views of the routed block in $(BUILD)/handoff"
 	@echo "make handoff-check    read the hand-off views back and time the models against the flat block"
 	@echo "make handoff-check-case  show the read-back refusing bad views"
@@ -223,7 +233,7 @@ clean:
 FIGURES_DIR = $(BUILD)/figures
 FIGURES_SPEF_DIR ?= $(BUILD)/signoff/$(TOP)/parasitics
 FIGURES_RUNS = func_ss_100C_1v60 func_ff_n40C_1v95 shift_ss_100C_1v60 shift_ff_n40C_1v95
-FINAL_DEF = $(ROUTE_RESULTS)/6_final.def
+FINAL_DEF = $(FINAL_RESULTS)/6_final.def
 
 # One session for each mode and corner; make -j runs them side by side
 $(FIGURES_DIR)/%.tsv: FORCE
@@ -259,15 +269,29 @@ reset-xprop-case:
 
 # ---------------------------------------------------------------- Whole build and sign-off
 
-FINAL_NETLIST = $(ROUTE_RESULTS)/6_final.v
+FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
 
-# Rebuild the block from the RTL to GDS, run the project's own checks on the
-# final design, then the whole sign-off. SIGNOFF_ARGS=--record keeps its figures
-# and --release applies the release bars; sign-off takes only one of the two a run.
+# Rebuild release 1.0's layout from the RTL to GDS, apply the ECO of release
+# 1.1, run the project's own checks on the final design, then the whole
+# sign-off. SIGNOFF_ARGS=--record keeps its figures and --release applies the
+# release bars; sign-off takes only one of the two a run.
 signoff:
 	$(MAKE) views check-views synth
 	$(MAKE) place-checks check-floorplan
 	$(MAKE) gds skew-report
+	$(MAKE) eco eco-frozen-check eco-equivalence
 	scripts/scan_shift_sim.sh $(FINAL_NETLIST) $(LAYOUT_RESULTS)/scan_chains.txt $(BUILD)/scan_shift_final
 	SIMULATOR="$(SIMULATOR)" WORK=$(BUILD)/xprop/final scripts/reset_xprop_sim.sh netlist $(FINAL_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+
+# Release 1.0 as released: its layout, its own checks and its sign-off
+SIGNOFF_CONFIG_1_0 = signoff/$(TOP)_1_0.toml
+
+.PHONY: signoff-1.0
+signoff-1.0:
+	$(MAKE) views check-views synth
+	$(MAKE) place-checks check-floorplan
+	$(MAKE) gds skew-report
+	scripts/scan_shift_sim.sh $(ROUTE_RESULTS)/6_final.v $(LAYOUT_RESULTS)/scan_chains.txt $(BUILD)/scan_shift_1_0
+	SIMULATOR="$(SIMULATOR)" WORK=$(BUILD)/xprop/final_1_0 scripts/reset_xprop_sim.sh netlist $(ROUTE_RESULTS)/6_final.v
+	signoff run $(SIGNOFF_CONFIG_1_0) -j $(THREADS) $(SIGNOFF_ARGS)

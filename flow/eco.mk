@@ -1,0 +1,115 @@
+# Release 1.1: functional ECO on the routed release-1.0 layout
+#
+# The layout of release 1.0 is built from its own sources (design_1_0.json)
+# through route, then the changed RTL is synthesized, its changed registers'
+# fan-in cones are brought into that route, and only the new cells are placed
+# and their nets routed. The result is the variant "eco" of the route folder.
+
+ECO_WORK = $(abspath $(or $(BUILD),build))/eco
+FINAL_RESULTS = $(ECO_RESULTS)
+ECO_SYNTH_DIR = $(ECO_WORK)/synth
+ECO_NETLIST = $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_RESULTS = $(ROUTE_WORK)/results/sky130hd/spadebill/eco
+ECO_REPORTS = $(ROUTE_WORK)/reports/sky130hd/spadebill/eco
+ECO_DESIGN = design.json
+ECO_RTL = $(shell sed -n 's/^ *"\(rtl\/[^"]*\)",\{0,1\}$$/\1/p' $(ECO_DESIGN))
+ECO_LIBS = $(CELL_LIB_SLOW) $(abspath $(SLOW_FLOW_VIEWS))
+ECO_FAST_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+    $(abspath $(FAST_FLOW_VIEWS))
+# About 1% of the 38,302 cells of release 1.0, tie cells included
+ECO_SPARE_TARGET = 380
+
+# Setup margin of the repair of the patched paths, on placement estimates
+ECO_SETUP_MARGIN = 0.5
+ECO_HOLD_MARGIN = 0.1
+ECO_FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+
+.PHONY: eco eco-synth eco-route eco-final eco-gds eco-skew-report eco-picture
+
+# Synthesis of the changed RTL, with the settings of the release's netlist
+$(ECO_NETLIST): tools/synth.tcl $(ECO_DESIGN) $(ECO_RTL) $(wildcard $(SYNTH_SDC)) $(SLOW_FLOW_VIEWS) \
+    $(SYNTH_DIR)/settings.txt
+	@mkdir -p $(ECO_SYNTH_DIR)
+	@rm -f $@
+	@echo "eco: synthesis of the changed RTL, log in $(ECO_SYNTH_DIR)/synth.log"
+	@$(SYNTH_RUN) -pfb_taps $(PFB_TAPS) -threads $(THREADS) -out $(ECO_SYNTH_DIR) -views $(VIEWS_DIR) \
+	    -sdc $(SYNTH_SDC) -design $(ECO_DESIGN) > $(ECO_SYNTH_DIR)/synth.log 2>&1; status=$$?; \
+	    grep -E '$(SYNTH_LOG_LINES)' $(ECO_SYNTH_DIR)/synth.log; exit $$status
+
+eco-synth: $(ECO_NETLIST)
+
+# The patch: changed and new registers with the cones that feed them
+# The cones are matched against the released route's own netlist, since
+# repair restructured some of the synthesized gates (inverters moved across
+# buffers), so that a synthesized net name no longer names its function there.
+$(ECO_WORK)/patch.tcl: scripts/eco_patch.py $(ROUTE_RESULTS)/6_final.v $(ECO_NETLIST)
+	python3 scripts/eco_patch.py --start $(ROUTE_RESULTS)/6_final.v --new $(ECO_NETLIST) \
+	    --liberty $(ECO_LIBS) --inserted 'scan_out*' 'scan_lockup_*' --tcl $@ --report $(ECO_WORK)/patch.txt
+
+# One round on the released route: patch, sweep, spares, placement of the new
+# cells only, and routing of the nets whose pins changed
+$(ECO_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/5_route.odb $(ECO_WORK)/patch.tcl flow/eco/eco.tcl \
+    $(wildcard flow/eco/spares.tcl) $(ROUTE_HOOKS)/pre_global_route.tcl
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	@rm -f $@
+	@echo "eco: round on the released route, log in $(ECO_WORK)/eco.log"
+	@ECO_THREADS=$(THREADS) ECO_START_DB=$(ROUTE_RESULTS)/5_route.odb ECO_PATCH=$(ECO_WORK)/patch.tcl \
+	    ECO_OUT_DIR=$(ECO_REPORTS) ECO_FIGURES=$(ECO_REPORTS)/eco_figures.tsv ECO_OUT_DB=$@ \
+	    ECO_LIBS="$(ECO_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_LIBS)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SDC=$(ROUTE_RESULTS)/5_route.sdc ROUTE_HOOKS=$(ROUTE_HOOKS) \
+	    ECO_SPARES_TCL=$(wildcard $(CURDIR)/flow/eco/spares.tcl) ECO_SPARES_LIST=$(ECO_REPORTS)/spare_cells.tsv \
+	    ECO_SPARE_TARGET=$(ECO_SPARE_TARGET) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd FILL_CELLS="$(ECO_FILL_CELLS)" \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/eco/eco.tcl > $(ECO_WORK)/eco.log 2>&1 \
+	    || { tail -40 $(ECO_WORK)/eco.log; exit 1; }
+	@grep '^eco:' $(ECO_WORK)/eco.log
+	cp $(ROUTE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+
+eco-route: $(ECO_RESULTS)/5_route.odb
+
+# Metal fill, final database, DEF, netlist and parasitics, as for the release
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb $(ROUTE_HOOKS)/post_final_report.tcl
+	$(call route_step,eco_final,FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	@cat $(ECO_REPORTS)/6_final_summary.rpt
+
+eco-final: $(ECO_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(ROUTE_LAYER_MAP)
+	$(call route_step,eco_gds,FLOW_VARIANT=eco do-gds)
+	@grep -E 'ERROR|All LEF cells|No orphan' $(ROUTE_WORK)/eco_gds.log
+
+eco-gds: $(ECO_RESULTS)/6_final.gds
+
+eco-skew-report: $(ECO_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory skew-report SKEW_DEF=$(ECO_RESULTS)/6_final.def SKEW_OUT=$(ECO_REPORTS)/skew_6_final
+
+eco-picture: $(ECO_RESULTS)/6_final.odb
+	LAYOUT_LEFS="$(ROUTE_DEF_LEFS)" LAYOUT_DEF=$(ECO_RESULTS)/6_final.def \
+	    LAYOUT_IMAGE=$(ECO_WORK)/route.png QT_QPA_PLATFORM=offscreen \
+	    $(ROUTE_VIEWER) -exit -no_init -no_splash -threads $(THREADS) flow/picture.tcl > $(ECO_WORK)/picture.log 2>&1
+
+eco: eco-gds eco-skew-report
+
+# The frozen-layout exceptions of sign-off, generated from the round's cell list
+ECO_FROZEN = signoff/spadebill_eco_frozen.toml
+
+.PHONY: eco-frozen-check eco-frozen-update
+eco-frozen-check: $(ECO_RESULTS)/5_route.odb
+	python3 scripts/eco_frozen.py $(ECO_REPORTS)/eco_cells.tsv --output $(ECO_WORK)/frozen.toml
+	@cmp -s $(ECO_WORK)/frozen.toml $(ECO_FROZEN) || { diff $(ECO_FROZEN) $(ECO_WORK)/frozen.toml | head -20; \
+	    echo "eco-frozen-check: FAIL, $(ECO_FROZEN) differs from this build's cell list"; exit 1; }
+	@echo "eco-frozen-check: PASS, $(ECO_FROZEN) lists this build's removed cells and added flip-flops"
+
+eco-frozen-update: $(ECO_RESULTS)/5_route.odb
+	python3 scripts/eco_frozen.py $(ECO_REPORTS)/eco_cells.tsv --output $(ECO_FROZEN)
+
+# Equivalence with the changed RTL: the synthesized netlist, as continuous
+# integration runs it, and the final netlist of the ECO
+.PHONY: eco-synth-equivalence eco-equivalence
+ECO_EQUIVALENCE_INPUTS = EQUIVALENCE_SOURCES=$(ECO_SYNTH_DIR)/sources.f EQUIVALENCE_HINTS=$(ECO_SYNTH_DIR)/stages
+eco-synth-equivalence: $(ECO_NETLIST)
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(ECO_NETLIST) $(ECO_EQUIVALENCE_INPUTS) \
+	    EQUIVALENCE_DIR=$(ECO_WORK)/equivalence_synth
+
+eco-equivalence: $(ECO_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(ECO_RESULTS)/6_final.v $(ECO_EQUIVALENCE_INPUTS) \
+	    EQUIVALENCE_DIR=$(ECO_WORK)/equivalence_final

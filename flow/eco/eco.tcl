@@ -1,0 +1,605 @@
+# Functional ECO on the routed block
+
+proc say {message} {
+    puts "eco: $message"
+    flush stdout
+}
+
+proc need_env {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "eco: $name is not set"
+    }
+    return $::env($name)
+}
+
+set threads [need_env ECO_THREADS]
+set_thread_count $threads
+set start_db [need_env ECO_START_DB]
+set patch_file [need_env ECO_PATCH]
+set out_dir [need_env ECO_OUT_DIR]
+set figures_file [need_env ECO_FIGURES]
+
+# Read the released route with its libraries and constraints
+read_db $start_db
+define_corners slow fast
+foreach lib [need_env ECO_LIBS] {
+    read_liberty -corner slow $lib
+}
+foreach lib [need_env ECO_FAST_LIBS] {
+    read_liberty -corner fast $lib
+}
+read_sdc [need_env ECO_SDC]
+source [file join [need_env PLATFORM_DIR] setRC.tcl]
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Note where every cell stands, fillers aside
+set start_places [dict create]
+set start_status [dict create]
+foreach inst [$block getInsts] {
+    if {[string match sky130_fd_sc_hd__fill_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    dict set start_places [$inst getName] [concat [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    dict set start_status [$inst getName] [$inst getPlacementStatus]
+}
+say "[dict size $start_places] cells in the released route"
+
+remove_fillers
+source [file join [need_env ROUTE_HOOKS] pre_global_route.tcl]
+global_route -start_incremental
+
+source $patch_file
+
+# Nets that a net's driver reaches through buffers, the net itself first
+proc buffered_nets {net} {
+    set result [list $net]
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set out [$inst findITerm X]
+            set next [$out getNet]
+            if {$next ne "NULL" && $next ni $result} {
+                lappend result $next
+                lappend queue $next
+            }
+        }
+    }
+    return $result
+}
+
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getLocation]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        return [list [$box xMin] [$box yMin]]
+    }
+    return {}
+}
+
+proc loads_of {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Net of a reference in the patch, nearest the given place among the
+# buffered copies of the signal
+set new_nets [dict create]
+set tie_nets [dict create]
+set added_cells {}
+set touched_nets [dict create]
+
+proc start_net {ref} {
+    global block new_nets
+    set kind [lindex $ref 0]
+    switch -- $kind {
+        net {
+            set name [lindex $ref 1]
+            if {![dict exists $new_nets $name]} {
+                set net [odb::dbNet_create $block $name]
+                if {$net eq "NULL"} {
+                    error "eco: net $name exists already"
+                }
+                dict set new_nets $name $net
+            }
+            return [dict get $new_nets $name]
+        }
+        pin {
+            lassign $ref kind inst_name pin_name
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                error "eco: no cell $inst_name in the route"
+            }
+            set iterm [$inst findITerm $pin_name]
+            if {$iterm eq "NULL"} {
+                error "eco: $inst_name has no pin $pin_name"
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                error "eco: $inst_name/$pin_name drives no net"
+            }
+            return $net
+        }
+        port {
+            set bterm [$block findBTerm [lindex $ref 1]]
+            if {$bterm eq "NULL"} {
+                error "eco: no port [lindex $ref 1]"
+            }
+            set net [$bterm getNet]
+            # Take the signal behind the port buffer
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [regexp {buf} [[[$iterm getInst] getMaster] getName]]} {
+                    return [[[$iterm getInst] findITerm X] getNet]
+                }
+            }
+            return $net
+        }
+        default {
+            error "eco: reference $ref has no start net"
+        }
+    }
+}
+
+proc tie_net {value place} {
+    global block db tie_nets added_cells
+    set name "eco_tie_[dict size $tie_nets]"
+    set inst [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__conb_1] $name]
+    lappend added_cells $inst
+    set net [odb::dbNet_create $block "${name}_[expr {$value ? {hi} : {lo}}]"]
+    [$inst findITerm [expr {$value ? "HI" : "LO"}]] connect $net
+    $inst setLocation {*}$place
+    $inst setPlacementStatus PLACED
+    dict set tie_nets $name $net
+    return $net
+}
+
+proc mark {net} {
+    global touched_nets
+    dict set touched_nets [$net getName] $net
+}
+
+# Create the new cells and registers unconnected
+foreach cell $eco_cells {
+    lassign $cell name master_name inputs outputs
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco: no master $master_name"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    if {$inst eq "NULL"} {
+        error "eco: cell $name exists already"
+    }
+    lappend added_cells $inst
+}
+foreach register $eco_registers {
+    lassign $register name master_name inputs outputs peers
+    set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+    if {$inst eq "NULL"} {
+        error "eco: register $name exists already"
+    }
+    lappend added_cells $inst
+}
+
+# Connect outputs first, then inputs, so that a reference to a new net finds it
+foreach cell [concat $eco_cells $eco_registers] {
+    lassign $cell name master_name inputs outputs
+    set inst [$block findInst $name]
+    foreach {pin net_name} $outputs {
+        set net [start_net [list net $net_name]]
+        [$inst findITerm $pin] connect $net
+        mark $net
+    }
+}
+
+# Place each new cell at the mean of the cells it connects to, a few rounds
+# so that cells that connect only to new cells follow their neighbours
+set connections [dict create]
+foreach cell [concat $eco_cells $eco_registers] {
+    lassign $cell name master_name inputs outputs
+    set list {}
+    foreach {pin ref} $inputs {
+        if {[lindex $ref 0] eq "pin"} {
+            # Resets and other signals that fan out over the die pull nowhere
+            set net [start_net $ref]
+            if {$pin in {RESET_B SET_B} || [llength [buffered_nets $net]] > 1 || [loads_of $net] > 8} {
+                continue
+            }
+            set place [driver_location $net]
+            if {$place ne {}} {
+                lappend list [list fixed $place]
+            }
+        } elseif {[lindex $ref 0] eq "net"} {
+            lappend list [list net [lindex $ref 1]]
+        }
+    }
+    dict set connections $name $list
+}
+# Loads of the new nets that exist already: the rewired registers
+foreach edit $eco_register_edits {
+    lassign $edit register_name pin ref
+    set inst [$block findInst $register_name]
+    if {$inst eq "NULL"} {
+        error "eco: no register $register_name in the route"
+    }
+    if {[lindex $ref 0] eq "net"} {
+        dict lappend net_loads [lindex $ref 1] [$inst getLocation]
+    }
+}
+set places [dict create]
+foreach name [dict keys $connections] {
+    dict set places $name {}
+}
+set drivers [dict create]
+foreach cell [concat $eco_cells $eco_registers] {
+    lassign $cell name master_name inputs outputs
+    foreach {pin net_name} $outputs {
+        dict set drivers $net_name $name
+    }
+}
+for {set round 0} {$round < 30} {incr round} {
+    foreach name [dict keys $connections] {
+        set points {}
+        foreach item [dict get $connections $name] {
+            lassign $item kind value
+            if {$kind eq "fixed"} {
+                lappend points $value
+            } elseif {[dict exists $drivers $value] && [dict get $places [dict get $drivers $value]] ne {}} {
+                lappend points [dict get $places [dict get $drivers $value]]
+            }
+        }
+        foreach {net_name locations} [expr {[info exists net_loads] ? $net_loads : {}}] {
+            if {[dict exists $drivers $net_name] && [dict get $drivers $net_name] eq $name} {
+                lappend points {*}$locations
+            }
+        }
+        foreach other [dict keys $connections] {
+            foreach item [dict get $connections $other] {
+                lassign $item kind value
+                if {$kind eq "net" && [dict exists $drivers $value] && [dict get $drivers $value] eq $name
+                        && [dict get $places $other] ne {}} {
+                    lappend points [dict get $places $other]
+                }
+            }
+        }
+        if {[llength $points]} {
+            set x 0
+            set y 0
+            foreach point $points {
+                set x [expr {$x + [lindex $point 0]}]
+                set y [expr {$y + [lindex $point 1]}]
+            }
+            dict set places $name [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+        }
+    }
+}
+foreach name [dict keys $places] {
+    if {[dict get $places $name] eq {}} {
+        error "eco: no place found for $name"
+    }
+    set inst [$block findInst $name]
+    $inst setLocation {*}[dict get $places $name]
+    $inst setPlacementStatus PLACED
+}
+
+# Connect the inputs, each to the buffered copy of its signal nearest the cell
+proc nearest_copy {net place} {
+    set best $net
+    set best_distance {}
+    foreach copy [buffered_nets $net] {
+        set location [driver_location $copy]
+        if {$location eq {}} {
+            continue
+        }
+        set gap [distance $location $place]
+        if {$best_distance eq {} || $gap < $best_distance} {
+            set best $copy
+            set best_distance $gap
+        }
+    }
+    return $best
+}
+
+foreach cell [concat $eco_cells $eco_registers] {
+    lassign $cell name master_name inputs outputs peers
+    set inst [$block findInst $name]
+    set place [$inst getLocation]
+    foreach {pin ref} $inputs {
+        set kind [lindex $ref 0]
+        if {$kind eq "const"} {
+            set net [tie_net [lindex $ref 1] $place]
+        } elseif {$kind eq "clock"} {
+            # Clock from the leaf net of the nearest register on the same clock
+            set net {}
+            set best_distance {}
+            foreach peer $peers {
+                set peer_inst [$block findInst $peer]
+                if {$peer_inst eq "NULL"} {
+                    continue
+                }
+                set gap [distance [$peer_inst getLocation] $place]
+                if {$best_distance eq {} || $gap < $best_distance} {
+                    set net [[$peer_inst findITerm CLK] getNet]
+                    set best_distance $gap
+                }
+            }
+            if {$net eq {}} {
+                error "eco: no clock found for $name"
+            }
+        } elseif {$kind eq "net"} {
+            set net [start_net $ref]
+        } else {
+            set net [nearest_copy [start_net $ref] $place]
+        }
+        [$inst findITerm $pin] connect $net
+        mark $net
+    }
+}
+
+# Rewire the changed registers, keeping their old input nets for the sweep
+set old_nets {}
+foreach edit $eco_register_edits {
+    lassign $edit register_name pin ref
+    set inst [$block findInst $register_name]
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        lappend old_nets $old
+        mark $old
+    }
+    if {[lindex $ref 0] eq "net"} {
+        set net [start_net $ref]
+    } else {
+        set net [nearest_copy [start_net $ref] [$inst getLocation]]
+    }
+    $iterm disconnect
+    $iterm connect $net
+    mark $net
+}
+say "[llength $added_cells] cells added, [llength $eco_register_edits] register inputs rewired"
+
+# Sweep the gates that drive nothing now, back from the old input nets
+
+set removed {}
+set queue $old_nets
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[catch {$net getName}] || [loads_of $net] > 0} {
+        continue
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq {}} {
+        continue
+    }
+    set master [[$driver getMaster] getName]
+    set on_clock [expr {[$net getSigType] eq "CLOCK"}]
+    foreach iterm [$driver getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            set on_clock 1
+        }
+    }
+    if {[$driver isDoNotTouch] || [[$driver getMaster] isBlock] || [[$driver getMaster] isSequential]
+            || $on_clock || [regexp {dlclkp} $master]} {
+        error "eco: [$driver getName] ($master) would be swept"
+    }
+    set busy 0
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [loads_of [$iterm getNet]] > 0} {
+            set busy 1
+        }
+    }
+    if {$busy} {
+        continue
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+        set input_net [$iterm getNet]
+        if {$input_net ne "NULL" && [$input_net getSigType] ni {POWER GROUND}} {
+            if {[$iterm isInputSignal]} {
+                lappend inputs $input_net
+            }
+            mark $input_net
+        }
+    }
+    lappend removed [list [$driver getName] $master]
+    odb::dbInst_destroy $driver
+    foreach iterm_net [list $net] {
+        if {[llength [$iterm_net getITerms]] == 0 && [llength [$iterm_net getBTerms]] == 0} {
+            dict unset touched_nets [$iterm_net getName]
+            odb::dbNet_destroy $iterm_net
+        }
+    }
+    lappend queue {*}$inputs
+}
+say "[llength $removed] cells swept"
+
+# Spare cells for later metal-only fixes, legalised with the new cells
+set spare_count 0
+if {[info exists ::env(ECO_SPARES_TCL)] && $::env(ECO_SPARES_TCL) ne ""} {
+    source $::env(ECO_SPARES_TCL)
+    set movable {}
+    foreach inst $added_cells {
+        lappend movable [$inst getName]
+    }
+    set spare_count [place_spare_cells [need_env ECO_SPARES_LIST] [need_env ECO_SPARE_TARGET] $movable]
+    say "$spare_count spare cells placed"
+}
+
+# Legalise only the cells that this round adds, every released cell locked
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+proc legalise_new_cells {} {
+    global block start_status
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+legalise_new_cells
+
+# Repair the slew, load and setup of the patched nets. Released cells and
+# untouched nets are held, so that only new cells are sized and buffers go
+# only on nets whose pins changed.
+foreach inst $added_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+            mark $net
+        }
+    }
+}
+set held_insts {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start_status [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_insts $inst
+    }
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {![dict exists $touched_nets [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin [need_env ECO_SETUP_MARGIN]
+repair_timing -hold -hold_margin [need_env ECO_HOLD_MARGIN]
+foreach inst $held_insts {
+    $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+legalise_new_cells
+report_worst_slack -max
+report_worst_slack -min
+
+# No cell of the released route may have moved
+proc count_moved {} {
+    global block start_places
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start_places $name]} {
+            continue
+        }
+        set was [dict get $start_places $name]
+        if {[lrange $was 0 2] ne [concat [$inst getLocation] [$inst getOrient]]} {
+            say "moved: $name from [lrange $was 0 2] to [concat [$inst getLocation] [$inst getOrient]]"
+            incr moved
+        }
+    }
+    if {$moved} {
+        error "eco: $moved cells of the released route moved"
+    }
+    return $moved
+}
+set moved [count_moved]
+
+# Route again only the nets whose pins changed
+foreach inst [$block getInsts] {
+    if {[dict exists $start_status [$inst getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            mark $net
+        }
+    }
+}
+set rerouted 0
+dict for {name net} $touched_nets {
+    if {[catch {$net getName}]} {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+}
+say "$rerouted nets to route again"
+global_route -end_incremental
+detailed_route -output_drc [file join $out_dir eco_route_drc.rpt] -verbose 1 -drc_report_iter_step 5
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas -iterations 5 -ratio_margin 30
+    detailed_route -output_drc [file join $out_dir eco_route_drc.rpt] -verbose 1 -drc_report_iter_step 5
+}
+if {[check_antennas] > 0} {
+    error "eco: antenna violations remain"
+}
+
+# Fill the rows again and join the supplies
+filler_placement [need_env FILL_CELLS]
+global_connect
+check_placement -verbose
+set moved [count_moved]
+
+# Figures of the round
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $start_places [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+        lappend new_cells $inst
+    }
+}
+set stream [open $figures_file w]
+puts $stream "figure\tvalue"
+puts $stream "cells_added\t[llength $new_cells]"
+puts $stream "patch_cells\t[llength $added_cells]"
+puts $stream "repair_buffers\t[expr {[llength $new_cells] - [llength $added_cells] - $spare_count}]"
+puts $stream "cells_removed\t[llength $removed]"
+puts $stream "register_inputs_rewired\t[llength $eco_register_edits]"
+puts $stream "spare_cells\t$spare_count"
+puts $stream "cells_moved\t$moved"
+puts $stream "nets_rerouted\t$rerouted"
+close $stream
+set stream [open [file join $out_dir eco_cells.tsv] w]
+foreach inst $new_cells {
+    set kind [expr {[string match spare_* [$inst getName]] ? "spare" : "added"}]
+    set box [$inst getBBox]
+    puts $stream [format "%s\t%s\t%s\t%.3f\t%.3f" $kind [$inst getName] [[$inst getMaster] getName] \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
+foreach item $removed {
+    puts $stream "removed\t[lindex $item 0]\t[lindex $item 1]"
+}
+close $stream
+
+write_db [need_env ECO_OUT_DB]
+write_verilog [file join $out_dir eco.v]
+say "wrote [need_env ECO_OUT_DB]"
