@@ -46,10 +46,30 @@ $(ECO_WORK)/patch.tcl: scripts/eco_patch.py $(ROUTE_RESULTS)/6_final.v $(ECO_NET
 	python3 scripts/eco_patch.py --start $(ROUTE_RESULTS)/6_final.v --new $(ECO_NETLIST) \
 	    --liberty $(ECO_LIBS) --inserted 'scan_out*' 'scan_lockup_*' --tcl $@ --report $(ECO_WORK)/patch.txt
 
+# The round starts only from release 1.0's route as released: its final DEF
+# must have the sum that the release record gives
+RELEASE_1_0_DEF_MD5 = f133a3c5fbb9a4c88e1dc1cca8cc8a39
+ECO_START_DEF ?= $(ROUTE_RESULTS)/6_final.def
+
+.PHONY: eco-start-check eco-start-check-case
+eco-start-check:
+	@sum=$$(md5sum < $(ECO_START_DEF) | cut -d' ' -f1); \
+	    if [ "$$sum" != "$(RELEASE_1_0_DEF_MD5)" ]; then \
+	        echo "eco-start-check: FAIL, $(ECO_START_DEF) has MD5 $$sum, release 1.0 has $(RELEASE_1_0_DEF_MD5)"; exit 1; fi; \
+	    echo "eco-start-check: PASS, the start is release 1.0's route ($$sum)"
+
+# Show the check refusing a start that differs from the release by one placed cell
+eco-start-check-case:
+	@mkdir -p $(ECO_WORK)/cases
+	sed '0,/ + PLACED ( \([0-9]*\)0 /s// + PLACED ( \15 /' $(ROUTE_RESULTS)/6_final.def > $(ECO_WORK)/cases/start.def
+	! $(MAKE) --no-print-directory eco-start-check ECO_START_DEF=$(ECO_WORK)/cases/start.def
+	@echo "eco-start-check-case: PASS, a start with one cell moved was refused"
+
 # One round on the released route: patch, sweep, spares, placement of the new
 # cells only, and routing of the nets whose pins changed
 $(ECO_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/5_route.odb $(ECO_WORK)/patch.tcl flow/eco/eco.tcl \
     $(wildcard flow/eco/spares.tcl) $(ROUTE_HOOKS)/pre_global_route.tcl
+	@$(MAKE) --no-print-directory eco-start-check
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	@rm -f $@
 	@echo "eco: round on the released route, log in $(ECO_WORK)/eco.log"
@@ -113,3 +133,10 @@ eco-synth-equivalence: $(ECO_NETLIST)
 eco-equivalence: $(ECO_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(ECO_RESULTS)/6_final.v $(ECO_EQUIVALENCE_INPUTS) \
 	    EQUIVALENCE_DIR=$(ECO_WORK)/equivalence_final
+
+# The spare cell document, generated from the round's spare list
+.PHONY: eco-spare-doc
+eco-spare-doc: $(ECO_RESULTS)/5_route.odb
+	python3 scripts/spare_list.py --list $(ECO_REPORTS)/spare_cells.tsv --tiles $(ECO_REPORTS)/spare_cells_tiles.tsv \
+	    --log $(ECO_WORK)/eco.log --run $(or $(RUN),$(error give RUN=name)) \
+	    --database "the routed database of release 1.0" --output doc/spare_cells.rst
