@@ -3,7 +3,7 @@
 HANDOFF_DIR = $(abspath $(BUILD))/handoff
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_SCRIPTS = $(CURDIR)/flow/handoff
-HANDOFF_ODB = $(ROUTE_RESULTS)/6_final.odb
+HANDOFF_ODB = $(FINAL_RESULTS)/6_final.odb
 HANDOFF_TOOL = $(or $(OPENROAD_EXE),openroad)
 HANDOFF_TIMER = sta
 
@@ -62,11 +62,11 @@ endef
 handoff: $(HANDOFF_DIR)/MANIFEST.tsv
 
 # The final DEF is written with the final database
-$(ROUTE_RESULTS)/6_final.def: $(ROUTE_RESULTS)/6_final.odb ;
+$(FINAL_RESULTS)/6_final.def: $(FINAL_RESULTS)/6_final.odb ;
 
 # Copy the routed database, DEF, GDS and source constraints
 define handoff_copy_rule
-$(HANDOFF_DIR)/$(TOP).$(1): $(ROUTE_RESULTS)/6_final.$(1)
+$(HANDOFF_DIR)/$(TOP).$(1): $(FINAL_RESULTS)/6_final.$(1)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 	$$(call handoff_record,$$@)
