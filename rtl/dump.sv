@@ -228,4 +228,8 @@ module dump (
   assert property (@(posedge clk) disable iff (core_in_reset !== 1'b0)
     !fifo_write || busy);
 
+  // A take of a last word arrives only for the frame that is outstanding
+  assert property (@(posedge clk) disable iff (core_in_reset !== 1'b0)
+    !frame_taken || outstanding);
+
 endmodule

@@ -270,4 +270,11 @@ module rd_fifo (
     end
   end
 
+  // Checks
+  // The frame-taken toggle holds for four read clock cycles between changes,
+  // so that the two-flop synchronizer on clk_core takes every level
+  assert property (@(posedge rd_clk) disable iff (rd_core_rst_n !== 1'b1)
+    $changed(frame_taken_toggle) |-> $stable($past(frame_taken_toggle)) && $stable($past(frame_taken_toggle, 2))
+      && $stable($past(frame_taken_toggle, 3)));
+
 endmodule
