@@ -2,7 +2,7 @@
 Design review
 =============
 
-Each finding below is a fault found in the plan before design work, with a failing case, and the plan was changed as stated. Findings N1 to N6 came from a second reading of the plan and the requirements, after the specification was written. Findings D1 and D2 are weaknesses of the built design that remain open. The last column names the test run (``+test=NAME`` of the top-level testbench) or the flow run that covers the finding.
+Each finding below is a fault found in the plan before design work, with a failing case, and the plan was changed as stated. Findings N1 to N6 came from a second reading of the plan and the requirements, after the specification was written. Findings D1 and D2 are weaknesses of the built design. D1 was fixed in release 1.1; D2 remains open. The last column names the test run (``+test=NAME`` of the top-level testbench) or the flow run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -106,8 +106,8 @@ Each finding below is a fault found in the plan before design work, with a faili
    * - D1
      - A readout reset comes within about three clk_core cycles after the receiver has taken the last word of a frame. The write side still sees the frame as outstanding through the pointer synchronizer, so ``LOST_COUNT`` advances and ``IRQ_STATUS.LOST`` is set for a frame that was delivered whole.
      - minor
-     - None after RTL freeze. The count errs only towards loss, the frame on the stream is complete and ends with ``rd_last``, and the specification (Dump and frame) states the window. A host that needs an exact count can tell from the SEQUENCE field of the headers that it received whether a frame was missed.
-     - not covered: no test places a readout reset inside the window, and the testbench accepts either count there
+     - Fixed in release 1.1, as a functional ECO on the routed layout of release 1.0. The read side toggles a flag, cleared only by the core reset, when the port takes the last word of a frame, and the write side brings it across a two-flop synchronizer. A frame written whole is counted as lost only if no take has arrived within six clk_core cycles of the readout reset (specification, Dump and frame).
+     - ``lost_window``, which fails on the release-1.0 RTL and passes on release 1.1; the testbench now expects the exact count after every readout reset
    * - D2
      - The register ``u_doppler.product_valid`` with its reset removed (mutant 99 of sign-off's control mutants in run signoff_03) survives every test.
      - none

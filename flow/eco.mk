@@ -20,7 +20,11 @@ ECO_FAST_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd
 ECO_SPARE_TARGET = 380
 
 # Setup margin of the repair of the patched paths, on placement estimates
-ECO_SETUP_MARGIN = 0.5
+# The lost count's 32-bit incrementer comes from synthesis as a ripple chain.
+# At a margin of 0.5 ns it routed at +0.62 ns, below release 1.0's worst path
+# (+0.89 ns); at 1.2 ns the repair sizes the chain up, which gained 0.23 ns
+# on the global-route estimate. Other paths stay held and keep their slack.
+ECO_SETUP_MARGIN = 1.2
 ECO_HOLD_MARGIN = 0.1
 ECO_FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 
