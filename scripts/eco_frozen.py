@@ -20,7 +20,9 @@ def main():
             fields = line.rstrip("\n").split("\t")
             if len(fields) < 3 or fields[0] not in ("added", "spare", "removed"):
                 sys.exit(f"eco_frozen: {args.cells}:{number}: line not understood: {line.strip()}")
-            kind, name, master = fields[:3]
+            kind, master = fields[0], fields[2]
+            # The database escapes brackets; sign-off prints names without
+            name = re.sub(r"\\([][])", r"\1", fields[1])
             if kind == "removed":
                 removed.append(name)
             elif FLIP_FLOP.match(master):

@@ -90,6 +90,14 @@ proc driver_location {net} {
     return {}
 }
 
+# The database keeps the brackets of a name escaped, as the netlist's escaped
+# identifiers give them; a new cell or net must follow, or the DEF reads the
+# brackets as a bus bit
+proc db_name {name} {
+    regsub -all {\\?([][])} $name {\\\1} escaped
+    return $escaped
+}
+
 proc loads_of {net} {
     set count [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
@@ -118,7 +126,7 @@ proc start_net {ref} {
         net {
             set name [lindex $ref 1]
             if {![dict exists $new_nets $name]} {
-                set net [odb::dbNet_create $block $name]
+                set net [odb::dbNet_create $block [db_name $name]]
                 if {$net eq "NULL"} {
                     error "eco: net $name exists already"
                 }
@@ -187,7 +195,7 @@ foreach cell $eco_cells {
     if {$master eq "NULL"} {
         error "eco: no master $master_name"
     }
-    set inst [odb::dbInst_create $block $master $name]
+    set inst [odb::dbInst_create $block $master [db_name $name]]
     if {$inst eq "NULL"} {
         error "eco: cell $name exists already"
     }
@@ -195,7 +203,7 @@ foreach cell $eco_cells {
 }
 foreach register $eco_registers {
     lassign $register name master_name inputs outputs peers
-    set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+    set inst [odb::dbInst_create $block [$db findMaster $master_name] [db_name $name]]
     if {$inst eq "NULL"} {
         error "eco: register $name exists already"
     }
