@@ -36,7 +36,7 @@ empty :=
 space := $(empty) $(empty)
 
 .DEFAULT_GOAL := help
-.PHONY: help views check-views check-views-bad models-test model-test synth counts bench bench-checks early ci reset-xprop reset-xprop-case signoff clean FORCE
+.PHONY: help views check-views check-views-bad models-test model-test synth counts bench bench-checks early ci reset-xprop reset-xprop-case frame-taken-case signoff clean FORCE
 
 # ---------------------------------------------------------------- Macro views
 
@@ -189,7 +189,7 @@ ci:
 	$(MAKE) check-views check-views-bad models-test model-test
 	$(MAKE) bench-checks
 	$(MAKE) place-checks place-checks-case check-floorplan check-floorplan-case scan-shift scan-shift-case
-	$(MAKE) reset-xprop reset-xprop-case
+	$(MAKE) reset-xprop reset-xprop-case frame-taken-case
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) eco-synth-equivalence
 	$(MAKE) early
@@ -208,6 +208,7 @@ help:
 	@echo "make bench            the testbench through sign-off"
 	@echo "make bench-checks    the testbench, coverage and mutants through sign-off"
 	@echo "make model-test       the reference model's self-check"
+	@echo "make frame-taken-case  show the frame-taken assertions firing on faulty RTL"
 	@echo "make early            constraints and taps of the placed design through sign-off"
 	@echo "make ci               every check of continuous integration"
 	@echo "make skew-schedule    the skew schedule table in doc/skew_schedule.rst (RUN=name COMMIT=hash)"
@@ -266,6 +267,11 @@ reset-xprop:
 # Show the reset check failing on RTL that lost a reset
 reset-xprop-case:
 	SIMULATOR="$(SIMULATOR)" WORK=$(BUILD)/xprop/case tests/cases/reset_xprop_bvalid_reset_lost.sh
+
+# Show both frame-taken assertions firing on faulty RTL, and the RTL as it
+# stands passing the same run
+frame-taken-case:
+	SIMULATOR="$(SIMULATOR)" WORK=$(BUILD)/frame_taken_case tests/cases/frame_taken_assertions.sh
 
 # ---------------------------------------------------------------- Whole build and sign-off
 
