@@ -69,6 +69,19 @@ eco-start-check-case:
 	! $(MAKE) --no-print-directory eco-start-check ECO_START_DEF=$(ECO_WORK)/cases/start.def
 	@echo "eco-start-check-case: PASS, a start with one cell moved was refused"
 
+# The synthesized netlist of release 1.1 for sign-off's equivalence: release
+# 1.0's synthesized netlist with the same cones from the changed RTL and its
+# dead gates swept. Sign-off's proof left the twiddle multiplier of fft16
+# undecided against the resynthesized netlist, whose unchanged logic synthesis
+# maps afresh; eco-equivalence proves the final netlist equal to both that
+# netlist and the RTL.
+ECO_PATCHED_NETLIST = $(ECO_WORK)/patched/$(TOP).v
+
+$(ECO_PATCHED_NETLIST): scripts/eco_patch.py $(SYNTH_NETLIST) $(ECO_NETLIST)
+	@mkdir -p $(@D)
+	python3 scripts/eco_patch.py --start $(SYNTH_NETLIST) --new $(ECO_NETLIST) \
+	    --liberty $(ECO_LIBS) --inserted 'scan_out*' 'scan_lockup_*' --netlist $@ --report $(@D)/patch.txt
+
 # One round on the released route: patch, sweep, spares, placement of the new
 # cells only, and routing of the nets whose pins changed
 $(ECO_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/5_route.odb $(ECO_WORK)/patch.tcl flow/eco/eco.tcl \
@@ -111,7 +124,7 @@ eco-picture: $(ECO_RESULTS)/6_final.odb
 	    LAYOUT_IMAGE=$(ECO_WORK)/route.png QT_QPA_PLATFORM=offscreen \
 	    $(ROUTE_VIEWER) -exit -no_init -no_splash -threads $(THREADS) flow/picture.tcl > $(ECO_WORK)/picture.log 2>&1
 
-eco: eco-gds eco-skew-report
+eco: eco-gds eco-skew-report $(ECO_PATCHED_NETLIST)
 
 # The frozen-layout exceptions of sign-off, generated from the round's cell list
 ECO_FROZEN = signoff/spadebill_eco_frozen.toml
@@ -134,9 +147,11 @@ eco-synth-equivalence: $(ECO_NETLIST)
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(ECO_NETLIST) $(ECO_EQUIVALENCE_INPUTS) \
 	    EQUIVALENCE_DIR=$(ECO_WORK)/equivalence_synth
 
-eco-equivalence: $(ECO_RESULTS)/6_final.odb
+eco-equivalence: $(ECO_RESULTS)/6_final.odb $(ECO_PATCHED_NETLIST)
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(ECO_RESULTS)/6_final.v $(ECO_EQUIVALENCE_INPUTS) \
 	    EQUIVALENCE_DIR=$(ECO_WORK)/equivalence_final
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(ECO_PATCHED_NETLIST) $(ECO_EQUIVALENCE_INPUTS) \
+	    EQUIVALENCE_DIR=$(ECO_WORK)/equivalence_patched
 
 # The spare cell document, generated from the round's spare list
 .PHONY: eco-spare-doc

@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import os
 import random
 import re
 import sys
@@ -344,12 +345,133 @@ class Simulation:
                 if pin not in self.cells[instance["master"]]["outputs"] and (pins is None or pin in pins)}
 
 
+# The start netlist as text, with the patch's cells and wires added, the
+# changed registers' inputs rewired and the gates that then drive nothing removed
+def write_patched_netlist(path, start, cells, gates, register_adds, register_edits, clock_peers):
+    with open(start.path) as handle:
+        text = handle.read()
+
+    def spell(net):
+        if net.startswith("CONST"):
+            return f"1'b{net[5:]}"
+        if net in start.inputs or net in start.outputs or re.fullmatch(r"[A-Za-z_][\w$]*", net):
+            return net
+        base = re.fullmatch(r"(.*)\[(\d+)\]", net)
+        if base and start.widths.get(base.group(1)) is not None:
+            return f"{base.group(1)}[{base.group(2)}]"
+        return f"\\{net} "
+
+    def signal(ref):
+        kind = ref[0]
+        if kind == "net":
+            return spell(ref[1])
+        if kind == "const":
+            return f"1'b{ref[1]}"
+        if kind == "port":
+            return spell(ref[1])
+        if kind == "pin":
+            name, pin = ref[1], ref[2]
+            bit = 0
+            index = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
+            if index:
+                pin = index.group(1)
+                nets = start.instances[name]["pins"][pin]
+                return spell(nets[len(nets) - 1 - int(index.group(2))])
+            return spell(start.instances[name]["pins"][pin][bit])
+        fail(f"reference {ref} has no net in the start netlist")
+
+    # Rewire the changed registers and sweep back from their old inputs
+    loads = defaultdict(int)
+    for name, instance in start.instances.items():
+        for pin, nets in instance["pins"].items():
+            if pin not in cells[instance["master"]]["outputs"]:
+                for net in nets:
+                    loads[net] += 1
+    for net in start.outputs:
+        loads[net] += 1
+    edits = defaultdict(dict)
+    queue = []
+    for name, pin, ref in register_edits:
+        old = start.instances[name]["pins"][pin][0]
+        edits[name][pin] = signal(ref)
+        loads[old] -= 1
+        queue.append(old)
+    removed = set()
+    while queue:
+        net = queue.pop()
+        if loads[net] > 0 or net not in start.driver:
+            continue
+        name = start.driver[net][0]
+        instance = start.instances[name]
+        info = cells[instance["master"]]
+        if name in removed or info["sequential"] or not instance["master"].startswith("sky130_fd_sc_hd__"):
+            continue
+        if any(loads[bits[0]] > 0 for pin, bits in instance["pins"].items() if pin in info["outputs"]):
+            continue
+        removed.add(name)
+        for pin, bits in instance["pins"].items():
+            if pin not in info["outputs"]:
+                for bit in bits:
+                    loads[bit] -= 1
+                    queue.append(bit)
+
+    # Edit the instance blocks of the text
+    lines = text.split("\n")
+    output = []
+    current = None
+    skip = False
+    wires_written = False
+    for line in lines:
+        head = re.match(r"^  ([\w$]+) (\\\S+|[\w$]+)\s*\($", line)
+        if head and not wires_written:
+            # Declare the new nets ahead of the first cell that reads them
+            for name, master, connections, outputs in gates + register_adds:
+                output.extend(f"  wire {spell(net)};" for net in outputs.values())
+            wires_written = True
+        if head:
+            current = Netlist.clean(head.group(2))
+            skip = current in removed
+        if not skip:
+            connection = re.match(r"^(    \.(\w+)\()(.*)(\),?)$", line)
+            if connection and current in edits and connection.group(2) in edits[current]:
+                line = connection.group(1) + edits[current][connection.group(2)] + connection.group(4)
+            if line == "endmodule":
+                output.extend(patch_lines(gates, register_adds, clock_peers, start, spell, signal))
+            output.append(line)
+        if line.strip() == ");":
+            if skip:
+                skip = False
+            current = None
+    with open(path, "w") as handle:
+        handle.write("\n".join(output))
+    say(f"patched netlist: {len(removed)} gates swept, {len(gates)} gates and {len(register_adds)} registers added")
+
+
+def patch_lines(gates, register_adds, clock_peers, start, spell, signal):
+    lines = []
+    for name, master, connections, outputs in gates + register_adds:
+        pins = []
+        for pin, ref in connections:
+            if ref[0] == "clock":
+                peer = clock_peers[name][0]
+                pins.append(f"    .{pin}({spell(start.instances[peer]['pins']['CLK'][0])})")
+            else:
+                pins.append(f"    .{pin}({signal(ref)})")
+        for pin, net in outputs.items():
+            pins.append(f"    .{pin}({spell(net)})")
+        lines.append(f"  {master} {spell(name)} (")
+        lines.append(",\n".join(pins))
+        lines.append("  );")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True, help="netlist the layout was built from")
     parser.add_argument("--new", required=True, help="netlist of the changed RTL")
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--tcl", required=True, help="patch for the layout session")
+    parser.add_argument("--tcl", help="patch for the layout session")
+    parser.add_argument("--netlist", help="the start netlist with the patch applied and its dead gates swept")
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--inserted", nargs="*", default=[],
@@ -537,11 +659,14 @@ def main():
     say(f"patch: {len(gates)} new gates, {len(register_edits)} register inputs rewired, "
         f"{len(register_adds)} new registers")
 
+    if args.netlist:
+        write_patched_netlist(args.netlist, start, cells, gates, register_adds, register_edits, clock_peers)
+
     # Tcl lists for the layout session
     def tcl_ref(ref):
         return "{" + " ".join("{" + str(part) + "}" for part in ref) + "}"
 
-    with open(args.tcl, "w") as handle:
+    with open(args.tcl or os.devnull, "w") as handle:
         handle.write("# Functional patch, generated by scripts/eco_patch.py\n")
         handle.write(f"# start {args.start}\n# new {args.new}\n\n")
         handle.write("set eco_cells {\n")
@@ -569,7 +694,7 @@ def main():
         handle.write(f"new gates\t{len(gates)}\n")
         for (name, master, connections, outputs), source in zip(gates, sources):
             handle.write(f"  gate\t{name}\t{master}\t{source}\n")
-    say(f"wrote {args.tcl} and {args.report}")
+    say(f"wrote {' and '.join(path for path in (args.tcl, args.netlist, args.report) if path)}")
 
 
 if __name__ == "__main__":
