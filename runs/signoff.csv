@@ -1,15 +1,29 @@
 name,figure,value
 spadebill,bench_sustained_msps,90.0009
-spadebill,cell_area_um2,474803
+spadebill,cell_area_um2,479088
 spadebill,core_area_um2,5.06436e+06
 spadebill,die_area_um2,5.16276e+06
-spadebill,excepted_endpoints,158
+spadebill,excepted_endpoints,168
 spadebill,exceptions,12
-spadebill,hold_slack_ns,0.075792
+spadebill,hold_slack_ns,0.076047
 spadebill,max_delays_ns,11.111
 spadebill,period_ns,11.111
-spadebill,power_mw,157.482
-spadebill,setup_slack_ns,0.888258
-spadebill,synth_cells,38302
-spadebill,timed_endpoints,32765
-spadebill,wire_length_um,2.18345e+06
+spadebill,power_mw,157.53
+spadebill,setup_slack_ns,0.888274
+spadebill,synth_cells,38083
+spadebill,timed_endpoints,32792
+spadebill,wire_length_um,2.19632e+06
+spadebill-1.0,bench_sustained_msps,90.0009
+spadebill-1.0,cell_area_um2,474803
+spadebill-1.0,core_area_um2,5.06436e+06
+spadebill-1.0,die_area_um2,5.16276e+06
+spadebill-1.0,excepted_endpoints,158
+spadebill-1.0,exceptions,12
+spadebill-1.0,hold_slack_ns,0.075792
+spadebill-1.0,max_delays_ns,11.111
+spadebill-1.0,period_ns,11.111
+spadebill-1.0,power_mw,157.476
+spadebill-1.0,setup_slack_ns,0.888258
+spadebill-1.0,synth_cells,38302
+spadebill-1.0,timed_endpoints,32765
+spadebill-1.0,wire_length_um,2.18345e+06
