@@ -4,7 +4,22 @@ Spadebill-SPEC integration notes
 
 ``spadebill`` is one zoom spectrometer core, a flat hard block of 2,867.18 x 1,800.64 um on the sky130 high-density library with eight SRAM macros inside. The back-end chip carries four copies, one for each polarization and sub-band. Each copy takes its samples at the west edge from the digital downconverter beside it, sends its frames from the east edge to the packetizer, and is programmed over AXI4-Lite at the north edge. What the ports and registers do is given in the Spadebill-SPEC interface, and how the core works in the Spadebill-SPEC specification. These notes cover what you need to place, power, clock, reset and time the block on the chip.
 
-Unless a figure names another run, the figures here come from run signoff_03, a rebuild from a clean checkout of commit c2949ed that gave SIGNOFF PASS in both modes at all three corners. Its layout is the same as that of runs route_06 and signoff_02. Slacks by clock and interface were read on that layout with sign-off's extracted parasitics (``make timing-figures``).
+Unless a figure names another run, the figures here are of release 1.1 and come from run signoff_04, a rebuild from a clean checkout of commit 5a836cd whose layout the release build repeated. Slacks by clock and interface were read on that layout with sign-off's extracted parasitics (``make timing-figures``). Figures of release 1.0 come from run signoff_03.
+
+Release 1.1
+===========
+
+Release 1.1 is release 1.0's routed layout with a functional ECO. Replace all views of release 1.0 with those of release 1.1. Nothing on the chip's floorplan, grid or clocks needs to change.
+
+What changed:
+
+* ``LOST_COUNT`` and ``IRQ_STATUS.LOST`` are exact after a readout reset. A frame counts as lost if and only if its last word was not taken before ``rst_rd_n`` was asserted (specification, Dump and frame). In release 1.0 a reset within about three clk_core cycles after the last word was taken counted a delivered frame as lost. Inside the block, nine flip-flops and 160 cells carry the fix, and a new toggle crosses from clk_rd to clk_core through a two-flop synchronizer.
+* 390 spare cells in 30 clusters, tied off, let a later fix be made in the metal and via layers alone. The Spadebill-SPEC spare cells list gives each cell and its place.
+* The timing models' recovery arcs at ``rst_core_n``, ``rst_cfg_n`` and ``rst_rd_n`` leave out the block's clock latency, as the block's constraints bound these pins (see Timing views below). Every port of every model now agrees with flat timing within the read-back's tolerance.
+* A few slacks moved, none by more than 0.6 ns. The readout outputs lost 0.58 ns of setup at ss (+5.549 ns), because ``rd_last`` also feeds the new toggle, and clk_rd hold at ff is +0.129 ns (+0.147).
+
+What stayed: the pins, their order and shapes, the abstract, the outline, the placement of every release-1.0 cell, the clock trees and their insertion delays within 0.02 ns, the met5 supply straps and their feed points, the port budgets, the constraints, the scan chains and the modes. Sign-off's frozen check compared the layout with release 1.0's and found no release-1.0 cell moved or resized.
+
 
 Abstract and keep-outs
 ======================
@@ -74,19 +89,19 @@ Join the chip grid to both ends of every strap, at the west and east core edges,
      - Run
    * - Power of the sustained workload at tt, one copy
      - 157.5 mW (estimate), of which the macros take 80.4 mW and the clock 18.0 mW
-     - signoff_03
+     - signoff_04
    * - Current in each rail, one copy
      - 87.5 mA (estimate)
-     - signoff_03
+     - signoff_04
    * - Static IR drop inside the block
-     - VDD 7.38 mV (0.41%), VSS 7.33 mV (0.41%), worst near the core centre (estimate)
-     - signoff_03
+     - VDD 7.39 mV (0.41%), VSS 7.33 mV (0.41%), worst near the core centre (estimate)
+     - signoff_04
    * - Limit of the whole path from the chip's supply to a cell, per rail
      - 54 mV (3% of 1.8 V)
      - specification
    * - Left for the chip grid up to the strap ends, per rail
      - about 46.6 mV (2.6%)
-     - signoff_03
+     - signoff_04
 
 The drops of the chip grid and of the block add, so the chip grid must keep its own drop at every strap end within what is left. The power and drop are estimates, because the SRAMs' power comes from their typical model and the 6 mW that the specification assumes for each active macro. The workload's activity comes from a simulation without cell delays, so glitch power is left out.
 
@@ -105,27 +120,27 @@ Clocks
    * - ``clk_core``
      - 11.111 ns
      - 90 MHz from the chip PLL. The sample port and ``integ_strobe`` are synchronous to it.
-     - 3.038 ns (2.961 ns)
-     - 1.154 ns (1.123 ns)
+     - 3.053 ns (2.963 ns)
+     - 1.170 ns (1.123 ns)
    * - ``clk_cfg``
      - 22.222 ns
      - ``clk_core`` divided by 2 in the chip clock unit, with its rising edges aligned to those of ``clk_core`` at the block's pins within 0.17 ns (below).
-     - mean 0.085 ns after that of ``clk_core``
-     - mean 0.021 ns before that of ``clk_core``
+     - mean 0.084 ns after that of ``clk_core``
+     - mean 0.022 ns before that of ``clk_core``
    * - ``clk_rd``
      - 16.0 ns
      - 62.5 MHz from the packetizer, asynchronous to both.
      - mean 2.196 ns
-     - mean 0.793 ns
+     - mean 0.792 ns
    * - ``scan_clk``
      - 40.0 ns
      - 25 MHz, scan shift only. It is not used while ``test_mode`` is low.
-     - mean 4.399 ns in shift mode
-     - mean 1.693 ns in shift mode
+     - mean 4.400 ns in shift mode
+     - mean 1.694 ns in shift mode
 
-The insertion delay of ``clk_core`` is measured from the pin to the register clock pins, midway between the early and late arrival, on the final layout with extracted parasitics (Spadebill-SPEC skew schedule). The clk_cfg figures are its mean arrival against that of the clk_core flip-flops outside the scheduled groups, and the clk_rd and scan_clk figures are the mean arrivals that sign-off measured. Balance the downconverter's tree so that its registers that feed the sample port are clocked near the block's mean register arrival, 2.961 ns after the pin at ss and 1.123 ns at ff. The block's limit is 3.5 ns at every corner.
+The insertion delay of ``clk_core`` is measured from the pin to the register clock pins, midway between the early and late arrival, on the final layout with extracted parasitics (Spadebill-SPEC skew schedule). The clk_cfg figures are its mean arrival against that of the clk_core flip-flops outside the scheduled groups, and the clk_rd and scan_clk figures are the mean arrivals that sign-off measured. Balance the downconverter's tree so that its registers that feed the sample port are clocked near the block's mean register arrival, 2.963 ns after the pin at ss and 1.123 ns at ff. The block's limit is 3.5 ns at every corner.
 
-``clk_cfg`` and ``clk_core`` are timed together inside the block, with no synchronizer between them, and the block's constraints take their edges as aligned at the pins. Any offset between the two pins comes straight off the slack of those crossings, and hold at ff binds it. clk_cfg can arrive up to 0.174 ns after clk_core (the hold slack from clk_core to clk_cfg) or up to 0.170 ns before it (the hold slack from clk_cfg to clk_core). These slacks already include the constraints' hold uncertainty of 0.05 ns. Keep the rising edges of the two clocks within 0.17 ns of each other at the pins of every copy, at every corner.
+``clk_cfg`` and ``clk_core`` are timed together inside the block, with no synchronizer between them, and the block's constraints take their edges as aligned at the pins. Any offset between the two pins comes straight off the slack of those crossings, and hold at ff binds it. clk_cfg can arrive up to 0.173 ns after clk_core (the hold slack from clk_core to clk_cfg) or up to 0.170 ns before it (the hold slack from clk_cfg to clk_core). These slacks already include the constraints' hold uncertainty of 0.05 ns. Keep the rising edges of the two clocks within 0.17 ns of each other at the pins of every copy, at every corner.
 
 .. list-table:: clk_core and clk_cfg crossings, worst slack (ns)
    :header-rows: 1
@@ -136,10 +151,10 @@ The insertion delay of ``clk_core`` is measured from the pin to the register clo
      - Setup at ff
      - Hold at ff
    * - clk_core to clk_cfg
-     - +2.819
-     - +0.550
-     - +4.409
-     - +0.174
+     - +2.820
+     - +0.548
+     - +4.410
+     - +0.173
    * - clk_cfg to clk_core
      - +1.069
      - +0.889
@@ -166,7 +181,7 @@ Every port delay counts from the mean clock arrival at the block's registers, no
      - clk_core
      - 4.4 ns, 0 ns
      - sky130_fd_sc_hd__buf_4 driver
-     - +3.754, +0.133
+     - +3.752, +0.133
    * - AXI4-Lite, inputs
      - ``axil_*`` inputs
      - clk_cfg
@@ -178,25 +193,25 @@ Every port delay counts from the mean clock arrival at the block's registers, no
      - clk_cfg
      - 10 ns, 0 ns
      - 10 fF load
-     - +9.732, +0.263
+     - +9.731, +0.263
    * - Readout, input
      - ``rd_ready``
      - clk_rd
      - 7 ns, 0 ns
      - buf_4 driver
-     - +5.612, +0.185
+     - +5.604, +0.188
    * - Readout, outputs
      - ``rd_data``, ``rd_last``, ``rd_abort``, ``rd_valid``
      - clk_rd
      - 8 ns, 0 ns
      - 20 fF load
-     - +6.130, +0.276
+     - +5.549, +0.275
    * - Resets
      - ``rst_core_n``, ``rst_cfg_n``, ``rst_rd_n``
      - none
      - at most 11.111 ns from the pin to any register, no removal check
      - buf_4 driver
-     - +5.319, no hold check
+     - +5.271, no hold check
    * - Scan, shift mode
      - every input but the resets, every output
      - scan_clk
@@ -239,7 +254,7 @@ Keep ``test_mode`` and ``scan_en`` low in normal operation. While ``test_mode`` 
 Throughput
 ==========
 
-The core takes one sample per clk_core cycle and never pushes back. The sustained workload of the testbench measured 90.001 MS/s over at least eight integrations with their dumps, in the bench of run signoff_03 (the same figure as signoff_02). A frame of 1,025 words takes 16.4 us at one word per clk_rd cycle, and it must be read out before the next integration ends, or that integration's boundary is skipped and counted as an overrun. With the shortest integration of two spectra (22.8 us), the packetizer can therefore hold ``rd_ready`` low for only about 6 us of each frame.
+The core takes one sample per clk_core cycle and never pushes back. The sustained workload of the testbench measured 90.001 MS/s over at least eight integrations with their dumps, in the bench of run signoff_04 (the same figure as in release 1.0). A frame of 1,025 words takes 16.4 us at one word per clk_rd cycle, and it must be read out before the next integration ends, or that integration's boundary is skipped and counted as an overrun. With the shortest integration of two spectra (22.8 us), the packetizer can therefore hold ``rd_ready`` low for only about 6 us of each frame.
 
 Timing at sign-off
 ==================
@@ -261,29 +276,29 @@ Timing at sign-off
      - +0.119
    * - func
      - clk_cfg
-     - +2.819
+     - +2.820
      - +0.537
-     - +4.409
+     - +4.410
      - +0.135
    * - func
      - clk_rd
-     - +5.319
-     - +0.502
-     - +7.152
-     - +0.147
+     - +5.271
+     - +0.452
+     - +6.985
+     - +0.129
    * - shift
      - scan_clk
-     - +5.319
-     - +0.353
-     - +9.078
+     - +5.271
+     - +0.355
+     - +9.053
      - +0.076
 
-Setup here includes the recovery and maximum-delay checks, and hold includes removal. The worst setup path of the block runs inside the coarse FFT's twiddle multiplier, and the worst hold path from ``smp_q[0]`` into the filter bank in shift mode. At tt sign-off gave +3.914 ns of setup and +0.233 ns of hold in functional mode, and +8.001 ns and +0.146 ns in shift mode.
+Setup here includes the recovery and maximum-delay checks, and hold includes removal. The worst setup path of the block runs inside the coarse FFT's twiddle multiplier, and the worst hold path from ``smp_q[0]`` into the filter bank in shift mode. At tt sign-off gave +3.914 ns of setup and +0.215 ns of hold in functional mode, and +7.973 ns and +0.148 ns in shift mode.
 
 Scan
 ====
 
-The block is full scan with mux-D flip-flops in eight chains, chain i from ``scan_in[i]`` to ``scan_out[i]``. Shift mode is ``test_mode`` = 1 and ``scan_en`` = 1, with scan_clk at 25 MHz on every register. A negative-level lockup latch (sky130_fd_sc_hd__dlxtn_1) sits where a chain passes from one clock tree to another. A lockup latch holds a bit for half a cycle and adds no stage, so a chain shifts in as many cycles as it has flip-flops. Macros are not in the chains. The chains were flushed in simulation of the final netlist, 2,907 bits through each chain.
+The block is full scan with mux-D flip-flops in eight chains, chain i from ``scan_in[i]`` to ``scan_out[i]``. Shift mode is ``test_mode`` = 1 and ``scan_en`` = 1, with scan_clk at 25 MHz on every register. A negative-level lockup latch (sky130_fd_sc_hd__dlxtn_1) sits where a chain passes from one clock tree to another. A lockup latch holds a bit for half a cycle and adds no stage, so a chain shifts in as many cycles as it has flip-flops. Macros are not in the chains, and neither are the nine flip-flops that release 1.1 added for the lost-count fix or the spare flip-flops, so scan does not test their faults. The chains are those of release 1.0. The chains were flushed in simulation of the final netlist, 2,907 bits through each chain.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -374,5 +389,5 @@ What was not checked
 * Any orientation but R0.
 * SRAM timing and power beyond the typical model (SRAM models, above).
 * Glitch power, since the workload's activity comes from a simulation without cell delays.
-* DRC inside the SRAM macros, which the deck takes as black boxes, and metal density. The block's DRC count was 0 on the rest of the kit's deck in run signoff_03.
+* DRC inside the SRAM macros, which the deck takes as black boxes, and metal density. The block's DRC count was 0 on the rest of the kit's deck in run signoff_04.
 * A capture mode of scan, and test patterns.

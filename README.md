@@ -4,38 +4,43 @@ Spadebill-SPEC is a Doppler-tracking zoom spectrometer core for a single-dish sp
 
 <img src="doc/layout.png" alt="Routed layout of spadebill" width="480">
 
-**Release 1.0 is commit ada6ea7.** Built from a clean clone of that commit with an empty `build/`, it gave SIGNOFF PASS under the release bars (`signoff run signoff/spadebill.toml --release`, nothing open), and its hand-off views passed `make handoff-check` (run record "Release 1.0" in [runs/](runs/)). The release build repeated run signoff_03 exactly, so the figures below hold for the release.
+**Release 1.1 is commit a43adc4.** It is release 1.0's routed layout with a functional ECO: the lost-frame count is now exact (finding D1 of the review table), and 390 spare cells in 30 clusters allow a later metal-only fix. Placement, pins, outline, clock tree and the met5 supply straps are those of release 1.0, which sign-off's frozen check holds. RELEASE_SENTENCE
+
+**Release 1.0 is commit ada6ea7** (run record "Release 1.0"). It stays buildable and signable from this repository: `make signoff-1.0` builds its layout from its own sources, whose final DEF must keep the release's MD5 sum, and signs it off with `signoff/spadebill_1_0.toml`. That configuration gave SIGNOFF PASS on the release-1.0 layout in this release's work, with today's testbench less the `lost_window` run, which fails on release 1.0 by design.
 
 The specification, the interface description and the review table are in [doc/](doc/). Run records are in [runs/](runs/). The synthesis, placement and routing, simulation and equivalence tools, with their versions and the step each one runs, are described in [tools/](tools/README.rst).
 
 ## Targets
 
-Every figure below comes from run signoff_03, a rebuild of commit c2949ed from a clean checkout and an empty `build/` that gave SIGNOFF PASS in both modes at all three corners (RTL frozen at c2a0b3f; layout identical to that of runs route_06 and signoff_02). Slack by clock, crossing and interface was read on that layout with sign-off's parasitics by `make timing-figures`. The run record, runs/signoff_03.rst, has the full tables.
+Every figure below is of release 1.1. It comes from run signoff_04, a rebuild of commit 5a836cd from a clean checkout and an empty `build/` (layout as in the release build), and the release run RELRUN_CONFIRM. Slack by clock, crossing and interface was read on that layout with sign-off's parasitics by `make timing-figures`. Where a figure moved from release 1.0, the 1.0 figure of run signoff_03 follows in brackets. The run record of signoff_04 has the tables of the ECO round.
 
 | Target (specification) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup, every clock, both modes, ss 1.60 V 100 C | slack >= 0 | +0.888 ns worst (clk_core, func, ss: `u_fft16.u_twiddle.operand_re[0]` to `product_ri[29]`); clk_cfg +2.819, clk_rd +5.319, scan_clk +5.319 at ss | signoff_03, c2949ed | closed |
-| Hold, every clock, both modes, ss and ff 1.95 V -40 C | slack >= 0 | +0.076 ns worst (scan_clk, shift, ff: `smp_q[0]` to `u_pfb.sample_q[0]`); func at ff: clk_core +0.119, clk_cfg +0.135, clk_rd +0.147 | signoff_03, c2949ed | closed |
-| Macro arcs at 1.25x typical (ss), 0.8x (ff) | exact | 44 tables, 332 values at exactly the scale in each of the four views (`make check-views`) | signoff_03 build, c2949ed | closed |
-| Port budgets, func: samples and strobe 4.4 ns in, AXI 10/10 ns, readout 8 ns out and 7 ns in | slack >= 0 | worst setup/hold at ss and ff: samples +3.754/+0.133, AXI in +6.413/+0.135, AXI out +9.732/+0.263, rd_ready +5.612/+0.185, readout out +6.130/+0.276, scan_in +3.906/+0.148 ns | signoff_03, c2949ed | closed |
-| Port budgets, shift: every port 10 ns on scan_clk | slack >= 0 | setup >= +24.150 ns, hold +0.076 ns | signoff_03, c2949ed | closed |
-| Port-register skew | 0.5 ns (clk_cfg 0.667, scan_clk 1.2) | clk_core 0.077, clk_cfg 0.068, clk_rd 0.007, scan_clk 0.133 ns, worst corner each | signoff_03, c2949ed | closed |
-| clk_cfg edge-aligned with clk_core at the pins | timed together | crossings: setup +1.069, hold +0.550 at ss; hold +0.174 and +0.170 at ff, so the two may be +/-0.17 ns apart | signoff_03, c2949ed | closed |
-| clk_core insertion delay | <= 3.5 ns | 3.038 ns at ss, 1.154 ns at ff | signoff_03 skew report, c2949ed | closed |
-| Skew among unscheduled flip-flops | <= 0.6 ns | 0.173 ns at ss, 0.091 ns at ff | signoff_03 skew report | closed |
-| Scheduled offsets from plan, each corner | <= 0.15 ns | every member within 0.079 ns at ss and 0.109 ns at ff | signoff_03 skew report | closed |
-| Hold buffers of standard-cell area | < 8% | 0.09% (81 cells, 430 um2) | signoff_03 skew report | closed |
-| Die area (frozen outline) | <= 5,162,760 um2 | 5,162,759 um2 (2,867.18 x 1,800.64 um) | signoff_03, c2949ed | closed |
-| Pin sides: samples west, readout east, AXI and strobe north | as stated | `make check-floorplan` passes | signoff_03 build | closed |
-| Signals on met1 to met4, met5 power only | as stated | 0 nets above met4, 0 supply nets above met5 | signoff_03 | closed |
-| Static IR drop per rail, 6 mW per macro | <= 3% | VDD 7.38 mV (0.41%), VSS 7.33 mV (0.41%), beside a clock buffer at (1285.7, 813.3) um; estimate | signoff_03 | closed, estimate |
-| Workload power at tt | none | 157.5 mW, 87.5 mA a rail; estimate | signoff_03 | figure only |
-| Sustained throughput | >= 90.0 MS/s | 90.001 MS/s (`workload`) | signoff_03 bench | closed |
-| Standard cells, about 38,000 | estimate | 38,302 with four filter taps | signoff_03 synthesis | closed |
-| Coverage of lines and branches | >= 90% | lines 99.11% (783 of 790), branches 98.51% (331 of 336) | signoff_03 | closed |
-| Mutants, all and control | >= 85%, >= 70% | 100% (30 of 30), 95% (19 of 20) | signoff_03 | closed, one survivor listed |
-| DRC, LVS and antenna | clean | DRC 0 (kit's KLayout deck sky130A_mr.drc, 236 rules, SRAMs as black boxes), LVS 0 opens and 0 shorts over 414,665 instances (layout extracted by Magic with the kit's rules), antenna 0 nets (the open tool's antenna check on the routed wires) | signoff_03 | closed |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | signoff_03, c2949ed | closed |
+| Setup, every clock, both modes, ss 1.60 V 100 C | slack >= 0 | +0.888 ns worst (clk_core, func, ss: `u_fft16.u_twiddle.operand_re[0]` to `product_ri[29]`); clk_cfg +2.820 (2.819), clk_rd +5.271 (5.319), scan_clk +5.271 (5.319) at ss | signoff_04, 5a836cd | closed |
+| Hold, every clock, both modes, ss and ff 1.95 V -40 C | slack >= 0 | +0.076 ns worst (scan_clk, shift, ff: `smp_q[0]` to `u_pfb.sample_q[0]`); func at ff: clk_core +0.119, clk_cfg +0.135, clk_rd +0.129 (0.147, now the removal check of the new frame-taken toggle) | signoff_04, 5a836cd | closed |
+| Macro arcs at 1.25x typical (ss), 0.8x (ff) | exact | 44 tables, 332 values at exactly the scale in each of the four views (`make check-views`) | signoff_04 build | closed |
+| Port budgets, func: samples and strobe 4.4 ns in, AXI 10/10 ns, readout 8 ns out and 7 ns in | slack >= 0 | worst setup/hold at ss and ff: samples +3.752/+0.133, AXI in +6.413/+0.135, AXI out +9.731/+0.263, rd_ready +5.604/+0.188, readout out +5.549/+0.275 (6.130/+0.276; `rd_last` now also feeds the toggle), scan_in +3.905/+0.148 ns | signoff_04, 5a836cd | closed |
+| Port budgets, shift: every port 10 ns on scan_clk | slack >= 0 | setup >= +24.149 ns, hold +0.076 ns | signoff_04, 5a836cd | closed |
+| Port-register skew | 0.5 ns (clk_cfg 0.667, scan_clk 1.2) | clk_core 0.076, clk_cfg 0.068, clk_rd 0.081 (0.007), scan_clk 0.202 (0.133) ns, worst corner each; the new toggle register is the latest port register of clk_rd | signoff_04, 5a836cd | closed |
+| clk_cfg edge-aligned with clk_core at the pins | timed together | crossings: setup +1.069, hold +0.548 at ss; hold +0.173 and +0.170 at ff, so the two may be +/-0.17 ns apart | signoff_04, 5a836cd | closed |
+| clk_core insertion delay | <= 3.5 ns | 3.053 ns at ss (3.038), 1.170 ns at ff (1.154) | signoff_04 skew report | closed |
+| Skew among unscheduled flip-flops | <= 0.6 ns | 0.169 ns at ss (0.173), 0.107 ns at ff (0.091) | signoff_04 skew report | closed |
+| Scheduled offsets from plan, each corner | <= 0.15 ns | every member within 0.091 ns at ss (0.079) and 0.109 ns at ff | signoff_04 skew report | closed |
+| Hold buffers of standard-cell area | < 8% | 0.09% (82 cells, 439 um2; 81 and 430 um2) | signoff_04 skew report | closed |
+| Die area (frozen outline) | <= 5,162,760 um2 | 5,162,759 um2 (2,867.18 x 1,800.64 um) | signoff_04, 5a836cd | closed |
+| Placement, pins, outline, clock tree and met5 of release 1.0 | unchanged | frozen check: 0 cells of release 1.0 moved, 0 resized; 573 cells added (169 of the fix, 390 spares, 14 buffers), 117 removed and 69 flip-flops added, each listed by name | signoff_04, 5a836cd | closed |
+| Lost-frame count after a readout reset | exact | `lost_window`: 33 of 33 trials exact (release 1.0: 9 of 33 counted a delivered frame as lost) | signoff_04 bench | closed |
+| Pin sides: samples west, readout east, AXI and strobe north | as stated | `make check-floorplan` passes on release 1.0's placement, and the frozen check holds pins and pin order | signoff_04 | closed |
+| Signals on met1 to met4, met5 power only | as stated | 0 nets above met4, 0 supply nets above met5 | signoff_04 | closed |
+| Static IR drop per rail, 6 mW per macro | <= 3% | VDD 7.39 mV (0.41%), VSS 7.33 mV (0.41%), beside a clock buffer at (1285.7, 813.3) um; estimate | signoff_04 | closed, estimate |
+| Workload power at tt | none | 157.5 mW (157.5), 87.5 mA a rail; estimate | signoff_04 | figure only |
+| Sustained throughput | >= 90.0 MS/s | 90.001 MS/s (`workload`) | signoff_04 bench | closed |
+| Standard cells, about 38,000 | estimate | 38,083 with four filter taps, synthesized from the release-1.1 RTL (38,302); 42,551 placed cells in the layout (42,095) | signoff_04 | closed |
+| Coverage of lines and branches | >= 90% | lines 99.13% (802 of 809), branches 98.55% (340 of 345) | signoff_04 | closed |
+| Mutants, all and control | >= 85%, >= 70% | 100% (30 of 30), 95% (19 of 20) | signoff_04 | closed, one survivor listed |
+| DRC, LVS and antenna | clean | DRC 0 (kit's KLayout deck sky130A_mr.drc, 236 rules, SRAMs as black boxes), LVS 0 opens and 0 shorts over 414,982 instances (layout extracted by Magic with the kit's rules), antenna 0 nets (the open tool's antenna check on the routed wires) | signoff_04 | closed |
+| Equivalence | proved | final netlist equal to release 1.0's synthesized netlist patched as the layout was (sign-off equiv) and to the RTL (sign-off rtl); equal to the resynthesized netlist and the RTL by the open tool's checker (`make eco-equivalence`) | RELRUN_EQUIV | closed |
+| Whole sign-off | SIGNOFF PASS | RELRUN_WHOLE | RELRUN_COMMIT | RELRUN_STATE |
 
 ## Hand-off
 
@@ -57,11 +62,14 @@ The [integration notes](doc/integration.rst) cover pins, the abstract, clocks, b
 Every target above is met, and sign-off passes with nothing on the pending list. These weaknesses remain open:
 
 * A control mutant survives: `u_doppler.product_valid` with its reset removed. No test can kill it, because the register is loaded with 0 from `bin_valid` on the clk_core edges that the reset synchronizer needs before release. The argument is finding D2 of the [review table](doc/design_review.rst).
-* A frame whose last word was read within about three clk_core cycles before a readout reset can still be counted in `LOST_COUNT`, because the write side sees the read through the pointer synchronizer. This is specified, and no test drives a reset into that window (finding D1).
 * The scan shift simulation of the final netlist runs without delays, so it shows that the chains connect and shift, not that they shift at speed. Shift timing rests on static timing in shift mode.
 * Power and IR drop rest on the SRAMs' typical-only Liberty and the specification's 6 mW a macro, so both are estimates.
 * DRC treats the SRAMs as black boxes and does not check density.
-* The timing models of the release-1.0 views read 0.57 to 4.19 ns more slack than flat timing at the three reset pins, because the model writer took the block's clock latency off their recovery arcs, which the constraints bound without it. `make handoff` now writes those arcs without the latency, and `make handoff-check` holds the reset pins to the same 20 ps as every other port. On the release-1.0 layout at commit ef26fe2, the five models made this way agree with flat timing within 0.01 ps at the reset pins and 4 ps at every other port, and the release-1.0 models fail the read-back at the reset pins. The release-1.0 views themselves were not rebuilt.
+* The timing models of release 1.0 read 0.57 to 4.19 ns more slack than flat timing at the three reset pins, because the model writer took the block's clock latency off their recovery arcs, which the constraints bound without it. Since release 1.1 these arcs are written without the latency, and `make handoff-check` holds the reset pins to the same 20 ps as every other port (RELRUN_HANDOFF). If the chip times the reset pins with the block's clock latency counted, the arcs are pessimistic by that latency, at most 3.01 ns in functional mode and 4.19 ns in shift mode, at ss.
+* The nine flip-flops of the lost-count fix and the 60 spare flip-flops are on no scan chain, so scan does not test their stuck-at faults. The scan chains and their lengths are those of release 1.0.
+* Sign-off's equivalence check compares the final netlist with release 1.0's synthesized netlist patched as the layout was. Against the resynthesized netlist of the changed RTL its proof left 81 registers of the fft16 twiddle multiplier undecided (run signoff_04), since synthesis maps that unchanged logic afresh. The equality with the resynthesized netlist rests on the open tool's checker (`make eco-equivalence`), which also proves the final and the patched netlists equal to the RTL.
+* The ECO finds the registers to patch by random and biased patterns and by the registers that read a new register. A register that changed in a way the patterns miss would be left unpatched; the equivalence proofs above would then fail, and did not.
+* Release 1.0's sign-off configuration runs today's testbench, less the `lost_window` run, rather than the testbench of commit ada6ea7. The bench now expects exact lost counts after every readout reset; release 1.0 passes every other run of it.
 * The self-contained constraints of the hand-off time setup at ss and hold at ff exactly. At other corners their port delays are off by the change in clock arrival.
 
 ## Building and testing
@@ -72,9 +80,9 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It checks the macro timing views and the reference model, runs the testbench with its mutants through sign-off, synthesizes the design, runs the layout flow through placement with its checks (constraints, macros, supplies, floorplan and scan targets, scan shift and reset simulations), proves the placed netlist equal to the RTL, and runs the early sign-off on the placed design.
+It checks the macro timing views and the reference model, runs the testbench with its mutants through sign-off, synthesizes the design, runs the layout flow through placement with its checks (constraints, macros, supplies, floorplan and scan targets, scan shift and reset simulations), proves the placed netlist equal to the RTL, proves the synthesized netlist of the changed RTL equal to it, shows the assertions of the frame-taken crossing failing on planted faults, and runs the early sign-off on the placed design. The layout flow in `make ci` is release 1.0's; the ECO of release 1.1 runs in `make signoff`.
 
-RTL freeze was declared at commit c2a0b3f, and the outline derived from that netlist is kept from then on. An RTL change after freeze needs a reason from a report, a review or a failing test, written in its commit.
+RTL freeze was declared at commit c2a0b3f, and the outline derived from that netlist is kept from then on. An RTL change after freeze needs a reason from a report, a review or a failing test, written in its commit. After release 1.0, a change reaches the layout only as an ECO on the released route (`make eco`), as the lost-count fix of release 1.1 did; the release-1.0 sources of the changed files stay in rtl/release_1_0/ with their own source list.
 
 Other targets:
 
@@ -84,7 +92,9 @@ Other targets:
 | `make place`, `make place-checks`, `make check-floorplan` | floorplan, power grid, scan and placement, and their checks |
 | `make gds skew-report` | clock trees, routing, fill, GDS and the skew schedule report |
 | `make bench` | the testbench through sign-off |
-| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off (`SIGNOFF_ARGS=--record`) |
+| `make signoff` | release 1.1 from a clean checkout: release 1.0's layout to GDS, the ECO, the project's checks and the whole sign-off (`SIGNOFF_ARGS=--record` or `--release`) |
+| `make eco`, `make eco-equivalence`, `make eco-frozen-check` | the ECO round on the routed release 1.0 to GDS and the skew report, its equivalence proofs, and the check of the frozen-layout exceptions |
+| `make signoff-1.0` | release 1.0 as released: its layout and its sign-off |
 | `make timing-figures` | worst slack by clock, crossing and interface in each mode at ss and ff |
 | `make handoff`, `make handoff-check` | the hand-off views, and their read-back |
 | `make skew-schedule` | the skew schedule table from the skew report |
