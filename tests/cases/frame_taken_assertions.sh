@@ -4,6 +4,9 @@ set -euo pipefail
 
 repo=$(cd "$(dirname "$0")/../.." && pwd)
 work=${WORK:-$repo/build/frame_taken_case}
+# The runs start inside the work folder, so a relative WORK counts from here
+mkdir -p "$work"
+work=$(cd "$work" && pwd)
 kit_verilog=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 models=("$repo"/models/sky130_sram_*.v)
 bench=("$repo/model/spadebill_model.sv" "$repo/tb/spadebill_tb_pkg.sv" "$repo/tb/axil_master.sv"
