@@ -2,9 +2,9 @@
 Spadebill-SPEC skew schedule
 =============================
 
-This is the clk_core skew schedule of ``spadebill`` as built in run release_1.0, at commit ada6ea7. Each group's planned offset, and the reason for it, is given in the specification (Clock tree and skew schedule). The realized offsets are read from the skew schedule report of the final layout at ss and at ff (``make skew-report``), and this file is generated from that report by scripts/skew_schedule_table.py (``make skew-schedule RUN=release_1.0 COMMIT=ada6ea7``), so edit the generator or the schedule rather than this file.
+This is the clk_core skew schedule of ``spadebill`` as built in run release_1.1, at commit a43adc4. Each group's planned offset, and the reason for it, is given in the specification (Clock tree and skew schedule). The realized offsets are read from the skew schedule report of the final layout at ss and at ff (``make skew-report``), and this file is generated from that report by scripts/skew_schedule_table.py (``make skew-schedule RUN=release_1.1 COMMIT=a43adc4``), so edit the generator or the schedule rather than this file.
 
-Offsets are in ns from the mean clk_core arrival of the flip-flops outside the groups, which was 2.958 ns at ss and 1.123 ns at ff. An arrival is taken midway between the early and late arrival at each clock pin. The parasitics were extracted with the kit's rule files, rules.openrcx.sky130A.max.calibre at ss and rules.openrcx.sky130A.min.calibre at ff.
+Offsets are in ns from the mean clk_core arrival of the flip-flops outside the groups, which was 2.960 ns at ss and 1.123 ns at ff. An arrival is taken midway between the early and late arrival at each clock pin. The parasitics were extracted with the kit's rule files, rules.openrcx.sky130A.max.calibre at ss and rules.openrcx.sky130A.min.calibre at ff.
 
 Groups
 ======
@@ -28,8 +28,8 @@ The realized offset is the mean over the group's members, with the earliest and 
    * - F1w
      - 1
      - 0.000
-     - 0.037
-     - 0.037
+     - 0.036
+     - 0.036
      - 0.000
      - 0.005
      - 0.005
@@ -38,8 +38,8 @@ The realized offset is the mean over the group's members, with the earliest and 
    * - F2w
      - 1
      - 0.000
-     - -0.026
-     - 0.026
+     - -0.027
+     - 0.027
      - 0.000
      - 0.006
      - 0.006
@@ -48,8 +48,8 @@ The realized offset is the mean over the group's members, with the earliest and 
    * - F3w
      - 1
      - 0.000
-     - 0.021
-     - 0.021
+     - 0.020
+     - 0.020
      - 0.000
      - -0.013
      - 0.013
@@ -68,17 +68,17 @@ The realized offset is the mean over the group's members, with the earliest and 
    * - F1r
      - 34
      - 0.000
-     - 0.073 (0.064 to 0.079)
+     - 0.072 (0.063 to 0.079)
      - 0.079
      - 0.000
-     - 0.018 (0.006 to 0.024)
-     - 0.024
+     - 0.017 (0.006 to 0.023)
+     - 0.023
      - 0.15
      - yes
    * - F2r
      - 34
      - 0.000
-     - 0.010 (-0.017 to 0.033)
+     - 0.009 (-0.018 to 0.033)
      - 0.033
      - 0.000
      - 0.012 (-0.007 to 0.014)
@@ -88,21 +88,21 @@ The realized offset is the mean over the group's members, with the earliest and 
    * - F3r
      - 34
      - 0.000
-     - 0.069 (0.037 to 0.072)
-     - 0.072
+     - 0.068 (0.036 to 0.071)
+     - 0.071
      - 0.000
-     - 0.013 (0.011 to 0.040)
-     - 0.040
+     - 0.013 (0.010 to 0.039)
+     - 0.039
      - 0.15
      - yes
    * - F4r
      - 34
      - 0.000
-     - 0.051 (0.049 to 0.054)
+     - 0.050 (0.048 to 0.054)
      - 0.054
      - 0.000
-     - 0.017 (0.012 to 0.019)
-     - 0.019
+     - 0.017 (0.011 to 0.018)
+     - 0.018
      - 0.15
      - yes
    * - AE0w
@@ -118,8 +118,8 @@ The realized offset is the mean over the group's members, with the earliest and 
    * - AO0w
      - 1
      - 0.000
-     - 0.062
-     - 0.062
+     - 0.064
+     - 0.064
      - 0.000
      - -0.035
      - 0.035
@@ -128,8 +128,8 @@ The realized offset is the mean over the group's members, with the earliest and 
    * - AE1w
      - 1
      - 0.000
-     - 0.007
-     - 0.007
+     - 0.008
+     - 0.008
      - 0.000
      - -0.063
      - 0.063
@@ -148,61 +148,61 @@ The realized offset is the mean over the group's members, with the earliest and 
    * - AE0r
      - 34
      - 0.000
-     - -0.053 (-0.062 to -0.026)
-     - 0.062
+     - -0.052 (-0.061 to -0.025)
+     - 0.061
      - 0.000
-     - -0.105 (-0.109 to -0.096)
+     - -0.105 (-0.109 to -0.095)
      - 0.109
      - 0.15
      - yes
    * - AO0r
      - 34
      - 0.000
-     - -0.014 (-0.044 to -0.002)
-     - 0.044
+     - -0.015 (-0.045 to -0.003)
+     - 0.045
      - 0.000
-     - -0.091 (-0.107 to -0.086)
-     - 0.107
+     - -0.092 (-0.108 to -0.086)
+     - 0.108
      - 0.15
      - yes
    * - AE1r
      - 34
      - 0.000
-     - -0.058 (-0.066 to -0.031)
-     - 0.066
+     - -0.060 (-0.068 to -0.032)
+     - 0.068
      - 0.000
-     - -0.105 (-0.108 to -0.095)
-     - 0.108
+     - -0.105 (-0.109 to -0.095)
+     - 0.109
      - 0.15
      - yes
    * - AO1r
      - 34
      - 0.000
-     - -0.007 (-0.015 to -0.002)
-     - 0.015
+     - -0.008 (-0.016 to -0.003)
+     - 0.016
      - 0.000
-     - -0.081 (-0.085 to -0.079)
+     - -0.082 (-0.085 to -0.080)
      - 0.085
      - 0.15
      - yes
    * - loop even
      - 208
      - 0.000
-     - 0.053 (0.005 to 0.064)
-     - 0.064
+     - 0.054 (0.005 to 0.087)
+     - 0.087
      - 0.000
-     - 0.023 (-0.008 to 0.030)
-     - 0.030
+     - 0.024 (-0.008 to 0.043)
+     - 0.043
      - 0.15
      - yes
    * - loop odd
      - 208
      - 0.000
-     - 0.039 (-0.011 to 0.064)
-     - 0.064
+     - 0.038 (-0.012 to 0.091)
+     - 0.091
      - 0.000
-     - 0.012 (0.003 to 0.031)
-     - 0.031
+     - 0.011 (0.003 to 0.045)
+     - 0.045
      - 0.15
      - yes
 
@@ -219,23 +219,23 @@ Tree and hold buffers
      - Limit
      - Within
    * - clk_core insertion delay, latest register (ns)
-     - 3.038
-     - 1.154
+     - 3.053
+     - 1.170
      - 3.5
      - yes
    * - clk_core insertion delay, mean of registers (ns)
-     - 2.961
+     - 2.963
      - 1.123
      -
      -
    * - clk_cfg mean arrival from the reference (ns)
-     - 0.085
-     - -0.021
+     - 0.084
+     - -0.022
      -
      -
-   * - skew among the 6,867 flip-flops outside the groups (ns)
-     - 0.173
-     - 0.091
+   * - skew among the 6,873 flip-flops outside the groups (ns)
+     - 0.169
+     - 0.107
      - 0.6
      - yes
    * - hold buffers of standard-cell area (%)
@@ -244,5 +244,5 @@ Tree and hold buffers
      - under 8
      - yes
 
-The hold buffers are the 81 instances that hold repair named hold*, 430.4 um2 of 474,685.3 um2 of standard cells, in which fill, decap, tap and antenna cells are not counted. The skew report's verdict was PASS at ss and PASS at ff.
+The hold buffers are the 82 instances that hold repair named hold*, 439.2 um2 of 478,970.6 um2 of standard cells, in which fill, decap, tap and antenna cells are not counted. The skew report's verdict was PASS at ss and PASS at ff.
 
