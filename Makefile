@@ -148,10 +148,10 @@ include tools/tools.mk
 
 -include flow/flow.mk
 -include flow/route.mk
+-include flow/eco.mk
 -include flow/handoff.mk
 -include flow/readback.mk
 -include flow/skew_schedule.mk
--include flow/eco.mk
 
 # ---------------------------------------------------------------- Sign-off
 
