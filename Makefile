@@ -297,7 +297,7 @@ SIGNOFF_CONFIG_1_0 = signoff/$(TOP)_1_0.toml
 signoff-1.0:
 	$(MAKE) views check-views synth
 	$(MAKE) place-checks check-floorplan
-	$(MAKE) gds skew-report
+	$(MAKE) gds skew-report eco-start-check
 	scripts/scan_shift_sim.sh $(ROUTE_RESULTS)/6_final.v $(LAYOUT_RESULTS)/scan_chains.txt $(BUILD)/scan_shift_1_0
 	SIMULATOR="$(SIMULATOR)" WORK=$(BUILD)/xprop/final_1_0 scripts/reset_xprop_sim.sh netlist $(ROUTE_RESULTS)/6_final.v
 	signoff run $(SIGNOFF_CONFIG_1_0) -j $(THREADS) $(SIGNOFF_ARGS)

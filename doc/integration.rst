@@ -379,7 +379,7 @@ Hand-off views
    * - MANIFEST.tsv
      - Every file with its size, SHA-256, commit and run
 
-Time the chip at each corner with the block's model of that corner and mode. The models time each port against its clock pin, so they include the block's insertion delay, and they were written without the driving cell on the ports, so the chip's own driver counts instead. They carry no on-chip variation derate, so apply the chip's own to their arcs. The recovery arcs of the three reset pins leave out the block's clock latency, because the block's constraints bound these pins by set_max_delay without clock latency. If you time them against the chip's clock with the latency counted, the arcs are pessimistic by the block's clock latency at the reset synchronizers, at most 3.01 ns in functional mode and 4.19 ns in shift mode, both at ss. The release-1.0 models took that latency off these arcs and read up to 4.19 ns more slack than flat timing. Models rebuilt by ``make handoff`` from the release-1.0 layout at commit ef26fe2 agreed with flat timing in ``make handoff-check`` within 0.01 ps at the reset pins and 4 ps at every other port of every model, against a tolerance of 20 ps. For a flat check of the chip, read spadebill.v and the SPEF of the corner for each copy, with the kit's cell models and the SRAM views at 1.25 and 0.8 times typical (``make views``).
+Time the chip at each corner with the block's model of that corner and mode. The models time each port against its clock pin, so they include the block's insertion delay, and they were written without the driving cell on the ports, so the chip's own driver counts instead. They carry no on-chip variation derate, so apply the chip's own to their arcs. The recovery arcs of the three reset pins leave out the block's clock latency, because the block's constraints bound these pins by set_max_delay without clock latency. If you time them against the chip's clock with the latency counted, the arcs are pessimistic by the block's clock latency at the reset synchronizers, at most 3.01 ns in functional mode and 4.19 ns in shift mode, both at ss. The release-1.0 models took that latency off these arcs and read up to 4.19 ns more slack than flat timing. The models of release 1.1 agreed with flat timing in ``make handoff-check`` within 0.5 ps at the reset pins and 4 ps at every other port of every model, against a tolerance of 20 ps (run release_1.1). For a flat check of the chip, read spadebill.v and the SPEF of the corner for each copy, with the kit's cell models and the SRAM views at 1.25 and 0.8 times typical (``make views``).
 
 What was not checked
 ====================

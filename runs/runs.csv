@@ -22,3 +22,5 @@ route_06,2026-12-22,20667bd,6 final,0.818,0.000,0.079,0,0,474685.3,49.74,clk_cor
 signoff_02,2026-12-22,20667bd,6 final (sign-off),0.888,0.000,0.076,0,0,474800,49.74,SIGNOFF PASS both modes all corners
 signoff_03,2026-12-22,c2949ed,6 final (sign-off),0.888,0.000,0.076,0,0,474800,49.74,clean rebuild from an empty build; SIGNOFF PASS both modes all corners; every figure as signoff_02
 release_1.0,2026-12-22,ada6ea7,6 final (release sign-off),0.888,0.000,0.076,0,0,474800,49.74,clean clone; SIGNOFF PASS under --release; hand-off views built and read back (make handoff-check PASS); every figure as signoff_03
+signoff_04,2026-12-23,5a836cd,6 final after ECO (sign-off),0.888,0.000,0.076,0,0,479100,49.82,clean rebuild; release 1.0 layout (DEF MD5 as released) plus the ECO of release 1.1; every check passed but equiv (81 multiplier registers undecided against the resynthesized netlist); figures recorded
+release_1.1,2026-12-23,a43adc4,6 final after ECO (release sign-off),0.888,0.000,0.076,0,0,479100,49.82,clean clone; SIGNOFF PASS under --release; layout identical to signoff_04; hand-off views built at 7e41b55 on the same build and read back

@@ -4,7 +4,7 @@ Spadebill-SPEC is a Doppler-tracking zoom spectrometer core for a single-dish sp
 
 <img src="doc/layout.png" alt="Routed layout of spadebill" width="480">
 
-**Release 1.1 is commit a43adc4.** It is release 1.0's routed layout with a functional ECO: the lost-frame count is now exact (finding D1 of the review table), and 390 spare cells in 30 clusters allow a later metal-only fix. Placement, pins, outline, clock tree and the met5 supply straps are those of release 1.0, which sign-off's frozen check holds. RELEASE_SENTENCE
+**Release 1.1 is commit a43adc4.** It is release 1.0's routed layout with a functional ECO: the lost-frame count is now exact (finding D1 of the review table), and 390 spare cells in 30 clusters allow a later metal-only fix. Placement, pins, outline, clock tree and the met5 supply straps are those of release 1.0, which sign-off's frozen check holds. Built from a clean clone of that commit with an empty `build/`, it gave SIGNOFF PASS under the release bars (`make signoff SIGNOFF_ARGS=--release`, nothing open), and its hand-off views, made on that build at commit 7e41b55, which puts the make files in the order that `make handoff` needs, passed `make handoff-check` (run record "Release 1.1" in [runs/](runs/)).
 
 **Release 1.0 is commit ada6ea7** (run record "Release 1.0"). It stays buildable and signable from this repository: `make signoff-1.0` builds its layout from its own sources, whose final DEF must keep the release's MD5 sum, and signs it off with `signoff/spadebill_1_0.toml`. That configuration gave SIGNOFF PASS on the release-1.0 layout in this release's work, with today's testbench less the `lost_window` run, which fails on release 1.0 by design.
 
@@ -12,7 +12,7 @@ The specification, the interface description and the review table are in [doc/](
 
 ## Targets
 
-Every figure below is of release 1.1. It comes from run signoff_04, a rebuild of commit 5a836cd from a clean checkout and an empty `build/` (layout as in the release build), and the release run RELRUN_CONFIRM. Slack by clock, crossing and interface was read on that layout with sign-off's parasitics by `make timing-figures`. Where a figure moved from release 1.0, the 1.0 figure of run signoff_03 follows in brackets. The run record of signoff_04 has the tables of the ECO round.
+Every figure below is of release 1.1. It comes from run signoff_04, a rebuild of commit 5a836cd from a clean checkout and an empty `build/` (layout as in the release build), and the release run release_1.1 (commit a43adc4), whose layout has the same MD5 sums and whose figures are equal. Slack by clock, crossing and interface was read on that layout with sign-off's parasitics by `make timing-figures`. Where a figure moved from release 1.0, the 1.0 figure of run signoff_03 follows in brackets. The run record of signoff_04 has the tables of the ECO round.
 
 | Target (specification) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -35,12 +35,12 @@ Every figure below is of release 1.1. It comes from run signoff_04, a rebuild of
 | Static IR drop per rail, 6 mW per macro | <= 3% | VDD 7.39 mV (0.41%), VSS 7.33 mV (0.41%), beside a clock buffer at (1285.7, 813.3) um; estimate | signoff_04 | closed, estimate |
 | Workload power at tt | none | 157.5 mW (157.5), 87.5 mA a rail; estimate | signoff_04 | figure only |
 | Sustained throughput | >= 90.0 MS/s | 90.001 MS/s (`workload`) | signoff_04 bench | closed |
-| Standard cells, about 38,000 | estimate | 38,083 with four filter taps, synthesized from the release-1.1 RTL (38,302); 42,551 placed cells in the layout (42,095) | signoff_04 | closed |
+| Standard cells, about 38,000 | estimate | 38,083 with four filter taps, synthesized from the release-1.1 RTL (38,302); 38,356 in release 1.0's synthesized netlist with the patch, which sign-off reads; 42,551 placed cells in the layout (42,095) | signoff_04, release_1.1 | closed |
 | Coverage of lines and branches | >= 90% | lines 99.13% (802 of 809), branches 98.55% (340 of 345) | signoff_04 | closed |
 | Mutants, all and control | >= 85%, >= 70% | 100% (30 of 30), 95% (19 of 20) | signoff_04 | closed, one survivor listed |
 | DRC, LVS and antenna | clean | DRC 0 (kit's KLayout deck sky130A_mr.drc, 236 rules, SRAMs as black boxes), LVS 0 opens and 0 shorts over 414,982 instances (layout extracted by Magic with the kit's rules), antenna 0 nets (the open tool's antenna check on the routed wires) | signoff_04 | closed |
-| Equivalence | proved | final netlist equal to release 1.0's synthesized netlist patched as the layout was (sign-off equiv) and to the RTL (sign-off rtl); equal to the resynthesized netlist and the RTL by the open tool's checker (`make eco-equivalence`) | RELRUN_EQUIV | closed |
-| Whole sign-off | SIGNOFF PASS | RELRUN_WHOLE | RELRUN_COMMIT | RELRUN_STATE |
+| Equivalence | proved | final netlist equal to release 1.0's synthesized netlist patched as the layout was (sign-off equiv) and to the RTL (sign-off rtl); equal to the resynthesized netlist and the RTL by the open tool's checker (`make eco-equivalence`) | release_1.1, a43adc4 | closed |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 32 checks, nothing open; release 1.0's configuration on its own layout: SIGNOFF PASS, 30 checks | release_1.1, a43adc4 | closed |
 
 ## Hand-off
 
@@ -65,7 +65,7 @@ Every target above is met, and sign-off passes with nothing on the pending list.
 * The scan shift simulation of the final netlist runs without delays, so it shows that the chains connect and shift, not that they shift at speed. Shift timing rests on static timing in shift mode.
 * Power and IR drop rest on the SRAMs' typical-only Liberty and the specification's 6 mW a macro, so both are estimates.
 * DRC treats the SRAMs as black boxes and does not check density.
-* The timing models of release 1.0 read 0.57 to 4.19 ns more slack than flat timing at the three reset pins, because the model writer took the block's clock latency off their recovery arcs, which the constraints bound without it. Since release 1.1 these arcs are written without the latency, and `make handoff-check` holds the reset pins to the same 20 ps as every other port (RELRUN_HANDOFF). If the chip times the reset pins with the block's clock latency counted, the arcs are pessimistic by that latency, at most 3.01 ns in functional mode and 4.19 ns in shift mode, at ss.
+* The timing models of release 1.0 read 0.57 to 4.19 ns more slack than flat timing at the three reset pins, because the model writer took the block's clock latency off their recovery arcs, which the constraints bound without it. Since release 1.1 these arcs are written without the latency, and `make handoff-check` holds the reset pins to the same 20 ps as every other port (release 1.1: every port of the five models within 4 ps of flat timing, the reset pins within 0.5 ps). If the chip times the reset pins with the block's clock latency counted, the arcs are pessimistic by that latency, at most 3.01 ns in functional mode and 4.19 ns in shift mode, at ss.
 * The nine flip-flops of the lost-count fix and the 60 spare flip-flops are on no scan chain, so scan does not test their stuck-at faults. The scan chains and their lengths are those of release 1.0.
 * Sign-off's equivalence check compares the final netlist with release 1.0's synthesized netlist patched as the layout was. Against the resynthesized netlist of the changed RTL its proof left 81 registers of the fft16 twiddle multiplier undecided (run signoff_04), since synthesis maps that unchanged logic afresh. The equality with the resynthesized netlist rests on the open tool's checker (`make eco-equivalence`), which also proves the final and the patched netlists equal to the RTL.
 * The ECO finds the registers to patch by random and biased patterns and by the registers that read a new register. A register that changed in a way the patterns miss would be left unpatched; the equivalence proofs above would then fail, and did not.
