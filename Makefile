@@ -149,6 +149,9 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/route.mk
 -include flow/eco.mk
+-include flow/metal_eco.mk
+-include flow/scan_check.mk
+-include flow/mask_compare.mk
 -include flow/handoff.mk
 -include flow/readback.mk
 -include flow/skew_schedule.mk
@@ -213,9 +216,13 @@ help:
 	@echo "make ci               every check of continuous integration"
 	@echo "make skew-schedule    the skew schedule table in doc/skew_schedule.rst (RUN=name COMMIT=hash)"
 	@echo "make skew-schedule-case  show the table's generator refusing bad reports"
-	@echo "make signoff          release 1.1: release 1.0 to GDS, the ECO, its own checks and the whole sign-off"
+	@echo "make signoff          release 1.2: release 1.0 to GDS, both ECOs, their own checks and the whole sign-off"
+	@echo "make signoff-1.1      release 1.1 as released: release 1.0, its ECO, its own checks and its sign-off"
 	@echo "make signoff-1.0      release 1.0 as released: to GDS, its own checks and its sign-off"
 	@echo "make eco              the ECO of release 1.1 on the routed release 1.0, to GDS and the skew report"
+	@echo "make metal-eco        the metal-only ECO of release 1.2 on the routed release 1.1, to GDS and the skew report"
+	@echo "make scan-check       judge every register of a final netlist against the scan chains"
+	@echo "make mask-compare     compare release 1.2's GDS with release 1.1's, layer by layer"
 	@echo "make handoff          hand-off views of the routed block in $(BUILD)/handoff"
 	@echo "make handoff-check    read the hand-off views back and time the models against the flat block"
 	@echo "make handoff-check-case  show the read-back refusing bad views"
@@ -277,18 +284,36 @@ frame-taken-case:
 
 FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
 
-# Rebuild release 1.0's layout from the RTL to GDS, apply the ECO of release
-# 1.1, run the project's own checks on the final design, then the whole
-# sign-off. SIGNOFF_ARGS=--record keeps its figures and --release applies the
-# release bars; sign-off takes only one of the two a run.
+# Rebuild release 1.0's layout from the RTL to GDS, apply the functional ECO
+# of release 1.1 and the metal-only ECO of release 1.2, run the project's own
+# checks on the final design, then the whole sign-off. SIGNOFF_ARGS=--record
+# keeps its figures and --release applies the release bars; sign-off takes
+# only one of the two a run.
 signoff:
 	$(MAKE) views check-views synth
 	$(MAKE) place-checks check-floorplan
 	$(MAKE) gds skew-report
-	$(MAKE) eco eco-frozen-check eco-equivalence
-	scripts/scan_shift_sim.sh $(FINAL_NETLIST) $(LAYOUT_RESULTS)/scan_chains.txt $(BUILD)/scan_shift_final
+	$(MAKE) eco eco-frozen-check
+	$(MAKE) metal-eco metal-start-check-case
+	$(MAKE) scan-check scan-check-case SCAN_CHECK_NETLIST=$(FINAL_NETLIST) SCAN_CHECK_SPARES=$(METAL_SPARES) \
+	    SCAN_CHECK_CHAINS=$(METAL_CHAINS)
+	$(MAKE) mask-compare mask-compare-case
+	scripts/scan_shift_sim.sh $(FINAL_NETLIST) $(METAL_CHAINS) $(BUILD)/scan_shift_final
 	SIMULATOR="$(SIMULATOR)" WORK=$(BUILD)/xprop/final scripts/reset_xprop_sim.sh netlist $(FINAL_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+
+# Release 1.1 as released: its layout, its own checks and its sign-off
+SIGNOFF_CONFIG_1_1 = signoff/$(TOP)_1_1.toml
+
+.PHONY: signoff-1.1
+signoff-1.1:
+	$(MAKE) views check-views synth
+	$(MAKE) place-checks check-floorplan
+	$(MAKE) gds skew-report
+	$(MAKE) eco eco-frozen-check eco-equivalence metal-start-check
+	scripts/scan_shift_sim.sh $(ECO_RESULTS)/6_final.v $(LAYOUT_RESULTS)/scan_chains.txt $(BUILD)/scan_shift_1_1
+	SIMULATOR="$(SIMULATOR)" WORK=$(BUILD)/xprop/final_1_1 scripts/reset_xprop_sim.sh netlist $(ECO_RESULTS)/6_final.v
+	signoff run $(SIGNOFF_CONFIG_1_1) -j $(THREADS) $(SIGNOFF_ARGS)
 
 # Release 1.0 as released: its layout, its own checks and its sign-off
 SIGNOFF_CONFIG_1_0 = signoff/$(TOP)_1_0.toml

@@ -6,7 +6,6 @@
 # and their nets routed. The result is the variant "eco" of the route folder.
 
 ECO_WORK = $(abspath $(or $(BUILD),build))/eco
-FINAL_RESULTS = $(ECO_RESULTS)
 ECO_SYNTH_DIR = $(ECO_WORK)/synth
 ECO_NETLIST = $(ECO_SYNTH_DIR)/$(TOP).v
 ECO_RESULTS = $(ROUTE_WORK)/results/sky130hd/spadebill/eco

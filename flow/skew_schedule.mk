@@ -1,6 +1,6 @@
 # Skew schedule table from the skew report
 
-SKEW_SCHEDULE_REPORTS ?= $(ECO_REPORTS)
+SKEW_SCHEDULE_REPORTS ?= $(METAL_REPORTS)
 SKEW_SCHEDULE_SS = $(SKEW_SCHEDULE_REPORTS)/skew_6_final_ss.rpt
 SKEW_SCHEDULE_FF = $(SKEW_SCHEDULE_REPORTS)/skew_6_final_ff.rpt
 SKEW_SCHEDULE_DOC = doc/skew_schedule.rst
