@@ -298,7 +298,7 @@ signoff:
 	$(MAKE) scan-check scan-check-case SCAN_CHECK_NETLIST=$(FINAL_NETLIST) SCAN_CHECK_SPARES=$(METAL_SPARES) \
 	    SCAN_CHECK_CHAINS=$(METAL_CHAINS)
 	$(MAKE) mask-compare mask-compare-case
-	scripts/scan_shift_sim.sh $(FINAL_NETLIST) $(METAL_CHAINS) $(BUILD)/scan_shift_final
+	SIMULATOR="$(SIMULATOR)" scripts/scan_shift_sim.sh $(FINAL_NETLIST) $(METAL_CHAINS) $(BUILD)/scan_shift_final
 	SIMULATOR="$(SIMULATOR)" WORK=$(BUILD)/xprop/final scripts/reset_xprop_sim.sh netlist $(FINAL_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
@@ -311,7 +311,7 @@ signoff-1.1:
 	$(MAKE) place-checks check-floorplan
 	$(MAKE) gds skew-report
 	$(MAKE) eco eco-frozen-check eco-equivalence metal-start-check
-	scripts/scan_shift_sim.sh $(ECO_RESULTS)/6_final.v $(LAYOUT_RESULTS)/scan_chains.txt $(BUILD)/scan_shift_1_1
+	SIMULATOR="$(SIMULATOR)" scripts/scan_shift_sim.sh $(ECO_RESULTS)/6_final.v $(LAYOUT_RESULTS)/scan_chains.txt $(BUILD)/scan_shift_1_1
 	SIMULATOR="$(SIMULATOR)" WORK=$(BUILD)/xprop/final_1_1 scripts/reset_xprop_sim.sh netlist $(ECO_RESULTS)/6_final.v
 	signoff run $(SIGNOFF_CONFIG_1_1) -j $(THREADS) $(SIGNOFF_ARGS)
 
@@ -323,6 +323,6 @@ signoff-1.0:
 	$(MAKE) views check-views synth
 	$(MAKE) place-checks check-floorplan
 	$(MAKE) gds skew-report eco-start-check
-	scripts/scan_shift_sim.sh $(ROUTE_RESULTS)/6_final.v $(LAYOUT_RESULTS)/scan_chains.txt $(BUILD)/scan_shift_1_0
+	SIMULATOR="$(SIMULATOR)" scripts/scan_shift_sim.sh $(ROUTE_RESULTS)/6_final.v $(LAYOUT_RESULTS)/scan_chains.txt $(BUILD)/scan_shift_1_0
 	SIMULATOR="$(SIMULATOR)" WORK=$(BUILD)/xprop/final_1_0 scripts/reset_xprop_sim.sh netlist $(ROUTE_RESULTS)/6_final.v
 	signoff run $(SIGNOFF_CONFIG_1_0) -j $(THREADS) $(SIGNOFF_ARGS)

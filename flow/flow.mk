@@ -105,8 +105,8 @@ place-checks-case: place
 
 # Flush a pattern through every scan chain of the placed netlist
 scan-shift: place-checks
-	scripts/scan_shift_sim.sh $(LAYOUT_RESULTS)/3_place.v $(LAYOUT_RESULTS)/scan_chains.txt $(LAYOUT_WORK)/scan_shift
+	SIMULATOR="$(SIMULATOR)" scripts/scan_shift_sim.sh $(LAYOUT_RESULTS)/3_place.v $(LAYOUT_RESULTS)/scan_chains.txt $(LAYOUT_WORK)/scan_shift
 
 # Show the scan shift simulation failing on a chain that skips a flip-flop
 scan-shift-case: place-checks
-	WORK=$(LAYOUT_WORK)/scan_shift_case tests/cases/scan_shift_skipped_flop.sh $(LAYOUT_RESULTS)/3_place.v $(LAYOUT_RESULTS)/scan_chains.txt
+	SIMULATOR="$(SIMULATOR)" WORK=$(LAYOUT_WORK)/scan_shift_case tests/cases/scan_shift_skipped_flop.sh $(LAYOUT_RESULTS)/3_place.v $(LAYOUT_RESULTS)/scan_chains.txt

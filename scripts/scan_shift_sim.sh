@@ -6,9 +6,7 @@ repo=$(cd "$(dirname "$0")/.." && pwd)
 netlist=${1:-}
 chains=${2:-}
 work=${3:-$repo/build/scan/shift}
-threads=${THREADS:-4}
 seed=${SEED:-1}
-verilator=${VERILATOR:-verilator}
 kit_verilog=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 bench=$repo/tests/scan_shift_tb.sv
 models=("$repo"/models/sky130_sram_*.v)
@@ -24,7 +22,10 @@ fi
 for file in "$netlist" "$chains" "$bench" "$kit_verilog/primitives.v" "$kit_verilog/sky130_fd_sc_hd.v" "${models[@]}"; do
     [[ -f $file ]] || fail "missing file $file"
 done
-command -v "$verilator" > /dev/null || fail "simulator $verilator not found"
+if [[ -z ${SIMULATOR:-} ]]; then
+    fail "SIMULATOR is not set (run through make, which takes it from the tool settings)"
+fi
+command -v "${SIMULATOR%% *}" > /dev/null || fail "simulator ${SIMULATOR%% *} not found"
 
 # Read the chain lengths
 # Every line but comments is "chain position instance cell tree", with the
@@ -50,29 +51,19 @@ lengths=$(awk '
 echo "scan_shift_sim: netlist $netlist"
 echo "scan_shift_sim: chains $chains: ${lengths//+chain_length/}"
 
-# Build the bench with the kit's cell models
-# The C++ is compiled without optimization: at the default level the netlist
-# took four minutes to build, and unoptimized it runs in seconds all the same.
-mkdir -p "$work"
-echo "scan_shift_sim: building in $work"
-if ! "$verilator" --binary --timing -j "$threads" --top-module scan_shift_tb --Mdir "$work/obj" \
-        -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-        -DFUNCTIONAL -DUNIT_DELAY= --x-assign unique --x-initial unique \
-        -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-        "$kit_verilog/primitives.v" "$kit_verilog/sky130_fd_sc_hd.v" "${models[@]}" \
-        "$netlist" "$bench" > "$work/build.log" 2>&1; then
-    tail -n 30 "$work/build.log"
-    fail "the bench did not build (log $work/build.log)"
-fi
-
-# Shift the patterns
+# Shift the patterns with the kit's cell models
 # Registers start at random values, so nothing before the first full flush is
-# judged.
-echo "scan_shift_sim: shifting"
+# judged. The simulator must be an event-driven one: a two-state compiled
+# simulator let a flip-flop behind a spare gate take its neighbour's new value
+# in the same edge, so that the chain lost a stage.
+mkdir -p "$work"
+echo "scan_shift_sim: shifting, log in $work/run.log"
 status=0
 # shellcheck disable=SC2086
-"$work/obj/Vscan_shift_tb" +verilator+rand+reset+2 +verilator+seed+"$seed" $lengths 2>&1 \
-    | tee "$work/run.log" || status=$?
+$SIMULATOR -DFUNCTIONAL -DUNIT_DELAY= --top scan_shift_tb -initreg random:"$seed" \
+    "$kit_verilog/primitives.v" "$kit_verilog/sky130_fd_sc_hd.v" "${models[@]}" \
+    "$netlist" "$bench" $lengths > "$work/run.log" 2>&1 || status=$?
+grep -E '^(scan shift|SCAN SHIFT)' "$work/run.log" || true
 if [[ $status -ne 0 ]]; then
     fail "the simulation ended with status $status"
 fi

@@ -29,12 +29,14 @@ class ListError(Exception):
     pass
 
 
-def read_table(path, header):
+def read_table(path, header, optional=()):
     try:
         with open(path) as stream:
             lines = stream.read().splitlines()
     except OSError as error:
         raise ListError("cannot read %s: %s" % (path, error.strerror))
+    if lines and lines[0].split("\t") == header + list(optional):
+        header = header + list(optional)
     if not lines or lines[0].split("\t") != header:
         raise ListError("%s: the header is not %s" % (path, "\t".join(header)))
     rows = []
@@ -57,7 +59,7 @@ def number(path, line, text):
 
 def read_spares(path):
     clusters = {}
-    for line, row in read_table(path, LIST_HEADER):
+    for line, row in read_table(path, LIST_HEADER, ["drives"]):
         match = NAME.match(row["instance"])
         if not match:
             raise ListError("%s line %d: %s is not a spare name" % (path, line, row["instance"]))
@@ -70,6 +72,8 @@ def read_spares(path):
         if entry["near"] != row["near"]:
             raise ListError("%s line %d: cluster %s is near two units" % (path, line, cluster))
         entry["cells"].append({
+            "instance": row["instance"],
+            "drives": [net for net in row.get("drives", "").split(",") if net],
             "kind": kind,
             "master": row["master"],
             "x": number(path, line, row["x_um"]),
@@ -133,7 +137,7 @@ def table(title, header, rows, widths=None):
     return lines + [""]
 
 
-def document(clusters, tiles, figures, run, database, list_name):
+def document(clusters, tiles, figures, run, database, list_name, used_note):
     cells = [cell for entry in clusters.values() for cell in entry["cells"]]
     area = sum(cell["area"] for cell in cells)
     template = {}
@@ -270,6 +274,22 @@ def document(clusters, tiles, figures, run, database, list_name):
         "chain in simulation of the final netlist, must expect the new length, and so must the chain table in the Spadebill-SPEC "
         "integration notes (Scan).",
         "",
+    ]
+    used = [(cluster, cell) for cluster in sorted(clusters) for cell in clusters[cluster]["cells"] if cell["drives"]]
+    if used:
+        out += [
+            "Spares in use",
+            "=============",
+            "",
+            "%d spares of this list drive logic now, each listed with the nets on its outputs. %s They keep "
+            "their names and stay in the list. A spare flip-flop that is freed by a fix would join the list "
+            "under its own name." % (len(used), used_note),
+            "",
+        ]
+        out += table("Spares in use", ["Cell", "Cluster", "Master", "Drives"], [
+            ["``%s``" % cell["instance"], cluster, cell["master"],
+             ", ".join("``%s``" % net for net in cell["drives"])] for cluster, cell in used])
+    out += [
         "Cluster list",
         "============",
         "",
@@ -313,6 +333,7 @@ def main():
     parser.add_argument("--log", required=True, help="log of the run that wrote the list")
     parser.add_argument("--run", required=True, help="name of the run that wrote the list")
     parser.add_argument("--database", required=True, help="the database that the run read, in words")
+    parser.add_argument("--used-note", default="", help="sentence on the fix that uses spares")
     parser.add_argument("--output", required=True, help="document to write")
     args = parser.parse_args()
     try:
@@ -333,7 +354,7 @@ def main():
             figures["summary"][0], figures["summary"][1], cells, len(clusters)), file=sys.stderr)
         return 1
     with open(args.output, "w") as stream:
-        stream.write(document(clusters, tiles, figures, args.run, args.database, "spare_cells.tsv"))
+        stream.write(document(clusters, tiles, figures, args.run, args.database, "spare_cells.tsv", args.used_note))
     print("spare_list: %d clusters, %d cells, wrote %s" % (
         len(clusters), sum(len(entry["cells"]) for entry in clusters.values()), args.output))
     return 0
