@@ -85,3 +85,12 @@ metal-picture: $(METAL_RESULTS)/6_final.odb
 	    $(ROUTE_VIEWER) -exit -no_init -no_splash -threads $(THREADS) flow/picture.tcl > $(METAL_WORK)/picture.log 2>&1
 
 metal-eco: metal-gds metal-skew-report
+
+# The spare cell document, generated from the spare list with the spares in use
+.PHONY: metal-spare-doc
+metal-spare-doc: $(METAL_RESULTS)/5_route.odb
+	python3 scripts/spare_list.py --list $(METAL_SPARES) --tiles $(ECO_REPORTS)/spare_cells_tiles.tsv \
+	    --log $(ECO_WORK)/eco.log --run $(or $(RUN),$(error give RUN=name)) \
+	    --database "the routed database of release 1.0" \
+	    --used-note "Release 1.2 connected them to put the nine flip-flops of the lost-count fix on the scan chains (change list flow/metal_eco/scan_chains.tcl)." \
+	    --output doc/spare_cells.rst

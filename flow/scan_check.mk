@@ -1,7 +1,7 @@
 # Scan check of the final netlist
 
 SCAN_CHECK_NETLIST ?= $(FINAL_NETLIST)
-SCAN_CHECK_SPARES ?= $(ECO_REPORTS)/spare_cells.tsv
+SCAN_CHECK_SPARES ?= $(METAL_SPARES)
 SCAN_CHECK_EXCEPTIONS ?= flow/scan_exceptions.tsv
 SCAN_CHECK_CHAINS ?=
 SCAN_CHECK_OUT ?= $(BUILD)/scan_check

@@ -111,5 +111,24 @@ dict for {figure selection} $interfaces {
     }
 }
 
+# Flip-flops of the lost-count fix, which release 1.2 put on the scan chains
+set fix_cells {}
+foreach pattern {u_dump.judge_count* u_dump.judging* u_dump.taken_seen* u_dump.u_sync_frame_taken.*
+    u_rd_fifo.frame_taken_toggle* u_rd_fifo.u_reset_sync_rd_core.*} {
+    set found [get_cells -quiet $pattern]
+    if {![llength $found]} {
+        puts "timing_figures: FAIL, no cell matches $pattern"
+        exit 1
+    }
+    lappend fix_cells {*}$found
+}
+if {[llength $fix_cells] != 9} {
+    puts "timing_figures: FAIL, [llength $fix_cells] lost-count flip-flops found, not 9"
+    exit 1
+}
+foreach check {setup hold} {
+    worst "lost-count flip-flops" $check -to [get_pins -of_objects $fix_cells -filter "direction == input && name == D"]
+}
+
 close $out
 puts "timing_figures: wrote $::env(FIGURES_OUT)"
