@@ -222,6 +222,17 @@ say "[llength $used_spares] spare cells used, [llength $new_nets] nets created,\
     [dict size $touched_nets] nets changed"
 
 # Route again only the nets whose pins changed
+proc wire_length {nets} {
+    global dbu
+    set length 0
+    dict for {name changed} $nets {
+        if {[$changed getWire] ne "NULL"} {
+            incr length [[$changed getWire] getLength]
+        }
+    }
+    return [expr {double($length) / $dbu}]
+}
+set length_before [wire_length $touched_nets]
 dict for {name changed} $touched_nets {
     if {[$changed getWire] ne "NULL"} {
         odb::dbWire_destroy [$changed getWire]
@@ -251,6 +262,9 @@ for {set round 1} {$round <= 3 && $antenna_violations > 0} {incr round} {
 if {$antenna_violations > 0} {
     error "metal_eco: $antenna_violations antenna violations, which a metal-only change cannot mend with diodes"
 }
+
+set length_after [wire_length $touched_nets]
+say [format "changed nets: %.1f um of wire before, %.1f um after" $length_before $length_after]
 
 # Hold the masks below the metal: no cell added, removed, moved or resized
 set changed_cells 0
@@ -339,6 +353,8 @@ puts $stream "cells_moved\t0"
 puts $stream "spare_cells_used\t[llength $used_spares]"
 puts $stream "nets_created\t[llength $new_nets]"
 puts $stream "nets_rerouted\t[dict size $touched_nets]"
+puts $stream [format "wire_before_um\t%.1f" $length_before]
+puts $stream [format "wire_after_um\t%.1f" $length_after]
 puts $stream "fill_shapes_removed\t[llength $fills]"
 close $stream
 

@@ -26,18 +26,28 @@ set judge_count_0 {u_dump.judge_count[0]$_DFFE_PP0P_}
 set judge_count_1 {u_dump.judge_count[1]$_DFFE_PP0P_}
 set judging {u_dump.judging$_DFFE_PP0P_}
 
-# judge_count[0]: spare mux2
-take_spare spare_c27_mux2_1
+# judge_count[0]: three NAND gates, the a21oi with B1 at 0 as the last
+take_spare spare_c27_nand2_1
+take_spare spare_c27_nand2_2
+take_spare spare_c27_a21oi_1
 set data [pin_net $judge_count_0 D]
+set data_term [new_net scan_fix_judge_count_0_d_term]
+set scan_term [new_net scan_fix_judge_count_0_scan_term]
 set mux_out [new_net scan_fix_judge_count_0_d]
-connect spare_c27_mux2_1 A0 $data
-connect spare_c27_mux2_1 A1 [pin_net $header_overrun Q]
-connect spare_c27_mux2_1 S $scan_enable_c27
-connect spare_c27_mux2_1 X $mux_out
+connect spare_c27_nand2_1 A $data
+connect spare_c27_nand2_1 B $scan_enable_n_c27
+connect spare_c27_nand2_1 Y $data_term
+connect spare_c27_nand2_2 A [pin_net $header_overrun Q]
+connect spare_c27_nand2_2 B $scan_enable_c27
+connect spare_c27_nand2_2 Y $scan_term
+connect spare_c27_a21oi_1 A1 $data_term
+connect spare_c27_a21oi_1 A2 $scan_term
+connect spare_c27_a21oi_1 Y $mux_out
 connect $judge_count_0 D $mux_out
 
 # judge_count[1]: AND-OR-invert of D with scan_en_n and scan data with
-# scan_en, and an inverter
+# scan_en, and an inverter. Its D comes from an o32ai_1 with a capacitance
+# limit of 25.6 fF at ss, so it takes the gate of c27 nearest to it.
 take_spare spare_c27_a22oi_1
 take_spare spare_c27_inv_2
 set data [pin_net $judge_count_1 D]
@@ -52,24 +62,23 @@ connect spare_c27_inv_2 A $mux_n
 connect spare_c27_inv_2 Y $mux_out
 connect $judge_count_1 D $mux_out
 
-# judging: three NAND gates, the a21oi with B1 at 0 as the last
-take_spare spare_c27_nand2_1
-take_spare spare_c27_nand2_2
-take_spare spare_c27_a21oi_1
+# judging: spare mux2. Its D comes from an o21ai_0, which cannot drive the
+# wire to c27 on top of its two other loads within its capacitance limit at
+# ss, so those loads move to the multiplexer's output, which equals D with
+# scan_en low.
+take_spare spare_c27_mux2_1
 set data [pin_net $judging D]
-set data_term [new_net scan_fix_judging_d_term]
-set scan_term [new_net scan_fix_judging_scan_term]
 set mux_out [new_net scan_fix_judging_d]
-connect spare_c27_nand2_1 A $data
-connect spare_c27_nand2_1 B $scan_enable_n_c27
-connect spare_c27_nand2_1 Y $data_term
-connect spare_c27_nand2_2 A [pin_net $judge_count_1 Q]
-connect spare_c27_nand2_2 B $scan_enable_c27
-connect spare_c27_nand2_2 Y $scan_term
-connect spare_c27_a21oi_1 A1 $data_term
-connect spare_c27_a21oi_1 A2 $scan_term
-connect spare_c27_a21oi_1 Y $mux_out
+connect spare_c27_mux2_1 A0 $data
+connect spare_c27_mux2_1 A1 [pin_net $judge_count_1 Q]
+connect spare_c27_mux2_1 S $scan_enable_c27
+connect spare_c27_mux2_1 X $mux_out
 connect $judging D $mux_out
+foreach load [$data getITerms] {
+    if {[$load isInputSignal] && [[$load getInst] getName] ne "spare_c27_mux2_1"} {
+        connect [[$load getInst] getName] [[$load getMTerm] getName] $mux_out
+    }
+}
 
 move_link $header_overrun {u_doppler.even_address[0]$_DFF_P_} [pin_net $judging Q]
 chain_insert 0 $header_overrun [list $judge_count_0 $judge_count_1 $judging]
