@@ -2,7 +2,7 @@
 Design review
 =============
 
-Each finding below is a fault found in the plan before design work, with a failing case, and the plan was changed as stated. Findings N1 to N6 came from a second reading of the plan and the requirements, after the specification was written. Findings D1 and D2 are weaknesses of the built design. D1 was fixed in release 1.1; D2 remains open. The last column names the test run (``+test=NAME`` of the top-level testbench) or the flow run that covers the finding.
+Each finding below is a fault found in the plan before design work, with a failing case, and the plan was changed as stated. Findings N1 to N6 came from a second reading of the plan and the requirements, after the specification was written. Findings D1 to D3 are weaknesses of the built design. D1 was fixed in release 1.1 and D3 in release 1.2; D2 remains open. The last column names the test run (``+test=NAME`` of the top-level testbench) or the flow run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -113,3 +113,8 @@ Each finding below is a fault found in the plan before design work, with a faili
      - none
      - No test can kill it, so the design is left as it is. Without its reset the register is a plain flip-flop loaded from ``bin_valid`` on every clk_core edge. ``bin_valid`` is held at 0 while the core reset is asserted, and the core reset is released only through its two-flop synchronizer on clk_core, so the register takes 0 from ``bin_valid`` on at least two clk_core edges before the release and holds 0 at the release, as with its reset. In test mode the synchronized resets are held released, and scan loads the register like every other flip-flop. From the first edge on, both forms follow ``bin_valid`` alike.
      - argument here; sign-off mutants (survivor listed)
+   * - D3
+     - The scan check of a final layout judges every edge-triggered register. On release 1.1 it fails: the nine flip-flops that the lost-count fix added (``u_dump.judge_count[1:0]``, ``u_dump.judging``, ``u_dump.taken_seen``, the two stages of ``u_dump.u_sync_frame_taken`` and of ``u_rd_fifo.u_reset_sync_rd_core``, and ``u_rd_fifo.frame_taken_toggle``) are on no chain, so their stuck-at faults and those of the logic that only they observe are not tested.
+     - moderate
+     - Fixed in release 1.2, as a metal-only ECO on the routed layout of release 1.1. Six of the flip-flops get a multiplexer selected by ``scan_en`` in front of D, made of spare gates of clusters c27 and c28, and three second stages shift through D from the flip-flop ahead of them. They sit in chains 0, 1 and 3 on their own clock trees, so no lockup latch is added.
+     - run scan_check_r1_1 (fails on release 1.1); ``make scan-check`` on every final layout, with the chain file compared, and the scan shift simulation of the final netlist

@@ -27,3 +27,17 @@ spadebill-1.0,setup_slack_ns,0.888258
 spadebill-1.0,synth_cells,38302
 spadebill-1.0,timed_endpoints,32765
 spadebill-1.0,wire_length_um,2.18345e+06
+spadebill-1.1,bench_sustained_msps,90.0009
+spadebill-1.1,cell_area_um2,479088
+spadebill-1.1,core_area_um2,5.06436e+06
+spadebill-1.1,die_area_um2,5.16276e+06
+spadebill-1.1,excepted_endpoints,168
+spadebill-1.1,exceptions,12
+spadebill-1.1,hold_slack_ns,0.076047
+spadebill-1.1,max_delays_ns,11.111
+spadebill-1.1,period_ns,11.111
+spadebill-1.1,power_mw,157.53
+spadebill-1.1,setup_slack_ns,0.888274
+spadebill-1.1,synth_cells,38356
+spadebill-1.1,timed_endpoints,32792
+spadebill-1.1,wire_length_um,2.19632e+06
