@@ -127,7 +127,8 @@ if {[llength $fix_cells] != 9} {
     exit 1
 }
 foreach check {setup hold} {
-    worst "lost-count flip-flops" $check -to [get_pins -of_objects $fix_cells -filter "direction == input && name == D"]
+    worst "lost-count flip-flops in" $check -to [get_pins -of_objects $fix_cells -filter "direction == input && name == D"]
+    worst "lost-count flip-flops out" $check -from $fix_cells
 }
 
 close $out
