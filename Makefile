@@ -192,6 +192,7 @@ ci:
 	$(MAKE) check-views check-views-bad models-test model-test
 	$(MAKE) bench-checks
 	$(MAKE) place-checks place-checks-case check-floorplan check-floorplan-case scan-shift scan-shift-case
+	$(MAKE) scan-check-placed
 	$(MAKE) reset-xprop reset-xprop-case frame-taken-case
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) eco-synth-equivalence

@@ -4,7 +4,28 @@ Spadebill-SPEC integration notes
 
 ``spadebill`` is one zoom spectrometer core, a flat hard block of 2,867.18 x 1,800.64 um on the sky130 high-density library with eight SRAM macros inside. The back-end chip carries four copies, one for each polarization and sub-band. Each copy takes its samples at the west edge from the digital downconverter beside it, sends its frames from the east edge to the packetizer, and is programmed over AXI4-Lite at the north edge. What the ports and registers do is given in the Spadebill-SPEC interface, and how the core works in the Spadebill-SPEC specification. These notes cover what you need to place, power, clock, reset and time the block on the chip.
 
-Unless a figure names another run, the figures here are of release 1.1 and come from run signoff_04, a rebuild from a clean checkout of commit 5a836cd whose layout the release build repeated. Slacks by clock and interface were read on that layout with sign-off's extracted parasitics (``make timing-figures``). Figures of release 1.0 come from run signoff_03.
+Unless a figure names another run, the figures here are of release 1.2 and come from run signoff_06, a rebuild from a clean checkout whose layout the release build repeated. Slacks by clock and interface were read on that layout with sign-off's extracted parasitics (``make timing-figures``). Figures of release 1.1 come from run signoff_04, and those of release 1.0 from run signoff_03.
+
+Release 1.2
+===========
+
+Release 1.2 is release 1.1's routed layout with a metal-only ECO that puts the nine flip-flops of the lost-count fix on the scan chains. Only the masks of the interconnect above the cells changed, so a chip that has release 1.1's base masks takes release 1.2 as a change of its metal masks. Replace all views of release 1.1 with those of release 1.2. Nothing on the chip's floorplan, grid, clocks or timing needs to change.
+
+What changed:
+
+* Chains 0, 1 and 3 are three flip-flops longer (table in Scan, below), and every register of the block but the spares is now on a chain. Patterns written for release 1.1's chains do not fit release 1.2.
+* Six of the nine flip-flops take their D through a multiplexer selected by ``scan_en``, built from 15 spare gates of clusters c27 and c28 that release 1.1 placed for such a fix. The other three are second stages whose D is already the Q of the flip-flop ahead of them in the chain. The Spadebill-SPEC spare cells list names the spares now in use.
+* These masks changed: mcon, met1, via, met2, via2, met3, via3 and met4, with the metal fill on met2 to met4. Every other layer is identical to release 1.1, met5 and via4 included (table below, run signoff_06).
+
+What stayed: the pins, their order and shapes, the abstract, the outline, the placement of every cell, fill cells included, the clock trees, the met5 supply straps and their feed points, the port budgets, the constraints and the modes. Sign-off's frozen check compared the layout with release 1.1's and found no cell added, removed, resized or moved, and the clock tree unchanged. The worst setup and hold of the block did not move.
+
+.. list-table:: Layers that changed from release 1.1 (polygons and area of the XOR)
+   :header-rows: 1
+
+   * - Layer (GDS)
+     - Polygons
+     - Area (um2)
+MASK_ROWS
 
 Release 1.1
 ===========
@@ -298,45 +319,68 @@ Setup here includes the recovery and maximum-delay checks, and hold includes rem
 Scan
 ====
 
-The block is full scan with mux-D flip-flops in eight chains, chain i from ``scan_in[i]`` to ``scan_out[i]``. Shift mode is ``test_mode`` = 1 and ``scan_en`` = 1, with scan_clk at 25 MHz on every register. A negative-level lockup latch (sky130_fd_sc_hd__dlxtn_1) sits where a chain passes from one clock tree to another. A lockup latch holds a bit for half a cycle and adds no stage, so a chain shifts in as many cycles as it has flip-flops. Macros are not in the chains, and neither are the nine flip-flops that release 1.1 added for the lost-count fix or the spare flip-flops, so scan does not test their faults. The chains are those of release 1.0. The chains were flushed in simulation of the final netlist, 2,907 bits through each chain.
+The block is full scan with mux-D flip-flops in eight chains, chain i from ``scan_in[i]`` to ``scan_out[i]``. Shift mode is ``test_mode`` = 1 and ``scan_en`` = 1, with scan_clk at 25 MHz on every register. A negative-level lockup latch (sky130_fd_sc_hd__dlxtn_1 or _2) sits where a chain passes from one clock tree to another. A lockup latch holds a bit for half a cycle and adds no stage, so a chain shifts in as many cycles as it has flip-flops. Macros and the unused spare flip-flops are not in the chains. Every other register is, which ``make scan-check`` confirms on the final netlist by tracing each chain through the registers' next-state logic in shift mode. The chain file that comes with the layout gives each chain's flip-flops in shift order, and the check holds it to the netlist.
+
+Release 1.2 added the nine flip-flops of the lost-count fix as three stretches, each on the flip-flops' own clock tree next to flip-flops that lie near them, so no lockup latch was added. Three of the nine are listed as exceptions of the mux-D rule in flow/scan_exceptions.tsv, because their D is the Q of the flip-flop ahead of them and they shift through D in both modes. The chains were flushed in simulation of the final netlist, 2,916 bits through each chain (run signoff_06).
+
+.. list-table:: Stretches added in release 1.2
+   :header-rows: 1
+   :widths: 8 28 30 34
+
+   * - Chain
+     - After
+     - Flip-flops, in shift order
+     - Before
+   * - 0
+     - ``u_accum.u_control.header_overrun`` (clk_core)
+     - ``u_dump.judge_count[0]``, ``u_dump.judge_count[1]``, ``u_dump.judging``
+     - ``u_doppler.even_address[0]``
+   * - 1
+     - ``u_dump.dump_word[5]`` (clk_core)
+     - ``u_dump.u_sync_frame_taken.stage1``, ``u_dump.u_sync_frame_taken.q``, ``u_dump.taken_seen``
+     - ``u_dump.dump_word[9]``
+   * - 3
+     - ``u_rd_fifo.u_reset_sync_rd.stage2`` (clk_rd)
+     - ``u_rd_fifo.u_reset_sync_rd_core.stage1``, ``u_rd_fifo.u_reset_sync_rd_core.stage2``, ``u_rd_fifo.frame_taken_toggle``
+     - ``u_rd_fifo.rd_bin[3]``
 
 .. list-table:: Scan chains
    :header-rows: 1
 
    * - Chain
-     - Flip-flops
+     - Flip-flops in release 1.2 (1.1)
      - Lockup latches
      - Trees passed, in shift order
    * - 0
-     - 953
+     - 956 (953)
      - 4
      - clk_core, clk_cfg, clk_core, clk_rd, clk_core
    * - 1
-     - 952
+     - 955 (952)
      - 4
      - clk_core, clk_rd, clk_core, clk_cfg, clk_core
    * - 2
-     - 953
+     - 953 (953)
      - 2
      - clk_core, clk_cfg, clk_core
    * - 3
-     - 953
+     - 956 (953)
      - 4
      - clk_core, clk_rd, clk_core, clk_cfg, clk_core
    * - 4
-     - 953
+     - 953 (953)
      - 4
      - clk_core, clk_rd, clk_core, clk_cfg, clk_core
    * - 5
-     - 952
+     - 952 (952)
      - 4
      - clk_core, clk_rd, clk_core, clk_cfg, clk_core
    * - 6
-     - 953
+     - 953 (953)
      - 2
      - clk_core, clk_cfg, clk_core
    * - 7
-     - 952
+     - 952 (952)
      - 2
      - clk_core, clk_cfg, clk_core
 
@@ -390,4 +434,4 @@ What was not checked
 * SRAM timing and power beyond the typical model (SRAM models, above).
 * Glitch power, since the workload's activity comes from a simulation without cell delays.
 * DRC inside the SRAM macros, which the deck takes as black boxes, and metal density. The block's DRC count was 0 on the rest of the kit's deck in run signoff_04.
-* A capture mode of scan, and test patterns.
+* A capture mode of scan, test patterns and a stuck-at fault count. The scan check proves that every register shifts, not which faults patterns would find.

@@ -87,3 +87,13 @@ scan-check-case:
 	@{ cat $(SCAN_CHECK_EXCEPTIONS); printf 'u_missing.register\tcase\n'; } > $(SCAN_CHECK_CASES)/exceptions.tsv
 	$(call scan_check_case,unknown_exception,--netlist $(SCAN_CHECK_NETLIST) --exceptions $(SCAN_CHECK_CASES)/exceptions.tsv,exception,u_missing.register )
 	@echo "scan-check-case: PASS, every bad input was refused"
+
+# The placed netlist of the layout flow, with its own chain file and no spares
+# or exceptions, as continuous integration checks it
+.PHONY: scan-check-placed
+scan-check-placed:
+	@mkdir -p $(BUILD)/scan_check_placed
+	@printf '# instance\treason\n' > $(BUILD)/scan_check_placed/exceptions.tsv
+	$(MAKE) --no-print-directory scan-check scan-check-case SCAN_CHECK_NETLIST=$(PLACED_NETLIST) SCAN_CHECK_SPARES= \
+	    SCAN_CHECK_EXCEPTIONS=$(BUILD)/scan_check_placed/exceptions.tsv \
+	    SCAN_CHECK_CHAINS=$(LAYOUT_RESULTS)/scan_chains.txt SCAN_CHECK_OUT=$(BUILD)/scan_check_placed
