@@ -2,7 +2,7 @@
 Spadebill-SPEC skew schedule
 =============================
 
-This is the clk_core skew schedule of ``spadebill`` as built in run release_1.1, at commit a43adc4. Each group's planned offset, and the reason for it, is given in the specification (Clock tree and skew schedule). The realized offsets are read from the skew schedule report of the final layout at ss and at ff (``make skew-report``), and this file is generated from that report by scripts/skew_schedule_table.py (``make skew-schedule RUN=release_1.1 COMMIT=a43adc4``), so edit the generator or the schedule rather than this file.
+This is the clk_core skew schedule of ``spadebill`` as built in run signoff_06, at commit 138338e. Each group's planned offset, and the reason for it, is given in the specification (Clock tree and skew schedule). The realized offsets are read from the skew schedule report of the final layout at ss and at ff (``make skew-report``), and this file is generated from that report by scripts/skew_schedule_table.py (``make skew-schedule RUN=signoff_06 COMMIT=138338e``), so edit the generator or the schedule rather than this file.
 
 Offsets are in ns from the mean clk_core arrival of the flip-flops outside the groups, which was 2.960 ns at ss and 1.123 ns at ff. An arrival is taken midway between the early and late arrival at each clock pin. The parasitics were extracted with the kit's rule files, rules.openrcx.sky130A.max.calibre at ss and rules.openrcx.sky130A.min.calibre at ff.
 
@@ -58,8 +58,8 @@ The realized offset is the mean over the group's members, with the earliest and 
    * - F4w
      - 1
      - 0.000
-     - 0.032
-     - 0.032
+     - 0.031
+     - 0.031
      - 0.000
      - 0.008
      - 0.008
@@ -68,8 +68,8 @@ The realized offset is the mean over the group's members, with the earliest and 
    * - F1r
      - 34
      - 0.000
-     - 0.072 (0.063 to 0.079)
-     - 0.079
+     - 0.072 (0.063 to 0.078)
+     - 0.078
      - 0.000
      - 0.017 (0.006 to 0.023)
      - 0.023
@@ -78,8 +78,8 @@ The realized offset is the mean over the group's members, with the earliest and 
    * - F2r
      - 34
      - 0.000
-     - 0.009 (-0.018 to 0.033)
-     - 0.033
+     - 0.009 (-0.018 to 0.032)
+     - 0.032
      - 0.000
      - 0.012 (-0.007 to 0.014)
      - 0.014
@@ -98,8 +98,8 @@ The realized offset is the mean over the group's members, with the earliest and 
    * - F4r
      - 34
      - 0.000
-     - 0.050 (0.048 to 0.054)
-     - 0.054
+     - 0.050 (0.048 to 0.053)
+     - 0.053
      - 0.000
      - 0.017 (0.011 to 0.018)
      - 0.018
@@ -148,8 +148,8 @@ The realized offset is the mean over the group's members, with the earliest and 
    * - AE0r
      - 34
      - 0.000
-     - -0.052 (-0.061 to -0.025)
-     - 0.061
+     - -0.052 (-0.062 to -0.026)
+     - 0.062
      - 0.000
      - -0.105 (-0.109 to -0.095)
      - 0.109
@@ -178,8 +178,8 @@ The realized offset is the mean over the group's members, with the earliest and 
    * - AO1r
      - 34
      - 0.000
-     - -0.008 (-0.016 to -0.003)
-     - 0.016
+     - -0.008 (-0.017 to -0.004)
+     - 0.017
      - 0.000
      - -0.082 (-0.085 to -0.080)
      - 0.085
@@ -188,8 +188,8 @@ The realized offset is the mean over the group's members, with the earliest and 
    * - loop even
      - 208
      - 0.000
-     - 0.054 (0.005 to 0.087)
-     - 0.087
+     - 0.055 (0.004 to 0.089)
+     - 0.089
      - 0.000
      - 0.024 (-0.008 to 0.043)
      - 0.043
@@ -198,8 +198,8 @@ The realized offset is the mean over the group's members, with the earliest and 
    * - loop odd
      - 208
      - 0.000
-     - 0.038 (-0.012 to 0.091)
-     - 0.091
+     - 0.038 (-0.012 to 0.092)
+     - 0.092
      - 0.000
      - 0.011 (0.003 to 0.045)
      - 0.045
@@ -219,7 +219,7 @@ Tree and hold buffers
      - Limit
      - Within
    * - clk_core insertion delay, latest register (ns)
-     - 3.053
+     - 3.054
      - 1.170
      - 3.5
      - yes
@@ -234,7 +234,7 @@ Tree and hold buffers
      -
      -
    * - skew among the 6,873 flip-flops outside the groups (ns)
-     - 0.169
+     - 0.167
      - 0.107
      - 0.6
      - yes

@@ -163,7 +163,8 @@ def document(clusters, tiles, figures, run, database, list_name, used_note):
         "locations come from run %s, in which %s added the spares to %s." % (
             list_name, run,
             "the ECO round (flow/eco/eco.tcl)" if figures["total"][0] == "wrote" else "flow/eco/spares_trial.tcl",
-            database),
+            database) + (" The metal-only ECO (flow/metal_eco/metal_eco.tcl) writes the list again with the nets "
+                         "that each spare in use drives." if any(cell["drives"] for cell in cells) else ""),
         "",
         "``spadebill`` carries %d spare cells in %d clusters, %.1f um2 in all, so that a later fix can be made "
         "in the metal and via layers alone. They are added by the ECO session of a release after its functional "
