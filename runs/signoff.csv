@@ -8,11 +8,11 @@ spadebill,exceptions,12
 spadebill,hold_slack_ns,0.076047
 spadebill,max_delays_ns,11.111
 spadebill,period_ns,11.111
-spadebill,power_mw,157.53
+spadebill,power_mw,157.531
 spadebill,setup_slack_ns,0.888274
-spadebill,synth_cells,38083
-spadebill,timed_endpoints,32792
-spadebill,wire_length_um,2.19632e+06
+spadebill,synth_cells,42504
+spadebill,timed_endpoints,32793
+spadebill,wire_length_um,2.19933e+06
 spadebill-1.0,bench_sustained_msps,90.0009
 spadebill-1.0,cell_area_um2,474803
 spadebill-1.0,core_area_um2,5.06436e+06

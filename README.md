@@ -4,7 +4,9 @@ Spadebill-SPEC is a Doppler-tracking zoom spectrometer core for a single-dish sp
 
 <img src="doc/layout.png" alt="Routed layout of spadebill" width="480">
 
-**Release 1.1 is commit a43adc4.** It is release 1.0's routed layout with a functional ECO: the lost-frame count is now exact (finding D1 of the review table), and 390 spare cells in 30 clusters allow a later metal-only fix. Placement, pins, outline, clock tree and the met5 supply straps are those of release 1.0, which sign-off's frozen check holds. Built from a clean clone of that commit with an empty `build/`, it gave SIGNOFF PASS under the release bars (`make signoff SIGNOFF_ARGS=--release`, nothing open), and its hand-off views, made on that build at commit 7e41b55, which puts the make files in the order that `make handoff` needs, passed `make handoff-check` (run record "Release 1.1" in [runs/](runs/)).
+**Release 1.2** is release 1.1's routed layout with a metal-only ECO: the nine flip-flops that the lost-count fix added are now on the scan chains (finding D3 of the review table), through 15 spare gates of release 1.1. No cell was added, removed, moved or resized, and only mcon, met1 to met4 and their vias changed, which sign-off's frozen check and the project's mask comparison hold. `make signoff` builds it from a clean clone, with releases 1.0 and 1.1 rebuilt first, and their final DEFs must keep their releases' MD5 sums (run records "Sign-off run 06" and "Release 1.2" in [runs/](runs/)).
+
+**Release 1.1 is commit a43adc4** (run record "Release 1.1"). It stays buildable and signable: `make signoff-1.1` rebuilds its layout and signs it off with `signoff/spadebill_1_1.toml`, which gave SIGNOFF PASS on the release-1.1 build (run signoff_05).
 
 **Release 1.0 is commit ada6ea7** (run record "Release 1.0"). It stays buildable and signable from this repository: `make signoff-1.0` builds its layout from its own sources, whose final DEF must keep the release's MD5 sum, and signs it off with `signoff/spadebill_1_0.toml`. That configuration gave SIGNOFF PASS on the release-1.0 layout in this release's work, with today's testbench less the `lost_window` run, which fails on release 1.0 by design.
 
@@ -62,13 +64,16 @@ The [integration notes](doc/integration.rst) cover pins, the abstract, clocks, b
 Every target above is met, and sign-off passes with nothing on the pending list. These weaknesses remain open:
 
 * A control mutant survives: `u_doppler.product_valid` with its reset removed. No test can kill it, because the register is loaded with 0 from `bin_valid` on the clk_core edges that the reset synchronizer needs before release. The argument is finding D2 of the [review table](doc/design_review.rst).
-* The scan shift simulation of the final netlist runs without delays, so it shows that the chains connect and shift, not that they shift at speed. Shift timing rests on static timing in shift mode.
+* The scan shift simulation of the final netlist runs without cell delays, in the event-driven four-state simulator, so it shows that the chains connect and shift, not that they shift at speed. Shift timing rests on static timing in shift mode. The compiled two-state simulator that ran it before release 1.2 lost a stage behind the new spare gates (a simulation race, not a fault of the netlist) and is no longer used for it.
 * Power and IR drop rest on the SRAMs' typical-only Liberty and the specification's 6 mW a macro, so both are estimates.
 * DRC treats the SRAMs as black boxes and does not check density.
 * The timing models of release 1.0 read 0.57 to 4.19 ns more slack than flat timing at the three reset pins, because the model writer took the block's clock latency off their recovery arcs, which the constraints bound without it. Since release 1.1 these arcs are written without the latency, and `make handoff-check` holds the reset pins to the same 20 ps as every other port (release 1.1: every port of the five models within 4 ps of flat timing, the reset pins within 0.5 ps). If the chip times the reset pins with the block's clock latency counted, the arcs are pessimistic by that latency, at most 3.01 ns in functional mode and 4.19 ns in shift mode, at ss.
-* The nine flip-flops of the lost-count fix and the 60 spare flip-flops are on no scan chain, so scan does not test their stuck-at faults. The scan chains and their lengths are those of release 1.0.
-* Sign-off's equivalence check compares the final netlist with release 1.0's synthesized netlist patched as the layout was. Against the resynthesized netlist of the changed RTL its proof left 81 registers of the fft16 twiddle multiplier undecided (run signoff_04), since synthesis maps that unchanged logic afresh. The equality with the resynthesized netlist rests on the open tool's checker (`make eco-equivalence`), which also proves the final and the patched netlists equal to the RTL.
-* The ECO finds the registers to patch by random and biased patterns and by the registers that read a new register. A register that changed in a way the patterns miss would be left unpatched; the equivalence proofs above would then fail, and did not.
+* The 60 spare flip-flops are on no scan chain until a fix uses them. Three flip-flops of release 1.2's chains shift through D without a scan multiplexer, because their D is the Q of the flip-flop ahead of them; the scan check accepts them by name (flow/scan_exceptions.tsv) and holds them to their chain positions through the chain file.
+* The scan check proves that every register shifts in shift mode, not which stuck-at faults a capture pattern would detect. It counts as scan registers the 59 flip-flops whose scan multiplexer has the same net on both data inputs (synchronizer second stages and pipeline registers), which shift whatever `scan_en` is.
+* In release 1.2 the o32ai_1 that drives `u_dump.judge_count[1]`'s D also drives the wire to spare cluster c27, 25.0 fF against its 25.65 fF limit at ss. Sign-off's electrical check passes, with 2.5% to spare.
+* The mask comparison compares texts by string and position only, and needs 6 to 10 GB across its four worker processes.
+* Release 1.2's sign-off compares its final netlist with release 1.1's in functional mode. Release 1.1's sign-off compared its final netlist with release 1.0's synthesized netlist patched as the layout was. Against the resynthesized netlist of the changed RTL its proof left 81 registers of the fft16 twiddle multiplier undecided (run signoff_04), since synthesis maps that unchanged logic afresh. The equality with the resynthesized netlist rests on the open tool's checker (`make eco-equivalence`, part of `make signoff-1.1`), which also proves the final and the patched netlists equal to the RTL.
+* The functional ECO of release 1.1 finds the registers to patch by random and biased patterns and by the registers that read a new register. A register that changed in a way the patterns miss would be left unpatched; the equivalence proofs above would then fail, and did not.
 * Release 1.0's sign-off configuration runs today's testbench, less the `lost_window` run, rather than the testbench of commit ada6ea7. The bench now expects exact lost counts after every readout reset; release 1.0 passes every other run of it.
 * The self-contained constraints of the hand-off time setup at ss and hold at ff exactly. At other corners their port delays are off by the change in clock arrival.
 
@@ -80,9 +85,9 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It checks the macro timing views and the reference model, runs the testbench with its mutants through sign-off, synthesizes the design, runs the layout flow through placement with its checks (constraints, macros, supplies, floorplan and scan targets, scan shift and reset simulations), proves the placed netlist equal to the RTL, proves the synthesized netlist of the changed RTL equal to it, shows the assertions of the frame-taken crossing failing on planted faults, and runs the early sign-off on the placed design. The layout flow in `make ci` is release 1.0's; the ECO of release 1.1 runs in `make signoff`.
+It checks the macro timing views and the reference model, runs the testbench with its mutants through sign-off, synthesizes the design, runs the layout flow through placement with its checks (constraints, macros, supplies, floorplan and scan targets, the scan check against the chain file, scan shift and reset simulations), proves the placed netlist equal to the RTL, proves the synthesized netlist of the changed RTL equal to it, shows the assertions of the frame-taken crossing failing on planted faults, and runs the early sign-off on the placed design. The layout flow in `make ci` is release 1.0's; the ECOs of releases 1.1 and 1.2 run in `make signoff`.
 
-RTL freeze was declared at commit c2a0b3f, and the outline derived from that netlist is kept from then on. An RTL change after freeze needs a reason from a report, a review or a failing test, written in its commit. After release 1.0, a change reaches the layout only as an ECO on the released route (`make eco`), as the lost-count fix of release 1.1 did; the release-1.0 sources of the changed files stay in rtl/release_1_0/ with their own source list.
+RTL freeze was declared at commit c2a0b3f, and the outline derived from that netlist is kept from then on. An RTL change after freeze needs a reason from a report, a review or a failing test, written in its commit. After release 1.0, a change reaches the layout only as an ECO on the released route: a functional one (`make eco`), as the lost-count fix of release 1.1 did, or one in the metal layers alone (`make metal-eco`), as the scan fix of release 1.2 did; the release-1.0 sources of the changed files stay in rtl/release_1_0/ with their own source list.
 
 Other targets:
 
@@ -92,9 +97,12 @@ Other targets:
 | `make place`, `make place-checks`, `make check-floorplan` | floorplan, power grid, scan and placement, and their checks |
 | `make gds skew-report` | clock trees, routing, fill, GDS and the skew schedule report |
 | `make bench` | the testbench through sign-off |
-| `make signoff` | release 1.1 from a clean checkout: release 1.0's layout to GDS, the ECO, the project's checks and the whole sign-off (`SIGNOFF_ARGS=--record` or `--release`) |
-| `make eco`, `make eco-equivalence`, `make eco-frozen-check` | the ECO round on the routed release 1.0 to GDS and the skew report, its equivalence proofs, and the check of the frozen-layout exceptions |
-| `make signoff-1.0` | release 1.0 as released: its layout and its sign-off |
+| `make signoff` | release 1.2 from a clean checkout: release 1.0's layout to GDS, both ECOs, the project's checks and the whole sign-off (`SIGNOFF_ARGS=--record` or `--release`) |
+| `make metal-eco`, `make metal-start-check` | the metal-only ECO of release 1.2 on the routed release 1.1 to GDS and the skew report, and the check that its start is release 1.1 |
+| `make scan-check`, `make scan-check-case` | every register of the final netlist judged against the scan chains and the chain file, and the check refusing bad netlists |
+| `make mask-compare`, `make mask-compare-case` | release 1.2's GDS against release 1.1's, layer by layer, and the comparison refusing a moved cell |
+| `make eco`, `make eco-equivalence`, `make eco-frozen-check` | the functional ECO of release 1.1 on the routed release 1.0 to GDS and the skew report, its equivalence proofs, and the check of the frozen-layout exceptions |
+| `make signoff-1.1`, `make signoff-1.0` | releases 1.1 and 1.0 as released: their layouts and their sign-off |
 | `make timing-figures` | worst slack by clock, crossing and interface in each mode at ss and ff |
 | `make handoff`, `make handoff-check` | the hand-off views, and their read-back |
 | `make skew-schedule` | the skew schedule table from the skew report |
