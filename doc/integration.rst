@@ -25,7 +25,39 @@ What stayed: the pins, their order and shapes, the abstract, the outline, the pl
    * - Layer (GDS)
      - Polygons
      - Area (um2)
-MASK_ROWS
+   * - met3 fill (34/28)
+     - 539
+     - 654.028
+   * - met2 fill (41/28)
+     - 846
+     - 429.328
+   * - met4 fill (51/28)
+     - 1722
+     - 1219.508
+   * - mcon (67/44)
+     - 97
+     - 2.621
+   * - met1 (68/20)
+     - 175
+     - 174.918
+   * - via (68/44)
+     - 204
+     - 4.590
+   * - met2 (69/20)
+     - 146
+     - 179.276
+   * - via2 (69/44)
+     - 87
+     - 3.480
+   * - met3 (70/20)
+     - 60
+     - 550.972
+   * - via3 (70/44)
+     - 32
+     - 1.280
+   * - met4 (71/20)
+     - 16
+     - 191.046
 
 Release 1.1
 ===========
@@ -110,19 +142,19 @@ Join the chip grid to both ends of every strap, at the west and east core edges,
      - Run
    * - Power of the sustained workload at tt, one copy
      - 157.5 mW (estimate), of which the macros take 80.4 mW and the clock 18.0 mW
-     - signoff_04
+     - signoff_06
    * - Current in each rail, one copy
      - 87.5 mA (estimate)
-     - signoff_04
+     - signoff_06
    * - Static IR drop inside the block
      - VDD 7.39 mV (0.41%), VSS 7.33 mV (0.41%), worst near the core centre (estimate)
-     - signoff_04
+     - signoff_06
    * - Limit of the whole path from the chip's supply to a cell, per rail
      - 54 mV (3% of 1.8 V)
      - specification
    * - Left for the chip grid up to the strap ends, per rail
      - about 46.6 mV (2.6%)
-     - signoff_04
+     - signoff_06
 
 The drops of the chip grid and of the block add, so the chip grid must keep its own drop at every strap end within what is left. The power and drop are estimates, because the SRAMs' power comes from their typical model and the 6 mW that the specification assumes for each active macro. The workload's activity comes from a simulation without cell delays, so glitch power is left out.
 
@@ -141,7 +173,7 @@ Clocks
    * - ``clk_core``
      - 11.111 ns
      - 90 MHz from the chip PLL. The sample port and ``integ_strobe`` are synchronous to it.
-     - 3.053 ns (2.963 ns)
+     - 3.054 ns (2.963 ns)
      - 1.170 ns (1.123 ns)
    * - ``clk_cfg``
      - 22.222 ns
@@ -220,27 +252,27 @@ Every port delay counts from the mean clock arrival at the block's registers, no
      - clk_rd
      - 7 ns, 0 ns
      - buf_4 driver
-     - +5.604, +0.188
+     - +4.306, +0.188
    * - Readout, outputs
      - ``rd_data``, ``rd_last``, ``rd_abort``, ``rd_valid``
      - clk_rd
      - 8 ns, 0 ns
      - 20 fF load
-     - +5.549, +0.275
+     - +5.550, +0.275
    * - Resets
      - ``rst_core_n``, ``rst_cfg_n``, ``rst_rd_n``
      - none
      - at most 11.111 ns from the pin to any register, no removal check
      - buf_4 driver
-     - +5.271, no hold check
+     - +5.267, no hold check
    * - Scan, shift mode
      - every input but the resets, every output
      - scan_clk
      - 10 ns, 0 ns
      - buf_4 driver, 10 fF load (20 fF on the readout outputs)
-     - at least +24.150, +0.076 (``smp_q[0]``)
+     - at least +24.149, +0.076 (``smp_q[0]``)
 
-Every input is driven by a sky130_fd_sc_hd__buf_4 in the block's constraints, every output drives 10 fF, and the readout outputs drive 20 fF because the packetizer is across the die. A chip wire that loads an output more, or an input driver weaker than buf_4, takes from the slack given here. In functional mode ``scan_in`` and ``scan_out`` carry nothing. ``scan_in`` is timed like the sample port on clk_core so that no path is left unconstrained (+3.906 ns and +0.148 ns), and ``scan_out`` is held at 0 by ``scan_en``. The readout outputs come straight from registers, and the sample inputs are registered near the west edge.
+Every input is driven by a sky130_fd_sc_hd__buf_4 in the block's constraints, every output drives 10 fF, and the readout outputs drive 20 fF because the packetizer is across the die. A chip wire that loads an output more, or an input driver weaker than buf_4, takes from the slack given here. In functional mode ``scan_in`` and ``scan_out`` carry nothing. ``scan_in`` is timed like the sample port on clk_core so that no path is left unconstrained (+3.905 ns and +0.148 ns), and ``scan_out`` is held at 0 by ``scan_en``. The readout outputs come straight from registers, and the sample inputs are registered near the west edge.
 
 Resets
 ======
@@ -275,7 +307,7 @@ Keep ``test_mode`` and ``scan_en`` low in normal operation. While ``test_mode`` 
 Throughput
 ==========
 
-The core takes one sample per clk_core cycle and never pushes back. The sustained workload of the testbench measured 90.001 MS/s over at least eight integrations with their dumps, in the bench of run signoff_04 (the same figure as in release 1.0). A frame of 1,025 words takes 16.4 us at one word per clk_rd cycle, and it must be read out before the next integration ends, or that integration's boundary is skipped and counted as an overrun. With the shortest integration of two spectra (22.8 us), the packetizer can therefore hold ``rd_ready`` low for only about 6 us of each frame.
+The core takes one sample per clk_core cycle and never pushes back. The sustained workload of the testbench measured 90.001 MS/s over at least eight integrations with their dumps, in the bench of run signoff_06 (the same figure as in releases 1.0 and 1.1). A frame of 1,025 words takes 16.4 us at one word per clk_rd cycle, and it must be read out before the next integration ends, or that integration's boundary is skipped and counted as an overrun. With the shortest integration of two spectra (22.8 us), the packetizer can therefore hold ``rd_ready`` low for only about 6 us of each frame.
 
 Timing at sign-off
 ==================
@@ -292,7 +324,7 @@ Timing at sign-off
    * - func
      - clk_core
      - +0.888
-     - +0.515
+     - +0.516
      - +4.499
      - +0.119
    * - func
@@ -303,18 +335,18 @@ Timing at sign-off
      - +0.135
    * - func
      - clk_rd
-     - +5.271
-     - +0.452
+     - +4.306
+     - +0.612
      - +6.985
-     - +0.129
+     - +0.181
    * - shift
      - scan_clk
-     - +5.271
+     - +5.267
      - +0.355
-     - +9.053
+     - +9.052
      - +0.076
 
-Setup here includes the recovery and maximum-delay checks, and hold includes removal. The worst setup path of the block runs inside the coarse FFT's twiddle multiplier, and the worst hold path from ``smp_q[0]`` into the filter bank in shift mode. At tt sign-off gave +3.914 ns of setup and +0.215 ns of hold in functional mode, and +7.973 ns and +0.148 ns in shift mode.
+Setup here includes the recovery and maximum-delay checks, and hold includes removal. The worst setup path of the block runs inside the coarse FFT's twiddle multiplier, and the worst hold path from ``smp_q[0]`` into the filter bank in shift mode. In release 1.2 clk_rd lost 0.97 ns of setup at ss, on ``rd_ready`` to ``frame_taken_toggle``, whose D now passes through the spare gates of c28, and its worst hold at ff is +0.181 ns (release 1.1: +5.271 and +0.129 ns). At tt sign-off gave +3.914 ns of setup and +0.234 ns of hold in functional mode, and +7.972 ns and +0.148 ns in shift mode.
 
 Scan
 ====
@@ -433,5 +465,5 @@ What was not checked
 * Any orientation but R0.
 * SRAM timing and power beyond the typical model (SRAM models, above).
 * Glitch power, since the workload's activity comes from a simulation without cell delays.
-* DRC inside the SRAM macros, which the deck takes as black boxes, and metal density. The block's DRC count was 0 on the rest of the kit's deck in run signoff_04.
+* DRC inside the SRAM macros, which the deck takes as black boxes, and metal density. The block's DRC count was 0 on the rest of the kit's deck in run signoff_06.
 * A capture mode of scan, test patterns and a stuck-at fault count. The scan check proves that every register shifts, not which faults patterns would find.

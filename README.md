@@ -14,35 +14,36 @@ The specification, the interface description and the review table are in [doc/](
 
 ## Targets
 
-Every figure below is of release 1.1. It comes from run signoff_04, a rebuild of commit 5a836cd from a clean checkout and an empty `build/` (layout as in the release build), and the release run release_1.1 (commit a43adc4), whose layout has the same MD5 sums and whose figures are equal. Slack by clock, crossing and interface was read on that layout with sign-off's parasitics by `make timing-figures`. Where a figure moved from release 1.0, the 1.0 figure of run signoff_03 follows in brackets. The run record of signoff_04 has the tables of the ECO round.
+Every figure below is of release 1.2. It comes from run signoff_06, a rebuild of commit 138338e from a clean checkout and an empty `build/`, whose layout the release run repeats. Slack by clock, crossing and interface was read on that layout with sign-off's parasitics by `make timing-figures`. Where a figure moved from release 1.1, the 1.1 figure of run signoff_04 follows in brackets. The run record of signoff_06 has the tables of the metal-only ECO.
 
 | Target (specification) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup, every clock, both modes, ss 1.60 V 100 C | slack >= 0 | +0.888 ns worst (clk_core, func, ss: `u_fft16.u_twiddle.operand_re[0]` to `product_ri[29]`); clk_cfg +2.820 (2.819), clk_rd +5.271 (5.319), scan_clk +5.271 (5.319) at ss | signoff_04, 5a836cd | closed |
-| Hold, every clock, both modes, ss and ff 1.95 V -40 C | slack >= 0 | +0.076 ns worst (scan_clk, shift, ff: `smp_q[0]` to `u_pfb.sample_q[0]`); func at ff: clk_core +0.119, clk_cfg +0.135, clk_rd +0.129 (0.147, now the removal check of the new frame-taken toggle) | signoff_04, 5a836cd | closed |
-| Macro arcs at 1.25x typical (ss), 0.8x (ff) | exact | 44 tables, 332 values at exactly the scale in each of the four views (`make check-views`) | signoff_04 build | closed |
-| Port budgets, func: samples and strobe 4.4 ns in, AXI 10/10 ns, readout 8 ns out and 7 ns in | slack >= 0 | worst setup/hold at ss and ff: samples +3.752/+0.133, AXI in +6.413/+0.135, AXI out +9.731/+0.263, rd_ready +5.604/+0.188, readout out +5.549/+0.275 (6.130/+0.276; `rd_last` now also feeds the toggle), scan_in +3.905/+0.148 ns | signoff_04, 5a836cd | closed |
-| Port budgets, shift: every port 10 ns on scan_clk | slack >= 0 | setup >= +24.149 ns, hold +0.076 ns | signoff_04, 5a836cd | closed |
-| Port-register skew | 0.5 ns (clk_cfg 0.667, scan_clk 1.2) | clk_core 0.076, clk_cfg 0.068, clk_rd 0.081 (0.007), scan_clk 0.202 (0.133) ns, worst corner each; the new toggle register is the latest port register of clk_rd | signoff_04, 5a836cd | closed |
-| clk_cfg edge-aligned with clk_core at the pins | timed together | crossings: setup +1.069, hold +0.548 at ss; hold +0.173 and +0.170 at ff, so the two may be +/-0.17 ns apart | signoff_04, 5a836cd | closed |
-| clk_core insertion delay | <= 3.5 ns | 3.053 ns at ss (3.038), 1.170 ns at ff (1.154) | signoff_04 skew report | closed |
-| Skew among unscheduled flip-flops | <= 0.6 ns | 0.169 ns at ss (0.173), 0.107 ns at ff (0.091) | signoff_04 skew report | closed |
-| Scheduled offsets from plan, each corner | <= 0.15 ns | every member within 0.091 ns at ss (0.079) and 0.109 ns at ff | signoff_04 skew report | closed |
-| Hold buffers of standard-cell area | < 8% | 0.09% (82 cells, 439 um2; 81 and 430 um2) | signoff_04 skew report | closed |
-| Die area (frozen outline) | <= 5,162,760 um2 | 5,162,759 um2 (2,867.18 x 1,800.64 um) | signoff_04, 5a836cd | closed |
-| Placement, pins, outline, clock tree and met5 of release 1.0 | unchanged | frozen check: 0 cells of release 1.0 moved, 0 resized; 573 cells added (169 of the fix, 390 spares, 14 buffers), 117 removed and 69 flip-flops added, each listed by name | signoff_04, 5a836cd | closed |
-| Lost-frame count after a readout reset | exact | `lost_window`: 33 of 33 trials exact (release 1.0: 9 of 33 counted a delivered frame as lost) | signoff_04 bench | closed |
-| Pin sides: samples west, readout east, AXI and strobe north | as stated | `make check-floorplan` passes on release 1.0's placement, and the frozen check holds pins and pin order | signoff_04 | closed |
-| Signals on met1 to met4, met5 power only | as stated | 0 nets above met4, 0 supply nets above met5 | signoff_04 | closed |
-| Static IR drop per rail, 6 mW per macro | <= 3% | VDD 7.39 mV (0.41%), VSS 7.33 mV (0.41%), beside a clock buffer at (1285.7, 813.3) um; estimate | signoff_04 | closed, estimate |
-| Workload power at tt | none | 157.5 mW (157.5), 87.5 mA a rail; estimate | signoff_04 | figure only |
-| Sustained throughput | >= 90.0 MS/s | 90.001 MS/s (`workload`) | signoff_04 bench | closed |
-| Standard cells, about 38,000 | estimate | 38,083 with four filter taps, synthesized from the release-1.1 RTL (38,302); 38,356 in release 1.0's synthesized netlist with the patch, which sign-off reads; 42,551 placed cells in the layout (42,095) | signoff_04, release_1.1 | closed |
-| Coverage of lines and branches | >= 90% | lines 99.13% (802 of 809), branches 98.55% (340 of 345) | signoff_04 | closed |
-| Mutants, all and control | >= 85%, >= 70% | 100% (30 of 30), 95% (19 of 20) | signoff_04 | closed, one survivor listed |
-| DRC, LVS and antenna | clean | DRC 0 (kit's KLayout deck sky130A_mr.drc, 236 rules, SRAMs as black boxes), LVS 0 opens and 0 shorts over 414,982 instances (layout extracted by Magic with the kit's rules), antenna 0 nets (the open tool's antenna check on the routed wires) | signoff_04 | closed |
-| Equivalence | proved | final netlist equal to release 1.0's synthesized netlist patched as the layout was (sign-off equiv) and to the RTL (sign-off rtl); equal to the resynthesized netlist and the RTL by the open tool's checker (`make eco-equivalence`) | release_1.1, a43adc4 | closed |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 32 checks, nothing open; release 1.0's configuration on its own layout: SIGNOFF PASS, 30 checks | release_1.1, a43adc4 | closed |
+| Setup, every clock, both modes, ss 1.60 V 100 C | slack >= 0 | +0.888 ns worst (clk_core, func, ss: `u_fft16.u_twiddle.operand_re[0]` to `product_ri[29]`); clk_cfg +2.820, clk_rd +4.306 (5.271; `rd_ready` now reaches `frame_taken_toggle` through the spare multiplexer), scan_clk +5.267 (5.271) at ss | signoff_06, 138338e | closed |
+| Hold, every clock, both modes, ss and ff 1.95 V -40 C | slack >= 0 | +0.076 ns worst (scan_clk, shift, ff: `smp_q[0]` to `u_pfb.sample_q[0]`); func at ff: clk_core +0.119, clk_cfg +0.135, clk_rd +0.181 (0.129) | signoff_06, 138338e | closed |
+| Macro arcs at 1.25x typical (ss), 0.8x (ff) | exact | 44 tables, 332 values at exactly the scale in each of the four views (`make check-views`) | signoff_06 build | closed |
+| Port budgets, func: samples and strobe 4.4 ns in, AXI 10/10 ns, readout 8 ns out and 7 ns in | slack >= 0 | worst setup/hold at ss and ff: samples +3.752/+0.133, AXI in +6.413/+0.135, AXI out +9.731/+0.263, rd_ready +4.306/+0.188 (5.604/+0.188), readout out +5.550/+0.275, scan_in +3.905/+0.148 ns | signoff_06, 138338e | closed |
+| Port budgets, shift: every port 10 ns on scan_clk | slack >= 0 | setup >= +24.149 ns, hold +0.076 ns | signoff_06, 138338e | closed |
+| Port-register skew | 0.5 ns (clk_cfg 0.667, scan_clk 1.2) | clk_core 0.076, clk_cfg 0.068, clk_rd 0.082 (0.081), scan_clk 0.131 (0.202; the toggle is no port register in shift now) ns, worst corner each | signoff_06, 138338e | closed |
+| clk_cfg edge-aligned with clk_core at the pins | timed together | crossings: setup +1.069, hold +0.548 at ss; hold +0.173 and +0.170 at ff, so the two may be +/-0.17 ns apart | signoff_06, 138338e | closed |
+| clk_core insertion delay | <= 3.5 ns | 3.054 ns at ss (3.053), 1.170 ns at ff | signoff_06 skew report | closed |
+| Skew among unscheduled flip-flops | <= 0.6 ns | 0.167 ns at ss (0.169), 0.107 ns at ff | signoff_06 skew report | closed |
+| Scheduled offsets from plan, each corner | <= 0.15 ns | every member within 0.092 ns at ss (0.091) and 0.109 ns at ff | signoff_06 skew report | closed |
+| Hold buffers of standard-cell area | < 8% | 0.09% (82 cells, 439 um2) | signoff_06 skew report | closed |
+| Die area (frozen outline) | <= 5,162,760 um2 | 5,162,759 um2 (2,867.18 x 1,800.64 um) | signoff_06, 138338e | closed |
+| Full scan: every register on a chain | as stated | `make scan-check`: 7,630 flip-flops on 8 chains of 952 to 956 (952 to 953), equal to the chain file, 60 unused spare flip-flops, 3 listed shift-through flip-flops; release 1.1 failed it with the nine lost-count flip-flops on no chain (run scan_check_r1_1); the chains flush in simulation of the final netlist | signoff_06, 138338e | closed |
+| Base layers, pins, outline, clock tree and met5 of release 1.1 | unchanged | frozen check: 0 cells added, removed, resized or moved, clock tree unchanged, 45 nets rerouted; mask comparison: 11 of 56 layers changed, all in mcon to met4 (the largest, met4 fill, 1,722 XOR polygons) | signoff_06, 138338e | closed |
+| Lost-frame count after a readout reset | exact | `lost_window`: 33 of 33 trials exact | signoff_06 bench | closed |
+| Pin sides: samples west, readout east, AXI and strobe north | as stated | `make check-floorplan` passes on release 1.0's placement, and the frozen checks hold pins and pin order since | signoff_06 | closed |
+| Signals on met1 to met4, met5 power only | as stated | 0 nets above met4, 0 supply nets above met5 | signoff_06 | closed |
+| Static IR drop per rail, 6 mW per macro | <= 3% | VDD 7.39 mV (0.41%), VSS 7.33 mV (0.41%), beside a clock buffer at (1285.7, 813.3) um; estimate | signoff_06 | closed, estimate |
+| Workload power at tt | none | 157.5 mW, 87.5 mA a rail; estimate | signoff_06 | figure only |
+| Sustained throughput | >= 90.0 MS/s | 90.001 MS/s (`workload`) | signoff_06 bench | closed |
+| Standard cells, about 38,000 | estimate | 38,083 with four filter taps, synthesized from the release-1.1 RTL; 42,504 cells in the final netlist, as in release 1.1, which sign-off now compares with | signoff_04, signoff_06 | closed |
+| Coverage of lines and branches | >= 90% | lines 99.13% (802 of 809), branches 98.55% (340 of 345) | signoff_06 | closed |
+| Mutants, all and control | >= 85%, >= 70% | 100% (30 of 30), 95% (19 of 20) | signoff_06 | closed, one survivor listed |
+| DRC, LVS and antenna | clean | DRC 0 (kit's KLayout deck sky130A_mr.drc, 236 rules, SRAMs as black boxes), LVS 0 opens and 0 shorts over 414,982 instances (layout extracted by Magic with the kit's rules), antenna 0 nets (the open tool's antenna check on the routed wires) | signoff_06 | closed |
+| Equivalence | proved | final netlist equal to release 1.1's final netlist with scan held off (sign-off equiv) and to the RTL (sign-off rtl) | signoff_06, 138338e | closed |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, nothing open; release 1.1's configuration on its own layout: SIGNOFF PASS, 31 checks (signoff_05) | signoff_06, 138338e | closed |
 
 ## Hand-off
 
