@@ -14,6 +14,7 @@ Release 1.2 is release 1.1's routed layout with a metal-only ECO that puts the n
 What changed:
 
 * Chains 0, 1 and 3 are three flip-flops longer (table in Scan, below), and every register of the block but the spares is now on a chain. Patterns written for release 1.1's chains do not fit release 1.2.
+* The ``rd_ready`` input keeps +4.306 ns of setup at ss within its 7 ns budget (release 1.1: +5.604 ns), because its path to ``frame_taken_toggle`` now passes through the spare multiplexer. The other worst slacks of the port budget table moved by 4 ps or less.
 * Six of the nine flip-flops take their D through a multiplexer selected by ``scan_en``, built from 15 spare gates of clusters c27 and c28 that release 1.1 placed for such a fix. The other three are second stages whose D is already the Q of the flip-flop ahead of them in the chain. The Spadebill-SPEC spare cells list names the spares now in use.
 * These masks changed: mcon, met1, via, met2, via2, met3, via3 and met4, with the metal fill on met2 to met4. Every other layer is identical to release 1.1, met5 and via4 included (table below, run signoff_06).
 
@@ -455,7 +456,7 @@ Hand-off views
    * - MANIFEST.tsv
      - Every file with its size, SHA-256, commit and run
 
-Time the chip at each corner with the block's model of that corner and mode. The models time each port against its clock pin, so they include the block's insertion delay, and they were written without the driving cell on the ports, so the chip's own driver counts instead. They carry no on-chip variation derate, so apply the chip's own to their arcs. The recovery arcs of the three reset pins leave out the block's clock latency, because the block's constraints bound these pins by set_max_delay without clock latency. If you time them against the chip's clock with the latency counted, the arcs are pessimistic by the block's clock latency at the reset synchronizers, at most 3.01 ns in functional mode and 4.19 ns in shift mode, both at ss. The release-1.0 models took that latency off these arcs and read up to 4.19 ns more slack than flat timing. The models of release 1.1 agreed with flat timing in ``make handoff-check`` within 0.5 ps at the reset pins and 4 ps at every other port of every model, against a tolerance of 20 ps (run release_1.1). For a flat check of the chip, read spadebill.v and the SPEF of the corner for each copy, with the kit's cell models and the SRAM views at 1.25 and 0.8 times typical (``make views``).
+Time the chip at each corner with the block's model of that corner and mode. The models time each port against its clock pin, so they include the block's insertion delay, and they were written without the driving cell on the ports, so the chip's own driver counts instead. They carry no on-chip variation derate, so apply the chip's own to their arcs. The recovery arcs of the three reset pins leave out the block's clock latency, because the block's constraints bound these pins by set_max_delay without clock latency. If you time them against the chip's clock with the latency counted, the arcs are pessimistic by the block's clock latency at the reset synchronizers, at most 3.01 ns in functional mode and 4.19 ns in shift mode, both at ss. The release-1.0 models took that latency off these arcs and read up to 4.19 ns more slack than flat timing. The models of release 1.2 agreed with flat timing in ``make handoff-check`` within 0.5 ps at the reset pins and 4 ps at every other port of every model, against a tolerance of 20 ps (views made on the build of run signoff_06). The abstract is byte for byte that of release 1.1. For a flat check of the chip, read spadebill.v and the SPEF of the corner for each copy, with the kit's cell models and the SRAM views at 1.25 and 0.8 times typical (``make views``).
 
 What was not checked
 ====================

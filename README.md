@@ -68,7 +68,7 @@ Every target above is met, and sign-off passes with nothing on the pending list.
 * The scan shift simulation of the final netlist runs without cell delays, in the event-driven four-state simulator, so it shows that the chains connect and shift, not that they shift at speed. Shift timing rests on static timing in shift mode. The compiled two-state simulator that ran it before release 1.2 lost a stage behind the new spare gates (a simulation race, not a fault of the netlist) and is no longer used for it.
 * Power and IR drop rest on the SRAMs' typical-only Liberty and the specification's 6 mW a macro, so both are estimates.
 * DRC treats the SRAMs as black boxes and does not check density.
-* The timing models of release 1.0 read 0.57 to 4.19 ns more slack than flat timing at the three reset pins, because the model writer took the block's clock latency off their recovery arcs, which the constraints bound without it. Since release 1.1 these arcs are written without the latency, and `make handoff-check` holds the reset pins to the same 20 ps as every other port (release 1.1: every port of the five models within 4 ps of flat timing, the reset pins within 0.5 ps). If the chip times the reset pins with the block's clock latency counted, the arcs are pessimistic by that latency, at most 3.01 ns in functional mode and 4.19 ns in shift mode, at ss.
+* The timing models of release 1.0 read 0.57 to 4.19 ns more slack than flat timing at the three reset pins, because the model writer took the block's clock latency off their recovery arcs, which the constraints bound without it. Since release 1.1 these arcs are written without the latency, and `make handoff-check` holds the reset pins to the same 20 ps as every other port (releases 1.1 and 1.2: every port of the five models within 4 ps of flat timing, the reset pins within 0.5 ps). If the chip times the reset pins with the block's clock latency counted, the arcs are pessimistic by that latency, at most 3.01 ns in functional mode and 4.19 ns in shift mode, at ss.
 * The 60 spare flip-flops are on no scan chain until a fix uses them. Three flip-flops of release 1.2's chains shift through D without a scan multiplexer, because their D is the Q of the flip-flop ahead of them; the scan check accepts them by name (flow/scan_exceptions.tsv) and holds them to their chain positions through the chain file.
 * The scan check proves that every register shifts in shift mode, not which stuck-at faults a capture pattern would detect. It counts as scan registers the 59 flip-flops whose scan multiplexer has the same net on both data inputs (synchronizer second stages and pipeline registers), which shift whatever `scan_en` is.
 * In release 1.2 the o32ai_1 that drives `u_dump.judge_count[1]`'s D also drives the wire to spare cluster c27, 25.0 fF against its 25.65 fF limit at ss. Sign-off's electrical check passes, with 2.5% to spare.
