@@ -4,7 +4,7 @@ Spadebill-SPEC integration notes
 
 ``spadebill`` is one zoom spectrometer core, a flat hard block of 2,867.18 x 1,800.64 um on the sky130 high-density library with eight SRAM macros inside. The back-end chip carries four copies, one for each polarization and sub-band. Each copy takes its samples at the west edge from the digital downconverter beside it, sends its frames from the east edge to the packetizer, and is programmed over AXI4-Lite at the north edge. What the ports and registers do is given in the Spadebill-SPEC interface, and how the core works in the Spadebill-SPEC specification. These notes cover what you need to place, power, clock, reset and time the block on the chip.
 
-Unless a figure names another run, the figures here are of release 1.2 and come from run signoff_06, a rebuild from a clean checkout whose layout the release build repeated. Slacks by clock and interface were read on that layout with sign-off's extracted parasitics (``make timing-figures``). Figures of release 1.1 come from run signoff_04, and those of release 1.0 from run signoff_03.
+Unless a figure names another run, the figures here are of release 1.2 and come from run signoff_06, a rebuild from a clean checkout whose layout the release build (commit b7c85a9) repeated. Slacks by clock and interface were read on that layout with sign-off's extracted parasitics (``make timing-figures``). Figures of release 1.1 come from run signoff_04, and those of release 1.0 from run signoff_03.
 
 Release 1.2
 ===========
@@ -456,7 +456,7 @@ Hand-off views
    * - MANIFEST.tsv
      - Every file with its size, SHA-256, commit and run
 
-Time the chip at each corner with the block's model of that corner and mode. The models time each port against its clock pin, so they include the block's insertion delay, and they were written without the driving cell on the ports, so the chip's own driver counts instead. They carry no on-chip variation derate, so apply the chip's own to their arcs. The recovery arcs of the three reset pins leave out the block's clock latency, because the block's constraints bound these pins by set_max_delay without clock latency. If you time them against the chip's clock with the latency counted, the arcs are pessimistic by the block's clock latency at the reset synchronizers, at most 3.01 ns in functional mode and 4.19 ns in shift mode, both at ss. The release-1.0 models took that latency off these arcs and read up to 4.19 ns more slack than flat timing. The models of release 1.2 agreed with flat timing in ``make handoff-check`` within 0.5 ps at the reset pins and 4 ps at every other port of every model, against a tolerance of 20 ps (views made on the build of run signoff_06). The abstract is byte for byte that of release 1.1. For a flat check of the chip, read spadebill.v and the SPEF of the corner for each copy, with the kit's cell models and the SRAM views at 1.25 and 0.8 times typical (``make views``).
+Time the chip at each corner with the block's model of that corner and mode. The models time each port against its clock pin, so they include the block's insertion delay, and they were written without the driving cell on the ports, so the chip's own driver counts instead. They carry no on-chip variation derate, so apply the chip's own to their arcs. The recovery arcs of the three reset pins leave out the block's clock latency, because the block's constraints bound these pins by set_max_delay without clock latency. If you time them against the chip's clock with the latency counted, the arcs are pessimistic by the block's clock latency at the reset synchronizers, at most 3.01 ns in functional mode and 4.19 ns in shift mode, both at ss. The release-1.0 models took that latency off these arcs and read up to 4.19 ns more slack than flat timing. The models of release 1.2 agreed with flat timing in ``make handoff-check`` within 0.5 ps at the reset pins and 4 ps at every other port of every model, against a tolerance of 20 ps (run release_1.2, views made at the release commit). The abstract is byte for byte that of release 1.1. For a flat check of the chip, read spadebill.v and the SPEF of the corner for each copy, with the kit's cell models and the SRAM views at 1.25 and 0.8 times typical (``make views``).
 
 What was not checked
 ====================

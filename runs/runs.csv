@@ -24,3 +24,6 @@ signoff_03,2026-12-22,c2949ed,6 final (sign-off),0.888,0.000,0.076,0,0,474800,49
 release_1.0,2026-12-22,ada6ea7,6 final (release sign-off),0.888,0.000,0.076,0,0,474800,49.74,clean clone; SIGNOFF PASS under --release; hand-off views built and read back (make handoff-check PASS); every figure as signoff_03
 signoff_04,2026-12-23,5a836cd,6 final after ECO (sign-off),0.888,0.000,0.076,0,0,479100,49.82,clean rebuild; release 1.0 layout (DEF MD5 as released) plus the ECO of release 1.1; every check passed but equiv (81 multiplier registers undecided against the resynthesized netlist); figures recorded
 release_1.1,2026-12-23,a43adc4,6 final after ECO (release sign-off),0.888,0.000,0.076,0,0,479100,49.82,clean clone; SIGNOFF PASS under --release; layout identical to signoff_04; hand-off views built at 7e41b55 on the same build and read back
+signoff_05,2026-12-23,6eb5178,6 final after ECO (sign-off of release 1.1 under its own configuration),0.888,0.000,0.076,0,0,479100,49.82,release-1.1 build from a43adc4; SIGNOFF PASS with signoff/spadebill_1_1.toml; figures recorded as spadebill-1.1
+signoff_06,2026-12-23,138338e,6 final after metal-only ECO (sign-off),0.888,0.000,0.076,0,0,479100,49.82,clean rebuild; release 1.0 and 1.1 layouts at their release MD5s plus the metal-only scan fix of release 1.2; SIGNOFF PASS; 0 cells added or changed; 11 mask layers changed (mcon to met4); figures recorded
+release_1.2,2026-12-23,b7c85a9,6 final after metal-only ECO (release sign-off),0.888,0.000,0.076,0,0,479100,49.82,clean clone; SIGNOFF PASS under --release; layout identical to signoff_06; hand-off views built at the release commit and read back

@@ -4,7 +4,7 @@ Spadebill-SPEC is a Doppler-tracking zoom spectrometer core for a single-dish sp
 
 <img src="doc/layout.png" alt="Routed layout of spadebill" width="480">
 
-**Release 1.2** is release 1.1's routed layout with a metal-only ECO: the nine flip-flops that the lost-count fix added are now on the scan chains (finding D3 of the review table), through 15 spare gates of release 1.1. No cell was added, removed, moved or resized, and only mcon, met1 to met4 and their vias changed, which sign-off's frozen check and the project's mask comparison hold. `make signoff` builds it from a clean clone, with releases 1.0 and 1.1 rebuilt first, and their final DEFs must keep their releases' MD5 sums (run records "Sign-off run 06" and "Release 1.2" in [runs/](runs/)).
+**Release 1.2 is commit b7c85a9.** It is release 1.1's routed layout with a metal-only ECO: the nine flip-flops that the lost-count fix added are now on the scan chains (finding D3 of the review table), through 15 spare gates of release 1.1. No cell was added, removed, moved or resized, and only mcon, met1 to met4 and their vias changed, which sign-off's frozen check and the project's mask comparison hold. Built from a clean clone of that commit with an empty `build/`, with releases 1.0 and 1.1 rebuilt first at their releases' MD5 sums, it gave SIGNOFF PASS under the release bars (`make signoff SIGNOFF_ARGS=--release`, 32 checks, nothing open), and its hand-off views, made at the same commit on that build, passed `make handoff-check` (run records "Sign-off run 06" and "Release 1.2" in [runs/](runs/)).
 
 **Release 1.1 is commit a43adc4** (run record "Release 1.1"). It stays buildable and signable: `make signoff-1.1` rebuilds its layout and signs it off with `signoff/spadebill_1_1.toml`, which gave SIGNOFF PASS on the release-1.1 build (run signoff_05).
 
@@ -14,7 +14,7 @@ The specification, the interface description and the review table are in [doc/](
 
 ## Targets
 
-Every figure below is of release 1.2. It comes from run signoff_06, a rebuild of commit 138338e from a clean checkout and an empty `build/`, whose layout the release run repeats. Slack by clock, crossing and interface was read on that layout with sign-off's parasitics by `make timing-figures`. Where a figure moved from release 1.1, the 1.1 figure of run signoff_04 follows in brackets. The run record of signoff_06 has the tables of the metal-only ECO.
+Every figure below is of release 1.2. It comes from run signoff_06, a rebuild of commit 138338e from a clean checkout and an empty `build/`, and the release run release_1.2 (commit b7c85a9), whose layout has the same MD5 sums and whose figures are equal. Slack by clock, crossing and interface was read on that layout with sign-off's parasitics by `make timing-figures`. Where a figure moved from release 1.1, the 1.1 figure of run signoff_04 follows in brackets. The run record of signoff_06 has the tables of the metal-only ECO.
 
 | Target (specification) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -43,7 +43,7 @@ Every figure below is of release 1.2. It comes from run signoff_06, a rebuild of
 | Mutants, all and control | >= 85%, >= 70% | 100% (30 of 30), 95% (19 of 20) | signoff_06 | closed, one survivor listed |
 | DRC, LVS and antenna | clean | DRC 0 (kit's KLayout deck sky130A_mr.drc, 236 rules, SRAMs as black boxes), LVS 0 opens and 0 shorts over 414,982 instances (layout extracted by Magic with the kit's rules), antenna 0 nets (the open tool's antenna check on the routed wires) | signoff_06 | closed |
 | Equivalence | proved | final netlist equal to release 1.1's final netlist with scan held off (sign-off equiv) and to the RTL (sign-off rtl) | signoff_06, 138338e | closed |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, nothing open; release 1.1's configuration on its own layout: SIGNOFF PASS, 31 checks (signoff_05) | signoff_06, 138338e | closed |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 32 checks, nothing open, layout identical to signoff_06; release 1.1's configuration on its own layout: SIGNOFF PASS, 31 checks (signoff_05) | release_1.2, b7c85a9 | closed |
 
 ## Hand-off
 
