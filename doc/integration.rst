@@ -15,7 +15,7 @@ What changed:
 
 * Chains 0, 1 and 3 are three flip-flops longer (table in Scan, below), and every register of the block but the spares is now on a chain. Patterns written for release 1.1's chains do not fit release 1.2.
 * The ``rd_ready`` input keeps +4.306 ns of setup at ss within its 7 ns budget (release 1.1: +5.604 ns), because its path to ``frame_taken_toggle`` now passes through the spare multiplexer. The other worst slacks of the port budget table moved by 4 ps or less.
-* Six of the nine flip-flops take their D through a multiplexer selected by ``scan_en``, built from 15 spare gates of clusters c27 and c28 that release 1.1 placed for such a fix. The other three are second stages whose D is already the Q of the flip-flop ahead of them in the chain. The Spadebill-SPEC spare cells list names the spares now in use.
+* Six of the nine flip-flops take their D through a multiplexer selected by ``scan_en``, built from spare gates of clusters c27 and c28 that release 1.1 placed for such a fix (15 spare cells in all, with an inverter for the inverted scan enable at each cluster and a tie cell for a logic 1). The other three are second stages whose D is already the Q of the flip-flop ahead of them in the chain. The Spadebill-SPEC spare cells list names the spares now in use.
 * These masks changed: mcon, met1, via, met2, via2, met3, via3 and met4, with the metal fill on met2 to met4. Every other layer is identical to release 1.1, met5 and via4 included (table below, run signoff_06).
 
 What stayed: the pins, their order and shapes, the abstract, the outline, the placement of every cell, fill cells included, the clock trees, the met5 supply straps and their feed points, the port budgets, the constraints and the modes. Sign-off's frozen check compared the layout with release 1.1's and found no cell added, removed, resized or moved, and the clock tree unchanged. The worst setup and hold of the block did not move.

@@ -4,7 +4,7 @@ Spadebill-SPEC is a Doppler-tracking zoom spectrometer core for a single-dish sp
 
 <img src="doc/layout.png" alt="Routed layout of spadebill" width="480">
 
-**Release 1.2 is commit b7c85a9.** It is release 1.1's routed layout with a metal-only ECO: the nine flip-flops that the lost-count fix added are now on the scan chains (finding D3 of the review table), through 15 spare gates of release 1.1. No cell was added, removed, moved or resized, and only mcon, met1 to met4 and their vias changed, which sign-off's frozen check and the project's mask comparison hold. Built from a clean clone of that commit with an empty `build/`, with releases 1.0 and 1.1 rebuilt first at their releases' MD5 sums, it gave SIGNOFF PASS under the release bars (`make signoff SIGNOFF_ARGS=--release`, 32 checks, nothing open), and its hand-off views, made at the same commit on that build, passed `make handoff-check` (run records "Sign-off run 06" and "Release 1.2" in [runs/](runs/)).
+**Release 1.2 is commit b7c85a9.** It is release 1.1's routed layout with a metal-only ECO: the nine flip-flops that the lost-count fix added are now on the scan chains (finding D3 of the review table), through 15 spare cells of release 1.1. No cell was added, removed, moved or resized, and only mcon, met1 to met4 and their vias changed, which sign-off's frozen check and the project's mask comparison hold. Built from a clean clone of that commit with an empty `build/`, with releases 1.0 and 1.1 rebuilt first at their releases' MD5 sums, it gave SIGNOFF PASS under the release bars (`make signoff SIGNOFF_ARGS=--release`, 32 checks, nothing open), and its hand-off views, made at the same commit on that build, passed `make handoff-check` (run records "Sign-off run 06" and "Release 1.2" in [runs/](runs/)).
 
 **Release 1.1 is commit a43adc4** (run record "Release 1.1"). It stays buildable and signable: `make signoff-1.1` rebuilds its layout and signs it off with `signoff/spadebill_1_1.toml`, which gave SIGNOFF PASS on the release-1.1 build (run signoff_05).
 
