@@ -4,6 +4,22 @@
 TOP = spadebill
 PFB_TAPS ?= 4
 THREADS ?= 4
+
+# Speed grade
+# GRADE=90 is the released 90 MHz grade (releases 1.0 to 1.2). GRADE=100 is the
+# 100 MHz grade: design_100.json's sources, the same constraints with clk_core
+# at 10.0 ns (CLK_CORE_PERIOD_NS), its own build folder and its own sign-off
+# configuration. The targets ending in -100 run a target in that grade.
+GRADE ?= 90
+ifeq ($(GRADE),100)
+BUILD ?= build/grade_100
+export CLK_CORE_PERIOD_NS = 10.0
+else ifeq ($(GRADE),90)
+unexport CLK_CORE_PERIOD_NS
+else
+$(error GRADE is 90 or 100, not '$(GRADE)')
+endif
+export GRADE
 BUILD ?= build
 
 # Installed kit and flow, by default where the design machine has them
@@ -23,10 +39,11 @@ CELL_LIB_SLOW = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd
 
 RTL_FILES = $(wildcard rtl/*.sv)
 
-# Release 1.0's layout is built from its own source list, which keeps the
-# readout units as released, and release 1.1 is that layout with the ECO of
-# the RTL in design.json (flow/eco.mk)
-BASE_DESIGN = design_1_0.json
+# The 90 MHz grade: release 1.0's layout is built from its own source list,
+# which keeps the readout units as released, and release 1.1 is that layout
+# with the ECO of the RTL in design.json (flow/eco.mk). The 100 MHz grade is
+# built from design_100.json alone.
+BASE_DESIGN = $(if $(filter 100,$(GRADE)),design_100.json,design_1_0.json)
 BASE_RTL = $(shell sed -n 's/^ *"\(rtl\/[^"]*\)",\{0,1\}$$/\1/p' $(BASE_DESIGN))
 CLEAN_DIRS = $(BUILD)/views $(BUILD)/synth $(BUILD)/models $(BUILD)/equivalence $(BUILD)/signoff-bench \
     $(BUILD)/signoff-early $(BUILD)/model-test $(BUILD)/flow $(BUILD)/route $(BUILD)/xprop $(BUILD)/scan_shift_final
@@ -158,7 +175,7 @@ include tools/tools.mk
 
 # ---------------------------------------------------------------- Sign-off
 
-SIGNOFF_CONFIG = signoff/$(TOP).toml
+SIGNOFF_CONFIG = $(if $(filter 100,$(GRADE)),signoff/$(TOP)_100.toml,signoff/$(TOP).toml)
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench -j $(THREADS)

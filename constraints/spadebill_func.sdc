@@ -1,8 +1,23 @@
 # Spadebill functional mode
 
+# Grade
+# clk_core's period in ns: 11.111 in the 90 MHz grade, by default, and 10.0 in
+# the 100 MHz grade, whose build and sign-off configuration set
+# CLK_CORE_PERIOD_NS as a Tcl or an environment variable. clk_cfg is clk_core
+# divided by two and edge-aligned, and every crossing and reset-pin bound below
+# is one clk_core period.
+if {[info exists ::CLK_CORE_PERIOD_NS]} {
+    set clk_core_period $::CLK_CORE_PERIOD_NS
+} elseif {[info exists ::env(CLK_CORE_PERIOD_NS)]} {
+    set clk_core_period $::env(CLK_CORE_PERIOD_NS)
+} else {
+    set clk_core_period 11.111
+}
+set clk_cfg_period [expr {2 * $clk_core_period}]
+
 # Clocks
-create_clock -name clk_core -period 11.111 [get_ports clk_core]
-create_clock -name clk_cfg -period 22.222 [get_ports clk_cfg]
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
+create_clock -name clk_cfg -period $clk_cfg_period [get_ports clk_cfg]
 create_clock -name clk_rd -period 16.0 [get_ports clk_rd]
 set_clock_uncertainty -setup 0.33 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -68,7 +83,7 @@ set_output_delay {*}$outside -min 0.0 $readout_outputs
 # period, the shortest clock period here, and drop the removal check, since a
 # release near a clock edge is what the synchronizers are there to absorb.
 set reset_inputs [get_ports {rst_core_n rst_cfg_n rst_rd_n}]
-set_max_delay 11.111 -ignore_clock_latency -from $reset_inputs
+set_max_delay $clk_core_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # Readout FIFO crossings
@@ -78,8 +93,8 @@ set_false_path -hold -from $reset_inputs
 # between the two clocks to one clk_core period, clock latency aside, so that
 # the bits of a Gray pointer land within one cycle of each other and a pointer
 # never overtakes the word it announces. Drop the hold check.
-set_max_delay 11.111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_rd]
-set_max_delay 11.111 -ignore_clock_latency -from [get_clocks clk_rd] -to [get_clocks clk_core]
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_rd]
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_clocks clk_rd] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_rd]
 set_false_path -hold -from [get_clocks clk_rd] -to [get_clocks clk_core]
 

@@ -1,5 +1,20 @@
 # Spadebill scan shift mode
 
+# Grade
+# clk_core's period in ns: 11.111 in the 90 MHz grade, by default, and 10.0 in
+# the 100 MHz grade, whose build and sign-off configuration set
+# CLK_CORE_PERIOD_NS as a Tcl or an environment variable. clk_cfg is clk_core
+# divided by two and edge-aligned, and every crossing and reset-pin bound below
+# is one clk_core period.
+if {[info exists ::CLK_CORE_PERIOD_NS]} {
+    set clk_core_period $::CLK_CORE_PERIOD_NS
+} elseif {[info exists ::env(CLK_CORE_PERIOD_NS)]} {
+    set clk_core_period $::env(CLK_CORE_PERIOD_NS)
+} else {
+    set clk_core_period 11.111
+}
+set clk_cfg_period [expr {2 * $clk_core_period}]
+
 # Clocks
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 set_clock_uncertainty -setup 0.33 [all_clocks]
@@ -55,5 +70,5 @@ set_output_delay {*}$outside -min 0.0 [all_outputs]
 # The reset pins stay asynchronous as in functional mode, and are held released
 # while scan shifts. Keep the functional bound of one clk_core period and drop
 # the removal check, which no shift cycle exercises.
-set_max_delay 11.111 -ignore_clock_latency -from $reset_inputs
+set_max_delay $clk_core_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
