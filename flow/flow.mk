@@ -9,6 +9,9 @@ LAYOUT_NETLIST ?= $(firstword $(SYNTH_NETLIST_FILES) $(or $(BUILD),build)/synth/
 LAYOUT_SDC ?= constraints/spadebill_flow.sdc
 LAYOUT_SETTINGS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/macros.tcl flow/pins.tcl \
     flow/pdn.tcl $(wildcard flow/hooks/*.tcl)
+ifeq ($(GRADE),100)
+LAYOUT_SETTINGS += flow/eco/spares.tcl
+endif
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
     $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
     $(LAYOUT_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
