@@ -2,7 +2,7 @@
 Design review
 =============
 
-Each finding below is a fault found in the plan before design work, with a failing case, and the plan was changed as stated. Findings N1 to N6 came from a second reading of the plan and the requirements, after the specification was written. Findings D1 to D3 are weaknesses of the built design. D1 was fixed in release 1.1 and D3 in release 1.2; D2 remains open. The last column names the test run (``+test=NAME`` of the top-level testbench) or the flow run that covers the finding.
+Each finding below is a fault found in the plan before design work, with a failing case, and the plan was changed as stated. Findings N1 to N6 came from a second reading of the plan and the requirements, after the specification was written. Findings D1 to D3 are weaknesses of the built design. D1 was fixed in release 1.1 and D3 in release 1.2; D2 remains open. Findings G1 to G5 came from a review of the plan for the 100 MHz speed grade against the figures of release 1.2, and the fixes are stated in the specification (100 MHz speed grade). The last column names the test run (``+test=NAME`` of the top-level testbench) or the flow run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -118,3 +118,28 @@ Each finding below is a fault found in the plan before design work, with a faili
      - moderate
      - Fixed in release 1.2, as a metal-only ECO on the routed layout of release 1.1. Six of the flip-flops get a multiplexer selected by ``scan_en`` in front of D, made of spare gates of clusters c27 and c28, and three second stages shift through D from the flip-flop ahead of them. They sit in chains 0, 1 and 3 on their own clock trees, so no lockup latch is added.
      - run scan_check_r1_1 (fails on release 1.1); ``make scan-check`` on every final layout, with the chain file compared, and the scan shift simulation of the final netlist
+   * - G1
+     - At a clk_core period of 10.0 ns every path of the 90 MHz layout loses 1.111 ns of slack. Release 1.2's worst path, the fft16 twiddle multiplier at +0.888 ns in runs signoff_03 and signoff_06, falls to about -0.22 ns, and F2's din0 loop, at +0.123 ns in run route_05, to about -0.99 ns. The accumulate loop and the delay-line loops cannot be retimed.
+     - serious
+     - Each loop's budget is derived at 10 ns (specification, Timing budget at 10 ns), and synthesis and placement target 10 ns. The grade's skew schedule starts with every offset at zero. A write port that still misses takes a later port-0 clock, derived from its path at 10 ns and stated with its hold cost at ff (specification, Skew schedule of the grade). An RTL stage is added only where the grade's placed timing shows a path that the flow cannot close, in the grade's own sources.
+     - the grade's placed and routed timing by path class at ss, and its skew report at ss and ff (``make GRADE=100 skew-report``); the result is pending those runs of the grade
+   * - G2
+     - The worst clk_cfg to clk_core crossing of release 1.2 had +1.069 ns of setup at ss at one clk_core period (Spadebill-SPEC integration notes, Clocks), so about -0.04 ns at 10 ns, before the chip's alignment of the two clocks (plus and minus 0.17 ns) comes off the same slack. There is no synchronizer to fall back on.
+     - serious
+     - The crossings stay timed at one clk_core period and are closed at 10 ns by placement and sizing, with at least 0.17 ns of setup slack at ss and of hold slack at ff in each direction, so that the alignment window stays plus and minus 0.17 ns (specification, Crossings of the grade).
+     - crossing slack at ss and ff in the grade's timing figures (``make GRADE=100 timing-figures`` on the routed layout); the result is pending the grade's first routed run
+   * - G3
+     - The func, shift and flow constraints bounded the rd_fifo pointers, the frame-taken toggle and the reset pins with seven ``set_max_delay 11.111`` lines. Left at 11.111 ns in the grade, a Gray pointer's bits could land more than one 10 ns cycle apart and every check would still pass.
+     - serious
+     - Every bound is derived from the clk_core period in the constraints, and the grade's locked limits set the longest set_max_delay to 10.0 ns (``max_delay_ns = 10.0``).
+     - sign-off's sdc check of the grade (signoff/spadebill_100.toml)
+   * - G4
+     - The testbench fails the workload only below 90.0 MS/s, so at 10 ns a core that drops one sample in ten would still pass it.
+     - serious
+     - The grade's locked limits set the throughput goal at 100.0 MS/s, which one sample a cycle meets exactly (100.0000), so the counting rule of R7 must hold to the cycle (specification, Throughput).
+     - ``workload`` at ``+period_ns=10.0`` through sign-off; the bench run of the release-1.2 RTL at 10 ns (``signoff run signoff/spadebill_100.toml --only lock,design,bench``, all 11 runs passed in 82 s) gave ``bench_sustained_msps`` = 100
+   * - G5
+     - A spectrum takes 10.24 us at 100 MHz, so the shortest integration of two spectra lasts 20.48 us against a frame readout of 16.4 us. The packetizer may hold ``rd_ready`` low for only about 4.1 us a frame, not the 6 us of the 90 MHz grade.
+     - moderate
+     - The specification states the grade's allowance with its derivation (100 MHz speed grade, Frequencies and times).
+     - ``overrun`` at ``+period_ns=10.0`` (two-spectrum integrations read out under random stalls without overrun, then skipped boundaries counted with the readout held), which passed in the same bench run
