@@ -1,0 +1,28 @@
+# Pin comparison against release 1.2
+
+PIN_TABLE = flow/pins_release_1_2.tsv
+PIN_COMPARE_DEF ?= $(LAYOUT_RESULTS)/3_place.def
+PIN_COMPARE_WORK = $(abspath $(or $(BUILD),build))/pin_compare
+PIN_COMPARE = python3 scripts/pin_compare.py --table $(PIN_TABLE)
+
+.PHONY: pin-table pin-compare pin-compare-case
+
+# Write the table again from release 1.2's final DEF, which must have the
+# release's sum
+RELEASE_1_2_DEF_MD5 = d6f0cd06c0437715f09769d7b6f76d3b
+PIN_TABLE_DEF ?= $(METAL_RESULTS)/6_final.def
+
+pin-table:
+	python3 scripts/pin_table.py --def $(PIN_TABLE_DEF) --def-name '$$(METAL_RESULTS)/6_final.def' \
+	    --release 1.2 --md5 $(RELEASE_1_2_DEF_MD5) --output $(PIN_TABLE)
+
+# Compare every pin and the die area with the table
+pin-compare:
+	$(PIN_COMPARE) --def $(PIN_COMPARE_DEF)
+
+# Move one pin by a track, remove it, cut the DEF short, garble it, empty its
+# pins, name no file and garble the table: each must fail, the DEF as given
+# must pass
+pin-compare-case:
+	@rm -rf $(PIN_COMPARE_WORK)/case && mkdir -p $(PIN_COMPARE_WORK)/case
+	python3 tests/cases/pin_moved.py --def $(PIN_COMPARE_DEF) --table $(PIN_TABLE) --work $(PIN_COMPARE_WORK)/case
