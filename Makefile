@@ -169,9 +169,11 @@ include tools/tools.mk
 -include flow/metal_eco.mk
 -include flow/scan_check.mk
 -include flow/mask_compare.mk
+-include flow/pin_compare.mk
 -include flow/handoff.mk
 -include flow/readback.mk
 -include flow/skew_schedule.mk
+-include flow/grade.mk
 
 # ---------------------------------------------------------------- Sign-off
 

@@ -95,3 +95,9 @@ export SPARE_CELL_TARGET = 380
 export SPARE_CELL_COUNT = 390
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place_100.tcl
 endif
+
+# Pins of the 100 MHz grade, as release 1.2 has them
+ifeq ($(GRADE),100)
+export PIN_TABLE = $(REPO_DIR)/flow/pins_release_1_2.tsv
+export POST_IO_PLACEMENT_TCL = $(FLOW_DIR)/hooks/post_io_placement_100.tcl
+endif

@@ -10,7 +10,7 @@ LAYOUT_SDC ?= constraints/spadebill_flow.sdc
 LAYOUT_SETTINGS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/macros.tcl flow/pins.tcl \
     flow/pdn.tcl $(wildcard flow/hooks/*.tcl)
 ifeq ($(GRADE),100)
-LAYOUT_SETTINGS += flow/eco/spares.tcl
+LAYOUT_SETTINGS += flow/eco/spares.tcl flow/pins_release_1_2.tsv
 endif
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
     $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \

@@ -1,0 +1,69 @@
+# 100 MHz grade targets and path classes
+
+# Worst setup path of each path class at ss, on the placed design with
+# placement estimates or on a routed DEF with its parasitics
+CLASSES_STAGE ?= place
+CLASSES_DEF_place = $(LAYOUT_RESULTS)/3_place.def
+CLASSES_PARASITICS_place = placement
+CLASSES_DEF_final = $(ROUTE_RESULTS)/6_final.def
+CLASSES_PARASITICS_final = spef $(abspath $(BUILD))/signoff/parasitics/ss_100C_1v60.spef
+CLASSES_DIR = $(abspath $(BUILD))/classes
+CLASSES_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+    $(foreach macro,$(SRAM_MACROS),$(abspath $(VIEWS_DIR))/$(macro)_ss_100C_1v60.lib)
+
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(CLASSES_DIR)
+	@echo "path-classes: $(CLASSES_DEF_$(CLASSES_STAGE)) at ss"
+	@CLASSES_LIBS="$(CLASSES_LIBS)" CLASSES_LEFS="$(ROUTE_DEF_LEFS)" CLASSES_DEF=$(CLASSES_DEF_$(CLASSES_STAGE)) \
+	    CLASSES_SDC=$(abspath constraints/$(TOP)_func.sdc) CLASSES_PARASITICS="$(CLASSES_PARASITICS_$(CLASSES_STAGE))" \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd CLASSES_OUT=$(CLASSES_DIR)/$(CLASSES_STAGE).tsv \
+	    $(ROUTE_VIEWER) -exit -no_init -no_splash -threads $(THREADS) scripts/path_classes.tcl \
+	    > $(CLASSES_DIR)/$(CLASSES_STAGE).log 2>&1; status=$$?; \
+	    grep '^path_classes:' $(CLASSES_DIR)/$(CLASSES_STAGE).log; exit $$status
+
+# Show the report refusing a class that matches nothing
+.PHONY: path-classes-case
+path-classes-case:
+	@mkdir -p $(CLASSES_DIR)/case
+	sed 's/{u_fft16.u_twiddle.\*}/{u_fft16.u_no_such_unit.*}/' scripts/path_classes.tcl > $(CLASSES_DIR)/case/path_classes.tcl
+	@! CLASSES_LIBS="$(CLASSES_LIBS)" CLASSES_LEFS="$(ROUTE_DEF_LEFS)" CLASSES_DEF=$(CLASSES_DEF_place) \
+	    CLASSES_SDC=$(abspath constraints/$(TOP)_func.sdc) CLASSES_PARASITICS=placement \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd CLASSES_OUT=$(CLASSES_DIR)/case/place.tsv \
+	    $(ROUTE_VIEWER) -exit -no_init -no_splash -threads $(THREADS) $(CLASSES_DIR)/case/path_classes.tcl \
+	    > $(CLASSES_DIR)/case/place.log 2>&1
+	@grep -q 'path_classes: ERROR class fft16_twiddle matches nothing' $(CLASSES_DIR)/case/place.log
+	@echo "path-classes-case: PASS, a class that matches nothing was refused"
+
+# Run a target in the 100 MHz grade
+.PHONY: synth-100 place-100 path-classes-100 bench-100
+synth-100 place-100 path-classes-100 bench-100:
+	$(MAKE) GRADE=100 $(patsubst %-100,%,$@)
+
+# Final layout of the grade
+GRADE_FINAL_RESULTS = $(ROUTE_RESULTS)
+GRADE_CHAINS = $(LAYOUT_RESULTS)/scan_chains.txt
+GRADE_SPARES = $(LAYOUT_RESULTS)/spare_cells.tsv
+
+# The 100 MHz grade from the RTL to GDS, its own checks and the whole sign-off.
+# SIGNOFF_ARGS=--record keeps its figures and --release applies the release bars.
+.PHONY: signoff-100 signoff-grade
+signoff-100:
+	$(MAKE) GRADE=100 signoff-grade
+
+signoff-grade:
+	@[ "$(GRADE)" = 100 ] || { echo "signoff-grade: run it as make signoff-100"; exit 1; }
+	$(MAKE) views check-views synth
+	$(MAKE) place-checks check-floorplan pin-compare path-classes
+	$(MAKE) gds skew-report
+	$(MAKE) scan-check scan-check-case SCAN_CHECK_NETLIST=$(GRADE_FINAL_RESULTS)/6_final.v \
+	    SCAN_CHECK_SPARES=$(GRADE_SPARES) SCAN_CHECK_CHAINS=$(GRADE_CHAINS) \
+	    SCAN_CHECK_EXCEPTIONS=flow/scan_exceptions_100.tsv
+	SIMULATOR="$(SIMULATOR)" scripts/scan_shift_sim.sh $(GRADE_FINAL_RESULTS)/6_final.v $(GRADE_CHAINS) $(BUILD)/scan_shift_final
+	SIMULATOR="$(SIMULATOR)" WORK=$(BUILD)/xprop/final scripts/reset_xprop_sim.sh netlist $(GRADE_FINAL_RESULTS)/6_final.v
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+
+# Hand-off views of the grade and their read-back
+.PHONY: handoff-100 handoff-check-100 handoff-check-case-100
+handoff-100 handoff-check-100 handoff-check-case-100:
+	$(MAKE) GRADE=100 $(patsubst %-100,%,$@)
