@@ -30,4 +30,8 @@ tool-versions:
 	@$(EQUIVALENCE) --version
 
 # Bound on the tree builder's skew, which it otherwise spends on timing
-CTS_TOOL_ARGS = -max_skew 0.1
+# In the 100 MHz grade the tree is also built without looking at the data
+# paths: with them, the builder took clock_centre_net to nine levels and
+# 2.53 ns of latency (1.96 ns at 90 MHz), and the latest register to 3.69 ns of
+# insertion delay, over the 3.5 ns limit; without them it built six levels.
+CTS_TOOL_ARGS = -max_skew 0.1 $(if $(filter 100,$(GRADE)),-no_timing)
