@@ -86,13 +86,15 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place.tcl
 
 # Spare cells of the 100 MHz grade
-# A target of 380 cells gives 29 clusters, and the tile of the AXI port
-# registers takes one more, so the grade carries release 1.1's 390 cells in 30
-# clusters. The hook stops on any other count.
+# The grade carries release 1.1's 390 cells in 30 clusters. Its placement puts
+# more anchors than their share into three tiles, so the count is held to 30
+# clusters, taken from the tiles with the most clusters beyond their anchors.
+# The hook stops on any other count.
 ifeq ($(GRADE),100)
 export SPARES_TCL = $(FLOW_DIR)/eco/spares.tcl
 export SPARE_CELL_TARGET = 380
 export SPARE_CELL_COUNT = 390
+export SPARE_CLUSTER_COUNT = 30
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place_100.tcl
 endif
 

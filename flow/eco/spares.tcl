@@ -97,7 +97,9 @@ proc spare_densest {points} {
 # list_file: the spare list to write (TSV)
 # cell_target: spare cells wanted in all, tie cells included
 # movable: instances that may move with the spares, such as a patch's new cells
-proc place_spare_cells {list_file {cell_target 380} {movable {}}} {
+# cluster_count: clusters wanted in all, anchors included; empty leaves the
+# count to the target and the anchors
+proc place_spare_cells {list_file {cell_target 380} {movable {}} {cluster_count {}}} {
     set start [clock milliseconds]
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -270,6 +272,36 @@ proc place_spare_cells {list_file {cell_target 380} {movable {}}} {
     set planned 0
     foreach key [array names tile_share] {
         incr planned $tile_share($key)
+    }
+
+    # Hold the total to a given count: take clusters from the tiles with the
+    # most beyond their anchors, or give them to the largest remainders
+    if {$cluster_count ne ""} {
+        while {$planned > $cluster_count} {
+            set best ""
+            set best_free 0
+            foreach key [lsort -dictionary [array names tile_share]] {
+                set anchored [expr {[info exists tile_anchors($key)] ? [llength $tile_anchors($key)] : 0}]
+                set beyond [expr {$tile_share($key) - $anchored}]
+                if {$beyond > $best_free} {
+                    set best $key
+                    set best_free $beyond
+                }
+            }
+            if {$best eq ""} {
+                error "spares: the anchors alone need $planned clusters, more than $cluster_count"
+            }
+            incr tile_share($best) -1
+            incr planned -1
+        }
+        foreach entry [lsort -real -decreasing -index 1 $remainders] {
+            if {$planned >= $cluster_count} {
+                break
+            }
+            incr tile_share([lindex $entry 0])
+            incr planned
+        }
+        puts "spares: clusters held to $cluster_count"
     }
     puts [format "spares: %d logic cells, %d clusters of %d cells, %d of them on anchors" \
         [llength $logic] $planned $cells_per_cluster [llength $anchors]]
