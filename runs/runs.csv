@@ -27,3 +27,5 @@ release_1.1,2026-12-23,a43adc4,6 final after ECO (release sign-off),0.888,0.000,
 signoff_05,2026-12-23,6eb5178,6 final after ECO (sign-off of release 1.1 under its own configuration),0.888,0.000,0.076,0,0,479100,49.82,release-1.1 build from a43adc4; SIGNOFF PASS with signoff/spadebill_1_1.toml; figures recorded as spadebill-1.1
 signoff_06,2026-12-23,138338e,6 final after metal-only ECO (sign-off),0.888,0.000,0.076,0,0,479100,49.82,clean rebuild; release 1.0 and 1.1 layouts at their release MD5s plus the metal-only scan fix of release 1.2; SIGNOFF PASS; 0 cells added or changed; 11 mask layers changed (mcon to met4); figures recorded
 release_1.2,2026-12-23,b7c85a9,6 final after metal-only ECO (release sign-off),0.888,0.000,0.076,0,0,479100,49.82,clean clone; SIGNOFF PASS under --release; layout identical to signoff_06; hand-off views built at the release commit and read back
+g100_trial_01,2026-12-23,01fd6b9,3_5 detailed placement (100 MHz grade at 10 ns),0.230,0.000,0.016,0,,456918.2,49.39,first placement at 10 ns; no spares; pins from the pin placer (56 moved from release 1.2); worst class the PFB multipliers
+g100_trial_01r,2026-12-23,01fd6b9,6 final (100 MHz grade trial route),0.309,0.000,0.079,0,0,475544.8,49.75,flow report figures; skew report FAIL at ss (insertion 3.694 ns; skew 1.149 ns); tree built with the data paths
