@@ -101,5 +101,5 @@ endif
 # Pins of the 100 MHz grade, as release 1.2 has them
 ifeq ($(GRADE),100)
 export PIN_TABLE = $(REPO_DIR)/flow/pins_release_1_2.tsv
-export POST_IO_PLACEMENT_TCL = $(FLOW_DIR)/hooks/post_io_placement_100.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/pre_global_place_100.tcl
 endif

@@ -11,6 +11,7 @@ LAYOUT_SETTINGS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/scan
     flow/pdn.tcl $(wildcard flow/hooks/*.tcl)
 ifeq ($(GRADE),100)
 LAYOUT_SETTINGS += flow/eco/spares.tcl flow/pins_release_1_2.tsv
+PLACE_CHECK_SPARES = $(LAYOUT_RESULTS)/spare_cells.tsv
 endif
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
     $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
@@ -93,7 +94,8 @@ check-floorplan-case: place
 # The stock run target pipes its log, so the verdict is read from the log.
 place-checks: place
 	$(LAYOUT_MAKE) RUN_SCRIPT=$(CURDIR)/flow/place_checks.tcl RUN_LOG_NAME_STEM=place_checks \
-	    PLACE_CHECK_LIBS="$(LAYOUT_LIBS)" PLACE_CHECK_SDC=$(abspath constraints/spadebill_func.sdc) run \
+	    PLACE_CHECK_LIBS="$(LAYOUT_LIBS)" PLACE_CHECK_SDC=$(abspath constraints/spadebill_func.sdc) \
+	    PLACE_CHECK_SPARES=$(PLACE_CHECK_SPARES) run \
 	    > $(LAYOUT_REPORTS)/place_checks.log 2>&1 || true
 	grep '^place checks:' $(LAYOUT_REPORTS)/place_checks.log
 	grep -q '^place checks: PASS' $(LAYOUT_REPORTS)/place_checks.log
@@ -105,6 +107,20 @@ place-checks-case: place
 	    > $(LAYOUT_REPORTS)/place_checks_case.log 2>&1 || true
 	grep '^place checks:' $(LAYOUT_REPORTS)/place_checks_case.log
 	grep -q '^place checks: FAIL.*match nothing' $(LAYOUT_REPORTS)/place_checks_case.log
+
+# Show the placed checks failing on a spare flip-flop left off the spare list
+.PHONY: place-checks-spares-case
+place-checks-spares-case: place
+	@test -s $(PLACE_CHECK_SPARES) || { echo "place-checks-spares-case: no spare list $(PLACE_CHECK_SPARES)"; exit 1; }
+	awk -F'\t' 'NR == 1 || !($$3 ~ /^sdf/ && !dropped++)' $(PLACE_CHECK_SPARES) > $(LAYOUT_WORK)/spares_one_dropped.tsv
+	$(LAYOUT_MAKE) RUN_SCRIPT=$(CURDIR)/flow/place_checks.tcl RUN_LOG_NAME_STEM=place_checks_spares_case \
+	    PLACE_CHECK_LIBS="$(LAYOUT_LIBS)" PLACE_CHECK_SDC=$(abspath constraints/spadebill_func.sdc) \
+	    PLACE_CHECK_SPARES=$(LAYOUT_WORK)/spares_one_dropped.tsv run \
+	    > $(LAYOUT_REPORTS)/place_checks_spares_case.log 2>&1 || true
+	grep '^place checks:' $(LAYOUT_REPORTS)/place_checks_spares_case.log | grep -v '^place checks:   '
+	grep -q '^place checks: Warning: 1 unclocked register/latch pins besides the spares' $(LAYOUT_REPORTS)/place_checks_spares_case.log
+	grep -q '^place checks: FAIL' $(LAYOUT_REPORTS)/place_checks_spares_case.log
+	@echo "place-checks-spares-case: PASS, a spare flip-flop off the list was refused"
 
 # Flush a pattern through every scan chain of the placed netlist
 scan-shift: place-checks

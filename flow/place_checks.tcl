@@ -50,6 +50,39 @@ sta::redirect_file_end
 set log [open $setup_log]
 set setup_lines [split [string trim [read $log]] "\n"]
 close $log
+
+# Leave out the spare flip-flops, whose clock pins are tied off until a fix
+# uses them, when the layout carries spares
+if {[info exists ::env(PLACE_CHECK_SPARES)] && $::env(PLACE_CHECK_SPARES) ne ""} {
+    set spares {}
+    set stream [open $::env(PLACE_CHECK_SPARES)]
+    gets $stream
+    while {[gets $stream line] >= 0} {
+        lappend spares [lindex [split $line \t] 0]
+    }
+    close $stream
+    if {[llength $spares] == 0} {
+        fail "the spare list $::env(PLACE_CHECK_SPARES) is empty"
+    }
+    set kept {}
+    set unclocked 0
+    set spare_pins 0
+    foreach line $setup_lines {
+        if {[regexp {^Warning: There are ([0-9]+) unclocked register/latch pins} $line -> unclocked]} {
+            continue
+        }
+        if {[regexp {^  (\S+)/CLK$} $line -> instance] && $instance in $spares} {
+            incr spare_pins
+            continue
+        }
+        lappend kept $line
+    }
+    if {$unclocked != $spare_pins} {
+        lappend kept "Warning: [expr {$unclocked - $spare_pins}] unclocked register/latch pins besides the spares"
+    }
+    puts "place checks: $spare_pins unclocked spare flip-flop pins left out"
+    set setup_lines $kept
+}
 set setup_issues [llength [lsearch -all -regexp $setup_lines {^Warning|unconstrained|no clock|loop}]]
 if {$setup_issues > 0} {
     foreach line [lrange $setup_lines 0 20] {

@@ -1,8 +1,10 @@
-# After pin placement, 100 MHz grade
+# Before global placement, 100 MHz grade
 
 # Put every signal pin where release 1.2 has it
 # The grade takes release 1.2's abstract, so the pins follow the table of its
 # final DEF rather than the pin placer, and the cells are placed against them.
+# This runs ahead of global placement because the database of the pin
+# placement step is written before its own closing hook runs.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set stream [open $::env(PIN_TABLE)]
@@ -20,15 +22,15 @@ while {[gets $stream line] >= 0} {
         continue
     }
     if {$orientation ne "N" || $status ne "PLACED"} {
-        error "post_io_placement: pin $name is $orientation $status in the table, not N PLACED"
+        error "pre_global_place: pin $name is $orientation $status in the table, not N PLACED"
     }
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} {
-        error "post_io_placement: the design has no pin $name"
+        error "pre_global_place: the design has no pin $name"
     }
     set layer [$tech findLayer $layer_name]
     if {$layer eq "NULL"} {
-        error "post_io_placement: no layer $layer_name for pin $name"
+        error "pre_global_place: no layer $layer_name for pin $name"
     }
     foreach bpin [$bterm getBPins] {
         odb::dbBPin_destroy $bpin
@@ -48,9 +50,6 @@ foreach bterm [$block getBTerms] {
     }
 }
 if {$moved != $signals} {
-    error "post_io_placement: $moved pins set from $::env(PIN_TABLE), the design has $signals"
+    error "pre_global_place: $moved pins set from $::env(PIN_TABLE), the design has $signals"
 }
-puts "post_io_placement: $moved pins placed as in release 1.2"
-
-# Save the design as DEF
-source [file join [file dirname [info script]] post_io_placement.tcl]
+puts "pre_global_place: $moved pins placed as in release 1.2"
