@@ -216,7 +216,17 @@ ci:
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) eco-synth-equivalence
 	$(MAKE) early
+	$(MAKE) ci-100
 	@echo "ci: PASS"
+
+# The 100 MHz grade in continuous integration: its testbench at 10 ns,
+# synthesis and placement with their checks, and the early sign-off
+.PHONY: ci-100
+ci-100:
+	$(MAKE) GRADE=100 bench
+	$(MAKE) GRADE=100 place-checks place-checks-spares-case check-floorplan pin-compare pin-compare-case
+	$(MAKE) GRADE=100 path-classes path-classes-case scan-check-placed
+	$(MAKE) GRADE=100 early
 
 # ---------------------------------------------------------------- Housekeeping
 

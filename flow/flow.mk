@@ -76,6 +76,7 @@ picture: place
 
 # Hold the placed design to the floorplan and scan targets
 CHECK_FLOORPLAN = CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_LIBS="$(LAYOUT_LIBS)" CHECK_CONFIG=$(CURDIR)/flow/config.mk \
+    CHECK_SPARES=$(PLACE_CHECK_SPARES) \
     $(LAYOUT_VIEWER) -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
 
 check-floorplan: place

@@ -460,9 +460,26 @@ if {[$block findBTerm scan_en] eq "NULL"} {
     set tie_misses {}
     set flop_count 0
     set enable_cache [dict create]
+
+    # Spare flip-flops stay off scan until a fix uses them
+    set spares {}
+    if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) ne ""} {
+        set stream [open $::env(CHECK_SPARES)]
+        gets $stream
+        while {[gets $stream line] >= 0} {
+            lappend spares [lindex [split $line \t] 0]
+        }
+        close $stream
+        verdict [expr {[llength $spares] > 0}] "spare list $::env(CHECK_SPARES) names [llength $spares] cells"
+    }
+    set spare_flops 0
     foreach register [all_registers -edge_triggered -cells] {
         set inst [sta::sta_to_db_inst $register]
         if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {[$inst getName] in $spares} {
+            incr spare_flops
             continue
         }
         incr flop_count
@@ -488,6 +505,9 @@ if {[$block findBTerm scan_en] eq "NULL"} {
         if {$driver eq "" || [[$driver getMTerm] getName] ne "LO"} {
             lappend tie_misses [$inst getName]
         }
+    }
+    if {[llength $spares] > 0} {
+        puts "check_floorplan: note  $spare_flops spare flip-flops left out of the scan checks"
     }
     verdict [expr {$flop_count > 0 && [llength $plain] == 0}] \
         "$flop_count flip-flops, every one a scan flip-flop ([llength $plain] not: [lrange $plain 0 4])"
