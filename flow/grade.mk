@@ -67,3 +67,14 @@ signoff-grade:
 .PHONY: handoff-100 handoff-check-100 handoff-check-case-100
 handoff-100 handoff-check-100 handoff-check-case-100:
 	$(MAKE) GRADE=100 $(patsubst %-100,%,$@)
+
+# Skew schedule table of the grade, from the skew report of its final layout
+.PHONY: skew-report-100 skew-schedule-100
+skew-report-100:
+	$(MAKE) GRADE=100 skew-report
+
+skew-schedule-100:
+	@[ -n "$(RUN)" ] && [ -n "$(COMMIT)" ] || { echo "skew-schedule-100: give RUN=name and COMMIT=hash"; exit 1; }
+	scripts/skew_schedule_table.py --grade 100 --ss build/grade_100/route/reports/sky130hd/spadebill/base/skew_6_final_ss.rpt \
+	    --ff build/grade_100/route/reports/sky130hd/spadebill/base/skew_6_final_ff.rpt \
+	    --run $(RUN) --commit $(COMMIT) --output doc/skew_schedule_100.rst

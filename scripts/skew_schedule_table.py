@@ -148,7 +148,7 @@ def list_table(title, widths, header, rows):
     return lines
 
 
-def write_table(reports, run, commit):
+def write_table(reports, run, commit, grade="90"):
     ss, ff = reports["ss"], reports["ff"]
 
     # Both reports must come from the same layout
@@ -160,17 +160,23 @@ def write_table(reports, run, commit):
         if ss[key] != ff[key]:
             raise ReportError("%s differs between ss and ff" % key)
 
+    if grade == "100":
+        title = "Spadebill-SPEC skew schedule, 100 MHz grade"
+        level, section, suffix = "spadebill_100", "100 MHz speed grade, Skew schedule of the grade", "-100"
+    else:
+        title = "Spadebill-SPEC skew schedule"
+        level, section, suffix = "spadebill", "Clock tree and skew schedule", ""
     lines = [
-        "=============================",
-        "Spadebill-SPEC skew schedule",
-        "=============================",
+        "=" * (len(title) + 1),
+        title,
+        "=" * (len(title) + 1),
         "",
-        "This is the clk_core skew schedule of ``spadebill`` as built in run %s, at commit %s. "
-        "Each group's planned offset, and the reason for it, is given in the specification (Clock tree and "
-        "skew schedule). The realized offsets are read from the skew schedule report of the final layout at ss "
-        "and at ff (``make skew-report``), and this file is generated from that report by "
-        "scripts/skew_schedule_table.py (``make skew-schedule RUN=%s COMMIT=%s``), so edit the generator "
-        "or the schedule rather than this file." % (run, commit, run, commit),
+        "This is the clk_core skew schedule of ``%s`` as built in run %s, at commit %s. "
+        "Each group's planned offset, and the reason for it, is given in the specification (%s). "
+        "The realized offsets are read from the skew schedule report of the final layout at ss "
+        "and at ff (``make skew-report%s``), and this file is generated from that report by "
+        "scripts/skew_schedule_table.py (``make skew-schedule%s RUN=%s COMMIT=%s``), so edit the generator "
+        "or the schedule rather than this file." % (level, run, commit, section, suffix, suffix, run, commit),
         "",
         "Offsets are in ns from the mean clk_core arrival of the flip-flops outside the groups, which was "
         "%.3f ns at ss and %.3f ns at ff. An arrival is taken midway between the early and late arrival at "
@@ -253,6 +259,7 @@ def main():
     parser.add_argument("--run", required=True, help="run that built the layout")
     parser.add_argument("--commit", required=True, help="commit of the layout")
     parser.add_argument("--output", required=True, help="table to write")
+    parser.add_argument("--grade", default="90", choices=("90", "100"), help="speed grade of the layout")
     arguments = parser.parse_args()
 
     for name in ("run", "commit"):
@@ -269,7 +276,7 @@ def main():
             reports[corner] = parse_report(path, corner)
             print("skew_schedule_table: %d groups, verdict %s" % (len(reports[corner]["groups"]),
                                                                   reports[corner]["result"]))
-        text = write_table(reports, arguments.run, arguments.commit)
+        text = write_table(reports, arguments.run, arguments.commit, arguments.grade)
     except ReportError as error:
         print("skew_schedule_table: ERROR %s" % error, file=sys.stderr)
         return 2

@@ -129,6 +129,66 @@ proc hang {iterm candidates observed target behind} {
         $distance [observed_arrival $observed] $target]
 }
 
+# Balance each large gated branch against the rest of clk_core
+# In the 100 MHz grade the tree below the centre buffer is built without a
+# look at the data paths and comes out about 0.4 ns later than the dump gate's
+# branch beside it, which then pulls the skew of the unscheduled registers to
+# the limit. Buffers in front of the gate delay the branch as a whole, the
+# last one sized to the gap. CTS_BALANCE_GATES turns this on.
+if {[info exists ::env(CTS_BALANCE_GATES)] && $::env(CTS_BALANCE_GATES)} {
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm GCLK]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set branch {}
+        foreach net [tree_nets [$output getNet]] {
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {__s?df} [[[$iterm getInst] getMaster] getName]]} {
+                    lappend branch [get_pins [[$iterm getInst] getName]/CLK]
+                }
+            }
+        }
+        if {[llength $branch] <= 64} {
+            continue
+        }
+        set gate_name [$inst getName]
+        lassign [location [$inst findITerm CLK]] gate_x gate_y
+        set target [mean_arrival clk_core]
+        set count 0
+        set last ""
+        while {[observed_arrival $branch] < $target - 0.1 && $count < 8} {
+            set last [insert_buffer -load_pins [get_pins $gate_name/CLK] -buffer_cell sky130_fd_sc_hd__buf_4 \
+                -location [list [expr {double($gate_x) / $::dbu}] [expr {double($gate_y) / $::dbu + 5 * ($count + 1)}]] \
+                -buffer_name clock_gate_delay -net_name clock_gate_delay]
+            estimate_parasitics -placement
+            set target [mean_arrival clk_core]
+            incr count
+        }
+        if {$count > 0} {
+            set choice ""
+            foreach cell {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8} {
+                replace_cell [get_full_name $last] $cell
+                estimate_parasitics -placement
+                set gap [expr {abs([observed_arrival $branch] - [mean_arrival clk_core])}]
+                if {$choice eq "" || $gap < [lindex $choice 1]} {
+                    set choice [list $cell $gap]
+                }
+            }
+            replace_cell [get_full_name $last] [lindex $choice 0]
+            estimate_parasitics -placement
+        }
+        foreach buffer [$block getInsts] {
+            if {[string match clock_gate_delay* [$buffer getName]]} {
+                set_dont_touch [$buffer getName]
+                [driver_output $buffer] setSigType CLOCK
+            }
+        }
+        puts [format "post_cts: %s branch of %d registers at %.3f ns after %d buffers, clk_core %.3f ns" \
+            $gate_name [llength $branch] [observed_arrival $branch] $count [mean_arrival clk_core]]
+    }
+}
+
 # Read the macro clock pins and their nets from before the tree
 set ::hang_jobs {}
 set stream [open [file join $::env(OBJECTS_DIR) macro_clock_pins.txt]]
