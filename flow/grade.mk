@@ -6,7 +6,7 @@ CLASSES_STAGE ?= place
 CLASSES_DEF_place = $(LAYOUT_RESULTS)/3_place.def
 CLASSES_PARASITICS_place = placement
 CLASSES_DEF_final = $(ROUTE_RESULTS)/6_final.def
-CLASSES_PARASITICS_final = spef $(abspath $(BUILD))/signoff/parasitics/ss_100C_1v60.spef
+CLASSES_PARASITICS_final = spef $(abspath $(FIGURES_SPEF_DIR))/ss_100C_1v60.spef
 CLASSES_DIR = $(abspath $(BUILD))/classes
 CLASSES_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
     $(foreach macro,$(SRAM_MACROS),$(abspath $(VIEWS_DIR))/$(macro)_ss_100C_1v60.lib)
@@ -36,9 +36,14 @@ path-classes-case:
 	@echo "path-classes-case: PASS, a class that matches nothing was refused"
 
 # Run a target in the 100 MHz grade
-.PHONY: synth-100 place-100 path-classes-100 bench-100
-synth-100 place-100 path-classes-100 bench-100:
+.PHONY: synth-100 place-100 path-classes-100 bench-100 timing-figures-100
+synth-100 place-100 path-classes-100 bench-100 timing-figures-100:
 	$(MAKE) GRADE=100 $(patsubst %-100,%,$@)
+
+# Parasitics that the grade's sign-off extracted, for the timing figures
+ifeq ($(GRADE),100)
+FIGURES_SPEF_DIR = build/signoff/$(TOP)_100/parasitics
+endif
 
 # Final layout of the grade
 GRADE_FINAL_RESULTS = $(ROUTE_RESULTS)
