@@ -29,3 +29,6 @@ signoff_06,2026-12-23,138338e,6 final after metal-only ECO (sign-off),0.888,0.00
 release_1.2,2026-12-23,b7c85a9,6 final after metal-only ECO (release sign-off),0.888,0.000,0.076,0,0,479100,49.82,clean clone; SIGNOFF PASS under --release; layout identical to signoff_06; hand-off views built at the release commit and read back
 g100_trial_01,2026-12-23,01fd6b9,3_5 detailed placement (100 MHz grade at 10 ns),0.230,0.000,0.016,0,,456918.2,49.39,first placement at 10 ns; no spares; pins from the pin placer (56 moved from release 1.2); worst class the PFB multipliers
 g100_trial_01r,2026-12-23,01fd6b9,6 final (100 MHz grade trial route),0.309,0.000,0.079,0,0,475544.8,49.75,flow report figures; skew report FAIL at ss (insertion 3.694 ns; skew 1.149 ns); tree built with the data paths
+g100_route_02,2026-12-23,d522beb,6 final (100 MHz grade; spares; tree without data paths; pins from the pin placer),0.774,0.000,0.069,0,0,,,flow report figures; skew report FAIL (AO0r, loop_even, loop_odd at ss; AE1r at ff); insertion 3.390 ns; skew 0.550 ns
+g100_place_03,2026-12-23,3ce0e5a,3_5 detailed placement (100 MHz grade; release 1.2 pins; 390 spares),0.210,0.000,0.013,0,,460908.3,49.46,every path class positive (worst PFB multipliers +0.433 ns); pin comparison PASS
+g100_route_03,2026-12-23,9aeb2b8,6 final (100 MHz grade; dump branch balanced),0.724,0.000,0.072,0,0,496357.3,50.16,flow report figures; skew report PASS at ss and ff (insertion 3.476 ns; skew 0.264 ns; hold buffers 0.19%)
