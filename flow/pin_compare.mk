@@ -5,7 +5,7 @@ PIN_COMPARE_DEF ?= $(LAYOUT_RESULTS)/3_place.def
 PIN_COMPARE_WORK = $(abspath $(or $(BUILD),build))/pin_compare
 PIN_COMPARE = python3 scripts/pin_compare.py --table $(PIN_TABLE)
 
-.PHONY: pin-table pin-compare pin-compare-case
+.PHONY: pin-table pin-compare pin-compare-case pin-compare-lef pin-compare-lef-case
 
 # Write the table again from release 1.2's final DEF, which must have the
 # release's sum
@@ -26,3 +26,18 @@ pin-compare:
 pin-compare-case:
 	@rm -rf $(PIN_COMPARE_WORK)/case && mkdir -p $(PIN_COMPARE_WORK)/case
 	python3 tests/cases/pin_moved.py --def $(PIN_COMPARE_DEF) --table $(PIN_TABLE) --work $(PIN_COMPARE_WORK)/case
+
+# Compare the pins and size of the hand-off abstract with the table
+PIN_COMPARE_LEF ?= $(HANDOFF_DIR)/$(TOP).lef
+PIN_COMPARE_TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+
+pin-compare-lef:
+	$(PIN_COMPARE) --lef $(PIN_COMPARE_LEF)
+
+# Move a pin's rectangle and a supply strap by a track, remove the pin, cut the
+# abstract short, garble it, drop its macro or its pins and name no file: each
+# must fail, the abstract as given must pass
+pin-compare-lef-case:
+	@rm -rf $(PIN_COMPARE_WORK)/lef_case && mkdir -p $(PIN_COMPARE_WORK)/lef_case
+	python3 tests/cases/pin_moved_lef.py --lef $(PIN_COMPARE_LEF) --table $(PIN_TABLE) \
+	    --tech-lef $(PIN_COMPARE_TECH_LEF) --work $(PIN_COMPARE_WORK)/lef_case

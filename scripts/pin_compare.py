@@ -6,11 +6,13 @@ import os
 import re
 import sys
 from collections import Counter
+from fractions import Fraction
 
-# Read the DEF with the table writer's parser, leaving no bytecode in the checkout
+# Read the DEF with the table writer's parser and the LEF with the abstract reader, leaving no bytecode
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from pin_table import COLUMNS, ORIENTATIONS, STATUSES, DefError, read_def  # noqa: E402
+from lef_abstract import LefError, read_lef  # noqa: E402
 
 
 class TableError(Exception):
@@ -212,11 +214,196 @@ def compare(table, layout):
     return differences, len(common)
 
 
+# Comparison with a LEF abstract, in um at the LEF's precision
+
+SUPPLY_USES = {"POWER", "GROUND"}
+
+# Corner (x, y) of a shape turned by a DEF orientation, as the database turns it
+TURNS = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x),
+         "E": lambda x, y: (y, -x), "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y),
+         "FW": lambda x, y: (-y, -x), "FE": lambda x, y: (y, x)}
+
+
+class Grid:
+    def __init__(self, table_units, lef_units):
+        self.table_units = table_units
+        self.lef_units = lef_units
+        self.digits = next(digits for digits in range(12) if 10 ** digits % lef_units == 0)
+        self.rounded = 0
+
+    def from_table(self, value):
+        exact = Fraction(value, self.table_units)
+        on_grid = Fraction(round(exact * self.lef_units), self.lef_units)
+        self.rounded += on_grid != exact
+        return on_grid
+
+    def text(self, value):
+        return f"{float(value):.{self.digits}f}"
+
+    def point(self, x, y):
+        return f"({self.text(x)}, {self.text(y)})"
+
+    def rectangle(self, shape):
+        layer, x1, y1, x2, y2 = shape
+        return f"{layer} {self.point(x1, y1)}-{self.point(x2, y2)}"
+
+
+def table_rectangles(port, grid):
+    if port["placement"] is None:
+        return None
+    x, y, orientation = port["placement"][:3]
+    rectangles = []
+    for layer, x1, y1, x2, y2 in port["shapes"]:
+        corners = [TURNS[orientation](corner_x, corner_y) for corner_x, corner_y in ((x1, y1), (x2, y2))]
+        xs = [grid.from_table(x + corner[0]) for corner in corners]
+        ys = [grid.from_table(y + corner[1]) for corner in corners]
+        rectangles.append((layer, min(xs), min(ys), max(xs), max(ys)))
+    return rectangles
+
+
+def lef_rectangles(port, origin):
+    return [(layer, x1 + origin[0], y1 + origin[1], x2 + origin[0], y2 + origin[1])
+            for layer, x1, y1, x2, y2 in port]
+
+
+def compare_kind(name, expected, pin, differences):
+    for field in ("direction", "use"):
+        if expected[field] != "-" and expected[field] != pin[field]:
+            differences.append(f"other {field}: {name} {expected[field]} in the table, "
+                               f"{pin[field] or 'none'} in the LEF")
+
+
+def compare_rectangles(label, table_side, lef_side, grid, differences):
+    if Counter(table_side) == Counter(lef_side):
+        return
+    table_layers = " ".join(sorted({shape[0] for shape in table_side})) or "none"
+    lef_layers = " ".join(sorted({shape[0] for shape in lef_side})) or "none"
+    if Counter(shape[0] for shape in table_side) != Counter(shape[0] for shape in lef_side):
+        differences.append(f"other layer: {label} on {table_layers} in the table, on {lef_layers} in the LEF")
+        return
+    only_table = sorted((Counter(table_side) - Counter(lef_side)).elements())
+    only_lef = sorted((Counter(lef_side) - Counter(table_side)).elements())
+
+    # One rectangle of the same size elsewhere on its layer
+    if len(only_table) == 1 and len(only_lef) == 1:
+        before, after = only_table[0], only_lef[0]
+        if (before[3] - before[1], before[4] - before[2]) == (after[3] - after[1], after[4] - after[2]):
+            differences.append(f"moved: {label}, its {before[0]} rectangle from {grid.point(before[1], before[2])} "
+                               f"to {grid.point(after[1], after[2])} um, by "
+                               f"{grid.point(after[1] - before[1], after[2] - before[2])}")
+            return
+    shown = 4
+    table_text = "; ".join(grid.rectangle(shape) for shape in only_table[:shown])
+    lef_text = "; ".join(grid.rectangle(shape) for shape in only_lef[:shown])
+    if len(only_table) > shown:
+        table_text += f" and {len(only_table) - shown} more"
+    if len(only_lef) > shown:
+        lef_text += f" and {len(only_lef) - shown} more"
+    differences.append(f"other shape: {label} {table_text or 'none'} in the table, {lef_text or 'none'} "
+                       "in the LEF, in um")
+
+
+def compare_signal_pin(name, expected, pin, macro, grid, differences):
+    compare_kind(name, expected, pin, differences)
+    if len(expected["ports"]) != len(pin["ports"]):
+        differences.append(f"other ports: {name} has {len(expected['ports'])} in the table, "
+                           f"{len(pin['ports'])} in the LEF")
+        return
+    for number, (table_port, lef_port) in enumerate(zip(expected["ports"], pin["ports"]), 1):
+        label = name if len(expected["ports"]) == 1 else f"{name} port {number}"
+        table_side = table_rectangles(table_port, grid)
+        if table_side is None:
+            differences.append(f"unplaced: {label} has no position in the table to compare the LEF's with")
+            continue
+        compare_rectangles(label, table_side, lef_rectangles(lef_port, macro["origin"]), grid, differences)
+
+
+def compare_supply_pin(name, expected, pin, macro, grid, differences, notes):
+    compare_kind(name, expected, pin, differences)
+    table_side = []
+    for port in expected["ports"]:
+        table_side += table_rectangles(port, grid) or []
+    lef_side = [shape for port in pin["ports"] for shape in lef_rectangles(port, macro["origin"])]
+    table_layers = sorted({shape[0] for port in expected["ports"] for shape in port["shapes"]})
+    lef_layers = sorted({shape[0] for shape in lef_side})
+    if table_layers != lef_layers:
+        differences.append(f"other layer: {name} on {' '.join(table_layers) or 'none'} in the table, "
+                           f"on {' '.join(lef_layers) or 'none'} in the LEF")
+        return False
+
+    # Describe the straps, and compare them in full where they stand one for one with the table's shapes
+    xs = sorted({value for shape in lef_side for value in (shape[1], shape[3])})
+    heights = sorted({shape[4] - shape[2] for shape in lef_side})
+    notes.append(f"{name}: {len(lef_side)} straps on {' '.join(lef_layers)} in {len(pin['ports'])} PORT, "
+                 f"x from {grid.text(xs[0])} to {grid.text(xs[-1])} um, "
+                 f"{' or '.join(grid.text(height) for height in heights)} um high")
+    if len(table_side) == len(lef_side) and len(expected["ports"]) == len(pin["ports"]):
+        notes.append(f"{name}: one strap for each of the table's {len(table_side)} shapes, compared in full")
+        compare_rectangles(name, table_side, lef_side, grid, differences)
+        return True
+    notes.append(f"{name}: {len(lef_side)} straps in {len(pin['ports'])} PORT against {len(table_side)} "
+                 f"shapes in {len(expected['ports'])} in the table, compared by name, layer, "
+                 "direction and use only")
+    return False
+
+
+def compare_lef(table, macro):
+    differences = []
+    notes = []
+    units = table["units"]
+    grid = Grid(units, macro["units"])
+    if macro["name"] != table["design"]:
+        differences.append(f"other design: {table['design']} in the table, MACRO {macro['name']} in the LEF")
+
+    # The macro spans (0, 0) to its size once its ORIGIN is added
+    xs = sorted({x for x, _ in table["die"]})
+    ys = sorted({y for _, y in table["die"]})
+    table_die = " ".join(grid.point(grid.from_table(x), grid.from_table(y)) for x, y in table["die"])
+    if len(table["die"]) not in (2, 4) or len(xs) != 2 or len(ys) != 2:
+        differences.append(f"other die area: {table_die} um in the table is no rectangle, the LEF has "
+                           f"SIZE {grid.text(macro['size'][0])} BY {grid.text(macro['size'][1])}")
+    else:
+        corners = [grid.from_table(value) for value in (xs[0], ys[0], xs[1], ys[1])]
+        if corners != [0, 0, macro["size"][0], macro["size"][1]]:
+            differences.append(f"other die area: {grid.point(corners[0], corners[1])} to "
+                               f"{grid.point(corners[2], corners[3])} um in the table, (0, 0) to SIZE "
+                               f"{grid.text(macro['size'][0])} BY {grid.text(macro['size'][1])} in the LEF")
+
+    found = {pin["name"]: pin for pin in macro["pins"]}
+    for name, expected in table["pins"].items():
+        if name not in found:
+            first = expected["ports"][0]
+            differences.append(f"missing: {name}, in the table at {position(first['placement'], units)} um "
+                               f"on {layers_of(first)}")
+    for name, pin in found.items():
+        if name not in table["pins"]:
+            layers = " ".join(sorted({shape[0] for port in pin["ports"] for shape in port})) or "no layer"
+            differences.append(f"extra: {name}, USE {pin['use'] or 'none'} in the LEF on {layers}")
+
+    summary = {"signal": 0, "rectangles": 0, "supply": [], "in_full": []}
+    for name in [name for name in table["pins"] if name in found]:
+        expected = table["pins"][name]
+        if expected["use"] in SUPPLY_USES:
+            summary["supply"].append(name)
+            if compare_supply_pin(name, expected, found[name], macro, grid, differences, notes):
+                summary["in_full"].append(name)
+        else:
+            summary["signal"] += 1
+            summary["rectangles"] += sum(len(port) for port in found[name]["ports"])
+            compare_signal_pin(name, expected, found[name], macro, grid, differences)
+    return differences, notes, summary, grid
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Compare the pins and die area of a DEF with a pin table")
-    parser.add_argument("--def", dest="def_path", required=True)
+    parser = argparse.ArgumentParser(description="Compare the pins and die area of a DEF, or the pins and size "
+                                                 "of a LEF abstract, with a pin table")
+    layout_file = parser.add_mutually_exclusive_group(required=True)
+    layout_file.add_argument("--def", dest="def_path")
+    layout_file.add_argument("--lef", dest="lef_path")
     parser.add_argument("--table", required=True)
     args = parser.parse_args()
+    if args.lef_path:
+        return main_lef(args)
 
     # Read both sides, and fail on anything that does not read
     try:
@@ -243,6 +430,48 @@ def main():
         return 1
     log(f"PASS, {compared} pins compared ({shapes} shapes), the die area and every position, layer, shape "
         "and orientation equal to the table")
+    return 0
+
+
+def main_lef(args):
+    # Read both sides, and fail on anything that does not read
+    try:
+        log(f"reading table {args.table}")
+        table = read_table(args.table)
+        shapes = sum(len(port["shapes"]) for pin in table["pins"].values() for port in pin["ports"])
+        log(f"table: {len(table['pins'])} pins, {shapes} shapes, {table['design']} at {table['units']} per um")
+        log(f"reading LEF {args.lef_path}")
+        macro = read_lef(args.lef_path, say=log)
+    except (TableError, LefError) as error:
+        log(f"FAIL, the comparison could not run: {error}")
+        return 2
+    except Exception as error:
+        log(f"FAIL, the comparison stopped: {type(error).__name__}: {error}")
+        return 2
+
+    grid_step = 1 / macro["units"]
+    log(f"comparing {len(macro['pins'])} pins and SIZE {float(macro['size'][0])} BY {float(macro['size'][1])} "
+        f"of MACRO {macro['name']} with {len(table['pins'])} pins and the die area of the table, "
+        f"in um on the LEF's grid of {grid_step:g} um")
+    differences, notes, summary, grid = compare_lef(table, macro)
+    compared = summary["signal"] + len(summary["supply"])
+    for note in notes:
+        log(note)
+    if grid.rounded:
+        log(f"{grid.rounded} table coordinates are finer than the LEF's grid and were rounded to it")
+    for difference in differences:
+        log(difference)
+    if differences:
+        log(f"FAIL, {len(differences)} difference{'s' if len(differences) != 1 else ''} "
+            f"({compared} pins in both)")
+        return 1
+    by_name = [name for name in summary["supply"] if name not in summary["in_full"]]
+    supply_text = (f"supply pins {' '.join(summary['in_full'])} in full" if summary["in_full"] else "")
+    if by_name:
+        supply_text += f"{', ' if supply_text else ''}supply pins {' '.join(by_name)} by name, layer, direction and use"
+    log(f"PASS, {compared} pins compared ({summary['signal']} signal pins with {summary['rectangles']} rectangles, "
+        f"{supply_text or 'no supply pins'}), the macro size and every layer, rectangle, direction and use "
+        "equal to the table")
     return 0
 
 
