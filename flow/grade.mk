@@ -46,7 +46,7 @@ FIGURES_SPEF_DIR = build/signoff/$(TOP)_100/parasitics
 endif
 
 # Final layout of the grade
-GRADE_FINAL_RESULTS = $(ROUTE_RESULTS)
+GRADE_FINAL_RESULTS = $(FINAL_RESULTS)
 GRADE_CHAINS = $(LAYOUT_RESULTS)/scan_chains.txt
 GRADE_SPARES = $(LAYOUT_RESULTS)/spare_cells.tsv
 
@@ -68,10 +68,14 @@ signoff-grade:
 	SIMULATOR="$(SIMULATOR)" WORK=$(BUILD)/xprop/final scripts/reset_xprop_sim.sh netlist $(GRADE_FINAL_RESULTS)/6_final.v
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
-# Hand-off views of the grade and their read-back
+# Hand-off views of the grade, their read-back, and the abstract's pins and
+# outline against release 1.2's
 .PHONY: handoff-100 handoff-check-100 handoff-check-case-100
-handoff-100 handoff-check-100 handoff-check-case-100:
+handoff-100 handoff-check-case-100:
 	$(MAKE) GRADE=100 $(patsubst %-100,%,$@)
+
+handoff-check-100:
+	$(MAKE) GRADE=100 handoff-check pin-compare-lef pin-compare-lef-case
 
 # Skew schedule table of the grade, from the skew report of its final layout
 .PHONY: skew-report-100 skew-schedule-100
