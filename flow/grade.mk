@@ -5,7 +5,7 @@
 CLASSES_STAGE ?= place
 CLASSES_DEF_place = $(LAYOUT_RESULTS)/3_place.def
 CLASSES_PARASITICS_place = placement
-CLASSES_DEF_final = $(ROUTE_RESULTS)/6_final.def
+CLASSES_DEF_final = $(FINAL_RESULTS)/6_final.def
 CLASSES_PARASITICS_final = spef $(abspath $(FIGURES_SPEF_DIR))/ss_100C_1v60.spef
 CLASSES_DIR = $(abspath $(BUILD))/classes
 CLASSES_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
@@ -47,6 +47,44 @@ endif
 
 # Final layout of the grade
 GRADE_FINAL_RESULTS = $(FINAL_RESULTS)
+
+# Crossing hold ECO on the routed layout
+# Delay cells go in front of the data pins in the change list, only the new
+# cells are placed, and only the nets whose pins changed are routed again. The
+# result is the variant "hold" of the route folder, and the grade's final
+# layout.
+HOLD_RESULTS = $(ROUTE_WORK)/results/sky130hd/spadebill/hold
+HOLD_REPORTS = $(ROUTE_WORK)/reports/sky130hd/spadebill/hold
+HOLD_WORK = $(abspath $(or $(BUILD),build))/hold_eco
+HOLD_CHANGES = flow/grade_eco/crossing_hold.tsv
+
+$(HOLD_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/6_final.odb flow/grade_eco/hold_eco.tcl $(HOLD_CHANGES) \
+    $(ROUTE_HOOKS)/pre_global_route.tcl
+	@mkdir -p $(HOLD_RESULTS) $(HOLD_REPORTS) $(HOLD_WORK)
+	@rm -f $@
+	@echo "hold-eco: $(HOLD_CHANGES) on the routed grade, log in $(HOLD_WORK)/hold_eco.log"
+	@HOLD_ECO_THREADS=$(THREADS) HOLD_ECO_START_DB=$(ROUTE_RESULTS)/6_final.odb HOLD_ECO_CHANGES=$(abspath $(HOLD_CHANGES)) \
+	    HOLD_ECO_OUT_DIR=$(HOLD_REPORTS) HOLD_ECO_OUT_DB=$@ HOLD_ECO_LIBS="$(SKEW_LIBS_ss)" HOLD_ECO_FAST_LIBS="$(SKEW_LIBS_ff)" \
+	    HOLD_ECO_SDC=$(ROUTE_RESULTS)/6_final.sdc HOLD_ECO_FILL_CELLS="$(foreach size,1 2 4 8,sky130_fd_sc_hd__fill_$(size))" \
+	    ROUTE_HOOKS=$(ROUTE_HOOKS) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/grade_eco/hold_eco.tcl > $(HOLD_WORK)/hold_eco.log 2>&1 \
+	    || { tail -40 $(HOLD_WORK)/hold_eco.log; exit 1; }
+	@grep '^hold_eco:' $(HOLD_WORK)/hold_eco.log | grep -v 'hold_eco: reroute'
+	cp $(ROUTE_RESULTS)/6_final.sdc $(HOLD_RESULTS)/5_route.sdc
+
+$(HOLD_RESULTS)/6_final.odb: $(HOLD_RESULTS)/5_route.odb $(ROUTE_HOOKS)/post_final_report.tcl
+	$(call route_step,hold_final,FLOW_VARIANT=hold do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	@cat $(HOLD_REPORTS)/6_final_summary.rpt
+
+$(HOLD_RESULTS)/6_final.gds: $(HOLD_RESULTS)/6_final.odb $(ROUTE_LAYER_MAP)
+	$(call route_step,hold_gds,FLOW_VARIANT=hold do-gds)
+	@grep -E 'ERROR|All LEF cells|No orphan' $(ROUTE_WORK)/hold_gds.log
+
+.PHONY: hold-eco hold-skew-report
+hold-eco: $(HOLD_RESULTS)/6_final.gds
+
+hold-skew-report: $(HOLD_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory skew-report SKEW_DEF=$(HOLD_RESULTS)/6_final.def SKEW_OUT=$(HOLD_REPORTS)/skew_6_final
 GRADE_CHAINS = $(LAYOUT_RESULTS)/scan_chains.txt
 GRADE_SPARES = $(LAYOUT_RESULTS)/spare_cells.tsv
 
@@ -61,6 +99,8 @@ signoff-grade:
 	$(MAKE) views check-views synth
 	$(MAKE) place-checks check-floorplan pin-compare path-classes
 	$(MAKE) gds skew-report
+	$(MAKE) hold-eco hold-skew-report
+	$(MAKE) pin-compare PIN_COMPARE_DEF=$(GRADE_FINAL_RESULTS)/6_final.def
 	$(MAKE) scan-check scan-check-case SCAN_CHECK_NETLIST=$(GRADE_FINAL_RESULTS)/6_final.v \
 	    SCAN_CHECK_SPARES=$(GRADE_SPARES) SCAN_CHECK_CHAINS=$(GRADE_CHAINS) \
 	    SCAN_CHECK_EXCEPTIONS=flow/scan_exceptions_100.tsv
@@ -84,6 +124,6 @@ skew-report-100:
 
 skew-schedule-100:
 	@[ -n "$(RUN)" ] && [ -n "$(COMMIT)" ] || { echo "skew-schedule-100: give RUN=name and COMMIT=hash"; exit 1; }
-	scripts/skew_schedule_table.py --grade 100 --ss build/grade_100/route/reports/sky130hd/spadebill/base/skew_6_final_ss.rpt \
-	    --ff build/grade_100/route/reports/sky130hd/spadebill/base/skew_6_final_ff.rpt \
+	scripts/skew_schedule_table.py --grade 100 --ss build/grade_100/route/reports/sky130hd/spadebill/hold/skew_6_final_ss.rpt \
+	    --ff build/grade_100/route/reports/sky130hd/spadebill/hold/skew_6_final_ff.rpt \
 	    --run $(RUN) --commit $(COMMIT) --output doc/skew_schedule_100.rst
