@@ -127,3 +127,10 @@ skew-schedule-100:
 	scripts/skew_schedule_table.py --grade 100 --ss build/grade_100/route/reports/sky130hd/spadebill/hold/skew_6_final_ss.rpt \
 	    --ff build/grade_100/route/reports/sky130hd/spadebill/hold/skew_6_final_ff.rpt \
 	    --run $(RUN) --commit $(COMMIT) --output doc/skew_schedule_100.rst
+
+# Draw the grade's final layout
+.PHONY: hold-picture
+hold-picture: $(HOLD_RESULTS)/6_final.odb
+	LAYOUT_LEFS="$(ROUTE_DEF_LEFS)" LAYOUT_DEF=$(HOLD_RESULTS)/6_final.def \
+	    LAYOUT_IMAGE=$(HOLD_WORK)/route.png QT_QPA_PLATFORM=offscreen \
+	    $(ROUTE_VIEWER) -exit -no_init -no_splash -threads $(THREADS) flow/picture.tcl > $(HOLD_WORK)/picture.log 2>&1

@@ -32,3 +32,4 @@ g100_trial_01r,2026-12-23,01fd6b9,6 final (100 MHz grade trial route),0.309,0.00
 g100_route_02,2026-12-23,d522beb,6 final (100 MHz grade; spares; tree without data paths; pins from the pin placer),0.774,0.000,0.069,0,0,,,flow report figures; skew report FAIL (AO0r, loop_even, loop_odd at ss; AE1r at ff); insertion 3.390 ns; skew 0.550 ns
 g100_place_03,2026-12-23,3ce0e5a,3_5 detailed placement (100 MHz grade; release 1.2 pins; 390 spares),0.210,0.000,0.013,0,,460908.3,49.46,every path class positive (worst PFB multipliers +0.433 ns); pin comparison PASS
 g100_route_03,2026-12-23,9aeb2b8,6 final (100 MHz grade; dump branch balanced),0.724,0.000,0.072,0,0,496357.3,50.16,flow report figures; skew report PASS at ss and ff (insertion 3.476 ns; skew 0.264 ns; hold buffers 0.19%)
+g100_hold_eco_04,2026-12-23,6cce56d,6 final after crossing hold ECO (100 MHz grade),0.724,0.000,0.072,0,0,496383.6,50.16,three delay cells before clk_core to clk_cfg toggle captures; their hold at ff +0.32 to +0.35 ns; no other cell moved; skew report PASS
