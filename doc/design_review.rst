@@ -122,17 +122,17 @@ Each finding below is a fault found in the plan before design work, with a faili
      - At a clk_core period of 10.0 ns every path of the 90 MHz layout loses 1.111 ns of slack. Release 1.2's worst path, the fft16 twiddle multiplier at +0.888 ns in runs signoff_03 and signoff_06, falls to about -0.22 ns, and F2's din0 loop, at +0.123 ns in run route_05, to about -0.99 ns. The accumulate loop and the delay-line loops cannot be retimed.
      - serious
      - Each loop's budget is derived at 10 ns (specification, Timing budget at 10 ns), and synthesis and placement target 10 ns. The grade's skew schedule starts with every offset at zero. A write port that still misses takes a later port-0 clock, derived from its path at 10 ns and stated with its hold cost at ff (specification, Skew schedule of the grade). An RTL stage is added only where the grade's placed timing shows a path that the flow cannot close, in the grade's own sources.
-     - the grade's placed and routed timing by path class at ss, and its skew report at ss and ff (``make GRADE=100 skew-report``); the result is pending those runs of the grade
+     - the grade's placed and routed timing by path class at ss (``make GRADE=100 path-classes``), and its skew report at ss and ff (``make skew-report-100``). After placement every class was positive at 10 ns, the worst the PFB multipliers at +0.433 ns (run g100_place_03), so no RTL change and no later port-0 clock was needed. The final layout met setup by +0.809 ns at ss and the skew report passed with every group at its plan of zero (run g100_signoff_01)
    * - G2
      - The worst clk_cfg to clk_core crossing of release 1.2 had +1.069 ns of setup at ss at one clk_core period (Spadebill-SPEC integration notes, Clocks), so about -0.04 ns at 10 ns, before the chip's alignment of the two clocks (plus and minus 0.17 ns) comes off the same slack. There is no synchronizer to fall back on.
      - serious
      - The crossings stay timed at one clk_core period and are closed at 10 ns by placement and sizing, with at least 0.17 ns of setup slack at ss and of hold slack at ff in each direction, so that the alignment window stays plus and minus 0.17 ns (specification, Crossings of the grade).
-     - crossing slack at ss and ff in the grade's timing figures (``make GRADE=100 timing-figures`` on the routed layout); the result is pending the grade's first routed run
+     - crossing slack at ss and ff in the grade's timing figures (``make timing-figures-100`` on the routed layout). The first routed layout left clk_cfg 0.164 ns of lag (hold at ff of a clk_core to clk_cfg toggle capture), and a scripted ECO put a delay cell in front of three such captures (run g100_hold_eco_04). The final layout leaves +0.809 ns of setup at ss and +0.198 and +0.283 ns of hold at ff, so clk_cfg may lag by 0.283 ns and lead by 0.198 ns (run g100_signoff_01)
    * - G3
      - The func, shift and flow constraints bounded the rd_fifo pointers, the frame-taken toggle and the reset pins with seven ``set_max_delay 11.111`` lines. Left at 11.111 ns in the grade, a Gray pointer's bits could land more than one 10 ns cycle apart and every check would still pass.
      - serious
      - Every bound is derived from the clk_core period in the constraints, and the grade's locked limits set the longest set_max_delay to 10.0 ns (``max_delay_ns = 10.0``).
-     - sign-off's sdc check of the grade (signoff/spadebill_100.toml)
+     - sign-off's sdc check of the grade (signoff/spadebill_100.toml), which passed its 25 items in run g100_signoff_01 and passes in the early sign-off of ``make ci-100``
    * - G4
      - The testbench fails the workload only below 90.0 MS/s, so at 10 ns a core that drops one sample in ten would still pass it.
      - serious

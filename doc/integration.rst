@@ -6,6 +6,113 @@ Spadebill-SPEC integration notes
 
 Unless a figure names another run, the figures here are of release 1.2 and come from run signoff_06, a rebuild from a clean checkout whose layout the release build (commit b7c85a9) repeated. Slacks by clock and interface were read on that layout with sign-off's extracted parasitics (``make timing-figures``). Figures of release 1.1 come from run signoff_04, and those of release 1.0 from run signoff_03.
 
+100 MHz grade
+=============
+
+``spadebill_100`` is the same core signed off at a clk_core period of 10.0 ns (100 MS/s), for a chip that pairs it with a 100 MS/s downconverter. It is a new implementation with new masks, built from the function of release 1.2 on the same die, with the same pins, macros and power grid, so that the chip's floorplan takes it unchanged. Its release is 2.0, and release 1.2 stays the release of the 90 MHz grade. Use one grade's views throughout a chip: the two layouts share no masks. The views come from ``make handoff-100`` into ``build/grade_100/handoff/``, under the same file names as the 90 MHz grade's.
+
+Unless stated otherwise, the figures in this section come from run g100_signoff_01, the sign-off of the grade's final layout (commit 6cce56d), with slack by clock, crossing and interface read on sign-off's parasitics (``make timing-figures-100``).
+
+What differs from the 90 MHz grade:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - 90 MHz grade (release 1.2)
+     - 100 MHz grade
+   * - ``clk_core`` and ``clk_cfg``
+     - 11.111 ns and 22.222 ns
+     - 10.0 ns and 20.0 ns, still divided by 2 and edge-aligned
+   * - clk_core insertion delay, latest register (mean) at ss
+     - 3.054 ns (2.963 ns)
+     - 3.476 ns (3.356 ns)
+   * - clk_core insertion delay at ff
+     - 1.170 ns (1.123 ns)
+     - 1.315 ns (1.258 ns)
+   * - Alignment of clk_cfg to clk_core at the pins
+     - within 0.17 ns either way
+     - clk_cfg up to 0.283 ns after or 0.198 ns before clk_core; keep it within 0.19 ns
+   * - ``rd_ready`` low time allowed a frame at the shortest integration of two spectra
+     - about 6 us (22.76 us less a 16.4 us frame)
+     - about 4.1 us (20.48 us less a 16.4 us frame)
+   * - Bin width, coarse channels, spectrum time
+     - 87.9 kHz, 5.625 MHz, 11.38 us
+     - 97.66 kHz, 6.25 MHz, 10.24 us
+   * - Workload power at tt, and IR drop per rail
+     - 157.5 mW, 7.39 mV (0.41%)
+     - 171.6 mW, 8.47 mV (0.47%)
+   * - Worst setup and hold of the block
+     - +0.888 ns (clk_core, ss), +0.076 ns (shift, ff)
+     - +0.809 ns (clk_cfg to clk_core, ss), +0.046 ns (shift, ff)
+   * - Scan chains
+     - 8 chains of 952 to 956 flip-flops
+     - 8 chains of 953 to 954 flip-flops, other cells in other places
+   * - Spare cells
+     - release 1.1's 390 cells in 30 clusters (Spadebill-SPEC spare cells)
+     - 390 cells in 30 clusters with the same template, placed for the grade's own logic; the list is ``spare_cells.tsv`` of the grade's placement results
+
+What stays: the die and core outline, every pin with its layer, shape and position, and so the abstract (``make handoff-check-100`` compares the grade's LEF with release 1.2's pin table: 188 pins, the supply straps and the macro size equal), the met5 supply straps and their 130 feed points a net, the port budgets in absolute nanoseconds, the modes, the reset pins and their order of release, the register map and the function, bit for bit. The same constraint files serve both grades: with ``CLK_CORE_PERIOD_NS`` set to 10.0 they give the grade's clocks, and every crossing and reset-pin bound becomes 10.0 ns. The self-contained constraints of the grade's hand-off carry these numbers.
+
+.. list-table:: Worst slack by clock, 100 MHz grade (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Setup at ss
+     - Hold at ss
+     - Setup at ff
+     - Hold at ff
+   * - func
+     - clk_core
+     - +0.809
+     - +0.324
+     - +3.976
+     - +0.065
+   * - func
+     - clk_cfg
+     - +2.596
+     - +0.475
+     - +3.997
+     - +0.111
+   * - func
+     - clk_rd
+     - +5.398
+     - +0.364
+     - +7.148
+     - +0.111
+   * - shift
+     - scan_clk
+     - +6.462
+     - +0.283
+     - +8.691
+     - +0.046
+
+clk_core's worst setup path runs from ``u_cfg_regs.scale[0]`` (clk_cfg) into the first delay line of the coarse FFT. The clk_core and clk_cfg crossings had these slacks:
+
+.. list-table:: clk_core and clk_cfg crossings, 100 MHz grade (ns)
+   :header-rows: 1
+
+   * - Direction
+     - Setup at ss
+     - Hold at ss
+     - Hold at ff
+   * - clk_cfg to clk_core
+     - +0.809
+     - +0.905
+     - +0.198
+   * - clk_core to clk_cfg
+     - +2.596
+     - +0.848
+     - +0.283
+
+clk_cfg arriving late at the pins comes off the setup of clk_cfg to clk_core and the hold of clk_core to clk_cfg, so it may lag by up to 0.283 ns. Arriving early comes off the hold of clk_cfg to clk_core and the setup of clk_core to clk_cfg, so it may lead by up to 0.198 ns. The hold slacks already include the constraints' hold uncertainty of 0.05 ns. Keep the rising edges of the two clocks within 0.19 ns of each other at the pins of every copy, at every corner. Three clk_core to clk_cfg paths took a delay cell each in a scripted ECO on the routed layout to keep this window (run g100_hold_eco_04).
+
+Port budgets of the grade, worst setup at ss and hold at ff: samples and strobe +3.409/+0.065, AXI in +4.115/+0.111, AXI out +7.360/+0.248, ``rd_ready`` +5.441/+0.189, readout out +6.114/+0.273 and ``scan_in`` +3.001/+0.107 ns in functional mode, and at least +24.119 ns of setup and +0.046 ns of hold in shift mode. The block's mean register arrival, to which the downconverter's tree should be balanced, is 3.359 ns after the clk_core pin at ss and 1.264 ns at ff.
+
+The grade's timing models agreed with flat timing in ``make handoff-check-100`` within 5 ps at every port of every model and within 0.5 ps at the reset pins (views of the final layout made before the release), against a tolerance of 20 ps. Its skew schedule is tabled in the Spadebill-SPEC skew schedule, 100 MHz grade: every group is planned at zero and lies within 0.15 ns of it at ss and ff.
+
 Release 1.2
 ===========
 

@@ -120,7 +120,7 @@ handoff-check-100:
 # Skew schedule table of the grade, from the skew report of its final layout
 .PHONY: skew-report-100 skew-schedule-100
 skew-report-100:
-	$(MAKE) GRADE=100 skew-report
+	$(MAKE) GRADE=100 hold-skew-report
 
 skew-schedule-100:
 	@[ -n "$(RUN)" ] && [ -n "$(COMMIT)" ] || { echo "skew-schedule-100: give RUN=name and COMMIT=hash"; exit 1; }

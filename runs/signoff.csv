@@ -41,3 +41,17 @@ spadebill-1.1,setup_slack_ns,0.888274
 spadebill-1.1,synth_cells,38356
 spadebill-1.1,timed_endpoints,32792
 spadebill-1.1,wire_length_um,2.19632e+06
+spadebill_100,bench_sustained_msps,100
+spadebill_100,cell_area_um2,496456
+spadebill_100,core_area_um2,5.06436e+06
+spadebill_100,die_area_um2,5.16276e+06
+spadebill_100,excepted_endpoints,156
+spadebill_100,exceptions,12
+spadebill_100,hold_slack_ns,0.045738
+spadebill_100,max_delays_ns,10
+spadebill_100,period_ns,10
+spadebill_100,power_mw,171.62
+spadebill_100,setup_slack_ns,0.808572
+spadebill_100,synth_cells,39538
+spadebill_100,timed_endpoints,32794
+spadebill_100,wire_length_um,2.25356e+06

@@ -1,10 +1,14 @@
 # Spadebill-SPEC
 
-Spadebill-SPEC is a Doppler-tracking zoom spectrometer core for a single-dish spectral-line back end, on the sky130 high-density cell library at 90 MHz. It takes one complex 8-bit sample per clock, splits the 90 MHz band into 1,024 bins of 87.9 kHz with a 16-branch polyphase filter bank and two pipeline FFTs, moves each bin by an offset and slope that advance every spectrum, and integrates the power in double-buffered SRAM banks. Finished integrations leave as 32-bit frames on a valid/ready stream, and the host programs the core over AXI4-Lite. The block `spadebill` is flat, with about 38,000 standard cells and eight SRAM macros.
+Spadebill-SPEC is a Doppler-tracking zoom spectrometer core for a single-dish spectral-line back end, on the sky130 high-density cell library at 90 MHz. It takes one complex 8-bit sample per clock, splits the 90 MHz band into 1,024 bins of 87.9 kHz with a 16-branch polyphase filter bank and two pipeline FFTs, moves each bin by an offset and slope that advance every spectrum, and integrates the power in double-buffered SRAM banks. Finished integrations leave as 32-bit frames on a valid/ready stream, and the host programs the core over AXI4-Lite. The block `spadebill` is flat, with about 38,000 standard cells and eight SRAM macros. It comes in two speed grades on the same die and pins: the 90 MHz grade (releases 1.0 to 1.2) and the 100 MHz grade `spadebill_100` (release 2.0), the same function signed off at a clk_core period of 10.0 ns for a 100 MS/s downconverter.
 
-<img src="doc/layout.png" alt="Routed layout of spadebill" width="480">
+<img src="doc/layout.png" alt="Routed layout of spadebill, 90 MHz grade" width="400"> <img src="doc/layout_100.png" alt="Routed layout of spadebill_100, 100 MHz grade" width="400">
 
-**Release 1.2 is commit b7c85a9.** It is release 1.1's routed layout with a metal-only ECO: the nine flip-flops that the lost-count fix added are now on the scan chains (finding D3 of the review table), through 15 spare cells of release 1.1. No cell was added, removed, moved or resized, and only mcon, met1 to met4 and their vias changed, which sign-off's frozen check and the project's mask comparison hold. Built from a clean clone of that commit with an empty `build/`, with releases 1.0 and 1.1 rebuilt first at their releases' MD5 sums, it gave SIGNOFF PASS under the release bars (`make signoff SIGNOFF_ARGS=--release`, 32 checks, nothing open), and its hand-off views, made at the same commit on that build, passed `make handoff-check` (run records "Sign-off run 06" and "Release 1.2" in [runs/](runs/)).
+The pictures show the 90 MHz grade (release 1.2, left) and the 100 MHz grade (right), with the spare clusters labelled; both are drawn from the final DEF by flow/picture.tcl (`make metal-picture`, `make hold-picture GRADE=100`).
+
+**The 100 MHz grade (`spadebill_100`) gives SIGNOFF PASS at 10.0 ns** in both modes at every corner (run g100_signoff_01, `make signoff-100`), with setup +0.809 ns and hold +0.046 ns. It is built by `make GRADE=100` in `build/grade_100`, from design_100.json and signoff/spadebill_100.toml, with the constraints of the 90 MHz grade at `CLK_CORE_PERIOD_NS=10.0`. Its pins, outline and abstract are release 1.2's. Its release is 2.0; the run records "100 MHz grade" in [runs/](runs/) give the trial, the passes and the ECO that led to it.
+
+**Release 1.2 is commit b7c85a9** (90 MHz grade). It is release 1.1's routed layout with a metal-only ECO: the nine flip-flops that the lost-count fix added are now on the scan chains (finding D3 of the review table), through 15 spare cells of release 1.1. No cell was added, removed, moved or resized, and only mcon, met1 to met4 and their vias changed, which sign-off's frozen check and the project's mask comparison hold. Built from a clean clone of that commit with an empty `build/`, with releases 1.0 and 1.1 rebuilt first at their releases' MD5 sums, it gave SIGNOFF PASS under the release bars (`make signoff SIGNOFF_ARGS=--release`, 32 checks, nothing open), and its hand-off views, made at the same commit on that build, passed `make handoff-check` (run records "Sign-off run 06" and "Release 1.2" in [runs/](runs/)).
 
 **Release 1.1 is commit a43adc4** (run record "Release 1.1"). It stays buildable and signable: `make signoff-1.1` rebuilds its layout and signs it off with `signoff/spadebill_1_1.toml`, which gave SIGNOFF PASS on the release-1.1 build (run signoff_05).
 
@@ -45,6 +49,40 @@ Every figure below is of release 1.2. It comes from run signoff_06, a rebuild of
 | Equivalence | proved | final netlist equal to release 1.1's final netlist with scan held off (sign-off equiv) and to the RTL (sign-off rtl) | signoff_06, 138338e | closed |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 32 checks, nothing open, layout identical to signoff_06; release 1.1's configuration on its own layout: SIGNOFF PASS, 31 checks (signoff_05) | release_1.2, b7c85a9 | closed |
 
+## Targets of the 100 MHz grade
+
+Every figure below is of the 100 MHz grade's final layout, from run g100_signoff_01 (layout of commit 6cce56d, signed off with `signoff run signoff/spadebill_100.toml --record`), its skew report (`make skew-report-100`) and its timing figures on sign-off's parasitics (`make timing-figures-100`). The 90 MHz grade's figure (release 1.2, table above) follows in brackets where the two differ.
+
+| Target (specification) | Limit | Measured | Run, commit | State |
+|---|---|---|---|---|
+| Setup, every clock, both modes, ss 1.60 V 100 C, at clk_core 10.0 ns | slack >= 0 | +0.809 ns worst (clk_cfg to clk_core, func, ss: `u_cfg_regs.scale[0]` to `u_fft16.u_delay1.words[0][0]`); clk_core +0.809, clk_cfg +2.596, clk_rd +5.398, scan_clk +6.462 at ss | g100_signoff_01, 6cce56d | closed |
+| Hold, every clock, both modes, ss and ff 1.95 V -40 C | slack >= 0 | +0.046 ns worst (scan_clk, shift, ff); func at ff: clk_core +0.065, clk_cfg +0.111, clk_rd +0.111 | g100_signoff_01, 6cce56d | closed |
+| Path classes after placement, before the tree | about -0.5 ns or better | every class positive, worst the PFB multipliers +0.433 ns (run g100_route_03 record) | g100_place_03, 3ce0e5a | closed |
+| Macro arcs at 1.25x typical (ss), 0.8x (ff) | exact | the same views as the 90 MHz grade (`make check-views`) | g100_signoff_01 build | closed |
+| Port budgets, func, in the same absolute ns | slack >= 0 | worst setup/hold at ss and ff: samples +3.409/+0.065, AXI in +4.115/+0.111, AXI out +7.360/+0.248, rd_ready +5.441/+0.189, readout out +6.114/+0.273, scan_in +3.001/+0.107 ns | g100_signoff_01, 6cce56d | closed |
+| Port budgets, shift: every port 10 ns on scan_clk | slack >= 0 | setup >= +24.119 ns, hold +0.046 ns | g100_signoff_01, 6cce56d | closed |
+| Port-register skew | 0.5 ns (clk_cfg 0.6, scan_clk 1.2) | clk_core 0.072, clk_cfg 0.039, clk_rd 0.008, scan_clk 0.095 ns, worst corner each | g100_signoff_01, 6cce56d | closed |
+| clk_cfg edge-aligned with clk_core at the pins (G2) | window of at least +/-0.17 ns | crossings: setup +0.809 (cfg to core) and +2.596 (core to cfg) at ss, hold +0.198 (cfg to core) and +0.283 (core to cfg) at ff, so clk_cfg may lag by 0.283 and lead by 0.198 ns (+/-0.17) | g100_signoff_01, 6cce56d | closed |
+| Crossing and reset-pin bounds (G3) | longest set_max_delay 10.0 ns | every set_max_delay is one clk_core period, 10.0 ns; sign-off's sdc check (25 items) passed | g100_signoff_01 | closed |
+| clk_core insertion delay | <= 3.5 ns | 3.476 ns at ss (3.054), 1.315 ns at ff (1.170); thin margin, listed | g100_signoff_01 skew report | closed |
+| Skew among unscheduled flip-flops | <= 0.6 ns | 0.264 ns at ss (0.167), 0.125 ns at ff (0.107) | g100_signoff_01 skew report | closed |
+| Scheduled offsets from plan, each corner | <= 0.15 ns | every group planned at zero, every member within 0.133 ns at ss and 0.136 ns at ff | g100_signoff_01 skew report | closed |
+| Hold buffers of standard-cell area | < 8% | 0.19% (211 cells, 961 um2) (0.09%) | g100_signoff_01 skew report | closed |
+| Die area, outline and pins of release 1.2 | <= 5,162,760 um2; pins as release 1.2 | 5,162,759 um2; `make pin-compare` on the placed and final DEF and the LEF comparison of `make handoff-check-100`: 188 pins and the die area equal to release 1.2's | g100_signoff_01, 6cce56d | closed |
+| Full scan: every register on a chain | as stated | `make scan-check`: 7,630 flip-flops on 8 chains of 953 to 954 with lockup latches, equal to the chain file, 60 unused spare flip-flops, no exceptions; the chains flush in simulation of the final netlist | g100_signoff_01, 6cce56d | closed |
+| Spare clusters of release 1.1 | 390 cells in 30 clusters | 390 cells in 30 clusters | g100_place_03 | closed |
+| Signals on met1 to met4, met5 power only | as stated | 0 nets above met4, 0 supply nets above met5 | g100_signoff_01 | closed |
+| Static IR drop per rail at 100 MHz, 6 mW per macro | <= 3% | VDD 8.47 mV (0.47%) beside a clock buffer at (1410.8, 737.1) um, VSS 8.37 mV (0.46%) (7.39 and 7.33 mV); estimate | g100_signoff_01 | closed, estimate |
+| Workload power at tt, 100 MHz | none | 171.6 mW, 95.3 mA a rail, of which the SRAMs 84.7 mW and the clock 19.0 mW (157.5 mW at 90 MHz); estimate | g100_signoff_01 | figure only |
+| Sustained throughput (G4) | >= 100.0 MS/s | 100.0000 MS/s (`workload` at `+period_ns=10.0`) | g100_signoff_01 bench | closed |
+| Readout stall allowance at the shortest integration (G5) | stated | about 4.1 us a frame (20.48 us against 16.4 us); `overrun` at 10 ns passes | g100_signoff_01 bench | closed |
+| Standard cells, about 38,000 | estimate | 39,538 synthesized at 10 ns with four filter taps (38,083 at 11.111 ns); 39,287 without buffers and ties in sign-off's count, 47,328 placed in the final layout with the tree, repairs and spares (42,551) | g100_signoff_01 | closed |
+| Coverage of lines and branches | >= 90% | lines 99.13% (802 of 809), branches 98.55% (340 of 345) | g100_signoff_01 | closed |
+| Mutants, all and control | >= 85%, >= 70% | 100% (30 of 30), 95% (19 of 20); the same survivor as the 90 MHz grade | g100_signoff_01 | closed, one survivor listed |
+| DRC, LVS and antenna | clean | DRC 0 (kit's KLayout deck sky130A_mr.drc, 236 rules, SRAMs as black boxes), LVS 0 opens and 0 shorts over 421,865 instances, antenna 0 nets | g100_signoff_01 | closed |
+| Equivalence | proved | final netlist equal to the grade's synthesized netlist with scan held off (sign-off equiv) and to the RTL (sign-off rtl) | g100_signoff_01, 6cce56d | closed |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, nothing open; frozen, rebuilt, levels and record had nothing to judge, and the run wrote 14 figures into runs/signoff.csv | g100_signoff_01, 6cce56d | closed |
+
 ## Hand-off
 
 `make handoff` builds every view from the signed-off routed database into `build/handoff/`, with `MANIFEST.tsv` giving each file's checksum and the run and commit that made it. `make handoff-check` reads the views back in the open timing tool as an integrator would.
@@ -58,11 +96,18 @@ Every figure below is of release 1.2. It comes from run signoff_06, a rebuild of
 | Parasitics | `spadebill_{max,nom,min}.spef` (ss, tt and ff) |
 | Constraints | `spadebill_func.sdc`, `spadebill_shift.sdc`, self-contained, and the source constraints under `constraints/` |
 
-The [integration notes](doc/integration.rst) cover pins, the abstract, clocks, budgets, resets, scan, power and how to read each view. The [skew schedule](doc/skew_schedule.rst) tables the planned and realized offset of every group at ss and ff.
+`make handoff-100` and `make handoff-check-100` do the same for the 100 MHz grade in `build/grade_100/handoff/`, under the same file names, and also compare the grade's abstract with release 1.2's pins and outline.
+
+The [integration notes](doc/integration.rst) cover pins, the abstract, clocks, budgets, resets, scan, power and how to read each view, and what differs in the 100 MHz grade. The skew schedules of the [90 MHz grade](doc/skew_schedule.rst) and of the [100 MHz grade](doc/skew_schedule_100.rst) table the planned and realized offset of every group at ss and ff.
 
 ## Closed and open
 
-Every target above is met, and sign-off passes with nothing on the pending list. These weaknesses remain open:
+Every target above is met in both grades, and sign-off passes with nothing on the pending list. These weaknesses remain open:
+
+* In the 100 MHz grade three margins are thin: clk_core's insertion delay to the latest register is 3.476 ns at ss against 3.5 ns, the scheduled groups lie up to 0.136 ns from their plan against 0.15 ns, and the sustained throughput is exactly the goal of 100.0 MS/s, which one sample a cycle gives and no design can exceed.
+* The 100 MHz grade's clock tree is built without the tree builder's look at the data paths, which the 90 MHz grade keeps, and its dump branch is delayed by one buffer to the mean arrival. With the data paths the builder took the insertion delay over its limit (trial run 01).
+* Three clk_core to clk_cfg crossings of the 100 MHz grade take a delay cell each from a scripted ECO on the routed layout, so that clk_cfg may lag clk_core by 0.17 ns at the pins (run g100_hold_eco_04). The flow's own hold repair keeps 0.1 ns on every path and does not reserve the alignment window.
+* The 100 MHz grade's spare cells are listed only in its placement results (`spare_cells.tsv`); the spare-cell document describes release 1.1's.
 
 * A control mutant survives: `u_doppler.product_valid` with its reset removed. No test can kill it, because the register is loaded with 0 from `bin_valid` on the clk_core edges that the reset synchronizer needs before release. The argument is finding D2 of the [review table](doc/design_review.rst).
 * The scan shift simulation of the final netlist runs without cell delays, in the event-driven four-state simulator, so it shows that the chains connect and shift, not that they shift at speed. Shift timing rests on static timing in shift mode. The compiled two-state simulator that ran it before release 1.2 lost a stage behind the new spare gates (a simulation race, not a fault of the netlist) and is no longer used for it.
@@ -80,13 +125,13 @@ Every target above is met, and sign-off passes with nothing on the pending list.
 
 ## Building and testing
 
-You need the machine's installed tools: the sky130 kit and OpenROAD-flow-scripts, Verilator, OpenROAD and KLayout, the four tools named in tools/, and the `signoff` command, which is the project's sign-off and judges every check of the block. Only `SIGNOFF PASS` from `signoff run signoff/spadebill.toml` signs the block off.
+You need the machine's installed tools: the sky130 kit and OpenROAD-flow-scripts, Verilator, OpenROAD and KLayout, the four tools named in tools/, and the `signoff` command, which is the project's sign-off and judges every check of the block. Only `SIGNOFF PASS` from `signoff run signoff/spadebill.toml` signs the 90 MHz grade off, and from `signoff run signoff/spadebill_100.toml` the 100 MHz grade.
 
 The test command, which continuous integration runs, is:
 
     make ci
 
-It checks the macro timing views and the reference model, runs the testbench with its mutants through sign-off, synthesizes the design, runs the layout flow through placement with its checks (constraints, macros, supplies, floorplan and scan targets, the scan check against the chain file, scan shift and reset simulations), proves the placed netlist equal to the RTL, proves the synthesized netlist of the changed RTL equal to it, shows the assertions of the frame-taken crossing failing on planted faults, and runs the early sign-off on the placed design. The layout flow in `make ci` is release 1.0's; the ECOs of releases 1.1 and 1.2 run in `make signoff`.
+It checks the macro timing views and the reference model, runs the testbench with its mutants through sign-off, synthesizes the design, runs the layout flow through placement with its checks (constraints, macros, supplies, floorplan and scan targets, the scan check against the chain file, scan shift and reset simulations), proves the placed netlist equal to the RTL, proves the synthesized netlist of the changed RTL equal to it, shows the assertions of the frame-taken crossing failing on planted faults, and runs the early sign-off on the placed design. The layout flow in `make ci` is release 1.0's; the ECOs of releases 1.1 and 1.2 run in `make signoff`. `make ci` then runs `make ci-100` for the 100 MHz grade: its testbench at `+period_ns=10.0` through sign-off, its synthesis and placement at 10 ns with the placed, spare, floorplan, pin, path-class and scan checks and their failing cases, and its early sign-off, whose sdc check holds every bound to 10.0 ns.
 
 RTL freeze was declared at commit c2a0b3f, and the outline derived from that netlist is kept from then on. An RTL change after freeze needs a reason from a report, a review or a failing test, written in its commit. After release 1.0, a change reaches the layout only as an ECO on the released route: a functional one (`make eco`), as the lost-count fix of release 1.1 did, or one in the metal layers alone (`make metal-eco`), as the scan fix of release 1.2 did; the release-1.0 sources of the changed files stay in rtl/release_1_0/ with their own source list.
 
@@ -107,6 +152,10 @@ Other targets:
 | `make timing-figures` | worst slack by clock, crossing and interface in each mode at ss and ff |
 | `make handoff`, `make handoff-check` | the hand-off views, and their read-back |
 | `make skew-schedule` | the skew schedule table from the skew report |
+| `make signoff-100` | the 100 MHz grade from a clean checkout: synthesis and layout at 10 ns, the crossing hold ECO, the project's checks and the whole sign-off (`SIGNOFF_ARGS=--record` or `--release`) |
+| `make handoff-100`, `make handoff-check-100` | the 100 MHz grade's hand-off views in `build/grade_100/handoff`, their read-back, and its abstract against release 1.2's pins |
+| `make GRADE=100 TARGET` | any other target in the 100 MHz grade, such as `place`, `path-classes`, `hold-eco`, `pin-compare` or `timing-figures` |
+| `make skew-schedule-100`, `make timing-figures-100` | the grade's skew schedule table and timing figures |
 | `make help` | the full list |
 
 `build/` holds every result and is never committed.
