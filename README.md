@@ -6,7 +6,7 @@ Spadebill-SPEC is a Doppler-tracking zoom spectrometer core for a single-dish sp
 
 The pictures show the 90 MHz grade (release 1.2, left) and the 100 MHz grade (right), with the spare clusters labelled; both are drawn from the final DEF by flow/picture.tcl (`make metal-picture`, `make hold-picture GRADE=100`).
 
-**The 100 MHz grade (`spadebill_100`) gives SIGNOFF PASS at 10.0 ns** in both modes at every corner (run g100_signoff_01, `make signoff-100`), with setup +0.809 ns and hold +0.046 ns. It is built by `make GRADE=100` in `build/grade_100`, from design_100.json and signoff/spadebill_100.toml, with the constraints of the 90 MHz grade at `CLK_CORE_PERIOD_NS=10.0`. Its pins, outline and abstract are release 1.2's. Its release is 2.0; the run records "100 MHz grade" in [runs/](runs/) give the trial, the passes and the ECO that led to it.
+**Release 2.0 is commit 1fe9d77** (100 MHz grade, `spadebill_100`). It is release 1.2's function signed off at a clk_core period of 10.0 ns, in both modes at every corner, on release 1.2's die, pins and abstract. Built from a clean clone of that commit with an empty `build/`, it gave SIGNOFF PASS under the release bars (`make signoff-100 SIGNOFF_ARGS=--release`, 31 checks, nothing open, the layout of run g100_signoff_01 bit for bit), with setup +0.809 ns and hold +0.046 ns, and its hand-off views, made at the same commit on that build, passed `make handoff-check-100` (run record "Release 2.0"). It is built by `make GRADE=100` in `build/grade_100`, from design_100.json and signoff/spadebill_100.toml, with the constraints of the 90 MHz grade at `CLK_CORE_PERIOD_NS=10.0`. The run records "100 MHz grade" in [runs/](runs/) give the trial, the passes and the ECO that led to it. At the same commit, a second clean clone rebuilt releases 1.0, 1.1 and 1.2 at their release MD5 sums and `make signoff` gave SIGNOFF PASS for release 1.2.
 
 **Release 1.2 is commit b7c85a9** (90 MHz grade). It is release 1.1's routed layout with a metal-only ECO: the nine flip-flops that the lost-count fix added are now on the scan chains (finding D3 of the review table), through 15 spare cells of release 1.1. No cell was added, removed, moved or resized, and only mcon, met1 to met4 and their vias changed, which sign-off's frozen check and the project's mask comparison hold. Built from a clean clone of that commit with an empty `build/`, with releases 1.0 and 1.1 rebuilt first at their releases' MD5 sums, it gave SIGNOFF PASS under the release bars (`make signoff SIGNOFF_ARGS=--release`, 32 checks, nothing open), and its hand-off views, made at the same commit on that build, passed `make handoff-check` (run records "Sign-off run 06" and "Release 1.2" in [runs/](runs/)).
 
@@ -81,7 +81,7 @@ Every figure below is of the 100 MHz grade's final layout, from run g100_signoff
 | Mutants, all and control | >= 85%, >= 70% | 100% (30 of 30), 95% (19 of 20); the same survivor as the 90 MHz grade | g100_signoff_01 | closed, one survivor listed |
 | DRC, LVS and antenna | clean | DRC 0 (kit's KLayout deck sky130A_mr.drc, 236 rules, SRAMs as black boxes), LVS 0 opens and 0 shorts over 421,865 instances, antenna 0 nets | g100_signoff_01 | closed |
 | Equivalence | proved | final netlist equal to the grade's synthesized netlist with scan held off (sign-off equiv) and to the RTL (sign-off rtl) | g100_signoff_01, 6cce56d | closed |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, nothing open; frozen, rebuilt, levels and record had nothing to judge, and the run wrote 14 figures into runs/signoff.csv | g100_signoff_01, 6cce56d | closed |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, figures recorded (g100_signoff_01); under the release bars from a clean clone, 31 checks, nothing open, record equal, layout identical (release_2.0) | g100_signoff_01, 6cce56d; release_2.0, 1fe9d77 | closed |
 
 ## Hand-off
 
