@@ -74,11 +74,27 @@ metal-start-check`` require) and release 1.2 at its own
 (d6f0cd06c0437715f09769d7b6f76d3b), and gave SIGNOFF PASS with the 90 MHz
 grade's configuration, 32 checks, record 16 of 16 equal to run signoff_06. The
 shared constraints, now written with the period as a variable, therefore give
-the 90 MHz grade what they gave before. The sign-offs of releases 1.1 and 1.0 under their own configurations (``make
-signoff-1.1`` and ``make signoff-1.0``) were started on that build afterwards
-and had not finished when this record was written, so they are not shown at
-this commit; their layouts are the ones rebuilt above at the release sums, and
-their configurations, sources and scripts read the same constraints. A first
-attempt ran both at once in the one build, and their skew reports wrote the
-same parasitics file together, which stopped ``make signoff-1.1`` with a
-parser error; it was started again alone.
+the 90 MHz grade what they gave before.
+
+The sign-offs of releases 1.1 and 1.0 under their own configurations were then
+run on that build, one after the other, with ``make signoff-1.1 THREADS=6`` and
+``make signoff-1.0 THREADS=6``. Each first checks that its layout is the one at
+the release sum, and the final DEFs in that build were read again afterwards:
+base f133a3c5fbb9a4c88e1dc1cca8cc8a39, eco 6ce3040960a49d48f88a74db3ff754a7,
+metal d6f0cd06c0437715f09769d7b6f76d3b. Both gave SIGNOFF PASS, each with its
+record 16 of 16 equal::
+
+    SIGNOFF PASS spadebill-1.1: 32 passed; not applicable: rebuilt, levels
+    figures: bench_sustained_msps=90.001 synth_cells=38356 ... power_mw=157.53
+      period_ns=11.111 setup_slack_ns=0.88827 hold_slack_ns=0.076047 ...
+      max_delays_ns=11.111
+    SIGNOFF PASS spadebill-1.0: 31 passed; not applicable: frozen, rebuilt, levels
+    figures: bench_sustained_msps=90.001 synth_cells=38302 ... power_mw=157.48
+      period_ns=11.111 setup_slack_ns=0.88826 hold_slack_ns=0.075792 ...
+      max_delays_ns=11.111
+
+The sign-off itself took 37 minutes for release 1.1 and 44 for release 1.0,
+most of it in DRC. A first attempt ran both at once in the one build, and their
+skew reports wrote the same parasitics file together, which stopped ``make
+signoff-1.1`` with a parser error; that attempt was ended by a stop of the
+machine, and the two were then run one after the other as above.

@@ -34,4 +34,4 @@ g100_place_03,2026-12-23,3ce0e5a,3_5 detailed placement (100 MHz grade; release 
 g100_route_03,2026-12-23,9aeb2b8,6 final (100 MHz grade; dump branch balanced),0.724,0.000,0.072,0,0,496357.3,50.16,flow report figures; skew report PASS at ss and ff (insertion 3.476 ns; skew 0.264 ns; hold buffers 0.19%)
 g100_hold_eco_04,2026-12-23,6cce56d,6 final after crossing hold ECO (100 MHz grade),0.724,0.000,0.072,0,0,496383.6,50.16,three delay cells before clk_core to clk_cfg toggle captures; their hold at ff +0.32 to +0.35 ns; no other cell moved; skew report PASS
 g100_signoff_01,2026-12-23,6cce56d,6 final after crossing hold ECO (100 MHz grade sign-off),0.809,0.000,0.046,0,0,496456,50.16,SIGNOFF PASS (30 checks) at clk_core 10.0 ns; figures recorded as spadebill_100; crossings leave clk_cfg 0.283 ns lag and 0.198 ns lead
-release_2.0,2026-12-23,1fe9d77,6 final after crossing hold ECO (100 MHz grade release sign-off),0.809,0.000,0.046,0,0,496456,50.16,clean clone; SIGNOFF PASS under --release (31 checks); layout identical to g100_signoff_01; hand-off views built at the release commit and read back; releases 1.0 to 1.2 rebuilt at their MD5s and release 1.2 signed off in a second clean clone
+release_2.0,2026-12-23,1fe9d77,6 final after crossing hold ECO (100 MHz grade release sign-off),0.809,0.000,0.046,0,0,496456,50.16,clean clone; SIGNOFF PASS under --release (31 checks); layout identical to g100_signoff_01; hand-off views built at the release commit and read back; releases 1.0 to 1.2 rebuilt at their MD5s and releases 1.2, 1.1 and 1.0 signed off in a second clean clone

@@ -6,13 +6,13 @@ Spadebill-SPEC is a Doppler-tracking zoom spectrometer core for a single-dish sp
 
 The pictures show the 90 MHz grade (release 1.2, left) and the 100 MHz grade (right), with the spare clusters labelled; both are drawn from the final DEF by flow/picture.tcl (`make metal-picture`, `make hold-picture GRADE=100`).
 
-**Release 2.0 is commit 1fe9d77** (100 MHz grade, `spadebill_100`). It is release 1.2's function signed off at a clk_core period of 10.0 ns, in both modes at every corner, on release 1.2's die, pins and abstract. Built from a clean clone of that commit with an empty `build/`, it gave SIGNOFF PASS under the release bars (`make signoff-100 SIGNOFF_ARGS=--release`, 31 checks, nothing open, the layout of run g100_signoff_01 bit for bit), with setup +0.809 ns and hold +0.046 ns, and its hand-off views, made at the same commit on that build, passed `make handoff-check-100` (run record "Release 2.0"). It is built by `make GRADE=100` in `build/grade_100`, from design_100.json and signoff/spadebill_100.toml, with the constraints of the 90 MHz grade at `CLK_CORE_PERIOD_NS=10.0`. The run records "100 MHz grade" in [runs/](runs/) give the trial, the passes and the ECO that led to it. At the same commit, a second clean clone rebuilt releases 1.0, 1.1 and 1.2 at their release MD5 sums and `make signoff` gave SIGNOFF PASS for release 1.2.
+**Release 2.0 is commit 1fe9d77** (100 MHz grade, `spadebill_100`). It is release 1.2's function signed off at a clk_core period of 10.0 ns, in both modes at every corner, on release 1.2's die, pins and abstract. Built from a clean clone of that commit with an empty `build/`, it gave SIGNOFF PASS under the release bars (`make signoff-100 SIGNOFF_ARGS=--release`, 31 checks, nothing open, the layout of run g100_signoff_01 bit for bit), with setup +0.809 ns and hold +0.046 ns, and its hand-off views, made at the same commit on that build, passed `make handoff-check-100` (run record "Release 2.0"). It is built by `make GRADE=100` in `build/grade_100`, from design_100.json and signoff/spadebill_100.toml, with the constraints of the 90 MHz grade at `CLK_CORE_PERIOD_NS=10.0`. The run records "100 MHz grade" in [runs/](runs/) give the trial, the passes and the ECO that led to it. At the same commit, a second clean clone rebuilt releases 1.0, 1.1 and 1.2 at their release MD5 sums, and `make signoff`, `make signoff-1.1` and `make signoff-1.0` each gave SIGNOFF PASS on that build (32, 32 and 31 checks, each record equal).
 
 **Release 1.2 is commit b7c85a9** (90 MHz grade). It is release 1.1's routed layout with a metal-only ECO: the nine flip-flops that the lost-count fix added are now on the scan chains (finding D3 of the review table), through 15 spare cells of release 1.1. No cell was added, removed, moved or resized, and only mcon, met1 to met4 and their vias changed, which sign-off's frozen check and the project's mask comparison hold. Built from a clean clone of that commit with an empty `build/`, with releases 1.0 and 1.1 rebuilt first at their releases' MD5 sums, it gave SIGNOFF PASS under the release bars (`make signoff SIGNOFF_ARGS=--release`, 32 checks, nothing open), and its hand-off views, made at the same commit on that build, passed `make handoff-check` (run records "Sign-off run 06" and "Release 1.2" in [runs/](runs/)).
 
-**Release 1.1 is commit a43adc4** (run record "Release 1.1"). It stays buildable and signable: `make signoff-1.1` rebuilds its layout and signs it off with `signoff/spadebill_1_1.toml`, which gave SIGNOFF PASS on the release-1.1 build (run signoff_05).
+**Release 1.1 is commit a43adc4** (run record "Release 1.1"). It stays buildable and signable: `make signoff-1.1` rebuilds its layout and signs it off with `signoff/spadebill_1_1.toml`, which gave SIGNOFF PASS on the release-1.1 build (run signoff_05) and again on a clean build of release 2.0's commit (run record "Release 2.0").
 
-**Release 1.0 is commit ada6ea7** (run record "Release 1.0"). It stays buildable and signable from this repository: `make signoff-1.0` builds its layout from its own sources, whose final DEF must keep the release's MD5 sum, and signs it off with `signoff/spadebill_1_0.toml`. That configuration gave SIGNOFF PASS on the release-1.0 layout in this release's work, with today's testbench less the `lost_window` run, which fails on release 1.0 by design.
+**Release 1.0 is commit ada6ea7** (run record "Release 1.0"). It stays buildable and signable from this repository: `make signoff-1.0` builds its layout from its own sources, whose final DEF must keep the release's MD5 sum, and signs it off with `signoff/spadebill_1_0.toml`. That configuration gave SIGNOFF PASS on the release-1.0 layout in this release's work, with today's testbench less the `lost_window` run, which fails on release 1.0 by design. It passed again on a clean build of release 2.0's commit (run record "Release 2.0").
 
 The specification, the interface description and the review table are in [doc/](doc/). Run records are in [runs/](runs/). The synthesis, placement and routing, simulation and equivalence tools, with their versions and the step each one runs, are described in [tools/](tools/README.rst).
 
