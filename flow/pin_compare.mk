@@ -41,3 +41,36 @@ pin-compare-lef-case:
 	@rm -rf $(PIN_COMPARE_WORK)/lef_case && mkdir -p $(PIN_COMPARE_WORK)/lef_case
 	python3 tests/cases/pin_moved_lef.py --lef $(PIN_COMPARE_LEF) --table $(PIN_TABLE) \
 	    --tech-lef $(PIN_COMPARE_TECH_LEF) --work $(PIN_COMPARE_WORK)/lef_case
+
+# Pin order against the table, for a die whose pins keep release 1.2's sides,
+# layers and order but not its positions
+PIN_ORDER = python3 scripts/pin_order.py --table $(PIN_TABLE)
+PIN_ORDER_DEF ?= $(LAYOUT_RESULTS)/3_place.def
+PIN_ORDER_LEF ?= $(HANDOFF_DIR)/$(TOP).lef
+PIN_ORDER_WORK ?= $(PIN_COMPARE_WORK)
+
+.PHONY: pin-order pin-order-case pin-order-lef pin-order-lef-case
+
+# Compare the side, layer and place in order of every signal pin of the DEF
+pin-order:
+	$(PIN_ORDER) --def $(PIN_ORDER_DEF)
+
+# Swap two neighbouring pins, move one to another side, put one on another
+# layer, stack two, remove one, cut the DEF short, garble it, add a line it
+# cannot parse, drop or empty its pins, name no file and garble the table: each
+# must fail for its own reason, the DEF as given must pass
+pin-order-case:
+	@rm -rf $(PIN_ORDER_WORK)/order_case && mkdir -p $(PIN_ORDER_WORK)/order_case
+	python3 tests/cases/pin_order_swapped.py --def $(PIN_ORDER_DEF) --table $(PIN_TABLE) \
+	    --work $(PIN_ORDER_WORK)/order_case
+
+# Compare the side, layer and place in order of every signal pin of the abstract
+pin-order-lef:
+	$(PIN_ORDER) --lef $(PIN_ORDER_LEF)
+
+# The same bad copies of the abstract, which must fail, and the abstract as
+# given, which must pass
+pin-order-lef-case:
+	@rm -rf $(PIN_ORDER_WORK)/order_lef_case && mkdir -p $(PIN_ORDER_WORK)/order_lef_case
+	python3 tests/cases/pin_order_swapped.py --lef $(PIN_ORDER_LEF) --table $(PIN_TABLE) \
+	    --work $(PIN_ORDER_WORK)/order_lef_case
