@@ -22,6 +22,26 @@ create_clock -name clk_rd -period 16.0 [get_ports clk_rd]
 set_clock_uncertainty -setup 0.33 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# clk_cfg alignment window
+# The chip may place clk_cfg up to CLK_CFG_WINDOW_NS from clk_core at the pins,
+# either way. The area-reduced derivative's build and sign-off configuration
+# set it to 0.17 ns; every other grade leaves it unset, at zero, so that its
+# constraints read as before. A window above zero adds to the uncertainty of
+# every path between the two clocks, in both directions, for setup and hold.
+if {[info exists ::CLK_CFG_WINDOW_NS]} {
+    set clk_cfg_window $::CLK_CFG_WINDOW_NS
+} elseif {[info exists ::env(CLK_CFG_WINDOW_NS)]} {
+    set clk_cfg_window $::env(CLK_CFG_WINDOW_NS)
+} else {
+    set clk_cfg_window 0.0
+}
+if {$clk_cfg_window > 0.0} {
+    foreach {launch capture} {clk_core clk_cfg clk_cfg clk_core} {
+        set_clock_uncertainty -setup [expr {0.33 + $clk_cfg_window}] -from [get_clocks $launch] -to [get_clocks $capture]
+        set_clock_uncertainty -hold [expr {0.05 + $clk_cfg_window}] -from [get_clocks $launch] -to [get_clocks $capture]
+    }
+}
+
 # Propagate once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
