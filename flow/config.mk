@@ -103,3 +103,8 @@ ifeq ($(GRADE),100)
 export PIN_TABLE = $(REPO_DIR)/flow/pins_release_1_2.tsv
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/pre_global_place_100.tcl
 endif
+
+# The area-reduced derivative's own settings
+ifeq ($(GRADE),compact)
+include $(FLOW_DIR)/config_compact.mk
+endif

@@ -13,6 +13,10 @@ ifeq ($(GRADE),100)
 LAYOUT_SETTINGS += flow/eco/spares.tcl flow/pins_release_1_2.tsv
 PLACE_CHECK_SPARES = $(LAYOUT_RESULTS)/spare_cells.tsv
 endif
+ifeq ($(GRADE),compact)
+LAYOUT_SETTINGS += flow/config_compact.mk flow/eco/spares.tcl flow/pins_release_1_2.tsv
+PLACE_CHECK_SPARES = $(LAYOUT_RESULTS)/spare_cells.tsv
+endif
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
     $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
     $(LAYOUT_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
@@ -75,7 +79,13 @@ picture: place
 	$(LAYOUT_VIEWER) -exit -no_init -no_splash -threads 4 flow/picture.tcl
 
 # Hold the placed design to the floorplan and scan targets
-CHECK_FLOORPLAN = CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_LIBS="$(LAYOUT_LIBS)" CHECK_CONFIG=$(CURDIR)/flow/config.mk \
+# The derivative's outline is held to its own figures
+ifeq ($(GRADE),compact)
+CHECK_OUTLINE_TARGETS = CHECK_UTIL_PERCENT=60.2 CHECK_ASPECT=1.928 CHECK_DIE_AREA_MAX=4130000
+endif
+CHECK_FLOORPLAN = CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_LIBS="$(LAYOUT_LIBS)" \
+    CHECK_CONFIG="$(CURDIR)/flow/config.mk $(if $(filter compact,$(GRADE)),$(CURDIR)/flow/config_compact.mk)" \
+    $(CHECK_OUTLINE_TARGETS) \
     CHECK_SPARES=$(PLACE_CHECK_SPARES) \
     $(LAYOUT_VIEWER) -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
 

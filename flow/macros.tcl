@@ -181,3 +181,35 @@ foreach row [list $south {F2 F4 AE0 AE1}] {
         }
     }
 }
+
+# Soft-block the mouth of each channel on the band side
+# Only the area-reduced derivative sets MACRO_CHANNEL_MOUTH_UM. Its band is
+# lower, and global routing overflowed by a track or two where the channel
+# buses turn into the band beside a macro corner, with placed cells packed
+# up to the halo. The blockage spans the channel and both halos and reaches
+# the given depth into the band. The control channel stays open.
+if {[info exists ::env(MACRO_CHANNEL_MOUTH_UM)] && $::env(MACRO_CHANNEL_MOUTH_UM) > 0} {
+    set mouth $::env(MACRO_CHANNEL_MOUTH_UM)
+    set mouths 0
+    foreach {row side} [list $south band_above {F2 F4 AE0 AE1} band_below] {
+        for {set index 1} {$index < [llength $row]} {incr index} {
+            lassign [box_of [dict get $macro [lindex $row [expr {$index - 1}]]] $dbu] left_lx left_ly left_ux left_uy
+            lassign [box_of [dict get $macro [lindex $row $index]] $dbu] right_lx right_ly right_ux right_uy
+            set lx $left_ux
+            set ux $right_lx
+            if {$ux - $lx > $channel + 1} {
+                continue
+            }
+            if {$side eq "band_above"} {
+                set ly [expr {min($left_uy, $right_uy)}]
+                set uy [expr {max($left_uy, $right_uy) + $halo + $mouth}]
+            } else {
+                set ly [expr {min($left_ly, $right_ly) - $halo - $mouth}]
+                set uy [expr {max($left_ly, $right_ly)}]
+            }
+            blockage $block $dbu $lx $ly $ux $uy 1
+            incr mouths
+        }
+    }
+    puts [format "macros: %d channel mouths soft-blocked %.1f um into the band" $mouths $mouth]
+}

@@ -35,21 +35,42 @@ foreach name {CHECK_LEFS CHECK_LIBS CHECK_FLOORPLAN_DEF CHECK_PLACED_DEF CHECK_C
     }
 }
 foreach file [concat $::env(CHECK_LEFS) $::env(CHECK_LIBS) \
-    [list $::env(CHECK_FLOORPLAN_DEF) $::env(CHECK_PLACED_DEF) $::env(CHECK_CONFIG)]] {
+    [list $::env(CHECK_FLOORPLAN_DEF) $::env(CHECK_PLACED_DEF)] $::env(CHECK_CONFIG)] {
     if {![file readable $file]} {
         give_up "missing input $file"
     }
 }
 
 # Read the flow settings
+# CHECK_CONFIG lists the settings files in the order the flow reads them, so a
+# later file's setting replaces an earlier one's.
 set settings [dict create]
-set stream [open $::env(CHECK_CONFIG)]
-foreach line [split [read $stream] \n] {
-    if {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+foreach config $::env(CHECK_CONFIG) {
+    set stream [open $config]
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        }
     }
+    close $stream
 }
-close $stream
+
+# Outline targets: the requirements' 48 % at 1.6:1 for the released grades,
+# unless the environment gives a derivative's own figures
+proc target {name default} {
+    if {[info exists ::env($name)] && [string trim $::env($name)] ne ""} {
+        if {![string is double -strict $::env($name)]} {
+            give_up "$name is '$::env($name)', not a number"
+        }
+        return $::env($name)
+    }
+    return $default
+}
+set util_target [target CHECK_UTIL_PERCENT 48]
+set util_tolerance [target CHECK_UTIL_TOLERANCE 1.0]
+set aspect_target [target CHECK_ASPECT 1.6]
+set aspect_tolerance [target CHECK_ASPECT_TOLERANCE 0.02]
+set die_area_max [target CHECK_DIE_AREA_MAX 0]
 foreach name {CORE_UTIL_PERCENT CORE_WIDTH_OVER_HEIGHT MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER} {
     if {![dict exists $settings $name]} {
         give_up "setting $name is missing from $::env(CHECK_CONFIG)"
@@ -131,13 +152,21 @@ lassign $row_box lx ly ux uy
 set core_width [expr {double($ux - $lx) / $def_units}]
 set core_height [expr {double($uy - $ly) / $def_units + $site_height}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-verdict [expr {abs($utilization - 48.0) <= 1.0}] [format \
-    "utilization at the floorplan %.2f %% (cells %.0f um2, macros %.0f um2, core %.2f x %.2f um), target 48 +- 1" \
-    $utilization $cell_area $macro_area $core_width $core_height]
+verdict [expr {abs($utilization - $util_target) <= $util_tolerance}] [format \
+    "utilization at the floorplan %.2f %% (cells %.0f um2, macros %.0f um2, core %.2f x %.2f um), target %g +- %g" \
+    $utilization $cell_area $macro_area $core_width $core_height $util_target $util_tolerance]
 set aspect [expr {$core_width / $core_height}]
-verdict [expr {abs($aspect - 1.6) <= 0.02}] [format "core width over height %.3f, target 1.6 +- 0.02" $aspect]
-verdict [expr {[dict get $settings CORE_UTIL_PERCENT] == 48 && [dict get $settings CORE_WIDTH_OVER_HEIGHT] == 1.6}] \
-    "settings CORE_UTIL_PERCENT [dict get $settings CORE_UTIL_PERCENT], CORE_WIDTH_OVER_HEIGHT [dict get $settings CORE_WIDTH_OVER_HEIGHT]"
+verdict [expr {abs($aspect - $aspect_target) <= $aspect_tolerance}] \
+    [format "core width over height %.3f, target %g +- %g" $aspect $aspect_target $aspect_tolerance]
+verdict [expr {[dict get $settings CORE_UTIL_PERCENT] == $util_target
+        && [dict get $settings CORE_WIDTH_OVER_HEIGHT] == $aspect_target}] \
+    "settings CORE_UTIL_PERCENT [dict get $settings CORE_UTIL_PERCENT], CORE_WIDTH_OVER_HEIGHT [dict get $settings CORE_WIDTH_OVER_HEIGHT], targets $util_target and $aspect_target"
+if {$die_area_max > 0} {
+    set die [$block getDieArea]
+    set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+    verdict [expr {$die_area <= $die_area_max}] [format "die %.2f x %.2f um, %.0f um2, at most %.0f" \
+        [microns [$die dx]] [microns [$die dy]] $die_area $die_area_max]
+}
 
 # Find the macros
 set plan {

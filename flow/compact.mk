@@ -1,0 +1,81 @@
+# Area-reduced derivative targets
+
+# Run a target in the derivative
+COMPACT_TARGETS = synth place picture path-classes timing-figures skew-report route-picture power-sources \
+    check-floorplan place-checks pin-order gds
+.PHONY: $(addsuffix -compact,$(COMPACT_TARGETS))
+$(addsuffix -compact,$(COMPACT_TARGETS)):
+	$(MAKE) GRADE=compact $(patsubst %-compact,%,$@)
+
+# Parasitics that the derivative's sign-off extracted, for the timing figures
+ifeq ($(GRADE),compact)
+FIGURES_SPEF_DIR = build/signoff/$(TOP)_compact/parasitics
+endif
+
+# Final layout: the routed database, with no ECO after routing
+COMPACT_FINAL_RESULTS = $(ROUTE_RESULTS)
+COMPACT_CHAINS = $(LAYOUT_RESULTS)/scan_chains.txt
+COMPACT_SPARES = $(LAYOUT_RESULTS)/spare_cells.tsv
+
+# The derivative from the RTL to GDS, its own checks and the whole sign-off.
+# SIGNOFF_ARGS=--record keeps its figures and --release applies the release bars.
+.PHONY: signoff-compact signoff-compact-grade
+signoff-compact:
+	$(MAKE) GRADE=compact signoff-compact-grade
+
+signoff-compact-grade:
+	@[ "$(GRADE)" = compact ] || { echo "signoff-compact-grade: run it as make signoff-compact"; exit 1; }
+	$(MAKE) views check-views synth
+	$(MAKE) place-checks check-floorplan pin-order path-classes
+	$(MAKE) gds skew-report
+	$(MAKE) pin-order PIN_ORDER_DEF=$(COMPACT_FINAL_RESULTS)/6_final.def
+	$(MAKE) scan-check scan-check-case SCAN_CHECK_NETLIST=$(COMPACT_FINAL_RESULTS)/6_final.v \
+	    SCAN_CHECK_SPARES=$(COMPACT_SPARES) SCAN_CHECK_CHAINS=$(COMPACT_CHAINS) \
+	    SCAN_CHECK_EXCEPTIONS=flow/scan_exceptions_compact.tsv
+	SIMULATOR="$(SIMULATOR)" scripts/scan_shift_sim.sh $(COMPACT_FINAL_RESULTS)/6_final.v $(COMPACT_CHAINS) $(BUILD)/scan_shift_final
+	SIMULATOR="$(SIMULATOR)" WORK=$(BUILD)/xprop/final scripts/reset_xprop_sim.sh netlist $(COMPACT_FINAL_RESULTS)/6_final.v
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) timing-figures crossing-window
+
+# The derivative in continuous integration: synthesis and placement with their
+# checks and failing cases, and the early sign-off. Its testbench is the 90 MHz
+# grade's, run once by make ci.
+.PHONY: ci-compact
+ci-compact:
+	$(MAKE) GRADE=compact place-checks place-checks-spares-case check-floorplan check-floorplan-case
+	$(MAKE) GRADE=compact pin-order pin-order-case path-classes scan-check-placed
+	$(MAKE) GRADE=compact early
+
+# Skew report and schedule table of the final layout
+.PHONY: skew-schedule-compact
+skew-schedule-compact:
+	@[ -n "$(RUN)" ] && [ -n "$(COMMIT)" ] || { echo "skew-schedule-compact: give RUN=name and COMMIT=hash"; exit 1; }
+	scripts/skew_schedule_table.py --ss build/grade_compact/route/reports/sky130hd/spadebill/base/skew_6_final_ss.rpt \
+	    --ff build/grade_compact/route/reports/sky130hd/spadebill/base/skew_6_final_ff.rpt \
+	    --run $(RUN) --commit $(COMMIT) --output doc/skew_schedule_compact.rst
+
+# Tile densities of the centre band, in eighths of the core's width, the west
+# third named
+DENSITY_DEF ?= $(LAYOUT_RESULTS)/3_place.def
+DENSITY_OUT ?= $(LAYOUT_REPORTS)/3_place_band_density.tsv
+
+.PHONY: band-density
+band-density:
+	@mkdir -p $(dir $(DENSITY_OUT))
+	DENSITY_LEFS="$(LAYOUT_LEFS)" DENSITY_DEF=$(DENSITY_DEF) DENSITY_OUT=$(DENSITY_OUT) DENSITY_COLUMNS=8 \
+	    DENSITY_HALO_UM=8 $(LAYOUT_VIEWER) -exit -no_init -no_splash -threads 4 flow/band_density.tcl \
+	    > $(DENSITY_OUT:.tsv=.log) 2>&1; status=$$?; grep '^band_density:' $(DENSITY_OUT:.tsv=.log); \
+	    grep -q '^band_density: wrote' $(DENSITY_OUT:.tsv=.log) && exit $$status
+
+# Congestion map of the placed design, from a global route in the open tool
+# with the routing stage's layers and adjustments
+MAP_DEF ?= $(LAYOUT_RESULTS)/3_place.def
+MAP_OUT ?= $(LAYOUT_REPORTS)/3_place_congestion_map
+
+.PHONY: congestion-map
+congestion-map:
+	MAP_LEFS="$(LAYOUT_LEFS)" MAP_DEF=$(MAP_DEF) MAP_IMAGE=$(MAP_OUT).png MAP_TABLE=$(MAP_OUT).csv \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd ROUTE_HOOKS=$(CURDIR)/flow/hooks_route QT_QPA_PLATFORM=offscreen \
+	    $(LAYOUT_VIEWER) -exit -no_init -no_splash -threads 4 flow/congestion_map.tcl > $(MAP_OUT).log 2>&1; \
+	    status=$$?; grep -E '^congestion_map:|GRT-0096|^met[1-4] |^Total ' $(MAP_OUT).log; \
+	    grep -q '^congestion_map: wrote' $(MAP_OUT).log && exit $$status
