@@ -28,6 +28,13 @@ read_def $::env(FIGURES_DEF)
 puts "timing_figures: parasitics $::env(FIGURES_SPEF)"
 read_spef $::env(FIGURES_SPEF)
 set ::clock_tree_built 1
+
+# Read the constraints without the clk_cfg alignment window
+# The crossings are measured with the plain uncertainty and held to the window
+# afterwards, so the window is set to zero here. The constraints take this
+# variable ahead of the environment, where the derivative's build sets it.
+set ::CLK_CFG_WINDOW_NS 0
+puts "timing_figures: clk_cfg alignment window 0 ns"
 read_sdc $::env(FIGURES_SDC)
 
 set out [open $::env(FIGURES_OUT) w]
