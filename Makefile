@@ -186,6 +186,7 @@ include tools/tools.mk
 -include flow/skew_schedule.mk
 -include flow/grade.mk
 -include flow/compact.mk
+-include flow/crossing_window.mk
 
 # ---------------------------------------------------------------- Sign-off
 
