@@ -2,6 +2,7 @@
 # Spare cell document
 
 import argparse
+import hashlib
 import re
 import sys
 
@@ -21,8 +22,10 @@ KINDS = {
 }
 # Every spare is one row high
 ROW_HEIGHT = 2.72
+LIST_NAME = "spare_cells.tsv"
 
 NAME = re.compile(r"spare_(c[0-9]+)_(?:([a-z0-9]+)_([0-9]+)|tie)$")
+PLACEMENT = re.compile(r"\+ (?:PLACED|FIXED|FIRM) \( (-?[0-9]+) (-?[0-9]+) \) (F?[NSEW])\b")
 
 
 class ListError(Exception):
@@ -59,6 +62,7 @@ def number(path, line, text):
 
 def read_spares(path):
     clusters = {}
+    seen = set()
     for line, row in read_table(path, LIST_HEADER, ["drives"]):
         match = NAME.match(row["instance"])
         if not match:
@@ -68,6 +72,9 @@ def read_spares(path):
             raise ListError("%s line %d: name, kind and cluster disagree" % (path, line))
         if not row["master"].startswith("sky130_fd_sc_hd__"):
             raise ListError("%s line %d: master %s is not of the cell library" % (path, line, row["master"]))
+        if row["instance"] in seen:
+            raise ListError("%s line %d: %s is listed twice" % (path, line, row["instance"]))
+        seen.add(row["instance"])
         entry = clusters.setdefault(cluster, {"near": row["near"], "cells": []})
         if entry["near"] != row["near"]:
             raise ListError("%s line %d: cluster %s is near two units" % (path, line, cluster))
@@ -84,10 +91,21 @@ def read_spares(path):
         ties = [cell for cell in entry["cells"] if cell["kind"] == "tie"]
         if len(ties) != 1:
             raise ListError("%s: cluster %s has %d tie cells" % (path, cluster, len(ties)))
+
+    # Every cluster holds the same cells as most of them
+    contents = {cluster: tuple(sorted((cell["kind"], cell["master"]) for cell in entry["cells"]))
+                for cluster, entry in clusters.items()}
+    usual = max(set(contents.values()), key=list(contents.values()).count)
+    for cluster in sorted(clusters):
+        if len(contents[cluster]) != len(usual):
+            raise ListError("%s: cluster %s holds %d cells, the others %d" % (
+                path, cluster, len(contents[cluster]), len(usual)))
+        if contents[cluster] != usual:
+            raise ListError("%s: cluster %s holds other kinds or masters than the others" % (path, cluster))
     return clusters
 
 
-def read_log(path):
+def read_log(path, stage):
     try:
         with open(path) as stream:
             text = stream.read()
@@ -104,14 +122,98 @@ def read_log(path):
     for name, pattern in patterns.items():
         match = re.search(pattern, text, re.MULTILINE)
         if not match and name == "total":
-            # The ECO round of a release writes no trial total
+            # Neither the ECO round of a release nor a placement step writes a
+            # trial total
             match = re.search(r"^eco: (wrote) .*$", text, re.MULTILINE)
+            if not match and stage == "placement":
+                continue
         if not match:
             raise ListError("%s: no line matches %s" % (path, pattern))
         figures[name] = match.groups()
     if figures["moved"][0] != "0":
         raise ListError("%s: %s existing instances moved" % (path, figures["moved"][0]))
+    held = re.search(r"^spares: clusters held to ([0-9]+)$", text, re.MULTILINE)
+    figures["held"] = held.group(1) if held else None
     return figures
+
+
+def read_placements(path):
+    try:
+        stream = open(path)
+    except OSError as error:
+        raise ListError("cannot read %s: %s" % (path, error.strerror))
+    units = None
+    expected = None
+    seen = 0
+    placed = {}
+    statement = []
+    with stream:
+        for line in stream:
+            if expected is None:
+                match = re.match(r"\s*UNITS DISTANCE MICRONS ([0-9]+) ;", line)
+                if match:
+                    units = int(match.group(1))
+                match = re.match(r"COMPONENTS ([0-9]+) ;", line)
+                if match:
+                    if not units:
+                        raise ListError("%s: no UNITS DISTANCE MICRONS line ahead of the components" % path)
+                    expected = int(match.group(1))
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            statement.append(line.strip())
+            if not line.rstrip().endswith(";"):
+                continue
+            text = " ".join(statement)
+            statement = []
+            seen += 1
+            fields = text.split()
+            if len(fields) < 3 or fields[0] != "-":
+                raise ListError("%s: component %d cannot be read: %s" % (path, seen, text[:80]))
+            if not fields[1].startswith("spare_"):
+                continue
+            match = PLACEMENT.search(text)
+            location = None
+            if match:
+                location = (int(match.group(1)) / units, int(match.group(2)) / units)
+            placed[fields[1]] = (fields[2], location)
+        else:
+            if expected is None:
+                raise ListError("%s: no COMPONENTS section" % path)
+            raise ListError("%s: the file ends inside its components, after %d of %d" % (path, seen, expected))
+    if seen != expected:
+        raise ListError("%s: %d components, the header gives %d" % (path, seen, expected))
+    return placed
+
+
+def compare_final(clusters, placed, path):
+    listed = {cell["instance"]: cell for entry in clusters.values() for cell in entry["cells"]}
+    for name in sorted(listed):
+        if name not in placed:
+            raise ListError("%s: listed spare %s is not in the layout" % (path, name))
+        master, location = placed[name]
+        if master != listed[name]["master"]:
+            raise ListError("%s: %s is a %s, the list gives %s" % (path, name, master, listed[name]["master"]))
+        if location is None:
+            raise ListError("%s: %s is not placed" % (path, name))
+    for name in sorted(placed):
+        if name not in listed:
+            raise ListError("%s: %s is in the layout but not in the list" % (path, name))
+    moves = []
+    for cluster in sorted(clusters):
+        for cell in clusters[cluster]["cells"]:
+            x, y = placed[cell["instance"]][1]
+            if abs(x - cell["x"]) > 0.0005 or abs(y - cell["y"]) > 0.0005:
+                moves.append((cluster, cell, x, y))
+    return moves
+
+
+def checksum(path):
+    digest = hashlib.md5()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
 
 
 def read_tiles(path):
@@ -137,7 +239,7 @@ def table(title, header, rows, widths=None):
     return lines + [""]
 
 
-def document(clusters, tiles, figures, run, database, list_name, used_note):
+def document(clusters, tiles, figures, options, final):
     cells = [cell for entry in clusters.values() for cell in entry["cells"]]
     area = sum(cell["area"] for cell in cells)
     template = {}
@@ -153,25 +255,51 @@ def document(clusters, tiles, figures, run, database, list_name, used_note):
     tile_width = tiles.get((1, 0), (0.0,))[0] - tiles.get((0, 0), (0.0,))[0]
     tile_height = tiles.get((0, 1), (0, 0.0))[1] - tiles.get((0, 0), (0, 0.0))[1]
 
+    run = options.run
+    placement = options.stage == "placement"
+    if options.added_by:
+        added_by = options.added_by
+    elif placement:
+        added_by = "the detailed placement step"
+    else:
+        added_by = "the ECO round (flow/eco/eco.tcl)" if figures["total"][0] == "wrote" else "flow/eco/spares_trial.tcl"
+    if final:
+        source = ("Its figures come from run %s, in which %s added the spares to %s. Its locations come from the "
+                  "final layout of run %s, whose DEF (MD5 sum %s) holds every spare of the list with its "
+                  "master." % (run, added_by, options.database, options.final_run, final["md5"]))
+    else:
+        source = "Its figures and locations come from run %s, in which %s added the spares to %s." % (
+            run, added_by, options.database)
+    share = (len(cells), len(clusters), area, 100.0 * len(cells) / logic, "{:,}".format(logic))
+    if placement:
+        added = (
+            "``%s`` carries %d spare cells in %d clusters, %.1f um2 in all, so that a later fix can be made in "
+            "the metal and via layers alone. They are added after detailed placement and before the clock tree, "
+            "with ``place_spare_cells`` from flow/eco/spares.tcl, and they are %.2f%% of the %s placed standard "
+            "cells that the script counts (fill, taps, decap and diodes left out). The scan chains are stitched "
+            "by then, so no spare flip-flop is on a chain. Every placement of the grade writes its own list, and "
+            "this file is generated again from it." % ((options.design,) + share))
+    else:
+        added = (
+            "``%s`` carries %d spare cells in %d clusters, %.1f um2 in all, so that a later fix can be made "
+            "in the metal and via layers alone. They are added by the ECO session of a release after its functional "
+            "patch and before its detailed placement, with ``place_spare_cells`` from flow/eco/spares.tcl, and they "
+            "are %.2f%% of the %s placed standard cells that the script counts (fill, taps, decap and diodes left "
+            "out). A release that adds the spares writes its own list, and this file is generated again from it." % (
+                (options.design,) + share))
+
     out = [
-        "===========================",
-        "Spadebill-SPEC spare cells",
-        "===========================",
+        "=" * (len(options.title) + 1),
+        options.title,
+        "=" * (len(options.title) + 1),
         "",
         "This file is generated by scripts/spare_list.py from the spare list that flow/eco/spares.tcl writes "
-        "(%s and its tile table), so edit the generator or the script rather than this file. Its figures and "
-        "locations come from run %s, in which %s added the spares to %s." % (
-            list_name, run,
-            "the ECO round (flow/eco/eco.tcl)" if figures["total"][0] == "wrote" else "flow/eco/spares_trial.tcl",
-            database) + (" The metal-only ECO (flow/metal_eco/metal_eco.tcl) writes the list again with the nets "
-                         "that each spare in use drives." if any(cell["drives"] for cell in cells) else ""),
+        "(%s and its tile table), so edit the generator or the script rather than this file. %s" % (
+            LIST_NAME, source) + (" The metal-only ECO (flow/metal_eco/metal_eco.tcl) writes the list again with "
+                                  "the nets that each spare in use drives." if any(cell["drives"] for cell in cells)
+                                  else ""),
         "",
-        "``spadebill`` carries %d spare cells in %d clusters, %.1f um2 in all, so that a later fix can be made "
-        "in the metal and via layers alone. They are added by the ECO session of a release after its functional "
-        "patch and before its detailed placement, with ``place_spare_cells`` from flow/eco/spares.tcl, and they "
-        "are %.2f%% of the %s placed standard cells that the script counts (fill, taps, decap and diodes left "
-        "out). A release that adds the spares writes its own list, and this file is generated again from it." % (
-            len(cells), len(clusters), area, 100.0 * len(cells) / logic, "{:,}".format(logic)),
+        added,
         "",
         "Clusters",
         "========",
@@ -202,11 +330,14 @@ def document(clusters, tiles, figures, run, database, list_name, used_note):
         "",
         "The core is cut into %d by %d tiles of about %.0f by %.0f um. The clusters are shared among the tiles in "
         "proportion to their placed standard cells, by largest remainder. Each tile also gets at least one "
-        "cluster for each anchor that lies in it. The anchors are the readout port registers "
+        "cluster for each anchor that lies in it.%s The anchors are the readout port registers "
         "(``u_rd_fifo.rd_*``), the AXI port registers (``u_cfg_regs.axil_*``), and the densest spot of each "
         "unit's flip-flops, found by instance name. In a tile the clusters go on its anchors first, and the "
         "rest where a k-means over the tile's cells puts them. A cluster is named after the unit with the most "
-        "flip-flops within 100 um of it, or after its anchor." % (columns, rows, tile_width, tile_height),
+        "flip-flops within 100 um of it, or after its anchor." % (
+            columns, rows, tile_width, tile_height,
+            " The count is then held to %s clusters, taken from the tiles with the most clusters beyond their "
+            "anchors or given to the largest remainders." % figures["held"] if figures["held"] else ""),
         "",
         "Each cluster takes the nearest window of 27.6 by 27.2 um that lies clear of every placement blockage "
         "and has three times the sites that the cluster needs free. Its cells go into the free gaps there, the "
@@ -214,6 +345,14 @@ def document(clusters, tiles, figures, run, database, list_name, used_note):
         "flow's padding leaves between its own cells. Only the spares are then legalised, with every other "
         "placed cell locked, and the script fails if any existing cell has moved or the placement check fails.",
         "",
+        "In run %s no existing cell moved, the placement check passed, and the widest cluster spans %s um. "
+        "The script took %s s in the grade's detailed placement step. To try it alone on a routed database, "
+        "which it reads with its fill cells removed, run ``SPARES_DB=DATABASE SPARES_OUT=FOLDER $OPENROAD_EXE "
+        "-exit -no_init -threads 4 flow/eco/spares_trial.tcl`` with the layout tool that tools/tools.mk names "
+        "as ``OPENROAD_EXE``. flow/eco/spares_case.tcl, with ``SPARES_CASE`` set to ``fill``, ``moved`` or "
+        "``overlap``, shows the script failing on fill cells left in place, on an existing cell moved by the "
+        "legaliser, and on a spare left on top of another cell." % (
+            run, figures["summary"][3], figures["summary"][4]) if placement else
         "The trial reads a routed database, removes its fill cells and runs the script, with the layout tool "
         "that tools/tools.mk names as ``OPENROAD_EXE``: ``SPARES_DB=DATABASE SPARES_OUT=FOLDER $OPENROAD_EXE "
         "-exit -no_init -threads 4 flow/eco/spares_trial.tcl``. In run %s no existing cell moved, the "
@@ -226,6 +365,24 @@ def document(clusters, tiles, figures, run, database, list_name, used_note):
             else " and the whole trial %s s" % figures["total"][0]),
         "",
     ]
+    if final and final["moves"]:
+        moves = final["moves"]
+        shifts = [max(abs(x - cell["listed"][0]), abs(y - cell["listed"][1])) for _, cell, x, y in moves]
+        out += [
+            "The spares are not fixed in place, so the flow's later legalisation and repair can shift them as they "
+            "shift any other cell. In the final layout %d spares of %d clusters lie elsewhere than the list gives, "
+            "by at most %.1f um in x or y (table below). Every location in this file is the final layout's." % (
+                len(moves), len({cluster for cluster, _, _, _ in moves}), max(shifts)),
+            "",
+        ]
+        out += table("Spares moved after the list was written", ["Cell", "Listed x, y (um)", "Final x, y (um)"], [
+            ["``%s``" % cell["instance"], "%.2f, %.2f" % cell["listed"], "%.2f, %.2f" % (x, y)]
+            for _, cell, x, y in moves])
+    elif final:
+        out += [
+            "In the final layout every spare lies where the list gives it.",
+            "",
+        ]
     grid_rows = []
     for row in reversed(range(rows)):
         line = ["%d (y from %.0f)" % (row, tiles.get((0, row), (0, 0.0))[1])]
@@ -284,7 +441,7 @@ def document(clusters, tiles, figures, run, database, list_name, used_note):
             "",
             "%d spares of this list drive logic now, each listed with the nets on its outputs. %s They keep "
             "their names and stay in the list. A spare flip-flop that is freed by a fix would join the list "
-            "under its own name." % (len(used), used_note),
+            "under its own name." % (len(used), options.used_note),
             "",
         ]
         out += table("Spares in use", ["Cell", "Cluster", "Master", "Drives"], [
@@ -294,8 +451,8 @@ def document(clusters, tiles, figures, run, database, list_name, used_note):
         "Cluster list",
         "============",
         "",
-        "Locations are the centre of the cluster's cells in um from the block origin, and the extent is the "
-        "width and height of the box round them.",
+        "Locations are the centre of the cluster's cells in um from the block origin%s, and the extent is the "
+        "width and height of the box round them." % (" in the final layout" if final else ""),
         "",
     ]
     cluster_rows = []
@@ -315,15 +472,25 @@ def document(clusters, tiles, figures, run, database, list_name, used_note):
         ])
     out += table("Spare clusters", ["Cluster", "Near", "Location x, y (um)", "Extent (um)", "Cells", "Tie net"],
                  cluster_rows, [8, 26, 18, 14, 6, 18])
-    out += [
-        "Regenerate this file from a new spare list with:",
-        "",
-        ".. code-block:: sh",
-        "",
-        "   scripts/spare_list.py --list LIST.tsv --tiles LIST_tiles.tsv --log LOG --run RUN \\",
-        "       --database 'the routed database of release 1.0' --output doc/spare_cells.rst",
-        "",
-    ]
+    if options.make_target:
+        out += [
+            "Regenerate this file after a new placement or route of the grade with:",
+            "",
+            ".. code-block:: sh",
+            "",
+            "   make %s RUN=PLACEMENT_RUN FINAL_RUN=FINAL_RUN" % options.make_target,
+            "",
+        ]
+    else:
+        out += [
+            "Regenerate this file from a new spare list with:",
+            "",
+            ".. code-block:: sh",
+            "",
+            "   scripts/spare_list.py --list LIST.tsv --tiles LIST_tiles.tsv --log LOG --run RUN \\",
+            "       --database 'the routed database of release 1.0' --output doc/spare_cells.rst",
+            "",
+        ]
     return "\n".join(out)
 
 
@@ -334,30 +501,72 @@ def main():
     parser.add_argument("--log", required=True, help="log of the run that wrote the list")
     parser.add_argument("--run", required=True, help="name of the run that wrote the list")
     parser.add_argument("--database", required=True, help="the database that the run read, in words")
+    parser.add_argument("--stage", choices=["eco", "placement"], default="eco",
+                        help="the spares were added by a release's ECO round or at detailed placement")
+    parser.add_argument("--added-by", help="the step that added the spares, in words")
+    parser.add_argument("--title", default="Spadebill-SPEC spare cells", help="document title")
+    parser.add_argument("--design", default="spadebill", help="design or grade name")
     parser.add_argument("--used-note", default="", help="sentence on the fix that uses spares")
+    parser.add_argument("--final-def", help="final layout, which must hold every listed spare")
+    parser.add_argument("--final-run", help="name of the run of the final layout")
+    parser.add_argument("--allow-moved", action="store_true",
+                        help="document the final locations of spares that moved after the list was written")
+    parser.add_argument("--make-target", help="make target that regenerates the document")
     parser.add_argument("--output", required=True, help="document to write")
     args = parser.parse_args()
+    if args.final_def and not args.final_run:
+        parser.error("--final-def needs --final-run")
     try:
         clusters = read_spares(args.list)
         tiles = read_tiles(args.tiles)
-        figures = read_log(args.log)
+        figures = read_log(args.log, args.stage)
     except ListError as error:
         print("spare_list: ERROR %s" % error, file=sys.stderr)
         return 1
+    cells = sum(len(entry["cells"]) for entry in clusters.values())
+    print("spare_list: %d spares in %d clusters in %s" % (cells, len(clusters), args.list))
     planned = sum(tile[3] for tile in tiles.values())
     if planned != len(clusters):
         print("spare_list: ERROR the tiles plan %d clusters and the list holds %d" % (planned, len(clusters)),
               file=sys.stderr)
         return 1
-    cells = sum(len(entry["cells"]) for entry in clusters.values())
     if figures["summary"][:2] != (str(cells), str(len(clusters))):
         print("spare_list: ERROR the log counts %s cells in %s clusters and the list %d in %d" % (
             figures["summary"][0], figures["summary"][1], cells, len(clusters)), file=sys.stderr)
         return 1
+    area = sum(cell["area"] for entry in clusters.values() for cell in entry["cells"])
+    if figures["summary"][2] != "%.1f" % area:
+        print("spare_list: ERROR the log gives %s um2 of spares and the list %.1f" % (figures["summary"][2], area),
+              file=sys.stderr)
+        return 1
+
+    # Hold the list to the final layout, which is what ships
+    final = None
+    if args.final_def:
+        print("spare_list: reading %s" % args.final_def)
+        try:
+            placed = read_placements(args.final_def)
+            moves = compare_final(clusters, placed, args.final_def)
+        except ListError as error:
+            print("spare_list: ERROR %s" % error, file=sys.stderr)
+            return 1
+        print("spare_list: all %d spares are in the final layout with their masters, %d of them moved" % (
+            cells, len(moves)))
+        for _, cell, x, y in moves:
+            print("spare_list:   %-22s listed at (%.3f, %.3f), placed at (%.3f, %.3f)" % (
+                cell["instance"], cell["x"], cell["y"], x, y))
+        if moves and not args.allow_moved:
+            print("spare_list: ERROR %d spares are not where the list places them" % len(moves), file=sys.stderr)
+            return 1
+        for _, cell, x, y in moves:
+            cell["listed"] = (cell["x"], cell["y"])
+            cell["x"], cell["y"] = x, y
+        final = {"md5": checksum(args.final_def), "moves": moves}
+
+    content = document(clusters, tiles, figures, args, final)
     with open(args.output, "w") as stream:
-        stream.write(document(clusters, tiles, figures, args.run, args.database, "spare_cells.tsv", args.used_note))
-    print("spare_list: %d clusters, %d cells, wrote %s" % (
-        len(clusters), sum(len(entry["cells"]) for entry in clusters.values()), args.output))
+        stream.write(content)
+    print("spare_list: %d clusters, %d cells, wrote %s" % (len(clusters), cells, args.output))
     return 0
 
 
