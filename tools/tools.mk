@@ -34,4 +34,7 @@ tool-versions:
 # paths: with them, the builder took clock_centre_net to nine levels and
 # 2.53 ns of latency (1.96 ns at 90 MHz), and the latest register to 3.69 ns of
 # insertion delay, over the 3.5 ns limit; without them it built six levels.
-CTS_TOOL_ARGS = -max_skew 0.1 $(if $(filter 100,$(GRADE)),-no_timing)
+# The area-reduced derivative does the same: with the data paths its tree
+# had eight levels below the centre buffer and the latest register 3.568 ns
+# of insertion delay at ss.
+CTS_TOOL_ARGS = -max_skew 0.1 $(if $(filter 100 compact,$(GRADE)),-no_timing)
