@@ -187,6 +187,7 @@ include tools/tools.mk
 -include flow/grade.mk
 -include flow/compact.mk
 -include flow/crossing_window.mk
+-include flow/spare_doc.mk
 
 # ---------------------------------------------------------------- Sign-off
 

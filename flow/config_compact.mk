@@ -42,7 +42,7 @@ export SPARES_TCL = $(FLOW_DIR)/eco/spares.tcl
 export SPARE_CELL_TARGET = 380
 export SPARE_CELL_COUNT = 390
 export SPARE_CLUSTER_COUNT = 30
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place_100.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place_compact.tcl
 
 # Pins: release 1.2's order along each side, moved to the new edges
 export PIN_TABLE = $(REPO_DIR)/flow/pins_release_1_2.tsv

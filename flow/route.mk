@@ -25,7 +25,7 @@ ROUTE_CTS_SETTINGS = \
     SKIP_CTS_REPAIR_TIMING=1 \
     ROUTE_SDC_FILE=$(ROUTE_SDC) \
     CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
-    CTS_BALANCE_GATES=$(if $(filter 100,$(GRADE)),1,0)
+    CTS_BALANCE_GATES=$(if $(filter 100 compact,$(GRADE)),1,0)
 
 # Repair margins of every stage
 ROUTE_REPAIR_SETTINGS = \
