@@ -231,6 +231,7 @@ ci:
 	$(MAKE) eco-synth-equivalence
 	$(MAKE) early
 	$(MAKE) ci-100
+	$(MAKE) ci-compact
 	@echo "ci: PASS"
 
 # The 100 MHz grade in continuous integration: its testbench at 10 ns,
@@ -272,6 +273,11 @@ help:
 	@echo "make handoff-check-case  show the read-back refusing bad views"
 	@echo "make timing-figures   worst slack by clock, crossing and interface at ss and ff"
 	@echo "make tool-versions    versions of the tools"
+	@echo "make signoff-compact  the area-reduced derivative: synthesis and layout on its own outline, its checks and the whole sign-off"
+	@echo "make ci-compact       the derivative through placement with its checks and failing cases, and its early sign-off"
+	@echo "make handoff-compact  the derivative's hand-off views; make handoff-check-compact reads them back"
+	@echo "make crossing-window  hold the clk_core and clk_cfg crossings of the timing figures to the 0.17 ns window"
+	@echo "make GRADE=compact TARGET  any other target in the derivative, such as place, band-density or congestion-map"
 	@echo "make clean            remove the build folders"
 
 clean:

@@ -42,7 +42,8 @@ signoff-compact-grade:
 # grade's, run once by make ci.
 .PHONY: ci-compact
 ci-compact:
-	$(MAKE) GRADE=compact place-checks place-checks-spares-case check-floorplan check-floorplan-case
+	$(MAKE) GRADE=compact place-checks place-checks-spares-case check-floorplan check-floorplan-case \
+	    check-floorplan-outline-case
 	$(MAKE) GRADE=compact pin-order pin-order-case path-classes scan-check-placed
 	$(MAKE) GRADE=compact early
 
@@ -79,3 +80,29 @@ congestion-map:
 	    $(LAYOUT_VIEWER) -exit -no_init -no_splash -threads 4 flow/congestion_map.tcl > $(MAP_OUT).log 2>&1; \
 	    status=$$?; grep -E '^congestion_map:|GRT-0096|^met[1-4] |^Total ' $(MAP_OUT).log; \
 	    grep -q '^congestion_map: wrote' $(MAP_OUT).log && exit $$status
+
+# Show the derivative's placement failing the released grades' outline
+# targets, 48 % at 1.6:1, which the requirements set for those grades alone
+.PHONY: check-floorplan-outline-case
+check-floorplan-outline-case:
+	@[ "$(GRADE)" = compact ] || { echo "check-floorplan-outline-case: run it with GRADE=compact"; exit 1; }
+	@CHECK_FLOORPLAN_DEF=$(LAYOUT_RESULTS)/2_1_floorplan.def CHECK_PLACED_DEF=$(LAYOUT_RESULTS)/3_place.def \
+	    $(subst $(CHECK_OUTLINE_TARGETS),,$(CHECK_FLOORPLAN)) > $(LAYOUT_REPORTS)/check_floorplan_outline_case.log 2>&1; \
+	    status=$$?; grep -E 'FAIL|checks,' $(LAYOUT_REPORTS)/check_floorplan_outline_case.log; [ $$status -ne 0 ]
+	@grep -q 'FAIL  utilization at the floorplan 60.2[0-9] %.*target 48 +- 1' $(LAYOUT_REPORTS)/check_floorplan_outline_case.log
+	@grep -q 'FAIL  core width over height 1.928, target 1.6 +- 0.02' $(LAYOUT_REPORTS)/check_floorplan_outline_case.log
+	@echo "check-floorplan-outline-case: PASS, the released grades' 48 % at 1.6:1 refuse the derivative's outline"
+
+# Hand-off views of the derivative, their read-back, and the abstract's pins
+# against release 1.2's pin table by side, layer and order
+.PHONY: handoff-compact handoff-check-compact handoff-check-case-compact
+handoff-compact handoff-check-case-compact:
+	$(MAKE) GRADE=compact $(patsubst %-compact,%,$@)
+
+handoff-check-compact:
+	$(MAKE) GRADE=compact handoff-check pin-order-lef pin-order-lef-case
+
+# Draw the derivative's final layout
+.PHONY: compact-picture
+compact-picture:
+	$(MAKE) GRADE=compact route-picture

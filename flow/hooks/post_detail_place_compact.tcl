@@ -3,7 +3,7 @@
 # Put the clock multiplexers of clk_core and clk_cfg beside their pins
 # The placer drew them 500 um down the control channel towards their
 # registers, so the pin drove 93 fF of wire and clk_core reached the trunk
-# 0.5 ns later than in the 90 MHz grade (run compact_route_02). Each goes
+# 0.5 ns later than in the 90 MHz grade (run compact_cts_02). Each goes
 # 15 um below its pin, and a legalisation clears the cells it lands on.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -20,26 +20,42 @@ set stream [open $jobs_file]
 set jobs [split [string trim [read $stream]] \n]
 close $stream
 set ::env(TRIM_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
-set ::env(TRIM_LIBS) $::env(SLOW_LIB_FILES)
 set ::env(TRIM_SDC) $::env(ROUTE_SDC_FILE)
-set ::env(TRIM_RULES) $::env(ROUTE_RCX_SLOW)
 set ::env(TRIM_JOBS) $jobs_file
+# The area-reduced derivative sets TRIM_FAST_RULES, and its groups are then
+# measured at the fast corner too, in a session of their own, and each size is
+# judged by the larger of its two offsets. Its gated read branches came out
+# 0.1 ns early at the fast corner once trimmed at the slow one alone, and
+# AE1r's earliest member 0.158 ns off its plan (run compact_route_03).
+set corners [list slow]
+if {[info exists ::env(TRIM_FAST_RULES)] && $::env(TRIM_FAST_RULES) ne ""} {
+    lappend corners fast
+}
+set trim_script [file join [file dirname [info script]] trim_view.tcl]
+set slow_libs $::env(SLOW_LIB_FILES)
 for {set round 1} {$round <= 4} {incr round} {
     set ::env(TRIM_DEF) [file join $::env(OBJECTS_DIR) 5_2_route_trim_$round.def]
-    set ::env(TRIM_OUT) [file join $::env(OBJECTS_DIR) 5_2_route_trim_$round.txt]
     write_def $::env(TRIM_DEF)
-    set log [file join $::env(LOG_DIR) 5_2_route_trim_$round.log]
-    if {[catch {exec $::env(TRIM_VIEWER) -exit -no_init -threads $::env(NUM_CORES) \
-            [file join [file dirname [info script]] trim_view.tcl] > $log 2>@1}]} {
-        error "post_detail_route: the trim measurement failed, see $log"
-    }
     set measured [dict create]
-    set stream [open $::env(TRIM_OUT)]
-    foreach line [split [string trim [read $stream]] \n] {
-        lassign $line name cell offset
-        dict set measured $name $cell $offset
+    foreach corner $corners {
+        set suffix [expr {$corner eq "slow" ? "" : "_$corner"}]
+        set ::env(TRIM_OUT) [file join $::env(OBJECTS_DIR) 5_2_route_trim_$round$suffix.txt]
+        set ::env(TRIM_LIBS) [expr {$corner eq "slow" ? $slow_libs : $::env(FAST_LIB_FILES)}]
+        set ::env(TRIM_RULES) [expr {$corner eq "slow" ? $::env(ROUTE_RCX_SLOW) : $::env(TRIM_FAST_RULES)}]
+        set log [file join $::env(LOG_DIR) 5_2_route_trim_$round$suffix.log]
+        if {[catch {exec $::env(TRIM_VIEWER) -exit -no_init -threads $::env(NUM_CORES) $trim_script > $log 2>@1}]} {
+            error "post_detail_route: the trim measurement failed, see $log"
+        }
+        set stream [open $::env(TRIM_OUT)]
+        foreach line [split [string trim [read $stream]] \n] {
+            lassign $line name cell offset
+            if {$corner eq "slow" || ![dict exists $measured $name $cell]
+                    || abs($offset) > abs([dict get $measured $name $cell])} {
+                dict set measured $name $cell $offset
+            }
+        }
+        close $stream
     }
-    close $stream
 
     set resized {}
     foreach job $jobs {

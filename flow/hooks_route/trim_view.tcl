@@ -3,8 +3,9 @@
 # Run in a session of its own by the trim after detailed route. Timed on the
 # database, the long gated branches came out up to 0.18 ns apart from the
 # same layout read back from DEF and extracted afresh, which is what the skew
-# report and sign-off see. This script reads the DEF at the slow corner,
-# extracts it with the kit's maximum rules, and writes, for each hang buffer,
+# report and sign-off see. This script reads the DEF at one corner, the slow
+# one unless the trim asks for the fast one too, extracts it with that
+# corner's rules, and writes, for each hang buffer,
 # the offset of its group from the mean clk_core arrival at every buffer
 # size: one line "BUFFER CELL OFFSET" each.
 #
