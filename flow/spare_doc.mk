@@ -14,8 +14,12 @@ SPARE_DOC_TITLE_compact = Spadebill-SPEC spare cells, area-reduced derivative
 SPARE_DOC_DESIGN_compact = spadebill_compact
 SPARE_DOC_GRADE_compact = the area-reduced derivative
 
-# Both grades add their spares in the same hook
-SPARE_DOC_HOOK = flow/hooks/post_detail_place_100.tcl
+# The hook that adds the spares, and whether they may move after it: the
+# derivative fixes its spares in place, the 100 MHz grade does not
+SPARE_DOC_HOOK_100 = flow/hooks/post_detail_place_100.tcl
+SPARE_DOC_HOOK_compact = flow/hooks/post_detail_place_compact.tcl
+SPARE_DOC_MOVED_100 = --allow-moved
+SPARE_DOC_HOOK = $(SPARE_DOC_HOOK_$(GRADE))
 
 SPARE_DOC_ARGS = --list $(SPARE_DOC_LIST) --tiles $(SPARE_DOC_TILES) --log $(SPARE_DOC_LOG) --stage placement \
     --title "$(SPARE_DOC_TITLE_$(GRADE))" --design $(SPARE_DOC_DESIGN_$(GRADE)) \
@@ -25,9 +29,10 @@ SPARE_DOC_ARGS = --list $(SPARE_DOC_LIST) --tiles $(SPARE_DOC_TILES) --log $(SPA
 .PHONY: spare-doc-100 spare-doc-compact spare-doc-grade spare-doc-case spare-doc-case-grade
 
 # Write the document of a grade from its placement's list and its final layout.
-# The placement's spares are not fixed, and the legalisation after the clock
-# tree and the repair after global routing shift some of them, so the document
-# gives the final layout's locations and lists every spare that moved.
+# The 100 MHz grade's spares are not fixed, and the legalisation after the
+# clock tree and the repair after global routing shift some of them, so its
+# document gives the final layout's locations and lists every spare that
+# moved. In the derivative a moved spare fails.
 spare-doc-100 spare-doc-compact:
 	$(MAKE) --no-print-directory GRADE=$(patsubst spare-doc-%,%,$@) spare-doc-grade
 
@@ -35,7 +40,7 @@ spare-doc-grade:
 	@[ "$(GRADE)" = 100 ] || [ "$(GRADE)" = compact ] || { echo "spare-doc-grade: run it as make spare-doc-100 or spare-doc-compact"; exit 1; }
 	@[ -n "$(RUN)" ] && [ -n "$(FINAL_RUN)" ] || { echo "spare-doc-grade: give RUN=placement run and FINAL_RUN=run of the final layout"; exit 1; }
 	python3 scripts/spare_list.py $(SPARE_DOC_ARGS) --run $(RUN) --final-def $(SPARE_DOC_DEF) --final-run $(FINAL_RUN) \
-	    --allow-moved --make-target spare-doc-$(GRADE) --output $(SPARE_DOC_OUT)
+	    $(SPARE_DOC_MOVED_$(GRADE)) --make-target spare-doc-$(GRADE) --output $(SPARE_DOC_OUT)
 
 # Show the generator refusing bad inputs, on the 100 MHz grade's list
 spare-doc-case:

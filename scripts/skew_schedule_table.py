@@ -163,6 +163,10 @@ def write_table(reports, run, commit, grade="90"):
     if grade == "100":
         title = "Spadebill-SPEC skew schedule, 100 MHz grade"
         level, section, suffix = "spadebill_100", "100 MHz speed grade, Skew schedule of the grade", "-100"
+    elif grade == "compact":
+        title = "Spadebill-SPEC skew schedule, area-reduced derivative"
+        level, section, suffix = ("spadebill_compact", "Area-reduced derivative, Clock tree of the derivative",
+                                  "-compact")
     else:
         title = "Spadebill-SPEC skew schedule"
         level, section, suffix = "spadebill", "Clock tree and skew schedule", ""
@@ -259,7 +263,7 @@ def main():
     parser.add_argument("--run", required=True, help="run that built the layout")
     parser.add_argument("--commit", required=True, help="commit of the layout")
     parser.add_argument("--output", required=True, help="table to write")
-    parser.add_argument("--grade", default="90", choices=("90", "100"), help="speed grade of the layout")
+    parser.add_argument("--grade", default="90", choices=("90", "100", "compact"), help="speed grade of the layout")
     arguments = parser.parse_args()
 
     for name in ("run", "commit"):

@@ -1,0 +1,248 @@
+======================================================
+Spadebill-SPEC skew schedule, area-reduced derivative
+======================================================
+
+This is the clk_core skew schedule of ``spadebill_compact`` as built in run compact_signoff_01, at commit 37a9b7f. Each group's planned offset, and the reason for it, is given in the specification (Area-reduced derivative, Clock tree of the derivative). The realized offsets are read from the skew schedule report of the final layout at ss and at ff (``make skew-report-compact``), and this file is generated from that report by scripts/skew_schedule_table.py (``make skew-schedule-compact RUN=compact_signoff_01 COMMIT=37a9b7f``), so edit the generator or the schedule rather than this file.
+
+Offsets are in ns from the mean clk_core arrival of the flip-flops outside the groups, which was 3.166 ns at ss and 1.203 ns at ff. An arrival is taken midway between the early and late arrival at each clock pin. The parasitics were extracted with the kit's rule files, rules.openrcx.sky130A.max.calibre at ss and rules.openrcx.sky130A.min.calibre at ff.
+
+Groups
+======
+
+The realized offset is the mean over the group's members, with the earliest and latest member in parentheses. The limit of 0.15 ns applies to every member, so the difference given is that of the member furthest from its plan.
+
+.. list-table:: Planned and realized offsets (ns)
+   :header-rows: 1
+   :widths: 10 7 7 16 8 7 16 8 6 7
+
+   * - Group
+     - Members
+     - Plan at ss
+     - Realized at ss
+     - Difference at ss
+     - Plan at ff
+     - Realized at ff
+     - Difference at ff
+     - Limit
+     - Within
+   * - F1w
+     - 1
+     - 0.000
+     - 0.014
+     - 0.014
+     - 0.000
+     - 0.019
+     - 0.019
+     - 0.15
+     - yes
+   * - F2w
+     - 1
+     - 0.000
+     - 0.006
+     - 0.006
+     - 0.000
+     - 0.003
+     - 0.003
+     - 0.15
+     - yes
+   * - F3w
+     - 1
+     - 0.000
+     - -0.014
+     - 0.014
+     - 0.000
+     - -0.015
+     - 0.015
+     - 0.15
+     - yes
+   * - F4w
+     - 1
+     - 0.000
+     - -0.006
+     - 0.006
+     - 0.000
+     - -0.001
+     - 0.001
+     - 0.15
+     - yes
+   * - F1r
+     - 34
+     - 0.000
+     - -0.021 (-0.040 to 0.006)
+     - 0.040
+     - 0.000
+     - -0.011 (-0.014 to -0.007)
+     - 0.014
+     - 0.15
+     - yes
+   * - F2r
+     - 34
+     - 0.000
+     - 0.013 (0.008 to 0.016)
+     - 0.016
+     - 0.000
+     - 0.010 (0.005 to 0.011)
+     - 0.011
+     - 0.15
+     - yes
+   * - F3r
+     - 34
+     - 0.000
+     - -0.102 (-0.138 to 0.022)
+     - 0.138
+     - 0.000
+     - -0.053 (-0.069 to 0.004)
+     - 0.069
+     - 0.15
+     - yes
+   * - F4r
+     - 34
+     - 0.000
+     - 0.014 (-0.009 to 0.057)
+     - 0.057
+     - 0.000
+     - 0.009 (0.001 to 0.030)
+     - 0.030
+     - 0.15
+     - yes
+   * - AE0w
+     - 1
+     - 0.000
+     - -0.051
+     - 0.051
+     - 0.000
+     - -0.041
+     - 0.041
+     - 0.15
+     - yes
+   * - AO0w
+     - 1
+     - 0.000
+     - -0.013
+     - 0.013
+     - 0.000
+     - 0.039
+     - 0.039
+     - 0.15
+     - yes
+   * - AE1w
+     - 1
+     - 0.000
+     - -0.063
+     - 0.063
+     - 0.000
+     - -0.039
+     - 0.039
+     - 0.15
+     - yes
+   * - AO1w
+     - 1
+     - 0.000
+     - -0.030
+     - 0.030
+     - 0.000
+     - -0.042
+     - 0.042
+     - 0.15
+     - yes
+   * - AE0r
+     - 34
+     - 0.000
+     - 0.028 (0.012 to 0.098)
+     - 0.098
+     - 0.000
+     - -0.106 (-0.113 to -0.077)
+     - 0.113
+     - 0.15
+     - yes
+   * - AO0r
+     - 34
+     - 0.000
+     - 0.075 (0.053 to 0.092)
+     - 0.092
+     - 0.000
+     - -0.048 (-0.062 to -0.040)
+     - 0.062
+     - 0.15
+     - yes
+   * - AE1r
+     - 34
+     - 0.000
+     - 0.066 (-0.020 to 0.083)
+     - 0.083
+     - 0.000
+     - -0.083 (-0.123 to -0.075)
+     - 0.123
+     - 0.15
+     - yes
+   * - AO1r
+     - 34
+     - 0.000
+     - 0.015 (0.009 to 0.040)
+     - 0.040
+     - 0.000
+     - -0.102 (-0.105 to -0.093)
+     - 0.105
+     - 0.15
+     - yes
+   * - loop even
+     - 208
+     - 0.000
+     - 0.025 (0.008 to 0.037)
+     - 0.037
+     - 0.000
+     - 0.020 (0.011 to 0.024)
+     - 0.024
+     - 0.15
+     - yes
+   * - loop odd
+     - 208
+     - 0.000
+     - 0.032 (0.017 to 0.056)
+     - 0.056
+     - 0.000
+     - 0.023 (0.016 to 0.031)
+     - 0.031
+     - 0.15
+     - yes
+
+Tree and hold buffers
+=====================
+
+.. list-table:: Clock tree figures
+   :header-rows: 1
+   :widths: 40 10 10 10 8
+
+   * - Figure
+     - ss
+     - ff
+     - Limit
+     - Within
+   * - clk_core insertion delay, latest register (ns)
+     - 3.258
+     - 1.235
+     - 3.5
+     - yes
+   * - clk_core insertion delay, mean of registers (ns)
+     - 3.168
+     - 1.203
+     -
+     -
+   * - clk_cfg mean arrival from the reference (ns)
+     - 0.028
+     - -0.051
+     -
+     -
+   * - skew among the 6,873 flip-flops outside the groups (ns)
+     - 0.207
+     - 0.109
+     - 0.6
+     - yes
+   * - hold buffers of standard-cell area (%)
+     - 0.44
+     - 0.44
+     - under 8
+     - yes
+
+The hold buffers are the 267 instances that hold repair named hold*, 2,119.5 um2 of 478,669.1 um2 of standard cells, in which fill, decap, tap and antenna cells are not counted. The skew report's verdict was PASS at ss and PASS at ff.
+
