@@ -35,7 +35,8 @@ signoff-compact-grade:
 	SIMULATOR="$(SIMULATOR)" scripts/scan_shift_sim.sh $(COMPACT_FINAL_RESULTS)/6_final.v $(COMPACT_CHAINS) $(BUILD)/scan_shift_final
 	SIMULATOR="$(SIMULATOR)" WORK=$(BUILD)/xprop/final scripts/reset_xprop_sim.sh netlist $(COMPACT_FINAL_RESULTS)/6_final.v
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
-	$(MAKE) timing-figures crossing-window
+	$(MAKE) timing-figures
+	$(MAKE) crossing-window
 
 # The derivative in continuous integration: synthesis and placement with their
 # checks and failing cases, and the early sign-off. Its testbench is the 90 MHz
@@ -51,7 +52,7 @@ ci-compact:
 .PHONY: skew-schedule-compact
 skew-schedule-compact:
 	@[ -n "$(RUN)" ] && [ -n "$(COMMIT)" ] || { echo "skew-schedule-compact: give RUN=name and COMMIT=hash"; exit 1; }
-	scripts/skew_schedule_table.py --ss build/grade_compact/route/reports/sky130hd/spadebill/base/skew_6_final_ss.rpt \
+	scripts/skew_schedule_table.py --grade compact --ss build/grade_compact/route/reports/sky130hd/spadebill/base/skew_6_final_ss.rpt \
 	    --ff build/grade_compact/route/reports/sky130hd/spadebill/base/skew_6_final_ff.rpt \
 	    --run $(RUN) --commit $(COMMIT) --output doc/skew_schedule_compact.rst
 
@@ -94,15 +95,26 @@ check-floorplan-outline-case:
 	@echo "check-floorplan-outline-case: PASS, the released grades' 48 % at 1.6:1 refuse the derivative's outline"
 
 # Hand-off views of the derivative, their read-back, and the abstract's pins
-# against release 1.2's pin table by side, layer and order
+# against release 1.2's pin table by side, layer and order, and against the
+# derivative's own pin table by position
 .PHONY: handoff-compact handoff-check-compact handoff-check-case-compact
 handoff-compact handoff-check-case-compact:
 	$(MAKE) GRADE=compact $(patsubst %-compact,%,$@)
 
 handoff-check-compact:
 	$(MAKE) GRADE=compact handoff-check pin-order-lef pin-order-lef-case
+	$(MAKE) GRADE=compact pin-compare-lef PIN_TABLE=doc/pins_compact.tsv
 
 # Draw the derivative's final layout
 .PHONY: compact-picture
 compact-picture:
 	$(MAKE) GRADE=compact route-picture
+
+# Pin table of the derivative's final layout, for the integration notes
+COMPACT_DEF_MD5 = 0c165a704447aff9f8f20d81334719f8
+
+.PHONY: pin-table-compact
+pin-table-compact:
+	python3 scripts/pin_table.py --def build/grade_compact/route/results/sky130hd/spadebill/base/6_final.def \
+	    --def-name 'build/grade_compact/route/results/sky130hd/spadebill/base/6_final.def' \
+	    --release 3.0 --md5 $(COMPACT_DEF_MD5) --output doc/pins_compact.tsv

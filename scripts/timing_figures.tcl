@@ -119,12 +119,19 @@ dict for {figure selection} $interfaces {
 }
 
 # Flip-flops of the lost-count fix, which release 1.2 put on the scan chains
+# The tie cell that feeds a synchronizer's first stage can take that stage's
+# name, so only flip-flops count.
 set fix_cells {}
 foreach pattern {u_dump.judge_count* u_dump.judging* u_dump.taken_seen* u_dump.u_sync_frame_taken.*
     u_rd_fifo.frame_taken_toggle* u_rd_fifo.u_reset_sync_rd_core.*} {
-    set found [get_cells -quiet $pattern]
+    set found {}
+    foreach cell [get_cells -quiet $pattern] {
+        if {[regexp {^sky130_fd_sc_hd__s?e?df} [get_property $cell ref_name]]} {
+            lappend found $cell
+        }
+    }
     if {![llength $found]} {
-        puts "timing_figures: FAIL, no cell matches $pattern"
+        puts "timing_figures: FAIL, no flip-flop matches $pattern"
         exit 1
     }
     lappend fix_cells {*}$found
