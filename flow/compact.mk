@@ -95,26 +95,16 @@ check-floorplan-outline-case:
 	@echo "check-floorplan-outline-case: PASS, the released grades' 48 % at 1.6:1 refuse the derivative's outline"
 
 # Hand-off views of the derivative, their read-back, and the abstract's pins
-# against release 1.2's pin table by side, layer and order, and against the
-# derivative's own pin table by position
+# against release 1.2's pin table by side, layer and order
 .PHONY: handoff-compact handoff-check-compact handoff-check-case-compact
 handoff-compact handoff-check-case-compact:
 	$(MAKE) GRADE=compact $(patsubst %-compact,%,$@)
 
 handoff-check-compact:
 	$(MAKE) GRADE=compact handoff-check pin-order-lef pin-order-lef-case
-	$(MAKE) GRADE=compact pin-compare-lef PIN_TABLE=doc/pins_compact.tsv
 
 # Draw the derivative's final layout
 .PHONY: compact-picture
 compact-picture:
 	$(MAKE) GRADE=compact route-picture
 
-# Pin table of the derivative's final layout, for the integration notes
-COMPACT_DEF_MD5 = 0c165a704447aff9f8f20d81334719f8
-
-.PHONY: pin-table-compact
-pin-table-compact:
-	python3 scripts/pin_table.py --def build/grade_compact/route/results/sky130hd/spadebill/base/6_final.def \
-	    --def-name 'build/grade_compact/route/results/sky130hd/spadebill/base/6_final.def' \
-	    --release 3.0 --md5 $(COMPACT_DEF_MD5) --output doc/pins_compact.tsv

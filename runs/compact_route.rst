@@ -1,0 +1,195 @@
+Area-reduced derivative, routes 01 to 04
+=========================================
+
+Trial 05's placement (run record "Area-reduced derivative, outline trials
+01 to 05") was taken through the clock tree, routing, fill and GDS with
+``make GRADE=compact gds skew-report``, and each route was judged by the
+project's skew report at ss and ff. Three causes came up in turn, and each
+was fixed in the flow before the next run. Route 04's layout is the one that
+run compact_signoff_01 signs off.
+
+.. list-table:: Clock tree of each route
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Insertion, latest register, ss
+     - Skew, unscheduled, ss
+     - Skew report
+   * - compact_route_01
+     - the 90 MHz grade's tree settings
+     - 3.568 ns
+     - 0.238 ns
+     - fails at ss: insertion over 3.5 ns
+   * - compact_cts_02
+     - tree built without the data paths, gates balanced, spares fixed (tree and global route only)
+     - 3.901 ns (placement parasitics)
+     - 0.295 ns
+     - fails at ss: insertion, and four groups
+   * - compact_route_03
+     - clock multiplexers beside their pins
+     - 3.221 ns
+     - 0.207 ns
+     - passes at ss; fails at ff: AE1r's earliest register 0.158 ns early
+   * - compact_route_04
+     - read branches trimmed at ss and ff
+     - 3.258 ns
+     - 0.207 ns
+     - passes at ss and ff
+
+Insertion delay
+===============
+
+Route 01 built the tree as the 90 MHz grade does, and its mean register
+arrival at ss was 3.481 ns against 2.963 ns in the 90 MHz grade, although the
+derivative's trunk from the north pin to the band is shorter. The builder had
+made eight levels below the centre buffer (seven in the 90 MHz grade). Built
+without the data paths, as in the 100 MHz grade, the tree had six levels, and
+yet the mean arrival after the tree was still 3.476 ns (run compact_cts_02).
+The clock path of a PFB register showed why::
+
+    compact_cts_02    clk_core (in)               0.093 pF  0.296 ns
+                      u_clock_mux_core.u_cell/X             0.498 ns   0.795
+    release 1.0       clk_core (in)               0.013 pF  0.052 ns
+                      u_clock_mux_core.u_cell/X             0.355 ns   0.407
+
+The placer had put the clock multiplexers of clk_core and clk_cfg at
+(1227.7, 962.9) um, at the foot of the control channel, 505 um below their
+pins, where in the 90 MHz grade they sat 46 um below them. The clk_core pin
+then drove 93 fF of wire. Since route 03 the detailed placement hook places
+both multiplexers 15 um below their pins and legalizes, and the mean arrival
+after the tree fell to 3.142 ns (placement parasitics) and 3.166 ns routed.
+
+Read branches at ff
+===================
+
+Route 03 passed the skew report at ss, with every group within 0.14 ns of its
+plan, but at ff the four gated read groups came out 0.10 to 0.12 ns early, and
+AE1r's earliest register lay 0.158 ns from its plan, over the 0.15 ns limit.
+The trim after detailed routing sizes the buffers that feed these branches
+on the routed design, but at ss alone, where they were within 0.05 ns. Their
+long wires weigh more at ff. From route 04 on the derivative measures each
+branch at both corners, in a session of each, and takes the size whose worse
+offset is smallest. Four rounds of trimming left:
+
+.. list-table:: Read groups, earliest and latest member from plan (ns)
+   :header-rows: 1
+
+   * - Group
+     - Route 03, ss
+     - Route 03, ff
+     - Route 04, ss
+     - Route 04, ff
+   * - AE0r
+     - -0.012 to +0.039
+     - -0.124 to -0.099
+     - +0.012 to +0.098
+     - -0.113 to -0.077
+   * - AO0r
+     - -0.028 to +0.026
+     - -0.118 to -0.091
+     - +0.053 to +0.092
+     - -0.062 to -0.040
+   * - AE1r
+     - -0.106 to -0.003
+     - -0.158 to -0.110
+     - -0.020 to +0.083
+     - -0.123 to -0.075
+   * - AO1r
+     - -0.003 to +0.019
+     - -0.112 to -0.100
+     - +0.009 to +0.040
+     - -0.105 to -0.093
+
+The member furthest from its plan in route 04 is F3r's earliest register at
+ss, 0.138 ns early, 12 ps inside the limit; the trim does not act on F3r,
+which hangs on the register tree. This thin margin is listed.
+
+Route 04
+========
+
+Detailed routing ended with no violation. The flow's final report::
+
+    setup WNS at slow                         0.687 ns
+    hold WNS at fast                          0.088 ns
+    clock tree cells                           1062
+    hold buffers (hold*)                        267
+    hold buffers of standard-cell area         0.44 %
+    utilization, taps and macros in           62.08 %
+
+The skew report gave 3.258 ns of insertion delay to the latest register at ss
+(mean 3.166 ns) and 1.235 ns at ff, 0.207 ns of skew among the 6,873
+unscheduled flip-flops at ss and 0.109 ns at ff, every group within its limit,
+and 0.44 % of the standard-cell area in hold buffers. The final DEF has MD5
+sum 0c165a704447aff9f8f20d81334719f8.
+
+On the final layout the pin order comparison passed (186 signal pins, west
+37, east 38, north 111), the scan check passed with 8 chains of 948 to 958
+flip-flops, 7,630 on chains, 36 lockup latches and 60 unused spares, and
+refused each of its bad netlists, the scan shift simulation and the reset
+check of the final netlist passed, and all 390 spares stood at their listed
+places. Route 04 took 15 minutes from the global route to the GDS and the skew report, on 4 threads.
+
+Sign-off run compact_signoff_01
+===============================
+
+``signoff run signoff/spadebill_compact.toml --record -j 6`` on route 04's
+layout, at commit 0e64c86, ended with SIGNOFF FAIL: 29 checks passed, the
+electrical check failed, and frozen, rebuilt, levels and record had nothing
+to judge. The record was not kept. Every other check passed, among them
+slack (setup +0.830 ns at ss, hold +0.075 ns in shift mode at ff), lvs (0
+opens and 0 shorts over 279,850 instances), drc (236 rules, 0 markers),
+antenna, routing, the goals (die 4,126,858 um^2, 90.0009 MS/s) and ir::
+
+    fail slew/func/ss_100C_1v60: 2 pins over; worst u_accum.u_ao0.u_macro/clk0 2.639 ns (at most 1.5),
+         u_accum.u_cg_ao0_write.u_cell/GCLK 1.966 ns (at most 1.496)
+    fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_accum.u_cg_ao0_write.u_cell/GCLK 130 fF (at most 98.89)
+    fail slew/func/tt_025C_1v80: 1 pins over; worst u_accum.u_ao0.u_macro/clk0 1.662 ns (at most 1.5)
+    drop/VDD  0.45383 % (at most 3), 8.17 mV at clkbuf_5_19__f_clock_centre_net (1453.6, 601.12)
+    drop/VSS  0.44028 % (at most 3), 7.92 mV at clkbuf_5_21__f_clock_centre_net (1559.4, 538.56)
+
+The same misses appear in shift mode. The workload drew 156.5 mW at tt, of
+which the SRAMs 80.4 mW and the clock 17.0 mW (157.5 mW in the 90 MHz grade,
+run signoff_03), and the static drop was 8.17 mV on VDD and 7.92 mV on VSS
+(7.39 and 7.33 mV in the 90 MHz grade), with 106 feed points a net against
+130. All are estimates, since the SRAMs have typical Liberty only.
+
+AO0's write clock gate stood at (2024.5, 318.2) um, in the channel between
+AO0 and AO1, while AO0's clk0 pin is at the macro's west end, (1333.6,
+434.7) um, so the gate drove about 700 um of wire to it. The placer put it
+there, and the flow's repair does not buffer a gated clock net. The project's
+skew report did not see it, because the pin's arrival was on plan (AO0w
+-0.013 ns at ss); it judges arrivals, not slew.
+
+The timing figures on this layout (``make GRADE=compact timing-figures
+crossing-window``, on sign-off's parasitics, window left out) left every
+clk_core and clk_cfg crossing at least 0.281 ns: clk_core to clk_cfg hold at
+ff +0.281 ns (``u_doppler.load_done_toggle`` to ``u_cfg_regs.load_done_seen``),
+clk_cfg to clk_core hold at ff +0.376 ns, setup at ss +1.000 and +2.977 ns,
+so clk_cfg may lag clk_core by 0.281 ns and lead it by 0.376 ns. The
+constraints' window did this, with no ECO. The hand-off views of this layout
+passed ``make handoff-check-compact``: every model within 3 ps of flat timing,
+the reset pins within 0.5 ps, and the abstract's 186 signal pins on release
+1.2's sides in its order.
+
+Routes 05 and 06
+================
+
+The detailed placement hook then moved the write clock gates. In run
+compact_route_05 each of the four gates went into the band beside its clk0
+pin, and global routing overflowed by two tracks (met1 and met3) at AE1's
+west corner, at (2077 to 2091, 952 to 987) um, where the even bank's address
+buses enter: AE1's gate had landed in that corner. In run compact_route_06
+only a gate more than 150 um from its pin moves (AO0's, 807 um away, now at
+(1353.8, 492.3) um), and global routing overflowed by one met3 track at
+(2077, 966) um, the same corner, on the even bank's address and issue nets.
+Trial 03 overflowed at this corner too, and routes 01 to 04 did not, so the
+corner is marginal by about one track and moves with small changes of the
+placement. Neither route went on to detailed routing.
+
+Not done: the corner under AE1's write edge needs its own cure before the
+derivative can be routed with the gate fix. The next run is to keep the
+mouth blockage's free space at the west corner of each north macro's write
+edge as well (as the channel mouths have), or to buffer AO0's gate output
+beside its pin on route 04's routed database by a scripted ECO, and then to
+sign off.
