@@ -2,7 +2,7 @@
 Design review
 =============
 
-Each finding below is a fault found in the plan before design work, with a failing case, and the plan was changed as stated. Findings N1 to N6 came from a second reading of the plan and the requirements, after the specification was written. Findings D1 to D3 are weaknesses of the built design. D1 was fixed in release 1.1 and D3 in release 1.2; D2 remains open. Findings G1 to G5 came from a review of the plan for the 100 MHz speed grade against the figures of release 1.2, and the fixes are stated in the specification (100 MHz speed grade). The last column names the test run (``+test=NAME`` of the top-level testbench) or the flow run that covers the finding.
+Each finding below is a fault found in the plan before design work, with a failing case, and the plan was changed as stated. Findings N1 to N6 came from a second reading of the plan and the requirements, after the specification was written. Findings D1 to D3 are weaknesses of the built design. D1 was fixed in release 1.1 and D3 in release 1.2; D2 remains open. Findings G1 to G5 came from a review of the plan for the 100 MHz speed grade against the figures of release 1.2, and the fixes are stated in the specification (100 MHz speed grade). Findings H1 to H5 came from a review of the plan for the area-reduced derivative against its limits and the released figures, and the fixes are stated in the specification (Area-reduced derivative). The last column names the test run (``+test=NAME`` of the top-level testbench) or the flow run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -143,3 +143,28 @@ Each finding below is a fault found in the plan before design work, with a faili
      - moderate
      - The specification states the grade's allowance with its derivation (100 MHz speed grade, Frequencies and times).
      - ``overrun`` at ``+period_ns=10.0`` (two-spectrum integrations read out under random stalls without overrun, then skipped boundaries counted with the readout held), which passed in the same bench run
+   * - H1
+     - Nothing holds the +/-0.17 ns alignment window of clk_cfg against clk_core. The derivative's limits keep 0.05 ns of hold uncertainty on every clock, and the flow's hold repair works to 0.1 ns, so a layout with +0.10 ns of crossing hold at ff (``u_dump.lost_toggle`` to ``u_cfg_regs.lost_seen``) would sign off and miss hold by 0.07 ns on a chip whose clk_cfg lags by 0.17 ns. The 100 MHz grade's routed layout before its crossing ECO had +0.164 ns with every sign-off check that was run passing.
+     - serious
+     - The window goes into the derivative's constraints as ``CLK_CFG_WINDOW_NS`` = 0.17, which adds to the uncertainty of every clk_core and clk_cfg path, so that repair and sign-off close the crossings with it. The project's timing figures measure the crossings without it, and ``make crossing-window`` fails when one leaves less than 0.17 ns of hold at ff or of setup at ss. No ECO after routing is planned for it (specification, Crossings of the derivative).
+     - ``make crossing-window-case``: on the 100 MHz grade's run 03 layout, with sign-off's parasitics, the check fails on ``u_dump.lost_toggle`` to ``u_cfg_regs.lost_seen`` at +0.164 ns, and passes on the grade's final layout (lag 0.283, lead 0.198 ns). On the derivative's layout of run compact_signoff_01, closed through the constraints with no ECO, ``make GRADE=compact crossing-window`` passed with +0.281 ns of clk_core to clk_cfg hold and +0.376 ns of clk_cfg to clk_core hold at ff, and +1.000 and +2.977 ns of setup at ss, so clk_cfg may lag by 0.281 ns and lead by 0.376 ns. That layout is not yet signed off (electrical check), so the finding stays open until the final layout repeats it
+   * - H2
+     - The south macro row makes the core 2,789.44 um wide (6,064 sites) and the die 2,809.68 um, so the 4,130,000 um^2 ceiling allows at most 532 rows. The plan's core of about 2.79 by 1.45 mm snaps to 533 rows, a die of 4,135,177 um^2 over the ceiling, and the 1.6:1 end of the aspect range cannot be reached.
+     - serious
+     - The first outline is 6,064 sites by 532 rows (4,126,858 um^2, 1.913:1, 60.2%), and room for the band comes from the channels: 45 um outer channels give 11 more rows, a 5 um core margin about 6 more (specification, Outline of the derivative).
+     - the outline report and the floorplan check (die 4,126,858 um^2, at most 4,130,000); global route overflowed by one to four tracks on 60 um outer channels and at densities of 0.60 and 0.55, and was clean with 45 um outer channels, blocked channel mouths and a density of 0.50 (runs compact_trial_01 to compact_trial_05), where the outline was frozen
+   * - H3
+     - Release 1.1's tile table puts 9,327 of the band's cells, about 106,000 um^2, in the column from x = 366 to 722 um (the PFB and fft16 multipliers). In a 494 um band less the halos that column would be 62% full raw and about 76% padded, against a target density of 0.50, and the placer would push a third of it east and stretch the F1 and F2 loops.
+     - moderate
+     - The derivative sets its own density and padding and states how far the west units may spread: 95% of the registers of ``pfb`` and ``fft16`` west of F3's east edge (specification, Placement of the derivative). The trials showed that the target density decides the global route (0.60 and 0.55 overflowed), not the west column, so the target stays at 0.50.
+     - ``make GRADE=compact band-density`` and ``path-classes`` against the 90 MHz grade's placement (run compact_trial): the west third held 31.8% (22.5% in the 90 MHz grade), the units spread west into the empty first column, and the F1 and F2 loops kept +0.500 and +1.384 ns at ss (+0.490 and +1.210). The F3 loop fell from +0.881 to +0.211 ns and the fft64 butterflies from +0.574 to +0.105 ns
+   * - H4
+     - Every build reads the shared flow constraints and every grade's sign-off the shared functional constraints. A 0.17 ns window written there would make the flow's hold repair buffer crossings near +0.17 ns, so release 1.0 would not rebuild at its MD5 sum, the ECOs of 1.1 and 1.2 could not start, and release 1.2's crossing hold would read about 0.000 ns.
+     - moderate
+     - The window is a variable that only the derivative's build (``GRADE=compact``) and sign-off configuration set, zero by default. Its own layout settings live in a file of their own, and the shared layout scripts act on a new setting only when the derivative sets it.
+     - a clean clone of commit 0e01481, which holds the window, the derivative's settings file and every shared script change but the later ones named here: ``make signoff`` rebuilt releases 1.0, 1.1 and 1.2 at their MD5 sums (f133a3c5..., 6ce30409..., d6f0cd06...) and gave SIGNOFF PASS (32 checks, record equal), ``make signoff-1.1`` gave SIGNOFF PASS (32 checks, record equal), and in a second clean clone ``make signoff-100`` rebuilt release 2.0's layout at its MD5 sum (1a1bb591...) and gave SIGNOFF PASS (31 checks, record equal). The later shared changes (the two-corner trim, the tree settings and the clock-gate balance of the derivative) act only when the derivative's build sets them; a rebuild of the released grades at the derivative's final commit was not run
+   * - H5
+     - The requirements fix a 1.6:1 rectangle at 48%, which needs a core of 5,065,698 um^2, above the derivative's ceiling, and the floorplan settings and check derived and held 48% and 1.6:1.
+     - moderate
+     - The specification states that the derivative is a product whose outline it sets, with the requirements' outline binding for the two released grades. The floorplan check takes the derivative's utilization, aspect and die ceiling from its build.
+     - ``make GRADE=compact check-floorplan`` passed with 60.21% at 1.928:1 and a die of 4,126,858 um^2, and ``make GRADE=compact check-floorplan-outline-case`` shows the same placement failing the released grades' 48% at 1.6:1

@@ -1,5 +1,5 @@
-Area-reduced derivative, routes 01 to 04
-=========================================
+Area-reduced derivative, routes 01 to 06 and sign-off run 01
+=============================================================
 
 Trial 05's placement (run record "Area-reduced derivative, outline trials
 01 to 05") was taken through the clock tree, routing, fill and GDS with

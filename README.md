@@ -1,10 +1,14 @@
 # Spadebill-SPEC
 
-Spadebill-SPEC is a Doppler-tracking zoom spectrometer core for a single-dish spectral-line back end, on the sky130 high-density cell library at 90 MHz. It takes one complex 8-bit sample per clock, splits the 90 MHz band into 1,024 bins of 87.9 kHz with a 16-branch polyphase filter bank and two pipeline FFTs, moves each bin by an offset and slope that advance every spectrum, and integrates the power in double-buffered SRAM banks. Finished integrations leave as 32-bit frames on a valid/ready stream, and the host programs the core over AXI4-Lite. The block `spadebill` is flat, with about 38,000 standard cells and eight SRAM macros. It comes in two speed grades on the same die and pins: the 90 MHz grade (releases 1.0 to 1.2) and the 100 MHz grade `spadebill_100` (release 2.0), the same function signed off at a clk_core period of 10.0 ns for a 100 MS/s downconverter.
+Spadebill-SPEC is a Doppler-tracking zoom spectrometer core for a single-dish spectral-line back end, on the sky130 high-density cell library at 90 MHz. It takes one complex 8-bit sample per clock, splits the 90 MHz band into 1,024 bins of 87.9 kHz with a 16-branch polyphase filter bank and two pipeline FFTs, moves each bin by an offset and slope that advance every spectrum, and integrates the power in double-buffered SRAM banks. Finished integrations leave as 32-bit frames on a valid/ready stream, and the host programs the core over AXI4-Lite. The block `spadebill` is flat, with about 38,000 standard cells and eight SRAM macros. It comes in two speed grades on the same die and pins: the 90 MHz grade (releases 1.0 to 1.2) and the 100 MHz grade `spadebill_100` (release 2.0), the same function signed off at a clk_core period of 10.0 ns for a 100 MS/s downconverter. The area-reduced derivative `spadebill_compact` (release 3.0) is the 90 MHz grade's function on an outline one fifth smaller, 2,809.68 x 1,468.80 um, with the same pin sides and order.
 
 <img src="doc/layout.png" alt="Routed layout of spadebill, 90 MHz grade" width="400"> <img src="doc/layout_100.png" alt="Routed layout of spadebill_100, 100 MHz grade" width="400">
 
-The pictures show the 90 MHz grade (release 1.2, left) and the 100 MHz grade (right), with the spare clusters labelled; both are drawn from the final DEF by flow/picture.tcl (`make metal-picture`, `make hold-picture GRADE=100`).
+<img src="doc/layout_compact.png" alt="Routed layout of spadebill_compact, area-reduced derivative" width="392">
+
+The pictures show the 90 MHz grade (release 1.2, left), the 100 MHz grade (right) and, below, the area-reduced derivative at the same scale, with the spare clusters labelled; each is drawn from the final DEF by flow/picture.tcl (`make metal-picture`, `make hold-picture GRADE=100`, `make compact-picture`).
+
+**The area-reduced derivative `spadebill_compact` is not yet released.** Release 3.0 is to be release 1.2's function at 90 MHz on a die of 2,809.68 x 1,468.80 um (4,126,858 um^2, one fifth below the 90 MHz grade's), built by `make GRADE=compact` in `build/grade_compact` from design.json and signoff/spadebill_compact.toml. Its outline was frozen after five placement and global-route trials (run record "Area-reduced derivative, outline trials 01 to 05"). Its first signed-off layout, run compact_signoff_01, passed 29 of sign-off's checks and failed the electrical check on one clock gate: AO0's write clock gate sat 700 um from the macro's clk0 pin, and its output broke the slew and capacitance limits at ss. The placement fix that moves that gate beside its pin left global routing one track over at AE1's west corner (run compact_route_06), so the derivative is open until that corner is cured and the layout signed off (run record "Area-reduced derivative, routes 01 to 06 and sign-off run 01"). The derivative's figures below come from run compact_signoff_01.
 
 **Release 2.0 is commit 1fe9d77** (100 MHz grade, `spadebill_100`). It is release 1.2's function signed off at a clk_core period of 10.0 ns, in both modes at every corner, on release 1.2's die, pins and abstract. Built from a clean clone of that commit with an empty `build/`, it gave SIGNOFF PASS under the release bars (`make signoff-100 SIGNOFF_ARGS=--release`, 31 checks, nothing open, the layout of run g100_signoff_01 bit for bit), with setup +0.809 ns and hold +0.046 ns, and its hand-off views, made at the same commit on that build, passed `make handoff-check-100` (run record "Release 2.0"). It is built by `make GRADE=100` in `build/grade_100`, from design_100.json and signoff/spadebill_100.toml, with the constraints of the 90 MHz grade at `CLK_CORE_PERIOD_NS=10.0`. The run records "100 MHz grade" in [runs/](runs/) give the trial, the passes and the ECO that led to it. At the same commit, a second clean clone rebuilt releases 1.0, 1.1 and 1.2 at their release MD5 sums, and `make signoff`, `make signoff-1.1` and `make signoff-1.0` each gave SIGNOFF PASS on that build (32, 32 and 31 checks, each record equal).
 
@@ -83,6 +87,31 @@ Every figure below is of the 100 MHz grade's final layout, from run g100_signoff
 | Equivalence | proved | final netlist equal to the grade's synthesized netlist with scan held off (sign-off equiv) and to the RTL (sign-off rtl) | g100_signoff_01, 6cce56d | closed |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, figures recorded (g100_signoff_01); under the release bars from a clean clone, 31 checks, nothing open, record equal, layout identical (release_2.0) | g100_signoff_01, 6cce56d; release_2.0, 1fe9d77 | closed |
 
+## The area-reduced derivative, as it stands
+
+Every figure below is of run compact_signoff_01: the layout of route 04 (commit 37a9b7f's settings, final DEF MD5 0c165a70...), signed off at commit 0e64c86 with `signoff run signoff/spadebill_compact.toml --record`, its skew report and its timing figures on sign-off's parasitics. The 90 MHz grade's figure (release 1.2) follows in brackets where the two differ.
+
+| Target (specification) | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Die area | <= 4,130,000 um2 | 4,126,858 um2 (2,809.68 x 1,468.80 um, core 6,064 sites by 532 rows, 1.913:1), sign-off's goal | compact_signoff_01 | met |
+| Outline figures (H5) | 60.2% +- 1 at 1.928:1 | 60.21% at 1.928:1 (`make GRADE=compact check-floorplan`); fails the released grades' 48% at 1.6:1 | compact_trial_05 | met |
+| Global route | no overflow | none on the frozen outline (trials 01 to 04: 1 to 4 tracks) | compact_trial_05, compact_route_04 | met on route 04; open on route 06 (1 track) |
+| Pins: release 1.2's sides, layers and order | as stated | 186 signal pins, west 37, east 38, north 111, on the placed and final DEF and the hand-off LEF (`make pin-order`); a swapped pair fails it | compact_signoff_01 | met |
+| Setup, every clock, both modes, ss | slack >= 0 | +0.830 ns (+0.888) | compact_signoff_01 | met |
+| Hold, every clock, both modes, ss and ff | slack >= 0 | +0.075 ns, shift at ff (+0.076) | compact_signoff_01 | met |
+| clk_cfg alignment window (H1) | >= 0.17 ns each way | lag 0.281 ns, lead 0.376 ns, through the constraints, no ECO (`make crossing-window`) | compact_signoff_01 | met on this layout |
+| clk_core insertion delay | <= 3.5 ns | 3.258 ns at ss (3.054), 1.235 ns at ff | compact_route_04 skew report | met |
+| Skew among unscheduled flip-flops | <= 0.6 ns | 0.207 ns at ss, 0.109 ns at ff | compact_route_04 skew report | met |
+| Scheduled offsets | <= 0.15 ns | every member within 0.138 ns at ss (F3r) and 0.123 ns at ff (AE1r) | compact_route_04 skew report | met, thin at ss |
+| Hold buffers | < 8% | 0.44% | compact_route_04 skew report | met |
+| Slew, capacitance, fanout | Liberty's and the SDC's | AO0's clk0 2.639 ns at ss against 1.5 ns, its write gate's output 130 fF against 98.89 fF | compact_signoff_01 | **failed** |
+| Full scan, spares | as stated | 8 chains of 948 to 958, 36 lockup latches, scan check and its cases, shift and reset simulations pass; 390 spares in 30 clusters, none moved | compact_route_04 | met |
+| Static IR drop per rail | <= 3% | VDD 8.17 mV (0.45%), VSS 7.92 mV (0.44%) with 106 feed points a net (7.39 and 7.33 mV); estimate | compact_signoff_01 | met, estimate |
+| Workload power at tt | none | 156.5 mW, SRAMs 80.4 mW, clock 17.0 mW (157.5 mW); estimate | compact_signoff_01 | figure only |
+| Sustained throughput | >= 90.0 MS/s | 90.0009 MS/s | compact_signoff_01 | met |
+| DRC, LVS, antenna, routing | clean | 0, 0 opens and 0 shorts over 279,850 instances, 0, 0 | compact_signoff_01 | met |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 29 passed, electrical failed | compact_signoff_01 | **open** |
+
 ## Hand-off
 
 `make handoff` builds every view from the signed-off routed database into `build/handoff/`, with `MANIFEST.tsv` giving each file's checksum and the run and commit that made it. `make handoff-check` reads the views back in the open timing tool as an integrator would.
@@ -96,18 +125,21 @@ Every figure below is of the 100 MHz grade's final layout, from run g100_signoff
 | Parasitics | `spadebill_{max,nom,min}.spef` (ss, tt and ff) |
 | Constraints | `spadebill_func.sdc`, `spadebill_shift.sdc`, self-contained, and the source constraints under `constraints/` |
 
-`make handoff-100` and `make handoff-check-100` do the same for the 100 MHz grade in `build/grade_100/handoff/`, under the same file names, and also compare the grade's abstract with release 1.2's pins and outline.
+`make handoff-100` and `make handoff-check-100` do the same for the 100 MHz grade in `build/grade_100/handoff/`, under the same file names, and also compare the grade's abstract with release 1.2's pins and outline. `make handoff-compact` and `make handoff-check-compact` do it for the derivative in `build/grade_compact/handoff/`, and compare its abstract's pins with release 1.2's by side, layer and order; on run compact_signoff_01's layout every model agreed with flat timing within 3 ps. The derivative's integration notes are not yet written; its skew schedule (doc/skew_schedule_compact.rst) and spare-cell document (doc/spare_cells_compact.rst) are of run compact_signoff_01's layout.
 
 The [integration notes](doc/integration.rst) cover pins, the abstract, clocks, budgets, resets, scan, power and how to read each view, and what differs in the 100 MHz grade. The skew schedules of the [90 MHz grade](doc/skew_schedule.rst) and of the [100 MHz grade](doc/skew_schedule_100.rst) table the planned and realized offset of every group at ss and ff.
 
 ## Closed and open
 
-Every target above is met in both grades, and sign-off passes with nothing on the pending list. These weaknesses remain open:
+Every target above is met in both released grades, and sign-off passes with nothing on the pending list. The area-reduced derivative is open, as its table says: its layout fails sign-off's electrical check on AO0's write clock gate, and the placement fix for it overflows global routing by one track at AE1's west corner. These weaknesses remain open:
+
+* The derivative's scheduled group F3r lies 0.138 ns from its plan at ss against 0.15 ns, and the corner under AE1's write edge is one global-routing track from overflow. The project's skew report judges clock arrivals but not slew, so it passed the gated clock net that sign-off's electrical check failed.
+* After the derivative's changes to the shared scripts, the released grades were rebuilt and signed off from a clean clone of commit 0e01481 (`make signoff`, `make signoff-1.1` and `make signoff-100`: SIGNOFF PASS, every final DEF at its release MD5 sum). The later shared changes act only in the derivative's build, and no rebuild at the latest commit was run.
 
 * In the 100 MHz grade three margins are thin: clk_core's insertion delay to the latest register is 3.476 ns at ss against 3.5 ns, the scheduled groups lie up to 0.136 ns from their plan against 0.15 ns, and the sustained throughput is exactly the goal of 100.0 MS/s, which one sample a cycle gives and no design can exceed.
 * The 100 MHz grade's clock tree is built without the tree builder's look at the data paths, which the 90 MHz grade keeps, and its dump branch is delayed by one buffer to the mean arrival. With the data paths the builder took the insertion delay over its limit (trial run 01).
 * Three clk_core to clk_cfg crossings of the 100 MHz grade take a delay cell each from a scripted ECO on the routed layout, so that clk_cfg may lag clk_core by 0.17 ns at the pins (run g100_hold_eco_04). The flow's own hold repair keeps 0.1 ns on every path and does not reserve the alignment window.
-* The 100 MHz grade's spare cells are listed only in its placement results (`spare_cells.tsv`); the spare-cell document describes release 1.1's.
+* In the 100 MHz grade the legalisations after the clock tree and global routing moved 24 of its 390 spare cells by up to 8.3 um from the places that its spare list gives, because the grade does not fix them. Its spare-cell document (doc/spare_cells_100.rst) therefore gives the final layout's places and tables every spare that moved. The derivative fixes its spares, and its document fails on a moved one.
 
 * A control mutant survives: `u_doppler.product_valid` with its reset removed. No test can kill it, because the register is loaded with 0 from `bin_valid` on the clk_core edges that the reset synchronizer needs before release. The argument is finding D2 of the [review table](doc/design_review.rst).
 * The scan shift simulation of the final netlist runs without cell delays, in the event-driven four-state simulator, so it shows that the chains connect and shift, not that they shift at speed. Shift timing rests on static timing in shift mode. The compiled two-state simulator that ran it before release 1.2 lost a stage behind the new spare gates (a simulation race, not a fault of the netlist) and is no longer used for it.
@@ -125,13 +157,13 @@ Every target above is met in both grades, and sign-off passes with nothing on th
 
 ## Building and testing
 
-You need the machine's installed tools: the sky130 kit and OpenROAD-flow-scripts, Verilator, OpenROAD and KLayout, the four tools named in tools/, and the `signoff` command, which is the project's sign-off and judges every check of the block. Only `SIGNOFF PASS` from `signoff run signoff/spadebill.toml` signs the 90 MHz grade off, and from `signoff run signoff/spadebill_100.toml` the 100 MHz grade.
+You need the machine's installed tools: the sky130 kit and OpenROAD-flow-scripts, Verilator, OpenROAD and KLayout, the four tools named in tools/, and the `signoff` command, which is the project's sign-off and judges every check of the block. Only `SIGNOFF PASS` from `signoff run signoff/spadebill.toml` signs the 90 MHz grade off, from `signoff run signoff/spadebill_100.toml` the 100 MHz grade, and from `signoff run signoff/spadebill_compact.toml` the area-reduced derivative.
 
 The test command, which continuous integration runs, is:
 
     make ci
 
-It checks the macro timing views and the reference model, runs the testbench with its mutants through sign-off, synthesizes the design, runs the layout flow through placement with its checks (constraints, macros, supplies, floorplan and scan targets, the scan check against the chain file, scan shift and reset simulations), proves the placed netlist equal to the RTL, proves the synthesized netlist of the changed RTL equal to it, shows the assertions of the frame-taken crossing failing on planted faults, and runs the early sign-off on the placed design. The layout flow in `make ci` is release 1.0's; the ECOs of releases 1.1 and 1.2 run in `make signoff`. `make ci` then runs `make ci-100` for the 100 MHz grade: its testbench at `+period_ns=10.0` through sign-off, its synthesis and placement at 10 ns with the placed, spare, floorplan, pin, path-class and scan checks and their failing cases, and its early sign-off, whose sdc check holds every bound to 10.0 ns.
+It checks the macro timing views and the reference model, runs the testbench with its mutants through sign-off, synthesizes the design, runs the layout flow through placement with its checks (constraints, macros, supplies, floorplan and scan targets, the scan check against the chain file, scan shift and reset simulations), proves the placed netlist equal to the RTL, proves the synthesized netlist of the changed RTL equal to it, shows the assertions of the frame-taken crossing failing on planted faults, and runs the early sign-off on the placed design. The layout flow in `make ci` is release 1.0's; the ECOs of releases 1.1 and 1.2 run in `make signoff`. `make ci` then runs `make ci-100` for the 100 MHz grade: its testbench at `+period_ns=10.0` through sign-off, its synthesis and placement at 10 ns with the placed, spare, floorplan, pin, path-class and scan checks and their failing cases, and its early sign-off, whose sdc check holds every bound to 10.0 ns. Last, `make ci-compact` takes the area-reduced derivative through synthesis and placement on its own outline, with the placed, spare, floorplan and pin-order checks, the floorplan check failing on the released grades' outline targets, the path classes, the scan check of the placed netlist and their failing cases, and its early sign-off. The derivative's testbench is the 90 MHz grade's and runs once. With the derivative added, `make ci` took 25 minutes 18 seconds from a clean clone of commit ae3ff27 on 4 threads, against 25 to 29 minutes before, so nothing was moved out. Two checks need a routed layout and stay out of `make ci`: the crossing window's failing case on the 100 MHz grade's layout before its ECO (`make crossing-window-case`, after `make signoff-100`), and the derivative's own crossing window, which `make signoff-compact` runs after sign-off.
 
 RTL freeze was declared at commit c2a0b3f, and the outline derived from that netlist is kept from then on. An RTL change after freeze needs a reason from a report, a review or a failing test, written in its commit. After release 1.0, a change reaches the layout only as an ECO on the released route: a functional one (`make eco`), as the lost-count fix of release 1.1 did, or one in the metal layers alone (`make metal-eco`), as the scan fix of release 1.2 did; the release-1.0 sources of the changed files stay in rtl/release_1_0/ with their own source list.
 
@@ -156,6 +188,10 @@ Other targets:
 | `make handoff-100`, `make handoff-check-100` | the 100 MHz grade's hand-off views in `build/grade_100/handoff`, their read-back, and its abstract against release 1.2's pins |
 | `make GRADE=100 TARGET` | any other target in the 100 MHz grade, such as `place`, `path-classes`, `hold-eco`, `pin-compare` or `timing-figures` |
 | `make skew-schedule-100`, `make timing-figures-100` | the grade's skew schedule table and timing figures |
+| `make signoff-compact` | the area-reduced derivative from a clean checkout: synthesis and layout on its own outline, its checks, the whole sign-off and the crossing window (`SIGNOFF_ARGS=--record` or `--release`) |
+| `make ci-compact`, `make handoff-compact`, `make handoff-check-compact` | the derivative through placement with its checks, and its hand-off views and their read-back |
+| `make GRADE=compact TARGET` | any other target in the derivative, such as `place`, `band-density`, `congestion-map`, `path-classes`, `pin-order` or `timing-figures` |
+| `make crossing-window`, `make crossing-window-case` | the clk_core and clk_cfg crossings of the timing figures held to the 0.17 ns window, and the check failing on the 100 MHz grade's layout before its crossing ECO (after `make signoff-100`) |
 | `make help` | the full list |
 
 `build/` holds every result and is never committed.
