@@ -134,7 +134,7 @@ The [integration notes](doc/integration.rst) cover pins, the abstract, clocks, b
 Every target above is met in both released grades, and sign-off passes with nothing on the pending list. The area-reduced derivative is open, as its table says: its layout fails sign-off's electrical check on AO0's write clock gate, and the placement fix for it overflows global routing by one track at AE1's west corner. These weaknesses remain open:
 
 * The derivative's scheduled group F3r lies 0.138 ns from its plan at ss against 0.15 ns, and the corner under AE1's write edge is one global-routing track from overflow. The project's skew report judges clock arrivals but not slew, so it passed the gated clock net that sign-off's electrical check failed.
-* After the derivative's changes to the shared scripts, the released grades were rebuilt and signed off from a clean clone of commit 0e01481 (`make signoff`, `make signoff-1.1` and `make signoff-100`: SIGNOFF PASS, every final DEF at its release MD5 sum). The later shared changes act only in the derivative's build, and no rebuild at the latest commit was run.
+* After the derivative's changes to the shared scripts, the released grades were rebuilt and signed off from a clean clone of commit 0e01481 (`make signoff`, `make signoff-1.1`, `make signoff-1.0` and `make signoff-100`: SIGNOFF PASS, every final DEF at its release MD5 sum). The later shared changes act only in the derivative's build, and no rebuild at the latest commit was run.
 
 * In the 100 MHz grade three margins are thin: clk_core's insertion delay to the latest register is 3.476 ns at ss against 3.5 ns, the scheduled groups lie up to 0.136 ns from their plan against 0.15 ns, and the sustained throughput is exactly the goal of 100.0 MS/s, which one sample a cycle gives and no design can exceed.
 * The 100 MHz grade's clock tree is built without the tree builder's look at the data paths, which the 90 MHz grade keeps, and its dump branch is delayed by one buffer to the mean arrival. With the data paths the builder took the insertion delay over its limit (trial run 01).
