@@ -45,7 +45,7 @@ signoff-compact-grade:
 ci-compact:
 	$(MAKE) GRADE=compact place-checks place-checks-spares-case check-floorplan check-floorplan-case \
 	    check-floorplan-outline-case
-	$(MAKE) GRADE=compact pin-order pin-order-case path-classes scan-check-placed
+	$(MAKE) GRADE=compact pin-order pin-order-case pin-groups-case path-classes scan-check-placed
 	$(MAKE) GRADE=compact early
 
 # Skew report and schedule table of the final layout
@@ -108,3 +108,21 @@ handoff-check-compact:
 compact-picture:
 	$(MAKE) GRADE=compact route-picture
 
+
+# Pin spans of the final layout by edge and port group, for the integration
+# notes, and the generator refusing the floorplan's DEF, whose pins are not
+# placed yet
+.PHONY: pin-groups-compact pin-groups-case
+pin-groups-compact:
+	@[ -n "$(RUN)" ] || { echo "pin-groups-compact: give RUN=name"; exit 1; }
+	python3 scripts/pin_groups.py --def build/grade_compact/route/results/sky130hd/spadebill/base/6_final.def \
+	    --title "Spadebill-SPEC pins, area-reduced derivative" --source "the final DEF of run $(RUN)" \
+	    --output doc/pins_compact.rst
+
+pin-groups-case:
+	@[ "$(GRADE)" = compact ] || { echo "pin-groups-case: run it with GRADE=compact"; exit 1; }
+	@python3 scripts/pin_groups.py --def $(LAYOUT_RESULTS)/2_1_floorplan.def --title case --source case \
+	    --output $(LAYOUT_REPORTS)/pin_groups_case.rst > $(LAYOUT_REPORTS)/pin_groups_case.log 2>&1; \
+	    status=$$?; tail -1 $(LAYOUT_REPORTS)/pin_groups_case.log; [ $$status -eq 1 ]
+	@grep -q 'FAIL, 186 pins in all are unplaced' $(LAYOUT_REPORTS)/pin_groups_case.log
+	@echo "pin-groups-case: PASS, the generator refuses a DEF whose pins are not placed"

@@ -47,3 +47,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place_compact.tcl
 # Pins: release 1.2's order along each side, moved to the new edges
 export PIN_TABLE = $(REPO_DIR)/flow/pins_release_1_2.tsv
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/pre_global_place_compact.tcl
+
+# Clock tree: a write clock gate further than 150 um from its macro's clk0 pin
+# drives it through a clock buffer beside the gate, put in after the tree is
+# built (the route stage's hook after the tree). The placer put AO0's gate
+# 700 um from the pin, and its output broke the slew and capacitance limits at
+# ss (run compact_signoff_01).
+export WRITE_GATE_BUFFER_UM = 150

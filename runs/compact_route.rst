@@ -1,5 +1,5 @@
-Area-reduced derivative, routes 01 to 06 and sign-off run 01
-=============================================================
+Area-reduced derivative, routes 01 to 10
+========================================
 
 Trial 05's placement (run record "Area-reduced derivative, outline trials
 01 to 05") was taken through the clock tree, routing, fill and GDS with
@@ -187,9 +187,86 @@ Trial 03 overflowed at this corner too, and routes 01 to 04 did not, so the
 corner is marginal by about one track and moves with small changes of the
 placement. Neither route went on to detailed routing.
 
-Not done: the corner under AE1's write edge needs its own cure before the
-derivative can be routed with the gate fix. The next run is to keep the
-mouth blockage's free space at the west corner of each north macro's write
-edge as well (as the channel mouths have), or to buffer AO0's gate output
-beside its pin on route 04's routed database by a scripted ECO, and then to
-sign off.
+Routes 07 to 09
+===============
+
+The build was begun again on a new machine from commit 65889f1. Run
+compact_route_07 repeated route 06 from synthesis on: the same placement,
+and global routing again one met3 track over at (2077, 966) um, on the same
+even bank nets. The layout tools repeat a run at a fixed thread count, so the
+corner's overflow is a property of that placement and tree, not noise of a
+run.
+
+The router's congestion report named the nets at that gcell edge: the even
+bank's ``add_address`` and ``issue_address`` registers and the multiplexers
+that drive AE1's port 0 address pins, which sit on AE1's west edge at y =
+1,139 to 1,183 um, inside the channel. The placer packs that logic against
+the south edge of the channel's mouth blockage, under AE1's west corner, and
+its wires turn there into the channel. In run compact_route_08 each mouth's
+blockage reached 20 um further east, under the corner of the macro whose
+port 0 pins face the channel, to thin that logic out. The placer then put AE0's
+write gate 329 um from its pin as well, so two gates moved, and global
+routing overflowed by three tracks: met3 at (2070, 973) and (2070, 987) um,
+now inside the mouth, on AE1's address nets, and met2 at (2070, 469) um under
+AO1's west corner. The logic went further east, and its wires crossed the
+corner all the same. The wider blockage was dropped. Run 08's first try had
+stopped in the spare placement: cluster c30, beside the east core edge, found
+no row running through its whole region. A fallback to partial rows let it
+place for the try above, and was dropped with the blockage, since without the
+blockage c30 fits as before.
+
+Run compact_route_09 went back to route 04's placement settings, with no
+gate moved, and put a clock buffer (clkbuf_8) beside AO0's write gate after the
+tree was built, to drive the 806 um to the macro's clk0 pin. The gate's hang
+on the tree, which follows, took the buffer's delay into the gate's own: the
+gate now hangs on a clkdlybuf4s15_2, at a planned arrival of 3.144 ns for a
+mean of 3.132 ns. Global routing had no overflow, and the stage's timing was
++0.209 ns of setup at ss and +0.100 ns of hold at ff on routing estimates.
+
+Route 09 went on to detailed routing, fill and GDS with no DRC violation.
+The project's skew report passed at ff and failed at ss on one group: F3r's
+earliest register lay 0.177 ns before its plan, against the 0.15 ns limit
+(group mean -0.132 ns). In route 04 it had been 0.138 ns, a thin pass listed
+as a weakness. F3r is F3's clk1 pin, which the trim sizes, and F3's 33 read
+registers, which hang on five of the tree's own leaf buffers; the trim did not
+see them.
+
+Run compact_route_10 took route 09's global route and trimmed those leaf
+buffers too (``TRIM_READ_LEAVES``, the derivative only): each leaf buffer that
+clocks read registers of F1 to F4, 20 in all, is sized with the hang buffers
+at ss and ff, judged by the mean of the group's registers on it. Five were
+resized, F3's four leaves from buf_12 or buf_4 to clkbuf_4, clkdlybuf4s18_2
+and clkdlybuf4s15_2, and one of F4's from buf_4 to buf_8. The skew report
+then passed at both corners:
+
+.. list-table:: Skew report of run compact_route_10
+   :header-rows: 1
+
+   * - Figure
+     - ss
+     - ff
+   * - Insertion, latest register (limit 3.5 ns)
+     - 3.301 ns
+     - 1.236 ns
+   * - Skew, 6,873 unscheduled flip-flops (limit 0.6 ns)
+     - 0.294 ns
+     - 0.137 ns
+   * - F3r, earliest and latest member
+     - -0.038 and +0.024 ns
+     - -0.016 and +0.005 ns
+   * - Group furthest from its plan
+     - AE0r, +0.128 ns
+     - AE1r, -0.140 ns
+   * - AO0w, the buffered write pin
+     - +0.048 ns
+     - -0.084 ns
+
+Detailed routing left no DRC violation, and hold buffers are 0.44% of the
+standard-cell area. A sign-off run of only the slack and electrical checks on
+this layout (``--only slack,electrical``) passed both: AO0's clk0 now within
+the slew limit and every capacitance within Liberty's, and the worst setup
++0.300 ns at ss, on ``u_doppler.slope[0]`` to ``u_doppler.slope[31]``, the
+slope accumulator's carry chain, against +0.830 ns on route 04's layout,
+whose placement is the same; the tree and the repairs after it differ. Its
+final DEF has MD5 6c5957cbb911f8b156e3ac8fcaf04e16, and it is the layout that
+sign-off run compact_signoff_02 judges.

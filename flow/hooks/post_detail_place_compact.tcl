@@ -24,41 +24,6 @@ foreach {port mux_name} {clk_core u_clock_mux_core.u_cell clk_cfg u_clock_mux_cf
     puts [format "post_detail_place: %s at (%.2f, %.2f) um, below %s" $mux_name \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $port]
 }
-
-# Bring a write clock gate that lies far from its macro's clk0 pin in front of it
-# The placer had put AO0's gate in the channel east of AO0, 700 um from the
-# pin at the macro's west end, and the gate's output then broke the slew and
-# capacitance limits at ss (run compact_signoff_01). A gate more than 150 um
-# from its pin goes into the band 20 um east of the pin, three rows clear of
-# the halo. The others stay where the placer put them: moved beside AE1's
-# pin, where the even bank's buses enter, that gate overflowed global routing
-# by a track (run compact_route_05).
-set halo [expr {round($::env(MACRO_HALO_UM) * $dbu)}]
-foreach bank {ae0 ae1 ao0 ao1} {
-    set gate [$block findInst u_accum.u_cg_${bank}_write.u_cell]
-    set macro [$block findInst u_accum.u_${bank}.u_macro]
-    if {$gate eq "NULL" || $macro eq "NULL"} {
-        error "post_detail_place: no write gate or macro of bank $bank"
-    }
-    lassign [[$macro findITerm clk0] getAvgXY] found pin_x pin_y
-    set gate_box [$gate getBBox]
-    set distance [expr {double(abs([$gate_box xMin] - $pin_x) + abs([$gate_box yMin] - $pin_y)) / $dbu}]
-    if {$distance <= 150} {
-        puts [format "post_detail_place: %s stays, %.1f um from clk0 of %s" [$gate getName] $distance [$macro getName]]
-        continue
-    }
-    set box [$macro getBBox]
-    if {[string match ao* $bank]} {
-        set y [expr {[$box yMax] + $halo + 3 * $row_height}]
-    } else {
-        set y [expr {[$box yMin] - $halo - 4 * $row_height}]
-    }
-    set x [expr {[$core xMin] + round(double($pin_x + 20 * $dbu - [$core xMin]) / $site_width) * $site_width}]
-    set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
-    $gate setLocation $x $y
-    puts [format "post_detail_place: %s moved from %.1f um away to (%.2f, %.2f) um, beside clk0 of %s" \
-        [$gate getName] $distance [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$macro getName]]
-}
 detailed_placement
 
 # Add the spare clusters

@@ -248,12 +248,36 @@ foreach entry $pin_list {
 }
 
 # Hang each write gate early by its own delay
+# WRITE_GATE_BUFFER_UM, set only in the area-reduced derivative, puts a clock
+# buffer beside a write gate that lies further than that from its macro's clk0
+# pin, to drive the wire. The placer put AO0's gate 700 um from the pin, and
+# the gate's output broke the slew and capacitance limits at ss (run
+# compact_signoff_01). Moving the gate beside the pin after detailed placement
+# changed the tree and the repairs enough that global routing overflowed by a
+# track at AE1's west corner (runs compact_route_05 and compact_route_06).
+# The hang below takes the buffer's delay into the gate's own.
 foreach entry $pin_list {
     lassign $entry inst_name pin net_name
     set gate_output [driver [$block findNet $net_name]]
     set gate [$gate_output getInst]
     if {$pin ne "clk0" || ![regexp {lclkp} [[$gate getMaster] getName]]} {
         continue
+    }
+    if {[info exists ::env(WRITE_GATE_BUFFER_UM)] && $::env(WRITE_GATE_BUFFER_UM) ne ""} {
+        lassign [location [[$block findInst $inst_name] findITerm $pin]] pin_x pin_y
+        lassign [location $gate_output] gate_x gate_y
+        set distance [expr {(abs($gate_x - $pin_x) + abs($gate_y - $pin_y)) / double($::dbu)}]
+        if {$distance > $::env(WRITE_GATE_BUFFER_UM)} {
+            set buffer [insert_buffer -load_pins [get_pins $inst_name/$pin] -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+                -location [list [expr {double($gate_x) / $::dbu}] [expr {double($gate_y) / $::dbu}]] \
+                -buffer_name clock_write_drive -net_name clock_write_drive]
+            set buffer_name [get_full_name $buffer]
+            set_dont_touch $buffer_name
+            [driver_output [$block findInst $buffer_name]] setSigType CLOCK
+            estimate_parasitics -placement
+            puts [format "post_cts: %s drives %s/%s, %.1f um from %s" $buffer_name $inst_name $pin $distance \
+                [$gate getName]]
+        }
     }
     set clock_input [$gate findITerm CLK]
     set delay [expr {[clock_arrival [get_pins $inst_name/$pin]] \

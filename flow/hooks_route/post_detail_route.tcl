@@ -22,6 +22,48 @@ close $stream
 set ::env(TRIM_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
 set ::env(TRIM_SDC) $::env(ROUTE_SDC_FILE)
 set ::env(TRIM_JOBS) $jobs_file
+
+# The area-reduced derivative sets TRIM_READ_LEAVES, and the leaf buffers of
+# the tree that clock the read registers of F1 to F4 are then trimmed too,
+# each judged by the group's registers that it clocks. Those registers hang on
+# the tree's own leaves, not behind a buffer of the project's, and F3r's
+# earliest register came out 0.177 ns early at ss (run compact_route_09),
+# over the 0.15 ns limit; in run compact_route_04 it was 0.138 ns.
+if {[info exists ::env(TRIM_READ_LEAVES)] && $::env(TRIM_READ_LEAVES)} {
+    set leaves [dict create]
+    foreach macro {f1 f2 f3 f4} {
+        set found 0
+        foreach inst [$block getInsts] {
+            set name [string map {\\ {}} [$inst getName]]
+            if {![string match "u_fft64.u_$macro.*" $name] || [string match "*.u_macro" $name]} {
+                continue
+            }
+            set clock [$inst findITerm CLK]
+            if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+                continue
+            }
+            set source [driver [$clock getNet]]
+            if {$source eq "NULL"
+                    || ![regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} [[[$source getInst] getMaster] getName]]} {
+                error "post_detail_route: the clock of $name comes from no buffer"
+            }
+            dict lappend leaves [[$source getInst] getName] $name/CLK
+            incr found
+        }
+        if {$found == 0} {
+            error "post_detail_route: no read registers of $macro found"
+        }
+    }
+    dict for {leaf pins} $leaves {
+        lappend jobs [list $leaf $pins]
+    }
+    puts "post_detail_route: [dict size $leaves] leaf buffers of the read registers of F1 to F4 trimmed too"
+    set ::env(TRIM_JOBS) [file join $::env(OBJECTS_DIR) clock_trim_jobs.txt]
+    set stream [open $::env(TRIM_JOBS) w]
+    puts $stream [join $jobs \n]
+    close $stream
+}
+
 # The area-reduced derivative sets TRIM_FAST_RULES, and its groups are then
 # measured at the fast corner too, in a session of their own, and each size is
 # judged by the larger of its two offsets. Its gated read branches came out
