@@ -1,4 +1,4 @@
-Area-reduced derivative, routes 01 to 10
+Area-reduced derivative, routes 01 to 12
 ========================================
 
 Trial 05's placement (run record "Area-reduced derivative, outline trials
@@ -267,6 +267,37 @@ this layout (``--only slack,electrical``) passed both: AO0's clk0 now within
 the slew limit and every capacitance within Liberty's, and the worst setup
 +0.300 ns at ss, on ``u_doppler.slope[0]`` to ``u_doppler.slope[31]``, the
 slope accumulator's carry chain, against +0.830 ns on route 04's layout,
-whose placement is the same; the tree and the repairs after it differ. Its
-final DEF has MD5 6c5957cbb911f8b156e3ac8fcaf04e16, and it is the layout that
-sign-off run compact_signoff_02 judges.
+whose placement is the same; the tree and the repairs after it differ.
+
+Routes 11 and 12
+================
+
+The whole sign-off of route 10's layout (final DEF MD5
+6c5957cbb911f8b156e3ac8fcaf04e16) failed one check: clocks, on the clock
+slew at tt, 213 ps against 150 ps at the twelve registers of F3's leaf
+buffer ``clkbuf_leaf_320``, which the trim had taken from buf_12 to
+clkbuf_4. The same pins read 0.341 ns at ss and 0.155 ns at ff, 1.6 times
+their tt slew at ss; the other trimmed leaves, each on six or seven
+registers, read 0.123 ns at tt and 0.194 ns at ss. The other 29 checks
+passed. Its record was not kept.
+
+Run compact_route_11 held each leaf buffer to sizes whose worst slew at ss at
+its registers is at most 0.20 ns (about 0.125 ns at tt), measured in the
+trim's own session at ss. Applied to the hang buffers too, the bound stopped
+five of them, which each drive one distant gate or macro pin, where the slew
+is the wire's and sign-off had passed them; and ``clkbuf_leaf_320`` stayed
+0.13 to 0.145 ns early at buf_8, its slowest size within the bound. The run
+was stopped at the skew report, which failed.
+
+Run compact_route_12 applies the bound to the leaf buffers alone, and a leaf
+still more than 0.05 ns early at its slowest size within the bound gets a
+clkbuf_1 in front of its input, driving that input alone; the next round
+sizes the leaf again. ``clkbuf_leaf_320`` took the delay in round 1 and
+stayed at buf_8, 0.074 ns late in its last round; F3's other three leaves
+went to clkdlybuf4s18_2, as before within the bound. The skew report passed
+at ss and ff (F3r from -0.037 to +0.077 ns at ss, skew 0.319 ns at ss and
+0.136 ns at ff), detailed routing left no violation, and a sign-off run of
+the slack, electrical and clocks checks passed all three, with the worst
+setup still +0.300 ns at ss. Its final DEF has MD5
+706a63fa9f823fd77b46ec668c765c4f, and it is the layout that sign-off run
+compact_signoff_02 judges.

@@ -29,6 +29,7 @@ set ::env(TRIM_JOBS) $jobs_file
 # the tree's own leaves, not behind a buffer of the project's, and F3r's
 # earliest register came out 0.177 ns early at ss (run compact_route_09),
 # over the 0.15 ns limit; in run compact_route_04 it was 0.138 ns.
+set leaf_jobs [dict create]
 if {[info exists ::env(TRIM_READ_LEAVES)] && $::env(TRIM_READ_LEAVES)} {
     set leaves [dict create]
     foreach macro {f1 f2 f3 f4} {
@@ -56,6 +57,7 @@ if {[info exists ::env(TRIM_READ_LEAVES)] && $::env(TRIM_READ_LEAVES)} {
     }
     dict for {leaf pins} $leaves {
         lappend jobs [list $leaf $pins]
+        dict set leaf_jobs $leaf 1
     }
     puts "post_detail_route: [dict size $leaves] leaf buffers of the read registers of F1 to F4 trimmed too"
     set ::env(TRIM_JOBS) [file join $::env(OBJECTS_DIR) clock_trim_jobs.txt]
@@ -73,12 +75,25 @@ set corners [list slow]
 if {[info exists ::env(TRIM_FAST_RULES)] && $::env(TRIM_FAST_RULES) ne ""} {
     lappend corners fast
 }
+# The area-reduced derivative sets TRIM_MAX_SLEW_NS, and a leaf buffer then
+# takes no size whose worst slew at ss at its registers exceeds it. Sign-off
+# holds register clock pins to 150 ps at tt, and the registers of a leaf,
+# which lie together, read 1.6 times their tt slew at ss. Trimmed without the
+# bound, F3's leaf buffer of twelve registers went to clkbuf_4, at 0.213 ns
+# at tt and 0.341 ns at ss (run compact_signoff_02). A leaf still more than
+# 0.05 ns early at the slowest size within the bound gets a clkbuf_1 in
+# front of its input, which drives that input alone, and the next round
+# sizes the leaf again. The hang buffers drive one distant pin each, whose
+# slew is the wire's, and keep the trim as it was.
+set slew_bound [expr {[info exists ::env(TRIM_MAX_SLEW_NS)] ? $::env(TRIM_MAX_SLEW_NS) : ""}]
+set delayed [dict create]
 set trim_script [file join [file dirname [info script]] trim_view.tcl]
 set slow_libs $::env(SLOW_LIB_FILES)
 for {set round 1} {$round <= 4} {incr round} {
     set ::env(TRIM_DEF) [file join $::env(OBJECTS_DIR) 5_2_route_trim_$round.def]
     write_def $::env(TRIM_DEF)
     set measured [dict create]
+    set slews [dict create]
     foreach corner $corners {
         set suffix [expr {$corner eq "slow" ? "" : "_$corner"}]
         set ::env(TRIM_OUT) [file join $::env(OBJECTS_DIR) 5_2_route_trim_$round$suffix.txt]
@@ -90,7 +105,10 @@ for {set round 1} {$round <= 4} {incr round} {
         }
         set stream [open $::env(TRIM_OUT)]
         foreach line [split [string trim [read $stream]] \n] {
-            lassign $line name cell offset
+            lassign $line name cell offset slew
+            if {$corner eq "slow"} {
+                dict set slews $name $cell $slew
+            }
             if {$corner eq "slow" || ![dict exists $measured $name $cell]
                     || abs($offset) > abs([dict get $measured $name $cell])} {
                 dict set measured $name $cell $offset
@@ -106,18 +124,27 @@ for {set round 1} {$round <= 4} {incr round} {
             error "post_detail_route: $buffer_name was not measured"
         }
         set before [dict get $measured $buffer_name current]
-        if {abs($before) <= 0.05} {
+        set bounded [expr {$slew_bound ne "" && [dict exists $leaf_jobs $buffer_name]}]
+        set too_slow [expr {$bounded && [dict get $slews $buffer_name current] > $slew_bound}]
+        if {abs($before) <= 0.05 && !$too_slow} {
             continue
         }
         set buffer [$block findInst $buffer_name]
         set original [[$buffer getMaster] getName]
         unset_dont_touch $buffer_name
-        set choice [list $original $before]
+        set choice [list $original [expr {$too_slow ? 1e9 : $before}]]
         foreach cell $::hang_cells {
             set offset [dict get $measured $buffer_name $cell]
+            if {$bounded && [dict get $slews $buffer_name $cell] > $slew_bound} {
+                continue
+            }
             if {abs($offset) < abs([lindex $choice 1])} {
                 set choice [list $cell $offset]
             }
+        }
+        if {[lindex $choice 1] == 1e9} {
+            puts "post_detail_route: round $round $buffer_name keeps $original, no size within the slew bound"
+            set choice [list $original $before]
         }
         replace_cell $buffer_name [lindex $choice 0]
         set_dont_touch $buffer_name
@@ -125,6 +152,12 @@ for {set round 1} {$round <= 4} {incr round} {
             $buffer_name $original [lindex $choice 0] $before [lindex $choice 1]]
         if {[lindex $choice 0] ne $original} {
             lappend resized $buffer
+        }
+        if {$bounded && [lindex $choice 1] < -0.05 && ![dict exists $delayed $buffer_name]} {
+            dict set delayed $buffer_name $round
+            if {$buffer ni $resized} {
+                lappend resized $buffer
+            }
         }
 
         # A group still late at the fastest size moves up the tree: the
@@ -155,8 +188,27 @@ for {set round 1} {$round <= 4} {incr round} {
         break
     }
 
-    # Route the nets at the resized buffers again
+    # Put the delay in front of each leaf that is still early, then route the
+    # nets at the resized and new buffers again
     global_route -start_incremental
+    dict for {buffer_name delay_round} $delayed {
+        if {$delay_round != $round} {
+            continue
+        }
+        set buffer [$block findInst $buffer_name]
+        lassign [location [$buffer findITerm A]] x y
+        unset_dont_touch $buffer_name
+        set delay [insert_buffer -load_pins [get_pins $buffer_name/A] -buffer_cell sky130_fd_sc_hd__clkbuf_1 \
+            -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+            -buffer_name clock_leaf_delay -net_name clock_leaf_delay]
+        set_dont_touch $buffer_name
+        set delay_name [get_full_name $delay]
+        set_dont_touch $delay_name
+        set delay_inst [$block findInst $delay_name]
+        [driver_output $delay_inst] setSigType CLOCK
+        lappend resized $delay_inst
+        puts "post_detail_route: round $round $delay_name (clkbuf_1) in front of $buffer_name"
+    }
     detailed_placement
     foreach buffer $resized {
         foreach iterm [$buffer getITerms] {

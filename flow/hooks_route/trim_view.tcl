@@ -7,7 +7,8 @@
 # one unless the trim asks for the fast one too, extracts it with that
 # corner's rules, and writes, for each hang buffer,
 # the offset of its group from the mean clk_core arrival at every buffer
-# size: one line "BUFFER CELL OFFSET" each.
+# size, and the worst slew at its loads other than macro pins: one line
+# "BUFFER CELL OFFSET SLEW" each.
 #
 # Inputs in the environment: TRIM_DEF, TRIM_LEFS, TRIM_LIBS, TRIM_SDC,
 # TRIM_RULES, TRIM_JOBS (the hang list) and TRIM_OUT.
@@ -75,6 +76,21 @@ proc reference_mean {} {
     return [expr {$total / $count}]
 }
 
+# The worst rising slew at the buffer's loads other than macro pins, which
+# sign-off holds to its clock slew limit
+proc load_slew {buffer_name} {
+    set worst 0.0
+    foreach output [get_pins -of_objects [get_cells $buffer_name] -filter "direction == output"] {
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+            if {[regexp {^sky130_sram_} [get_property [get_cells -of_objects $load] ref_name]]} {
+                continue
+            }
+            set worst [expr {max($worst, [get_property $load slew_max])}]
+        }
+    }
+    return $worst
+}
+
 set reference [reference_mean]
 set stream [open $::env(TRIM_JOBS)]
 set jobs [split [string trim [read $stream]] \n]
@@ -85,10 +101,12 @@ foreach job $jobs {
     set observed [lmap name $pin_names {get_pins $name}]
     set original [get_property [get_cells $buffer_name] ref_name]
     catch {unset_dont_touch $buffer_name}
-    puts $out [format "%s current %.4f" $buffer_name [expr {[observed_arrival $observed] - $reference}]]
+    puts $out [format "%s current %.4f %.4f" $buffer_name [expr {[observed_arrival $observed] - $reference}] \
+        [load_slew $buffer_name]]
     foreach cell $::hang_cells {
         replace_cell $buffer_name $cell
-        puts $out [format "%s %s %.4f" $buffer_name $cell [expr {[observed_arrival $observed] - $reference}]]
+        puts $out [format "%s %s %.4f %.4f" $buffer_name $cell [expr {[observed_arrival $observed] - $reference}] \
+            [load_slew $buffer_name]]
     }
     replace_cell $buffer_name $original
 }
