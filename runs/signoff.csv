@@ -55,3 +55,17 @@ spadebill_100,setup_slack_ns,0.808572
 spadebill_100,synth_cells,39538
 spadebill_100,timed_endpoints,32794
 spadebill_100,wire_length_um,2.25356e+06
+spadebill_compact,bench_sustained_msps,90.0009
+spadebill_compact,cell_area_um2,468462
+spadebill_compact,core_area_um2,4.03643e+06
+spadebill_compact,die_area_um2,4.12686e+06
+spadebill_compact,excepted_endpoints,160
+spadebill_compact,exceptions,12
+spadebill_compact,hold_slack_ns,0.078042
+spadebill_compact,max_delays_ns,11.111
+spadebill_compact,period_ns,11.111
+spadebill_compact,power_mw,155.278
+spadebill_compact,setup_slack_ns,0.300465
+spadebill_compact,synth_cells,38003
+spadebill_compact,timed_endpoints,32794
+spadebill_compact,wire_length_um,2.17347e+06
