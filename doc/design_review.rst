@@ -147,7 +147,7 @@ Each finding below is a fault found in the plan before design work, with a faili
      - Nothing holds the +/-0.17 ns alignment window of clk_cfg against clk_core. The derivative's limits keep 0.05 ns of hold uncertainty on every clock, and the flow's hold repair works to 0.1 ns, so a layout with +0.10 ns of crossing hold at ff (``u_dump.lost_toggle`` to ``u_cfg_regs.lost_seen``) would sign off and miss hold by 0.07 ns on a chip whose clk_cfg lags by 0.17 ns. The 100 MHz grade's routed layout before its crossing ECO had +0.164 ns with every sign-off check that was run passing.
      - serious
      - The window goes into the derivative's constraints as ``CLK_CFG_WINDOW_NS`` = 0.17, which adds to the uncertainty of every clk_core and clk_cfg path, so that repair and sign-off close the crossings with it. The project's timing figures measure the crossings without it, and ``make crossing-window`` fails when one leaves less than 0.17 ns of hold at ff or of setup at ss. No ECO after routing is planned for it (specification, Crossings of the derivative).
-     - ``make crossing-window-case``: on the 100 MHz grade's run 03 layout, with sign-off's parasitics, the check fails on ``u_dump.lost_toggle`` to ``u_cfg_regs.lost_seen`` at +0.164 ns, and passes on the grade's final layout (lag 0.283, lead 0.198 ns). On the derivative's layout of run compact_signoff_01, closed through the constraints with no ECO, ``make GRADE=compact crossing-window`` passed with +0.281 ns of clk_core to clk_cfg hold and +0.376 ns of clk_cfg to clk_core hold at ff, and +1.000 and +2.977 ns of setup at ss, so clk_cfg may lag by 0.281 ns and lead by 0.376 ns. That layout is not yet signed off (electrical check), so the finding stays open until the final layout repeats it
+     - ``make crossing-window-case``: on the 100 MHz grade's run 03 layout, with sign-off's parasitics, the check fails on ``u_dump.lost_toggle`` to ``u_cfg_regs.lost_seen`` at +0.164 ns, and passes on the grade's final layout (lag 0.283, lead 0.198 ns). On the derivative's final layout, signed off in run compact_signoff_02 and closed through the constraints with no ECO, ``make GRADE=compact crossing-window`` passed with +0.275 ns of clk_core to clk_cfg hold and +0.380 ns of clk_cfg to clk_core hold at ff, and +0.550 and +3.014 ns of setup at ss, so clk_cfg may lag by 0.275 ns and lead by 0.380 ns (run compact_signoff_01's layout gave 0.281 and 0.376 ns)
    * - H2
      - The south macro row makes the core 2,789.44 um wide (6,064 sites) and the die 2,809.68 um, so the 4,130,000 um^2 ceiling allows at most 532 rows. The plan's core of about 2.79 by 1.45 mm snaps to 533 rows, a die of 4,135,177 um^2 over the ceiling, and the 1.6:1 end of the aspect range cannot be reached.
      - serious
@@ -162,7 +162,7 @@ Each finding below is a fault found in the plan before design work, with a faili
      - Every build reads the shared flow constraints and every grade's sign-off the shared functional constraints. A 0.17 ns window written there would make the flow's hold repair buffer crossings near +0.17 ns, so release 1.0 would not rebuild at its MD5 sum, the ECOs of 1.1 and 1.2 could not start, and release 1.2's crossing hold would read about 0.000 ns.
      - moderate
      - The window is a variable that only the derivative's build (``GRADE=compact``) and sign-off configuration set, zero by default. Its own layout settings live in a file of their own, and the shared layout scripts act on a new setting only when the derivative sets it.
-     - a clean clone of commit 0e01481, which holds the window, the derivative's settings file and every shared script change but the later ones named here: ``make signoff`` rebuilt releases 1.0, 1.1 and 1.2 at their MD5 sums (f133a3c5..., 6ce30409..., d6f0cd06...) and gave SIGNOFF PASS (32 checks, record equal), ``make signoff-1.1`` and ``make signoff-1.0`` gave SIGNOFF PASS (32 and 31 checks, records equal), and in a second clean clone ``make signoff-100`` rebuilt release 2.0's layout at its MD5 sum (1a1bb591...) and gave SIGNOFF PASS (31 checks, record equal). The later shared changes (the two-corner trim, the tree settings and the clock-gate balance of the derivative) act only when the derivative's build sets them; a rebuild of the released grades at the derivative's final commit was not run
+     - a clean clone of commit 0e01481, which holds the window, the derivative's settings file and every shared script change but the later ones named here: ``make signoff`` rebuilt releases 1.0, 1.1 and 1.2 at their MD5 sums (f133a3c5..., 6ce30409..., d6f0cd06...) and gave SIGNOFF PASS (32 checks, record equal), ``make signoff-1.1`` and ``make signoff-1.0`` gave SIGNOFF PASS (32 and 31 checks, records equal), and in a second clean clone ``make signoff-100`` rebuilt release 2.0's layout at its MD5 sum (1a1bb591...) and gave SIGNOFF PASS (31 checks, record equal). A clean clone of commit ccb699e, which adds the two-corner trim, the tree settings, the write-gate buffer and the leaf trim, each set only by the derivative's build, repeated this: ``make signoff`` rebuilt releases 1.0, 1.1 and 1.2 at their MD5 sums and gave SIGNOFF PASS (32 checks), ``make signoff-1.1`` gave SIGNOFF PASS, and in a second clean clone ``make signoff-100`` rebuilt release 2.0 at its MD5 sum and gave SIGNOFF PASS (31 checks). The trim's slew bound and leaf delay of commit 44dbdc1 act only in the derivative's build; the released grades were not rebuilt at that commit
    * - H5
      - The requirements fix a 1.6:1 rectangle at 48%, which needs a core of 5,065,698 um^2, above the derivative's ceiling, and the floorplan settings and check derived and held 48% and 1.6:1.
      - moderate

@@ -113,6 +113,194 @@ Port budgets of the grade, worst setup at ss and hold at ff: samples and strobe 
 
 The grade's timing models agreed with flat timing in ``make handoff-check-100`` within 5 ps at every port of every model and within 0.5 ps at the reset pins (views of the final layout made before the release), against a tolerance of 20 ps. Its skew schedule is tabled in the Spadebill-SPEC skew schedule, 100 MHz grade: every group is planned at zero and lies within 0.15 ns of it at ss and ff.
 
+Area-reduced derivative
+=======================
+
+``spadebill_compact`` is release 1.2's function at 90 MHz (the same clocks, modes, corners, port budgets, resets, register map and testbench) on a die one fifth smaller, for a chip that is priced by area. Its release is 3.0. It is a new layout with new masks, a new outline and new pin positions, so the chip's floorplan must be drawn for it: nothing of its abstract is interchangeable with the 90 MHz or 100 MHz grade's. Use one grade's views throughout a chip. The views come from ``make handoff-compact`` into ``build/grade_compact/handoff/``, under the same file names as the 90 MHz grade's.
+
+Unless stated otherwise, the figures in this section come from run compact_signoff_02, the sign-off of the derivative's final layout (final DEF MD5 706a63fa9f823fd77b46ec668c765c4f, built at commit 44dbdc1), its skew report, and the slack by clock, crossing and interface read on sign-off's parasitics (``make GRADE=compact timing-figures``).
+
+Outline and abstract
+--------------------
+
+.. list-table:: Outline of the derivative and of the 90 MHz grade
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - 90 MHz grade (release 1.2)
+     - Area-reduced derivative
+   * - Die
+     - 2,867.18 x 1,800.64 um, 5,162,759 um^2
+     - 2,809.68 x 1,468.80 um, 4,126,858 um^2
+   * - Core
+     - x = 10.12 to 2,857.06 um
+     - x = 10.12 to 2,799.56 um, y = 10.88 to 1,457.92 um (6,064 sites by 532 rows)
+   * - Macros
+     - two rows of four, write edges facing the centre band
+     - the same rows, order and orientations; outer channels of 45 um in place of 60 um
+   * - Abstract
+     - met1 to met4 obstructed over the whole die; met5 straps are the supply pins
+     - the same rules on the smaller die
+
+The block was built and checked in orientation R0 only. The south edge has no pins. Signal pins keep release 1.2's side, layer, shape and order along each side, and their spacing; each side's row is moved as a whole to the middle of its stretch of edge. The spans below are pin centres in um from the block origin, from the final DEF (the Spadebill-SPEC pins, area-reduced derivative, which ``make pin-groups-compact`` generates). Read the exact position of each pin from the abstract or the DEF.
+
+.. list-table:: Signal pins of the derivative
+   :header-rows: 1
+   :widths: 8 34 8 8 22 20
+
+   * - Edge
+     - Group
+     - Layer
+     - Pins
+     - Span along the edge
+     - Release 1.2
+   * - West
+     - Scan: ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``scan_clk``, ``test_mode``
+     - met3
+     - 19
+     - y = 525.30 to 925.14
+     - y = 506.26 to 906.10
+   * - West
+     - Sample port and core reset
+     - met3
+     - 18
+     - y = 926.50 to 949.62
+     - y = 907.46 to 930.58
+   * - North
+     - Control channel: ``clk_core``, ``clk_cfg``, ``rst_cfg_n``, ``integ_strobe``, ``irq`` and the 106 ``axil_*`` pins
+     - met2
+     - 111
+     - x = 1,191.63 to 1,325.03
+     - x = 1,249.59 to 1,382.99
+   * - East
+     - Readout
+     - met3
+     - 38
+     - y = 625.26 to 849.66
+     - y = 670.82 to 895.22
+
+West and east pins are met3 rectangles of 0.80 x 0.30 um, and north pins met2 rectangles of 0.14 x 0.48 um, as in release 1.2. ``make handoff-check-compact`` compares the derivative's LEF with release 1.2's pin table by side, layer and order.
+
+Power of the derivative
+-----------------------
+
+The grid is the 90 MHz grade's on the smaller core. There are 53 VDD and 53 VSS met5 straps, each 1.6 um wide, across the core from x = 10.12 to 2,799.56 um: VSS centred at y = 24.48 um and every 27.2 um above, up to 1,438.88 um, and VDD at y = 38.08 um and every 27.2 um above, up to 1,452.48 um. Join the chip grid to both ends of every strap. Sign-off judged the static IR drop with ideal sources at the 106 strap ends of each net, at x = 10.92 and 2,798.76 um.
+
+.. list-table:: Power and IR drop of the derivative (estimates)
+   :header-rows: 1
+
+   * - Figure
+     - 90 MHz grade (release 1.2, run signoff_06)
+     - Derivative (run compact_signoff_02)
+   * - Power of the sustained workload at tt, one copy
+     - 157.5 mW, macros 80.4 mW, clock 18.0 mW
+     - 155.3 mW, macros 80.4 mW, clock 17.0 mW
+   * - Static IR drop inside the block
+     - VDD 7.39 mV (0.41%), VSS 7.33 mV (0.41%)
+     - VDD 8.06 mV (0.45%), VSS 7.83 mV (0.44%), worst near the core centre
+   * - Left for the chip grid up to the strap ends, per rail, of 54 mV
+     - about 46.6 mV
+     - about 45.9 mV
+
+The derivative has 106 feed points a net against 130, so its own drop is 0.7 mV higher. As in the 90 MHz grade, these are estimates: the SRAMs' power comes from their typical model and the specification's 6 mW for each active macro, and the activity from a simulation without cell delays.
+
+Clocks and timing of the derivative
+-----------------------------------
+
+.. list-table:: Clocks of the derivative
+   :header-rows: 1
+   :widths: 12 12 38 38
+
+   * - Clock
+     - Period
+     - Insertion at ss, latest register (mean)
+     - Insertion at ff, latest register (mean)
+   * - ``clk_core``
+     - 11.111 ns
+     - 3.301 ns (3.175 ns)
+     - 1.236 ns (1.204 ns)
+   * - ``clk_cfg``
+     - 22.222 ns
+     - mean 0.019 ns after that of ``clk_core``
+     - mean 0.055 ns before that of ``clk_core``
+   * - ``clk_rd``
+     - 16.0 ns
+     - mean 1.479 ns
+     - mean 0.525 ns
+   * - ``scan_clk``
+     - 40.0 ns
+     - mean 4.204 ns in shift mode
+     - mean 1.601 ns in shift mode
+
+Balance the downconverter's tree so that its registers that feed the sample port are clocked near the block's mean register arrival, 3.175 ns after the pin at ss and 1.204 ns at ff. Every scheduled group of the clock tree lies within 0.140 ns of its plan at ss and ff (Spadebill-SPEC skew schedule, area-reduced derivative).
+
+The chip may place clk_cfg up to 0.17 ns from clk_core at the pins, either way, as for the 90 MHz grade. The derivative's constraints carry that window (``CLK_CFG_WINDOW_NS`` = 0.17, more setup and hold uncertainty on every clk_core and clk_cfg path), so repair and sign-off closed the crossings with it. The slacks below are read without the window, against the constraints' own hold uncertainty of 0.05 ns, and ``make crossing-window`` holds each to 0.17 ns at least:
+
+.. list-table:: clk_core and clk_cfg crossings of the derivative, worst slack without the window (ns)
+   :header-rows: 1
+
+   * - Direction
+     - Setup at ss
+     - Hold at ss
+     - Setup at ff
+     - Hold at ff
+   * - clk_core to clk_cfg
+     - +3.014
+     - +0.757
+     - +4.509
+     - +0.275
+   * - clk_cfg to clk_core
+     - +0.550
+     - +1.527
+     - +7.718
+     - +0.380
+
+So clk_cfg may lag clk_core by up to 0.275 ns (hold from clk_core to clk_cfg at ff) and lead it by up to 0.380 ns (hold from clk_cfg to clk_core at ff). Keep the rising edges of the two clocks within 0.17 ns of each other at the pins of every copy, at every corner, which leaves the block 0.105 ns of margin.
+
+.. list-table:: Worst slack by clock, derivative (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Setup at ss
+     - Hold at ss
+     - Setup at ff
+     - Hold at ff
+   * - func
+     - clk_core
+     - +0.300
+     - +0.369
+     - +4.556
+     - +0.115
+   * - func
+     - clk_cfg
+     - +3.014
+     - +0.508
+     - +4.509
+     - +0.099
+   * - func
+     - clk_rd
+     - +4.819
+     - +0.288
+     - +7.157
+     - +0.091
+   * - shift
+     - scan_clk
+     - +6.975
+     - +0.310
+     - +9.609
+     - +0.078
+
+clk_core's worst setup path is the slope accumulator of ``u_doppler`` (``slope[0]`` to ``slope[31]``), a carry chain inside the block. Port budgets of the derivative, worst setup at ss and hold at ff: samples and strobe +4.425/+0.162, AXI in +6.131/+0.099, AXI out +9.157/+0.275, ``rd_ready`` +4.819/+0.253, readout out +6.133/+0.253 and ``scan_in`` +4.387/+0.148 ns in functional mode; the reset pins reach every register within 11.111 ns with +6.975 ns to spare at ss. In shift mode every port has at least +23.900 ns of setup and +0.078 ns of hold.
+
+The derivative's timing models agreed with flat timing in ``make handoff-check-compact`` within 4 ps at every port of every model and within 0.5 ps at the reset pins, against a tolerance of 20 ps (views of the final layout made before the release), and its LEF has release 1.2's 186 signal pins on the same sides and layers and in the same order along each side.
+
+Scan and spares of the derivative
+---------------------------------
+
+The derivative has full scan in eight chains of 948 to 958 flip-flops (7,630 in all) with 18 lockup latches, on the same scan pins as release 1.2, and the same test modes. The chains differ from release 1.2's, so take the chain order from the derivative's hand-off, not from the 90 MHz grade's. It carries 390 spare cells in 30 clusters, fixed where the Spadebill-SPEC spare cells, area-reduced derivative, lists them; none moved after placement.
+
 Release 1.2
 ===========
 

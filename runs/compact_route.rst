@@ -6,7 +6,9 @@ Trial 05's placement (run record "Area-reduced derivative, outline trials
 ``make GRADE=compact gds skew-report``, and each route was judged by the
 project's skew report at ss and ff. Three causes came up in turn, and each
 was fixed in the flow before the next run. Route 04's layout is the one that
-run compact_signoff_01 signs off.
+run compact_signoff_01 signs off, and route 12's the one that run
+compact_signoff_02 signs off (run record "Area-reduced derivative, sign-off
+run 02").
 
 .. list-table:: Clock tree of each route
    :header-rows: 1

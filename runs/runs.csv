@@ -35,3 +35,7 @@ g100_route_03,2026-12-23,9aeb2b8,6 final (100 MHz grade; dump branch balanced),0
 g100_hold_eco_04,2026-12-23,6cce56d,6 final after crossing hold ECO (100 MHz grade),0.724,0.000,0.072,0,0,496383.6,50.16,three delay cells before clk_core to clk_cfg toggle captures; their hold at ff +0.32 to +0.35 ns; no other cell moved; skew report PASS
 g100_signoff_01,2026-12-23,6cce56d,6 final after crossing hold ECO (100 MHz grade sign-off),0.809,0.000,0.046,0,0,496456,50.16,SIGNOFF PASS (30 checks) at clk_core 10.0 ns; figures recorded as spadebill_100; crossings leave clk_cfg 0.283 ns lag and 0.198 ns lead
 release_2.0,2026-12-23,1fe9d77,6 final after crossing hold ECO (100 MHz grade release sign-off),0.809,0.000,0.046,0,0,496456,50.16,clean clone; SIGNOFF PASS under --release (31 checks); layout identical to g100_signoff_01; hand-off views built at the release commit and read back; releases 1.0 to 1.2 rebuilt at their MD5s and releases 1.2, 1.1 and 1.0 signed off in a second clean clone
+compact_route_09,2026-12-24,ccb699e,6 final (derivative; AO0 write gate buffered after the tree; placement of route 04),0.105,0.000,0.083,0,0,468405.5,61.82,global route clean; skew report FAIL at ss (F3r earliest -0.177 ns); flow report figures
+compact_route_10,2026-12-24,ccb699e,6 final (derivative; read-register leaf buffers trimmed),0.105,0.000,0.083,0,0,468409.2,61.82,skew report PASS at ss and ff; slack and electrical PASS (setup +0.300 ns); the whole sign-off failed clocks: 213 ps clock slew at tt on a leaf at clkbuf_4
+compact_route_12,2026-12-24,44dbdc1,6 final (derivative; leaf sizes held to 0.20 ns slew at ss; clkbuf_1 ahead of an early leaf),0.105,0.000,0.083,0,0,468419.3,61.82,skew report PASS at ss and ff; final DEF 706a63fa...; flow report figures
+compact_signoff_02,2026-12-24,44dbdc1,6 final (derivative sign-off),0.300,0.000,0.078,0,0,468462,61.82,SIGNOFF PASS (30 checks); figures recorded as spadebill_compact; crossings leave clk_cfg 0.275 ns lag and 0.380 ns lead

@@ -8,7 +8,7 @@ Spadebill-SPEC is a Doppler-tracking zoom spectrometer core for a single-dish sp
 
 The pictures show the 90 MHz grade (release 1.2, left), the 100 MHz grade (right) and, below, the area-reduced derivative at the same scale, with the spare clusters labelled; each is drawn from the final DEF by flow/picture.tcl (`make metal-picture`, `make hold-picture GRADE=100`, `make compact-picture`).
 
-**The area-reduced derivative `spadebill_compact` is not yet released.** Release 3.0 is to be release 1.2's function at 90 MHz on a die of 2,809.68 x 1,468.80 um (4,126,858 um^2, one fifth below the 90 MHz grade's), built by `make GRADE=compact` in `build/grade_compact` from design.json and signoff/spadebill_compact.toml. Its outline was frozen after five placement and global-route trials (run record "Area-reduced derivative, outline trials 01 to 05"). Its first signed-off layout, run compact_signoff_01, passed 29 of sign-off's checks and failed the electrical check on one clock gate: AO0's write clock gate sat 700 um from the macro's clk0 pin, and its output broke the slew and capacitance limits at ss. The placement fix that moves that gate beside its pin left global routing one track over at AE1's west corner (run compact_route_06), so the derivative is open until that corner is cured and the layout signed off (run record "Area-reduced derivative, routes 01 to 06 and sign-off run 01"). The derivative's figures below come from run compact_signoff_01.
+**The area-reduced derivative `spadebill_compact` gives SIGNOFF PASS** in both modes at every corner (run compact_signoff_02, `make signoff-compact SIGNOFF_ARGS=--record`, 30 checks), with setup +0.300 ns and hold +0.078 ns. It is release 1.2's function at 90 MHz on a die of 2,809.68 x 1,468.80 um (4,126,858 um^2, one fifth below the 90 MHz grade's), with release 1.2's pin order on its own pin positions, built by `make GRADE=compact` in `build/grade_compact` from design.json and signoff/spadebill_compact.toml. Its release is 3.0. Its outline was frozen after five placement and global-route trials, and twelve routes closed its clock tree and the write clock gate that broke the slew limit in its first sign-off (run records "Area-reduced derivative, outline trials 01 to 05" and "Area-reduced derivative, routes 01 to 12"). Its integration notes are the section "Area-reduced derivative" of the [integration notes](doc/integration.rst).
 
 **Release 2.0 is commit 1fe9d77** (100 MHz grade, `spadebill_100`). It is release 1.2's function signed off at a clk_core period of 10.0 ns, in both modes at every corner, on release 1.2's die, pins and abstract. Built from a clean clone of that commit with an empty `build/`, it gave SIGNOFF PASS under the release bars (`make signoff-100 SIGNOFF_ARGS=--release`, 31 checks, nothing open, the layout of run g100_signoff_01 bit for bit), with setup +0.809 ns and hold +0.046 ns, and its hand-off views, made at the same commit on that build, passed `make handoff-check-100` (run record "Release 2.0"). It is built by `make GRADE=100` in `build/grade_100`, from design_100.json and signoff/spadebill_100.toml, with the constraints of the 90 MHz grade at `CLK_CORE_PERIOD_NS=10.0`. The run records "100 MHz grade" in [runs/](runs/) give the trial, the passes and the ECO that led to it. At the same commit, a second clean clone rebuilt releases 1.0, 1.1 and 1.2 at their release MD5 sums, and `make signoff`, `make signoff-1.1` and `make signoff-1.0` each gave SIGNOFF PASS on that build (32, 32 and 31 checks, each record equal).
 
@@ -87,30 +87,30 @@ Every figure below is of the 100 MHz grade's final layout, from run g100_signoff
 | Equivalence | proved | final netlist equal to the grade's synthesized netlist with scan held off (sign-off equiv) and to the RTL (sign-off rtl) | g100_signoff_01, 6cce56d | closed |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, figures recorded (g100_signoff_01); under the release bars from a clean clone, 31 checks, nothing open, record equal, layout identical (release_2.0) | g100_signoff_01, 6cce56d; release_2.0, 1fe9d77 | closed |
 
-## The area-reduced derivative, as it stands
+## The area-reduced derivative
 
-Every figure below is of run compact_signoff_01: the layout of route 04 (commit 37a9b7f's settings, final DEF MD5 0c165a70...), signed off at commit 0e64c86 with `signoff run signoff/spadebill_compact.toml --record`, its skew report and its timing figures on sign-off's parasitics. The 90 MHz grade's figure (release 1.2) follows in brackets where the two differ.
+Every figure below is of run compact_signoff_02: the layout of route 12 (commit 44dbdc1, final DEF MD5 706a63fa...), signed off at commit 44dbdc1 with `make signoff-compact SIGNOFF_ARGS=--record`, its skew report and its timing figures on sign-off's parasitics. The 90 MHz grade's figure (release 1.2) follows in brackets where the two differ.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Die area | <= 4,130,000 um2 | 4,126,858 um2 (2,809.68 x 1,468.80 um, core 6,064 sites by 532 rows, 1.913:1), sign-off's goal | compact_signoff_01 | met |
-| Outline figures (H5) | 60.2% +- 1 at 1.928:1 | 60.21% at 1.928:1 (`make GRADE=compact check-floorplan`); fails the released grades' 48% at 1.6:1 | compact_trial_05 | met |
-| Global route | no overflow | none on the frozen outline (trials 01 to 04: 1 to 4 tracks) | compact_trial_05, compact_route_04 | met on route 04; open on route 06 (1 track) |
-| Pins: release 1.2's sides, layers and order | as stated | 186 signal pins, west 37, east 38, north 111, on the placed and final DEF and the hand-off LEF (`make pin-order`); a swapped pair fails it | compact_signoff_01 | met |
-| Setup, every clock, both modes, ss | slack >= 0 | +0.830 ns (+0.888) | compact_signoff_01 | met |
-| Hold, every clock, both modes, ss and ff | slack >= 0 | +0.075 ns, shift at ff (+0.076) | compact_signoff_01 | met |
-| clk_cfg alignment window (H1) | >= 0.17 ns each way | lag 0.281 ns, lead 0.376 ns, through the constraints, no ECO (`make crossing-window`) | compact_signoff_01 | met on this layout |
-| clk_core insertion delay | <= 3.5 ns | 3.258 ns at ss (3.054), 1.235 ns at ff | compact_route_04 skew report | met |
-| Skew among unscheduled flip-flops | <= 0.6 ns | 0.207 ns at ss, 0.109 ns at ff | compact_route_04 skew report | met |
-| Scheduled offsets | <= 0.15 ns | every member within 0.138 ns at ss (F3r) and 0.123 ns at ff (AE1r) | compact_route_04 skew report | met, thin at ss |
-| Hold buffers | < 8% | 0.44% | compact_route_04 skew report | met |
-| Slew, capacitance, fanout | Liberty's and the SDC's | AO0's clk0 2.639 ns at ss against 1.5 ns, its write gate's output 130 fF against 98.89 fF | compact_signoff_01 | **failed** |
-| Full scan, spares | as stated | 8 chains of 948 to 958, 36 lockup latches, scan check and its cases, shift and reset simulations pass; 390 spares in 30 clusters, none moved | compact_route_04 | met |
-| Static IR drop per rail | <= 3% | VDD 8.17 mV (0.45%), VSS 7.92 mV (0.44%) with 106 feed points a net (7.39 and 7.33 mV); estimate | compact_signoff_01 | met, estimate |
-| Workload power at tt | none | 156.5 mW, SRAMs 80.4 mW, clock 17.0 mW (157.5 mW); estimate | compact_signoff_01 | figure only |
-| Sustained throughput | >= 90.0 MS/s | 90.0009 MS/s | compact_signoff_01 | met |
-| DRC, LVS, antenna, routing | clean | 0, 0 opens and 0 shorts over 279,850 instances, 0, 0 | compact_signoff_01 | met |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 29 passed, electrical failed | compact_signoff_01 | **open** |
+| Die area | <= 4,130,000 um2 | 4,126,858 um2 (2,809.68 x 1,468.80 um, core 6,064 sites by 532 rows, 1.913:1), sign-off's goal | compact_signoff_02 | met |
+| Outline figures (H5) | 60.2% +- 1 at 1.928:1 | 60.21% at 1.928:1 (`make GRADE=compact check-floorplan`); fails the released grades' 48% at 1.6:1 | compact_trial_05, compact_signoff_02 | met |
+| Global route | no overflow | none (trials 01 to 04: 1 to 4 tracks; routes 05 to 08, with the write gate moved: 1 to 3) | compact_route_09 | met |
+| Pins: release 1.2's sides, layers and order | as stated | 186 signal pins, west 37, east 38, north 111, on the placed and final DEF and the hand-off LEF (`make pin-order`); a swapped pair fails it | compact_signoff_02 | met |
+| Setup, every clock, both modes, ss | slack >= 0 | +0.300 ns, `u_doppler.slope[0]` to `slope[31]` (+0.888) | compact_signoff_02 | met |
+| Hold, every clock, both modes, ss and ff | slack >= 0 | +0.078 ns, shift at ff (+0.076) | compact_signoff_02 | met |
+| clk_cfg alignment window (H1) | >= 0.17 ns each way | lag 0.275 ns, lead 0.380 ns, through the constraints, no ECO (`make crossing-window`) | compact_signoff_02 | met |
+| clk_core insertion delay | <= 3.5 ns | 3.301 ns at ss (3.054), 1.236 ns at ff | compact_route_12 skew report | met |
+| Skew among unscheduled flip-flops | <= 0.6 ns | 0.319 ns at ss, 0.136 ns at ff | compact_route_12 skew report | met |
+| Scheduled offsets | <= 0.15 ns | every member within 0.128 ns at ss (AE0r) and 0.140 ns at ff (AE1r) | compact_route_12 skew report | met |
+| Hold buffers | < 8% | 0.44% | compact_route_12 skew report | met |
+| Slew, capacitance, fanout; clock slew | Liberty's and the SDC's; 150 ps at tt | every item within its limit; clock slew at most 122.7 ps at tt | compact_signoff_02 | met |
+| Full scan, spares | as stated | 8 chains of 948 to 958, 18 lockup latches, scan check and its cases, shift and reset simulations pass; 390 spares in 30 clusters, none moved | compact_signoff_02 | met |
+| Static IR drop per rail | <= 3% | VDD 8.06 mV (0.45%), VSS 7.83 mV (0.44%) with 106 feed points a net (7.39 and 7.33 mV with 130); estimate | compact_signoff_02 | met, estimate |
+| Workload power at tt | none | 155.3 mW, SRAMs 80.4 mW, clock 17.0 mW (157.5 mW); estimate | compact_signoff_02 | figure only |
+| Sustained throughput | >= 90.0 MS/s | 90.0009 MS/s | compact_signoff_02 | met |
+| DRC, LVS, antenna, routing | clean | 0, 0 opens and 0 shorts over 280,590 instances, 0, 0 | compact_signoff_02 | met |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, figures recorded | compact_signoff_02 | closed |
 
 ## Hand-off
 
@@ -125,16 +125,17 @@ Every figure below is of run compact_signoff_01: the layout of route 04 (commit 
 | Parasitics | `spadebill_{max,nom,min}.spef` (ss, tt and ff) |
 | Constraints | `spadebill_func.sdc`, `spadebill_shift.sdc`, self-contained, and the source constraints under `constraints/` |
 
-`make handoff-100` and `make handoff-check-100` do the same for the 100 MHz grade in `build/grade_100/handoff/`, under the same file names, and also compare the grade's abstract with release 1.2's pins and outline. `make handoff-compact` and `make handoff-check-compact` do it for the derivative in `build/grade_compact/handoff/`, and compare its abstract's pins with release 1.2's by side, layer and order; on run compact_signoff_01's layout every model agreed with flat timing within 3 ps. The derivative's integration notes are not yet written; its skew schedule (doc/skew_schedule_compact.rst) and spare-cell document (doc/spare_cells_compact.rst) are of run compact_signoff_01's layout.
+`make handoff-100` and `make handoff-check-100` do the same for the 100 MHz grade in `build/grade_100/handoff/`, under the same file names, and also compare the grade's abstract with release 1.2's pins and outline. `make handoff-compact` and `make handoff-check-compact` do it for the derivative in `build/grade_compact/handoff/`, and compare its abstract's pins with release 1.2's by side, layer and order.
 
-The [integration notes](doc/integration.rst) cover pins, the abstract, clocks, budgets, resets, scan, power and how to read each view, and what differs in the 100 MHz grade. The skew schedules of the [90 MHz grade](doc/skew_schedule.rst) and of the [100 MHz grade](doc/skew_schedule_100.rst) table the planned and realized offset of every group at ss and ff.
+The [integration notes](doc/integration.rst) cover pins, the abstract, clocks, budgets, resets, scan, power and how to read each view, what differs in the 100 MHz grade, and the area-reduced derivative's outline, pin positions ([pin spans](doc/pins_compact.rst)), grid, power, clocks, window and timing. The skew schedules of the [90 MHz grade](doc/skew_schedule.rst), the [100 MHz grade](doc/skew_schedule_100.rst) and the [derivative](doc/skew_schedule_compact.rst) table the planned and realized offset of every group at ss and ff.
 
 ## Closed and open
 
-Every target above is met in both released grades, and sign-off passes with nothing on the pending list. The area-reduced derivative is open, as its table says: its layout fails sign-off's electrical check on AO0's write clock gate, and the placement fix for it overflows global routing by one track at AE1's west corner. These weaknesses remain open:
+Every target above is met in the released grades and in the area-reduced derivative, and sign-off passes with nothing on the pending list. These weaknesses remain open:
 
-* The derivative's scheduled group F3r lies 0.138 ns from its plan at ss against 0.15 ns, and the corner under AE1's write edge is one global-routing track from overflow. The project's skew report judges clock arrivals but not slew, so it passed the gated clock net that sign-off's electrical check failed.
-* After the derivative's changes to the shared scripts, the released grades were rebuilt and signed off from a clean clone of commit 0e01481 (`make signoff`, `make signoff-1.1`, `make signoff-1.0` and `make signoff-100`: SIGNOFF PASS, every final DEF at its release MD5 sum). The later shared changes act only in the derivative's build, and no rebuild at the latest commit was run.
+* In the derivative the corner under AE1's write edge is within a track of global-routing overflow: a small change of the placement or the tree overflowed it by one to three tracks (runs compact_trial_03, compact_route_05 to compact_route_08). Its write clock gate for AO0 stays 806 um from the macro's clk0 pin and drives it through a clkbuf_8, since moving the gate disturbed that corner. F3's read registers reach their plan through a clkbuf_1 ahead of one leaf buffer and delay-cell leaves, which the trim after routing chose. Its worst setup, +0.300 ns on the slope accumulator, is 0.588 ns less than the 90 MHz grade's.
+* The project's skew report judges clock arrivals but not slew; sign-off's electrical and clocks checks judge slew, and in the derivative each caught a fault that the skew report passed (runs compact_signoff_01 and the whole sign-off of compact_route_10).
+* After the derivative's changes to the shared scripts, the released grades were rebuilt from a clean clone of commit ccb699e: `make signoff` (releases 1.0, 1.1 and 1.2 at their MD5 sums), `make signoff-100` (release 2.0 at its MD5 sum) and `make signoff-1.1` gave SIGNOFF PASS. The trim's slew bound and leaf delay of commit 44dbdc1 act only in the derivative's build.
 
 * In the 100 MHz grade three margins are thin: clk_core's insertion delay to the latest register is 3.476 ns at ss against 3.5 ns, the scheduled groups lie up to 0.136 ns from their plan against 0.15 ns, and the sustained throughput is exactly the goal of 100.0 MS/s, which one sample a cycle gives and no design can exceed.
 * The 100 MHz grade's clock tree is built without the tree builder's look at the data paths, which the 90 MHz grade keeps, and its dump branch is delayed by one buffer to the mean arrival. With the data paths the builder took the insertion delay over its limit (trial run 01).
