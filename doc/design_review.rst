@@ -162,7 +162,7 @@ Each finding below is a fault found in the plan before design work, with a faili
      - Every build reads the shared flow constraints and every grade's sign-off the shared functional constraints. A 0.17 ns window written there would make the flow's hold repair buffer crossings near +0.17 ns, so release 1.0 would not rebuild at its MD5 sum, the ECOs of 1.1 and 1.2 could not start, and release 1.2's crossing hold would read about 0.000 ns.
      - moderate
      - The window is a variable that only the derivative's build (``GRADE=compact``) and sign-off configuration set, zero by default. Its own layout settings live in a file of their own, and the shared layout scripts act on a new setting only when the derivative sets it.
-     - a clean clone of commit 0e01481, which holds the window, the derivative's settings file and every shared script change but the later ones named here: ``make signoff`` rebuilt releases 1.0, 1.1 and 1.2 at their MD5 sums (f133a3c5..., 6ce30409..., d6f0cd06...) and gave SIGNOFF PASS (32 checks, record equal), ``make signoff-1.1`` and ``make signoff-1.0`` gave SIGNOFF PASS (32 and 31 checks, records equal), and in a second clean clone ``make signoff-100`` rebuilt release 2.0's layout at its MD5 sum (1a1bb591...) and gave SIGNOFF PASS (31 checks, record equal). A clean clone of commit ccb699e, which adds the two-corner trim, the tree settings, the write-gate buffer and the leaf trim, each set only by the derivative's build, repeated this: ``make signoff`` rebuilt releases 1.0, 1.1 and 1.2 at their MD5 sums and gave SIGNOFF PASS (32 checks), ``make signoff-1.1`` gave SIGNOFF PASS, and in a second clean clone ``make signoff-100`` rebuilt release 2.0 at its MD5 sum and gave SIGNOFF PASS (31 checks). The trim's slew bound and leaf delay of commit 44dbdc1 act only in the derivative's build; the released grades were not rebuilt at that commit
+     - a clean clone of commit 0e01481, which holds the window, the derivative's settings file and every shared script change but the later ones named here: ``make signoff`` rebuilt releases 1.0, 1.1 and 1.2 at their MD5 sums (f133a3c5..., 6ce30409..., d6f0cd06...) and gave SIGNOFF PASS (32 checks, record equal), ``make signoff-1.1`` and ``make signoff-1.0`` gave SIGNOFF PASS (32 and 31 checks, records equal), and in a second clean clone ``make signoff-100`` rebuilt release 2.0's layout at its MD5 sum (1a1bb591...) and gave SIGNOFF PASS (31 checks, record equal). Clean clones of release 3.0's commit 1341743, which adds the two-corner trim, the tree settings, the write-gate buffer and the leaf trim with its slew bound, each set only by the derivative's build, repeated this: ``make signoff`` rebuilt releases 1.0, 1.1 and 1.2 at their MD5 sums and gave SIGNOFF PASS (32 checks, record equal), ``make signoff-1.1`` and ``make signoff-1.0`` gave SIGNOFF PASS (32 and 31 checks, records equal), and ``make signoff-100`` rebuilt release 2.0 at its MD5 sums and gave SIGNOFF PASS (31 checks, record equal) (run record "Release 3.0")
    * - H5
      - The requirements fix a 1.6:1 rectangle at 48%, which needs a core of 5,065,698 um^2, above the derivative's ceiling, and the floorplan settings and check derived and held 48% and 1.6:1.
      - moderate

@@ -39,3 +39,4 @@ compact_route_09,2026-12-24,ccb699e,6 final (derivative; AO0 write gate buffered
 compact_route_10,2026-12-24,ccb699e,6 final (derivative; read-register leaf buffers trimmed),0.105,0.000,0.083,0,0,468409.2,61.82,skew report PASS at ss and ff; slack and electrical PASS (setup +0.300 ns); the whole sign-off failed clocks: 213 ps clock slew at tt on a leaf at clkbuf_4
 compact_route_12,2026-12-24,44dbdc1,6 final (derivative; leaf sizes held to 0.20 ns slew at ss; clkbuf_1 ahead of an early leaf),0.105,0.000,0.083,0,0,468419.3,61.82,skew report PASS at ss and ff; final DEF 706a63fa...; flow report figures
 compact_signoff_02,2026-12-24,44dbdc1,6 final (derivative sign-off),0.300,0.000,0.078,0,0,468462,61.82,SIGNOFF PASS (30 checks); figures recorded as spadebill_compact; crossings leave clk_cfg 0.275 ns lag and 0.380 ns lead
+release_3.0,2026-12-24,1341743,6 final (derivative release sign-off),0.300,0.000,0.078,0,0,468462,61.82,clean clone; SIGNOFF PASS under --release (31 checks); layout identical to compact_signoff_02 (final DEF 706a63fa...); hand-off views built at the release commit and read back; releases 1.0 to 1.2 and 2.0 rebuilt at their MD5s and signed off (make signoff, signoff-1.1, signoff-1.0, signoff-100) in other clean clones of the same commit
