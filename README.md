@@ -164,7 +164,7 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It checks the macro timing views and the reference model, runs the testbench with its mutants through sign-off, synthesizes the design, runs the layout flow through placement with its checks (constraints, macros, supplies, floorplan and scan targets, the scan check against the chain file, scan shift and reset simulations), proves the placed netlist equal to the RTL, proves the synthesized netlist of the changed RTL equal to it, shows the assertions of the frame-taken crossing failing on planted faults, and runs the early sign-off on the placed design. The layout flow in `make ci` is release 1.0's; the ECOs of releases 1.1 and 1.2 run in `make signoff`. `make ci` then runs `make ci-100` for the 100 MHz grade: its testbench at `+period_ns=10.0` through sign-off, its synthesis and placement at 10 ns with the placed, spare, floorplan, pin, path-class and scan checks and their failing cases, and its early sign-off, whose sdc check holds every bound to 10.0 ns. Last, `make ci-compact` takes the area-reduced derivative through synthesis and placement on its own outline, with the placed, spare, floorplan and pin-order checks, the floorplan check failing on the released grades' outline targets, the path classes, the scan check of the placed netlist and their failing cases, and its early sign-off. The derivative's testbench is the 90 MHz grade's and runs once. With the derivative added, `make ci` took 25 minutes 18 seconds from a clean clone of commit ae3ff27 on 4 threads, against 25 to 29 minutes before, so nothing was moved out. Two checks need a routed layout and stay out of `make ci`: the crossing window's failing case on the 100 MHz grade's layout before its ECO (`make crossing-window-case`, after `make signoff-100`), and the derivative's own crossing window, which `make signoff-compact` runs after sign-off.
+It checks the macro timing views and the reference model, runs the testbench with its mutants through sign-off, synthesizes the design, runs the layout flow through placement with its checks (constraints, macros, supplies, floorplan and scan targets, the scan check against the chain file, scan shift and reset simulations), proves the placed netlist equal to the RTL, proves the synthesized netlist of the changed RTL equal to it, shows the assertions of the frame-taken crossing failing on planted faults, and runs the early sign-off on the placed design. The layout flow in `make ci` is release 1.0's; the ECOs of releases 1.1 and 1.2 run in `make signoff`. `make ci` then runs `make ci-100` for the 100 MHz grade: its testbench at `+period_ns=10.0` through sign-off, its synthesis and placement at 10 ns with the placed, spare, floorplan, pin, path-class and scan checks and their failing cases, and its early sign-off, whose sdc check holds every bound to 10.0 ns. Last, `make ci-compact` takes the area-reduced derivative through synthesis and placement on its own outline, with the placed, spare, floorplan and pin-order checks, the floorplan check failing on the released grades' outline targets, the path classes, the scan check of the placed netlist and their failing cases, and its early sign-off. The derivative's testbench is the 90 MHz grade's and runs once. With the derivative added, `make ci` took 25 minutes 18 seconds from a clean clone of commit ae3ff27 on 4 threads, against 25 to 29 minutes before, so nothing was moved out; with the derivative's pin-span case added it took 11 minutes 23 seconds from a clean clone of commit de3042b, with an empty HOME as CI runs it, on a machine that also ran the layout flow faster than before. Two checks need a routed layout and stay out of `make ci`: the crossing window's failing case on the 100 MHz grade's layout before its ECO (`make crossing-window-case`, after `make signoff-100`), and the derivative's own crossing window, which `make signoff-compact` runs after sign-off.
 
 RTL freeze was declared at commit c2a0b3f, and the outline derived from that netlist is kept from then on. An RTL change after freeze needs a reason from a report, a review or a failing test, written in its commit. After release 1.0, a change reaches the layout only as an ECO on the released route: a functional one (`make eco`), as the lost-count fix of release 1.1 did, or one in the metal layers alone (`make metal-eco`), as the scan fix of release 1.2 did; the release-1.0 sources of the changed files stay in rtl/release_1_0/ with their own source list.
 
