@@ -13,8 +13,11 @@ THREADS ?= 4
 # GRADE=compact is the area-reduced derivative: design.json's sources at
 # 90 MHz on an outline of its own, with the clk_cfg alignment window
 # (CLK_CFG_WINDOW_NS) in its constraints, its own build folder and sign-off
-# configuration. The targets ending in -compact run a target in it. No other
-# grade sets the window, so their constraints read as before.
+# configuration. The targets ending in -compact run a target in it. GRADE=lp
+# is the low-power revision: design_lp.json's sources on the 90 MHz grade's
+# die and pins, with the same window, in build/grade_lp; the targets ending in
+# -lp run a target in it. No other grade sets the window, so their
+# constraints read as before.
 GRADE ?= 90
 ifeq ($(GRADE),100)
 BUILD ?= build/grade_100
@@ -24,11 +27,15 @@ else ifeq ($(GRADE),compact)
 BUILD ?= build/grade_compact
 unexport CLK_CORE_PERIOD_NS
 export CLK_CFG_WINDOW_NS = 0.17
+else ifeq ($(GRADE),lp)
+BUILD ?= build/grade_lp
+unexport CLK_CORE_PERIOD_NS
+export CLK_CFG_WINDOW_NS = 0.17
 else ifeq ($(GRADE),90)
 unexport CLK_CORE_PERIOD_NS
 unexport CLK_CFG_WINDOW_NS
 else
-$(error GRADE is 90, 100 or compact, not '$(GRADE)')
+$(error GRADE is 90, 100, compact or lp, not '$(GRADE)')
 endif
 export GRADE
 BUILD ?= build
@@ -53,8 +60,9 @@ RTL_FILES = $(wildcard rtl/*.sv)
 # The 90 MHz grade: release 1.0's layout is built from its own source list,
 # which keeps the readout units as released, and release 1.1 is that layout
 # with the ECO of the RTL in design.json (flow/eco.mk). The 100 MHz grade is
-# built from design_100.json alone, and the derivative from design.json alone.
-BASE_DESIGN = $(if $(filter 100,$(GRADE)),design_100.json,$(if $(filter compact,$(GRADE)),design.json,design_1_0.json))
+# built from design_100.json alone, the derivative from design.json alone and
+# the low-power revision from design_lp.json alone.
+BASE_DESIGN = $(if $(filter 100,$(GRADE)),design_100.json,$(if $(filter compact,$(GRADE)),design.json,$(if $(filter lp,$(GRADE)),design_lp.json,design_1_0.json)))
 BASE_RTL = $(shell sed -n 's/^ *"\(rtl\/[^"]*\)",\{0,1\}$$/\1/p' $(BASE_DESIGN))
 CLEAN_DIRS = $(BUILD)/views $(BUILD)/synth $(BUILD)/models $(BUILD)/equivalence $(BUILD)/signoff-bench \
     $(BUILD)/signoff-early $(BUILD)/model-test $(BUILD)/flow $(BUILD)/route $(BUILD)/xprop $(BUILD)/scan_shift_final
@@ -186,12 +194,13 @@ include tools/tools.mk
 -include flow/skew_schedule.mk
 -include flow/grade.mk
 -include flow/compact.mk
+-include flow/lp.mk
 -include flow/crossing_window.mk
 -include flow/spare_doc.mk
 
 # ---------------------------------------------------------------- Sign-off
 
-SIGNOFF_CONFIG = $(if $(filter 100,$(GRADE)),signoff/$(TOP)_100.toml,$(if $(filter compact,$(GRADE)),signoff/$(TOP)_compact.toml,signoff/$(TOP).toml))
+SIGNOFF_CONFIG = $(if $(filter 100,$(GRADE)),signoff/$(TOP)_100.toml,$(if $(filter compact,$(GRADE)),signoff/$(TOP)_compact.toml,$(if $(filter lp,$(GRADE)),signoff/$(TOP)_lp.toml,signoff/$(TOP).toml)))
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench -j $(THREADS)
