@@ -195,6 +195,8 @@ include tools/tools.mk
 -include flow/grade.mk
 -include flow/compact.mk
 -include flow/lp.mk
+-include tests/unit_proofs.mk
+-include tests/lockstep.mk
 -include flow/crossing_window.mk
 -include flow/spare_doc.mk
 
