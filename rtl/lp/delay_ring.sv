@@ -21,7 +21,6 @@ module delay_ring #(
 
   logic [POINTER_WIDTH-1:0] pointer;
   logic [WIDTH-1:0]         words [WORDS];
-  logic [WORDS-1:0]         word_clk;
   logic                     read_clk;
 
   // Advance the pointer on each step
@@ -35,16 +34,21 @@ module delay_ring #(
 
   // Write one word a step through its own gate
   for (genvar index = 0; index < WORDS; index++) begin : g_word
+    logic             word_clk;
+    logic [WIDTH-1:0] word;
+
     clock_gate u_cg_word (
       .clk       (clk),
       .enable    (shift && pointer == POINTER_WIDTH'(index)),
       .scan_en   (scan_en),
-      .gated_clk (word_clk[index])
+      .gated_clk (word_clk)
     );
 
-    always_ff @(posedge word_clk[index]) begin
-      words[index] <= write_data;
+    always_ff @(posedge word_clk) begin
+      word <= write_data;
     end
+
+    assign words[index] = word;
   end
 
   // Read the oldest word ahead of its overwrite
