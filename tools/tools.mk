@@ -17,6 +17,9 @@ OPENROAD_EXE = /usr/local/bin/laypnr
 # Four-state simulation
 SIMULATOR = poppy sim --timescale 1ns/1ps
 
+# The same on one thread, for runs that go side by side
+SIMULATOR_ONE_THREAD = $(SIMULATOR) --threads 1 --build-threads 1
+
 # Equivalence
 EQUIVALENCE = eqcheck
 
