@@ -447,6 +447,7 @@ module lockstep_tb;
   longint writes = 0;
   longint reads = 0;
   longint error_responses = 0;
+  longint withdrawn = 0;
   longint samples = 0;
   longint strobes = 0;
   logic previous_frame_toggle;
@@ -487,9 +488,20 @@ module lockstep_tb;
     previous_irq = release_irq;
   end
 
+  // Header flags of the frames, STROBE down to SATURATED
+  longint header_flags[4];
+  bit header_next = 1'b1;
+
   always @(posedge clk_rd) begin
+    if (rst_rd_n !== 1'b1)
+      header_next = 1'b1;
     if (rst_rd_n === 1'b1 && release_rd_valid === 1'b1 && rd_ready) begin
       words_taken++;
+      if (header_next && release_rd_abort !== 1'b1)
+        for (int flag = 0; flag < 4; flag++)
+          if (release_rd_data[flag] === 1'b1)
+            header_flags[flag]++;
+      header_next = release_rd_last === 1'b1;
       if (release_rd_abort === 1'b1)
         aborted_frames++;
       else if (release_rd_last === 1'b1)
@@ -694,7 +706,9 @@ module lockstep_tb;
 
   // AXI4-Lite master
   // It follows release 1.2's handshakes, which the comparison holds equal to
-  // the revision's, and drops a transfer when the register reset cuts it.
+  // the revision's, and drops a transfer when the register reset cuts it. A
+  // few transfers are withdrawn before they are taken, which the protocol
+  // forbids, so that the slaves also meet a master that breaks it.
   lockstep_random axi_random;
   bit reconfigure = 1'b1;
 
@@ -730,12 +744,14 @@ module lockstep_tb;
     int data_delay;
     int response_delay;
     bit early_ready;
+    int withdraw_at;
     int cycle;
 
     address_delay = short_delay();
     data_delay = short_delay();
     response_delay = short_delay();
     early_ready = axi_random.chance(30);
+    withdraw_at = axi_random.chance(3) ? axi_random.range(0, 6) : -1;
     tick();
     axil_awaddr = address;
     axil_wdata = data;
@@ -747,6 +763,12 @@ module lockstep_tb;
       if (cycle > 0)
         tick();
       if (cfg_cut()) begin
+        idle_bus();
+        return;
+      end
+      if (cycle == withdraw_at) begin
+        withdrawn++;
+        note_transfer($sformatf("write %03h withdrawn before it was taken", address));
         idle_bus();
         return;
       end
@@ -788,11 +810,13 @@ module lockstep_tb;
     int address_delay;
     int response_delay;
     bit early_ready;
+    int withdraw_at;
     int cycle;
 
     address_delay = short_delay();
     response_delay = short_delay();
     early_ready = axi_random.chance(30);
+    withdraw_at = axi_random.chance(3) ? axi_random.range(0, 6) : -1;
     tick();
     axil_araddr = address;
     axil_rready = early_ready;
@@ -800,6 +824,12 @@ module lockstep_tb;
       if (cycle > 0)
         tick();
       if (cfg_cut()) begin
+        idle_bus();
+        return;
+      end
+      if (cycle == withdraw_at) begin
+        withdrawn++;
+        note_transfer($sformatf("read %03h withdrawn before it was taken", address));
         idle_bus();
         return;
       end
@@ -975,6 +1005,10 @@ module lockstep_tb;
   // chosen point of the data path: a gap, a branch of a block, the first
   // bins of a spectrum, a dump or a frame in the readout.
   lockstep_random reset_random;
+  localparam int POINTS = 6;
+  string point_names[POINTS] = '{"at random", "after a step", "in a gap", "after a first bin", "in a dump",
+                                 "in a frame"};
+  longint point_counts[POINTS];
 
   task automatic wait_for_point(output string point);
     int choice;
@@ -985,11 +1019,13 @@ module lockstep_tb;
     limit = core_edges + 20_000;
     if (choice < 30) begin
       point = "at a random time";
+      point_counts[0]++;
       return;
     end
     if (choice < 45) begin
       branch = reset_random.range(0, 15);
       point = $sformatf("after a step at branch %0d", branch);
+      point_counts[1]++;
       do
         @(posedge clk_core);
       while (!(u_release.u_pfb.sample_valid === 1'b1 && u_release.u_pfb.position[3:0] === 4'(branch))
@@ -998,6 +1034,7 @@ module lockstep_tb;
     end
     if (choice < 55) begin
       point = "in a gap of smp_valid";
+      point_counts[2]++;
       do
         @(posedge clk_core);
       while (smp_valid !== 1'b0 && core_edges < limit);
@@ -1006,6 +1043,7 @@ module lockstep_tb;
     if (choice < 70) begin
       branch = reset_random.range(0, 40);
       point = $sformatf("%0d cycles after the first bin of a spectrum", branch);
+      point_counts[3]++;
       do
         @(posedge clk_core);
       while (!(u_release.update_valid === 1'b1 && u_release.update_first === 1'b1) && core_edges < limit);
@@ -1015,6 +1053,7 @@ module lockstep_tb;
     end
     if (choice < 85) begin
       point = "during a dump";
+      point_counts[4]++;
       do
         @(posedge clk_core);
       while (u_release.dump_running !== 1'b1 && core_edges < limit);
@@ -1023,6 +1062,7 @@ module lockstep_tb;
       return;
     end
     point = "with a frame in the readout";
+    point_counts[5]++;
     do
       @(posedge clk_rd);
     while (release_rd_valid !== 1'b1 && core_edges < limit);
@@ -1182,8 +1222,12 @@ module lockstep_tb;
 
     // Summary by port
     report("end:");
-    $display("lockstep: seed %0d %0d comparisons of %0d ports, %0d samples taken, %0d strobes, %0d words read, %0d AXI error responses",
-             seed, comparisons, PORTS, samples, strobes, words_taken, error_responses);
+    $display("lockstep: seed %0d %0d comparisons of %0d ports, %0d samples taken, %0d strobes, %0d words read, %0d AXI error responses, %0d transfers withdrawn",
+             seed, comparisons, PORTS, samples, strobes, words_taken, error_responses, withdrawn);
+    $display("lockstep: seed %0d frame headers with STROBE %0d, OVERRUN %0d, DROP %0d, SATURATED %0d", seed,
+             header_flags[3], header_flags[2], header_flags[1], header_flags[0]);
+    foreach (point_counts[p])
+      $display("lockstep: seed %0d reset events %s: %0d", seed, point_names[p], point_counts[p]);
     fails = 0;
     for (int p = 0; p < PORTS; p++) begin
       int both;
