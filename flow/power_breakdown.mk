@@ -42,3 +42,16 @@ power-breakdown-case:
 	$(call power_case,unparsed,unparsed value)
 	$(call power_case,short,have no power)
 	@echo "power-breakdown-case: PASS, every bad table was refused"
+
+# Release 1.2's table in the specification, from the sign-off of make signoff
+POWER_GROUPS_1_2 = --group "pfb history, 48 words=^u_pfb\.history" \
+    --group "fft16 lines of 8 and 4 words=^u_fft16\.u_delay[12]\." \
+    --group "fft16 lines of 2 and 1 words=^u_fft16\.u_delay[34]\." \
+    --group "fft64 lines of 32 and 16 words=^u_fft64\.u_delay[56]\."
+
+.PHONY: power-breakdown-1.2
+power-breakdown-1.2:
+	@mkdir -p $(BUILD)/power
+	scripts/power_breakdown.py build/signoff/$(TOP) --limits signoff/$(TOP).limits.toml \
+	    --tsv $(BUILD)/power/release_1_2.tsv --rst doc/power_release_1_2.rst \
+	    --title "Release 1.2, workload power at tt by unit and class, mW" $(POWER_GROUPS_1_2)

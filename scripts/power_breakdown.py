@@ -114,6 +114,8 @@ def main():
     parser.add_argument("--tsv", required=True, help="table by unit and class, in mW")
     parser.add_argument("--rst", help="the same table for a document")
     parser.add_argument("--title", default="", help="caption line of the document table")
+    parser.add_argument("--group", action="append", default=[], metavar="LABEL=REGEX",
+                        help="also table the flip-flops whose names match REGEX")
     args = parser.parse_args()
 
     print(f"power_breakdown: reading {args.signoff_dir}")
@@ -278,6 +280,25 @@ def main():
         handle.write("total\t" + "\t".join(f"{column_totals[kind]:.3f}" for kind in CLASSES) + f"\t{total_mw:.3f}\n")
     print(f"power_breakdown: wrote {args.tsv}, {len(units)} units")
 
+    # Flip-flop groups, each of which must match
+    groups = []
+    for entry in args.group:
+        label, _, pattern = entry.partition("=")
+        if not pattern:
+            fail(f"group '{entry}' is not LABEL=REGEX")
+        expression = re.compile(pattern)
+        members = [power_w for name, (cell, power_w) in rows.items()
+                   if SEQUENTIAL.match(cell) and expression.search(name)]
+        if not members:
+            fail(f"group {label} matches no flip-flop")
+        groups.append((label, len(members), sum(members) * 1e3))
+        print(f"power_breakdown: group {label}: {len(members)} flip-flops, {sum(members) * 1e3:.3f} mW")
+    if groups:
+        with open(args.tsv.rsplit(".", 1)[0] + "_groups.tsv", "w") as handle:
+            handle.write("group\tflip-flops\tpower_mw\n")
+            for label, count, power_mw in groups:
+                handle.write(f"{label}\t{count}\t{power_mw:.3f}\n")
+
     if args.rst:
         header = ["Unit"] + [kind.capitalize() for kind in CLASSES] + ["Total"]
         lines = [[unit] + [f"{table[unit][kind]:.2f}" for kind in CLASSES] + [f"{sum(table[unit].values()):.2f}"]
@@ -297,6 +318,21 @@ def main():
                 handle.write(indent + " ".join(cell.rjust(width) if index else cell.ljust(width)
                                                for index, (cell, width) in enumerate(zip(row, widths))).rstrip() + "\n")
             handle.write(indent + rule + "\n")
+            if groups:
+                handle.write("\n")
+                if args.title:
+                    handle.write(".. table:: Flip-flop groups of the same layout\n\n")
+                header = ["Flip-flops", "Count", "mW"]
+                lines = [[label, str(count), f"{power_mw:.2f}"] for label, count, power_mw in groups]
+                widths = [max(len(row[index]) for row in [header] + lines) for index in range(3)]
+                rule = " ".join("=" * width for width in widths)
+                handle.write(indent + rule + "\n")
+                handle.write(indent + " ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip() + "\n")
+                handle.write(indent + rule + "\n")
+                for row in lines:
+                    handle.write(indent + " ".join(cell.rjust(width) if index else cell.ljust(width)
+                                                   for index, (cell, width) in enumerate(zip(row, widths))).rstrip() + "\n")
+                handle.write(indent + rule + "\n")
         print(f"power_breakdown: wrote {args.rst}")
 
 
