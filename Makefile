@@ -329,8 +329,11 @@ timing-figures: $(foreach run,$(FIGURES_RUNS),$(FIGURES_DIR)/$(run).tsv)
 # ---------------------------------------------------------------- Scan and reset simulations
 
 # No control output unknown after reset, in four states
+# The revision's RTL is its own source list, not the rtl folder
+RESET_XPROP_RTL = $(if $(filter lp,$(GRADE)),design $(BASE_DESIGN),rtl)
+
 reset-xprop:
-	SIMULATOR="$(SIMULATOR)" WORK=$(BUILD)/xprop/rtl scripts/reset_xprop_sim.sh rtl
+	SIMULATOR="$(SIMULATOR)" WORK=$(BUILD)/xprop/rtl scripts/reset_xprop_sim.sh $(RESET_XPROP_RTL)
 	SIMULATOR="$(SIMULATOR)" WORK=$(BUILD)/xprop/placed scripts/reset_xprop_sim.sh netlist $(PLACED_NETLIST)
 
 # Show the reset check failing on RTL that lost a reset

@@ -34,13 +34,23 @@ case $kind in
         shopt -u nullglob
         [[ ${#design[@]} -gt 0 ]] || fail "no RTL in $source"
         ;;
+    design)
+        [[ -f $source ]] || fail "missing design description ${source:-(none given)}"
+        mapfile -t design < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$source") \
+            || fail "cannot read the source list of $source"
+        [[ ${#design[@]} -gt 0 ]] || fail "no sources in $source"
+        for index in "${!design[@]}"; do
+            design[$index]=$repo/${design[$index]}
+            [[ -f ${design[$index]} ]] || fail "missing source ${design[$index]}"
+        done
+        ;;
     netlist)
         [[ -n $source ]] || fail "usage: $0 netlist NETLIST"
         [[ -f $source ]] || fail "missing netlist $source"
         design=("$source")
         ;;
     *)
-        fail "usage: $0 rtl [RTL_FOLDER] | netlist NETLIST"
+        fail "usage: $0 rtl [RTL_FOLDER] | design DESIGN.json | netlist NETLIST"
         ;;
 esac
 for file in "$bench" "$kit_verilog/primitives.v" "$kit_verilog/sky130_fd_sc_hd.v" "${models[@]}"; do
