@@ -40,4 +40,7 @@ tool-versions:
 # The area-reduced derivative does the same: with the data paths its tree
 # had eight levels below the centre buffer and the latest register 3.568 ns
 # of insertion delay at ss.
-CTS_TOOL_ARGS = -max_skew 0.1 $(if $(filter 100 compact,$(GRADE)),-no_timing)
+# The low-power revision builds its tree without the data paths too, and marks
+# its word gates as leaves of the tree for the builder (cts_leaf_gates.tcl).
+CTS_TOOL_ARGS = -max_skew 0.1 $(if $(filter 100 compact lp,$(GRADE)),-no_timing)
+CTS_LEAF_GATES_TCL = $(CURDIR)/tools/cts_leaf_gates.tcl
