@@ -17,6 +17,10 @@ ifeq ($(GRADE),compact)
 LAYOUT_SETTINGS += flow/config_compact.mk flow/eco/spares.tcl flow/pins_release_1_2.tsv
 PLACE_CHECK_SPARES = $(LAYOUT_RESULTS)/spare_cells.tsv
 endif
+ifeq ($(GRADE),lp)
+LAYOUT_SETTINGS += flow/config_lp.mk flow/eco/spares.tcl flow/pins_release_1_2.tsv
+PLACE_CHECK_SPARES = $(LAYOUT_RESULTS)/spare_cells.tsv
+endif
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
     $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
     $(LAYOUT_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
@@ -28,8 +32,11 @@ LAYOUT_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
 # Pictures and the floorplan check read the DEF in the open tool
 LAYOUT_VIEWER ?= openroad
 
+# The low-power revision's settings file reads flow/config.mk first
+LAYOUT_CONFIG = flow/$(if $(filter lp,$(GRADE)),config_lp.mk,config.mk)
+
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(LAYOUT_WORK) \
+    DESIGN_CONFIG=$(CURDIR)/$(LAYOUT_CONFIG) WORK_HOME=$(LAYOUT_WORK) \
     SDC_FILE=$(abspath $(LAYOUT_SDC)) SRAM_VIEW_DIR=$(LAYOUT_VIEWS) \
     $(if $(OPENROAD_EXE),OPENROAD_EXE=$(OPENROAD_EXE)) \
     -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
@@ -84,7 +91,7 @@ ifeq ($(GRADE),compact)
 CHECK_OUTLINE_TARGETS = CHECK_UTIL_PERCENT=60.2 CHECK_ASPECT=1.928 CHECK_DIE_AREA_MAX=4130000
 endif
 CHECK_FLOORPLAN = CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_LIBS="$(LAYOUT_LIBS)" \
-    CHECK_CONFIG="$(CURDIR)/flow/config.mk $(if $(filter compact,$(GRADE)),$(CURDIR)/flow/config_compact.mk)" \
+    CHECK_CONFIG="$(CURDIR)/flow/config.mk $(if $(filter compact,$(GRADE)),$(CURDIR)/flow/config_compact.mk)$(if $(filter lp,$(GRADE)),$(CURDIR)/flow/config_lp.mk)" \
     $(CHECK_OUTLINE_TARGETS) \
     CHECK_SPARES=$(PLACE_CHECK_SPARES) \
     $(LAYOUT_VIEWER) -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl

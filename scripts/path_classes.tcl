@@ -1,8 +1,8 @@
 # Worst setup path by class
 
 # Classes as name, kind and patterns. The kinds select the paths: to the data
-# pins of registers or macro pins, from macro pins, from input ports, or
-# between two clocks.
+# pins of registers or macro pins, from macro pins, from input ports, between
+# two clocks, or from one set of cells to another.
 set classes {
     fft16_twiddle        to_cells  {u_fft16.u_twiddle.*}
     fft64_twiddle1       to_cells  {u_fft64.u_twiddle1.*}
@@ -28,6 +28,19 @@ set classes {
     control_inputs       from_ports {axil_*}
     readout_inputs       from_ports {rd_ready}
     reset_pins           from_ports {rst_core_n rst_cfg_n rst_rd_n}
+}
+
+# Classes of the low-power revision, added when CLASSES_GRADE is lp. Its delay
+# lines are words behind clock gates, written from a bus and read through a
+# multiplexer into a read register a step ahead.
+if {[info exists ::env(CLASSES_GRADE)] && $::env(CLASSES_GRADE) eq "lp"} {
+    lappend classes \
+        pfb_line_reads       to_cells  {u_pfb.g_line*.read_word*} \
+        pfb_read_products    from_to   {u_pfb.g_line*.read_word* u_pfb.product_*} \
+        ring_reads           to_cells  {u_fft16.u_delay*.read_data* u_fft64.u_delay*.read_data*} \
+        word_writes          to_cells  {u_pfb.g_line*.g_word* u_fft16.u_delay*.g_word* u_fft64.u_delay*.g_word*} \
+        word_gate_enables    to_pins   {*.u_cg_word.u_cell/GATE *.u_cg_read.u_cell/GATE} \
+        register_gate_enables to_pins  {u_cfg_regs.u_cg_*.u_cell/GATE u_doppler.u_cg_*.u_cell/GATE}
 }
 
 proc stop {message} {
@@ -82,6 +95,8 @@ foreach {name kind patterns} $classes {
         from_pins  { foreach pattern $patterns { set objects [concat $objects [get_pins -quiet $pattern]] } }
         from_ports { foreach pattern $patterns { set objects [concat $objects [get_ports -quiet $pattern]] } }
         clocks     { foreach pattern $patterns { set objects [concat $objects [get_clocks -quiet $pattern]] } }
+        from_to    { set objects [list [get_cells -quiet [lindex $patterns 0]] [get_cells -quiet [lindex $patterns 1]]]
+                     if {[llength [lindex $objects 0]] == 0 || [llength [lindex $objects 1]] == 0} { set objects {} } }
     }
     if {[llength $objects] == 0} {
         stop "class $name matches nothing"
@@ -90,6 +105,8 @@ foreach {name kind patterns} $classes {
         to_cells - to_pins { set paths [find_timing_paths -to $objects -path_delay max -group_path_count 1 -sort_by_slack] }
         from_pins - from_ports { set paths [find_timing_paths -from $objects -path_delay max -group_path_count 1 -sort_by_slack] }
         clocks { set paths [find_timing_paths -from [lindex $objects 0] -to [lindex $objects 1] -path_delay max \
+            -group_path_count 1 -sort_by_slack] }
+        from_to { set paths [find_timing_paths -from [lindex $objects 0] -to [lindex $objects 1] -path_delay max \
             -group_path_count 1 -sort_by_slack] }
     }
     if {[llength $paths] == 0} {

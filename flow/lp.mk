@@ -1,0 +1,21 @@
+# Low-power revision targets
+
+# Run a target in the revision
+LP_TARGETS = synth place picture path-classes timing-figures skew-report route-picture check-floorplan \
+    place-checks pin-compare cts grt route gds
+.PHONY: $(addsuffix -lp,$(LP_TARGETS))
+$(addsuffix -lp,$(LP_TARGETS)):
+	$(MAKE) GRADE=lp $(patsubst %-lp,%,$@)
+
+# Parasitics that the revision's sign-off extracted, for the timing figures
+ifeq ($(GRADE),lp)
+FIGURES_SPEF_DIR = build/signoff/$(TOP)_lp/parasitics
+endif
+
+# The revision in continuous integration: placement with its checks and
+# failing cases, and the early sign-off
+.PHONY: ci-lp
+ci-lp:
+	$(MAKE) GRADE=lp place-checks place-checks-spares-case check-floorplan check-floorplan-case
+	$(MAKE) GRADE=lp pin-compare pin-compare-case path-classes path-classes-case scan-check-placed
+	$(MAKE) GRADE=lp early
