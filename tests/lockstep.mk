@@ -7,6 +7,8 @@
 # puts release 1.2 beside itself, which must pass whatever the revision's state.
 LOCKSTEP_DIR = build/lockstep
 LOCKSTEP_SIDE ?= revision
+
+# Three runs at a time, because each keeps about one and a half cores busy
 LOCKSTEP_JOBS ?= 3
 LOCKSTEP_RUN = SIMULATOR="$(SIMULATOR_ONE_THREAD)" scripts/lockstep_sim.sh
 
