@@ -64,9 +64,38 @@ proc loads_of {net} {
     return $loads
 }
 
+# Find the word gates of the low-power revision
+# WORD_GATE_CELLS, set only there, names the sizes that a word gate may take.
+# A word gate clocks 64 registers or fewer and no macro pin. It stays a sink
+# of the tree, and the builder takes it for a leaf of the tree.
+proc is_word_gate {inst} {
+    if {![info exists ::env(WORD_GATE_CELLS)] || $::env(WORD_GATE_CELLS) eq ""} {
+        return 0
+    }
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        return 0
+    }
+    set gated [[$output getNet] getName]
+    foreach pin $::macro_clock_pins {
+        if {[lindex $pin 2] eq $gated} {
+            return 0
+        }
+    }
+    set count [llength [loads_of [$output getNet]]]
+    return [expr {$count > 0 && $count <= 64}]
+}
+set ::word_gates {}
+foreach inst [$block getInsts] {
+    if {[is_word_gate $inst]} {
+        lappend ::word_gates [$inst getName]
+    }
+}
+
 # Sort the loads of clk_core's mux
 # Registers and the write gates, whose macro pins are off their nets, go below
-# the centre of the trunk. Clock gates with registers behind them are fed apart.
+# the centre of the trunk, and so do the word gates. Other clock gates with
+# registers behind them are fed apart.
 set mux [$block findInst u_clock_mux_core.u_cell]
 set root [[$mux findITerm X] getNet]
 set sinks {}
@@ -80,6 +109,8 @@ foreach iterm [loads_of $root] {
     }
     if {$count > 64} {
         lappend large_gates $iterm
+    } elseif {[[$iterm getInst] getName] in $::word_gates} {
+        lappend sinks $iterm
     } elseif {$count > 0} {
         lappend read_gates $iterm
     } else {
@@ -264,6 +295,49 @@ set tree_cells {}
 foreach cell {inv_4 inv_8 inv_16 clkinv_2 clkinv_4 clkinv_8 clkinv_16 buf_2 buf_4 buf_8 buf_12 buf_16} {
     lappend tree_cells sky130_fd_sc_hd__$cell
 }
+# Drive each word through a leaf buffer of its own
+# The largest gate takes about 0.18 ns at tt to raise the 57 fF of clock pins
+# of a 32-bit word, over sign-off's 150 ps at a clock pin. A clock buffer
+# among the word's registers drives them instead, and the gate drives only the
+# buffer, so the smallest gate serves. A word of more than 32 registers gets a
+# second buffer after the tree: with two buffers behind any gate, the builder
+# took no gate for a leaf, and the tree came out three levels deeper and
+# 0.3 ns later.
+if {[llength $::word_gates] > 0} {
+    set stream [open [file join $::env(OBJECTS_DIR) word_gates.txt] w]
+    puts $stream [join $::word_gates \n]
+    close $stream
+    set index 0
+    foreach name $::word_gates {
+        set gate [$block findInst $name]
+        set word [[$gate findITerm GCLK] getNet]
+        set registers [loads_of $word]
+        set cell [expr {[llength $registers] > 16 ? "clkbuf_16" : "clkbuf_8"}]
+        [$gate findITerm GCLK] disconnect
+        set gated [odb::dbNet_create $block clock_word_gate_$index]
+        $gated setSigType CLOCK
+        [$gate findITerm GCLK] connect $gated
+        set leaf [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$cell] clock_word_leaf_$index]
+        lassign [centre_of $registers] x y
+        $leaf setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $leaf setPlacementStatus PLACED
+        [$leaf findITerm A] connect $gated
+        [$leaf findITerm X] connect $word
+        $word setSigType CLOCK
+        replace_cell $name [lindex $::env(WORD_GATE_CELLS) 0]
+        incr index
+    }
+    puts "cts: [llength $::word_gates] word gates each drive their word through a leaf buffer"
+
+    # Mark the gates as leaves of the tree
+    # Taken for plain sinks, each gate hung below a buffer of its own, and the
+    # tree as a whole came out about 0.3 ns later to meet them.
+    if {![info exists ::env(CTS_LEAF_GATES_TCL)] || $::env(CTS_LEAF_GATES_TCL) eq ""} {
+        error "cts: word gates and no CTS_LEAF_GATES_TCL to mark them"
+    }
+    source $::env(CTS_LEAF_GATES_TCL)
+}
+
 set ::env(CTS_ARGS) [list \
     -clk_nets $tree_nets \
     -buf_list $tree_cells \

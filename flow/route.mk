@@ -25,7 +25,8 @@ ROUTE_CTS_SETTINGS = \
     SKIP_CTS_REPAIR_TIMING=1 \
     ROUTE_SDC_FILE=$(ROUTE_SDC) \
     CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
-    CTS_BALANCE_GATES=$(if $(filter 100 compact,$(GRADE)),1,0)
+    $(if $(filter lp,$(GRADE)),CTS_LEAF_GATES_TCL=$(CTS_LEAF_GATES_TCL)) \
+    CTS_BALANCE_GATES=$(if $(filter 100 compact lp,$(GRADE)),1,0)
 
 # Repair margins of every stage
 ROUTE_REPAIR_SETTINGS = \
@@ -42,8 +43,8 @@ ROUTE_GRT_SETTINGS = \
 # Detailed route, fill and the final report
 ROUTE_DRT_SETTINGS = \
     ROUTE_RCX_SLOW=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
-    $(if $(filter compact,$(GRADE)),TRIM_FAST_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre) \
-    $(if $(filter compact,$(GRADE)),TRIM_READ_LEAVES=1 TRIM_MAX_SLEW_NS=0.20) \
+    $(if $(filter compact lp,$(GRADE)),TRIM_FAST_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre) \
+    $(if $(filter compact lp,$(GRADE)),TRIM_READ_LEAVES=1 TRIM_MAX_SLEW_NS=0.20) \
     TRIM_VIEWER=$(ROUTE_VIEWER) \
     PRE_DETAIL_ROUTE_TCL=$(ROUTE_HOOKS)/pre_detail_route.tcl \
     POST_DETAIL_ROUTE_TCL=$(ROUTE_HOOKS)/post_detail_route.tcl \
@@ -58,7 +59,7 @@ ROUTE_LAYER_MAP = $(ROUTE_OBJECTS)/sky130hd_gds.map
 ROUTE_GDS_SETTINGS = GDS_LAYER_MAP=$(ROUTE_LAYER_MAP)
 
 ROUTE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ROUTE_WORK) \
+    DESIGN_CONFIG=$(CURDIR)/$(LAYOUT_CONFIG) WORK_HOME=$(ROUTE_WORK) \
     SDC_FILE=$(ROUTE_SDC) SRAM_VIEW_DIR=$(ROUTE_VIEWS) \
     $(if $(OPENROAD_EXE),OPENROAD_EXE=$(OPENROAD_EXE)) \
     $(ROUTE_CTS_SETTINGS) $(ROUTE_REPAIR_SETTINGS) $(ROUTE_GRT_SETTINGS) \
@@ -81,7 +82,8 @@ $(ROUTE_RESULTS)/3_place.odb: $(ROUTE_PLACED)/3_place.odb $(ROUTE_PLACED)/3_plac
 endif
 
 $(ROUTE_RESULTS)/4_cts.odb: $(ROUTE_RESULTS)/3_place.odb flow/cts.tcl $(ROUTE_HOOKS)/post_cts.tcl \
-    $(ROUTE_HOOKS)/clock_procs.tcl $(ROUTE_HOOKS)/scan_clock.tcl $(ROUTE_HOOKS)/stage_report.tcl $(ROUTE_SDC)
+    $(ROUTE_HOOKS)/clock_procs.tcl $(ROUTE_HOOKS)/scan_clock.tcl $(ROUTE_HOOKS)/stage_report.tcl $(ROUTE_SDC) \
+    $(if $(filter lp,$(GRADE)),$(ROUTE_HOOKS)/word_gates.tcl)
 	$(call route_step,cts,do-4_1_cts do-4_cts)
 	@cat $(ROUTE_REPORTS)/4_cts_summary.rpt
 
@@ -108,7 +110,7 @@ SKEW_OUT ?= $(ROUTE_REPORTS)/skew_$(SKEW_STAGE)
 define skew_run
 	rm -f $(3).rpt; SKEW_CORNER=$(1) SKEW_LIBS="$(SKEW_LIBS_$(1))" SKEW_SDC=$(abspath constraints/spadebill_func.sdc) \
 	SKEW_PARASITICS="$(4)" SKEW_DEF=$(2) SKEW_LEFS="$(ROUTE_DEF_LEFS)" \
-	SKEW_REPORT=$(3).rpt PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	SKEW_REPORT=$(3).rpt PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd $(if $(filter lp,$(GRADE)),SKEW_GATED_CLASSES=1) \
 	$(ROUTE_VIEWER) -exit -no_init -threads $(THREADS) scripts/skew_report.tcl > $(3).log 2>&1; \
 	code=$$?; cat $(3).rpt 2>/dev/null || tail -3 $(3).log
 endef

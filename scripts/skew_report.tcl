@@ -229,6 +229,76 @@ foreach {group spec ss ff} $schedule {
     }
 }
 
+# Classes of gated registers
+# SKEW_GATED_CLASSES, set for the low-power revision, reports the registers
+# behind its small clock gates as classes of their own: the words of its delay
+# lines, their read registers, and the other registers behind a gate of 64
+# registers or fewer that clocks no macro pin. They stay among the unscheduled
+# flip-flops, so the skew limit holds them.
+if {[info exists ::env(SKEW_GATED_CLASSES)] && $::env(SKEW_GATED_CLASSES)} {
+    set class_of [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match *lclkp* [[$inst getMaster] getName]] || [[$inst findITerm GCLK] getNet] eq "NULL"} {
+            continue
+        }
+        set name [string map {\\ {}} [$inst getName]]
+        if {[string match *.u_cg_word.* $name]} {
+            set class words
+        } elseif {[string match *.u_cg_read.* $name]} {
+            set class read_words
+        } else {
+            set class gated
+        }
+        set found {}
+        set macro_pins 0
+        set pending [list [[$inst findITerm GCLK] getNet]]
+        while {[llength $pending] > 0} {
+            set pending [lassign $pending net]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set load [$iterm getInst]
+                set master [[$load getMaster] getName]
+                if {[[$load getMaster] isBlock]} {
+                    incr macro_pins
+                } elseif {[regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} $master]} {
+                    lappend pending [[$load findITerm X] getNet]
+                } else {
+                    lappend found [get_full_name [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]]
+                }
+            }
+        }
+        if {$macro_pins > 0 || [llength $found] == 0 || [llength $found] > 64} {
+            continue
+        }
+        foreach pin $found {
+            dict set class_of $pin $class
+        }
+    }
+    if {[dict size $class_of] == 0} {
+        stop "SKEW_GATED_CLASSES is set and no small clock gate clocks a register"
+    }
+    lappend lines ""
+    lappend lines "Classes of gated flip-flops, offsets from the reference, held by the skew limit below"
+    lappend lines [format "%-10s %7s %9s %9s %9s %9s" Class Members Mean Earliest Latest Spread]
+    foreach class {words read_words gated} {
+        set offsets {}
+        dict for {pin member_class} $class_of {
+            if {$member_class eq $class && [dict exists $times $pin]} {
+                lappend offsets [expr {[dict get $times $pin] - $reference}]
+            }
+        }
+        if {[llength $offsets] == 0} {
+            stop "class $class has no timed register"
+        }
+        set low [tcl::mathfunc::min {*}$offsets]
+        set high [tcl::mathfunc::max {*}$offsets]
+        lappend lines [format "%-10s %7d %9.3f %9.3f %9.3f %9.3f" $class [llength $offsets] [mean $offsets] \
+            $low $high [expr {$high - $low}]]
+    }
+}
+
 # Insertion delay and skew
 set insertion [tcl::mathfunc::max {*}$core_all]
 set skew [expr {[tcl::mathfunc::max {*}$free] - [tcl::mathfunc::min {*}$free]}]

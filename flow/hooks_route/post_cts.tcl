@@ -129,6 +129,11 @@ proc hang {iterm candidates observed target behind} {
         $distance [observed_arrival $observed] $target]
 }
 
+# Hang the word gates of the low-power revision, which alone sets WORD_GATE_CELLS
+if {[info exists ::env(WORD_GATE_CELLS)] && $::env(WORD_GATE_CELLS) ne ""} {
+    source [file join [file dirname [info script]] word_gates.tcl]
+}
+
 # Balance each large gated branch against the rest of clk_core
 # In the 100 MHz grade the tree below the centre buffer is built without a
 # look at the data paths and comes out about 0.4 ns later than the dump gate's
