@@ -48,3 +48,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place_lp.tcl
 export WORD_GATE_CELLS = sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4
 export WORD_GATE_MAX_SLEW_NS = 0.20
 export WRITE_GATE_BUFFER_UM = 150
+
+# Global route
+# The shares of met1 and met2 kept for pin access come down from 0.45 and
+# 0.35 to 0.40 and 0.30 (flow/hooks_route/pre_global_route.tcl): the word
+# clusters overflowed three gcell edges by one track each at the 90 MHz
+# grade's shares.
+export GRT_LOWER_ADJUSTMENTS = 0.40 0.30

@@ -19,3 +19,14 @@ ci-lp:
 	$(MAKE) GRADE=lp place-checks place-checks-spares-case check-floorplan check-floorplan-case
 	$(MAKE) GRADE=lp pin-compare pin-compare-case path-classes path-classes-case scan-check-placed
 	$(MAKE) GRADE=lp early
+
+# Workload power of the routed layout through sign-off's power check, in a
+# folder of its own, and its split by unit and class
+LP_POWER_DIR = build/grade_lp/signoff-power
+
+.PHONY: power-lp power-breakdown-lp
+power-lp:
+	signoff run signoff/$(TOP)_lp.toml --only power --out $(LP_POWER_DIR) -j $(THREADS)
+
+power-breakdown-lp:
+	$(MAKE) GRADE=lp power-breakdown POWER_SIGNOFF_DIR=$(LP_POWER_DIR) POWER_LIMITS=signoff/$(TOP)_lp.limits.toml
