@@ -40,3 +40,8 @@ compact_route_10,2026-12-24,ccb699e,6 final (derivative; read-register leaf buff
 compact_route_12,2026-12-24,44dbdc1,6 final (derivative; leaf sizes held to 0.20 ns slew at ss; clkbuf_1 ahead of an early leaf),0.105,0.000,0.083,0,0,468419.3,61.82,skew report PASS at ss and ff; final DEF 706a63fa...; flow report figures
 compact_signoff_02,2026-12-24,44dbdc1,6 final (derivative sign-off),0.300,0.000,0.078,0,0,468462,61.82,SIGNOFF PASS (30 checks); figures recorded as spadebill_compact; crossings leave clk_cfg 0.275 ns lag and 0.380 ns lead
 release_3.0,2026-12-24,1341743,6 final (derivative release sign-off),0.300,0.000,0.078,0,0,468462,61.82,clean clone; SIGNOFF PASS under --release (31 checks); layout identical to compact_signoff_02 (final DEF 706a63fa...); hand-off views built at the release commit and read back; releases 1.0 to 1.2 and 2.0 rebuilt at their MD5s and signed off (make signoff, signoff-1.1, signoff-1.0, signoff-100) in other clean clones of the same commit
+lp_place_01,2026-12-24,cf6abd5,3_5 detailed placement (low-power revision; release 1.2 die and pins; word clusters; 390 spares fixed),0.430,0.000,0.014,0,,450627.2,49.26,37015 cells synthesized; every path class positive (worst fft16 twiddle +0.434 ns; PFB line reads +2.292 ns); without the word clusters clk_core +0.250 ns
+lp_cts_04,2026-12-24,792b0df,4_1 clock tree (low-power revision; word gates with leaf buffers marked as tree leaves; raised a level after the tree),0.594,0.000,0.100,,,475014.3,49.63,skew report on placement estimates: ss insertion 3.653 ns and skew 0.383 ns; ff skew 0.241 ns; words -0.156 to +0.071 ns at ss
+lp_route_01,2026-12-24,e857fd0,6 final (low-power revision trial route; met1 and met2 adjustments 0.40 and 0.30),0.653,0.000,0.039,0,0,473733.1,49.72,flow report figures; skew report FAIL at ss (loop_even and loop_odd 0.184 and 0.180 ns late; insertion 3.398 ns; skew 0.337 ns); PASS at ff; final DEF 91c99a0b...
+lp_signoff_power_01,2026-12-24,e857fd0,6 final (sign-off power and timing checks on lp_route_01),0.749,0.000,0.064,0,0,473733,49.72,power_mw 141.9 (sequential 23.3; combinational 23.9; clock 14.3; macros 80.4); slack clocks and electrical PASS; clock slew 122.5 ps at tt
+lp_route_02,2026-12-24,e857fd0,6 final (low-power revision; loop register leaves trimmed after routing; not kept),0.653,0.000,0.027,0,0,,,skew report FAIL at ss: loop_odd 0.406 ns from plan and insertion 3.592 ns; the trim was dropped
