@@ -30,3 +30,14 @@ power-lp:
 
 power-breakdown-lp:
 	$(MAKE) GRADE=lp power-breakdown POWER_SIGNOFF_DIR=$(LP_POWER_DIR) POWER_LIMITS=signoff/$(TOP)_lp.limits.toml
+
+# Scan check of the routed netlist, with the revision's exceptions, and its
+# failing cases
+LP_ROUTED = build/grade_lp/route/results/sky130hd/spadebill/base
+LP_PLACED = build/grade_lp/flow/results/sky130hd/spadebill/base
+
+.PHONY: scan-check-lp
+scan-check-lp:
+	$(MAKE) GRADE=lp scan-check scan-check-case SCAN_CHECK_NETLIST=$(LP_ROUTED)/6_final.v \
+	    SCAN_CHECK_SPARES=$(LP_PLACED)/spare_cells.tsv SCAN_CHECK_CHAINS=$(LP_PLACED)/scan_chains.txt \
+	    SCAN_CHECK_EXCEPTIONS=flow/scan_exceptions_lp.tsv
