@@ -201,9 +201,13 @@ figure is an estimate in those respects.
 By unit (``make power-breakdown-lp``), fft64 draws 60.4 mW (39.4 of it in
 F1 to F4), accum 47.0, fft16 11.1, pfb 8.1 and the clock trunk 3.8.
 
+On the final netlist ``make scan-check-lp`` passed (8 chains of 961 to 962
+flip-flops, 7,692 on chains, 60 unused spares, no exceptions) and refused
+each of its bad netlists, and the scan shift simulation
+(scripts/scan_shift_sim.sh) flushed 2,934 bits through each chain and passed.
+
 Not run
 -------
 
-The rest of sign-off (bench, equivalence, drc, lvs, ir and the others), the
-scan check and scan shift simulation of the final netlist, and the
-four-state reset check of the final netlist were not run on this layout.
+The rest of sign-off (bench, equivalence, drc, lvs, ir and the others) and
+the four-state reset check of the final netlist were not run on this layout.
