@@ -55,3 +55,21 @@ power-breakdown-1.2:
 	scripts/power_breakdown.py build/signoff/$(TOP) --limits signoff/$(TOP).limits.toml \
 	    --tsv $(BUILD)/power/release_1_2.tsv --rst doc/power_release_1_2.rst \
 	    --title "Release 1.2, workload power at tt by unit and class, mW" $(POWER_GROUPS_1_2)
+
+# The revision's table, with the words and read registers of its lines
+LP_POWER_DIR ?= build/grade_lp/signoff-power
+POWER_GROUPS_LP = --group "pfb line words, 3 x 16=^u_pfb\.g_line\[[0-9]+\]\.g_word\[" \
+    --group "pfb read registers, 3=^u_pfb\.g_line\[[0-9]+\]\.read_word" \
+    --group "fft16 words of the 8- and 4-word lines=^u_fft16\.u_delay[12]\.g_word\[" \
+    --group "fft16 read registers and pointers=^u_fft16\.u_delay[12]\.(read_data|pointer)" \
+    --group "fft16 lines of 2 and 1 words=^u_fft16\.u_delay[34]\." \
+    --group "fft64 words of the 32- and 16-word lines=^u_fft64\.u_delay[56]\.g_word\[" \
+    --group "fft64 read registers and pointers=^u_fft64\.u_delay[56]\.(read_data|pointer)"
+POWER_LP_DOC ?= doc/power_lp.rst
+POWER_LP_TITLE ?= Low-power revision, workload power at tt by unit and class, mW
+
+.PHONY: power-breakdown-lp-doc
+power-breakdown-lp-doc:
+	@mkdir -p $(BUILD)/power
+	scripts/power_breakdown.py $(LP_POWER_DIR) --limits signoff/$(TOP)_lp.limits.toml \
+	    --tsv $(BUILD)/power/lp.tsv --rst $(POWER_LP_DOC) --title "$(POWER_LP_TITLE)" $(POWER_GROUPS_LP)
