@@ -41,18 +41,28 @@ FIGURES = [
 ]
 RESULT = re.compile(r"Result: (PASS|FAIL, ([0-9]+) misses)$")
 
+# Classes of gated flip-flops, which the low-power revision's report adds
+CLASSES = ["words", "read_words", "gated"]
+CLASS_TITLES = {"words": "gated words", "read_words": "read registers", "gated": "other gated registers"}
+CLASS_INTRO = "Classes of gated flip-flops, offsets from the reference, held by the skew limit below"
+CLASS_HEADER = re.compile(r"Class +Members +Mean +Earliest +Latest +Spread$")
+CLASS = re.compile(r"(\w+) +([0-9]+) +%s +%s +%s +%s$" % ((NUMBER,) * 4))
+
 
 class ReportError(Exception):
     pass
 
 
-def parse_report(path, corner):
+def parse_report(path, corner, grade="90"):
     if not os.path.isfile(path):
         raise ReportError("cannot read %s" % path)
     with open(path) as stream:
         lines = stream.read().splitlines()
     report = {"groups": {}, "failures": []}
     in_failures = False
+    classes = grade == "lp"
+    if classes:
+        report["classes"] = {}
 
     for number, line in enumerate(lines, 1):
         where = "%s line %d" % (path, number)
@@ -74,6 +84,24 @@ def parse_report(path, corner):
         match = REFERENCE.match(text)
         if match:
             report["reference"] = float(match.group(1))
+            continue
+
+        if classes and (text == CLASS_INTRO or CLASS_HEADER.match(text)):
+            report["class_section"] = True
+            continue
+        match = CLASS.match(text) if classes else None
+        if match:
+            name = match.group(1)
+            if name not in CLASSES:
+                raise ReportError("%s: class %s is not one of the revision's" % (where, name))
+            if name in report["classes"]:
+                raise ReportError("%s: class %s appears twice" % (where, name))
+            mean, earliest, latest, spread = (float(match.group(i)) for i in range(3, 7))
+            if abs(latest - earliest - spread) > 0.0015:
+                raise ReportError("%s: class %s spreads %.3f ns, not %.3f to %.3f" % (
+                    where, name, spread, earliest, latest))
+            report["classes"][name] = {"members": int(match.group(2)), "mean": mean, "earliest": earliest,
+                                       "latest": latest, "spread": spread}
             continue
 
         match = GROUP.match(text)
@@ -118,6 +146,12 @@ def parse_report(path, corner):
     for key in ["parasitics", "reference", "result"] + [key for key, _ in FIGURES]:
         if key not in report:
             raise ReportError("%s: no line gives %s" % (path, key))
+    if classes:
+        if "class_section" not in report:
+            raise ReportError("%s: no classes of gated flip-flops" % path)
+        for name in CLASSES:
+            if name not in report["classes"]:
+                raise ReportError("%s: class %s is missing" % (path, name))
 
     # Hold the summary limits to the specification's
     for key, index, limit in (("insertion", 1, INSERTION_LIMIT), ("skew", 2, SKEW_LIMIT),
@@ -148,6 +182,37 @@ def list_table(title, widths, header, rows):
     return lines
 
 
+def class_table(ss, ff):
+    for name in CLASSES:
+        if ss["classes"][name]["members"] != ff["classes"][name]["members"]:
+            raise ReportError("class %s has %d members at ss and %d at ff" % (
+                name, ss["classes"][name]["members"], ff["classes"][name]["members"]))
+    lines = [
+        "Gated registers",
+        "===============",
+        "",
+        "The registers behind the revision's small clock gates are given as three classes: the words of the "
+        "circular delay lines, their read registers, and the other registers behind a gate of 64 registers or "
+        "fewer that clocks no macro. They have no planned offset. They are "
+        "counted among the flip-flops outside the groups, so the skew limit below holds them with the rest. "
+        "Offsets are from the same reference as the groups, the mean with the earliest and latest member in "
+        "parentheses, and the spread is the latest less the earliest.",
+        "",
+    ]
+    rows = []
+    for name in CLASSES:
+        cells = [CLASS_TITLES[name], "{:,}".format(ss["classes"][name]["members"])]
+        for report in (ss, ff):
+            entry = report["classes"][name]
+            cells += ["%.3f (%.3f to %.3f)" % (entry["mean"], entry["earliest"], entry["latest"]),
+                      "%.3f" % entry["spread"]]
+        rows.append(cells)
+    lines += list_table("Offsets of the gated registers (ns)", [18, 8, 22, 8, 22, 8],
+                        ["Class", "Members", "Realized at ss", "Spread at ss", "Realized at ff", "Spread at ff"],
+                        rows)
+    return lines
+
+
 def write_table(reports, run, commit, grade="90"):
     ss, ff = reports["ss"], reports["ff"]
 
@@ -167,6 +232,9 @@ def write_table(reports, run, commit, grade="90"):
         title = "Spadebill-SPEC skew schedule, area-reduced derivative"
         level, section, suffix = ("spadebill_compact", "Area-reduced derivative, Clock tree of the derivative",
                                   "-compact")
+    elif grade == "lp":
+        title = "Spadebill-SPEC skew schedule, low-power revision"
+        level, section, suffix = "spadebill_lp", "Low-power revision, Clock tree of the revision", "-lp"
     else:
         title = "Spadebill-SPEC skew schedule"
         level, section, suffix = "spadebill", "Clock tree and skew schedule", ""
@@ -214,6 +282,9 @@ def write_table(reports, run, commit, grade="90"):
         ["Group", "Members", "Plan at ss", "Realized at ss", "Difference at ss",
          "Plan at ff", "Realized at ff", "Difference at ff", "Limit", "Within"],
         rows)
+
+    if grade == "lp":
+        lines += class_table(ss, ff)
 
     lines += [
         "Tree and hold buffers",
@@ -263,7 +334,7 @@ def main():
     parser.add_argument("--run", required=True, help="run that built the layout")
     parser.add_argument("--commit", required=True, help="commit of the layout")
     parser.add_argument("--output", required=True, help="table to write")
-    parser.add_argument("--grade", default="90", choices=("90", "100", "compact"), help="speed grade of the layout")
+    parser.add_argument("--grade", default="90", choices=("90", "100", "compact", "lp"), help="speed grade of the layout")
     arguments = parser.parse_args()
 
     for name in ("run", "commit"):
@@ -277,7 +348,7 @@ def main():
         for corner in ("ss", "ff"):
             path = getattr(arguments, corner)
             print("skew_schedule_table: reading %s at %s" % (path, corner))
-            reports[corner] = parse_report(path, corner)
+            reports[corner] = parse_report(path, corner, arguments.grade)
             print("skew_schedule_table: %d groups, verdict %s" % (len(reports[corner]["groups"]),
                                                                   reports[corner]["result"]))
         text = write_table(reports, arguments.run, arguments.commit, arguments.grade)
