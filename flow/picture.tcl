@@ -77,3 +77,27 @@ proc draw_layout {image} {
 }
 gui::show "draw_layout $::env(LAYOUT_IMAGE)" false
 puts "picture: wrote $::env(LAYOUT_IMAGE)"
+
+# Put a text chunk into a PNG file, right after its header
+proc add_png_text {path keyword text} {
+    set input [open $path rb]
+    set data [read $input]
+    close $input
+    if {[string range $data 1 3] ne "PNG" || [string range $data 12 15] ne "IHDR"} {
+        puts "picture: $path is not a PNG file"
+        exit 1
+    }
+    set body tEXt[encoding convertto iso8859-1 "$keyword\0$text"]
+    set chunk [binary format I [expr {[string length $body] - 4}]]$body[binary format I [zlib crc32 $body]]
+    set output [open $path wb]
+    puts -nonewline $output [string range $data 0 32]$chunk[string range $data 33 end]
+    close $output
+}
+
+# Name the layout and the generator in the small picture, where asked
+if {[info exists ::env(LAYOUT_NOTE)]} {
+    set small [file rootname $::env(LAYOUT_IMAGE)]_small.png
+    add_png_text $small Description $::env(LAYOUT_NOTE)
+    add_png_text $small Software $::env(LAYOUT_NOTE_BY)
+    puts "picture: noted the layout and generator in $small"
+}
