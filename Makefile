@@ -195,6 +195,7 @@ include tools/tools.mk
 -include flow/grade.mk
 -include flow/compact.mk
 -include flow/lp.mk
+-include flow/lp_handoff.mk
 -include flow/power_breakdown.mk
 -include tests/unit_proofs.mk
 -include tests/lockstep.mk

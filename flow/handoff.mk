@@ -1,9 +1,15 @@
 # Hand-off views of the routed block
 
-HANDOFF_DIR = $(abspath $(BUILD))/handoff
+# The low-power revision's views are written from the layout in LP_LAYOUT,
+# its build folder unless a copy of a final layout is named there
+LP_LAYOUT ?= build/grade_lp
+HANDOFF_BUILD = $(if $(filter lp,$(GRADE)),$(LP_LAYOUT),$(BUILD))
+HANDOFF_RESULTS = $(if $(filter lp,$(GRADE)),$(abspath $(LP_LAYOUT))/route/results/sky130hd/spadebill/base,$(FINAL_RESULTS))
+
+HANDOFF_DIR = $(abspath $(HANDOFF_BUILD))/handoff
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_SCRIPTS = $(CURDIR)/flow/handoff
-HANDOFF_ODB = $(FINAL_RESULTS)/6_final.odb
+HANDOFF_ODB = $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_TOOL = $(or $(OPENROAD_EXE),openroad)
 HANDOFF_TIMER = sta
 
@@ -62,11 +68,11 @@ endef
 handoff: $(HANDOFF_DIR)/MANIFEST.tsv
 
 # The final DEF is written with the final database
-$(FINAL_RESULTS)/6_final.def: $(FINAL_RESULTS)/6_final.odb ;
+$(HANDOFF_RESULTS)/6_final.def: $(HANDOFF_RESULTS)/6_final.odb ;
 
 # Copy the routed database, DEF, GDS and source constraints
 define handoff_copy_rule
-$(HANDOFF_DIR)/$(TOP).$(1): $(FINAL_RESULTS)/6_final.$(1)
+$(HANDOFF_DIR)/$(TOP).$(1): $(HANDOFF_RESULTS)/6_final.$(1)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 	$$(call handoff_record,$$@)

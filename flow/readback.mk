@@ -1,8 +1,8 @@
 # Read-back of the hand-off views
 
-READBACK_HANDOFF ?= $(BUILD)/handoff
-READBACK_WORK = $(BUILD)/readback
-READBACK_CASES = $(BUILD)/readback_case
+READBACK_HANDOFF ?= $(HANDOFF_BUILD)/handoff
+READBACK_WORK = $(HANDOFF_BUILD)/readback
+READBACK_CASES = $(HANDOFF_BUILD)/readback_case
 READBACK_RUN = THREADS=$(THREADS) VIEWS_DIR=$(VIEWS_DIR) scripts/readback.sh
 
 .PHONY: handoff-check handoff-check-case
