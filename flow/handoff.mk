@@ -1,10 +1,13 @@
 # Hand-off views of the routed block
 
 # The low-power revision's views are written from the layout in LP_LAYOUT,
-# its build folder unless a copy of a final layout is named there
+# its build folder unless a copy of a final layout is named there. Its final
+# layout is the route folder's variant recover, after power recovery; the
+# variant base is the routed layout before it.
 LP_LAYOUT ?= build/grade_lp
+LP_FINAL_VARIANT ?= recover
 HANDOFF_BUILD = $(if $(filter lp,$(GRADE)),$(LP_LAYOUT),$(BUILD))
-HANDOFF_RESULTS = $(if $(filter lp,$(GRADE)),$(abspath $(LP_LAYOUT))/route/results/sky130hd/spadebill/base,$(FINAL_RESULTS))
+HANDOFF_RESULTS = $(if $(filter lp,$(GRADE)),$(abspath $(LP_LAYOUT))/route/results/sky130hd/spadebill/$(LP_FINAL_VARIANT),$(FINAL_RESULTS))
 
 HANDOFF_DIR = $(abspath $(HANDOFF_BUILD))/handoff
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs

@@ -3,11 +3,12 @@
 # Final layout and documents
 # LP_LAYOUT (flow/handoff.mk) names the folder that holds the revision's
 # route and flow folders, build/grade_lp unless a copy of a final layout is
-# named. LP_DOC_DIR takes the generated documents elsewhere than doc/, for a
-# trial on such a copy.
+# named, and LP_FINAL_VARIANT the route folder's variant that holds the final
+# layout and its skew reports. LP_DOC_DIR takes the generated documents
+# elsewhere than doc/, for a trial on such a copy.
 LP_DOC_DIR ?= doc
-LP_FINAL = $(abspath $(LP_LAYOUT))/route/results/sky130hd/spadebill/base
-LP_FINAL_REPORTS = $(abspath $(LP_LAYOUT))/route/reports/sky130hd/spadebill/base
+LP_FINAL = $(abspath $(LP_LAYOUT))/route/results/sky130hd/spadebill/$(LP_FINAL_VARIANT)
+LP_FINAL_REPORTS = $(abspath $(LP_LAYOUT))/route/reports/sky130hd/spadebill/$(LP_FINAL_VARIANT)
 LP_PLACED_RESULTS = $(abspath $(LP_LAYOUT))/flow/results/sky130hd/spadebill/base
 LP_PLACED_LOGS = $(abspath $(LP_LAYOUT))/flow/logs/sky130hd/spadebill/base
 
@@ -28,8 +29,8 @@ handoff-check-lp:
 	$(MAKE) GRADE=lp handoff-check pin-compare-lef pin-compare-lef-case
 
 # Skew schedule table of the final layout
-# The reports are not rebuilt here: run make skew-report-lp on the final
-# layout first.
+# The reports are not rebuilt here: run the skew report on the final layout
+# first (make GRADE=lp recover-skew-report after power recovery).
 LP_SKEW_SS = $(LP_FINAL_REPORTS)/skew_6_final_ss.rpt
 LP_SKEW_FF = $(LP_FINAL_REPORTS)/skew_6_final_ff.rpt
 LP_SKEW_CASES = $(abspath $(LP_LAYOUT))/skew_schedule/cases

@@ -235,9 +235,12 @@ def write_table(reports, run, commit, grade="90"):
     elif grade == "lp":
         title = "Spadebill-SPEC skew schedule, low-power revision"
         level, section, suffix = "spadebill_lp", "Low-power revision, Clock tree of the revision", "-lp"
+        report_target = "make GRADE=lp recover-skew-report"
     else:
         title = "Spadebill-SPEC skew schedule"
         level, section, suffix = "spadebill", "Clock tree and skew schedule", ""
+    if grade != "lp":
+        report_target = "make skew-report%s" % suffix
     lines = [
         "=" * (len(title) + 1),
         title,
@@ -246,9 +249,9 @@ def write_table(reports, run, commit, grade="90"):
         "This is the clk_core skew schedule of ``%s`` as built in run %s, at commit %s. "
         "Each group's planned offset, and the reason for it, is given in the specification (%s). "
         "The realized offsets are read from the skew schedule report of the final layout at ss "
-        "and at ff (``make skew-report%s``), and this file is generated from that report by "
+        "and at ff (``%s``), and this file is generated from that report by "
         "scripts/skew_schedule_table.py (``make skew-schedule%s RUN=%s COMMIT=%s``), so edit the generator "
-        "or the schedule rather than this file." % (level, run, commit, section, suffix, suffix, run, commit),
+        "or the schedule rather than this file." % (level, run, commit, section, report_target, suffix, run, commit),
         "",
         "Offsets are in ns from the mean clk_core arrival of the flip-flops outside the groups, which was "
         "%.3f ns at ss and %.3f ns at ff. An arrival is taken midway between the early and late arrival at "
