@@ -60,6 +60,47 @@ if {[info exists ::env(TRIM_READ_LEAVES)] && $::env(TRIM_READ_LEAVES)} {
         dict set leaf_jobs $leaf 1
     }
     puts "post_detail_route: [dict size $leaves] leaf buffers of the read registers of F1 to F4 trimmed too"
+}
+
+# The low-power revision sets TRIM_LOOP_BRANCHES, and the buffers of the tree
+# one level above the leaves of the accumulate loop registers are then
+# trimmed too, each judged by the loop registers below it. The builder put
+# buf_2 and buf_4 there, over 400 to 500 um wires from the level above, and
+# on extracted parasitics the loop groups came out 0.18 ns late at ss (run
+# lp_route_01). Trimming the leaves themselves made it worse (run
+# lp_route_02), because each larger leaf slows the small buffer above it and
+# every other leaf on that buffer.
+if {[info exists ::env(TRIM_LOOP_BRANCHES)] && $::env(TRIM_LOOP_BRANCHES)} {
+    set branches [dict create]
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {![string match u_accum.u_even.* $name] && ![string match u_accum.u_odd.* $name]} {
+            continue
+        }
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+            continue
+        }
+        set leaf [driver [$clock getNet]]
+        set branch "NULL"
+        if {$leaf ne "NULL"} {
+            set branch [driver [[[$leaf getInst] findITerm A] getNet]]
+        }
+        if {$branch eq "NULL"
+                || ![regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} [[[$branch getInst] getMaster] getName]]} {
+            error "post_detail_route: the clock of $name comes from no buffer two levels up"
+        }
+        dict lappend branches [[$branch getInst] getName] $name/CLK
+    }
+    if {[dict size $branches] == 0} {
+        error "post_detail_route: no accumulate loop registers found"
+    }
+    dict for {branch pins} $branches {
+        lappend jobs [list $branch $pins]
+    }
+    puts "post_detail_route: [dict size $branches] branch buffers of the accumulate loop registers trimmed too"
+}
+if {[llength $jobs] > 0 && ([dict size $leaf_jobs] > 0 || [info exists branches])} {
     set ::env(TRIM_JOBS) [file join $::env(OBJECTS_DIR) clock_trim_jobs.txt]
     set stream [open $::env(TRIM_JOBS) w]
     puts $stream [join $jobs \n]
@@ -89,7 +130,15 @@ set slew_bound [expr {[info exists ::env(TRIM_MAX_SLEW_NS)] ? $::env(TRIM_MAX_SL
 set delayed [dict create]
 set trim_script [file join [file dirname [info script]] trim_view.tcl]
 set slow_libs $::env(SLOW_LIB_FILES)
-for {set round 1} {$round <= 4} {incr round} {
+# The low-power revision sets TRIM_ROUNDS to 6 and TRIM_MOVE_LATE, and a job
+# then also moves up the tree when it is still more than 0.05 ns late and no
+# other size serves it better. A larger branch buffer slows the buf_2 above it, so the best size
+# of a late loop branch was often not the fastest one, and F3's leaf of four
+# read registers, 340 um from its buf_12, stayed 0.151 ns late at buf_8 for
+# three rounds (run lp_route_03).
+set rounds [expr {[info exists ::env(TRIM_ROUNDS)] && $::env(TRIM_ROUNDS) ne "" ? $::env(TRIM_ROUNDS) : 4}]
+set move_late [expr {[info exists ::env(TRIM_MOVE_LATE)] && $::env(TRIM_MOVE_LATE)}]
+for {set round 1} {$round <= $rounds} {incr round} {
     set ::env(TRIM_DEF) [file join $::env(OBJECTS_DIR) 5_2_route_trim_$round.def]
     write_def $::env(TRIM_DEF)
     set measured [dict create]
@@ -165,7 +214,8 @@ for {set round 1} {$round <= 4} {incr round} {
         # it, which that net already reaches, and the next round sizes it
         set input [$buffer findITerm A]
         set source [driver [$input getNet]]
-        if {[lindex $choice 1] > 0.05 && [lindex $choice 0] eq [lindex $::hang_cells end] && $source ne "NULL"
+        set stuck [expr {$move_late && [lindex $choice 0] eq $original}]
+        if {[lindex $choice 1] > 0.05 && ([lindex $choice 0] eq [lindex $::hang_cells end] || $stuck) && $source ne "NULL"
                 && [regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} [[[$source getInst] getMaster] getName]]} {
             set old_net [$input getNet]
             set parent [[[$source getInst] findITerm A] getNet]
@@ -179,6 +229,23 @@ for {set round 1} {$round <= 4} {incr round} {
                 }
             }
             puts "post_detail_route: round $round $buffer_name moves from [$old_net getName] to [$parent getName]"
+
+            # Remove the buffer left behind without loads, as the last
+            # move can leave a delay in front of a leaf or a branch buffer
+            set left 0
+            foreach iterm [$old_net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    incr left
+                }
+            }
+            set job_names [lmap entry $jobs {lindex $entry 0}]
+            if {$left == 0 && $move_late && [[$source getInst] getName] ni $job_names} {
+                set idle [$source getInst]
+                puts "post_detail_route: round $round [$idle getName] removed, it drives nothing"
+                unset_dont_touch [$idle getName]
+                odb::dbInst_destroy $idle
+                odb::dbNet_destroy $old_net
+            }
             if {$buffer ni $resized} {
                 lappend resized $buffer
             }
