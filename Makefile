@@ -198,6 +198,7 @@ include tools/tools.mk
 -include flow/lp_handoff.mk
 -include flow/power_breakdown.mk
 -include tests/unit_proofs.mk
+-include tests/unit_proofs_regs.mk
 -include tests/lockstep.mk
 -include tests/scan_clock.mk
 -include flow/crossing_window.mk
