@@ -241,13 +241,26 @@ ci:
 	$(MAKE) bench-checks
 	$(MAKE) place-checks place-checks-case check-floorplan check-floorplan-case scan-shift scan-shift-case
 	$(MAKE) scan-check-placed
-	$(MAKE) reset-xprop reset-xprop-case frame-taken-case
+	$(MAKE) reset-xprop reset-xprop-case frame-taken-case scan-clock scan-clock-case
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) eco-synth-equivalence
 	$(MAKE) early
 	$(MAKE) ci-100
 	$(MAKE) ci-compact
 	@echo "ci: PASS"
+
+# The low-power revision in continuous integration: the locked testbench on
+# its sources, synthesis and placement with their checks (ci-lp), the reset
+# check of its RTL and placed netlist, the unit proofs against release 1.2 and
+# the short lock-step run, each with its failing case. It is not yet part of
+# make ci, since it has not yet run there whole from a clean clone.
+.PHONY: ci-revision
+ci-revision:
+	$(MAKE) GRADE=lp bench
+	$(MAKE) ci-lp
+	$(MAKE) GRADE=lp reset-xprop scan-clock
+	$(MAKE) unit-proofs unit-proofs-case
+	$(MAKE) lockstep-short lockstep-case
 
 # The 100 MHz grade in continuous integration: its testbench at 10 ns,
 # synthesis and placement with their checks, and the early sign-off
