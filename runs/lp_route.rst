@@ -125,3 +125,42 @@ block, as in lp_route_01, whose sign-off DRC passed. The check now runs
 without the tie cells' padding. The second stopped because 5 slew
 violations appeared on the router's estimate of the rerouted nets; the stage
 now lists them and leaves the limits to sign-off's extraction.
+
+The third run finished (variant ``recover``, final DEF MD5
+2e09e8fe2362908c4cd39e17e081d9ff). The stage's own table, on the routed
+parasitics:
+
+.. list-table:: Power recovery on lp_route_04
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - setup WNS at ss (stage / sign-off)
+     - 0.748 / 0.749 ns
+     - 0.401 / 0.365 ns
+   * - hold WNS at ff (stage) / worst hold (sign-off)
+     - 0.072 / 0.061 ns
+     - 0.066 / 0.049 ns
+   * - cells resized
+     - 0
+     - 5,613
+   * - standard-cell area
+     - 473,621.7 um2
+     - 464,324.1 um2
+   * - workload power at tt (sign-off)
+     - 141.77 mW
+     - 140.7 mW
+
+The flow's final report read setup +0.187 ns at ss on the router's own
+extraction, against sign-off's +0.365 ns. The skew report on the recovered
+DEF passed at ss and ff (loops -0.061 to +0.028 ns at ss, worst group AO1r
+0.126 ns, insertion 3.392 ns, skew 0.317 ns). The scan check, the scan shift
+simulation, the four-state reset check and the pin comparison passed on it.
+Sign-off's electrical check failed on it (run lp_signoff_01): 44 pins over
+the 1.5 ns slew limit at ss and 5 over their capacitance limit, worst
+rebuffer2556/X at 1.72 ns and 93.7 fF. The stage judged the limits on the
+routed parasitics before rerouting and only listed the 5 slew misses of the
+router's estimate afterwards, so shrunk drivers of long nets got through.
+That is open: the stage must keep every cell whose net is near a slew or
+capacitance limit, or judge the limits on a fresh extraction after routing.

@@ -45,3 +45,8 @@ lp_cts_04,2026-12-24,792b0df,4_1 clock tree (low-power revision; word gates with
 lp_route_01,2026-12-24,e857fd0,6 final (low-power revision trial route; met1 and met2 adjustments 0.40 and 0.30),0.653,0.000,0.039,0,0,473733.1,49.72,flow report figures; skew report FAIL at ss (loop_even and loop_odd 0.184 and 0.180 ns late; insertion 3.398 ns; skew 0.337 ns); PASS at ff; final DEF 91c99a0b...
 lp_signoff_power_01,2026-12-24,e857fd0,6 final (sign-off power and timing checks on lp_route_01),0.749,0.000,0.064,0,0,473733,49.72,power_mw 141.9 (sequential 23.3; combinational 23.9; clock 14.3; macros 80.4); slack clocks and electrical PASS; clock slew 122.5 ps at tt
 lp_route_02,2026-12-24,e857fd0,6 final (low-power revision; loop register leaves trimmed after routing; not kept),0.653,0.000,0.027,0,0,,,skew report FAIL at ss: loop_odd 0.406 ns from plan and insertion 3.592 ns; the trim was dropped
+lp_route_03,2026-12-24,e857fd0,6 final (low-power revision; loop branch buffers trimmed after routing; not kept),0.653,0.000,0.039,0,0,473843.2,49.72,skew report FAIL at ss: F3r 0.151 ns; loops -0.053 to +0.106 ns; five tree buffers left driving nothing
+lp_route_04,2026-12-24,bb870a3,6 final (low-power revision; loop branch trim; late jobs move up the tree; six rounds),0.653,0.000,0.039,0,0,473621.7,49.72,skew report PASS at ss and ff (loops -0.070 to +0.033 ns; worst group AO1r 0.134 ns; insertion 3.396 ns; skew 0.334 ns); sign-off power 141.77 mW; setup +0.749 ns; hold +0.061 ns; base DEF 2b3ec81e...
+lp_recover_01,2026-12-24,bb870a3,power recovery (router's own recovery; failed),0.748,0.000,0.072,,,473621.7,,resized no cell; replaced by the stage's own sizing
+lp_recover_04,2026-12-24,bb870a3,6 final (power recovery on lp_route_04; 5613 cells shrunk),0.187,0.000,0.033,,0,464324.1,49.53,flow report figures; stage on routed parasitics setup +0.401 ns; skew report PASS; final DEF 2e09e8fe...
+lp_signoff_01,2026-12-24,bb870a3,whole sign-off on lp_recover_04,0.365,0.000,0.049,0,0,464500,49.53,SIGNOFF FAIL: electrical (44 slew pins over 1.5 ns and 5 capacitance pins at ss); power 140.7 mW; the run on lp_route_01 failed only on record
