@@ -1,0 +1,101 @@
+Low-power revision, function against release 1.2
+================================================
+
+The revision's RTL of commit 322002e (frozen) was run through the locked
+testbench, the four-state reset simulation, the capture-mode clock test, the
+lock-step simulation against release 1.2 and the unit proofs. Every check
+below ran on that RTL, on 4 threads or fewer.
+
+Locked testbench
+----------------
+
+``make GRADE=lp bench-checks`` (sign-off's lock, design, bench, coverage and
+mutants on design_lp.json, output in build/grade_lp/signoff-bench)::
+
+    PASS  bench        17 of 17 items passed
+    PASS  coverage     lines 99.16 % (823 of 830), branches 98.58 % (347 of 352)
+    PASS  mutants      29 of 30 (96.7 %), control 19 of 20 (95.0 %)
+    bench_sustained_msps = 90.001
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+
+   * - Mutant
+     - State
+   * - 18 (all): ``rtl/clock_mux.sv:10``, ``scan_clk`` inverted at pin A1 of ``u_clock_mux_cfg``
+     - The locked testbench runs functional mode only. ``make scan-clock-case`` plants the same inversion at each of the three clock multiplexers and at all of them, and the capture-mode clock test fails each time (2,944 output changes off the rising edge of scan_clk for the cfg multiplexer); the test passes on release 1.2 and on the revision. Sign-off's mutant count does not run the project's test, so the survivor stays in its figure.
+   * - 101 (control): ``rtl/lp/doppler_lp.sv:189``, ``u_doppler.product_valid`` never reset
+     - The same survivor as release 1.2's (finding D2 of the review table): the line is unchanged from ``doppler``, and the register takes 0 from ``bin_valid`` on the clk_core edges before the synchronized reset is released, so no test can tell the two forms apart. Open, as in release 1.2.
+
+Reset and clock checks
+----------------------
+
+``make GRADE=lp reset-xprop`` ran the four-state reset simulation on the
+revision's source list: 3,000 cycles, 33,011 checks, 0 errors. The gated
+configuration registers come out of ``rst_cfg_n`` with SPECTRA = 0x10 and
+SCALE = 0x3FF, and every shadow, count, running value and PFB register at 0.
+
+``make GRADE=lp scan-clock`` (capture mode, test_mode high, every domain on
+scan_clk) passed with 4,498 comparisons and one frame of 1,025 words, as did
+``make scan-clock`` on release 1.2's RTL.
+
+Lock-step simulation
+--------------------
+
+``make lockstep`` ran release 1.2's RTL and the revision side by side, eight
+seeds of 10,000,000 clk_core cycles, three at a time (561 s), and compared
+every output but ``scan_out`` at every rising edge of clk_core, clk_cfg and
+clk_rd. No port differed. Over the eight seeds the runs saw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Count
+   * - spectra
+     - 63,383
+   * - frames read out whole, aborted, lost
+     - 9,152, 2,692, 691
+   * - overruns
+     - 7,069
+   * - ``rst_core_n``, ``rst_cfg_n``, ``rst_rd_n``
+     - 2,571, 1,188, 1,407
+   * - resets right after a step, in a gap, after a spectrum's first bin
+     - 705, 493, 673
+   * - AXI writes and reads (random strobes, 53,218 error responses)
+     - 486,180 and 397,657
+   * - Doppler loads
+     - 29,505
+
+``make lockstep-short`` (two seeds of 5,000,000 cycles, 99 s) runs in
+continuous integration. ``make lockstep-case`` delays ``rd_last`` and
+``axil_rdata`` of one side by a cycle, and each run failed at that port with
+both values, while the same seed without the delay passed.
+
+The lock-step run compares zero-delay RTL in functional mode only. Rare
+alignments (a reset on a given line's pointer wrap, for example) are sampled
+by the random stimulus, not proved; the unit proofs below hold them.
+
+Unit proofs
+-----------
+
+The Doppler and register units were proved equal to release 1.2's units by
+the equivalence checker (``make unit-proof-doppler unit-proof-cfg-regs``):
+every power-up state of the revision's synthesized unit behaves like some
+power-up state of release 1.2's unit, with ``scan_en`` held at 0, resets and
+synchronous clears free, and the gates read as enables, in 9 s and under 1 s.
+``make unit-proofs-regs-case`` removes ``core_in_reset`` from the enable of
+``u_cg_load_spectrum`` and points the slope shadow's gate at the offset
+register, and each proof ended with a difference (``load_spectrum[11]``,
+``shadow_slope[11]``).
+
+The circular lines, the PFB and the FFTs are proved by an open sequential
+checker with the map from circular-buffer words to shift-register words as
+an invariant, because the equivalence checker pairs registers and no
+circular-buffer word pairs with a shift-register word. At this record's
+commit the k-induction proofs of ``delay_ring`` at depths 8 and 32 and of
+``fft16_lp`` had passed in the working runs, the depth-8 proof with resets
+had failed on an assertion of the harness, the ``pfb_lp`` proof had ended in
+an error and the ``fft64_lp`` proof had not run to an end. Their harnesses
+are committed as they stood. None of these counts as proved until
+``make unit-proofs`` passes with its planted cases; they are listed misses.
