@@ -8,7 +8,7 @@ UNIT_EQUIVALENCE = eqcheck
 UNIT_EQUIVALENCE_LIB = $(realpath $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib)
 UNIT_EQUIVALENCE_BUDGET_S ?= 600
 
-.PHONY: unit-proof-cfg-regs unit-proof-doppler unit-proof-case-cfg-regs unit-proof-case-doppler
+.PHONY: unit-proof-case-cfg-regs unit-proof-case-doppler
 
 # unit_equivalence: released module, revised module, revised source, folder, proof or fault
 # mode replace: every power-up of the revised netlist acts as one of release
@@ -53,12 +53,9 @@ define unit_equivalence
 	echo "$$line"; echo "$$line" >> $(UNIT_PROOF_RESULTS); exit $$result
 endef
 
-unit-proof-cfg-regs:
-	$(call unit_equivalence,cfg_regs,cfg_regs_lp,rtl/lp/cfg_regs_lp.sv,$(UNIT_PROOFS_DIR)/cfg_regs_proof,proof)
-
-unit-proof-doppler:
-	$(call unit_equivalence,doppler,doppler_lp,rtl/lp/doppler_lp.sv,$(UNIT_PROOFS_DIR)/doppler_proof,proof)
-
+# The proofs themselves are unit-proof-cfg-regs and unit-proof-doppler of
+# tests/unit_proofs_regs.mk; these targets see the same check fail on a
+# planted fault of each netlist.
 unit-proof-case-cfg-regs: unit-proof-faults
 	$(call unit_equivalence,cfg_regs,cfg_regs_lp,$(UNIT_PROOFS_DIR)/faults/cfg_regs_lp.sv,$(UNIT_PROOFS_DIR)/cfg_regs_fault,fault)
 
