@@ -89,13 +89,40 @@ synchronous clears free, and the gates read as enables, in 9 s and under 1 s.
 register, and each proof ended with a difference (``load_spectrum[11]``,
 ``shadow_slope[11]``).
 
-The circular lines, the PFB and the FFTs are proved by an open sequential
-checker with the map from circular-buffer words to shift-register words as
-an invariant, because the equivalence checker pairs registers and no
-circular-buffer word pairs with a shift-register word. At this record's
-commit the k-induction proofs of ``delay_ring`` at depths 8 and 32 and of
-``fft16_lp`` had passed in the working runs, the depth-8 proof with resets
-had failed on an assertion of the harness, the ``pfb_lp`` proof had ended in
-an error and the ``fft64_lp`` proof had not run to an end. Their harnesses
-are committed as they stood. None of these counts as proved until
-``make unit-proofs`` passes with its planted cases; they are listed misses.
+The circular lines, the PFB and the FFTs run on an open sequential checker
+(k-induction), with the map from circular-buffer words to shift-register
+words as an invariant, because the equivalence checker found no partner for
+the circular-buffer registers and gave NOT-EQUIVALENT in every mode tried
+(tools/README.rst). Each proof starts in reset with ``scan_en`` at 0 and free
+inputs and gaps. In separate runs (``make -j4``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Resets at power-up only
+     - Resets on any cycle
+   * - ``delay_ring``, depths 4, 8, 16, 32
+     - proved, 1 to 3 s
+     - differs at step 4
+   * - ``pfb_lp``
+     - proved
+     - proved, 43 s
+   * - ``fft16_lp``
+     - proved, 4 s
+     - ``out_re`` differs at step 15 while ``out_valid`` is low
+   * - ``fft64_lp``
+     - proved, 59 s
+     - undecided at the 900 s budget (a miss)
+
+A reset in mid-run sets the ring pointers back to 0 while release 1.2's
+lines keep their word order, so the stale words of the interrupted spectrum
+come out rotated. At the FFTs they reach only ``out_re`` and ``out_im`` while
+``out_valid`` is low, and the lock-step run saw no port differ. The units are
+therefore not equal on every output on every cycle with resets in mid-run,
+which the specification's unit-level claim asks; that claim stays open until
+the specification states equality of valid outputs at unit level, or the
+proofs compare at the ports. ``make unit-proofs-case`` planted an early
+pointer wrap in ``delay_ring``, ``fft16_lp`` and ``fft64_lp`` and a read at
+``next_branch - 1`` in ``pfb_lp``, and each failed on an output (steps 8, 15,
+28 and 20). ``make unit-proofs`` as a whole has not yet passed.
