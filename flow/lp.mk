@@ -52,7 +52,9 @@ scan-check-lp:
 # on parasitics extracted from the routed DEF, one corner a session, and
 # stops if setup at ss falls under RECOVER_SETUP_FLOOR_NS or any hold misses.
 # Only cells with more than RECOVER_SLACK_ABOVE_NS of setup slack beyond the
-# margin are tried, and no batch may take a hold under RECOVER_HOLD_FLOOR_NS.
+# margin are tried, and no batch may take a hold under RECOVER_HOLD_FLOOR_NS
+# or a slew over RECOVER_SLEW_LIMIT_NS, under the constraints' limit, which
+# leaves room for the rerouted wires.
 RECOVER_RESULTS = $(ROUTE_WORK)/results/sky130hd/spadebill/recover
 RECOVER_REPORTS = $(ROUTE_WORK)/reports/sky130hd/spadebill/recover
 RECOVER_WORK = $(abspath $(or $(BUILD),build))/recover
@@ -60,6 +62,8 @@ RECOVER_SETUP_MARGIN_NS = 0.40
 RECOVER_SETUP_FLOOR_NS = 0.30
 RECOVER_HOLD_FLOOR_NS = 0.03
 RECOVER_SLACK_ABOVE_NS = 0.30
+RECOVER_SLEW_LIMIT_NS = 1.2
+RECOVER_SDC_SLEW_NS = $(shell awk '/^set_max_transition/ {print $$2}' $(ROUTE_SDC))
 ifeq ($(GRADE),lp)
 FINAL_RESULTS = $(RECOVER_RESULTS)
 endif
@@ -83,6 +87,7 @@ $(RECOVER_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/6_final.odb flow/hooks_route/po
 	    RECOVER_SPEF_SLOW=$(RECOVER_WORK)/route_ss.spef RECOVER_SPEF_FAST=$(RECOVER_WORK)/route_ff.spef \
 	    RECOVER_SETUP_MARGIN_NS=$(RECOVER_SETUP_MARGIN_NS) RECOVER_SETUP_FLOOR_NS=$(RECOVER_SETUP_FLOOR_NS) \
 	    RECOVER_HOLD_FLOOR_NS=$(RECOVER_HOLD_FLOOR_NS) RECOVER_SLACK_ABOVE_NS=$(RECOVER_SLACK_ABOVE_NS) \
+	    RECOVER_SLEW_LIMIT_NS=$(RECOVER_SLEW_LIMIT_NS) RECOVER_SDC_SLEW_NS=$(RECOVER_SDC_SLEW_NS) \
 	    RECOVER_FILL_CELLS="$(foreach size,1 2 4 8,sky130_fd_sc_hd__fill_$(size))" \
 	    ROUTE_HOOKS=$(ROUTE_HOOKS) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/hooks_route/power_recovery.tcl \

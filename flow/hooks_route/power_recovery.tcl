@@ -66,7 +66,23 @@ remove_fillers
 foreach fill [$block getFills] {
     odb::dbFill_destroy $fill
 }
+# The limits of the constraints, and a tighter slew limit for the batches
+# Nets at a resized cell are routed again after the batches, and the new
+# wires can load a driver more than the extracted ones did: run lp_signoff_01
+# found 44 pins over 1.5 ns at ss where the batches, judged at the
+# constraints' limit, had seen none. Each batch is therefore judged against
+# RECOVER_SLEW_LIMIT_NS, below the constraints' limit, and the result at the
+# constraints' own limit.
+set sdc_slew_limit [need_env RECOVER_SDC_SLEW_NS]
+set slew_limit [need_env RECOVER_SLEW_LIMIT_NS]
+if {$slew_limit >= $sdc_slew_limit} {
+    error "power_recovery: the batches' slew limit $slew_limit ns is not under the constraints' $sdc_slew_limit ns"
+}
+set_max_transition $sdc_slew_limit [current_design]
+set before_sdc [figures]
+set_max_transition $slew_limit [current_design]
 set before [figures]
+say "slew judged at $slew_limit ns in the batches, at $sdc_slew_limit ns at the end"
 dict for {name value} $before {
     say "before: $name $value"
 }
@@ -128,7 +144,8 @@ global_route -start_incremental
 # Shrink cells a size at a time, in batches from the most slack down
 # Each batch is timed as a whole at both corners on the routed parasitics,
 # and taken back if setup at ss falls under the margin, a hold falls under
-# RECOVER_HOLD_FLOOR_NS or a slew, capacitance or fanout limit breaks. A
+# RECOVER_HOLD_FLOOR_NS or a slew (at the batches' limit), capacitance or
+# fanout limit breaks. A
 # batch taken back is tried again in halves.
 set hold_floor [need_env RECOVER_HOLD_FLOOR_NS]
 proc acceptable {} {
@@ -301,15 +318,19 @@ foreach figure {"hold WNS at ss (ns)" "hold WNS at ff (ns)"} {
         error "power_recovery: $figure is [dict get $after $figure]"
     }
 }
-# The rerouted nets are timed here on the router's estimate, so the slew
-# and capacitance limits are judged by sign-off on a fresh extraction, and
-# only listed here
+# The rerouted nets are timed here on the router's estimate, and sign-off
+# times them on a fresh extraction. At the constraints' limit no slew,
+# capacitance or fanout miss may have come.
+set_max_transition $sdc_slew_limit [current_design]
+set after_sdc [figures]
+report_check_types -max_slew -max_capacitance -violators
+set_max_transition $slew_limit [current_design]
 foreach figure {"slew violations" "capacitance violations" "fanout violations"} {
-    if {[dict get $after $figure] > [dict get $before $figure]} {
-        say "$figure rose from [dict get $before $figure] to [dict get $after $figure] on the estimate"
+    say "$figure at the constraints' limits: [dict get $before_sdc $figure] before, [dict get $after_sdc $figure] after"
+    if {[dict get $after_sdc $figure] > [dict get $before_sdc $figure]} {
+        error "power_recovery: $figure at the constraints' limits rose from [dict get $before_sdc $figure] to [dict get $after_sdc $figure]"
     }
 }
-report_check_types -max_slew -max_capacitance -violators
 
 # Write the table of what was given up
 set stream [open [need_env RECOVER_TABLE] w]
