@@ -301,6 +301,135 @@ Scan and spares of the derivative
 
 The derivative has full scan in eight chains of 948 to 958 flip-flops (7,630 in all) with 18 lockup latches, on the same scan pins as release 1.2, and the same test modes. The chains differ from release 1.2's, so take the chain order from the derivative's hand-off, not from the 90 MHz grade's. It carries 390 spare cells in 30 clusters, fixed where the Spadebill-SPEC spare cells, area-reduced derivative, lists them; none moved after placement.
 
+Low-power revision
+==================
+
+``spadebill_lp`` is a drop-in low-power revision of the 90 MHz grade. In functional mode it gives release 1.2's outputs at every port on every cycle, for any inputs, gaps, AXI traffic and resets, on release 1.2's die, pins and abstract, at a workload power 16.6 mW lower. Its release is 4.0. Its RTL keeps the function and replaces the shifting delay lines with circular buffers behind clock gates, and it adds gates on rarely written registers. It is a new layout with new masks, so replace every view of release 1.2 with the revision's. The chip's floorplan, grid, pin connections and clocks stay as they are. The views come from ``make handoff-lp`` into ``build/grade_lp/handoff/``, under the same file names as the 90 MHz grade's.
+
+Unless stated otherwise, the figures in this section come from run lp_signoff_02, the sign-off of the revision's final layout (run lp_recover_05, built at commit 75ccf30), its skew report, and the slack by clock, crossing and interface read on sign-off's parasitics (``make GRADE=lp timing-figures``). The figures of release 1.2 are those of run signoff_06.
+
+Outline, pins and abstract
+--------------------------
+
+The die (2,867.18 x 1,800.64 um), the core, the eight macros' places and orientations, the met5 supply straps and their feed points, the keep-outs and all 188 pins are release 1.2's. ``make pin-compare`` holds the placed and final DEF to release 1.2's pin table, position, layer and shape, and ``make handoff-check-lp`` holds the revision's LEF to the same table and to release 1.2's die size. The 390 spare cells stand in release 1.2's 30 clusters and are fixed there (Spadebill-SPEC spare cells, low-power revision). The cells inside the core differ, so the chip's ECOs must take their spares from the revision's list.
+
+Power and IR drop
+-----------------
+
+.. list-table:: Power and IR drop of the revision (estimates)
+   :header-rows: 1
+
+   * - Figure
+     - 90 MHz grade (release 1.2, run signoff_06)
+     - Low-power revision (run lp_signoff_02)
+   * - Power of the sustained workload at tt, one copy
+     - 157.5 mW, 87.5 mA a rail
+     - 140.9 mW, 78.3 mA a rail
+   * - Of which flip-flops, clock, combinational, macros
+     - 36.8, 18.1, 22.3, 80.4 mW
+     - 23.2, 14.3, 23.1, 80.4 mW
+   * - Static IR drop inside the block
+     - VDD 7.39 mV (0.41%), VSS 7.33 mV (0.41%)
+     - VDD 6.83 mV (0.38%) at AO0, VSS 6.73 mV (0.37%) at F3
+
+Four copies draw about 66 mW less than four copies of release 1.2. The grid and its 130 feed points a net are release 1.2's, so the budget left for the chip grid is at least as large as before. As for every grade, these are estimates: the SRAMs' power comes from their typical model and the specification's 6 mW for each active macro, and the activity from a simulation without cell delays, so glitch power is left out. The SRAMs draw the same in both releases. The split by unit and class is in the specification's section "Low-power revision".
+
+Clocks and timing of the revision
+---------------------------------
+
+.. list-table:: Clocks of the revision
+   :header-rows: 1
+   :widths: 12 12 38 38
+
+   * - Clock
+     - Period
+     - Insertion at ss, latest register (mean)
+     - Insertion at ff, latest register (mean)
+   * - ``clk_core``
+     - 11.111 ns
+     - 3.391 ns (3.188 ns)
+     - 1.262 ns (1.183 ns)
+   * - ``clk_cfg``
+     - 22.222 ns
+     - mean 0.018 ns before that of ``clk_core``
+     - mean 0.066 ns before that of ``clk_core``
+   * - ``clk_rd``
+     - 16.0 ns
+     - mean 1.684 ns
+     - mean 0.597 ns
+   * - ``scan_clk``
+     - 40.0 ns
+     - mean 4.107 ns in shift mode
+     - mean 1.550 ns in shift mode
+
+The clock inputs, periods and relations are release 1.2's. The revision's clk_core tree is later: its mean register arrival is 3.188 ns after the pin at ss and 1.183 ns at ff, against 2.963 and 1.123 ns in release 1.2. If the downconverter's tree was balanced to release 1.2's mean, the sample port's hold at ff gains and its setup at ss loses about 0.2 ns. Its slack below already allows for that. The 2,560 words of the circular lines, their 176 read registers and the 444 other gated registers are clocked through 122 new clock gates at the leaves of the tree, and each class lies within the tree's skew limit (Spadebill-SPEC skew schedule, low-power revision).
+
+The chip may place clk_cfg up to 0.17 ns from clk_core at the pins, either way, as for the 90 MHz grade. The revision's constraints carry that window (``CLK_CFG_WINDOW_NS`` = 0.17), so repair and sign-off closed the crossings with it. The slacks below are read without the window, against the constraints' own hold uncertainty of 0.05 ns, and ``make GRADE=lp crossing-window`` holds each to 0.17 ns at least:
+
+.. list-table:: clk_core and clk_cfg crossings of the revision, worst slack without the window (ns)
+   :header-rows: 1
+
+   * - Direction
+     - Setup at ss
+     - Hold at ss
+     - Setup at ff
+     - Hold at ff
+   * - clk_core to clk_cfg
+     - +2.677
+     - +0.788
+     - +4.448
+     - +0.277
+   * - clk_cfg to clk_core
+     - +0.536
+     - +1.444
+     - +7.644
+     - +0.344
+
+So clk_cfg may lag clk_core by up to 0.277 ns and lead it by up to 0.344 ns, both more than release 1.2's 0.173 and 0.170 ns. Keep the rising edges within 0.17 ns of each other at the pins, as before.
+
+.. list-table:: Worst slack by clock, revision (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Setup at ss
+     - Hold at ss
+     - Setup at ff
+     - Hold at ff
+   * - func
+     - clk_core
+     - +0.374
+     - +0.443
+     - +4.545
+     - +0.098
+   * - func
+     - clk_cfg
+     - +2.677
+     - +0.471
+     - +4.448
+     - +0.088
+   * - func
+     - clk_rd
+     - +5.308
+     - +0.407
+     - +6.983
+     - +0.135
+   * - shift
+     - scan_clk
+     - +7.149
+     - +0.223
+     - +9.677
+     - +0.056
+
+clk_core's worst setup path runs from a read register of the accumulator bank AE0 to the macro's write data (``u_accum.u_ae0.read_data[3]`` to ``din0[15]``). Port budgets of the revision, worst setup at ss and hold at ff, with release 1.2's in brackets: samples and strobe +4.375/+0.154 (+3.752/+0.133), AXI in +5.514/+0.088 (+6.413/+0.135), AXI out +9.492/+0.267 (+9.731/+0.263), ``rd_ready`` +5.308/+0.227 (+4.306/+0.188), readout out +5.674/+0.285 (+5.550/+0.275) and ``scan_in`` +4.555/+0.116 (+3.905/+0.148) ns in functional mode. The reset pins reach every register within 11.111 ns with +7.149 ns to spare at ss. In shift mode every port has at least +23.342 ns of setup and +0.056 ns of hold.
+
+What differs in the timing models: the arcs are new, read from the revision's layout, and each port's figure moves with the later clock tree and the new paths as the budgets above show. The models have the same pins, the same arcs by port and the same modes and corners as release 1.2's, so the chip's scripts take them unchanged. They were written and read back as for the 90 MHz grade (Hand-off views, below). ``make handoff-check-lp`` timed each model against flat timing at the same corner: every port of the five models agreed within 7 ps and the reset pins within 0.5 ps, against a tolerance of 20 ps (views of the final layout, run lp_signoff_02).
+
+Scan and test
+-------------
+
+The revision has full scan in eight chains of 961 to 962 flip-flops (7,692 in all) with 10 lockup latches, on release 1.2's scan pins, with the same test modes. It has 62 flip-flops more than release 1.2 (the read registers and pointers of the circular lines, less the words that they replace), so its chains and patterns differ from release 1.2's. Take the chain order from the revision's hand-off. The 122 new clock gates pass the clock whenever ``scan_en`` is high, so every word shifts on every scan clock. In shift mode ``scan_out`` differs from release 1.2's by construction, and in capture mode the gated words load only as their gates enable them, as in functional mode.
+
 Release 1.2
 ===========
 

@@ -50,3 +50,5 @@ lp_route_04,2026-12-24,bb870a3,6 final (low-power revision; loop branch trim; la
 lp_recover_01,2026-12-24,bb870a3,power recovery (router's own recovery; failed),0.748,0.000,0.072,,,473621.7,,resized no cell; replaced by the stage's own sizing
 lp_recover_04,2026-12-24,bb870a3,6 final (power recovery on lp_route_04; 5613 cells shrunk),0.187,0.000,0.033,,0,464324.1,49.53,flow report figures; stage on routed parasitics setup +0.401 ns; skew report PASS; final DEF 2e09e8fe...
 lp_signoff_01,2026-12-24,bb870a3,whole sign-off on lp_recover_04,0.365,0.000,0.049,0,0,464500,49.53,SIGNOFF FAIL: electrical (44 slew pins over 1.5 ns and 5 capacitance pins at ss); power 140.7 mW; the run on lp_route_01 failed only on record
+lp_recover_05,2026-12-24,75ccf30,6 final (power recovery on lp_route_04; batches judged at 1.2 ns slew),0.401,0.000,0.066,,0,466846.5,49.58,4063 cells shrunk; no slew or capacitance miss at 1.5 ns on the router's estimate; skew report PASS at ss and ff (insertion 3.391 ns; skew 0.323 ns; worst member 0.116 ns at ff)
+lp_signoff_02,2026-12-24,75ccf30,whole sign-off on lp_recover_05,0.366,0.000,0.056,0,0,466997,49.58,SIGNOFF PASS (30 checks); figures recorded as spadebill_lp; power 140.93 mW; IR 6.83/6.73 mV; crossings leave clk_cfg 0.277 ns lag and 0.344 ns lead

@@ -70,16 +70,16 @@ spadebill_compact,synth_cells,38003
 spadebill_compact,timed_endpoints,32794
 spadebill_compact,wire_length_um,2.17347e+06
 spadebill_lp,bench_sustained_msps,90.0009
-spadebill_lp,cell_area_um2,464499
+spadebill_lp,cell_area_um2,466997
 spadebill_lp,core_area_um2,5.06436e+06
 spadebill_lp,die_area_um2,5.16276e+06
 spadebill_lp,excepted_endpoints,156
 spadebill_lp,exceptions,12
-spadebill_lp,hold_slack_ns,0.048883
+spadebill_lp,hold_slack_ns,0.056328
 spadebill_lp,max_delays_ns,11.111
 spadebill_lp,period_ns,11.111
-spadebill_lp,power_mw,140.704
-spadebill_lp,setup_slack_ns,0.365424
+spadebill_lp,power_mw,140.933
+spadebill_lp,setup_slack_ns,0.36576
 spadebill_lp,synth_cells,37015
 spadebill_lp,timed_endpoints,33332
-spadebill_lp,wire_length_um,2.55292e+06
+spadebill_lp,wire_length_um,2.55315e+06
