@@ -7,7 +7,12 @@ depth4_resets search
 depth8_resets search
 depth16_resets search
 depth32_resets search
+depth4_refilled proof
+depth8_refilled proof
+depth16_refilled proof
+depth32_refilled proof
 fault_depth8 search fault
+fault_refilled_depth8 search fault
 
 [options]
 proof: mode prove
@@ -29,6 +34,11 @@ depth8_resets: read_slang -G DEPTH=8 -G LATER_RESETS=1 -G OUTPUTS_ONLY=1 clock_g
 depth16_resets: read_slang -G DEPTH=16 -G LATER_RESETS=1 -G OUTPUTS_ONLY=1 clock_gate_cell.sv clock_gate.sv ring_map.sv delay_line_flops.sv delay_ring.sv delay_ring_proof.sv --top delay_ring_proof
 depth32_resets: read_slang -G DEPTH=32 -G LATER_RESETS=1 -G OUTPUTS_ONLY=1 clock_gate_cell.sv clock_gate.sv ring_map.sv delay_line_flops.sv delay_ring.sv delay_ring_proof.sv --top delay_ring_proof
 fault_depth8: read_slang -G DEPTH=8 -G OUTPUTS_ONLY=1 clock_gate_cell.sv clock_gate.sv ring_map.sv delay_line_flops.sv delay_ring.sv delay_ring_proof.sv --top delay_ring_proof
+depth4_refilled: read_slang -G DEPTH=4 -G LATER_RESETS=1 -G REFILLED=1 clock_gate_cell.sv clock_gate.sv ring_map.sv delay_line_flops.sv delay_ring.sv delay_ring_proof.sv --top delay_ring_proof
+depth8_refilled: read_slang -G DEPTH=8 -G LATER_RESETS=1 -G REFILLED=1 clock_gate_cell.sv clock_gate.sv ring_map.sv delay_line_flops.sv delay_ring.sv delay_ring_proof.sv --top delay_ring_proof
+depth16_refilled: read_slang -G DEPTH=16 -G LATER_RESETS=1 -G REFILLED=1 clock_gate_cell.sv clock_gate.sv ring_map.sv delay_line_flops.sv delay_ring.sv delay_ring_proof.sv --top delay_ring_proof
+depth32_refilled: read_slang -G DEPTH=32 -G LATER_RESETS=1 -G REFILLED=1 clock_gate_cell.sv clock_gate.sv ring_map.sv delay_line_flops.sv delay_ring.sv delay_ring_proof.sv --top delay_ring_proof
+fault_refilled_depth8: read_slang -G DEPTH=8 -G LATER_RESETS=1 -G REFILLED=1 -G OUTPUTS_ONLY=1 clock_gate_cell.sv clock_gate.sv ring_map.sv delay_line_flops.sv delay_ring.sv delay_ring_proof.sv --top delay_ring_proof
 prep -top delay_ring_proof
 flatten
 memory_map

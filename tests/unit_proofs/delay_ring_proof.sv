@@ -4,7 +4,8 @@ module delay_ring_proof #(
   parameter int DEPTH = 8,
   parameter int WIDTH = 32,
   parameter bit LATER_RESETS = 1'b0,
-  parameter bit OUTPUTS_ONLY = 1'b0
+  parameter bit OUTPUTS_ONLY = 1'b0,
+  parameter bit REFILLED = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -17,6 +18,8 @@ module delay_ring_proof #(
   logic             started = 1'b0;
   logic             pointer_legal;
   logic             mapped;
+  logic [DEPTH-1:0] word_mapped;
+  logic [$clog2(DEPTH + 1)-1:0] shifts;
 
   delay_line_flops #(
     .DEPTH (DEPTH),
@@ -49,8 +52,18 @@ module delay_ring_proof #(
     .read_data     (revised.read_data),
     .line_words    (released.words),
     .pointer_legal (pointer_legal),
-    .mapped        (mapped)
+    .mapped        (mapped),
+    .word_mapped   (word_mapped)
   );
+
+  // Count the steps since the last reset, up to DEPTH
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shifts <= '0;
+    end else if (shift && shifts < DEPTH) begin
+      shifts <= shifts + 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     started <= 1'b1;
@@ -82,10 +95,32 @@ module delay_ring_proof #(
   // A later reset moves the pointer and not the line, so runs with later
   // resets check the output alone, as do the planted faults.
   always_comb begin
-    assert (revised_data == released_data);
-    if (!OUTPUTS_ONLY) begin
-      assert (pointer_legal);
-      assert (mapped);
+    if (!REFILLED) begin
+      assert (revised_data == released_data);
+      if (!OUTPUTS_ONLY) begin
+        assert (pointer_legal);
+        assert (mapped);
+      end
+    end
+  end
+
+  // Check the output once the line has been refilled since the last reset
+  // Word k of the line is written k + 1 steps after the reset at the
+  // earliest, so the mapping holds for the words written since then, and the
+  // read register holds a fresh word from step DEPTH on.
+  always_comb begin
+    if (REFILLED) begin
+      if (shifts == DEPTH) begin
+        assert (revised_data == released_data);
+      end
+      if (!OUTPUTS_ONLY) begin
+        assert (pointer_legal);
+        for (int word = 0; word < DEPTH; word++) begin
+          if (word < shifts) begin
+            assert (word_mapped[word]);
+          end
+        end
+      end
     end
   end
 

@@ -9,7 +9,8 @@ module ring_map #(
   input  logic [WIDTH-1:0]             read_data,
   input  logic [WIDTH-1:0]             line_words [DEPTH],
   output logic                         pointer_legal,
-  output logic                         mapped
+  output logic                         mapped,
+  output logic [DEPTH-1:0]             word_mapped
 );
 
   localparam int WORDS = DEPTH - 1;
@@ -18,14 +19,16 @@ module ring_map #(
   // word is the read register
   always_comb begin
     pointer_legal = pointer < WORDS;
-    mapped = read_data == line_words[DEPTH - 1];
+    word_mapped = '1;
+    word_mapped[DEPTH - 1] = read_data == line_words[DEPTH - 1];
     for (int position = 0; position < WORDS; position++) begin
       for (int word = 0; word < WORDS; word++) begin
         if (pointer == position && ring_words[(position + WORDS - 1 - word) % WORDS] != line_words[word]) begin
-          mapped = 1'b0;
+          word_mapped[word] = 1'b0;
         end
       end
     end
+    mapped = &word_mapped;
   end
 
 endmodule
