@@ -105,9 +105,9 @@ module delay_ring_proof #(
   end
 
   // Check the output once the line has been refilled since the last reset
-  // Word k of the line is written k + 1 steps after the reset at the
-  // earliest, so the mapping holds for the words written since then, and the
-  // read register holds a fresh word from step DEPTH on.
+  // After s steps since the reset, words 0 to s - 1 of the line were written
+  // since then, so the mapping holds for them, and from step DEPTH on the
+  // read register holds such a word too.
   always_comb begin
     if (REFILLED) begin
       if (shifts == DEPTH) begin
