@@ -247,19 +247,23 @@ ci:
 	$(MAKE) early
 	$(MAKE) ci-100
 	$(MAKE) ci-compact
+	$(MAKE) ci-revision
 	@echo "ci: PASS"
 
 # The low-power revision in continuous integration: the locked testbench on
 # its sources, synthesis and placement with their checks (ci-lp), the reset
-# check of its RTL and placed netlist, the unit proofs against release 1.2 and
-# the short lock-step run, each with its failing case. It is not yet part of
-# make ci, since it has not yet run there whole from a clean clone.
+# check of its RTL and placed netlist, the unit proofs against release 1.2,
+# the search for the difference that a later reset leaves, and the short
+# lock-step run, each with its failing case. The proof targets share one
+# results file, so they run one after another.
 .PHONY: ci-revision
 ci-revision:
 	$(MAKE) GRADE=lp bench
 	$(MAKE) ci-lp
 	$(MAKE) GRADE=lp reset-xprop scan-clock
-	$(MAKE) unit-proofs unit-proofs-case
+	$(MAKE) unit-proofs
+	$(MAKE) unit-proof-differences
+	$(MAKE) unit-proofs-case
 	$(MAKE) lockstep-short lockstep-case
 
 # The 100 MHz grade in continuous integration: its testbench at 10 ns,

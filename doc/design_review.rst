@@ -2,7 +2,7 @@
 Design review
 =============
 
-Each finding below is a fault found in the plan before design work, with a failing case, and the plan was changed as stated. Findings N1 to N6 came from a second reading of the plan and the requirements, after the specification was written. Findings D1 to D3 are weaknesses of the built design. D1 was fixed in release 1.1 and D3 in release 1.2; D2 remains open. Findings G1 to G5 came from a review of the plan for the 100 MHz speed grade against the figures of release 1.2, and the fixes are stated in the specification (100 MHz speed grade). Findings H1 to H5 came from a review of the plan for the area-reduced derivative against its limits and the released figures, and the fixes are stated in the specification (Area-reduced derivative). The last column names the test run (``+test=NAME`` of the top-level testbench) or the flow run that covers the finding.
+Each finding below is a fault found in the plan before design work, with a failing case, and the plan was changed as stated. Findings N1 to N6 came from a second reading of the plan and the requirements, after the specification was written. Findings D1 to D3 are weaknesses of the built design. D1 was fixed in release 1.1 and D3 in release 1.2; D2 remains open. Findings G1 to G5 came from a review of the plan for the 100 MHz speed grade against the figures of release 1.2, and the fixes are stated in the specification (100 MHz speed grade). Findings H1 to H5 came from a review of the plan for the area-reduced derivative against its limits and the released figures, and the fixes are stated in the specification (Area-reduced derivative). Findings P1 to P5 came from a review of the plan for the low-power revision against the requirements, release 1.2's RTL and run records and the kit's Liberty, and the fixes are stated in the specification (Low-power revision). The last column names the test run (``+test=NAME`` of the top-level testbench) or the flow run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +168,28 @@ Each finding below is a fault found in the plan before design work, with a faili
      - moderate
      - The specification states that the derivative is a product whose outline it sets, with the requirements' outline binding for the two released grades. The floorplan check takes the derivative's utilization, aspect and die ceiling from its build.
      - ``make GRADE=compact check-floorplan`` passed with 60.21% at 1.928:1 and a die of 4,126,858 um^2, and ``make GRADE=compact check-floorplan-outline-case`` shows the same placement failing the released grades' 48% at 1.6:1
+   * - P1
+     - Counted gross, the low ends of the planned savings give 145.5 mW, above the goal. The sequential saving of 12 to 16 mW is nearly all that the delay lines draw, though 176 read registers still clock on every step, each word clocks once in D steps, the 1- and 2-word lines stay, and every word's D pin follows the write bus. The SRAM item saves nothing in sign-off's figure, since the kit's Liberty charges the same energy per clock edge whatever the chip select does.
+     - serious
+     - Each saving is budgeted net of what stays clocked and of what the change adds, the SRAM item is dropped, and the trial layout had to show at least 3 mW under the goal before the RTL freeze (specification, Power budget).
+     - sign-off's power check on trial layout lp_route_01 (run lp_signoff_power_01): 141.90 mW, 3.10 mW under, and the RTL of commit 322002e was frozen; the final layout came to 140.93 mW (run lp_signoff_02), with the table by unit and class from ``make power-breakdown-lp-doc``
+   * - P2
+     - Read combinationally at the branch pointer, a PFB line puts a 16-to-1 multiplexer and the pointer's fanout to 48 multiplexers into the worst clk_core path class, about 0.6 to 1.6 ns short at ss. Registered at the pointer on the step, the read gives the previous branch's sample from the first spectrum on.
+     - serious
+     - Each of the three 16-word lines is read at ``next_branch`` into a read register that ``rst_core_n`` clears with the history, and lines 2 and 3 are written from the read register of the line before (specification, Circular delay lines).
+     - the PFB line-read class at ss in the trial placement: +2.292 ns (run lp_place_01); the PFB unit proof with resets on any cycle; the lock-step run with gaps right after ``rst_core_n`` (eight seeds of 10,000,000 cycles, no port differed, run record "Low-power revision, function against release 1.2")
+   * - P3
+     - The project's clock gate takes 0.35 to 0.6 ns at ss at a word's load, and the tree builder does not balance a gated branch against the net it is built on, so the 2,688 gated flip-flops would land 0.6 to 0.9 ns late, with about 0.8 to 1.1 ns of skew and 3.65 to 3.95 ns of insertion.
+     - serious
+     - The word gates are the tree's leaf level, sized for their load and raised into the place of the buffer above them after the tree, each word's registers are placed together, and the skew report gives the gated words, read registers and other gated registers as classes of their own (specification, Clock tree of the revision).
+     - the skew report at ss and ff on the routed trial (run lp_route_01: insertion 3.398 ns and skew 0.337 ns at ss, words -0.123 to +0.088 ns, only the loop groups over their limit) and on the final layout (run lp_recover_05): insertion 3.391 and 1.262 ns, skew 0.323 and 0.163 ns, words within -0.122 to +0.154 ns of the reference at ss, every scheduled member within 0.116 ns of plan, hold buffers 0.41%
+   * - P4
+     - Sign-off's equivalence compares the revision only with its own RTL, and no circular-buffer register maps to a shift-register word, so nothing but the lock-step run's stimulus links the two releases. A fault that needs a rare alignment, such as a reset between a read-ahead load and its step, would pass. The chains grow, so ``scan_out`` cannot match in shift mode.
+     - moderate
+     - Equality is stated for functional mode only. Each changed unit is proved sequentially equal to release 1.2's, each proof is seen to fail on a planted off-by-one pointer, and an undecided proof is a listed miss (specification, Equality with release 1.2).
+     - ``make unit-proofs``: ``doppler_lp``, ``cfg_regs_lp`` and ``pfb_lp`` proved equal with the reset free on every cycle; ``delay_ring`` at four depths, ``fft16_lp`` and ``fft64_lp`` proved equal at every output from the power-up reset, and with later resets on ``out_valid`` on every cycle and on their data while ``out_valid`` is high, the lines once refilled (15 unbounded proofs, 317 s); each proof failing on an off-by-one pointer (``make unit-proofs-case``, 9 cases); ``make unit-proof-differences`` finding the expected difference of the data outputs while ``out_valid`` is low; and the lock-step run of eight seeds of 10,000,000 cycles, in which no port differed
+   * - P5
+     - ``cfg_regs`` clears SOURCE, SPECTRA, SCALE and the four shadows, and ``doppler`` clears its spectrum and drop counts, synchronously from the reset synchronizers. A gate enabled by the AXI write or the spectrum advance alone would leave them at old or unknown values after a reset.
+     - moderate
+     - Each of the 11 gates takes the register's whole load condition as its enable, synchronous clears included (specification, Gates on rarely written registers).
+     - ``reset_cfg`` and ``reset_core`` in the locked testbench; the four-state reset simulation of the revision (33,011 checks, 0 errors); the equivalence proofs of ``doppler_lp`` and ``cfg_regs_lp`` against release 1.2's units with the reset free on every cycle (``make unit-proof-doppler unit-proof-cfg-regs``)

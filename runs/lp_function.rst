@@ -125,4 +125,71 @@ the specification states equality of valid outputs at unit level, or the
 proofs compare at the ports. ``make unit-proofs-case`` planted an early
 pointer wrap in ``delay_ring``, ``fft16_lp`` and ``fft64_lp`` and a read at
 ``next_branch - 1`` in ``pfb_lp``, and each failed on an output (steps 8, 15,
-28 and 20). ``make unit-proofs`` as a whole has not yet passed.
+28 and 20). ``make unit-proofs`` as a whole did not pass at that point.
+
+Unit proofs with later resets
+-----------------------------
+
+The specification now states the FFTs' equality with later resets on their
+valid outputs: ``out_valid`` on every cycle, and ``out_re`` and ``out_im``
+on every cycle where ``out_valid`` is high. Three kinds of task were added
+(commits 9ba7b85 to afb970b):
+
+* ``delay_ring`` ``_refilled``: with resets on any cycle, the read port
+  equals release 1.2's line once the line has stepped D times since the last
+  reset, with the word map held for each word written since then
+  (k-induction).
+* ``fft16`` and ``fft64`` ``taint``: a taint bit for each data word of
+  release 1.2's unit, set by reset and moved with the data through the lines,
+  butterflies and multipliers, and a proof on release 1.2's control alone
+  (PDR) that no tainted word reaches a valid output.
+* ``fft16`` and ``fft64`` ``valid_resets``: with that result assumed, the
+  control registers, the word map of every untainted ring word and every
+  untainted data register are proved equal, and with them the claim
+  (k-induction; ``fft16``'s multipliers are cut out and their products
+  assumed equal on equal operands, as in the PFB proof).
+
+``make unit-proofs`` then passed whole, one job at a time on a loaded
+machine, in 317 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Result
+     - Time
+   * - ``delay_ring`` from power-up, depths 4, 8, 16, 32
+     - proved
+     - 0 to 3 s
+   * - ``delay_ring`` refilled after later resets, depths 4, 8, 16, 32
+     - proved
+     - 0 to 3 s
+   * - ``pfb_lp``, resets on any cycle
+     - proved
+     - 52 s
+   * - ``fft16_lp``: from power-up, taint, valid outputs with later resets
+     - proved
+     - 5, 52 and 20 s
+   * - ``fft64_lp``: from power-up, taint, valid outputs with later resets
+     - proved
+     - 59, 27 and 85 s
+   * - ``cfg_regs_lp``, ``doppler_lp`` (equivalence checker)
+     - proved
+     - 0 and 7 s
+
+``make unit-proofs-case`` saw all 9 planted faults fail (276 s): the early
+pointer wrap fails the line at step 8 and its refilled proof at step 9,
+``fft16`` at step 15 and its valid-output proof at step 23 on a valid output,
+``fft64`` at step 28 and its valid-output proof at step 41 on the word map of
+line 5 (a valid output there needs over 1,030 cycles, too deep for the
+search), the PFB at step 20 (235 s), and the two register units with a
+difference. ``make unit-proof-differences`` found the expected difference
+after a later reset in each of its 6 searches (21 s): each line at step 4,
+``fft16`` at step 15 and ``fft64`` at step 30. The ``fft64`` searches now
+take a sample on every cycle with SCALE at 0, so they check one input
+schedule and not all of them; the free search had been undecided after
+900 s. The proofs hold the clock gates as enables, ``scan_en`` at 0, the
+asynchronous reset as acting within the cycle and the SRAMs' read data as
+equal on equal pins, as before, and the ``delay_ring`` proofs assume no step
+in reset, which no user of the line gives.
+
