@@ -1,12 +1,12 @@
 # Spadebill-SPEC
 
-Spadebill-SPEC is a Doppler-tracking zoom spectrometer core for a single-dish spectral-line back end, on the sky130 high-density cell library at 90 MHz. It takes one complex 8-bit sample per clock, splits the 90 MHz band into 1,024 bins of 87.9 kHz with a 16-branch polyphase filter bank and two pipeline FFTs, moves each bin by an offset and slope that advance every spectrum, and integrates the power in double-buffered SRAM banks. Finished integrations leave as 32-bit frames on a valid/ready stream, and the host programs the core over AXI4-Lite. The block `spadebill` is flat, with about 38,000 standard cells and eight SRAM macros. It comes in two speed grades on the same die and pins: the 90 MHz grade (releases 1.0 to 1.2) and the 100 MHz grade `spadebill_100` (release 2.0), the same function signed off at a clk_core period of 10.0 ns for a 100 MS/s downconverter. The area-reduced derivative `spadebill_compact` (release 3.0) is the 90 MHz grade's function on an outline one fifth smaller, 2,809.68 x 1,468.80 um, with the same pin sides and order.
+Spadebill-SPEC is a Doppler-tracking zoom spectrometer core for a single-dish spectral-line back end, on the sky130 high-density cell library at 90 MHz. It takes one complex 8-bit sample per clock, splits the 90 MHz band into 1,024 bins of 87.9 kHz with a 16-branch polyphase filter bank and two pipeline FFTs, moves each bin by an offset and slope that advance every spectrum, and integrates the power in double-buffered SRAM banks. Finished integrations leave as 32-bit frames on a valid/ready stream, and the host programs the core over AXI4-Lite. The block `spadebill` is flat, with about 38,000 standard cells and eight SRAM macros. It comes in two speed grades on the same die and pins: the 90 MHz grade (releases 1.0 to 1.2) and the 100 MHz grade `spadebill_100` (release 2.0), the same function signed off at a clk_core period of 10.0 ns for a 100 MS/s downconverter. The area-reduced derivative `spadebill_compact` (release 3.0) is the 90 MHz grade's function on an outline one fifth smaller, 2,809.68 x 1,468.80 um, with the same pin sides and order. The low-power revision `spadebill_lp` is the 90 MHz grade's function, cycle for cycle at every port in functional mode, on release 1.2's die, pins and abstract, at a workload power of 140.9 mW against 157.5 mW: its delay lines are circular buffers behind clock gates, and rarely written registers are gated.
 
 <img src="doc/layout.png" alt="Routed layout of spadebill, 90 MHz grade" width="400"> <img src="doc/layout_100.png" alt="Routed layout of spadebill_100, 100 MHz grade" width="400">
 
-<img src="doc/layout_compact.png" alt="Routed layout of spadebill_compact, area-reduced derivative" width="392">
+<img src="doc/layout_compact.png" alt="Routed layout of spadebill_compact, area-reduced derivative" width="392"> <img src="doc/layout_lp.png" alt="Routed layout of spadebill_lp, low-power revision" width="400">
 
-The pictures show the 90 MHz grade (release 1.2, left), the 100 MHz grade (right) and, below, the area-reduced derivative at the same scale, with the spare clusters labelled; each is drawn from the final DEF by flow/picture.tcl (`make metal-picture`, `make hold-picture GRADE=100`, `make compact-picture`).
+The pictures show the 90 MHz grade (release 1.2, left), the 100 MHz grade (right) and, below, the area-reduced derivative and the low-power revision at the same scale, with the spare clusters labelled; each is drawn from the final DEF by flow/picture.tcl (`make metal-picture`, `make hold-picture GRADE=100`, `make compact-picture`, `make lp-picture`). The revision's word clusters show as the dense squares in the PFB and FFT area.
 
 **Release 3.0 is commit 1341743** (area-reduced derivative, `spadebill_compact`). It is release 1.2's function at 90 MHz on a die of 2,809.68 x 1,468.80 um (4,126,858 um^2, one fifth below the 90 MHz grade's), with release 1.2's pin order on its own pin positions, signed off in both modes at every corner. Built from a clean clone of that commit with an empty `build/`, it gave SIGNOFF PASS under the release bars (`make signoff-compact SIGNOFF_ARGS=--release`, 31 checks, nothing open, record equal, the layout of run compact_signoff_02 bit for bit: final DEF MD5 706a63fa...), with setup +0.300 ns and hold +0.078 ns, and its hand-off views, made at the same commit on that build, passed `make handoff-check-compact` (run record "Release 3.0"). It is built by `make GRADE=compact` in `build/grade_compact` from design.json and signoff/spadebill_compact.toml. Its outline was frozen after five placement and global-route trials, and twelve routes closed its clock tree and the write clock gate that broke the slew limit in its first sign-off (run records "Area-reduced derivative, outline trials 01 to 05", "routes 01 to 12" and "sign-off run 02"). Its integration notes are the section "Area-reduced derivative" of the [integration notes](doc/integration.rst).
 
@@ -112,6 +112,33 @@ Every figure below is of run compact_signoff_02: the layout of route 12 (commit 
 | DRC, LVS, antenna, routing | clean | 0, 0 opens and 0 shorts over 280,590 instances, 0, 0 | compact_signoff_02 | met |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, figures recorded (compact_signoff_02); under the release bars from a clean clone, 31 checks, nothing open, record equal, layout identical (release_3.0) | compact_signoff_02, 44dbdc1; release_3.0, 1341743 | closed |
 
+## The low-power revision
+
+Every figure below is of run lp_signoff_02: the revision's final layout (run lp_recover_05, commit 75ccf30), signed off with `signoff run signoff/spadebill_lp.toml --record`, with its skew report and its timing figures on sign-off's parasitics (`make GRADE=lp timing-figures`). Release 1.2's figure follows in brackets where the two differ.
+
+| Target (specification) | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Workload power at tt | <= 145.0 mW | 140.93 mW: flip-flops 23.20, clock 14.30, combinational 23.05, SRAMs 80.38 mW (157.53 mW); the trial layout gave 141.90 mW before the RTL freeze; estimate | lp_signoff_02; lp_signoff_power_01 | met, estimate |
+| Outputs equal to release 1.2's at every port on every cycle, functional mode | as stated | lock-step run of both RTLs: 8 seeds of 10,000,000 cycles with gaps, AXI traffic, stalls and resets, no port differed, and `make lockstep-case` fails; each changed unit proved equal to release 1.2's from reset with free inputs and gaps, and with resets on any cycle at every output of the register units and the PFB and at the valid outputs of the FFTs (`make unit-proofs`, 15 unbounded proofs), each proof failing on a planted off-by-one pointer | lp_function | met |
+| Locked testbench at 11.111 ns, coverage, mutants | pass; >= 90%; >= 85% and 70% | 17 of 17 runs; lines 99.16%, branches 98.58%; 29 of 30 (96.7%), control 19 of 20 (95.0%), the same control survivor as release 1.2 | lp_signoff_02 | met |
+| Die, pins and abstract of release 1.2 | equal | 5,162,759 um2; `make pin-compare` on the placed and final DEF, and the LEF of `make handoff-check-lp`: 188 pins and the die equal to release 1.2's | lp_signoff_02 | met |
+| Setup, every clock, both modes, ss | slack >= 0 | +0.366 ns with the clk_cfg window in the constraints (+0.888); clk_core +0.374 ns without it, `u_accum.u_ae0.read_data[3]` to the macro's `din0[15]` | lp_signoff_02 | met |
+| Hold, every clock, both modes, ss and ff | slack >= 0 | +0.056 ns, shift at ff (+0.076); func at ff: clk_core +0.098, clk_cfg +0.088, clk_rd +0.135 ns | lp_signoff_02 | met |
+| clk_cfg alignment window | >= 0.17 ns each way | lag 0.277 ns, lead 0.344 ns through the constraints, no ECO (`make GRADE=lp crossing-window`) | lp_signoff_02 | met |
+| clk_core insertion delay | <= 3.5 ns | 3.391 ns at ss (3.054), 1.262 ns at ff (1.170) | lp_recover_05 skew report | met |
+| Skew among unscheduled flip-flops | <= 0.6 ns | 0.323 ns at ss (0.167), 0.163 ns at ff; gated words -0.122 to +0.154 ns of the reference at ss | lp_recover_05 skew report | met |
+| Scheduled offsets | <= 0.15 ns | every member within 0.104 ns at ss (AE1r) and 0.116 ns at ff (AE0r) | lp_recover_05 skew report | met |
+| Hold buffers | < 8% | 0.41% (302 cells) | lp_recover_05 skew report | met |
+| Power recovery after routing | setup at ss >= +0.3 ns, hold at ff > 0 | 4,063 cells shrunk, 0.84 mW, setup +0.749 to +0.366 ns, hold +0.061 to +0.056 ns | lp_recover_05, lp_signoff_02 | met |
+| Slew, capacitance, fanout; clock slew | Liberty's and the SDC's; 150 ps at tt | every item within its limit; clock slew at most 128.4 ps at tt | lp_signoff_02 | met |
+| Full scan, spares | as stated | 8 chains of 961 to 962 (7,692 flip-flops), 10 lockup latches; scan check with its cases, shift simulation and four-state reset check of the final netlist pass; 390 spares in release 1.2's 30 clusters, none moved | lp_signoff_02 | met |
+| Static IR drop per rail | <= 3% | VDD 6.83 mV (0.38%), VSS 6.73 mV (0.37%) (7.39 and 7.33 mV); estimate | lp_signoff_02 | met, estimate |
+| Sustained throughput | >= 90.0 MS/s | 90.001 MS/s | lp_signoff_02 | met |
+| Standard cells | estimate | 37,015 synthesized (38,083), 7,692 flip-flops | lp_signoff_02 | met |
+| DRC, LVS, antenna, routing | clean | 0; 0 opens and 0 shorts over 416,198 instances; 0; 0 | lp_signoff_02 | met |
+| Equivalence | proved | final netlist equal to the revision's synthesized netlist with scan held off (sign-off equiv) and to its RTL (sign-off rtl) | lp_signoff_02 | met |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, figures recorded | lp_signoff_02 | met |
+
 ## Hand-off
 
 `make handoff` builds every view from the signed-off routed database into `build/handoff/`, with `MANIFEST.tsv` giving each file's checksum and the run and commit that made it. `make handoff-check` reads the views back in the open timing tool as an integrator would.
@@ -125,13 +152,18 @@ Every figure below is of run compact_signoff_02: the layout of route 12 (commit 
 | Parasitics | `spadebill_{max,nom,min}.spef` (ss, tt and ff) |
 | Constraints | `spadebill_func.sdc`, `spadebill_shift.sdc`, self-contained, and the source constraints under `constraints/` |
 
-`make handoff-100` and `make handoff-check-100` do the same for the 100 MHz grade in `build/grade_100/handoff/`, under the same file names, and also compare the grade's abstract with release 1.2's pins and outline. `make handoff-compact` and `make handoff-check-compact` do it for the derivative in `build/grade_compact/handoff/`, and compare its abstract's pins with release 1.2's by side, layer and order.
+`make handoff-100` and `make handoff-check-100` do the same for the 100 MHz grade in `build/grade_100/handoff/`, under the same file names, and also compare the grade's abstract with release 1.2's pins and outline. `make handoff-compact` and `make handoff-check-compact` do it for the derivative in `build/grade_compact/handoff/`, and compare its abstract's pins with release 1.2's by side, layer and order. `make handoff-lp` and `make handoff-check-lp` do it for the low-power revision in `build/grade_lp/handoff/`, and hold its abstract to release 1.2's pin table and die.
 
-The [integration notes](doc/integration.rst) cover pins, the abstract, clocks, budgets, resets, scan, power and how to read each view, what differs in the 100 MHz grade, and the area-reduced derivative's outline, pin positions ([pin spans](doc/pins_compact.rst)), grid, power, clocks, window and timing. The skew schedules of the [90 MHz grade](doc/skew_schedule.rst), the [100 MHz grade](doc/skew_schedule_100.rst) and the [derivative](doc/skew_schedule_compact.rst) table the planned and realized offset of every group at ss and ff.
+The [integration notes](doc/integration.rst) cover pins, the abstract, clocks, budgets, resets, scan, power and how to read each view, what differs in the 100 MHz grade, the area-reduced derivative's outline, pin positions ([pin spans](doc/pins_compact.rst)), grid, power, clocks, window and timing, and the low-power revision as a drop-in for release 1.2 (power and IR, clocks and window, what differs in the timing models, scan). The skew schedules of the [90 MHz grade](doc/skew_schedule.rst), the [100 MHz grade](doc/skew_schedule_100.rst), the [derivative](doc/skew_schedule_compact.rst) and the [low-power revision](doc/skew_schedule_lp.rst) table the planned and realized offset of every group at ss and ff, and the [revision's power table](doc/power_lp.rst) splits its power by unit and class.
 
 ## Closed and open
 
-Every target above is met in the released grades and in the area-reduced derivative, and sign-off passes with nothing on the pending list. These weaknesses remain open:
+Every target above is met in the released grades, the area-reduced derivative and the low-power revision, and sign-off passes with nothing on the pending list. These weaknesses remain open:
+
+* The low-power revision's equality with release 1.2 at the ports rests on the lock-step simulation, which covers what its stimulus reaches, and on the unit proofs; no proof covers the whole block against release 1.2. After a core reset in mid-spectrum, the FFT units' data outputs differ from release 1.2's while their `out_valid` is low, which the unit proofs exclude and `make unit-proof-differences` shows; the proofs model the clock gates as enables, the asynchronous reset as acting within the cycle and the SRAMs by their pins.
+* The revision's power, 140.93 mW, is 4.07 mW under its goal of 145.0 mW, and like every power figure here it is an estimate that leaves out glitch power. The read multiplexers of the circular lines switch once a step, and their glitches are not counted. The power recovery after routing gave only 0.84 mW, because it stops at 0.7 ns of setup slack and holds each batch to a slew of 1.2 ns.
+* The revision's clk_core insertion delay is 3.391 ns at ss against 3.5 ns, 0.34 ns later than release 1.2's, and its mean register arrival moved from 2.963 to 3.188 ns. A downconverter balanced to release 1.2's mean keeps positive slack on the sample port, but not the same slack.
+* The skew report's class of other gated registers follows the cells of the tree, not the design: in the revision's final layout it holds AE1's and AO1's read registers, which are also judged in their scheduled groups, and not the dump gate's registers behind a clock inverter (specification, Clock tree of the revision).
 
 * In the derivative the corner under AE1's write edge is within a track of global-routing overflow: a small change of the placement or the tree overflowed it by one to three tracks (runs compact_trial_03, compact_route_05 to compact_route_08). Its write clock gate for AO0 stays 806 um from the macro's clk0 pin and drives it through a clkbuf_8, since moving the gate disturbed that corner. F3's read registers reach their plan through a clkbuf_1 ahead of one leaf buffer and delay-cell leaves, which the trim after routing chose. Its worst setup, +0.300 ns on the slope accumulator, is 0.588 ns less than the 90 MHz grade's.
 * The project's skew report judges clock arrivals but not slew; sign-off's electrical and clocks checks judge slew, and in the derivative each caught a fault that the skew report passed (runs compact_signoff_01 and the whole sign-off of compact_route_10).
@@ -158,13 +190,13 @@ Every target above is met in the released grades and in the area-reduced derivat
 
 ## Building and testing
 
-You need the machine's installed tools: the sky130 kit and OpenROAD-flow-scripts, Verilator, OpenROAD and KLayout, the four tools named in tools/, and the `signoff` command, which is the project's sign-off and judges every check of the block. Only `SIGNOFF PASS` from `signoff run signoff/spadebill.toml` signs the 90 MHz grade off, from `signoff run signoff/spadebill_100.toml` the 100 MHz grade, and from `signoff run signoff/spadebill_compact.toml` the area-reduced derivative.
+You need the machine's installed tools: the sky130 kit and OpenROAD-flow-scripts, Verilator, OpenROAD and KLayout, the four tools named in tools/, and the `signoff` command, which is the project's sign-off and judges every check of the block. Only `SIGNOFF PASS` from `signoff run signoff/spadebill.toml` signs the 90 MHz grade off, from `signoff run signoff/spadebill_100.toml` the 100 MHz grade, from `signoff run signoff/spadebill_compact.toml` the area-reduced derivative, and from `signoff run signoff/spadebill_lp.toml` the low-power revision. The revision's unit proofs also need SymbiYosys with the Yices and Z3 solvers.
 
 The test command, which continuous integration runs, is:
 
     make ci
 
-It checks the macro timing views and the reference model, runs the testbench with its mutants through sign-off, synthesizes the design, runs the layout flow through placement with its checks (constraints, macros, supplies, floorplan and scan targets, the scan check against the chain file, scan shift and reset simulations), proves the placed netlist equal to the RTL, proves the synthesized netlist of the changed RTL equal to it, shows the assertions of the frame-taken crossing failing on planted faults, and runs the early sign-off on the placed design. The layout flow in `make ci` is release 1.0's; the ECOs of releases 1.1 and 1.2 run in `make signoff`. `make ci` then runs `make ci-100` for the 100 MHz grade: its testbench at `+period_ns=10.0` through sign-off, its synthesis and placement at 10 ns with the placed, spare, floorplan, pin, path-class and scan checks and their failing cases, and its early sign-off, whose sdc check holds every bound to 10.0 ns. Last, `make ci-compact` takes the area-reduced derivative through synthesis and placement on its own outline, with the placed, spare, floorplan and pin-order checks, the floorplan check failing on the released grades' outline targets, the path classes, the scan check of the placed netlist and their failing cases, and its early sign-off. The derivative's testbench is the 90 MHz grade's and runs once. With the derivative added, `make ci` took 25 minutes 18 seconds from a clean clone of commit ae3ff27 on 4 threads, against 25 to 29 minutes before, so nothing was moved out; with the derivative's pin-span case added it took 11 minutes 23 seconds from a clean clone of commit de3042b, with an empty HOME as CI runs it, on a machine that also ran the layout flow faster than before. Two checks need a routed layout and stay out of `make ci`: the crossing window's failing case on the 100 MHz grade's layout before its ECO (`make crossing-window-case`, after `make signoff-100`), and the derivative's own crossing window, which `make signoff-compact` runs after sign-off.
+It checks the macro timing views and the reference model, runs the testbench with its mutants through sign-off, synthesizes the design, runs the layout flow through placement with its checks (constraints, macros, supplies, floorplan and scan targets, the scan check against the chain file, scan shift and reset simulations), proves the placed netlist equal to the RTL, proves the synthesized netlist of the changed RTL equal to it, shows the assertions of the frame-taken crossing failing on planted faults, and runs the early sign-off on the placed design. The layout flow in `make ci` is release 1.0's; the ECOs of releases 1.1 and 1.2 run in `make signoff`. `make ci` then runs `make ci-100` for the 100 MHz grade: its testbench at `+period_ns=10.0` through sign-off, its synthesis and placement at 10 ns with the placed, spare, floorplan, pin, path-class and scan checks and their failing cases, and its early sign-off, whose sdc check holds every bound to 10.0 ns. Last, `make ci-compact` takes the area-reduced derivative through synthesis and placement on its own outline, with the placed, spare, floorplan and pin-order checks, the floorplan check failing on the released grades' outline targets, the path classes, the scan check of the placed netlist and their failing cases, and its early sign-off. The derivative's testbench is the 90 MHz grade's and runs once. With the derivative added, `make ci` took 25 minutes 18 seconds from a clean clone of commit ae3ff27 on 4 threads, against 25 to 29 minutes before, so nothing was moved out; with the derivative's pin-span case added it took 11 minutes 23 seconds from a clean clone of commit de3042b, with an empty HOME as CI runs it, on a machine that also ran the layout flow faster than before. Last, `make ci-revision` takes the low-power revision through its testbench, synthesis and placement on release 1.2's outline with the placed, spare, floorplan, pin, path-class and scan checks and their failing cases and its early sign-off, runs its four-state reset check and capture-mode clock test, the unit proofs against release 1.2 (`make unit-proofs`), the searches that find the expected difference after a later reset (`make unit-proof-differences`), the planted pointer faults (`make unit-proofs-case`) and the short lock-step run with its failing case. With the revision added, `make ci` took 26 minutes 0 seconds from a clean clone of commit bf912e4 with an empty HOME, as CI runs it, on 4 threads. Two checks need a routed layout and stay out of `make ci`: the crossing window's failing case on the 100 MHz grade's layout before its ECO (`make crossing-window-case`, after `make signoff-100`), and the derivative's and the revision's own crossing windows, which `make signoff-compact` and `make signoff-lp` run after sign-off.
 
 RTL freeze was declared at commit c2a0b3f, and the outline derived from that netlist is kept from then on. An RTL change after freeze needs a reason from a report, a review or a failing test, written in its commit. After release 1.0, a change reaches the layout only as an ECO on the released route: a functional one (`make eco`), as the lost-count fix of release 1.1 did, or one in the metal layers alone (`make metal-eco`), as the scan fix of release 1.2 did; the release-1.0 sources of the changed files stay in rtl/release_1_0/ with their own source list.
 
@@ -192,6 +224,12 @@ Other targets:
 | `make signoff-compact` | the area-reduced derivative from a clean checkout: synthesis and layout on its own outline, its checks, the whole sign-off and the crossing window (`SIGNOFF_ARGS=--record` or `--release`) |
 | `make ci-compact`, `make handoff-compact`, `make handoff-check-compact` | the derivative through placement with its checks, and its hand-off views and their read-back |
 | `make GRADE=compact TARGET` | any other target in the derivative, such as `place`, `band-density`, `congestion-map`, `path-classes`, `pin-order` or `timing-figures` |
+| `make signoff-lp` | the low-power revision from a clean checkout: synthesis and layout on release 1.2's die and pins, power recovery, its checks, the whole sign-off, the timing figures and the crossing window (`SIGNOFF_ARGS=--record` or `--release`) |
+| `make ci-revision`, `make handoff-lp`, `make handoff-check-lp` | the revision through placement with its checks, its reset and clock tests, unit proofs and short lock-step run; its hand-off views and their read-back |
+| `make lockstep`, `make lockstep-short`, `make lockstep-case` | release 1.2's RTL and the revision side by side, every output port compared on every clock edge, and the comparison failing on a planted one-cycle difference |
+| `make unit-proofs`, `make unit-proofs-case` | the changed units proved equal to release 1.2's units, and each proof failing on a planted off-by-one pointer |
+| `make GRADE=lp power-recovery`, `make power-breakdown-lp-doc` | downsizing on slack on the routed revision, and the table of power by unit and class |
+| `make GRADE=lp TARGET` | any other target in the revision, such as `place`, `path-classes`, `skew-report`, `timing-figures` or `crossing-window` |
 | `make crossing-window`, `make crossing-window-case` | the clk_core and clk_cfg crossings of the timing figures held to the 0.17 ns window, and the check failing on the 100 MHz grade's layout before its crossing ECO (after `make signoff-100`) |
 | `make help` | the full list |
 
