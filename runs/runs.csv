@@ -52,3 +52,4 @@ lp_recover_04,2026-12-24,bb870a3,6 final (power recovery on lp_route_04; 5613 ce
 lp_signoff_01,2026-12-24,bb870a3,whole sign-off on lp_recover_04,0.365,0.000,0.049,0,0,464500,49.53,SIGNOFF FAIL: electrical (44 slew pins over 1.5 ns and 5 capacitance pins at ss); power 140.7 mW; the run on lp_route_01 failed only on record
 lp_recover_05,2026-12-24,75ccf30,6 final (power recovery on lp_route_04; batches judged at 1.2 ns slew),0.401,0.000,0.066,,0,466846.5,49.58,4063 cells shrunk; no slew or capacitance miss at 1.5 ns on the router's estimate; skew report PASS at ss and ff (insertion 3.391 ns; skew 0.323 ns; worst member 0.116 ns at ff)
 lp_signoff_02,2026-12-24,75ccf30,whole sign-off on lp_recover_05,0.366,0.000,0.056,0,0,466997,49.58,SIGNOFF PASS (30 checks); figures recorded as spadebill_lp; power 140.93 mW; IR 6.83/6.73 mV; crossings leave clk_cfg 0.277 ns lag and 0.344 ns lead
+release_4.0,2026-12-24,ccecd21,6 final (low-power revision release sign-off),0.366,0.000,0.056,0,0,466997,49.58,clean clone; SIGNOFF PASS under --release (31 checks); layout identical to lp_signoff_02 (final DEF 96464226...); hand-off views built at the release commit and read back; releases 1.0 to 1.2; 2.0 and 3.0 rebuilt at their MD5s and signed off (make signoff; signoff-1.1; signoff-1.0; signoff-100; signoff-compact) in other clean clones of the same commit

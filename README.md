@@ -8,6 +8,8 @@ Spadebill-SPEC is a Doppler-tracking zoom spectrometer core for a single-dish sp
 
 The pictures show the 90 MHz grade (release 1.2, left), the 100 MHz grade (right) and, below, the area-reduced derivative and the low-power revision at the same scale, with the spare clusters labelled; each is drawn from the final DEF by flow/picture.tcl (`make metal-picture`, `make hold-picture GRADE=100`, `make compact-picture`, `make lp-picture`). The revision's word clusters show as the dense squares in the PFB and FFT area.
 
+**Release 4.0 is commit ccecd21** (low-power revision, `spadebill_lp`). It is release 1.2's function cycle for cycle at every port in functional mode, on release 1.2's die, pins and abstract, at a workload power of 140.93 mW against the goal of 145.0 mW (157.5 mW in release 1.2), signed off in both modes at every corner. Built from a clean clone of that commit with an empty `build/`, it gave SIGNOFF PASS under the release bars (`make signoff-lp SIGNOFF_ARGS=--release`, 31 checks, nothing open, record equal, the layout of run lp_signoff_02 bit for bit: final DEF MD5 96464226...), with setup +0.366 ns and hold +0.056 ns, and its hand-off views, made at the same commit on that build, passed `make handoff-check-lp` (run record "Release 4.0"). It is built by `make GRADE=lp` in `build/grade_lp` from design_lp.json and signoff/spadebill_lp.toml, with its changed units in rtl/lp/. Its equality with release 1.2 rests on the unit proofs and the lock-step run (run record "Low-power revision, function against release 1.2"), its integration notes are the section "Low-power revision" of the [integration notes](doc/integration.rst), and its power budget and split are in the specification's section of the same name. Clean clones of the same commit rebuilt releases 1.0 to 1.2, 2.0 and 3.0 at their MD5 sums, each with SIGNOFF PASS and its record equal.
+
 **Release 3.0 is commit 1341743** (area-reduced derivative, `spadebill_compact`). It is release 1.2's function at 90 MHz on a die of 2,809.68 x 1,468.80 um (4,126,858 um^2, one fifth below the 90 MHz grade's), with release 1.2's pin order on its own pin positions, signed off in both modes at every corner. Built from a clean clone of that commit with an empty `build/`, it gave SIGNOFF PASS under the release bars (`make signoff-compact SIGNOFF_ARGS=--release`, 31 checks, nothing open, record equal, the layout of run compact_signoff_02 bit for bit: final DEF MD5 706a63fa...), with setup +0.300 ns and hold +0.078 ns, and its hand-off views, made at the same commit on that build, passed `make handoff-check-compact` (run record "Release 3.0"). It is built by `make GRADE=compact` in `build/grade_compact` from design.json and signoff/spadebill_compact.toml. Its outline was frozen after five placement and global-route trials, and twelve routes closed its clock tree and the write clock gate that broke the slew limit in its first sign-off (run records "Area-reduced derivative, outline trials 01 to 05", "routes 01 to 12" and "sign-off run 02"). Its integration notes are the section "Area-reduced derivative" of the [integration notes](doc/integration.rst).
 
 **Release 2.0 is commit 1fe9d77** (100 MHz grade, `spadebill_100`). It is release 1.2's function signed off at a clk_core period of 10.0 ns, in both modes at every corner, on release 1.2's die, pins and abstract. Built from a clean clone of that commit with an empty `build/`, it gave SIGNOFF PASS under the release bars (`make signoff-100 SIGNOFF_ARGS=--release`, 31 checks, nothing open, the layout of run g100_signoff_01 bit for bit), with setup +0.809 ns and hold +0.046 ns, and its hand-off views, made at the same commit on that build, passed `make handoff-check-100` (run record "Release 2.0"). It is built by `make GRADE=100` in `build/grade_100`, from design_100.json and signoff/spadebill_100.toml, with the constraints of the 90 MHz grade at `CLK_CORE_PERIOD_NS=10.0`. The run records "100 MHz grade" in [runs/](runs/) give the trial, the passes and the ECO that led to it. At the same commit, a second clean clone rebuilt releases 1.0, 1.1 and 1.2 at their release MD5 sums, and `make signoff`, `make signoff-1.1` and `make signoff-1.0` each gave SIGNOFF PASS on that build (32, 32 and 31 checks, each record equal).
@@ -167,7 +169,7 @@ Every target above is met in the released grades, the area-reduced derivative an
 
 * In the derivative the corner under AE1's write edge is within a track of global-routing overflow: a small change of the placement or the tree overflowed it by one to three tracks (runs compact_trial_03, compact_route_05 to compact_route_08). Its write clock gate for AO0 stays 806 um from the macro's clk0 pin and drives it through a clkbuf_8, since moving the gate disturbed that corner. F3's read registers reach their plan through a clkbuf_1 ahead of one leaf buffer and delay-cell leaves, which the trim after routing chose. Its worst setup, +0.300 ns on the slope accumulator, is 0.588 ns less than the 90 MHz grade's.
 * The project's skew report judges clock arrivals but not slew; sign-off's electrical and clocks checks judge slew, and in the derivative each caught a fault that the skew report passed (runs compact_signoff_01 and the whole sign-off of compact_route_10).
-* After the derivative's changes to the shared scripts, the released grades were rebuilt from clean clones of release 3.0's commit 1341743: `make signoff` (releases 1.0, 1.1 and 1.2 at their MD5 sums), `make signoff-1.1`, `make signoff-1.0` and `make signoff-100` (release 2.0 at its MD5 sums) each gave SIGNOFF PASS with its record equal (run record "Release 3.0").
+* After the revision's changes to the shared scripts, the released grades were rebuilt from clean clones of release 4.0's commit ccecd21: `make signoff`, `make signoff-1.1`, `make signoff-1.0`, `make signoff-100` and `make signoff-compact` each rebuilt its layouts at their MD5 sums and gave SIGNOFF PASS with its record equal (run record "Release 4.0"). Before that, after the derivative's changes, they were rebuilt from clean clones of release 3.0's commit 1341743: `make signoff` (releases 1.0, 1.1 and 1.2 at their MD5 sums), `make signoff-1.1`, `make signoff-1.0` and `make signoff-100` (release 2.0 at its MD5 sums) each gave SIGNOFF PASS with its record equal (run record "Release 3.0").
 
 * In the 100 MHz grade three margins are thin: clk_core's insertion delay to the latest register is 3.476 ns at ss against 3.5 ns, the scheduled groups lie up to 0.136 ns from their plan against 0.15 ns, and the sustained throughput is exactly the goal of 100.0 MS/s, which one sample a cycle gives and no design can exceed.
 * The 100 MHz grade's clock tree is built without the tree builder's look at the data paths, which the 90 MHz grade keeps, and its dump branch is delayed by one buffer to the mean arrival. With the data paths the builder took the insertion delay over its limit (trial run 01).
