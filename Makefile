@@ -16,8 +16,11 @@ THREADS ?= 4
 # configuration. The targets ending in -compact run a target in it. GRADE=lp
 # is the low-power revision: design_lp.json's sources on the 90 MHz grade's
 # die and pins, with the same window, in build/grade_lp; the targets ending in
-# -lp run a target in it. No other grade sets the window, so their
-# constraints read as before.
+# -lp run a target in it. GRADE=sixmacro is the six-macro derivative:
+# design_sixmacro.json's sources, release 4.0's with F3 and F4 in flip-flop
+# memories, on an outline of its own with the same window, in
+# build/grade_sixmacro; the targets ending in -sixmacro run a target in it. No
+# other grade sets the window, so their constraints read as before.
 GRADE ?= 90
 ifeq ($(GRADE),100)
 BUILD ?= build/grade_100
@@ -31,11 +34,15 @@ else ifeq ($(GRADE),lp)
 BUILD ?= build/grade_lp
 unexport CLK_CORE_PERIOD_NS
 export CLK_CFG_WINDOW_NS = 0.17
+else ifeq ($(GRADE),sixmacro)
+BUILD ?= build/grade_sixmacro
+unexport CLK_CORE_PERIOD_NS
+export CLK_CFG_WINDOW_NS = 0.17
 else ifeq ($(GRADE),90)
 unexport CLK_CORE_PERIOD_NS
 unexport CLK_CFG_WINDOW_NS
 else
-$(error GRADE is 90, 100, compact or lp, not '$(GRADE)')
+$(error GRADE is 90, 100, compact, lp or sixmacro, not '$(GRADE)')
 endif
 export GRADE
 BUILD ?= build
@@ -61,8 +68,9 @@ RTL_FILES = $(wildcard rtl/*.sv)
 # which keeps the readout units as released, and release 1.1 is that layout
 # with the ECO of the RTL in design.json (flow/eco.mk). The 100 MHz grade is
 # built from design_100.json alone, the derivative from design.json alone and
-# the low-power revision from design_lp.json alone.
-BASE_DESIGN = $(if $(filter 100,$(GRADE)),design_100.json,$(if $(filter compact,$(GRADE)),design.json,$(if $(filter lp,$(GRADE)),design_lp.json,design_1_0.json)))
+# the low-power revision from design_lp.json alone, and the six-macro
+# derivative from design_sixmacro.json alone.
+BASE_DESIGN = $(if $(filter 100,$(GRADE)),design_100.json,$(if $(filter compact,$(GRADE)),design.json,$(if $(filter lp,$(GRADE)),design_lp.json,$(if $(filter sixmacro,$(GRADE)),design_sixmacro.json,design_1_0.json))))
 BASE_RTL = $(shell sed -n 's/^ *"\(rtl\/[^"]*\)",\{0,1\}$$/\1/p' $(BASE_DESIGN))
 CLEAN_DIRS = $(BUILD)/views $(BUILD)/synth $(BUILD)/models $(BUILD)/equivalence $(BUILD)/signoff-bench \
     $(BUILD)/signoff-early $(BUILD)/model-test $(BUILD)/flow $(BUILD)/route $(BUILD)/xprop $(BUILD)/scan_shift_final
@@ -196,6 +204,7 @@ include tools/tools.mk
 -include flow/compact.mk
 -include flow/lp.mk
 -include flow/lp_handoff.mk
+-include flow/sixmacro.mk
 -include flow/power_breakdown.mk
 -include tests/unit_proofs.mk
 -include tests/unit_proofs_regs.mk
@@ -206,7 +215,7 @@ include tools/tools.mk
 
 # ---------------------------------------------------------------- Sign-off
 
-SIGNOFF_CONFIG = $(if $(filter 100,$(GRADE)),signoff/$(TOP)_100.toml,$(if $(filter compact,$(GRADE)),signoff/$(TOP)_compact.toml,$(if $(filter lp,$(GRADE)),signoff/$(TOP)_lp.toml,signoff/$(TOP).toml)))
+SIGNOFF_CONFIG = $(if $(filter 100,$(GRADE)),signoff/$(TOP)_100.toml,$(if $(filter compact,$(GRADE)),signoff/$(TOP)_compact.toml,$(if $(filter lp,$(GRADE)),signoff/$(TOP)_lp.toml,$(if $(filter sixmacro,$(GRADE)),signoff/$(TOP)_sixmacro.toml,signoff/$(TOP).toml))))
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench -j $(THREADS)
@@ -349,8 +358,9 @@ timing-figures: $(foreach run,$(FIGURES_RUNS),$(FIGURES_DIR)/$(run).tsv)
 # ---------------------------------------------------------------- Scan and reset simulations
 
 # No control output unknown after reset, in four states
-# The revision's RTL is its own source list, not the rtl folder
-RESET_XPROP_RTL = $(if $(filter lp,$(GRADE)),design $(BASE_DESIGN),rtl)
+# The revision's and the six-macro derivative's RTL is their own source list,
+# not the rtl folder
+RESET_XPROP_RTL = $(if $(filter lp sixmacro,$(GRADE)),design $(BASE_DESIGN),rtl)
 
 reset-xprop:
 	SIMULATOR="$(SIMULATOR)" WORK=$(BUILD)/xprop/rtl scripts/reset_xprop_sim.sh $(RESET_XPROP_RTL)
