@@ -45,8 +45,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     incr cell_count
 }
-if {$macro_count != 8} {
-    error "floorplan: expected 8 macros, found $macro_count"
+set macros_planned [expr {[info exists ::env(MACRO_COUNT)] ? $::env(MACRO_COUNT) : 8}]
+if {$macro_count != $macros_planned} {
+    error "floorplan: expected $macros_planned macros, found $macro_count"
 }
 
 # Size the core

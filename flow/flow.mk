@@ -21,6 +21,10 @@ ifeq ($(GRADE),lp)
 LAYOUT_SETTINGS += flow/config_lp.mk flow/eco/spares.tcl flow/pins_release_1_2.tsv
 PLACE_CHECK_SPARES = $(LAYOUT_RESULTS)/spare_cells.tsv
 endif
+ifeq ($(GRADE),sixmacro)
+LAYOUT_SETTINGS += flow/config_sixmacro.mk flow/eco/spares.tcl flow/pins_release_1_2.tsv
+PLACE_CHECK_SPARES = $(LAYOUT_RESULTS)/spare_cells.tsv
+endif
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
     $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
     $(LAYOUT_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
@@ -32,8 +36,9 @@ LAYOUT_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
 # Pictures and the floorplan check read the DEF in the open tool
 LAYOUT_VIEWER ?= openroad
 
-# The low-power revision's settings file reads flow/config.mk first
-LAYOUT_CONFIG = flow/$(if $(filter lp,$(GRADE)),config_lp.mk,config.mk)
+# The low-power revision's and the six-macro derivative's settings files read
+# flow/config.mk first
+LAYOUT_CONFIG = flow/$(if $(filter lp,$(GRADE)),config_lp.mk,$(if $(filter sixmacro,$(GRADE)),config_sixmacro.mk,config.mk))
 
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/$(LAYOUT_CONFIG) WORK_HOME=$(LAYOUT_WORK) \
@@ -90,8 +95,11 @@ picture: place
 ifeq ($(GRADE),compact)
 CHECK_OUTLINE_TARGETS = CHECK_UTIL_PERCENT=60.2 CHECK_ASPECT=1.928 CHECK_DIE_AREA_MAX=4130000
 endif
+ifeq ($(GRADE),sixmacro)
+CHECK_OUTLINE_TARGETS = CHECK_DIE_AREA_MAX=4950000 CHECK_SIX_MACROS=1
+endif
 CHECK_FLOORPLAN = CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_LIBS="$(LAYOUT_LIBS)" \
-    CHECK_CONFIG="$(CURDIR)/flow/config.mk $(if $(filter compact,$(GRADE)),$(CURDIR)/flow/config_compact.mk)$(if $(filter lp,$(GRADE)),$(CURDIR)/flow/config_lp.mk)" \
+    CHECK_CONFIG="$(CURDIR)/flow/config.mk $(if $(filter compact,$(GRADE)),$(CURDIR)/flow/config_compact.mk)$(if $(filter lp,$(GRADE)),$(CURDIR)/flow/config_lp.mk)$(if $(filter sixmacro,$(GRADE)),$(CURDIR)/flow/config_sixmacro.mk)" \
     $(CHECK_OUTLINE_TARGETS) \
     CHECK_SPARES=$(PLACE_CHECK_SPARES) \
     $(LAYOUT_VIEWER) -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl

@@ -18,7 +18,7 @@ path-classes:
 	@CLASSES_LIBS="$(CLASSES_LIBS)" CLASSES_LEFS="$(ROUTE_DEF_LEFS)" CLASSES_DEF=$(CLASSES_DEF_$(CLASSES_STAGE)) \
 	    CLASSES_SDC=$(abspath constraints/$(TOP)_func.sdc) CLASSES_PARASITICS="$(CLASSES_PARASITICS_$(CLASSES_STAGE))" \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd CLASSES_OUT=$(CLASSES_DIR)/$(CLASSES_STAGE).tsv \
-	    $(if $(filter lp,$(GRADE)),CLASSES_GRADE=lp) $(ROUTE_VIEWER) -exit -no_init -no_splash -threads $(THREADS) scripts/path_classes.tcl \
+	    $(if $(filter lp sixmacro,$(GRADE)),CLASSES_GRADE=$(GRADE)) $(ROUTE_VIEWER) -exit -no_init -no_splash -threads $(THREADS) scripts/path_classes.tcl \
 	    > $(CLASSES_DIR)/$(CLASSES_STAGE).log 2>&1; status=$$?; \
 	    grep '^path_classes:' $(CLASSES_DIR)/$(CLASSES_STAGE).log; exit $$status
 

@@ -16,20 +16,39 @@ proc macro_box {block pattern} {
     error "pins: no macro matches $pattern"
 }
 
+proc has_macro {block pattern} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Find the centre band between the macro rows
 set band_bottom -1e9
 foreach pattern {*u_f1*u_macro* *u_f3*u_macro* *u_ao0*u_macro* *u_ao1*u_macro*} {
-    set band_bottom [expr {max($band_bottom, [lindex [macro_box $block $pattern] 3] + $halo)}]
+    if {[has_macro $block $pattern]} {
+        set band_bottom [expr {max($band_bottom, [lindex [macro_box $block $pattern] 3] + $halo)}]
+    }
 }
 set band_top 1e9
 foreach pattern {*u_f2*u_macro* *u_f4*u_macro* *u_ae0*u_macro* *u_ae1*u_macro*} {
-    set band_top [expr {min($band_top, [lindex [macro_box $block $pattern] 1] - $halo)}]
+    if {[has_macro $block $pattern]} {
+        set band_top [expr {min($band_top, [lindex [macro_box $block $pattern] 1] - $halo)}]
+    }
 }
 set band_middle [expr {($band_bottom + $band_top) / 2.0}]
 
 # Find the control channel between F4 and AE0
-set channel_lx [expr {[lindex [macro_box $block *u_f4*u_macro*] 2] + $halo}]
+# The six-macro derivative has no F4: its channel is CONTROL_CHANNEL_UM wide,
+# west of AE0's halo.
 set channel_ux [expr {[lindex [macro_box $block *u_ae0*u_macro*] 0] - $halo}]
+if {[has_macro $block *u_f4*u_macro*]} {
+    set channel_lx [expr {[lindex [macro_box $block *u_f4*u_macro*] 2] + $halo}]
+} else {
+    set channel_lx [expr {$channel_ux - $::env(CONTROL_CHANNEL_UM)}]
+}
 
 # Sort the ports by interface
 set sides {

@@ -25,8 +25,8 @@ ROUTE_CTS_SETTINGS = \
     SKIP_CTS_REPAIR_TIMING=1 \
     ROUTE_SDC_FILE=$(ROUTE_SDC) \
     CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
-    $(if $(filter lp,$(GRADE)),CTS_LEAF_GATES_TCL=$(CTS_LEAF_GATES_TCL)) \
-    CTS_BALANCE_GATES=$(if $(filter 100 compact lp,$(GRADE)),1,0)
+    $(if $(filter lp sixmacro,$(GRADE)),CTS_LEAF_GATES_TCL=$(CTS_LEAF_GATES_TCL)) \
+    CTS_BALANCE_GATES=$(if $(filter 100 compact lp sixmacro,$(GRADE)),1,0)
 
 # Repair margins of every stage
 ROUTE_REPAIR_SETTINGS = \
@@ -43,8 +43,8 @@ ROUTE_GRT_SETTINGS = \
 # Detailed route, fill and the final report
 ROUTE_DRT_SETTINGS = \
     ROUTE_RCX_SLOW=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
-    $(if $(filter compact lp,$(GRADE)),TRIM_FAST_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre) \
-    $(if $(filter compact lp,$(GRADE)),TRIM_READ_LEAVES=1 TRIM_MAX_SLEW_NS=0.20)$(if $(filter lp,$(GRADE)), TRIM_LOOP_BRANCHES=1 TRIM_MOVE_LATE=1 TRIM_ROUNDS=6) \
+    $(if $(filter compact lp sixmacro,$(GRADE)),TRIM_FAST_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre) \
+    $(if $(filter compact lp sixmacro,$(GRADE)),TRIM_READ_LEAVES=1 TRIM_MAX_SLEW_NS=0.20)$(if $(filter lp sixmacro,$(GRADE)), TRIM_LOOP_BRANCHES=1 TRIM_MOVE_LATE=1 TRIM_ROUNDS=6) \
     TRIM_VIEWER=$(ROUTE_VIEWER) \
     PRE_DETAIL_ROUTE_TCL=$(ROUTE_HOOKS)/pre_detail_route.tcl \
     POST_DETAIL_ROUTE_TCL=$(ROUTE_HOOKS)/post_detail_route.tcl \
@@ -83,7 +83,7 @@ endif
 
 $(ROUTE_RESULTS)/4_cts.odb: $(ROUTE_RESULTS)/3_place.odb flow/cts.tcl $(ROUTE_HOOKS)/post_cts.tcl \
     $(ROUTE_HOOKS)/clock_procs.tcl $(ROUTE_HOOKS)/scan_clock.tcl $(ROUTE_HOOKS)/stage_report.tcl $(ROUTE_SDC) \
-    $(if $(filter lp,$(GRADE)),$(ROUTE_HOOKS)/word_gates.tcl)
+    $(if $(filter lp sixmacro,$(GRADE)),$(ROUTE_HOOKS)/word_gates.tcl)
 	$(call route_step,cts,do-4_1_cts do-4_cts)
 	@cat $(ROUTE_REPORTS)/4_cts_summary.rpt
 
@@ -110,7 +110,7 @@ SKEW_OUT ?= $(ROUTE_REPORTS)/skew_$(SKEW_STAGE)
 define skew_run
 	rm -f $(3).rpt; SKEW_CORNER=$(1) SKEW_LIBS="$(SKEW_LIBS_$(1))" SKEW_SDC=$(abspath constraints/spadebill_func.sdc) \
 	SKEW_PARASITICS="$(4)" SKEW_DEF=$(2) SKEW_LEFS="$(ROUTE_DEF_LEFS)" \
-	SKEW_REPORT=$(3).rpt PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd $(if $(filter lp,$(GRADE)),SKEW_GATED_CLASSES=1) \
+	SKEW_REPORT=$(3).rpt PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd $(if $(filter lp sixmacro,$(GRADE)),SKEW_GATED_CLASSES=1)$(if $(filter sixmacro,$(GRADE)), SKEW_SIX_MACROS=1) \
 	$(ROUTE_VIEWER) -exit -no_init -threads $(THREADS) scripts/skew_report.tcl > $(3).log 2>&1; \
 	code=$$?; cat $(3).rpt 2>/dev/null || tail -3 $(3).log
 endef

@@ -179,6 +179,18 @@ set plan {
     AE0 *u_accum*u_ae0*u_macro* sky130_sram_2kbyte_1rw1r_32x512_8 north
     AE1 *u_accum*u_ae1*u_macro* sky130_sram_2kbyte_1rw1r_32x512_8 north
 }
+set rows {south {F1 F3 AO0 AO1} north {F2 F4 AE0 AE1}}
+# The six-macro derivative has no F3 or F4. Its rows hold a memory slot
+# between their first and second macros, and the control channel is the
+# north slot's east end.
+set six_macros [expr {[info exists ::env(CHECK_SIX_MACROS)] && $::env(CHECK_SIX_MACROS)}]
+if {$six_macros} {
+    set plan [concat {*}[lmap {label pattern master_name row} $plan {
+        expr {$label in {F3 F4} ? [list] : [list $label $pattern $master_name $row]}
+    }]]
+    set rows {south {F1 AO0 AO1} north {F2 AE0 AE1}}
+}
+set planned_macros [expr {[llength $plan] / 4}]
 set core [box_microns [$block getCoreArea]]
 lassign $core core_lx core_ly core_ux core_uy
 set macro_box [dict create]
@@ -189,7 +201,7 @@ foreach inst [$block getInsts] {
         incr block_count
     }
 }
-verdict [expr {$block_count == 8}] "$block_count macros in the design, planned 8"
+verdict [expr {$block_count == $planned_macros}] "$block_count macros in the design, planned $planned_macros"
 foreach {label pattern master_name row} $plan {
     set found {}
     foreach inst [$block getInsts] {
@@ -223,8 +235,8 @@ foreach {label pattern master_name row} $plan {
 }
 
 # Check the order and channels of each row
-foreach {row labels} {south {F1 F3 AO0 AO1} north {F2 F4 AE0 AE1}} {
-    if {[llength [dict keys $macro_box]] != 8} {
+foreach {row labels} $rows {
+    if {[llength [dict keys $macro_box]] != $planned_macros} {
         verdict 0 "$row row: not every macro was found, so its channels are not checked"
         continue
     }
@@ -239,6 +251,8 @@ foreach {row labels} {south {F1 F3 AO0 AO1} north {F2 F4 AE0 AE1}} {
         set gap [expr {[lindex [dict get $macro_box $right] 0] - [lindex [dict get $macro_box $left] 2]}]
         if {$left eq "F4"} {
             verdict [expr {$gap >= 140}] [format "control channel F4 to AE0 %.1f um, about 150" $gap]
+        } elseif {$six_macros && $index == 1} {
+            verdict [expr {$gap >= 300}] [format "memory slot %s to %s %.1f um, at least 300" $left $right $gap]
         } else {
             verdict [expr {$gap >= 50}] [format "channel %s to %s %.1f um, about 60" $left $right $gap]
         }
@@ -350,6 +364,9 @@ set outside_channel {}
 if {[dict exists $macro_box F4] && [dict exists $macro_box AE0]} {
     set channel_lx [lindex [dict get $macro_box F4] 2]
     set channel_ux [lindex [dict get $macro_box AE0] 0]
+} elseif {$six_macros && [dict exists $macro_box AE0]} {
+    set channel_ux [lindex [dict get $macro_box AE0] 0]
+    set channel_lx [expr {$channel_ux - [dict get $settings CONTROL_CHANNEL_UM] - 2 * [dict get $settings MACRO_HALO_UM]}]
 } else {
     set channel_lx $die_lx
     set channel_ux $die_ux

@@ -33,7 +33,7 @@ set classes {
 # Classes of the low-power revision, added when CLASSES_GRADE is lp. Its delay
 # lines are words behind clock gates, written from a bus and read through a
 # multiplexer into a read register a step ahead.
-if {[info exists ::env(CLASSES_GRADE)] && $::env(CLASSES_GRADE) eq "lp"} {
+if {[info exists ::env(CLASSES_GRADE)] && $::env(CLASSES_GRADE) in {lp sixmacro}} {
     lappend classes \
         pfb_line_reads       to_cells  {u_pfb.g_line*.read_word*} \
         pfb_read_products    from_to   {u_pfb.g_line*.read_word* u_pfb.product_*} \
@@ -41,6 +41,21 @@ if {[info exists ::env(CLASSES_GRADE)] && $::env(CLASSES_GRADE) eq "lp"} {
         word_writes          to_cells  {u_pfb.g_line*.g_word* u_fft16.u_delay*.g_word* u_fft64.u_delay*.g_word*} \
         word_gate_enables    to_pins   {*.u_cg_word.u_cell/GATE *.u_cg_read.u_cell/GATE} \
         register_gate_enables to_pins  {u_cfg_regs.u_cg_*.u_cell/GATE u_doppler.u_cg_*.u_cell/GATE}
+}
+
+# Classes of the six-macro derivative: F3 and F4 are flip-flop memories, so
+# their macro loops go, and the memories' reads, word writes and write data
+# buses, and buffer 0's accumulate loop by name, are classes of their own
+if {[info exists ::env(CLASSES_GRADE)] && $::env(CLASSES_GRADE) eq "sixmacro"} {
+    set classes [concat {*}[lmap {name kind patterns} $classes {
+        expr {$name in {delay_line_loop_F3 delay_line_loop_F4} ? [list] : [list $name $kind $patterns]}
+    }]]
+    lappend classes \
+        memory_reads          to_cells  {u_fft64.u_f3.read_data* u_fft64.u_f4.read_data*} \
+        memory_read_addresses to_cells  {u_fft64.u_f3.read_word_address* u_fft64.u_f4.read_word_address*} \
+        memory_word_writes    to_cells  {u_fft64.u_f3.g_word* u_fft64.u_f4.g_word*} \
+        memory_write_gates    to_pins   {u_fft64.u_f3.g_word*.u_cg_word.u_cell/GATE u_fft64.u_f4.g_word*.u_cg_word.u_cell/GATE} \
+        buffer0_accumulate_loop to_pins {u_accum.u_ae0.u_macro/din0* u_accum.u_ao0.u_macro/din0*}
 }
 
 proc stop {message} {

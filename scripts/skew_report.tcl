@@ -23,6 +23,12 @@ set schedule {
     loop_even  {registers u_accum.u_even.*}                                       0.0 0.0
     loop_odd   {registers u_accum.u_odd.*}                                        0.0 0.0
 }
+# The six-macro derivative has no F3 or F4 macro, so their groups go
+if {[info exists ::env(SKEW_SIX_MACROS)] && $::env(SKEW_SIX_MACROS)} {
+    set schedule [concat {*}[lmap {group members ss ff} $schedule {
+        expr {$group in {F3w F4w F3r F4r} ? [list] : [list $group $members $ss $ff]}
+    }]]
+}
 set offset_limit 0.15
 set insertion_limit 3.5
 set skew_limit 0.6
@@ -242,7 +248,10 @@ if {[info exists ::env(SKEW_GATED_CLASSES)] && $::env(SKEW_GATED_CLASSES)} {
             continue
         }
         set name [string map {\\ {}} [$inst getName]]
-        if {[string match *.u_cg_word.* $name]} {
+        if {[info exists ::env(SKEW_SIX_MACROS)] && $::env(SKEW_SIX_MACROS)
+                && [string match u_fft64.u_f\[34\].g_word* $name]} {
+            set class memory_words
+        } elseif {[string match *.u_cg_word.* $name]} {
             set class words
         } elseif {[string match *.u_cg_read.* $name]} {
             set class read_words
@@ -282,7 +291,11 @@ if {[info exists ::env(SKEW_GATED_CLASSES)] && $::env(SKEW_GATED_CLASSES)} {
     lappend lines ""
     lappend lines "Classes of gated flip-flops, offsets from the reference, held by the skew limit below"
     lappend lines [format "%-10s %7s %9s %9s %9s %9s" Class Members Mean Earliest Latest Spread]
-    foreach class {words read_words gated} {
+    set gated_classes {words read_words gated}
+    if {[info exists ::env(SKEW_SIX_MACROS)] && $::env(SKEW_SIX_MACROS)} {
+        set gated_classes {memory_words words read_words gated}
+    }
+    foreach class $gated_classes {
         set offsets {}
         dict for {pin member_class} $class_of {
             if {$member_class eq $class && [dict exists $times $pin]} {

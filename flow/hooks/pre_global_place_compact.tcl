@@ -74,17 +74,35 @@ foreach pin $pins {
 }
 
 # Find the centre band and the control channel of this floorplan
+# The six-macro derivative has no F3 or F4, and its control channel is the
+# CONTROL_CHANNEL_UM west of AE0 and its halo.
+proc has_macro {block pattern} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
 set die [$block getDieArea]
 set band_bottom -1000000000
 foreach pattern {*u_f1*u_macro* *u_f3*u_macro* *u_ao0*u_macro* *u_ao1*u_macro*} {
-    set band_bottom [expr {max($band_bottom, [lindex [macro_box $block $pattern] 3] + $halo)}]
+    if {[has_macro $block $pattern]} {
+        set band_bottom [expr {max($band_bottom, [lindex [macro_box $block $pattern] 3] + $halo)}]
+    }
 }
 set band_top 1000000000
 foreach pattern {*u_f2*u_macro* *u_f4*u_macro* *u_ae0*u_macro* *u_ae1*u_macro*} {
-    set band_top [expr {min($band_top, [lindex [macro_box $block $pattern] 1] - $halo)}]
+    if {[has_macro $block $pattern]} {
+        set band_top [expr {min($band_top, [lindex [macro_box $block $pattern] 1] - $halo)}]
+    }
 }
-set channel_lx [expr {[lindex [macro_box $block *u_f4*u_macro*] 2] + $halo}]
 set channel_ux [expr {[lindex [macro_box $block *u_ae0*u_macro*] 0] - $halo}]
+if {[has_macro $block *u_f4*u_macro*]} {
+    set channel_lx [expr {[lindex [macro_box $block *u_f4*u_macro*] 2] + $halo}]
+} else {
+    set channel_lx [expr {$channel_ux - round($::env(CONTROL_CHANNEL_UM) * $dbu)}]
+}
 
 # Track pitch and offset of a layer in the pins' direction
 proc track_grid {block layer_name horizontal} {

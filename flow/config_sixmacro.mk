@@ -1,0 +1,43 @@
+# Layout settings of the six-macro derivative
+# The flow reads this file in place of flow/config.mk when GRADE=sixmacro. It
+# reads the 90 MHz grade's settings first, so each setting here replaces one
+# of those. The specification's section "Six-macro derivative" derives the
+# outline, the rows and the slots.
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Outline
+# Derived from the netlist at 48 % and 1.6:1, with six macros
+export CORE_SIZE_UM =
+export MACRO_COUNT = 6
+
+# Macro rows
+# F1 and F2 stand at the west ends of their rows, and the banks flush east
+# with AO0 under AE0. The slots between them hold the flip-flop memories.
+export MACRO_ROWS = F1 AO0 AO1 / F2 AE0 AE1
+
+# Pins: release 1.2's order along each side, moved to the new edges
+export PIN_TABLE = $(REPO_DIR)/flow/pins_release_1_2.tsv
+
+# Placement
+# Every word of a delay line or a flip-flop memory, with its clock gate, is
+# one cluster of the global placer, as in the low-power revision.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/pre_global_place_sixmacro.tcl
+export WORD_CLUSTER_MAX_FLOPS = 64
+
+# Spare cells: release 1.1's 390 cells in 30 clusters
+export SPARES_TCL = $(FLOW_DIR)/eco/spares.tcl
+export SPARE_CELL_TARGET = 380
+export SPARE_CELL_COUNT = 390
+export SPARE_CLUSTER_COUNT = 30
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place_lp.tcl
+
+# Clock tree
+# Word gates are leaves of the tree, each driving its word through a clock
+# buffer among its registers, as in the low-power revision.
+export WORD_GATE_CELLS = sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4
+export WORD_GATE_MAX_SLEW_NS = 0.20
+export WRITE_GATE_BUFFER_UM = 150
+
+# Global route: the lower layers' shares of the low-power revision
+export GRT_LOWER_ADJUSTMENTS = 0.40 0.30
