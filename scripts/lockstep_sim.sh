@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Lock-step simulation against release 1.2
+# Lock-step simulation against a release
 set -euo pipefail
 
 repo=$(cd "$(dirname "$0")/.." && pwd)
@@ -16,7 +16,7 @@ fail() {
 }
 
 if [[ -z $side || -z $work ]]; then
-    fail "usage: $0 release|revision WORK_DIR [+PLUSARG ...]"
+    fail "usage: $0 release|revision|sixmacro WORK_DIR [+PLUSARG ...]"
 fi
 if [[ -z ${SIMULATOR:-} ]]; then
     fail "SIMULATOR is not set (run through make, which takes it from the tool settings)"
@@ -29,29 +29,43 @@ sources() {
 }
 
 # Choose the second core: release 1.2 itself, or the revision
+# The six-macro derivative goes beside release 4.0 (the revision) instead.
+reference=design.json
+reference_top=rtl/spadebill.sv
+reference_module=spadebill_release_1_2
+reference_name="release 1.2"
+second_name=revision
 case $side in
     release) second=design.json ;;
     revision) second=design_lp.json ;;
-    *) fail "the side is release or revision, not '$side'" ;;
+    sixmacro)
+        second=design_sixmacro.json
+        reference=design_lp.json
+        reference_top=rtl/lp/spadebill.sv
+        reference_module=spadebill_release_4_0
+        reference_name="release 4.0"
+        second_name="six-macro derivative"
+        ;;
+    *) fail "the side is release, revision or sixmacro, not '$side'" ;;
 esac
-mapfile -t release_files < <(sources design.json)
+mapfile -t release_files < <(sources "$reference")
 mapfile -t second_files < <(sources "$second")
-[[ ${#release_files[@]} -gt 0 ]] || fail "no sources in design.json"
+[[ ${#release_files[@]} -gt 0 ]] || fail "no sources in $reference"
 [[ ${#second_files[@]} -gt 0 ]] || fail "no sources in $second"
-[[ ${release_files[-1]} == rtl/spadebill.sv ]] || fail "design.json does not end on rtl/spadebill.sv"
+[[ ${release_files[-1]} == "$reference_top" ]] || fail "$reference does not end on $reference_top"
 
 mkdir -p "$work"
 rm -f "$work/FIRST_DIFF.txt"
 
-# Rename release 1.2's top in a build copy
-# Every other unit of release 1.2 is shared, and the revision's changed units
-# have names of their own, so both tops elaborate side by side.
-renamed=$work/spadebill_release_1_2.sv
-sed 's/^module spadebill\b/module spadebill_release_1_2/' "$repo/rtl/spadebill.sv" > "$renamed"
-[[ $(grep -c '^module spadebill_release_1_2\b' "$renamed") -eq 1 ]] || fail "could not rename the top in $renamed"
-[[ $(grep -c '^module ' "$renamed") -eq 1 ]] || fail "rtl/spadebill.sv holds more than one module"
+# Rename the reference's top in a build copy
+# Every other unit of the reference is shared, and the second core's changed
+# units have names of their own, so both tops elaborate side by side.
+renamed=$work/$reference_module.sv
+sed "s/^module spadebill\b/module $reference_module/" "$repo/$reference_top" > "$renamed"
+[[ $(grep -c "^module $reference_module\b" "$renamed") -eq 1 ]] || fail "could not rename the top in $renamed"
+[[ $(grep -c '^module ' "$renamed") -eq 1 ]] || fail "$reference_top holds more than one module"
 
-# Gather each file once, release 1.2's units first
+# Gather each file once, the reference's units first
 declare -A listed=()
 design=()
 for file in "${release_files[@]:0:${#release_files[@]}-1}" "${second_files[@]}"; do
@@ -63,13 +77,22 @@ done
 for file in "$bench" "$kit_verilog/primitives.v" "$kit_verilog/sky130_fd_sc_hd.v" "${models[@]}"; do
     [[ -f $file ]] || fail "missing file $file"
 done
-echo "lockstep_sim: release 1.2 against the $side side from $second, ${#design[@]} sources"
+echo "lockstep_sim: $reference_name against the $side side from $second, ${#design[@]} sources"
 echo "lockstep_sim: log in $work/run.log"
+
+# Name the reference and the second core, watch the fine FFTs and start
+# the delay words at random
+names=()
+if [[ $side == sixmacro ]]; then
+    names=("-DLOCKSTEP_REFERENCE=$reference_module" "-DLOCKSTEP_REFERENCE_NAME=\"$reference_name\""
+           "-DLOCKSTEP_SECOND_NAME=\"$second_name\"" -DLOCKSTEP_FFT_WATCH
+           -DLOCKSTEP_RANDOM_DELAY_WORDS)
+fi
 
 # Run, showing the bench's progress
 status=0
 # shellcheck disable=SC2086
-$SIMULATOR -DFUNCTIONAL -DUNIT_DELAY= --top lockstep_tb \
+$SIMULATOR -DFUNCTIONAL -DUNIT_DELAY= --top lockstep_tb "${names[@]}" \
     "$kit_verilog/primitives.v" "$kit_verilog/sky130_fd_sc_hd.v" "${models[@]}" \
     "${design[@]}" "$renamed" "$bench" "$@" 2>&1 \
     | tee "$work/run.log" | grep --line-buffered -E '^(lockstep|LOCKSTEP)' || status=${PIPESTATUS[0]}
@@ -77,7 +100,7 @@ $SIMULATOR -DFUNCTIONAL -DUNIT_DELAY= --top lockstep_tb \
 # Keep the first difference
 if grep -q '^LOCKSTEP FAIL at' "$work/run.log"; then
     {
-        echo "Lock-step run: release 1.2 against the $side side ($second)"
+        echo "Lock-step run: $reference_name against the $side side ($second)"
         echo "Command: $0 $side $work $*"
         echo
         grep -E '^(LOCKSTEP FAIL|lockstep: (seed [0-9]+,|planted|difference|edges|stimulus|last AXI|  ))' "$work/run.log"

@@ -1,5 +1,17 @@
 // Lock-step testbench of two cores
 
+// Reference core and the names in messages
+// The script sets them for a pair other than release 1.2 and the revision.
+`ifndef LOCKSTEP_REFERENCE
+`define LOCKSTEP_REFERENCE spadebill_release_1_2
+`endif
+`ifndef LOCKSTEP_REFERENCE_NAME
+`define LOCKSTEP_REFERENCE_NAME "release 1.2"
+`endif
+`ifndef LOCKSTEP_SECOND_NAME
+`define LOCKSTEP_SECOND_NAME "revision"
+`endif
+
 module lockstep_tb;
 
   timeunit 1ns;
@@ -170,7 +182,7 @@ module lockstep_tb;
       #20ns scan_clk = !scan_clk;
   end
 
-  spadebill_release_1_2 u_release (
+  `LOCKSTEP_REFERENCE u_release (
     .clk_core     (clk_core),
     .clk_cfg      (clk_cfg),
     .clk_rd       (clk_rd),
@@ -377,8 +389,9 @@ module lockstep_tb;
         $display("lockstep: edges before this time: clk_core %0d, clk_cfg %0d, clk_rd %0d", core_edges, cfg_edges,
                  readout_edges);
       end
-      $display("lockstep: difference %s at %s edge %0d: release 1.2 %s, revision %s", port_names[index],
-               clock_name, edge_count, show(port_widths[index], released), show(port_widths[index], revised));
+      $display("lockstep: difference %s at %s edge %0d: %s %s, %s %s", port_names[index], clock_name, edge_count,
+               `LOCKSTEP_REFERENCE_NAME, show(port_widths[index], released), `LOCKSTEP_SECOND_NAME,
+               show(port_widths[index], revised));
     end
   endfunction
 
@@ -511,6 +524,108 @@ module lockstep_tb;
       readout_valid_rises++;
     previous_rd_valid = release_rd_valid;
   end
+
+`ifdef LOCKSTEP_RANDOM_DELAY_WORDS
+  // Start the F3 and F4 words of both cores at random
+  // Macro words and flip-flop memory words are not reset, and an unknown on
+  // both sides would compare equal, so each side draws its own power-up
+  // words. A power-up word that reached a port would then be a difference.
+  localparam int F3_WORDS = 128;
+  localparam int F4_WORDS = 64;
+  localparam int MACRO_WORDS = 256;
+  logic [31:0] second_f3_start[F3_WORDS];
+  logic [31:0] second_f4_start[F4_WORDS];
+  bit delay_words_drawn = 1'b0;
+
+  initial begin : draw_delay_words
+    lockstep_random reference_words;
+    lockstep_random second_words;
+    int unsigned word_seed;
+
+    word_seed = 1;
+    void'($value$plusargs("seed=%d", word_seed));
+    reference_words = new(word_seed, 5);
+    second_words = new(word_seed, 6);
+    for (int word = 0; word < MACRO_WORDS; word++) begin
+      u_release.u_fft64.u_f3.u_macro.mem[word] = reference_words.next();
+      u_release.u_fft64.u_f4.u_macro.mem[word] = reference_words.next();
+    end
+    foreach (second_f3_start[word])
+      second_f3_start[word] = second_words.next();
+    foreach (second_f4_start[word])
+      second_f4_start[word] = second_words.next();
+    delay_words_drawn = 1'b1;
+  end
+
+  // Load each flip-flop word by force and release, since it has a writer of its own
+  for (genvar word = 0; word < F3_WORDS; word++) begin : g_f3_start
+    initial begin
+      wait (delay_words_drawn);
+      force u_revision.u_fft64.u_f3.g_word[word].word = second_f3_start[word];
+      release u_revision.u_fft64.u_f3.g_word[word].word;
+    end
+  end
+
+  for (genvar word = 0; word < F4_WORDS; word++) begin : g_f4_start
+    initial begin
+      wait (delay_words_drawn);
+      force u_revision.u_fft64.u_f4.g_word[word].word = second_f4_start[word];
+      release u_revision.u_fft64.u_f4.g_word[word].word;
+    end
+  end
+`endif
+
+`ifdef LOCKSTEP_FFT_WATCH
+  // Watch the fine FFTs inside both cores
+  // Their data may differ while out_valid is low after a core reset, which
+  // must never reach a port, so those cycles are only counted. out_valid and
+  // out_index on every cycle, and the data while out_valid is high, must be
+  // equal. The plant f3_word_ports leaves the watch out, so that the upset
+  // must reach a port.
+  longint fft_valid_outputs = 0;
+  longint fft_hidden_differences = 0;
+
+  always @(posedge clk_core) begin
+    if (plant != "f3_word_ports"
+        && (u_release.u_fft64.out_valid !== u_revision.u_fft64.out_valid
+            || u_release.u_fft64.out_index !== u_revision.u_fft64.out_index
+            || (u_release.u_fft64.out_valid === 1'b1
+                && {u_release.u_fft64.out_re, u_release.u_fft64.out_im}
+                   !== {u_revision.u_fft64.out_re, u_revision.u_fft64.out_im}))) begin
+      $display("LOCKSTEP FAIL at %0.3f ns: the fine FFT's output differs at clk_core edge %0d, seed %0d", $realtime,
+               core_edges + 1, seed);
+      $display("lockstep: difference fine FFT: %s valid %b index %0d data %h %h, %s valid %b index %0d data %h %h",
+               `LOCKSTEP_REFERENCE_NAME, u_release.u_fft64.out_valid, u_release.u_fft64.out_index,
+               u_release.u_fft64.out_re, u_release.u_fft64.out_im, `LOCKSTEP_SECOND_NAME,
+               u_revision.u_fft64.out_valid, u_revision.u_fft64.out_index, u_revision.u_fft64.out_re,
+               u_revision.u_fft64.out_im);
+      $display("lockstep: stimulus events before the difference:");
+      foreach (events[e])
+        $display("lockstep:   %s", events[e]);
+      $error("lock-step difference");
+      $finish;
+    end
+    if (u_release.u_fft64.out_valid === 1'b1)
+      fft_valid_outputs++;
+    else if ({u_release.u_fft64.out_re, u_release.u_fft64.out_im}
+             !== {u_revision.u_fft64.out_re, u_revision.u_fft64.out_im})
+      fft_hidden_differences++;
+  end
+
+  // Plant an upset of one F3 word in the second core
+  // The case target uses it to see the watch fail. Word 5 is inverted once,
+  // between edges, at the planted cycle.
+  initial begin : plant_f3_upset
+    logic [31:0] upset;
+
+    wait ((plant == "f3_word" || plant == "f3_word_ports") && plant_active);
+    @(negedge clk_core);
+    upset = ~u_revision.u_fft64.u_f3.g_word[5].word;
+    force u_revision.u_fft64.u_f3.g_word[5].word = upset;
+    release u_revision.u_fft64.u_f3.g_word[5].word;
+    $display("lockstep: planted upset of F3 word 5 at clk_core cycle %0d", core_edges);
+  end
+`endif
 
   // Times clear of every clock edge
   // An asynchronous input that changed on an edge would meet a race that the
@@ -1167,8 +1282,9 @@ module lockstep_tb;
       min_resets = int'(cycles / 500_000);
     $display("lockstep: seed %0d, %0d clk_core cycles, a reset event every %0d cycles on average", seed, cycles,
              reset_every);
-    if (plant != "")
-      $display("lockstep: planted one-cycle delay on the revision's %s from clk_core cycle %0d", plant, plant_from);
+    if (plant != "" && plant != "f3_word" && plant != "f3_word_ports")
+      $display("lockstep: planted one-cycle delay on the %s's %s from clk_core cycle %0d", `LOCKSTEP_SECOND_NAME,
+               plant, plant_from);
     foreach (last_value[p]) begin
       last_value[p] = 'x;
       rose[p] = '0;
@@ -1228,6 +1344,10 @@ module lockstep_tb;
              header_flags[3], header_flags[2], header_flags[1], header_flags[0]);
     foreach (point_counts[p])
       $display("lockstep: seed %0d reset events %s: %0d", seed, point_names[p], point_counts[p]);
+`ifdef LOCKSTEP_FFT_WATCH
+    $display("lockstep: seed %0d FFT outputs equal on %0d valid cycles, data apart on %0d cycles with out_valid low",
+             seed, fft_valid_outputs, fft_hidden_differences);
+`endif
     fails = 0;
     for (int p = 0; p < PORTS; p++) begin
       int both;
