@@ -2,7 +2,7 @@
 Design review
 =============
 
-Each finding below is a fault found in the plan before design work, with a failing case, and the plan was changed as stated. Findings N1 to N6 came from a second reading of the plan and the requirements, after the specification was written. Findings D1 to D3 are weaknesses of the built design. D1 was fixed in release 1.1 and D3 in release 1.2; D2 remains open. Findings G1 to G5 came from a review of the plan for the 100 MHz speed grade against the figures of release 1.2, and the fixes are stated in the specification (100 MHz speed grade). Findings H1 to H5 came from a review of the plan for the area-reduced derivative against its limits and the released figures, and the fixes are stated in the specification (Area-reduced derivative). Findings P1 to P5 came from a review of the plan for the low-power revision against the requirements, release 1.2's RTL and run records and the kit's Liberty, and the fixes are stated in the specification (Low-power revision). The last column names the test run (``+test=NAME`` of the top-level testbench) or the flow run that covers the finding.
+Each finding below is a fault found in the plan before design work, with a failing case, and the plan was changed as stated. Findings N1 to N6 came from a second reading of the plan and the requirements, after the specification was written. Findings D1 to D3 are weaknesses of the built design. D1 was fixed in release 1.1 and D3 in release 1.2; D2 remains open. Findings G1 to G5 came from a review of the plan for the 100 MHz speed grade against the figures of release 1.2, and the fixes are stated in the specification (100 MHz speed grade). Findings H1 to H5 came from a review of the plan for the area-reduced derivative against its limits and the released figures, and the fixes are stated in the specification (Area-reduced derivative). Findings P1 to P5 came from a review of the plan for the low-power revision against the requirements, release 1.2's RTL and run records and the kit's Liberty, and the fixes are stated in the specification (Low-power revision). Findings S1 to S6 came from a review of the plan for the six-macro derivative against the requirements, release 4.0's RTL, power table and run records, the floorplan script and the kit's LEF and Liberty, and the fixes are stated in the specification (Six-macro derivative). The last column names the test run (``+test=NAME`` of the top-level testbench) or the flow run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -193,3 +193,33 @@ Each finding below is a fault found in the plan before design work, with a faili
      - moderate
      - Each of the 11 gates takes the register's whole load condition as its enable, synchronous clears included (specification, Gates on rarely written registers).
      - ``reset_cfg`` and ``reset_core`` in the locked testbench; the four-state reset simulation of the revision (33,011 checks, 0 errors); the equivalence proofs of ``doppler_lp`` and ``cfg_regs_lp`` against release 1.2's units with the reset free on every cycle (``make unit-proof-doppler unit-proof-cfg-regs``)
+   * - S1
+     - Centred as in release 1.2, on a core about 2,740 um wide, the south row puts F1 at x = 284 to 967 um and AO0 at 1,027 to 1,710 um, and the north row puts AE0 at 1,271 um. The write edges of AO0 and AE0, where buffer 0's accumulate loop (release 4.0's worst setup path) must lie, then face the place of F3 and F4 in release 1.2, and only about 300 um of band is left between F1 and AE0 for that loop and for memories that need about 0.45 mm^2 at a placement density of 0.50.
+     - serious
+     - F1 and F2 stand at the west ends of their rows, and the banks flush east with AO0 under AE0. The memories take the freed slots beside the stage 3 and 4 butterflies, 425.1 um wide in the south row and 538.4 um in the north row in the trial floorplan of run sixmacro_trial_01 (specification, Macro rows and memory slots).
+     - tile density of the trial placement and global route at the slots (``make GRADE=sixmacro place`` and ``congestion-map``), and the path class ``buffer0_accumulate_loop`` (``make GRADE=sixmacro path-classes``); the floorplan check holds each slot at 300 um or more
+   * - S2
+     - The plan's fallback for a trial tree over its bar was to size the word gates up or to hang the memories on a branch of their own. No gate drives a 32-bit word within sign-off's 150 ps slew, so a larger gate removes no level, and release 4.0 found that the tree builder does not balance a branch taken from high on the trunk. The builder's endpoints are the gates, about 5,100 against release 4.0's about 4,990, not 13,800 flip-flops. Release 4.0's latest register arrived at 3.398 ns on its trial tree and 3.391 ns at sign-off and was not a ring word, so a bar of 3.35 ns that only the memory words could move would block the freeze.
+     - serious
+     - The words are clocked by release 4.0's word gate and word clock buffer through its tree hook, with the 192 word buffers in the area and power budgets. The trial tree is budgeted level by level against release 4.0's, and its bar is at most 3.45 ns at ss for the whole tree, with the memory words' latest arrival no later than the other registers' latest. The levers are the memory words' placement toward the trunk and the upper levels (specification, Clock tree of the six-macro derivative).
+     - the skew report of the trial tree at ss and ff with the memory words as the class ``memory_words`` (``make GRADE=sixmacro skew-report``)
+   * - S3
+     - With free inputs, word 200 is written and read back. The 256-word model returns the data and a 128-word memory does not, and the one-word rule does not exclude the case. At power-up and after a scan test the flip-flop words and the macro words hold unrelated values, so a proof of ``fft64`` on every data cycle against release 4.0 fails or stays undecided.
+     - serious
+     - The memory proof assumes addresses below ``WORDS`` and starts from equal contents, with word i equal to macro word i as its invariant. The ``fft64`` proof proves the zero upper address bits and the one-word rule for F3's and F4's address sequences and compares ``out_valid`` on every cycle and the data wherever ``out_valid`` is high, from any contents and with resets on any cycle. The SRAM model is given a form that the checker reads (specification, Equality with release 4.0).
+     - both proofs (``make sixmacro-proofs``), each seen to fail on its planted decode fault and early read (``make sixmacro-proofs-case``)
+   * - S4
+     - The kit's 256x32 macro charges 9.589 pJ on each edge of each clock pin, 3.45 mW a macro on two pins at 90 MHz, so removing F3 and F4 saves 2 x 9.45 = 18.9 mW, not 19.5. In address order, read address bit 0 toggles on every step and drives 1,536 first-level select pins of about 3.9 fF, about 6 pF before wire, so the read side costs 2 to 3.5 mW, not 1.5. The estimate moves to about 131.5 to 133 mW, at or over the 132.0 mW that the freeze gate asks.
+     - serious
+     - The budget uses the kit's figures, and the memories take two savings from the start: the read multiplexer with the fastest-changing address bits at its last level, and write data that reach a group of sixteen words only while it is written (specification, Flip-flop memories and Power budget of the six-macro derivative).
+     - sign-off's power check on the trial layout (``make power-sixmacro``), at least 3 mW under 135.0 mW before the RTL freeze, with the memories' rows in the table by unit and class (``make power-breakdown-sixmacro``)
+   * - S5
+     - The plan misquoted the read multiplexers' area. A four-input multiplexer cell is 26.28 um^2, as large as a scan flip-flop, so the multiplexers take about 53,000 um^2 and the memories about 220,000 um^2. It also gave release 4.0's 0.64 mW for 1,472 words, where it is for 1,472 ring flip-flops (46 words).
+     - minor
+     - The plan's figures are corrected: standard cells at the floorplan about 645,000 um^2 and a die of about 4.80 mm^2, still under the bounds of 717,000 um^2 and 4,950,000 um^2 (specification, Area budget).
+     - trial synthesis area (``make GRADE=sixmacro synth``, run sixmacro_trial_01): 543,071 um^2 synthesized and 629,729 um^2 at the floorplan, under the 717,000 um^2 bound, for a die of 4,765,030 um^2
+   * - S6
+     - F3 is about 140,000 um^2 of cells. With its read multiplexer gathered on the side that faces its butterfly, all 4,096 word outputs cross one edge. A 447 um edge offers about 972 met2 tracks and 486 met4 tracks, about 1,460 before the straps and about 2.8 times too few, and F4's 2,048 outputs meet about 1,030 tracks on a 316 um edge. Signals route on met1 to met4 only, and the write buses, selects and hold buffers share the blocks.
+     - serious
+     - The multiplexer is built with the words, a first level beside each group of four words and a second beside each group of sixteen, so that only a few 32-bit buses leave a block. The blocks' areas are judged against the slots at the flow's placement density of 0.50 (specification, Flip-flop memories and Macro rows and memory slots).
+     - global route of the trial placement with its congestion map at the memory slots (``make GRADE=sixmacro grt`` and ``congestion-map``)
