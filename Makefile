@@ -245,19 +245,10 @@ model-test: model/spadebill_model.sv tests/model_selfcheck_tb.sv rtl/spadebill_t
 
 PLACED_NETLIST = $(LAYOUT_RESULTS)/3_place.v
 
+include ci.mk
+
 ci:
-	$(MAKE) check-views check-views-bad models-test model-test
-	$(MAKE) bench-checks
-	$(MAKE) place-checks place-checks-case check-floorplan check-floorplan-case scan-shift scan-shift-case
-	$(MAKE) scan-check-placed
-	$(MAKE) reset-xprop reset-xprop-case frame-taken-case scan-clock scan-clock-case
-	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(PLACED_NETLIST)
-	$(MAKE) eco-synth-equivalence
-	$(MAKE) early
-	$(MAKE) ci-100
-	$(MAKE) ci-compact
-	$(MAKE) ci-revision
-	@echo "ci: PASS"
+	$(call ci_run,ci,$(CI_PARTS))
 
 # The low-power revision in continuous integration: the locked testbench on
 # its sources, synthesis and placement with their checks (ci-lp), the reset
@@ -267,13 +258,7 @@ ci:
 # results file, so they run one after another.
 .PHONY: ci-revision
 ci-revision:
-	$(MAKE) GRADE=lp bench
-	$(MAKE) ci-lp
-	$(MAKE) GRADE=lp reset-xprop scan-clock
-	$(MAKE) unit-proofs
-	$(MAKE) unit-proof-differences
-	$(MAKE) unit-proofs-case
-	$(MAKE) lockstep-short lockstep-case
+	$(call ci_run,ci-revision,$(CI_REVISION_PARTS))
 
 # The 100 MHz grade in continuous integration: its testbench at 10 ns,
 # synthesis and placement with their checks, and the early sign-off
