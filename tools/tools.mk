@@ -42,5 +42,8 @@ tool-versions:
 # of insertion delay at ss.
 # The low-power revision builds its tree without the data paths too, and marks
 # its word gates as leaves of the tree for the builder (cts_leaf_gates.tcl).
-CTS_TOOL_ARGS = -max_skew 0.1 $(if $(filter 100 compact lp,$(GRADE)),-no_timing)
+# So does the six-macro derivative: built with the data paths, its trial tree
+# took the mean register arrival to 4.134 ns and the latest to 4.522 ns at ss
+# (run sixmacro_trial_05).
+CTS_TOOL_ARGS = -max_skew 0.1 $(if $(filter 100 compact lp sixmacro,$(GRADE)),-no_timing)
 CTS_LEAF_GATES_TCL = $(CURDIR)/tools/cts_leaf_gates.tcl
