@@ -16,6 +16,11 @@ export MACRO_COUNT = 6
 # with AO0 under AE0. The slots between them hold the flip-flop memories.
 export MACRO_ROWS = F1 AO0 AO1 / F2 AE0 AE1
 
+# Keep the mouth of each channel free of cells 20 um into the band, as in the
+# area-reduced derivative: global routing overflowed by a track at the mouths
+# between AO0 and AO1 and between AE0 and AE1 (run sixmacro_trial_02).
+export MACRO_CHANNEL_MOUTH_UM = 20
+
 # Pins: release 1.2's order along each side, moved to the new edges
 export PIN_TABLE = $(REPO_DIR)/flow/pins_release_1_2.tsv
 
@@ -24,6 +29,8 @@ export PIN_TABLE = $(REPO_DIR)/flow/pins_release_1_2.tsv
 # one cluster of the global placer, as in the low-power revision.
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/pre_global_place_sixmacro.tcl
 export WORD_CLUSTER_MAX_FLOPS = 64
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/pre_detail_place_sixmacro.tcl
+
 
 # Spare cells: release 1.1's 390 cells in 30 clusters
 export SPARES_TCL = $(FLOW_DIR)/eco/spares.tcl
@@ -40,4 +47,9 @@ export WORD_GATE_MAX_SLEW_NS = 0.20
 export WRITE_GATE_BUFFER_UM = 150
 
 # Global route: the lower layers' shares of the low-power revision
-export GRT_LOWER_ADJUSTMENTS = 0.40 0.30
+export GRT_LOWER_ADJUSTMENTS = 0.35 0.25
+
+# Give the global router 100 rounds of rip-up and reroute, not 30. Over four
+# placements the last one or two gcell edges overflowed by one track each,
+# at places that moved from run to run (runs sixmacro_trial_04 and 05).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose

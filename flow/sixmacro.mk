@@ -32,9 +32,9 @@ SIXMACRO_POWER_LAYOUT ?= recover
 SIXMACRO_POWER_DIR = build/grade_sixmacro/signoff-power$(if $(filter-out recover,$(SIXMACRO_POWER_LAYOUT)),-$(SIXMACRO_POWER_LAYOUT))
 POWER_GROUPS_SIXMACRO = $(POWER_GROUPS_LP) \
     --group "F3 memory words, 128=^u_fft64\.u_f3\.g_word\[" \
-    --group "F3 read registers, multiplexer and write gating=^u_fft64\.u_f3\." \
+    --group "F3 read address and read registers=^u_fft64\.u_f3\.(?!g_word)" \
     --group "F4 memory words, 64=^u_fft64\.u_f4\.g_word\[" \
-    --group "F4 read registers, multiplexer and write gating=^u_fft64\.u_f4\."
+    --group "F4 read address and read registers=^u_fft64\.u_f4\.(?!g_word)"
 
 .PHONY: power-sixmacro power-breakdown-sixmacro
 power-sixmacro:
