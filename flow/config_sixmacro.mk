@@ -31,7 +31,6 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/pre_global_place_sixmacro.tcl
 export WORD_CLUSTER_MAX_FLOPS = 64
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/pre_detail_place_sixmacro.tcl
 
-
 # Spare cells: release 1.1's 390 cells in 30 clusters
 export SPARES_TCL = $(FLOW_DIR)/eco/spares.tcl
 export SPARE_CELL_TARGET = 380
@@ -46,7 +45,13 @@ export WORD_GATE_CELLS = sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 s
 export WORD_GATE_MAX_SLEW_NS = 0.20
 export WRITE_GATE_BUFFER_UM = 150
 
-# Global route: the lower layers' shares of the low-power revision
+# Global route
+# The shares of met1 and met2 kept for pin access come down from the
+# low-power revision's 0.40 and 0.30 to 0.35 and 0.25. At 0.40, seven of the
+# ten gcell edges that global routing overflowed by one track were met1 edges
+# (run sixmacro_trial_02), and at 0.30 the last edge left, among the stage 5
+# words in the east band, was a met2 edge at 38 % of met2 in use (run
+# sixmacro_trial_06).
 export GRT_LOWER_ADJUSTMENTS = 0.35 0.25
 
 # Give the global router 100 rounds of rip-up and reroute, not 30. Over four
