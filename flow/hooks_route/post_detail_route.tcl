@@ -32,7 +32,12 @@ set ::env(TRIM_JOBS) $jobs_file
 set leaf_jobs [dict create]
 if {[info exists ::env(TRIM_READ_LEAVES)] && $::env(TRIM_READ_LEAVES)} {
     set leaves [dict create]
-    foreach macro {f1 f2 f3 f4} {
+    # The six-macro derivative names F1 and F2 alone in TRIM_READ_MACROS
+    set read_macros {f1 f2 f3 f4}
+    if {[info exists ::env(TRIM_READ_MACROS)] && $::env(TRIM_READ_MACROS) ne ""} {
+        set read_macros $::env(TRIM_READ_MACROS)
+    }
+    foreach macro $read_macros {
         set found 0
         foreach inst [$block getInsts] {
             set name [string map {\\ {}} [$inst getName]]

@@ -54,6 +54,14 @@ proc clock_arrival {pin {scene ""}} {
     error "trim_view: no clk_core arrival at [get_full_name $pin]"
 }
 
+# Find the scheduled groups' registers by name
+# The six-macro derivative has no F3 or F4 macro, and its flip-flop memories
+# of those names are unscheduled (TRIM_READ_MACROS names F1 and F2 alone)
+set scheduled_pattern {^u_fft64\.u_f[1-4]\.|^u_accum\.u_(ae0|ae1|ao0|ao1|even|odd)\.}
+if {[info exists ::env(TRIM_READ_MACROS)] && $::env(TRIM_READ_MACROS) ne ""} {
+    set scheduled_pattern "^u_fft64\\.u_([join $::env(TRIM_READ_MACROS) |])\\.|^u_accum\\.u_(ae0|ae1|ao0|ao1|even|odd)\\."
+}
+
 # The mean over the flip-flops outside the scheduled groups, as the skew
 # report takes it
 proc reference_mean {} {
@@ -64,7 +72,7 @@ proc reference_mean {} {
         if {[regexp {^sky130_sram_|lclkp} [get_property $cell ref_name]]} {
             continue
         }
-        if {[regexp {^u_fft64\.u_f[1-4]\.|^u_accum\.u_(ae0|ae1|ao0|ao1|even|odd)\.} [get_full_name $cell]]} {
+        if {[regexp $::scheduled_pattern [get_full_name $cell]]} {
             continue
         }
         set total [expr {$total + [clock_arrival $pin]}]
