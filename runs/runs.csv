@@ -53,3 +53,10 @@ lp_signoff_01,2026-12-24,bb870a3,whole sign-off on lp_recover_04,0.365,0.000,0.0
 lp_recover_05,2026-12-24,75ccf30,6 final (power recovery on lp_route_04; batches judged at 1.2 ns slew),0.401,0.000,0.066,,0,466846.5,49.58,4063 cells shrunk; no slew or capacitance miss at 1.5 ns on the router's estimate; skew report PASS at ss and ff (insertion 3.391 ns; skew 0.323 ns; worst member 0.116 ns at ff)
 lp_signoff_02,2026-12-24,75ccf30,whole sign-off on lp_recover_05,0.366,0.000,0.056,0,0,466997,49.58,SIGNOFF PASS (30 checks); figures recorded as spadebill_lp; power 140.93 mW; IR 6.83/6.73 mV; crossings leave clk_cfg 0.277 ns lag and 0.344 ns lead
 release_4.0,2026-12-24,ccecd21,6 final (low-power revision release sign-off),0.366,0.000,0.056,0,0,466997,49.58,clean clone; SIGNOFF PASS under --release (31 checks); layout identical to lp_signoff_02 (final DEF 96464226...); hand-off views built at the release commit and read back; releases 1.0 to 1.2; 2.0 and 3.0 rebuilt at their MD5s and signed off (make signoff; signoff-1.1; signoff-1.0; signoff-100; signoff-compact) in other clean clones of the same commit
+sixmacro_trial_01,2026-12-24,f47d84c,5_1 global route (failed),0.395,0.000,0.101,207,,691648.3,50.42,six-macro derivative; rows from their ends; F3 spread into the control channel; tree built with the data paths
+sixmacro_trial_02,2026-12-24,f47d84c,5_1 global route (failed),,,,10,,,,control channel soft-blocked; 7 of 10 on met1; with the met1 share at 0.35: 3 on met2
+sixmacro_trial_03,2026-12-24,f47d84c,5_1 global route (failed),,,,225,,,,placement density 0.45 and channel mouths; cells drawn into the outer channel above AE0 and AE1
+sixmacro_trial_04,2026-12-24,f47d84c,5_1 global route (failed),,,,2,,,,density 0.50; banks' outer channels soft-blocked
+sixmacro_trial_05,2026-12-24,f47d84c,6 final (routed from a global route with 2 overflowing edges; diagnostic),0.175,0.000,-0.047,2,0,703646.1,50.67,memory words legalized two sites apart; tree with the data paths: insertion 4.522 ns mean 4.134 ns at ss; power 129.42 mW
+sixmacro_trial_06,2026-12-24,1799350,5_1 global route,0.395,0.000,0.106,0,,,,every word register two sites apart; met2 share 0.25
+sixmacro_trial_07,2026-12-24,00871ab,6 final,0.704,0.000,0.090,0,0,699961.3,50.59,tree without the data paths; insertion 3.720 ns (trial bar 3.45) mean 3.351 ns skew 0.666 ns at ss; power 129.00 mW; path classes worst +0.893 ns
