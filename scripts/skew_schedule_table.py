@@ -15,6 +15,9 @@ GROUPS = [
 ]
 GROUP_TITLES = {"loop_even": "loop even", "loop_odd": "loop odd"}
 
+# The six-macro derivative has no F3 or F4 macro, so their groups go
+SIXMACRO_GROUPS = [name for name in GROUPS if name not in ("F3w", "F4w", "F3r", "F4r")]
+
 # The specification's limits
 OFFSET_LIMIT = 0.15
 INSERTION_LIMIT = 3.5
@@ -43,10 +46,22 @@ RESULT = re.compile(r"Result: (PASS|FAIL, ([0-9]+) misses)$")
 
 # Classes of gated flip-flops, which the low-power revision's report adds
 CLASSES = ["words", "read_words", "gated"]
-CLASS_TITLES = {"words": "gated words", "read_words": "read registers", "gated": "other gated registers"}
+CLASS_TITLES = {"memory_words": "memory words", "words": "gated words", "read_words": "read registers",
+                "gated": "other gated registers"}
 CLASS_INTRO = "Classes of gated flip-flops, offsets from the reference, held by the skew limit below"
 CLASS_HEADER = re.compile(r"Class +Members +Mean +Earliest +Latest +Spread$")
 CLASS = re.compile(r"(\w+) +([0-9]+) +%s +%s +%s +%s$" % ((NUMBER,) * 4))
+
+# The six-macro derivative's report adds the words of its flip-flop memories
+SIXMACRO_CLASSES = ["memory_words"] + CLASSES
+
+
+def grade_groups(grade):
+    return SIXMACRO_GROUPS if grade == "sixmacro" else GROUPS
+
+
+def grade_classes(grade):
+    return SIXMACRO_CLASSES if grade == "sixmacro" else CLASSES
 
 
 class ReportError(Exception):
@@ -60,7 +75,8 @@ def parse_report(path, corner, grade="90"):
         lines = stream.read().splitlines()
     report = {"groups": {}, "failures": []}
     in_failures = False
-    classes = grade == "lp"
+    classes = grade in ("lp", "sixmacro")
+    groups = grade_groups(grade)
     if classes:
         report["classes"] = {}
 
@@ -92,8 +108,9 @@ def parse_report(path, corner, grade="90"):
         match = CLASS.match(text) if classes else None
         if match:
             name = match.group(1)
-            if name not in CLASSES:
-                raise ReportError("%s: class %s is not one of the revision's" % (where, name))
+            if name not in grade_classes(grade):
+                raise ReportError("%s: class %s is not one of the %s" % (
+                    where, name, "derivative's" if grade == "sixmacro" else "revision's"))
             if name in report["classes"]:
                 raise ReportError("%s: class %s appears twice" % (where, name))
             mean, earliest, latest, spread = (float(match.group(i)) for i in range(3, 7))
@@ -107,7 +124,7 @@ def parse_report(path, corner, grade="90"):
         match = GROUP.match(text)
         if match:
             name = match.group(1)
-            if name not in GROUPS:
+            if name not in groups:
                 raise ReportError("%s: group %s is not in the schedule" % (where, name))
             if name in report["groups"]:
                 raise ReportError("%s: group %s appears twice" % (where, name))
@@ -140,7 +157,7 @@ def parse_report(path, corner, grade="90"):
             in_failures = report["result"] == "FAIL"
 
     # Check that nothing is missing
-    for name in GROUPS:
+    for name in groups:
         if name not in report["groups"]:
             raise ReportError("%s: group %s is missing" % (path, name))
     for key in ["parasitics", "reference", "result"] + [key for key, _ in FIGURES]:
@@ -149,7 +166,7 @@ def parse_report(path, corner, grade="90"):
     if classes:
         if "class_section" not in report:
             raise ReportError("%s: no classes of gated flip-flops" % path)
-        for name in CLASSES:
+        for name in grade_classes(grade):
             if name not in report["classes"]:
                 raise ReportError("%s: class %s is missing" % (path, name))
 
@@ -182,25 +199,33 @@ def list_table(title, widths, header, rows):
     return lines
 
 
-def class_table(ss, ff):
-    for name in CLASSES:
+def class_table(ss, ff, grade):
+    classes = grade_classes(grade)
+    for name in classes:
         if ss["classes"][name]["members"] != ff["classes"][name]["members"]:
             raise ReportError("class %s has %d members at ss and %d at ff" % (
                 name, ss["classes"][name]["members"], ff["classes"][name]["members"]))
+    if grade == "sixmacro":
+        kinds = ("The registers behind the derivative's small clock gates are given as four classes: the words of "
+                 "the flip-flop memories F3 and F4, the words of the circular delay lines, their read registers, "
+                 "and the other registers behind a gate of 64 registers or fewer that clocks no macro, among them "
+                 "the memories' read address and read registers.")
+    else:
+        kinds = ("The registers behind the revision's small clock gates are given as three classes: the words of "
+                 "the circular delay lines, their read registers, and the other registers behind a gate of 64 "
+                 "registers or fewer that clocks no macro.")
     lines = [
         "Gated registers",
         "===============",
         "",
-        "The registers behind the revision's small clock gates are given as three classes: the words of the "
-        "circular delay lines, their read registers, and the other registers behind a gate of 64 registers or "
-        "fewer that clocks no macro. They have no planned offset. They are "
+        kinds + " They have no planned offset. They are "
         "counted among the flip-flops outside the groups, so the skew limit below holds them with the rest. "
         "Offsets are from the same reference as the groups, the mean with the earliest and latest member in "
         "parentheses, and the spread is the latest less the earliest.",
         "",
     ]
     rows = []
-    for name in CLASSES:
+    for name in classes:
         cells = [CLASS_TITLES[name], "{:,}".format(ss["classes"][name]["members"])]
         for report in (ss, ff):
             entry = report["classes"][name]
@@ -215,9 +240,10 @@ def class_table(ss, ff):
 
 def write_table(reports, run, commit, grade="90"):
     ss, ff = reports["ss"], reports["ff"]
+    groups = grade_groups(grade)
 
     # Both reports must come from the same layout
-    for name in GROUPS:
+    for name in groups:
         if ss["groups"][name]["members"] != ff["groups"][name]["members"]:
             raise ReportError("group %s has %d members at ss and %d at ff" % (
                 name, ss["groups"][name]["members"], ff["groups"][name]["members"]))
@@ -236,10 +262,15 @@ def write_table(reports, run, commit, grade="90"):
         title = "Spadebill-SPEC skew schedule, low-power revision"
         level, section, suffix = "spadebill_lp", "Low-power revision, Clock tree of the revision", "-lp"
         report_target = "make GRADE=lp recover-skew-report"
+    elif grade == "sixmacro":
+        title = "Spadebill-SPEC skew schedule, six-macro derivative"
+        level, section, suffix = ("spadebill_sixmacro", "Six-macro derivative, Clock tree of the six-macro derivative",
+                                  "-sixmacro")
+        report_target = "make GRADE=sixmacro recover-skew-report"
     else:
         title = "Spadebill-SPEC skew schedule"
         level, section, suffix = "spadebill", "Clock tree and skew schedule", ""
-    if grade != "lp":
+    if grade not in ("lp", "sixmacro"):
         report_target = "make skew-report%s" % suffix
     lines = [
         "=" * (len(title) + 1),
@@ -268,7 +299,7 @@ def write_table(reports, run, commit, grade="90"):
     ]
 
     rows = []
-    for name in GROUPS:
+    for name in groups:
         cells = [GROUP_TITLES.get(name, name), str(ss["groups"][name]["members"])]
         for report in (ss, ff):
             group = report["groups"][name]
@@ -286,8 +317,8 @@ def write_table(reports, run, commit, grade="90"):
          "Plan at ff", "Realized at ff", "Difference at ff", "Limit", "Within"],
         rows)
 
-    if grade == "lp":
-        lines += class_table(ss, ff)
+    if grade in ("lp", "sixmacro"):
+        lines += class_table(ss, ff, grade)
 
     lines += [
         "Tree and hold buffers",
@@ -337,7 +368,7 @@ def main():
     parser.add_argument("--run", required=True, help="run that built the layout")
     parser.add_argument("--commit", required=True, help="commit of the layout")
     parser.add_argument("--output", required=True, help="table to write")
-    parser.add_argument("--grade", default="90", choices=("90", "100", "compact", "lp"), help="speed grade of the layout")
+    parser.add_argument("--grade", default="90", choices=("90", "100", "compact", "lp", "sixmacro"), help="speed grade of the layout")
     arguments = parser.parse_args()
 
     for name in ("run", "commit"):
