@@ -204,6 +204,7 @@ include tools/tools.mk
 -include flow/compact.mk
 -include flow/lp.mk
 -include flow/lp_handoff.mk
+-include flow/sixmacro_handoff.mk
 -include flow/sixmacro.mk
 -include flow/power_breakdown.mk
 -include tests/unit_proofs.mk

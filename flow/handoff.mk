@@ -3,11 +3,14 @@
 # The low-power revision's views are written from the layout in LP_LAYOUT,
 # its build folder unless a copy of a final layout is named there. Its final
 # layout is the route folder's variant recover, after power recovery; the
-# variant base is the routed layout before it.
+# variant base is the routed layout before it. The six-macro derivative's are
+# written in the same way from SIXMACRO_LAYOUT and SIXMACRO_FINAL_VARIANT.
 LP_LAYOUT ?= build/grade_lp
 LP_FINAL_VARIANT ?= recover
-HANDOFF_BUILD = $(if $(filter lp,$(GRADE)),$(LP_LAYOUT),$(BUILD))
-HANDOFF_RESULTS = $(if $(filter lp,$(GRADE)),$(abspath $(LP_LAYOUT))/route/results/sky130hd/spadebill/$(LP_FINAL_VARIANT),$(FINAL_RESULTS))
+SIXMACRO_LAYOUT ?= build/grade_sixmacro
+SIXMACRO_FINAL_VARIANT ?= recover
+HANDOFF_BUILD = $(if $(filter lp,$(GRADE)),$(LP_LAYOUT),$(if $(filter sixmacro,$(GRADE)),$(SIXMACRO_LAYOUT),$(BUILD)))
+HANDOFF_RESULTS = $(if $(filter lp,$(GRADE)),$(abspath $(LP_LAYOUT))/route/results/sky130hd/spadebill/$(LP_FINAL_VARIANT),$(if $(filter sixmacro,$(GRADE)),$(abspath $(SIXMACRO_LAYOUT))/route/results/sky130hd/spadebill/$(SIXMACRO_FINAL_VARIANT),$(FINAL_RESULTS)))
 
 HANDOFF_DIR = $(abspath $(HANDOFF_BUILD))/handoff
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
