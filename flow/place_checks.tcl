@@ -126,8 +126,9 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
         }
     }
 }
-if {[llength $macros] != 8} {
-    fail "[llength $macros] macros, expected 8"
+set macros_planned [expr {[info exists ::env(MACRO_COUNT)] ? $::env(MACRO_COUNT) : 8}]
+if {[llength $macros] != $macros_planned} {
+    fail "[llength $macros] macros, expected $macros_planned"
 }
 puts "place checks: [llength $macros] macros checked"
 
