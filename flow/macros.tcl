@@ -282,19 +282,4 @@ if {[info exists ::env(MACRO_ROWS)] && $::env(MACRO_ROWS) ne ""} {
     blockage $block $dbu [expr {$lx - $halo - $control}] [expr {$ly - $halo}] [expr {$lx - $halo}] $core_uy 1
     puts [format "macros: control channel soft-blocked from x %.1f to %.1f um, y %.1f um up" \
         [expr {$lx - $halo - $control}] [expr {$lx - $halo}] [expr {$ly - $halo}]]
-
-    # Keep the outer channels of the banks for their capture registers
-    # At a placement density of 0.45 the placer drew 733 cells of the
-    # register block and the AXI4-Lite inputs into the outer channel above AE0
-    # and AE1, next to the north pins, and their nets overflowed the channel
-    # between AE0 and AE1 by 225 tracks (run sixmacro_trial_03). The capture
-    # registers are fixed by then, and the repair steps may still put buffers
-    # there.
-    lassign [box_of [dict get $macro [lindex $north 1]] $dbu] north_lx north_ly north_ux north_uy
-    lassign [box_of [dict get $macro [lindex $north end]] $dbu] east_lx east_ly east_ux east_uy
-    blockage $block $dbu [expr {$north_lx - $halo}] [expr {$north_uy + $halo}] [expr {$east_ux + $halo}] $core_uy 1
-    lassign [box_of [dict get $macro [lindex $south 1]] $dbu] south_lx south_ly south_ux south_uy
-    lassign [box_of [dict get $macro [lindex $south end]] $dbu] east_lx east_ly east_ux east_uy
-    blockage $block $dbu [expr {$south_lx - $halo}] $core_ly [expr {$east_ux + $halo}] [expr {$south_ly - $halo}] 1
-    puts "macros: outer channels of the banks soft-blocked"
 }
