@@ -60,3 +60,5 @@ sixmacro_trial_04,2026-12-24,f47d84c,5_1 global route (failed),,,,2,,,,density 0
 sixmacro_trial_05,2026-12-24,f47d84c,6 final (routed from a global route with 2 overflowing edges; diagnostic),0.175,0.000,-0.047,2,0,703646.1,50.67,memory words legalized two sites apart; tree with the data paths: insertion 4.522 ns mean 4.134 ns at ss; power 129.42 mW
 sixmacro_trial_06,2026-12-24,1799350,5_1 global route,0.395,0.000,0.106,0,,,,every word register two sites apart; met2 share 0.25
 sixmacro_trial_07,2026-12-24,00871ab,6 final,0.704,0.000,0.090,0,0,699961.3,50.59,tree without the data paths; insertion 3.720 ns (trial bar 3.45) mean 3.351 ns skew 0.666 ns at ss; power 129.00 mW; path classes worst +0.893 ns
+sixmacro_trial_08,2026-12-24,5831c57,6 final (routed from a global route with 1 overflowing edge; diagnostic),0.427,0.000,-0.076,1,0,706769.1,50.74,banks' outer channels open; every capture register within 50 um; tree insertion 5.021 ns mean 4.289 ns skew 1.145 ns at ss; 312 word gates raised
+sixmacro_trial_09,2026-12-24,5831c57,5_1 global route (failed),,,,66,,,,outer channel blocked 120 um east of AE0's west halo; dropped

@@ -203,6 +203,47 @@ What stands
      - 129.00 mW
      - yes
 
-Nothing here was signed off. The trial layout's whole sign-off
-(sixmacro_trial_07, ``signoff run`` with ``-D layout=base``) is recorded
-below when it has run.
+Sign-off of the trial layout
+----------------------------
+
+``signoff run signoff/spadebill_sixmacro.toml -D layout=base --out
+build/grade_sixmacro/signoff-trial07`` on trial 07 (not after power recovery)
+passed 30 checks and failed one, record, because no row of the derivative was
+recorded yet (``runs/signoff.csv has no row for spadebill_sixmacro``). Its
+figures: setup +0.773 ns, hold +0.075 ns, power 129 mW, IR drop within its
+limit, DRC, LVS, antenna and routing clean, 49,111 synthesized cells, die
+4,765,000 um2 (the figure as sign-off rounds it). The checks that the project
+adds do not all pass on it: the skew report misses the insertion delay (3.720
+ns), the skew (0.666 ns) and F1r's offset at ss, and the floorplan check
+finds AO0's, AO1's, AE0's and AE1's read data captured 52.6 to 91.5 um from
+their dout1 pins, over the 50 um of the specification. The soft blockage over
+the banks' whole outer channels (run 04 on) left the legalizer too little room
+beside the pins once the capture cells were freed after global placement. With
+those channels open (run 08) or blocked only beyond 25 um of the halo, every
+capture register is within 50 um again, and global routing then overflowed
+one met3 edge beside the north pins, where the AXI4-Lite bus leaves the
+control channel east over AE0's outer channel (three edges with 25 um open).
+
+Runs 08 and 09: the outer channels
+----------------------------------
+
+Run 08 opened the banks' outer channels again on otherwise the same settings
+(commit 5831c57). ``make GRADE=sixmacro check-floorplan`` passed all 45
+checks, every capture register within 50 um of its pin. Global route
+overflowed one met3 edge at (1,255.8, 1,697.4) um, beside the last AXI4-Lite
+pins, which end 8 um short of AE0's halo. Run 09 soft-blocked the outer
+channel only above AE0's west end, 120 um east of its halo and short of its
+first dout1 pin: the floorplan check passed and global route overflowed 66
+edges, so that block was dropped. With the channels blocked only beyond
+25 um of the halo (a variant of run 08), 3 edges overflowed.
+
+Run 08 was routed on purpose from its global route with the one overflowing
+edge, to see its tree: detailed routing ended with 0 violations, but the
+flow's report gave hold -0.076 ns at ff before any ECO, and the skew report
+gave an insertion delay of 5.021 ns at ss (mean 4.289 ns, skew 1.145 ns). The
+tree builder's estimate below the centre buffer was 3.039 to 3.206 ns, against
+2.224 to 2.413 ns on run 07's placement, with the same settings of the tree,
+and the hook after the tree raised 312 of the 318 word gates a level (137 in
+run 07). The same flow thus gives trees 1.3 ns apart on two placements that
+differ only in the outer channels. The cause is not found yet; the tree is
+the open item that keeps the RTL and the outline from being frozen.

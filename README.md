@@ -1,6 +1,6 @@
 # Spadebill-SPEC
 
-Spadebill-SPEC is a Doppler-tracking zoom spectrometer core for a single-dish spectral-line back end, on the sky130 high-density cell library at 90 MHz. It takes one complex 8-bit sample per clock, splits the 90 MHz band into 1,024 bins of 87.9 kHz with a 16-branch polyphase filter bank and two pipeline FFTs, moves each bin by an offset and slope that advance every spectrum, and integrates the power in double-buffered SRAM banks. Finished integrations leave as 32-bit frames on a valid/ready stream, and the host programs the core over AXI4-Lite. The block `spadebill` is flat, with about 38,000 standard cells and eight SRAM macros. It comes in two speed grades on the same die and pins: the 90 MHz grade (releases 1.0 to 1.2) and the 100 MHz grade `spadebill_100` (release 2.0), the same function signed off at a clk_core period of 10.0 ns for a 100 MS/s downconverter. The area-reduced derivative `spadebill_compact` (release 3.0) is the 90 MHz grade's function on an outline one fifth smaller, 2,809.68 x 1,468.80 um, with the same pin sides and order. The low-power revision `spadebill_lp` is the 90 MHz grade's function, cycle for cycle at every port in functional mode, on release 1.2's die, pins and abstract, at a workload power of 140.9 mW against 157.5 mW: its delay lines are circular buffers behind clock gates, and rarely written registers are gated.
+Spadebill-SPEC is a Doppler-tracking zoom spectrometer core for a single-dish spectral-line back end, on the sky130 high-density cell library at 90 MHz. It takes one complex 8-bit sample per clock, splits the 90 MHz band into 1,024 bins of 87.9 kHz with a 16-branch polyphase filter bank and two pipeline FFTs, moves each bin by an offset and slope that advance every spectrum, and integrates the power in double-buffered SRAM banks. Finished integrations leave as 32-bit frames on a valid/ready stream, and the host programs the core over AXI4-Lite. The block `spadebill` is flat, with about 38,000 standard cells and eight SRAM macros. It comes in two speed grades on the same die and pins: the 90 MHz grade (releases 1.0 to 1.2) and the 100 MHz grade `spadebill_100` (release 2.0), the same function signed off at a clk_core period of 10.0 ns for a 100 MS/s downconverter. The area-reduced derivative `spadebill_compact` (release 3.0) is the 90 MHz grade's function on an outline one fifth smaller, 2,809.68 x 1,468.80 um, with the same pin sides and order. The low-power revision `spadebill_lp` is the 90 MHz grade's function, cycle for cycle at every port in functional mode, on release 1.2's die, pins and abstract, at a workload power of 140.9 mW against 157.5 mW: its delay lines are circular buffers behind clock gates, and rarely written registers are gated. The six-macro derivative `spadebill_sixmacro`, in progress, is the revision's function with two of the fine FFT's delay lines in flip-flop memories and six SRAM macros, on an outline of its own.
 
 <img src="doc/layout.png" alt="Routed layout of spadebill, 90 MHz grade" width="400"> <img src="doc/layout_100.png" alt="Routed layout of spadebill_100, 100 MHz grade" width="400">
 
@@ -141,6 +141,25 @@ Every figure below is of run lp_signoff_02: the revision's final layout (run lp_
 | Equivalence | proved | final netlist equal to the revision's synthesized netlist with scan held off (sign-off equiv) and to its RTL (sign-off rtl) | lp_signoff_02 | met |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, figures recorded | lp_signoff_02 | met |
 
+## The six-macro derivative
+
+The six-macro derivative `spadebill_sixmacro` (planned release 5.0) is release 4.0's function with F3 and F4, the fine FFT's stage 3 and 4 delays of 128 and 64 words, built as flip-flop memories (`flop_memory`, rtl/sixmacro/), six SRAM macros, an outline of its own by the requirements' rule and a workload power goal of 135.0 mW. It is built by `make GRADE=sixmacro` in `build/grade_sixmacro` from design_sixmacro.json and signed off with signoff/spadebill_sixmacro.toml. It is not frozen and not signed off: its trial tree misses the insertion bar, and its RTL and outline wait for that. The figures below are of the trial layout sixmacro_trial_07 unless a run is named (run record "Six-macro derivative, trial layout"); release 4.0's figure follows in brackets.
+
+| Target (specification) | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Outputs equal to release 4.0's at every port on every cycle, functional mode | as stated | lock-step run of both RTLs: 8 seeds of 10,000,000 cycles with gaps, AXI traffic and resets, F3's and F4's words started at random values, no port differed, the fine FFT's valid outputs equal, and `make lockstep-sixmacro-case` fails on each planted difference | sixmacro lock-step record | met by simulation |
+| Memory and fft64 proofs | proved | see the run record "Six-macro derivative, function" | sixmacro_function | see record |
+| Locked testbench at 11.111 ns, coverage, mutants | pass; >= 90%; >= 85% and 70% | 17 of 17 runs, 90.001 MS/s; coverage and mutants passed sign-off on the trial layout | sixmacro_trial_07 sign-off | met on the trial |
+| Standard cells, about 46,000 | estimate | 49,111 synthesized, 13,849 flip-flops, 543,071 um2 (629,729 um2 at the floorplan with scan twins, under 717,000) | sixmacro_trial_01 | met |
+| Outline: 1.6:1 at 48 %, die <= 4,950,000 um2 | as stated | core 2,734.24 x 1,708.16 um (1.601, 48.03 %), die 2,754.48 x 1,729.92 um = 4,765,030 um2; not yet frozen | sixmacro_trial_01 | met, not frozen |
+| Workload power at tt | <= 135.0 mW, 132.0 mW at the trial | 129.00 mW before power recovery: SRAMs 61.45, flip-flops 24.32, clock 16.17, combinational 27.07 mW (140.93); estimate | sixmacro_trial_07 | met, estimate |
+| Global route at the memory slots | no overflow | 0 on trial 07's placement; 1 met3 edge beside the north pins once the banks' outer channels were opened again (run 08) | sixmacro_trial_07, 08 | open |
+| Read data captured within 50 um of dout1 | <= 50 um | 91.5 um (AE0) on trial 07; within 50 um with the outer channels open (run 08) | sixmacro_trial_07, 08 | open |
+| clk_core insertion delay | <= 3.45 ns at the trial, 3.5 ns | 3.720 ns at ss, 1.388 ns at ff; mean register 3.351 ns (3.188) | sixmacro_trial_07 skew report | not met |
+| Skew among unscheduled flip-flops | <= 0.6 ns | 0.666 ns at ss, 0.227 ns at ff; memory words -0.146 to +0.133 ns of the reference, earlier than the latest registers | sixmacro_trial_07 skew report | not met |
+| Setup and hold, every clock, both modes | slack >= 0 | +0.773 ns, +0.075 ns on sign-off's parasitics, with the clk_cfg window in the constraints | sixmacro_trial_07 sign-off | met on the trial |
+| Whole sign-off | SIGNOFF PASS | 30 checks passed on the trial layout; record failed, since no figures of the derivative are recorded | sixmacro_trial_07 sign-off | open |
+
 ## Hand-off
 
 `make handoff` builds every view from the signed-off routed database into `build/handoff/`, with `MANIFEST.tsv` giving each file's checksum and the run and commit that made it. `make handoff-check` reads the views back in the open timing tool as an integrator would.
@@ -160,7 +179,7 @@ The [integration notes](doc/integration.rst) cover pins, the abstract, clocks, b
 
 ## Closed and open
 
-Every target above is met in the released grades, the area-reduced derivative and the low-power revision, and sign-off passes with nothing on the pending list. These weaknesses remain open:
+Every target of the released grades above (releases 1.0 to 4.0) is met, and their sign-off passes with nothing on the pending list. The six-macro derivative is work in progress; its open targets are in its own section above. These weaknesses remain open:
 
 * The low-power revision's equality with release 1.2 at the ports rests on the lock-step simulation, which covers what its stimulus reaches, and on the unit proofs; no proof covers the whole block against release 1.2. After a core reset in mid-spectrum, the FFT units' data outputs differ from release 1.2's while their `out_valid` is low, which the unit proofs exclude and `make unit-proof-differences` shows; the proofs model the clock gates as enables, the asynchronous reset as acting within the cycle and the SRAMs by their pins.
 * The revision's power, 140.93 mW, is 4.07 mW under its goal of 145.0 mW, and like every power figure here it is an estimate that leaves out glitch power. The read multiplexers of the circular lines switch once a step, and their glitches are not counted. The power recovery after routing gave only 0.84 mW, because it stops at 0.7 ns of setup slack and holds each batch to a slew of 1.2 ns.
