@@ -209,6 +209,7 @@ include tools/tools.mk
 -include flow/power_breakdown.mk
 -include tests/unit_proofs.mk
 -include tests/unit_proofs_regs.mk
+-include tests/sixmacro_proofs.mk
 -include tests/lockstep.mk
 -include tests/scan_clock.mk
 -include flow/crossing_window.mk
