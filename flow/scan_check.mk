@@ -90,12 +90,13 @@ scan-check-case:
 
 # The placed netlist of the layout flow, with its own chain file and no
 # exceptions, as continuous integration checks it. Only the 100 MHz grade, the
-# area-reduced derivative and the low-power revision carry spares at placement.
+# area-reduced derivative, the low-power revision and the six-macro derivative
+# carry spares at placement.
 .PHONY: scan-check-placed
 scan-check-placed:
 	@mkdir -p $(BUILD)/scan_check_placed
 	@printf '# instance\treason\n' > $(BUILD)/scan_check_placed/exceptions.tsv
 	$(MAKE) --no-print-directory scan-check scan-check-case SCAN_CHECK_NETLIST=$(PLACED_NETLIST) \
-	    SCAN_CHECK_SPARES=$(if $(filter 100 compact lp,$(GRADE)),$(LAYOUT_RESULTS)/spare_cells.tsv) \
+	    SCAN_CHECK_SPARES=$(if $(filter 100 compact lp sixmacro,$(GRADE)),$(LAYOUT_RESULTS)/spare_cells.tsv) \
 	    SCAN_CHECK_EXCEPTIONS=$(BUILD)/scan_check_placed/exceptions.tsv \
 	    SCAN_CHECK_CHAINS=$(LAYOUT_RESULTS)/scan_chains.txt SCAN_CHECK_OUT=$(BUILD)/scan_check_placed

@@ -154,7 +154,7 @@ The six-macro derivative `spadebill_sixmacro` (planned release 5.0) is release 4
 | Outline: 1.6:1 at 48 %, die <= 4,950,000 um2 | as stated | core 2,734.24 x 1,708.16 um (1.601, 48.03 %), die 2,754.48 x 1,729.92 um = 4,765,030 um2; not yet frozen | sixmacro_trial_01 | met, not frozen |
 | Workload power at tt | <= 135.0 mW, 132.0 mW at the trial | 129.00 mW before power recovery: SRAMs 61.45, flip-flops 24.32, clock 16.17, combinational 27.07 mW (140.93); estimate | sixmacro_trial_07 | met, estimate |
 | Global route at the memory slots | no overflow | 0 on trial 07's placement; 1 met3 edge beside the north pins once the banks' outer channels were opened again (run 08) | sixmacro_trial_07, 08 | open |
-| Read data captured within 50 um of dout1 | <= 50 um | 91.5 um (AE0) on trial 07; within 50 um with the outer channels open (run 08) | sixmacro_trial_07, 08 | open |
+| Read data captured within 50 um of dout1 | <= 50 um | within 50 um on the present settings (`make GRADE=sixmacro check-floorplan`, 45 checks); 91.5 um (AE0) on trial 07, whose outer channels were blocked | sixmacro_trial_08 | met |
 | clk_core insertion delay | <= 3.45 ns at the trial, 3.5 ns | 3.720 ns at ss, 1.388 ns at ff; mean register 3.351 ns (3.188) | sixmacro_trial_07 skew report | not met |
 | Skew among unscheduled flip-flops | <= 0.6 ns | 0.666 ns at ss, 0.227 ns at ff; memory words -0.146 to +0.133 ns of the reference, earlier than the latest registers | sixmacro_trial_07 skew report | not met |
 | Setup and hold, every clock, both modes | slack >= 0 | +0.773 ns, +0.075 ns on sign-off's parasitics, with the clk_cfg window in the constraints | sixmacro_trial_07 sign-off | met on the trial |
