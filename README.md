@@ -211,7 +211,7 @@ Every target of the released grades above (releases 1.0 to 4.0) is met, and thei
 
 ## Building and testing
 
-You need the machine's installed tools: the sky130 kit and OpenROAD-flow-scripts, Verilator, OpenROAD and KLayout, the four tools named in tools/, and the `signoff` command, which is the project's sign-off and judges every check of the block. Only `SIGNOFF PASS` from `signoff run signoff/spadebill.toml` signs the 90 MHz grade off, from `signoff run signoff/spadebill_100.toml` the 100 MHz grade, from `signoff run signoff/spadebill_compact.toml` the area-reduced derivative, and from `signoff run signoff/spadebill_lp.toml` the low-power revision. The revision's unit proofs also need SymbiYosys with the Yices and Z3 solvers.
+You need the machine's installed tools: the sky130 kit and OpenROAD-flow-scripts, Verilator, OpenROAD and KLayout, the four tools named in tools/, and the `signoff` command, which is the project's sign-off and judges every check of the block. Only `SIGNOFF PASS` from `signoff run signoff/spadebill.toml` signs the 90 MHz grade off, from `signoff run signoff/spadebill_100.toml` the 100 MHz grade, from `signoff run signoff/spadebill_compact.toml` the area-reduced derivative, from `signoff run signoff/spadebill_lp.toml` the low-power revision, and from `signoff run signoff/spadebill_sixmacro.toml` the six-macro derivative, which has not passed yet. The revision's unit proofs also need SymbiYosys with the Yices and Z3 solvers.
 
 The test command, which continuous integration runs, is:
 
@@ -251,6 +251,11 @@ Other targets:
 | `make unit-proofs`, `make unit-proofs-case` | the changed units proved equal to release 1.2's units, and each proof failing on a planted off-by-one pointer |
 | `make GRADE=lp power-recovery`, `make power-breakdown-lp-doc` | downsizing on slack on the routed revision, and the table of power by unit and class |
 | `make GRADE=lp TARGET` | any other target in the revision, such as `place`, `path-classes`, `skew-report`, `timing-figures` or `crossing-window` |
+| `make GRADE=sixmacro TARGET` | any target in the six-macro derivative, such as `synth`, `place`, `check-floorplan`, `path-classes`, `grt`, `gds` or `skew-report` |
+| `make ci-sixmacro`, `make power-sixmacro`, `make power-breakdown-sixmacro` | the derivative's testbench and placement with its checks and early sign-off; sign-off's power check on its routed layout (`SIXMACRO_POWER_LAYOUT=recover` or `base`) and the table by unit and class |
+| `make sixmacro-proofs`, `make sixmacro-proofs-case` | the flip-flop memory and the derivative's fine FFT proved equal to the SRAM wrapper and to release 4.0's, and each proof failing on its planted faults |
+| `make lockstep-sixmacro`, `make lockstep-sixmacro-short`, `make lockstep-sixmacro-case` | release 4.0's RTL and the derivative side by side, every output port compared on every clock edge, and the comparison failing on planted differences |
+| `make signoff-sixmacro`, `make handoff-sixmacro`, `make handoff-check-sixmacro` | the derivative from a clean checkout to power recovery, its checks and the whole sign-off; its hand-off views and their read-back with the abstract's pin order against release 1.2's |
 | `make crossing-window`, `make crossing-window-case` | the clk_core and clk_cfg crossings of the timing figures held to the 0.17 ns window, and the check failing on the 100 MHz grade's layout before its crossing ECO (after `make signoff-100`) |
 | `make help` | the full list |
 
