@@ -62,3 +62,9 @@ sixmacro_trial_06,2026-12-24,1799350,5_1 global route,0.395,0.000,0.106,0,,,,eve
 sixmacro_trial_07,2026-12-24,00871ab,6 final,0.704,0.000,0.090,0,0,699961.3,50.59,tree without the data paths; insertion 3.720 ns (trial bar 3.45) mean 3.351 ns skew 0.666 ns at ss; power 129.00 mW; path classes worst +0.893 ns
 sixmacro_trial_08,2026-12-24,5831c57,6 final (routed from a global route with 1 overflowing edge; diagnostic),0.427,0.000,-0.076,1,0,706769.1,50.74,banks' outer channels open; every capture register within 50 um; tree insertion 5.021 ns mean 4.289 ns skew 1.145 ns at ss; 312 word gates raised
 sixmacro_trial_09,2026-12-24,5831c57,5_1 global route (failed),,,,66,,,,outer channel blocked 120 um east of AE0's west halo; dropped
+sixmacro_tree_01,2026-12-24,186226b,6 final (trial 07's tree and global route),0.603,0.000,0.065,0,0,700025.1,50.60,trim without moves of late jobs; insertion 3.926 ns mean 3.353 ns skew 0.745 ns at ss; F1r +0.494 ns
+sixmacro_tree_02,2026-12-24,186226b,6 final (trial 07's tree and global route),0.723,0.000,0.090,0,0,699857.5,50.59,F1 and F2 read leaves left out of the trim; insertion 3.582 ns mean 3.352 ns skew 0.401 ns at ss; AO1r -0.159 ns at ff as in trial 07
+sixmacro_tree_03,2026-12-24,186226b,6 final (trial 07's placement),0.213,0.000,0.085,0,0,690778.8,50.40,leaf clusters of 64 with tree_02's trim; insertion 3.800 ns mean 3.380 ns skew 0.672 ns at ss; memory words to +0.359 ns
+sixmacro_tree_04,2026-12-24,186226b,6 final (trial 07's tree and global route),0.528,0.000,0.050,0,0,699940.0,50.59,tree_02 and branch buffers above late leaves trimmed with moves; insertion 3.614 ns mean 3.351 ns skew 0.429 ns at ss; memory words to +0.264 ns
+sixmacro_tree_05,2026-12-24,186226b,6 final (trial 07's tree and global route),0.528,0.000,0.050,0,0,699940.0,50.59,tree_04 with branches above late word gates too; none picked; final DEF equal to tree_04's
+sixmacro_tree_06,2026-12-24,186226b,6 final (trial 07's tree and global route),0.641,0.000,0.075,0,0,700070.2,50.60,tree_05 with the late branches resized only; insertion 3.582 ns mean 3.350 ns skew 0.401 ns at ss

@@ -29,8 +29,17 @@ set ::env(TRIM_JOBS) $jobs_file
 # the tree's own leaves, not behind a buffer of the project's, and F3r's
 # earliest register came out 0.177 ns early at ss (run compact_route_09),
 # over the 0.15 ns limit; in run compact_route_04 it was 0.138 ns.
+#
+# TRIM_SKIP_READ_LEAVES, for the six-macro derivative, leaves those leaves as
+# routed. Sized up, F1's leaves loaded the small buffers above them, a leaf
+# moved at its fastest size loaded the level above that, and F1r ended
+# 0.494 ns late (run sixmacro_tree_01). With moves of late jobs, F2's leaves
+# left a leaf of two other registers alone on a long buf_12 net, at 3.720 ns
+# (run sixmacro_trial_07). Left as routed, F1r and F2r came to +0.133 and
+# +0.143 ns at ss (run sixmacro_tree_02).
 set leaf_jobs [dict create]
-if {[info exists ::env(TRIM_READ_LEAVES)] && $::env(TRIM_READ_LEAVES)} {
+if {[info exists ::env(TRIM_READ_LEAVES)] && $::env(TRIM_READ_LEAVES)
+        && !([info exists ::env(TRIM_SKIP_READ_LEAVES)] && $::env(TRIM_SKIP_READ_LEAVES))} {
     set leaves [dict create]
     # The six-macro derivative names F1 and F2 alone in TRIM_READ_MACROS
     set read_macros {f1 f2 f3 f4}
