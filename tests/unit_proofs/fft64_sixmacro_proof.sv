@@ -222,8 +222,15 @@ module fft64_sixmacro_proof #(
   `define SAME_PRODUCTS(unit) (`SAME(unit.product_rr) && `SAME(unit.product_ii) \
       && `SAME(unit.product_ri) && `SAME(unit.product_ir))
 
-  logic twiddle1_operands_equal = 1'b0;
-  logic twiddle2_operands_equal = 1'b0;
+  logic twiddle1_operands_equal;
+  logic twiddle2_operands_equal;
+
+  if (!FROM_INVARIANTS) begin : g_operands_start
+    initial begin
+      twiddle1_operands_equal = 1'b0;
+      twiddle2_operands_equal = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     twiddle1_operands_equal <= `SAME_OPERANDS(u_twiddle1);
@@ -304,7 +311,12 @@ module fft64_sixmacro_proof #(
 
   // Gather the invariants behind the claim
   // A word written k steps ago is equal once k is below its line's run of
-  // equal writes.
+  // equal writes. The registers that hold only from the first edge on are
+  // held from the start in a search that starts in mid-run.
+  logic running;
+
+  assign running = started || FROM_INVARIANTS;
+
   logic [127:0] f3_words_marked;
   logic [63:0]  f4_words_marked;
   logic [30:0]  line5_words_equal;
@@ -325,14 +337,14 @@ module fft64_sixmacro_proof #(
     claim_holds = revised_valid == released_valid && revised_index == released_index
         && (!released_valid || (revised_re == released_re && revised_im == released_im));
 
-    shadows_related = (started || (!u_shadow_f3.read_pending && !u_shadow_f4.read_pending))
-        && (!rst_n || !started || (u_shadow_f3.read_pending == released.u_twiddle1.product_valid
+    shadows_related = (running || (!u_shadow_f3.read_pending && !u_shadow_f4.read_pending))
+        && (!rst_n || !running || (u_shadow_f3.read_pending == released.u_twiddle1.product_valid
                                    && u_shadow_f4.read_pending == released.stage3_valid))
         && (!rst_n || !u_shadow_f3.read_pending
             || u_shadow_f3.kept_address == 7'(released.stage3_index[6:0] + released.stage3_valid))
         && (!rst_n || !u_shadow_f4.read_pending
             || u_shadow_f4.kept_address == 6'(released.stage4_index[5:0] + released.stage4_valid))
-        && (!started || twiddle1_operands_equal);
+        && (!running || twiddle1_operands_equal);
 
     for (int word = 0; word < 128; word++) begin
       f3_words_marked[word] = 8'(7'(released.stage3_index[6:0] - 7'd1 - 7'(word))) >= f3_run || f3_equal[word];
