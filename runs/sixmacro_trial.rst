@@ -245,5 +245,6 @@ tree builder's estimate below the centre buffer was 3.039 to 3.206 ns, against
 2.224 to 2.413 ns on run 07's placement, with the same settings of the tree,
 and the hook after the tree raised 312 of the 318 word gates a level (137 in
 run 07). The same flow thus gives trees 1.3 ns apart on two placements that
-differ only in the outer channels. The cause is not found yet; the tree is
-the open item that keeps the RTL and the outline from being frozen.
+differ only in the outer channels. The run record "Six-macro derivative,
+clock tree" takes trial 07's tree apart level by level; the tree is the open
+item that keeps the RTL and the outline from being frozen.
