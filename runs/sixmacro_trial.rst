@@ -246,5 +246,5 @@ tree builder's estimate below the centre buffer was 3.039 to 3.206 ns, against
 and the hook after the tree raised 312 of the 318 word gates a level (137 in
 run 07). The same flow thus gives trees 1.3 ns apart on two placements that
 differ only in the outer channels. The run record "Six-macro derivative,
-clock tree" takes trial 07's tree apart level by level; the tree is the open
+clock tree against the trial bar" takes trial 07's tree apart level by level; the tree is the open
 item that keeps the RTL and the outline from being frozen.

@@ -155,7 +155,7 @@ The six-macro derivative `spadebill_sixmacro` (planned release 5.0) is release 4
 | Workload power at tt | <= 135.0 mW, 132.0 mW at the trial | 129.00 mW before power recovery: SRAMs 61.45, flip-flops 24.32, clock 16.17, combinational 27.07 mW (140.93); estimate | sixmacro_trial_07 | met, estimate |
 | Global route at the memory slots | no overflow | 0 on trial 07's placement; 1 met3 edge beside the north pins once the banks' outer channels were opened again (run 08) | sixmacro_trial_07, 08 | open |
 | Read data captured within 50 um of dout1 | <= 50 um | within 50 um on the present settings (`make GRADE=sixmacro check-floorplan`, 45 checks); 91.5 um (AE0) on trial 07, whose outer channels were blocked | sixmacro_trial_08 | met |
-| clk_core insertion delay | <= 3.45 ns at the trial, 3.5 ns | 3.720 ns at ss, 1.388 ns at ff; mean register 3.351 ns (3.188); 3.582 ns with F1's and F2's read leaves left out of the trim after routing (run sixmacro_tree_02); the tree is two inverter levels deeper below the centre buffer than release 4.0's (run record "Six-macro derivative, clock tree") | sixmacro_trial_07 skew report | not met |
+| clk_core insertion delay | <= 3.45 ns at the trial, 3.5 ns | 3.720 ns at ss, 1.388 ns at ff; mean register 3.351 ns (3.188); 3.582 ns with F1's and F2's read leaves left out of the trim after routing (run sixmacro_tree_02); the tree is two inverter levels deeper below the centre buffer than release 4.0's (run record "Six-macro derivative, clock tree against the trial bar") | sixmacro_trial_07 skew report | not met |
 | Skew among unscheduled flip-flops | <= 0.6 ns | 0.666 ns at ss, 0.227 ns at ff (0.401 and 0.181 ns in run sixmacro_tree_02); memory words -0.146 to +0.133 ns of the reference, earlier than the latest registers | sixmacro_trial_07 skew report | not met |
 | Setup and hold, every clock, both modes | slack >= 0 | +0.773 ns, +0.075 ns on sign-off's parasitics, with the clk_cfg window in the constraints | sixmacro_trial_07 sign-off | met on the trial |
 | Whole sign-off | SIGNOFF PASS | 30 checks passed on the trial layout; record failed, since no figures of the derivative are recorded | sixmacro_trial_07 sign-off | open |
