@@ -188,6 +188,7 @@ Every target of the released grades above (releases 1.0 to 4.0) is met, and thei
 
 * In the derivative the corner under AE1's write edge is within a track of global-routing overflow: a small change of the placement or the tree overflowed it by one to three tracks (runs compact_trial_03, compact_route_05 to compact_route_08). Its write clock gate for AO0 stays 806 um from the macro's clk0 pin and drives it through a clkbuf_8, since moving the gate disturbed that corner. F3's read registers reach their plan through a clkbuf_1 ahead of one leaf buffer and delay-cell leaves, which the trim after routing chose. Its worst setup, +0.300 ns on the slope accumulator, is 0.588 ns less than the 90 MHz grade's.
 * The project's skew report judges clock arrivals but not slew; sign-off's electrical and clocks checks judge slew, and in the derivative each caught a fault that the skew report passed (runs compact_signoff_01 and the whole sign-off of compact_route_10).
+* After the six-macro derivative's changes to the shared scripts, `make signoff-compact` and `make signoff-lp` were rebuilt from clean clones of commit 4596ebb: each gave SIGNOFF PASS with its record equal, at release 3.0's and release 4.0's final DEF MD5 sums (706a63fa... and 96464226...). Releases 1.0 to 1.2 and 2.0 were not rebuilt after these changes; the scripts that they share take the new paths only where the derivative's settings ask for them.
 * After the revision's changes to the shared scripts, the released grades were rebuilt from clean clones of release 4.0's commit ccecd21: `make signoff`, `make signoff-1.1`, `make signoff-1.0`, `make signoff-100` and `make signoff-compact` each rebuilt its layouts at their MD5 sums and gave SIGNOFF PASS with its record equal (run record "Release 4.0"). Before that, after the derivative's changes, they were rebuilt from clean clones of release 3.0's commit 1341743: `make signoff` (releases 1.0, 1.1 and 1.2 at their MD5 sums), `make signoff-1.1`, `make signoff-1.0` and `make signoff-100` (release 2.0 at its MD5 sums) each gave SIGNOFF PASS with its record equal (run record "Release 3.0").
 
 * In the 100 MHz grade three margins are thin: clk_core's insertion delay to the latest register is 3.476 ns at ss against 3.5 ns, the scheduled groups lie up to 0.136 ns from their plan against 0.15 ns, and the sustained throughput is exactly the goal of 100.0 MS/s, which one sample a cycle gives and no design can exceed.
@@ -217,7 +218,7 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It checks the macro timing views and the reference model, runs the testbench with its mutants through sign-off, synthesizes the design, runs the layout flow through placement with its checks (constraints, macros, supplies, floorplan and scan targets, the scan check against the chain file, scan shift and reset simulations), proves the placed netlist equal to the RTL, proves the synthesized netlist of the changed RTL equal to it, shows the assertions of the frame-taken crossing failing on planted faults, and runs the early sign-off on the placed design. The layout flow in `make ci` is release 1.0's; the ECOs of releases 1.1 and 1.2 run in `make signoff`. `make ci` then runs `make ci-100` for the 100 MHz grade: its testbench at `+period_ns=10.0` through sign-off, its synthesis and placement at 10 ns with the placed, spare, floorplan, pin, path-class and scan checks and their failing cases, and its early sign-off, whose sdc check holds every bound to 10.0 ns. Last, `make ci-compact` takes the area-reduced derivative through synthesis and placement on its own outline, with the placed, spare, floorplan and pin-order checks, the floorplan check failing on the released grades' outline targets, the path classes, the scan check of the placed netlist and their failing cases, and its early sign-off. The derivative's testbench is the 90 MHz grade's and runs once. With the derivative added, `make ci` took 25 minutes 18 seconds from a clean clone of commit ae3ff27 on 4 threads, against 25 to 29 minutes before, so nothing was moved out; with the derivative's pin-span case added it took 11 minutes 23 seconds from a clean clone of commit de3042b, with an empty HOME as CI runs it, on a machine that also ran the layout flow faster than before. Last, `make ci-revision` takes the low-power revision through its testbench, synthesis and placement on release 1.2's outline with the placed, spare, floorplan, pin, path-class and scan checks and their failing cases and its early sign-off, runs its four-state reset check and capture-mode clock test, the unit proofs against release 1.2 (`make unit-proofs`), the searches that find the expected difference after a later reset (`make unit-proof-differences`), the planted pointer faults (`make unit-proofs-case`) and the short lock-step run with its failing case. With the revision added, `make ci` took 26 minutes 0 seconds from a clean clone of commit bf912e4 with an empty HOME, as CI runs it, on 4 threads. Two checks need a routed layout and stay out of `make ci`: the crossing window's failing case on the 100 MHz grade's layout before its ECO (`make crossing-window-case`, after `make signoff-100`), and the derivative's and the revision's own crossing windows, which `make signoff-compact` and `make signoff-lp` run after sign-off.
+It checks the macro timing views and the reference model, runs the testbench with its mutants through sign-off, synthesizes the design, runs the layout flow through placement with its checks (constraints, macros, supplies, floorplan and scan targets, the scan check against the chain file, scan shift and reset simulations), proves the placed netlist equal to the RTL, proves the synthesized netlist of the changed RTL equal to it, shows the assertions of the frame-taken crossing failing on planted faults, and runs the early sign-off on the placed design. The layout flow in `make ci` is release 1.0's; the ECOs of releases 1.1 and 1.2 run in `make signoff`. `make ci` then runs `make ci-100` for the 100 MHz grade: its testbench at `+period_ns=10.0` through sign-off, its synthesis and placement at 10 ns with the placed, spare, floorplan, pin, path-class and scan checks and their failing cases, and its early sign-off, whose sdc check holds every bound to 10.0 ns. Last, `make ci-compact` takes the area-reduced derivative through synthesis and placement on its own outline, with the placed, spare, floorplan and pin-order checks, the floorplan check failing on the released grades' outline targets, the path classes, the scan check of the placed netlist and their failing cases, and its early sign-off. The derivative's testbench is the 90 MHz grade's and runs once. With the derivative added, `make ci` took 25 minutes 18 seconds from a clean clone of commit ae3ff27 on 4 threads, against 25 to 29 minutes before, so nothing was moved out; with the derivative's pin-span case added it took 11 minutes 23 seconds from a clean clone of commit de3042b, with an empty HOME as CI runs it, on a machine that also ran the layout flow faster than before. Last, `make ci-revision` takes the low-power revision through its testbench, synthesis and placement on release 1.2's outline with the placed, spare, floorplan, pin, path-class and scan checks and their failing cases and its early sign-off, runs its four-state reset check and capture-mode clock test, the unit proofs against release 1.2 (`make unit-proofs`), the searches that find the expected difference after a later reset (`make unit-proof-differences`), the planted pointer faults (`make unit-proofs-case`) and the short lock-step run with its failing case. With the revision added, `make ci` took 26 minutes 0 seconds from a clean clone of commit bf912e4 with an empty HOME, as CI runs it, on 4 threads. Since then `make ci` (ci.mk) runs its 20 parts four at a time, each with its own log in `build/ci-logs/` and a PASS or FAIL line, keeping in order only the parts that share a build folder or a results file, and it takes in the six-macro derivative: `make ci-sixmacro` (its testbench, placement with its checks and failing cases, and early sign-off), `make sixmacro-proofs sixmacro-proofs-case` and `make lockstep-sixmacro-short lockstep-sixmacro-case`. From a clean clone of commit ece3a9c with an empty HOME it took 15 minutes 22 seconds (922 s), while two release rebuilds ran beside it on the same machine; the unit proofs' chain of about 850 s is its longest path. Two checks need a routed layout and stay out of `make ci`: the crossing window's failing case on the 100 MHz grade's layout before its ECO (`make crossing-window-case`, after `make signoff-100`), and the derivative's and the revision's own crossing windows, which `make signoff-compact` and `make signoff-lp` run after sign-off.
 
 RTL freeze was declared at commit c2a0b3f, and the outline derived from that netlist is kept from then on. An RTL change after freeze needs a reason from a report, a review or a failing test, written in its commit. After release 1.0, a change reaches the layout only as an ECO on the released route: a functional one (`make eco`), as the lost-count fix of release 1.1 did, or one in the metal layers alone (`make metal-eco`), as the scan fix of release 1.2 did; the release-1.0 sources of the changed files stay in rtl/release_1_0/ with their own source list.
 
