@@ -45,6 +45,20 @@ export WORD_GATE_CELLS = sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 s
 export WORD_GATE_MAX_SLEW_NS = 0.20
 export WRITE_GATE_BUFFER_UM = 150
 
+# The tree below the trunk is split into regions (flow/cts.tcl): six regions
+# of the other registers, each grown by the tree builder below a buffer of
+# its own, and F3's and F4's words, two regions each, built by hand with a
+# buffer for at most 16 word gates. A spoke on the trunk drives each region's
+# buffer, and the regions are balanced after the tree (post_cts). On run
+# sixmacro_trial_08's placement the builder alone gave a mean clk_core arrival
+# of 4.16 ns on placement estimates, and the regions 3.19 ns (runs
+# sixmacro_tree_07 to 18); routed, the regions gave a mean of 3.221 ns and a
+# latest register at 3.397 ns at ss (run sixmacro_trial_12).
+export CTS_REGIONS = 3 2
+export CTS_REGION_GROUPS = u_fft64.u_f3.* u_fft64.u_f4.*
+export CTS_REGION_GROUP_SPLIT = 2
+export CTS_REGION_GROUP_FANOUT = 16
+
 # Global route
 # The shares of met1 and met2 kept for pin access come down from the
 # low-power revision's 0.40 and 0.30 to 0.35 and 0.25. At 0.40, seven of the

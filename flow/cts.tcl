@@ -147,6 +147,183 @@ set trunk_nets [list $trunk]
 set tree_nets [list [$centre getName]]
 puts [format "cts: clk_core trunk from the mux to %.0f, %.0f um, %d sinks below it" $centre_x $centre_y [llength $sinks]]
 
+# Split the tree below the trunk into regions
+# CTS_REGIONS, "columns rows", set only in the six-macro derivative, splits
+# the sinks below the centre into that many regions of equal register counts,
+# a word gate counting for the registers behind it. Each region has a buffer
+# at its centre, and the builder grows a tree below each region buffer alone.
+# The word gates whose names match a pattern of CTS_REGION_GROUPS form regions
+# of their own, CTS_REGION_GROUP_SPLIT for each pattern, and these are built
+# here. A spoke buffer at the centre, on the trunk, drives the wire out to
+# each region buffer, and the centre buffer goes. The regions are balanced
+# against each other after the tree is built (post_cts). The builder alone
+# took 8 to 12 levels below the centre buffer for the whole core, and its
+# latency moved by 0.8 ns between two placements of the same netlist (runs
+# sixmacro_trial_07 and 08); with the regions the mean register came 0.97 ns
+# earlier on run 08's placement (runs sixmacro_tree_07 to 18, in the record
+# "Six-macro derivative, clock tree against the trial bar").
+proc sink_weight {iterm} {
+    set output [[$iterm getInst] findITerm GCLK]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        return [llength [loads_of [$output getNet]]]
+    }
+    return 1
+}
+proc split_by {entries index parts} {
+    set entries [lsort -real -index $index $entries]
+    set total 0
+    foreach entry $entries {
+        incr total [lindex $entry 3]
+    }
+    set groups {}
+    set group {}
+    set sum 0
+    set part 1
+    foreach entry $entries {
+        lappend group $entry
+        incr sum [lindex $entry 3]
+        if {$part < $parts && $sum >= $total * $part / double($parts)} {
+            lappend groups $group
+            set group {}
+            incr part
+        }
+    }
+    lappend groups $group
+    return $groups
+}
+proc clear_of_macros {x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x_min [expr {[$box xMin] / double($dbu) - 15.0}]
+        set x_max [expr {[$box xMax] / double($dbu) + 15.0}]
+        set y_min [expr {[$box yMin] / double($dbu) - 15.0}]
+        set y_max [expr {[$box yMax] / double($dbu) + 15.0}]
+        if {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max} {
+            set moves [list [list [expr {$x - $x_min}] $x_min $y] [list [expr {$x_max - $x}] $x_max $y] \
+                [list [expr {$y - $y_min}] $x $y_min] [list [expr {$y_max - $y}] $x $y_max]]
+            lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+        }
+    }
+    return [list $x $y]
+}
+if {[info exists ::env(CTS_REGIONS)] && $::env(CTS_REGIONS) ne ""} {
+    lassign $::env(CTS_REGIONS) columns rows
+    set groups {}
+    set entries {}
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        set entry [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [sink_weight $iterm]]
+        set grouped 0
+        if {[info exists ::env(CTS_REGION_GROUPS)] && [[$iterm getInst] findITerm GCLK] ne "NULL"} {
+            foreach pattern $::env(CTS_REGION_GROUPS) {
+                if {[string match $pattern [[$iterm getInst] getName]]} {
+                    dict lappend groups $pattern $entry
+                    set grouped 1
+                    break
+                }
+            }
+        }
+        if {!$grouped} {
+            lappend entries $entry
+        }
+    }
+    # A group's region is built here, not by the builder: its word gates
+    # stand packed in a memory slot, and the builder took 6 to 7 levels and
+    # 1.75 to 1.89 ns for F3's 128 gates, the latest of all regions (run
+    # sixmacro_tree_10). Buffers at the centres of groups of at most
+    # CTS_REGION_GROUP_FANOUT gates each drive their gates. Plain registers
+    # whose names match stay with the other registers: hung on a slot's
+    # buffers, F3's and F4's read-pending registers came 0.7 ns early (run
+    # sixmacro_tree_15).
+    set regions {}
+    set parts [expr {[info exists ::env(CTS_REGION_GROUP_SPLIT)] ? $::env(CTS_REGION_GROUP_SPLIT) : 1}]
+    foreach group [dict values $groups] {
+        set xs [lmap entry $group {lindex $entry 1}]
+        set ys [lmap entry $group {lindex $entry 2}]
+        set along [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+            >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        lappend regions {*}[split_by $group $along $parts]
+    }
+    set built [llength $regions]
+    foreach column [split_by $entries 1 $columns] {
+        lappend regions {*}[split_by $column 2 $rows]
+    }
+    set tree_nets {}
+    set ::clock_regions {}
+    set index 0
+    foreach region $regions {
+        set sum_x 0.0
+        set sum_y 0.0
+        set weight 0
+        foreach entry $region {
+            lassign $entry iterm x y w
+            set sum_x [expr {$sum_x + $x * $w}]
+            set sum_y [expr {$sum_y + $y * $w}]
+            incr weight $w
+        }
+        lassign [clear_of_macros [expr {$sum_x / $weight}] [expr {$sum_y / $weight}]] x y
+        # A spoke at the centre, on the trunk, drives the wire out to the
+        # region: driven by the centre buffer, eight spokes took 0.4 ns at
+        # that buffer, a stage that every register paid (run sixmacro_tree_14)
+        set spoke [trunk_buffer clock_spoke_$index buf_16 [expr {$centre_x + 8.0 * ($index % 4) - 12.0}] \
+            [expr {$centre_y + 8.0 * ($index / 4) + 6.0}] $trunk]
+        set net [trunk_buffer clock_region_$index buf_16 $x $y $spoke]
+        foreach entry $region {
+            set iterm [lindex $entry 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        if {$index < $built} {
+            set count [expr {int(ceil([llength $region] / double($::env(CTS_REGION_GROUP_FANOUT))))}]
+            set columns_here [expr {int(ceil(sqrt($count)))}]
+            set rows_here [expr {int(ceil($count / double($columns_here)))}]
+            set cluster_index 0
+            foreach column [split_by $region 1 $columns_here] {
+                foreach cluster [split_by $column 2 $rows_here] {
+                    if {[llength $cluster] == 0} {
+                        continue
+                    }
+                    set cluster_x 0.0
+                    set cluster_y 0.0
+                    foreach entry $cluster {
+                        set cluster_x [expr {$cluster_x + [lindex $entry 1]}]
+                        set cluster_y [expr {$cluster_y + [lindex $entry 2]}]
+                    }
+                    lassign [clear_of_macros [expr {$cluster_x / [llength $cluster]}] \
+                        [expr {$cluster_y / [llength $cluster]}]] cluster_x cluster_y
+                    set cluster_net [trunk_buffer clock_region_${index}_$cluster_index buf_16 $cluster_x $cluster_y $net]
+                    foreach entry $cluster {
+                        set iterm [lindex $entry 0]
+                        $iterm disconnect
+                        $iterm connect $cluster_net
+                    }
+                    incr cluster_index
+                }
+            }
+            puts [format "cts: region %d built by hand, %d buffers" $index $cluster_index]
+        } else {
+            lappend tree_nets [$net getName]
+        }
+        lappend ::clock_regions [list clock_region_$index [$net getName] [llength $region] $weight]
+        puts [format "cts: region %d at %.0f, %.0f um, %d sinks, %d registers" $index $x $y [llength $region] $weight]
+        incr index
+    }
+    # The spokes take the centre buffer's place: a stage less for every register
+    if {[llength [loads_of $centre]] > 0} {
+        error "cts: the centre buffer still drives [llength [loads_of $centre]] loads"
+    }
+    odb::dbInst_destroy [$block findInst clock_centre]
+    odb::dbNet_destroy $centre
+    set stream [open [file join $::env(OBJECTS_DIR) clock_regions.txt] w]
+    puts $stream [join $::clock_regions \n]
+    close $stream
+}
+
 # Feed the large clock gates from the trunk
 # The builder does not balance a gated branch against the tree of the net that
 # it is built on: the dump gate's registers came out 1.6 ns late as a sink of

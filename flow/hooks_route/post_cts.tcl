@@ -129,6 +129,104 @@ proc hang {iterm candidates observed target behind} {
         $distance [observed_arrival $observed] $target]
 }
 
+# Balance the region trees of the six-macro derivative
+# The builder grows each region's tree alone (flow/cts.tcl), so the regions
+# come out at different latencies. Buffers in front of an early region's
+# buffer delay it as a whole, the last one sized to the gap, until each region
+# meets the latest one on the mean of all its registers, those behind its
+# word gates included. A region within 0.1 ns of the latest gets no buffer
+# in front, and one more than 0.03 ns early then takes the size of region
+# buffer that lands it nearest. On run sixmacro_trial_08's placement the regions came 2.74 to
+# 3.18 ns before these buffers (run sixmacro_tree_16).
+proc region_pins {net} {
+    set pins {}
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending current]
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {__s?df} $master]} {
+                lappend pins [get_pins [$inst getName]/CLK]
+            } elseif {[regexp {^sky130_fd_sc_hd__((clk)?(buf|inv)_[0-9]+|sdlclkp_[0-9]+)$} $master]} {
+                set output [driver_output $inst]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            }
+        }
+    }
+    return $pins
+}
+if {[info exists ::env(CTS_REGIONS)] && $::env(CTS_REGIONS) ne ""} {
+    set stream [open [file join $::env(OBJECTS_DIR) clock_regions.txt]]
+    set region_list [split [string trim [read $stream]] \n]
+    close $stream
+    set region_pins {}
+    set region_arrivals {}
+    foreach entry $region_list {
+        lassign $entry name net_name
+        set pins [region_pins [$block findNet $net_name]]
+        if {[llength $pins] == 0} {
+            error "post_cts: region $name clocks no register"
+        }
+        dict set region_pins $name $pins
+        dict set region_arrivals $name [observed_arrival $pins]
+    }
+    set target [tcl::mathfunc::max {*}[dict values $region_arrivals]]
+    foreach entry $region_list {
+        set name [lindex $entry 0]
+        set pins [dict get $region_pins $name]
+        set before [dict get $region_arrivals $name]
+        lassign [location [[$block findInst $name] findITerm A]] region_x region_y
+        set count 0
+        set last ""
+        while {[observed_arrival $pins] < $target - 0.1 && $count < 8} {
+            set last [insert_buffer -load_pins [get_pins $name/A] -buffer_cell sky130_fd_sc_hd__buf_4 \
+                -location [list [expr {double($region_x) / $::dbu}] [expr {double($region_y) / $::dbu + 5 * ($count + 1)}]] \
+                -buffer_name clock_region_delay -net_name clock_region_delay]
+            estimate_parasitics -placement
+            incr count
+        }
+        if {$count > 0} {
+            set choice ""
+            foreach cell {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16} {
+                replace_cell [get_full_name $last] $cell
+                estimate_parasitics -placement
+                set gap [expr {abs([observed_arrival $pins] - $target)}]
+                if {$choice eq "" || $gap < [lindex $choice 1]} {
+                    set choice [list $cell $gap]
+                }
+            }
+            replace_cell [get_full_name $last] [lindex $choice 0]
+            estimate_parasitics -placement
+        } elseif {$before < $target - 0.03} {
+            set choice ""
+            foreach cell {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16} {
+                replace_cell $name $cell
+                estimate_parasitics -placement
+                set gap [expr {abs([observed_arrival $pins] - $target)}]
+                if {$choice eq "" || $gap < [lindex $choice 1]} {
+                    set choice [list $cell $gap]
+                }
+            }
+            replace_cell $name [lindex $choice 0]
+            estimate_parasitics -placement
+        }
+        puts [format "post_cts: %s, %d registers, %.3f ns, after %d buffers %.3f ns for %.3f" \
+            $name [llength $pins] $before $count [observed_arrival $pins] $target]
+    }
+    foreach buffer [$block getInsts] {
+        if {[regexp {^clock_region_([0-9]+|delay.*)$} [$buffer getName]]} {
+            set_dont_touch [$buffer getName]
+            [driver_output $buffer] setSigType CLOCK
+        }
+    }
+}
+
 # Hang the word gates of the low-power revision, which alone sets WORD_GATE_CELLS
 if {[info exists ::env(WORD_GATE_CELLS)] && $::env(WORD_GATE_CELLS) ne ""} {
     source [file join [file dirname [info script]] word_gates.tcl]

@@ -114,7 +114,61 @@ if {[info exists ::env(TRIM_LOOP_BRANCHES)] && $::env(TRIM_LOOP_BRANCHES)} {
     }
     puts "post_detail_route: [dict size $branches] branch buffers of the accumulate loop registers trimmed too"
 }
-if {[llength $jobs] > 0 && ([dict size $leaf_jobs] > 0 || [info exists branches])} {
+# The six-macro derivative sets CTS_REGIONS, and the last buffer in front of
+# each region's buffer (flow/cts.tcl, post_cts) is then trimmed too, judged by
+# up to 64 of the registers below the region, spread over it. The regions
+# were balanced to 0.03 ns on placement estimates, and routed they came out
+# 0.157 ns apart, the memory slots latest (run sixmacro_tree_15). A region
+# with no buffer in front of its own, the latest on the estimates, is left.
+if {[info exists ::env(CTS_REGIONS)] && $::env(CTS_REGIONS) ne ""} {
+    set stream [open [file join $::env(OBJECTS_DIR) clock_regions.txt]]
+    set region_list [split [string trim [read $stream]] \n]
+    close $stream
+    set region_jobs 0
+    foreach entry $region_list {
+        lassign $entry region_name net_name
+        set region [$block findInst $region_name]
+        if {$region eq "NULL"} {
+            error "post_detail_route: region buffer $region_name is gone"
+        }
+        set source [driver [[$region findITerm A] getNet]]
+        if {$source eq "NULL" || ![string match clock_region_delay* [[$source getInst] getName]]} {
+            continue
+        }
+        set registers {}
+        set pending [list [$block findNet $net_name]]
+        while {[llength $pending] > 0} {
+            set pending [lassign $pending net]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {__s?df} $master]} {
+                    lappend registers [string map {\\ {}} [$inst getName]]/CLK
+                } elseif {[regexp {^sky130_fd_sc_hd__((clk)?(buf|inv)_[0-9]+|sdlclkp_[0-9]+)$} $master]} {
+                    set output [driver_output $inst]
+                    if {$output ne "NULL"} {
+                        lappend pending $output
+                    }
+                }
+            }
+        }
+        if {[llength $registers] == 0} {
+            error "post_detail_route: region $region_name clocks no register"
+        }
+        set step [expr {max(1, [llength $registers] / 64)}]
+        set sample {}
+        for {set index 0} {$index < [llength $registers]} {incr index $step} {
+            lappend sample [lindex $registers $index]
+        }
+        lappend jobs [list [[$source getInst] getName] $sample]
+        incr region_jobs
+    }
+    puts "post_detail_route: $region_jobs region delay buffers trimmed too"
+}
+if {[llength $jobs] > 0 && ([dict size $leaf_jobs] > 0 || [info exists branches] || [info exists region_jobs])} {
     set ::env(TRIM_JOBS) [file join $::env(OBJECTS_DIR) clock_trim_jobs.txt]
     set stream [open $::env(TRIM_JOBS) w]
     puts $stream [join $jobs \n]
@@ -229,7 +283,19 @@ for {set round 1} {$round <= $rounds} {incr round} {
         set input [$buffer findITerm A]
         set source [driver [$input getNet]]
         set stuck [expr {$move_late && [lindex $choice 0] eq $original}]
+        # In the six-macro derivative (CTS_REGIONS) a job never moves onto
+        # the net that the clock mux drives: a hang buffer moved there drew a
+        # 1,300 um wire from the mux, whose slew went to 0.77 ns, and every
+        # register came 0.65 ns later (run sixmacro_trial_10)
+        set onto_root 0
+        if {[info exists ::env(CTS_REGIONS)] && $::env(CTS_REGIONS) ne "" && $source ne "NULL"
+                && [[$source getInst] findITerm A] ne "NULL"} {
+            set above [driver [[[$source getInst] findITerm A] getNet]]
+            set onto_root [expr {$above eq "NULL"
+                || [regexp {^sky130_fd_sc_hd__mux} [[[$above getInst] getMaster] getName]]}]
+        }
         if {[lindex $choice 1] > 0.05 && ([lindex $choice 0] eq [lindex $::hang_cells end] || $stuck) && $source ne "NULL"
+                && !$onto_root
                 && [regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} [[[$source getInst] getMaster] getName]]} {
             set old_net [$input getNet]
             set parent [[[$source getInst] findITerm A] getNet]

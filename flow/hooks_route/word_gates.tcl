@@ -58,6 +58,10 @@ proc is_tree_buffer {iterm} {
     if {$iterm eq "NULL"} {
         return 0
     }
+    # The buffers of a region built by hand (flow/cts.tcl) stay
+    if {[string match clock_region* [[$iterm getInst] getName]]} {
+        return 0
+    }
     return [regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} [[[$iterm getInst] getMaster] getName]]
 }
 
