@@ -197,12 +197,12 @@ Each finding below is a fault found in the plan before design work, with a faili
      - Centred as in release 1.2, on a core about 2,740 um wide, the south row puts F1 at x = 284 to 967 um and AO0 at 1,027 to 1,710 um, and the north row puts AE0 at 1,271 um. The write edges of AO0 and AE0, where buffer 0's accumulate loop (release 4.0's worst setup path) must lie, then face the place of F3 and F4 in release 1.2, and only about 300 um of band is left between F1 and AE0 for that loop and for memories that need about 0.45 mm^2 at a placement density of 0.50.
      - serious
      - F1 and F2 stand at the west ends of their rows, and the banks flush east with AO0 under AE0. The memories take the freed slots beside the stage 3 and 4 butterflies, 425.1 um wide in the south row and 538.4 um in the north row in the trial floorplan of run sixmacro_trial_01 (specification, Macro rows and memory slots).
-     - tile density of the trial placement and global route at the slots (``make GRADE=sixmacro place`` and ``congestion-map``), and the path class ``buffer0_accumulate_loop`` (``make GRADE=sixmacro path-classes``); the floorplan check holds each slot at 300 um or more. Run sixmacro_trial_07: F3 in the north slot and F4 in the south slot, global route without overflow, buffer 0's loop +1.160 ns at ss on extracted parasitics. On the present settings (run sixmacro_trial_08) one met3 edge beside the north pins overflows, outside the slots; open
+     - tile density of the trial placement and global route at the slots (``make GRADE=sixmacro place`` and ``congestion-map``), and the path class ``buffer0_accumulate_loop`` (``make GRADE=sixmacro path-classes``); the floorplan check holds each slot at 300 um or more. Run sixmacro_trial_07: F3 in the north slot and F4 in the south slot, global route without overflow, buffer 0's loop +1.160 ns at ss on extracted parasitics. On the present settings (run sixmacro_trial_08) one met3 edge beside the north pins overflowed, outside the slots, with the tree of that run; with the tree in regions, the same placement routed globally without overflow and detailed routing ended with no violation (run sixmacro_trial_12)
    * - S2
      - The plan's fallback for a trial tree over its bar was to size the word gates up or to hang the memories on a branch of their own. No gate drives a 32-bit word within sign-off's 150 ps slew, so a larger gate removes no level, and release 4.0 found that the tree builder does not balance a branch taken from high on the trunk. The builder's endpoints are the gates, about 5,100 against release 4.0's about 4,990, not 13,800 flip-flops. Release 4.0's latest register arrived at 3.398 ns on its trial tree and 3.391 ns at sign-off and was not a ring word, so a bar of 3.35 ns that only the memory words could move would block the freeze.
      - serious
      - The words are clocked by release 4.0's word gate and word clock buffer through its tree hook, with the 192 word buffers in the area and power budgets. The trial tree is budgeted level by level against release 4.0's, and its bar is at most 3.45 ns at ss for the whole tree, with the memory words' latest arrival no later than the other registers' latest. The levers are the memory words' placement toward the trunk and the upper levels (specification, Clock tree of the six-macro derivative).
-     - the skew report of the trial tree at ss and ff with the memory words as the class ``memory_words`` (``make GRADE=sixmacro skew-report``). Run sixmacro_trial_07: insertion 3.720 ns at ss, over the bar; the memory words' latest +0.133 ns from the reference, earlier than the latest registers' +0.369 ns. Not met, so the RTL is not frozen
+     - the skew report of the trial tree at ss and ff with the memory words as the class ``memory_words`` (``make GRADE=sixmacro skew-report``). Run sixmacro_trial_07: insertion 3.720 ns at ss, over the bar, and the builder's tree moved by 0.9 ns between placements (run sixmacro_trial_08). With the upper levels changed, the tree in regions below the trunk (specification, Clock tree of the six-macro derivative), run sixmacro_trial_12: insertion 3.397 ns at ss, mean 3.221 ns, skew 0.345 ns, the memory words' latest at 3.365 ns, before the other registers' latest; at ff 1.264 ns and skew 0.141 ns; every group on its plan
    * - S3
      - With free inputs, word 200 is written and read back. The 256-word model returns the data and a 128-word memory does not, and the one-word rule does not exclude the case. At power-up and after a scan test the flip-flop words and the macro words hold unrelated values, so a proof of ``fft64`` on every data cycle against release 4.0 fails or stays undecided.
      - serious
@@ -212,7 +212,7 @@ Each finding below is a fault found in the plan before design work, with a faili
      - The kit's 256x32 macro charges 9.589 pJ on each edge of each clock pin, 3.45 mW a macro on two pins at 90 MHz, so removing F3 and F4 saves 2 x 9.45 = 18.9 mW, not 19.5. In address order, read address bit 0 toggles on every step and drives 1,536 first-level select pins of about 3.9 fF, about 6 pF before wire, so the read side costs 2 to 3.5 mW, not 1.5. The estimate moves to about 131.5 to 133 mW, at or over the 132.0 mW that the freeze gate asks.
      - serious
      - The budget uses the kit's figures, and the memories take two savings from the start: the read multiplexer with the fastest-changing address bits at its last level, and write data that reach a group of sixteen words only while it is written (specification, Flip-flop memories and Power budget of the six-macro derivative).
-     - sign-off's power check on the trial layout (``make power-sixmacro``), at least 3 mW under 135.0 mW before the RTL freeze, with the memories' rows in the table by unit and class (``make power-breakdown-sixmacro``). Run sixmacro_trial_07: 129.00 mW, 6.00 mW under the goal; the 6,144 memory flip-flops draw 0.74 mW
+     - sign-off's power check on the trial layout (``make power-sixmacro``), at least 3 mW under 135.0 mW before the RTL freeze, with the memories' rows in the table by unit and class (``make power-breakdown-sixmacro``). Run sixmacro_trial_07: 129.00 mW, 6.00 mW under the goal; the 6,144 memory flip-flops draw 0.74 mW. Run sixmacro_trial_12, with the tree in regions: 130.29 mW, 4.71 mW under the goal; the memory words draw 0.74 mW and their read addresses and read registers 0.64 mW
    * - S5
      - The plan misquoted the read multiplexers' area. A four-input multiplexer cell is 26.28 um^2, as large as a scan flip-flop, so the multiplexers take about 53,000 um^2 and the memories about 220,000 um^2. It also gave release 4.0's 0.64 mW for 1,472 words, where it is for 1,472 ring flip-flops (46 words).
      - minor

@@ -7,8 +7,10 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # Outline
-# Derived from the netlist at 48 % and 1.6:1, with six macros
-export CORE_SIZE_UM =
+# Derived from the trial netlist at 48 % and 1.6:1, with six macros (run
+# sixmacro_trial_01), and frozen with the RTL on the trial layout
+# sixmacro_trial_12: 5,944 sites by 628 rows, 48.03 %
+export CORE_SIZE_UM = 2734.24 1708.16
 export MACRO_COUNT = 6
 
 # Macro rows

@@ -68,3 +68,18 @@ sixmacro_tree_03,2026-12-24,186226b,6 final (trial 07's placement),0.213,0.000,0
 sixmacro_tree_04,2026-12-24,186226b,6 final (trial 07's tree and global route),0.528,0.000,0.050,0,0,699940.0,50.59,tree_02 and branch buffers above late leaves trimmed with moves; insertion 3.614 ns mean 3.351 ns skew 0.429 ns at ss; memory words to +0.264 ns
 sixmacro_tree_05,2026-12-24,186226b,6 final (trial 07's tree and global route),0.528,0.000,0.050,0,0,699940.0,50.59,tree_04 with branches above late word gates too; none picked; final DEF equal to tree_04's
 sixmacro_tree_06,2026-12-24,186226b,6 final (trial 07's tree and global route),0.641,0.000,0.075,0,0,700070.2,50.60,tree_05 with the late branches resized only; insertion 3.582 ns mean 3.350 ns skew 0.401 ns at ss
+sixmacro_tree_07,2026-12-25,af34cf8,4 cts (trial 08's placement; estimates),,,,,,,,builder ignores the delay behind word gates; plain registers 2.917 ns and words 0.40 to 0.86 ns later; mean 3.441 ns
+sixmacro_tree_08,2026-12-25,af34cf8,4 cts (trial 08's placement; estimates),,,,,,,,2 by 2 regions driven by the centre buffer (output slew 0.57 ns); regions 3.49 to 3.93 ns before delays; mean 3.814 ns
+sixmacro_tree_09,2026-12-25,af34cf8,4 cts (trial 08's placement; estimates),,,,,,,,4 by 2 regions driven by the centre buffer; every region near 4.0 ns
+sixmacro_tree_10,2026-12-25,af34cf8,4 cts (trial 08's placement; estimates),,,,,,,,F3 and F4 word gates as regions of their own and 2 by 2 others with spokes; F3 latest at 3.553 ns; mean 3.525 ns
+sixmacro_tree_11,2026-12-25,af34cf8,4 cts (trial 08's placement; estimates),,,,,,,,tree_10 with 3 by 2 others; F3 3.524 ns latest; mean 3.512 ns
+sixmacro_tree_12,2026-12-25,af34cf8,4 cts (trial 08's placement; estimates),,,,,,,,tree_11 with F3 and F4 in two builder regions each; F3 halves 3.304 and 3.605 ns; mean 3.591 ns
+sixmacro_tree_13,2026-12-25,af34cf8,4 cts (trial 08's placement; estimates),,,,,,,,tree_11 with the slot regions built by hand (16 gates a buffer); F3 3.579 ns; word-gate hook raised 229 gates onto region buffers; mean 4.044 ns
+sixmacro_tree_14,2026-12-25,af34cf8,4 cts (trial 08's placement; estimates),,,,,,,,tree_13 with spokes on the trunk and no centre buffer; F3 3.393 ns latest; mean 3.394 ns
+sixmacro_tree_15,2026-12-25,af34cf8,6 final (trial 08's placement),0.651,0.000,0.087,0,0,697587.8,,tree_14 with 24 gates a buffer; estimates mean 3.361 ns; routed insertion 3.622 ns mean 3.421 ns skew 0.899 ns at ss (F3 and F4 read-pending registers at 2.72 ns)
+sixmacro_tree_16,2026-12-25,af34cf8,4 cts (trial 08's placement; estimates),,,,,,,,tree_14 with F3 and F4 in two hand-built regions each; regions 2.76 to 3.18 ns before delays; mean 3.187 ns
+sixmacro_tree_17,2026-12-25,af34cf8,4 cts (trial 08's placement; estimates),,,,,,,,tree_16 with 24 gates a buffer; mean 3.240 ns
+sixmacro_tree_18,2026-12-25,af34cf8,4 cts (trial 08's placement; estimates),,,,,,,,tree_16 with 4 by 2 other regions; north-west region 3.474 ns latest; mean 3.470 ns
+sixmacro_trial_10,2026-12-25,af34cf8 (working copy),6 final (diagnostic),0.691,0.000,-0.062,0,0,698692.6,,trim moved AE1's read hang onto the clock mux's net; insertion 4.015 ns mean 3.838 ns skew 0.803 ns at ss; AE1r +0.197 ns
+sixmacro_trial_11,2026-12-25,af34cf8 (working copy),6 final (diagnostic),0.691,0.000,0.111,0,0,698725.1,,trim moves barred onto any net not driven by a buffer; insertion 3.397 ns mean 3.221 ns skew 0.345 ns at ss; AO0r +0.301 ns (its read pin kept on the gate's leaf)
+sixmacro_trial_12,2026-12-25,829be20,6 final,0.691,0.000,0.111,0,0,698697.6,50.57,tree in regions; moves barred onto the mux's net alone; skew report passes at ss and ff: insertion 3.397 ns mean 3.221 ns skew 0.345 ns at ss; memory words -0.079 to +0.143 ns; global route without overflow; routing 0 violations

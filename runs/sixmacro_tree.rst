@@ -210,8 +210,170 @@ The fft16 and fine FFT twiddle registers below buf_4 branches of seven loads
 come next at 3.57 ns. On placement estimates they were under the +0.10 ns
 that picks a branch.
 
-Recommendation
---------------
+Regions below the trunk
+-----------------------
+
+These runs start from run sixmacro_trial_08's placement (placed database MD5
+5e6ec5cd10c413635f4af68d1c207fbe), which the committed settings give and on
+which the floorplan check passes, and where the builder alone gave a mean
+clk_core arrival of 4.16 ns after the hooks. Each changed only the tree stage
+(``make GRADE=sixmacro cts`` with ``ROUTE_PLACED`` on that placement, 4
+threads, in a folder of its own outside the repository), and the figures are
+the hook's own on placement estimates at ss, unless routed. Runs 07 to 18
+worked on a copy of the flow with the changes under trial; the changes kept
+are in flow/cts.tcl (``CTS_REGIONS``), flow/hooks_route/post_cts.tcl, the
+word-gate hook and the trim after routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree
+     - Result on placement estimates at ss
+   * - sixmacro_tree_07
+     - the builder told to ignore the delay behind the word gates
+       (``-no_insertion_delay``)
+     - registers outside the gates at 2.917 ns, the words 0.40 to 0.86 ns
+       after them, and the word-gate hook raised 6; mean 3.441 ns
+   * - sixmacro_tree_08
+     - 2 by 2 regions of equal register counts, each with a buffer at its
+       centre, driven by the centre buffer; the builder grows each region
+       alone, and the hook after the tree delays the early regions
+     - the centre buffer's output slew 0.57 ns, 0.62 ns for its stage;
+       regions 3.49 to 3.93 ns before the delays, mean 3.814 ns
+   * - sixmacro_tree_09
+     - 08 with 4 by 2 regions
+     - every region near 4.0 ns
+   * - sixmacro_tree_10
+     - F3's and F4's word gates as two regions of their own, 2 by 2 regions
+       of the rest, and a spoke buffer beside the centre buffer for each
+       region
+     - F3's region latest at 3.553 ns (the builder 6 to 7 levels, 1.75 to
+       1.89 ns for 128 gates); mean 3.525 ns
+   * - sixmacro_tree_11
+     - 10 with 3 by 2 regions of the rest
+     - F3's region 3.524 ns, latest; mean 3.512 ns
+   * - sixmacro_tree_12
+     - 11 with F3 and F4 in two regions each
+     - F3's halves 3.304 and 3.605 ns; mean 3.591 ns
+   * - sixmacro_tree_13
+     - 11 with F3's and F4's regions built by hand, a buffer for each 16 word
+       gates
+     - F3's region 3.579 ns: its buffer drove 9 buffers in 0.71 ns and those
+       their gates in 0.60 ns. The word-gate hook then raised 229 gates onto
+       the region buffers (mean 4.044 ns), so it now leaves gates on a
+       region's own buffers
+   * - sixmacro_tree_14
+     - 13 with the spokes on the trunk and the centre buffer removed
+     - F3's region 3.393 ns, latest; mean 3.394 ns
+   * - sixmacro_tree_15
+     - 14 with 24 word gates a buffer
+     - F3's region 3.350 ns; mean 3.361 ns
+   * - sixmacro_tree_16
+     - 14 with F3 and F4 in two regions each
+     - regions 2.76 to 3.18 ns before the delays, the latest a region of
+       plain registers; mean 3.187 ns
+   * - sixmacro_tree_17
+     - 16 with 24 word gates a buffer
+     - mean 3.240 ns
+   * - sixmacro_tree_18
+     - 16 with 4 by 2 regions of the rest
+     - the north-west corner's region 3.474 ns, latest; mean 3.470 ns
+
+Run sixmacro_tree_15 was routed to GDS: global route had no overflow, and the
+flow's report gave setup +0.651 ns at ss and hold +0.087 ns at ff. The skew
+report on its final DEF gave an insertion delay of 3.622 ns, mean 3.421 ns
+and skew 0.899 ns at ss. The regions balanced within 0.03 ns on the
+estimates spread from 3.317 to 3.474 ns once routed, the memory regions
+latest, and the read-pending registers of F3 and F4, plain registers matched
+by the memory's name and hung on the slot buffers, came at 2.72 ns. The
+groups now take word gates alone, and the trim after routing sizes the last
+delay in front of each region's buffer as one of its jobs, judged by up to 64
+of the region's registers.
+
+The routed trial
+----------------
+
+The committed settings (commit 829be20) build that tree as run
+sixmacro_tree_16 does, with the plain registers of F3 and F4 left to the
+other regions and the region delays in the trim after routing. They were
+routed on run sixmacro_trial_08's placement as runs sixmacro_trial_10 to 12
+(``make GRADE=sixmacro gds skew-report``, 4 threads). In run 10 the trim
+moved a hang buffer of AE1's read group, late at its fastest size, up onto
+the net of the clock mux: a 1,300 um wire from the mux took its output slew
+to 0.77 ns, and every register came 0.65 ns later (mean 3.838 ns). Run 11
+barred moves onto any net not driven by a buffer, which also kept AO0's read
+pin on its gate's leaf, 0.301 ns late. Run 12 bars only the mux's net.
+
+Run sixmacro_trial_12, level by level at ss on its final DEF (extracted with
+the kit's max rules), against release 4.0's tree as the first part of this
+record gives it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Arrival at the output, ns (min, mean, max)
+   * - clock mux
+     - 1
+     - 0.394
+   * - trunk buffer at the mux
+     - 1
+     - 0.891
+   * - spokes at the centre
+     - 10
+     - 1.317, 1.413, 1.497
+   * - delays in front of early regions
+     - 9
+     - 1.572, 1.727, 1.938
+   * - region buffers
+     - 10
+     - 1.497, 1.962, 2.141
+   * - slot buffers of F3 and F4
+     - 20
+     - 2.464, 2.518, 2.570
+   * - word gates
+     - 296
+     - 2.734, 2.903, 3.016
+   * - word buffers
+     - 317
+     - 3.052, 3.229, 3.358
+   * - the builder's leaves
+     - 389
+     - 2.417, 3.095, 3.390
+   * - registers
+     - 13,547
+     - mean 3.221, latest 3.397
+
+Release 4.0's centre buffer put out its edge at 1.221 ns and its last
+inverter level at 2.08 to 2.20 ns; here the spokes, a level below the trunk,
+come at 1.32 to 1.50 ns and the region buffers at 1.50 to 2.14 ns. A register
+is five to ten cells below the trunk. The skew report passed at ss and ff:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Latest, mean, skew (ns)
+     - memory_words offsets (ns)
+     - Groups off plan
+   * - ss
+     - 3.397, 3.221, 0.345
+     - -0.079 to +0.143
+     - none (AO0r +0.067, F2w -0.106 the farthest)
+   * - ff
+     - 1.264, 1.186, 0.141
+     - -0.029 to +0.045
+     - none
+
+The memory words' latest arrival, 3.365 ns at ss, is before the latest
+register's, 3.397 ns, so the trial bar of 3.45 ns holds in full. Global
+route had no overflow, detailed routing ended with no violation, and the
+flow's report gave setup +0.691 ns at ss and hold +0.111 ns at ff.
+
+Recommendation after runs 01 to 06
+----------------------------------
 
 Set ``export TRIM_SKIP_READ_LEAVES = 1`` in the derivative's layout
 settings (flow/config_sixmacro.mk). It leaves F1's and F2's read leaves as
@@ -235,8 +397,8 @@ each branch then being given the builder's tree for one part of the core
 with a delay to the latest part, and resizing the buffer above a late branch
 that is already the largest.
 
-Not done
---------
+Not done in runs 01 to 06
+-------------------------
 
 The bar of 3.45 ns was not reached. The upper levels were not rebuilt by
 hand, and the word feeds were not finished with their delay, because the
@@ -247,3 +409,17 @@ be taken. The accumulator read group AO1r, 0.159 ns off its plan at ff in
 every run here as in trial 07, was not looked at. None of these layouts went
 through sign-off, the path classes or the power check, and only trial 07's
 placement was used, so the figures rest on that one placement.
+
+Not done in runs 07 to 18
+-------------------------
+
+The regions were tried on run sixmacro_trial_08's placement alone, and the
+grid of the other registers only at 2 by 2, 3 by 2 and 4 by 2. The latest
+regions on the estimates were plain ones whose builder trees took 1.6 to
+1.8 ns with a 0.32 ns slew at some register, near the control channel and
+the north-west corner; their leaves were not looked at. The delays in front
+of early regions cost 9 buffers, and a tree
+built to the earliest region with the late ones sped up was not tried.
+``TRIM_SKIP_READ_LEAVES`` stays unset: with the regions, F1r and F2r came
+within 0.034 ns of their plan without it.
+

@@ -248,3 +248,64 @@ run 07). The same flow thus gives trees 1.3 ns apart on two placements that
 differ only in the outer channels. The run record "Six-macro derivative,
 clock tree against the trial bar" takes trial 07's tree apart level by level; the tree is the open
 item that keeps the RTL and the outline from being frozen.
+
+Runs 10 to 12: the tree in regions, and the freeze
+--------------------------------------------------
+
+Run 08's settings, whose placement passes the floorplan check, were kept,
+and the clock tree was built in regions below the trunk (commit 829be20;
+specification, Clock tree of the six-macro derivative). The placement
+repeated run 08's bit for bit (placed database MD5
+5e6ec5cd10c413635f4af68d1c207fbe). Runs 10 and 11 differ from run 12 only
+in where the trim after routing may move a late job, and the record "Six-
+macro derivative, clock tree against the trial bar" gives them. Run 12
+(``make GRADE=sixmacro place check-floorplan path-classes cts grt gds
+skew-report`` and ``make GRADE=sixmacro power-sixmacro
+SIXMACRO_POWER_LAYOUT=base``, 4 threads) is the trial layout on which the
+RTL and the outline are frozen:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run sixmacro_trial_12
+     - Bar
+   * - standard cells after synthesis (run sixmacro_trial_01)
+     - 49,111 cells; 543,071 um2, 629,729 um2 at the floorplan
+     - estimate 46,000 cells; about 645,000 um2, at most 717,000 um2
+   * - outline
+     - core 2,734.24 x 1,708.16 um (5,944 sites by 628 rows, 1.601:1) at
+       48.03 %; die 2,754.48 x 1,729.92 um, 4,765,030 um2
+     - 1.6:1 at 48 %; die at most 4,950,000 um2
+   * - floorplan check
+     - 45 checks, none failed; every read capture register within 32.5 um
+       of its dout1 pin
+     - 50 um
+   * - path classes at ss on the placement
+     - worst +0.289 ns (fft64_twiddle2); buffer0_accumulate_loop +1.043 ns,
+       memory_reads +1.186 ns, memory_word_writes +1.990 ns
+     - within about 5 % of the period (0.556 ns)
+   * - global route
+     - no overflow
+     - none
+   * - detailed route
+     - no violation; setup +0.691 ns at ss, hold +0.111 ns at ff (the flow's
+       report)
+     -
+   * - clock tree at ss
+     - insertion 3.397 ns, mean 3.221 ns, skew 0.345 ns; the memory words'
+       latest 3.365 ns
+     - 3.45 ns, memory words no later than the rest, skew 0.6 ns
+   * - clock tree at ff
+     - insertion 1.264 ns, skew 0.141 ns; every group on its plan
+     -
+   * - workload power (sign-off's power check)
+     - 130.29 mW; memory words 0.74 mW, their read addresses and read
+       registers 0.64 mW
+     - at least 3 mW under 135.0 mW
+
+The table by unit and class is in doc/power_sixmacro_trial_12.rst. The
+standard-cell area after routing is 698,698 um2 (50.57 % of the core with the
+macros and taps). The outline is pinned in the derivative's layout settings
+(``CORE_SIZE_UM = 2734.24 1708.16``), which give the same sites, rows and
+die as the derivation from run 01's netlist.

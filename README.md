@@ -143,7 +143,7 @@ Every figure below is of run lp_signoff_02: the revision's final layout (run lp_
 
 ## The six-macro derivative
 
-The six-macro derivative `spadebill_sixmacro` (planned release 5.0) is release 4.0's function with F3 and F4, the fine FFT's stage 3 and 4 delays of 128 and 64 words, built as flip-flop memories (`flop_memory`, rtl/sixmacro/), six SRAM macros, an outline of its own by the requirements' rule and a workload power goal of 135.0 mW. It is built by `make GRADE=sixmacro` in `build/grade_sixmacro` from design_sixmacro.json and signed off with signoff/spadebill_sixmacro.toml. It is not frozen and not signed off: its trial tree misses the insertion bar, and its RTL and outline wait for that. The figures below are of the trial layout sixmacro_trial_07 unless a run is named (run record "Six-macro derivative, trial layout"); release 4.0's figure follows in brackets.
+The six-macro derivative `spadebill_sixmacro` (planned release 5.0) is release 4.0's function with F3 and F4, the fine FFT's stage 3 and 4 delays of 128 and 64 words, built as flip-flop memories (`flop_memory`, rtl/sixmacro/), six SRAM macros, an outline of its own by the requirements' rule and a workload power goal of 135.0 mW. It is built by `make GRADE=sixmacro` in `build/grade_sixmacro` from design_sixmacro.json and signed off with signoff/spadebill_sixmacro.toml. Its RTL and outline are frozen on the trial layout sixmacro_trial_12, whose clock tree is built in regions below the trunk; it is not signed off yet. The figures below are of that trial layout unless a run is named (run record "Six-macro derivative, trial layout"); release 4.0's figure follows in brackets.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -151,12 +151,12 @@ The six-macro derivative `spadebill_sixmacro` (planned release 5.0) is release 4
 | Memory and fft64 proofs | proved | see the run record "Six-macro derivative, function" | sixmacro_function | see record |
 | Locked testbench at 11.111 ns, coverage, mutants | pass; >= 90%; >= 85% and 70% | 17 of 17 runs, 90.001 MS/s; coverage and mutants passed sign-off on the trial layout | sixmacro_trial_07 sign-off | met on the trial |
 | Standard cells, about 46,000 | estimate | 49,111 synthesized, 13,849 flip-flops, 543,071 um2 (629,729 um2 at the floorplan with scan twins, under 717,000) | sixmacro_trial_01 | met |
-| Outline: 1.6:1 at 48 %, die <= 4,950,000 um2 | as stated | core 2,734.24 x 1,708.16 um (1.601, 48.03 %), die 2,754.48 x 1,729.92 um = 4,765,030 um2; not yet frozen | sixmacro_trial_01 | met, not frozen |
-| Workload power at tt | <= 135.0 mW, 132.0 mW at the trial | 129.00 mW before power recovery: SRAMs 61.45, flip-flops 24.32, clock 16.17, combinational 27.07 mW (140.93); estimate | sixmacro_trial_07 | met, estimate |
-| Global route at the memory slots | no overflow | 0 on trial 07's placement; 1 met3 edge beside the north pins once the banks' outer channels were opened again (run 08) | sixmacro_trial_07, 08 | open |
+| Outline: 1.6:1 at 48 %, die <= 4,950,000 um2 | as stated | core 2,734.24 x 1,708.16 um (1.601, 48.03 %), die 2,754.48 x 1,729.92 um = 4,765,030 um2, derived from the trial netlist and frozen | sixmacro_trial_01, 12 | met |
+| Workload power at tt | <= 135.0 mW, 132.0 mW at the trial | 130.29 mW before power recovery: SRAMs 61.44, flip-flops 24.41, clock gates and buffers 17.46, combinational and physical 26.99 mW (140.93); estimate ([table](doc/power_sixmacro_trial_12.rst)) | sixmacro_trial_12 | met, estimate |
+| Global route at the memory slots | no overflow | 0; with the builder's tree of run 08 one met3 edge beside the north pins overflowed on the same placement | sixmacro_trial_12 | met |
 | Read data captured within 50 um of dout1 | <= 50 um | within 50 um on the present settings (`make GRADE=sixmacro check-floorplan`, 45 checks); 91.5 um (AE0) on trial 07, whose outer channels were blocked | sixmacro_trial_08 | met |
-| clk_core insertion delay | <= 3.45 ns at the trial, 3.5 ns | 3.720 ns at ss, 1.388 ns at ff; mean register 3.351 ns (3.188); 3.582 ns with F1's and F2's read leaves left out of the trim after routing (run sixmacro_tree_02); the tree is two inverter levels deeper below the centre buffer than release 4.0's (run record "Six-macro derivative, clock tree against the trial bar") | sixmacro_trial_07 skew report | not met |
-| Skew among unscheduled flip-flops | <= 0.6 ns | 0.666 ns at ss, 0.227 ns at ff (0.401 and 0.181 ns in run sixmacro_tree_02); memory words -0.146 to +0.133 ns of the reference, earlier than the latest registers | sixmacro_trial_07 skew report | not met |
+| clk_core insertion delay | <= 3.45 ns at the trial, 3.5 ns | 3.397 ns at ss (3.391), 1.264 ns at ff; mean register 3.221 ns (3.188); the memory words' latest 3.365 ns; 3.720 ns with the builder's tree of trial 07 (run record "Six-macro derivative, clock tree against the trial bar") | sixmacro_trial_12 skew report | met at the trial |
+| Skew among unscheduled flip-flops | <= 0.6 ns | 0.345 ns at ss, 0.141 ns at ff; memory words -0.079 to +0.143 ns of the reference; every group on its plan | sixmacro_trial_12 skew report | met at the trial |
 | Setup and hold, every clock, both modes | slack >= 0 | +0.773 ns, +0.075 ns on sign-off's parasitics, with the clk_cfg window in the constraints | sixmacro_trial_07 sign-off | met on the trial |
 | Whole sign-off | SIGNOFF PASS | 30 checks passed on the trial layout; record failed, since no figures of the derivative are recorded | sixmacro_trial_07 sign-off | open |
 
