@@ -13,6 +13,19 @@ ifeq ($(GRADE),sixmacro)
 FIGURES_SPEF_DIR = build/signoff/$(TOP)_sixmacro/parasitics
 FINAL_RESULTS = $(RECOVER_RESULTS)
 endif
+
+# Power recovery keeps setup at ss at 0.55 ns in its batches and fails under
+# 0.45 ns, not release 4.0's 0.40 and 0.30 ns. The stage times the SRAM pins
+# on their flow views,
+# and sign-off derates the macros' typical view by 25 % at ss: with the floor
+# at 0.30 ns the stage ended at +0.404 ns and sign-off read +0.279 ns on
+# AE1's read data to AE0's write data, buffer 0's accumulate loop (run
+# sixmacro_signoff_01). The specification keeps setup at ss at +0.3 ns or
+# more after recovery, as sign-off reads it.
+ifeq ($(GRADE),sixmacro)
+RECOVER_SETUP_MARGIN_NS = 0.55
+RECOVER_SETUP_FLOOR_NS = 0.45
+endif
 SIXMACRO_PLACED = build/grade_sixmacro/flow/results/sky130hd/spadebill/base
 SIXMACRO_ROUTED = build/grade_sixmacro/route/results/sky130hd/spadebill/recover
 

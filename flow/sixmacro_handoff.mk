@@ -156,3 +156,15 @@ sixmacro-picture-grade: $(SIXMACRO_FINAL)/6_final.def
 	    > $(SIXMACRO_PICTURE_WORK)/picture.log 2>&1 || { tail -20 $(SIXMACRO_PICTURE_WORK)/picture.log; exit 1; }
 	@grep '^picture:' $(SIXMACRO_PICTURE_WORK)/picture.log
 	cp $(SIXMACRO_PICTURE_WORK)/route_small.png $(SIXMACRO_DOC_DIR)/layout_sixmacro.png
+
+# Pin spans of the final layout by edge and port group, for the integration
+# notes. The generator's refusal of an unplaced DEF is shown by
+# pin-groups-case in the area-reduced derivative.
+.PHONY: pin-groups-sixmacro
+pin-groups-sixmacro:
+	$(sixmacro_final_check)
+	@[ -n "$(RUN)" ] || { echo "pin-groups-sixmacro: give RUN=name"; exit 1; }
+	@mkdir -p $(SIXMACRO_DOC_DIR)
+	python3 scripts/pin_groups.py --def $(SIXMACRO_FINAL)/6_final.def \
+	    --title "Spadebill-SPEC pins, six-macro derivative" --source "the final DEF of run $(RUN)" \
+	    --output $(SIXMACRO_DOC_DIR)/pins_sixmacro.rst
