@@ -430,6 +430,157 @@ Scan and test
 
 The revision has full scan in eight chains of 961 to 962 flip-flops (7,692 in all) with 10 lockup latches, on release 1.2's scan pins, with the same test modes. It has 62 flip-flops more than release 1.2 (the read registers and pointers of the circular lines, less the words that they replace), so its chains and patterns differ from release 1.2's. Take the chain order from the revision's hand-off. The 122 new clock gates pass the clock whenever ``scan_en`` is high, so every word shifts on every scan clock. In shift mode ``scan_out`` differs from release 1.2's by construction, and in capture mode the gated words load only as their gates enable them, as in functional mode.
 
+Six-macro derivative
+====================
+
+``spadebill_sixmacro`` is release 4.0's function, cycle for cycle at every output port in functional mode, with the fine FFT's stage 3 and 4 delays (F3, F4) built as flip-flop memories in place of two 256-word SRAM macros. Its release is 5.0. It keeps release 4.0's clocks, modes, corners, port budgets, resets, register map and testbench, and release 1.2's pin sides, layers and order along each side, on an outline of its own: a new layout with new masks, a smaller die and new pin positions, so the chip's floorplan must be drawn for it. Use one grade's views throughout a chip. The views come from ``make handoff-sixmacro`` into ``build/grade_sixmacro/handoff/``, under the same file names as the 90 MHz grade's.
+
+Unless stated otherwise, the figures in this section come from run sixmacro_signoff_02, the sign-off of the derivative's final layout (run sixmacro_recover_02, final DEF MD5 593f4fadfbab4c520441601526230320, built at commit 2d20fac), its skew report, and the slack by clock, crossing and interface read on sign-off's parasitics (``make GRADE=sixmacro timing-figures``). Release 4.0's figures are those of run lp_signoff_02.
+
+Outline, macros and pins
+------------------------
+
+.. list-table:: Outline of the derivative and of release 4.0
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Release 4.0 (and 1.2)
+     - Six-macro derivative
+   * - Die
+     - 2,867.18 x 1,800.64 um, 5,162,759 um^2
+     - 2,754.48 x 1,729.92 um, 4,765,030 um^2
+   * - Core
+     - x = 10.12 to 2,857.06 um
+     - x = 10.12 to 2,744.36 um, y = 10.88 to 1,719.04 um (5,944 sites by 628 rows)
+   * - Macros
+     - eight: two rows of four, write edges facing the centre band
+     - six: F1, AO0, AO1 in the south row (MX) and F2, AE0, AE1 in the north row (R0); F1 and F2 at the west ends, the banks flush east with AO0 under AE0; F3's and F4's words in the slots between F2 and the control channel (538.4 um) and between F1 and AO0 (425.1 um)
+   * - Abstract
+     - met1 to met4 obstructed over the whole die; met5 straps are the supply pins
+     - the same rules on the smaller die
+
+The macros' lower left corners, in um from the block origin: F1 (50.14, 81.60), AO0 (1,278.34, 81.60), AO1 (2,021.24, 81.60), F2 (50.14, 1,259.36), AE0 (1,278.34, 1,240.32), AE1 (2,021.24, 1,240.32). The block was built and checked in orientation R0 only. The south edge has no pins. Signal pins keep release 1.2's side, layer, shape and order along each side; each side's row is moved as a whole to fit the new edge. Their spans are in the Spadebill-SPEC pins, six-macro derivative (``make pin-groups-sixmacro``): 37 pins on the west edge (met3) at y = 657.22 to 1,081.54 um, the 111 pins of the control channel on the north edge (met2) at x = 1,128.61 to 1,262.01 um, and the 38 readout pins on the east edge (met3) at y = 757.18 to 981.58 um. Read the exact position of each pin from the abstract or the DEF. ``make handoff-check-sixmacro`` compares the derivative's LEF with release 1.2's pin table by side, layer and order.
+
+Power and IR drop of the derivative
+-----------------------------------
+
+The grid is the 90 MHz grade's on the smaller core. There are 62 VDD and 63 VSS met5 straps, each 1.6 um wide, across the core from x = 10.12 to 2,744.36 um: VSS centred at y = 24.48 um and every 27.2 um above, up to 1,710.88 um, and VDD at y = 38.08 um and every 27.2 um above, up to 1,697.28 um. Join the chip grid to both ends of every strap. Sign-off judged the static IR drop with ideal sources at the 124 VDD and 126 VSS strap ends.
+
+.. list-table:: Power and IR drop of the derivative (estimates)
+   :header-rows: 1
+
+   * - Figure
+     - Release 4.0 (run lp_signoff_02)
+     - Derivative (run sixmacro_signoff_02)
+   * - Power of the sustained workload at tt, one copy
+     - 140.9 mW
+     - 129.6 mW
+   * - Of which flip-flops, clock gates and buffers, combinational and physical, macros
+     - 23.2, 14.3, 23.1, 80.4 mW
+     - 24.4, 17.5, 26.4, 61.4 mW
+   * - Static IR drop inside the block
+     - VDD 6.83 mV (0.38%), VSS 6.73 mV (0.37%)
+     - VDD 5.75 mV (0.32%), VSS 5.62 mV (0.31%), worst at AO0
+
+Four copies draw about 45 mW less than four copies of release 4.0. The two macros that go save 18.9 mW; the flip-flop memories, their clock and the deeper clock tree take part of that back. As for every grade, these are estimates: the SRAMs' power comes from their typical model and the specification's 6 mW for each active macro, and the activity from a simulation without cell delays, so glitch power is left out. The split by unit and class is in the derivative's generated power table of the final layout (``make GRADE=sixmacro power-breakdown-sixmacro``, read from sign-off's power report).
+
+Clocks and timing of the derivative
+-----------------------------------
+
+.. list-table:: Clocks of the derivative
+   :header-rows: 1
+   :widths: 12 12 38 38
+
+   * - Clock
+     - Period
+     - Insertion at ss, latest register (mean)
+     - Insertion at ff, latest register (mean)
+   * - ``clk_core``
+     - 11.111 ns
+     - 3.408 ns (3.223 ns)
+     - 1.268 ns (1.187 ns)
+   * - ``clk_cfg``
+     - 22.222 ns
+     - mean 0.005 ns after that of ``clk_core``
+     - mean 0.025 ns before that of ``clk_core``
+   * - ``clk_rd``
+     - 16.0 ns
+     - port registers at 1.621 ns (mean)
+     - port registers at 0.590 ns (mean)
+   * - ``scan_clk``
+     - 40.0 ns
+     - port registers at 4.623 ns (mean) in shift mode
+     - port registers at 1.745 ns (mean) in shift mode
+
+The clock inputs, periods and relations are release 4.0's. The derivative's clk_core tree is built in regions below the trunk (specification, Clock tree of the six-macro derivative); its mean register arrival is 3.223 ns after the pin at ss and 1.187 ns at ff, against release 4.0's 3.188 and 1.183 ns, 35 ps and 4 ps later. The sample port's slack below is read with that tree. Sign-off read the registers on the sample port at a mean of 3.227 ns at ss and 1.193 ns at ff. The 6,144 memory words lie within -0.079 to +0.146 ns of the reference at ss, and every scheduled group within its limit (Spadebill-SPEC skew schedule, six-macro derivative).
+
+The chip may place clk_cfg up to 0.17 ns from clk_core at the pins, either way, as for the other grades. The derivative's constraints carry that window (``CLK_CFG_WINDOW_NS`` = 0.17), so repair and sign-off closed the crossings with it. The slacks below are read without the window, against the constraints' own hold uncertainty of 0.05 ns, and ``make GRADE=sixmacro crossing-window`` holds each to 0.17 ns at least:
+
+.. list-table:: clk_core and clk_cfg crossings of the derivative, worst slack without the window (ns)
+   :header-rows: 1
+
+   * - Direction
+     - Setup at ss
+     - Hold at ss
+     - Setup at ff
+     - Hold at ff
+   * - clk_core to clk_cfg
+     - +2.672
+     - +1.120
+     - +4.576
+     - +0.347
+   * - clk_cfg to clk_core
+     - +0.684
+     - +1.273
+     - +7.518
+     - +0.308
+
+So clk_cfg may lag clk_core by up to 0.347 ns and lead it by up to 0.308 ns. Keep the rising edges within 0.17 ns of each other at the pins, as before.
+
+.. list-table:: Worst slack by clock, derivative (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Setup at ss
+     - Hold at ss
+     - Setup at ff
+     - Hold at ff
+   * - func
+     - clk_core
+     - +0.397
+     - +0.521
+     - +4.561
+     - +0.105
+   * - func
+     - clk_cfg
+     - +2.672
+     - +0.594
+     - +4.576
+     - +0.139
+   * - func
+     - clk_rd
+     - +4.452
+     - +0.350
+     - +6.876
+     - +0.102
+   * - shift
+     - scan_clk
+     - +6.062
+     - +0.469
+     - +9.323
+     - +0.105
+
+clk_core's worst setup path runs inside the fine FFT, from the stage 3 twiddle product to the stage 3 butterfly (``u_fft64.u_twiddle1.product_ri[1]`` to ``u_fft64.u_stage3.stage_im[0]``). Port budgets of the derivative, worst setup at ss and hold at ff, with release 4.0's in brackets: samples and strobe +3.682/+0.194 (+4.375/+0.154), AXI in +6.924/+0.139 (+5.514/+0.088), AXI out +9.898/+0.282 (+9.492/+0.267), ``rd_ready`` +4.452/+0.349 (+5.308/+0.227), readout out +5.185/+0.280 (+5.674/+0.285) and ``scan_in`` +4.076/+0.175 (+4.555/+0.116) ns in functional mode. The reset pins reach every register within 11.111 ns with +6.062 ns to spare at ss. In shift mode every port has at least +24.578 ns of setup and +0.105 ns of hold.
+
+What differs in the timing models: the arcs are new, read from the derivative's layout, and each port's figure moves as the budgets above show. The models have the same pins, the same arcs by port and the same modes and corners as release 4.0's, so the chip's scripts take them unchanged; the outline and pin positions are the derivative's own. ``make handoff-check-sixmacro`` timed each model against flat timing at the same corner: every compared port of the five models agreed within 4 ps and the reset pins within 0.5 ps, against a tolerance of 20 ps, and its LEF has release 1.2's 186 signal pins on the same sides and layers and in the same order along each side (views of the final layout, run sixmacro_signoff_02).
+
+Scan and spares of the derivative
+---------------------------------
+
+The derivative has full scan in eight chains of 1,730 to 1,732 flip-flops (13,849 in all, the 6,144 memory flip-flops among them) with 12 lockup latches, on the same scan pins as release 1.2, and the same test modes. The chains are about 1.8 times release 4.0's 961 to 962, so a scan test takes about 1.8 times as many shift cycles; take the chain order from the derivative's hand-off. The memories' word gates pass the clock whenever ``scan_en`` is high, so every word shifts on every scan clock, and in shift mode ``scan_out`` differs from release 4.0's by construction. The derivative carries 390 spare cells in 30 clusters, fixed where the Spadebill-SPEC spare cells, six-macro derivative, lists them; none moved after placement.
+
 Release 1.2
 ===========
 

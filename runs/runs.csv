@@ -83,3 +83,7 @@ sixmacro_tree_18,2026-12-25,af34cf8,4 cts (trial 08's placement; estimates),,,,,
 sixmacro_trial_10,2026-12-25,af34cf8 (working copy),6 final (diagnostic),0.691,0.000,-0.062,0,0,698692.6,,trim moved AE1's read hang onto the clock mux's net; insertion 4.015 ns mean 3.838 ns skew 0.803 ns at ss; AE1r +0.197 ns
 sixmacro_trial_11,2026-12-25,af34cf8 (working copy),6 final (diagnostic),0.691,0.000,0.111,0,0,698725.1,,trim moves barred onto any net not driven by a buffer; insertion 3.397 ns mean 3.221 ns skew 0.345 ns at ss; AO0r +0.301 ns (its read pin kept on the gate's leaf)
 sixmacro_trial_12,2026-12-25,829be20,6 final,0.691,0.000,0.111,0,0,698697.6,50.57,tree in regions; moves barred onto the mux's net alone; skew report passes at ss and ff: insertion 3.397 ns mean 3.221 ns skew 0.345 ns at ss; memory words -0.079 to +0.143 ns; global route without overflow; routing 0 violations
+sixmacro_recover_01,2026-12-25,0fe6891,6 final (power recovery),0.404,0.000,0.102,0,0,691480.7,,release 4.0's recovery settings; 3943 cells shrunk; sign-off read setup +0.279 ns at ss (AE1 read data to AE0 din)
+sixmacro_signoff_01,2026-12-25,0fe6891,sign-off of recover_01,0.279,0.000,0.103,0,0,691625.8,50.42,SIGNOFF PASS 30 checks; setup at ss under the 0.3 ns kept after recovery; 129.52 mW
+sixmacro_recover_02,2026-12-25,2d20fac,6 final (power recovery),0.551,0.000,0.102,0,0,692304.0,50.43,batches held at +0.55 ns; 3486 cells shrunk; skew report passes at ss and ff (3.408 ns latest)
+sixmacro_signoff_02,2026-12-25,2d20fac,sign-off of recover_02,0.397,0.000,0.102,0,0,692424.1,50.43,SIGNOFF PASS 30 checks with --record; 129.63 mW; IR 0.319 %; final DEF 593f4fadfbab4c520441601526230320

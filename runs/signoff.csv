@@ -83,3 +83,17 @@ spadebill_lp,setup_slack_ns,0.36576
 spadebill_lp,synth_cells,37015
 spadebill_lp,timed_endpoints,33332
 spadebill_lp,wire_length_um,2.55315e+06
+spadebill_sixmacro,bench_sustained_msps,90.0009
+spadebill_sixmacro,cell_area_um2,692424
+spadebill_sixmacro,core_area_um2,4.67052e+06
+spadebill_sixmacro,die_area_um2,4.76503e+06
+spadebill_sixmacro,excepted_endpoints,156
+spadebill_sixmacro,exceptions,12
+spadebill_sixmacro,hold_slack_ns,0.102494
+spadebill_sixmacro,max_delays_ns,11.111
+spadebill_sixmacro,period_ns,11.111
+spadebill_sixmacro,power_mw,129.632
+spadebill_sixmacro,setup_slack_ns,0.397203
+spadebill_sixmacro,synth_cells,49111
+spadebill_sixmacro,timed_endpoints,58168
+spadebill_sixmacro,wire_length_um,3.93923e+06

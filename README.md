@@ -1,6 +1,6 @@
 # Spadebill-SPEC
 
-Spadebill-SPEC is a Doppler-tracking zoom spectrometer core for a single-dish spectral-line back end, on the sky130 high-density cell library at 90 MHz. It takes one complex 8-bit sample per clock, splits the 90 MHz band into 1,024 bins of 87.9 kHz with a 16-branch polyphase filter bank and two pipeline FFTs, moves each bin by an offset and slope that advance every spectrum, and integrates the power in double-buffered SRAM banks. Finished integrations leave as 32-bit frames on a valid/ready stream, and the host programs the core over AXI4-Lite. The block `spadebill` is flat, with about 38,000 standard cells and eight SRAM macros. It comes in two speed grades on the same die and pins: the 90 MHz grade (releases 1.0 to 1.2) and the 100 MHz grade `spadebill_100` (release 2.0), the same function signed off at a clk_core period of 10.0 ns for a 100 MS/s downconverter. The area-reduced derivative `spadebill_compact` (release 3.0) is the 90 MHz grade's function on an outline one fifth smaller, 2,809.68 x 1,468.80 um, with the same pin sides and order. The low-power revision `spadebill_lp` is the 90 MHz grade's function, cycle for cycle at every port in functional mode, on release 1.2's die, pins and abstract, at a workload power of 140.9 mW against 157.5 mW: its delay lines are circular buffers behind clock gates, and rarely written registers are gated. The six-macro derivative `spadebill_sixmacro`, in progress, is the revision's function with two of the fine FFT's delay lines in flip-flop memories and six SRAM macros, on an outline of its own.
+Spadebill-SPEC is a Doppler-tracking zoom spectrometer core for a single-dish spectral-line back end, on the sky130 high-density cell library at 90 MHz. It takes one complex 8-bit sample per clock, splits the 90 MHz band into 1,024 bins of 87.9 kHz with a 16-branch polyphase filter bank and two pipeline FFTs, moves each bin by an offset and slope that advance every spectrum, and integrates the power in double-buffered SRAM banks. Finished integrations leave as 32-bit frames on a valid/ready stream, and the host programs the core over AXI4-Lite. The block `spadebill` is flat, with about 38,000 standard cells and eight SRAM macros. It comes in two speed grades on the same die and pins: the 90 MHz grade (releases 1.0 to 1.2) and the 100 MHz grade `spadebill_100` (release 2.0), the same function signed off at a clk_core period of 10.0 ns for a 100 MS/s downconverter. The area-reduced derivative `spadebill_compact` (release 3.0) is the 90 MHz grade's function on an outline one fifth smaller, 2,809.68 x 1,468.80 um, with the same pin sides and order. The low-power revision `spadebill_lp` is the 90 MHz grade's function, cycle for cycle at every port in functional mode, on release 1.2's die, pins and abstract, at a workload power of 140.9 mW against 157.5 mW: its delay lines are circular buffers behind clock gates, and rarely written registers are gated. The six-macro derivative `spadebill_sixmacro` (release 5.0) is the revision's function with two of the fine FFT's delay lines in flip-flop memories and six SRAM macros, on an outline of its own, at 129.6 mW.
 
 <img src="doc/layout.png" alt="Routed layout of spadebill, 90 MHz grade" width="400"> <img src="doc/layout_100.png" alt="Routed layout of spadebill_100, 100 MHz grade" width="400">
 
@@ -143,22 +143,29 @@ Every figure below is of run lp_signoff_02: the revision's final layout (run lp_
 
 ## The six-macro derivative
 
-The six-macro derivative `spadebill_sixmacro` (planned release 5.0) is release 4.0's function with F3 and F4, the fine FFT's stage 3 and 4 delays of 128 and 64 words, built as flip-flop memories (`flop_memory`, rtl/sixmacro/), six SRAM macros, an outline of its own by the requirements' rule and a workload power goal of 135.0 mW. It is built by `make GRADE=sixmacro` in `build/grade_sixmacro` from design_sixmacro.json and signed off with signoff/spadebill_sixmacro.toml. Its RTL and outline are frozen on the trial layout sixmacro_trial_12, whose clock tree is built in regions below the trunk; it is not signed off yet. The figures below are of that trial layout unless a run is named (run record "Six-macro derivative, trial layout"); release 4.0's figure follows in brackets.
+The six-macro derivative `spadebill_sixmacro` (release 5.0) is release 4.0's function with F3 and F4, the fine FFT's stage 3 and 4 delays of 128 and 64 words, built as flip-flop memories (`flop_memory`, rtl/sixmacro/), six SRAM macros, an outline of its own by the requirements' rule and a workload power goal of 135.0 mW. It is built by `make GRADE=sixmacro` in `build/grade_sixmacro` from design_sixmacro.json and signed off with signoff/spadebill_sixmacro.toml; `make signoff-sixmacro` takes it from the RTL through its own checks and the whole sign-off. Its RTL and outline were frozen on the trial layout sixmacro_trial_12, whose clock tree is built in regions below the trunk. Its final layout is run sixmacro_recover_02, the trial layout after power recovery, and its sign-off run sixmacro_signoff_02 passed with nothing on the pending list (run records "Six-macro derivative, trial layout", "Six-macro derivative, clock tree against the trial bar" and "Six-macro derivative, final layout and sign-off"). Release 4.0's figure follows in brackets.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Outputs equal to release 4.0's at every port on every cycle, functional mode | as stated | lock-step run of both RTLs: 8 seeds of 10,000,000 cycles with gaps, AXI traffic and resets, F3's and F4's words started at random values, no port differed, the fine FFT's valid outputs equal, and `make lockstep-sixmacro-case` fails on each planted difference | sixmacro lock-step record | met by simulation |
-| Memory and fft64 proofs | proved | see the run record "Six-macro derivative, function" | sixmacro_function | see record |
-| Locked testbench at 11.111 ns, coverage, mutants | pass; >= 90%; >= 85% and 70% | 17 of 17 runs, 90.001 MS/s; coverage and mutants passed sign-off on the trial layout | sixmacro_trial_07 sign-off | met on the trial |
+| Outputs equal to release 4.0's at every port on every cycle, functional mode | as stated | lock-step run of both RTLs: 8 seeds of 10,000,000 cycles with gaps, AXI traffic and resets, F3's and F4's words started at random values, no port differed, and `make lockstep-sixmacro-case` fails on each planted difference | sixmacro lock-step record | met by simulation |
+| Memory and fft64 proofs | proved | 9 proofs pass, 11 planted faults fail (run record "Six-macro derivative, function") | sixmacro_function | met |
+| Locked testbench at 11.111 ns, coverage, mutants | pass; >= 90%; >= 85% and 70% | 17 of 17 runs, 90.001 MS/s; lines 99.2 %, branches 98.6 %; mutants 96.7 % and 95.0 % | sixmacro_signoff_02 | met |
 | Standard cells, about 46,000 | estimate | 49,111 synthesized, 13,849 flip-flops, 543,071 um2 (629,729 um2 at the floorplan with scan twins, under 717,000) | sixmacro_trial_01 | met |
-| Outline: 1.6:1 at 48 %, die <= 4,950,000 um2 | as stated | core 2,734.24 x 1,708.16 um (1.601, 48.03 %), die 2,754.48 x 1,729.92 um = 4,765,030 um2, derived from the trial netlist and frozen | sixmacro_trial_01, 12 | met |
-| Workload power at tt | <= 135.0 mW, 132.0 mW at the trial | 130.29 mW before power recovery: SRAMs 61.44, flip-flops 24.41, clock gates and buffers 17.46, combinational and physical 26.99 mW (140.93); estimate ([table](doc/power_sixmacro_trial_12.rst)) | sixmacro_trial_12 | met, estimate |
-| Global route at the memory slots | no overflow | 0; with the builder's tree of run 08 one met3 edge beside the north pins overflowed on the same placement | sixmacro_trial_12 | met |
-| Read data captured within 50 um of dout1 | <= 50 um | within 50 um on the present settings (`make GRADE=sixmacro check-floorplan`, 45 checks); 91.5 um (AE0) on trial 07, whose outer channels were blocked | sixmacro_trial_08 | met |
-| clk_core insertion delay | <= 3.45 ns at the trial, 3.5 ns | 3.397 ns at ss (3.391), 1.264 ns at ff; mean register 3.221 ns (3.188); the memory words' latest 3.365 ns; 3.720 ns with the builder's tree of trial 07 (run record "Six-macro derivative, clock tree against the trial bar") | sixmacro_trial_12 skew report | met at the trial |
-| Skew among unscheduled flip-flops | <= 0.6 ns | 0.345 ns at ss, 0.141 ns at ff; memory words -0.079 to +0.143 ns of the reference; every group on its plan | sixmacro_trial_12 skew report | met at the trial |
-| Setup and hold, every clock, both modes | slack >= 0 | +0.773 ns, +0.075 ns on sign-off's parasitics, with the clk_cfg window in the constraints | sixmacro_trial_07 sign-off | met on the trial |
-| Whole sign-off | SIGNOFF PASS | 30 checks passed on the trial layout; record failed, since no figures of the derivative are recorded | sixmacro_trial_07 sign-off | open |
+| Outline: 1.6:1 at 48 %, die <= 4,950,000 um2 | as stated | core 2,734.24 x 1,708.16 um (1.601, 48.03 %), die 2,754.48 x 1,729.92 um = 4,765,030 um2 (5,162,759), derived from the trial netlist and frozen | sixmacro_trial_01, 12 | met |
+| Workload power at tt | <= 135.0 mW; 132.0 mW at the trial | 129.63 mW: flip-flops 24.35, clock gates and buffers 17.47, combinational and physical 26.37, SRAMs 61.44 mW (140.93); 130.29 mW on the trial layout before power recovery ([table](doc/power_sixmacro.rst)); estimate | sixmacro_signoff_02; sixmacro_trial_12 | met, estimate |
+| Setup at ss after power recovery | >= +0.3 ns | +0.397 ns on sign-off's parasitics; +0.279 ns with release 4.0's recovery settings (run sixmacro_signoff_01) | sixmacro_signoff_02 | met |
+| Setup and hold, every clock, both modes | slack >= 0 | +0.397 ns and +0.102 ns (+0.366 and +0.056), with the clk_cfg window in the constraints | sixmacro_signoff_02 | met |
+| Global route at the memory slots | no overflow | 0; detailed routing 0 violations | sixmacro_trial_12 | met |
+| Read data captured within 50 um of dout1 | <= 50 um | within 32.5 um (45 floorplan checks) | sixmacro_trial_12 | met |
+| clk_core insertion delay | <= 3.45 ns at the trial, 3.5 ns | 3.408 ns at ss (3.391), 1.268 ns at ff; mean register 3.223 ns (3.188); the memory words' latest before the other registers' latest; 3.397 ns on the trial layout | sixmacro_recover_02 skew report | met |
+| Skew among unscheduled flip-flops; scheduled offsets | <= 0.6 ns; within 0.15 ns at ss and ff | 0.352 ns at ss, 0.143 ns at ff; memory words -0.079 to +0.146 ns of the reference; farthest group F2w -0.103 ns ([schedule](doc/skew_schedule_sixmacro.rst)) | sixmacro_recover_02 skew report | met |
+| Hold buffers | < 8 % of standard-cell area | 0.18 % | sixmacro_recover_02 skew report | met |
+| Scan: eight chains within 10 %, scan check, shift and reset simulation | as stated | 1,730 to 1,732 flip-flops, 12 lockup latches; scan check, shift simulation and reset simulation pass | sixmacro_signoff_02 | met |
+| clk_cfg window | >= 0.17 ns each way | clk_cfg may lag by 0.347 ns and lead by 0.308 ns, without an ECO | sixmacro_signoff_02 | met |
+| IR drop | <= 3 % a rail | VDD 0.319 %, VSS 0.312 % | sixmacro_signoff_02 | met |
+| Whole sign-off | SIGNOFF PASS | 30 checks passed, figures recorded in runs/signoff.csv | sixmacro_signoff_02 | met |
+
+The [layout picture](doc/layout_sixmacro.png) shows the final layout with its spare clusters. The run record "Six-macro derivative, final layout and sign-off" gives the power table by unit and class before and after recovery, the area table (six macros, memories, other cells), the IR drop and the skew report. The integration notes' section "Six-macro derivative" covers the outline and [pin positions](doc/pins_sixmacro.rst), the six macros, power and IR, clocks and window, what differs in the timing models and the scan chains; its [spare cells](doc/spare_cells_sixmacro.rst) are fixed where their list puts them.
 
 ## Hand-off
 
@@ -173,13 +180,13 @@ The six-macro derivative `spadebill_sixmacro` (planned release 5.0) is release 4
 | Parasitics | `spadebill_{max,nom,min}.spef` (ss, tt and ff) |
 | Constraints | `spadebill_func.sdc`, `spadebill_shift.sdc`, self-contained, and the source constraints under `constraints/` |
 
-`make handoff-100` and `make handoff-check-100` do the same for the 100 MHz grade in `build/grade_100/handoff/`, under the same file names, and also compare the grade's abstract with release 1.2's pins and outline. `make handoff-compact` and `make handoff-check-compact` do it for the derivative in `build/grade_compact/handoff/`, and compare its abstract's pins with release 1.2's by side, layer and order. `make handoff-lp` and `make handoff-check-lp` do it for the low-power revision in `build/grade_lp/handoff/`, and hold its abstract to release 1.2's pin table and die.
+`make handoff-100` and `make handoff-check-100` do the same for the 100 MHz grade in `build/grade_100/handoff/`, under the same file names, and also compare the grade's abstract with release 1.2's pins and outline. `make handoff-compact` and `make handoff-check-compact` do it for the derivative in `build/grade_compact/handoff/`, and compare its abstract's pins with release 1.2's by side, layer and order. `make handoff-lp` and `make handoff-check-lp` do it for the low-power revision in `build/grade_lp/handoff/`, and hold its abstract to release 1.2's pin table and die. `make handoff-sixmacro` and `make handoff-check-sixmacro` do it for the six-macro derivative in `build/grade_sixmacro/handoff/`, and hold its abstract's pins to release 1.2's sides, layers and order.
 
-The [integration notes](doc/integration.rst) cover pins, the abstract, clocks, budgets, resets, scan, power and how to read each view, what differs in the 100 MHz grade, the area-reduced derivative's outline, pin positions ([pin spans](doc/pins_compact.rst)), grid, power, clocks, window and timing, and the low-power revision as a drop-in for release 1.2 (power and IR, clocks and window, what differs in the timing models, scan). The skew schedules of the [90 MHz grade](doc/skew_schedule.rst), the [100 MHz grade](doc/skew_schedule_100.rst), the [derivative](doc/skew_schedule_compact.rst) and the [low-power revision](doc/skew_schedule_lp.rst) table the planned and realized offset of every group at ss and ff, and the [revision's power table](doc/power_lp.rst) splits its power by unit and class.
+The [integration notes](doc/integration.rst) cover pins, the abstract, clocks, budgets, resets, scan, power and how to read each view, what differs in the 100 MHz grade, the area-reduced derivative's outline, pin positions ([pin spans](doc/pins_compact.rst)), grid, power, clocks, window and timing, the low-power revision as a drop-in for release 1.2 (power and IR, clocks and window, what differs in the timing models, scan), and the six-macro derivative (outline and [pin spans](doc/pins_sixmacro.rst), macros, power and IR, clocks and window, timing models, scan chains). The skew schedules of the [90 MHz grade](doc/skew_schedule.rst), the [100 MHz grade](doc/skew_schedule_100.rst), the [derivative](doc/skew_schedule_compact.rst), the [low-power revision](doc/skew_schedule_lp.rst) and the [six-macro derivative](doc/skew_schedule_sixmacro.rst) table the planned and realized offset of every group at ss and ff, and the power tables of the [revision](doc/power_lp.rst) and the [six-macro derivative](doc/power_sixmacro.rst) split power by unit and class.
 
 ## Closed and open
 
-Every target of the released grades above (releases 1.0 to 4.0) is met, and their sign-off passes with nothing on the pending list. The six-macro derivative is work in progress; its open targets are in its own section above. These weaknesses remain open:
+Every target of the released grades above (releases 1.0 to 5.0) is met, and their sign-off passes with nothing on the pending list. These weaknesses remain open:
 
 * The low-power revision's equality with release 1.2 at the ports rests on the lock-step simulation, which covers what its stimulus reaches, and on the unit proofs; no proof covers the whole block against release 1.2. After a core reset in mid-spectrum, the FFT units' data outputs differ from release 1.2's while their `out_valid` is low, which the unit proofs exclude and `make unit-proof-differences` shows; the proofs model the clock gates as enables, the asynchronous reset as acting within the cycle and the SRAMs by their pins.
 * The revision's power, 140.93 mW, is 4.07 mW under its goal of 145.0 mW, and like every power figure here it is an estimate that leaves out glitch power. The read multiplexers of the circular lines switch once a step, and their glitches are not counted. The power recovery after routing gave only 0.84 mW, because it stops at 0.7 ns of setup slack and holds each batch to a slew of 1.2 ns.
@@ -188,6 +195,8 @@ Every target of the released grades above (releases 1.0 to 4.0) is met, and thei
 
 * In the derivative the corner under AE1's write edge is within a track of global-routing overflow: a small change of the placement or the tree overflowed it by one to three tracks (runs compact_trial_03, compact_route_05 to compact_route_08). Its write clock gate for AO0 stays 806 um from the macro's clk0 pin and drives it through a clkbuf_8, since moving the gate disturbed that corner. F3's read registers reach their plan through a clkbuf_1 ahead of one leaf buffer and delay-cell leaves, which the trim after routing chose. Its worst setup, +0.300 ns on the slope accumulator, is 0.588 ns less than the 90 MHz grade's.
 * The project's skew report judges clock arrivals but not slew; sign-off's electrical and clocks checks judge slew, and in the derivative each caught a fault that the skew report passed (runs compact_signoff_01 and the whole sign-off of compact_route_10).
+* The six-macro derivative's `flop_memory` is built and proved for 128 and 64 words only; it needs `WORDS` to be a power of two of at least 32, and no assertion in the RTL says so. The proofs' own limits (a chain of unit proofs rather than one proof of the block, the read data of F1 and F2 taken as equal on both sides, the twiddle tables cut) are listed in the run record "Six-macro derivative, function".
+* The derivative's clock tree in regions was built and routed on one placement only (runs sixmacro_tree_07 to 18 and sixmacro_trial_10 to 12); the builder's own tree had moved by 0.9 ns between two placements, and the regions have not been tried on another. The power recovery times the SRAM pins without sign-off's derate of their typical view, so it holds 0.55 ns of setup at ss to keep sign-off's +0.3 ns; its saving is 0.66 mW.
 * After the six-macro derivative's changes to the shared scripts, `make signoff-compact` and `make signoff-lp` were rebuilt from clean clones of commit 4596ebb: each gave SIGNOFF PASS with its record equal, at release 3.0's and release 4.0's final DEF MD5 sums (706a63fa... and 96464226...). Releases 1.0 to 1.2 and 2.0 were not rebuilt after these changes; the scripts that they share take the new paths only where the derivative's settings ask for them.
 * After the revision's changes to the shared scripts, the released grades were rebuilt from clean clones of release 4.0's commit ccecd21: `make signoff`, `make signoff-1.1`, `make signoff-1.0`, `make signoff-100` and `make signoff-compact` each rebuilt its layouts at their MD5 sums and gave SIGNOFF PASS with its record equal (run record "Release 4.0"). Before that, after the derivative's changes, they were rebuilt from clean clones of release 3.0's commit 1341743: `make signoff` (releases 1.0, 1.1 and 1.2 at their MD5 sums), `make signoff-1.1`, `make signoff-1.0` and `make signoff-100` (release 2.0 at its MD5 sums) each gave SIGNOFF PASS with its record equal (run record "Release 3.0").
 
@@ -212,7 +221,7 @@ Every target of the released grades above (releases 1.0 to 4.0) is met, and thei
 
 ## Building and testing
 
-You need the machine's installed tools: the sky130 kit and OpenROAD-flow-scripts, Verilator, OpenROAD and KLayout, the four tools named in tools/, and the `signoff` command, which is the project's sign-off and judges every check of the block. Only `SIGNOFF PASS` from `signoff run signoff/spadebill.toml` signs the 90 MHz grade off, from `signoff run signoff/spadebill_100.toml` the 100 MHz grade, from `signoff run signoff/spadebill_compact.toml` the area-reduced derivative, from `signoff run signoff/spadebill_lp.toml` the low-power revision, and from `signoff run signoff/spadebill_sixmacro.toml` the six-macro derivative, which has not passed yet. The revision's unit proofs also need SymbiYosys with the Yices and Z3 solvers.
+You need the machine's installed tools: the sky130 kit and OpenROAD-flow-scripts, Verilator, OpenROAD and KLayout, the four tools named in tools/, and the `signoff` command, which is the project's sign-off and judges every check of the block. Only `SIGNOFF PASS` from `signoff run signoff/spadebill.toml` signs the 90 MHz grade off, from `signoff run signoff/spadebill_100.toml` the 100 MHz grade, from `signoff run signoff/spadebill_compact.toml` the area-reduced derivative, from `signoff run signoff/spadebill_lp.toml` the low-power revision, and from `signoff run signoff/spadebill_sixmacro.toml` the six-macro derivative. The revision's unit proofs also need SymbiYosys with the Yices and Z3 solvers.
 
 The test command, which continuous integration runs, is:
 
