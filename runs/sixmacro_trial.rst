@@ -286,7 +286,10 @@ RTL and the outline are frozen:
        memory_reads +1.186 ns, memory_word_writes +1.990 ns
      - within about 5 % of the period (0.556 ns)
    * - global route
-     - no overflow
+     - no overflow; the congestion map of the placement (``make
+       GRADE=sixmacro congestion-map``) gives a mean gcell use of 72.6 % in
+       the north slot and 74.7 % in the south slot, against 78.8 % over the
+       die, with gcells at 100 % in each
      - none
    * - detailed route
      - no violation; setup +0.691 ns at ss, hold +0.111 ns at ff (the flow's
