@@ -6,7 +6,11 @@ Spadebill-SPEC is a Doppler-tracking zoom spectrometer core for a single-dish sp
 
 <img src="doc/layout_compact.png" alt="Routed layout of spadebill_compact, area-reduced derivative" width="392"> <img src="doc/layout_lp.png" alt="Routed layout of spadebill_lp, low-power revision" width="400">
 
-The pictures show the 90 MHz grade (release 1.2, left), the 100 MHz grade (right) and, below, the area-reduced derivative and the low-power revision at the same scale, with the spare clusters labelled; each is drawn from the final DEF by flow/picture.tcl (`make metal-picture`, `make hold-picture GRADE=100`, `make compact-picture`, `make lp-picture`). The revision's word clusters show as the dense squares in the PFB and FFT area.
+<img src="doc/layout_sixmacro.png" alt="Routed layout of spadebill_sixmacro, six-macro derivative" width="384">
+
+The pictures show the 90 MHz grade (release 1.2, left), the 100 MHz grade (right) and, below, the area-reduced derivative, the low-power revision and the six-macro derivative at the same scale, with the spare clusters labelled; each is drawn from the final DEF by flow/picture.tcl (`make metal-picture`, `make hold-picture GRADE=100`, `make compact-picture`, `make lp-picture`, `make sixmacro-picture`). The revision's word clusters show as the dense squares in the PFB and FFT area.
+
+**Release 5.0 is commit ad3818d** (six-macro derivative, `spadebill_sixmacro`). It is release 4.0's function cycle for cycle at every output port in functional mode, with the fine FFT's stage 3 and 4 delays in flip-flop memories and six SRAM macros, on its own outline (die 2,754.48 x 1,729.92 um, 4,765,030 um2, 1.6:1 at 48 %) with release 1.2's pin sides, layers and order, at a workload power of 129.63 mW against the goal of 135.0 mW, signed off in both modes at every corner. Built from a clean clone of that commit with an empty `build/` and an empty HOME, it gave SIGNOFF PASS under the release bars (`make signoff-sixmacro SIGNOFF_ARGS=--release`, 31 checks, nothing open, record equal, the layout of run sixmacro_signoff_02 bit for bit: final DEF MD5 593f4fad...), with setup +0.397 ns and hold +0.102 ns, and its hand-off views, made at the same commit on that build, passed `make handoff-check-sixmacro` (run record "Release 5.0"). Its figures and runs are in the section "The six-macro derivative" below, and its integration notes are the section "Six-macro derivative" of the [integration notes](doc/integration.rst). Clean clones rebuilt releases 1.0 to 4.0 at their MD5 sums, each with SIGNOFF PASS and its record equal.
 
 **Release 4.0 is commit ccecd21** (low-power revision, `spadebill_lp`). It is release 1.2's function cycle for cycle at every port in functional mode, on release 1.2's die, pins and abstract, at a workload power of 140.93 mW against the goal of 145.0 mW (157.5 mW in release 1.2), signed off in both modes at every corner. Built from a clean clone of that commit with an empty `build/`, it gave SIGNOFF PASS under the release bars (`make signoff-lp SIGNOFF_ARGS=--release`, 31 checks, nothing open, record equal, the layout of run lp_signoff_02 bit for bit: final DEF MD5 96464226...), with setup +0.366 ns and hold +0.056 ns, and its hand-off views, made at the same commit on that build, passed `make handoff-check-lp` (run record "Release 4.0"). It is built by `make GRADE=lp` in `build/grade_lp` from design_lp.json and signoff/spadebill_lp.toml, with its changed units in rtl/lp/. Its equality with release 1.2 rests on the unit proofs and the lock-step run (run record "Low-power revision, function against release 1.2"), its integration notes are the section "Low-power revision" of the [integration notes](doc/integration.rst), and its power budget and split are in the specification's section of the same name. Clean clones of the same commit rebuilt releases 1.0 to 1.2, 2.0 and 3.0 at their MD5 sums, each with SIGNOFF PASS and its record equal.
 
@@ -197,7 +201,8 @@ Every target of the released grades above (releases 1.0 to 5.0) is met, and thei
 * The project's skew report judges clock arrivals but not slew; sign-off's electrical and clocks checks judge slew, and in the derivative each caught a fault that the skew report passed (runs compact_signoff_01 and the whole sign-off of compact_route_10).
 * The six-macro derivative's `flop_memory` is built and proved for 128 and 64 words only; it needs `WORDS` to be a power of two of at least 32, and no assertion in the RTL says so. The proofs' own limits (a chain of unit proofs rather than one proof of the block, the read data of F1 and F2 taken as equal on both sides, the twiddle tables cut) are listed in the run record "Six-macro derivative, function".
 * The derivative's clock tree in regions was built and routed on one placement only (runs sixmacro_tree_07 to 18 and sixmacro_trial_10 to 12); the builder's own tree had moved by 0.9 ns between two placements, and the regions have not been tried on another. The power recovery times the SRAM pins without sign-off's derate of their typical view, so it holds 0.55 ns of setup at ss to keep sign-off's +0.3 ns; its saving is 0.66 mW.
-* After the six-macro derivative's changes to the shared scripts, `make signoff-compact` and `make signoff-lp` were rebuilt from clean clones of commit 4596ebb: each gave SIGNOFF PASS with its record equal, at release 3.0's and release 4.0's final DEF MD5 sums (706a63fa... and 96464226...). Releases 1.0 to 1.2 and 2.0 were not rebuilt after these changes; the scripts that they share take the new paths only where the derivative's settings ask for them.
+* After the six-macro derivative's clock tree in regions changed the shared scripts of the tree, the tree hook, the word-gate hook and the trim after routing (commit 829be20), every released grade was rebuilt from clean clones of that commit with an empty HOME: `make signoff-1.0`, `make signoff-1.1` and `make signoff` (releases 1.0, 1.1 and 1.2 at their final DEF MD5 sums f133a3c5..., 6ce30409... and d6f0cd06...), `make signoff-100` (release 2.0: f24e127d... before and 1a1bb591... after its ECO), `make signoff-compact` (release 3.0: 706a63fa...) and `make signoff-lp` (release 4.0: 96464226...), each with SIGNOFF PASS and its record equal (16 of 16). The commits after 829be20 change only the derivative's own settings and targets (flow/config_sixmacro.mk, flow/sixmacro.mk under GRADE=sixmacro, flow/sixmacro_handoff.mk) and documents, so these builds stand for the release commit; they were not run again from it. Two of the six rebuilds were first stopped by the machine running out of memory with four sign-offs side by side, and were run again.
+* Before that, after the six-macro derivative's earlier changes to the shared scripts, `make signoff-compact` and `make signoff-lp` were rebuilt from clean clones of commit 4596ebb: each gave SIGNOFF PASS with its record equal, at release 3.0's and release 4.0's final DEF MD5 sums (706a63fa... and 96464226...). Releases 1.0 to 1.2 and 2.0 were rebuilt at commit af34cf8 from clean clones (at their MD5 sums, SIGNOFF PASS) and again at 829be20, as above.
 * After the revision's changes to the shared scripts, the released grades were rebuilt from clean clones of release 4.0's commit ccecd21: `make signoff`, `make signoff-1.1`, `make signoff-1.0`, `make signoff-100` and `make signoff-compact` each rebuilt its layouts at their MD5 sums and gave SIGNOFF PASS with its record equal (run record "Release 4.0"). Before that, after the derivative's changes, they were rebuilt from clean clones of release 3.0's commit 1341743: `make signoff` (releases 1.0, 1.1 and 1.2 at their MD5 sums), `make signoff-1.1`, `make signoff-1.0` and `make signoff-100` (release 2.0 at its MD5 sums) each gave SIGNOFF PASS with its record equal (run record "Release 3.0").
 
 * In the 100 MHz grade three margins are thin: clk_core's insertion delay to the latest register is 3.476 ns at ss against 3.5 ns, the scheduled groups lie up to 0.136 ns from their plan against 0.15 ns, and the sustained throughput is exactly the goal of 100.0 MS/s, which one sample a cycle gives and no design can exceed.
@@ -227,7 +232,7 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It checks the macro timing views and the reference model, runs the testbench with its mutants through sign-off, synthesizes the design, runs the layout flow through placement with its checks (constraints, macros, supplies, floorplan and scan targets, the scan check against the chain file, scan shift and reset simulations), proves the placed netlist equal to the RTL, proves the synthesized netlist of the changed RTL equal to it, shows the assertions of the frame-taken crossing failing on planted faults, and runs the early sign-off on the placed design. The layout flow in `make ci` is release 1.0's; the ECOs of releases 1.1 and 1.2 run in `make signoff`. `make ci` then runs `make ci-100` for the 100 MHz grade: its testbench at `+period_ns=10.0` through sign-off, its synthesis and placement at 10 ns with the placed, spare, floorplan, pin, path-class and scan checks and their failing cases, and its early sign-off, whose sdc check holds every bound to 10.0 ns. Last, `make ci-compact` takes the area-reduced derivative through synthesis and placement on its own outline, with the placed, spare, floorplan and pin-order checks, the floorplan check failing on the released grades' outline targets, the path classes, the scan check of the placed netlist and their failing cases, and its early sign-off. The derivative's testbench is the 90 MHz grade's and runs once. With the derivative added, `make ci` took 25 minutes 18 seconds from a clean clone of commit ae3ff27 on 4 threads, against 25 to 29 minutes before, so nothing was moved out; with the derivative's pin-span case added it took 11 minutes 23 seconds from a clean clone of commit de3042b, with an empty HOME as CI runs it, on a machine that also ran the layout flow faster than before. Last, `make ci-revision` takes the low-power revision through its testbench, synthesis and placement on release 1.2's outline with the placed, spare, floorplan, pin, path-class and scan checks and their failing cases and its early sign-off, runs its four-state reset check and capture-mode clock test, the unit proofs against release 1.2 (`make unit-proofs`), the searches that find the expected difference after a later reset (`make unit-proof-differences`), the planted pointer faults (`make unit-proofs-case`) and the short lock-step run with its failing case. With the revision added, `make ci` took 26 minutes 0 seconds from a clean clone of commit bf912e4 with an empty HOME, as CI runs it, on 4 threads. Since then `make ci` (ci.mk) runs its 20 parts four at a time, each with its own log in `build/ci-logs/` and a PASS or FAIL line, keeping in order only the parts that share a build folder or a results file, and it takes in the six-macro derivative: `make ci-sixmacro` (its testbench, placement with its checks and failing cases, and early sign-off), `make sixmacro-proofs sixmacro-proofs-case` and `make lockstep-sixmacro-short lockstep-sixmacro-case`. From a clean clone of commit ece3a9c with an empty HOME it took 15 minutes 22 seconds (922 s), while two release rebuilds ran beside it on the same machine; the unit proofs' chain of about 850 s is its longest path. Two checks need a routed layout and stay out of `make ci`: the crossing window's failing case on the 100 MHz grade's layout before its ECO (`make crossing-window-case`, after `make signoff-100`), and the derivative's and the revision's own crossing windows, which `make signoff-compact` and `make signoff-lp` run after sign-off.
+It checks the macro timing views and the reference model, runs the testbench with its mutants through sign-off, synthesizes the design, runs the layout flow through placement with its checks (constraints, macros, supplies, floorplan and scan targets, the scan check against the chain file, scan shift and reset simulations), proves the placed netlist equal to the RTL, proves the synthesized netlist of the changed RTL equal to it, shows the assertions of the frame-taken crossing failing on planted faults, and runs the early sign-off on the placed design. The layout flow in `make ci` is release 1.0's; the ECOs of releases 1.1 and 1.2 run in `make signoff`. `make ci` then runs `make ci-100` for the 100 MHz grade: its testbench at `+period_ns=10.0` through sign-off, its synthesis and placement at 10 ns with the placed, spare, floorplan, pin, path-class and scan checks and their failing cases, and its early sign-off, whose sdc check holds every bound to 10.0 ns. Last, `make ci-compact` takes the area-reduced derivative through synthesis and placement on its own outline, with the placed, spare, floorplan and pin-order checks, the floorplan check failing on the released grades' outline targets, the path classes, the scan check of the placed netlist and their failing cases, and its early sign-off. The derivative's testbench is the 90 MHz grade's and runs once. With the derivative added, `make ci` took 25 minutes 18 seconds from a clean clone of commit ae3ff27 on 4 threads, against 25 to 29 minutes before, so nothing was moved out; with the derivative's pin-span case added it took 11 minutes 23 seconds from a clean clone of commit de3042b, with an empty HOME as CI runs it, on a machine that also ran the layout flow faster than before. Last, `make ci-revision` takes the low-power revision through its testbench, synthesis and placement on release 1.2's outline with the placed, spare, floorplan, pin, path-class and scan checks and their failing cases and its early sign-off, runs its four-state reset check and capture-mode clock test, the unit proofs against release 1.2 (`make unit-proofs`), the searches that find the expected difference after a later reset (`make unit-proof-differences`), the planted pointer faults (`make unit-proofs-case`) and the short lock-step run with its failing case. With the revision added, `make ci` took 26 minutes 0 seconds from a clean clone of commit bf912e4 with an empty HOME, as CI runs it, on 4 threads. Since then `make ci` (ci.mk) runs its 20 parts four at a time, each with its own log in `build/ci-logs/` and a PASS or FAIL line, keeping in order only the parts that share a build folder or a results file, and it takes in the six-macro derivative: `make ci-sixmacro` (its testbench, placement with its checks and failing cases, and early sign-off), `make sixmacro-proofs sixmacro-proofs-case` and `make lockstep-sixmacro-short lockstep-sixmacro-case`. From a clean clone of commit ece3a9c with an empty HOME it took 15 minutes 22 seconds (922 s), while two release rebuilds ran beside it on the same machine; the unit proofs' chain of about 850 s is its longest path. From a clean clone of commit 4839ca6 (release 5.0 with later documents), through `.ci/run` with an empty HOME and nothing else running, it took 14 minutes 41 seconds (881 s). Two checks need a routed layout and stay out of `make ci`: the crossing window's failing case on the 100 MHz grade's layout before its ECO (`make crossing-window-case`, after `make signoff-100`), and the derivative's and the revision's own crossing windows, which `make signoff-compact` and `make signoff-lp` run after sign-off.
 
 RTL freeze was declared at commit c2a0b3f, and the outline derived from that netlist is kept from then on. An RTL change after freeze needs a reason from a report, a review or a failing test, written in its commit. After release 1.0, a change reaches the layout only as an ECO on the released route: a functional one (`make eco`), as the lost-count fix of release 1.1 did, or one in the metal layers alone (`make metal-eco`), as the scan fix of release 1.2 did; the release-1.0 sources of the changed files stay in rtl/release_1_0/ with their own source list.
 
