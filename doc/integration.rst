@@ -642,7 +642,7 @@ Release 1.1 is release 1.0's routed layout with a functional ECO. Replace all vi
 
 What changed:
 
-* ``LOST_COUNT`` and ``IRQ_STATUS.LOST`` are exact after a readout reset. A frame counts as lost if and only if its last word was not taken before ``rst_rd_n`` was asserted (specification, Dump and frame). In release 1.0 a reset within about three clk_core cycles after the last word was taken counted a delivered frame as lost. Inside the block, nine flip-flops and 160 cells carry the fix, and a new toggle crosses from clk_rd to clk_core through a two-flop synchronizer.
+* ``LOST_COUNT`` and ``IRQ_STATUS.LOST`` are exact after a readout reset. A frame counts as lost if and only if its last word was not taken before ``rst_rd_n`` was asserted, and a frame already cut by ``rst_core_n`` never counts (specification, Dump and frame). In release 1.0 a reset within about three clk_core cycles after the last word was taken counted a delivered frame as lost. Inside the block, nine flip-flops and 160 cells carry the fix, and a new toggle crosses from clk_rd to clk_core through a two-flop synchronizer.
 * 390 spare cells in 30 clusters, tied off, let a later fix be made in the metal and via layers alone. The Spadebill-SPEC spare cells list gives each cell and its place.
 * The timing models' recovery arcs at ``rst_core_n``, ``rst_cfg_n`` and ``rst_rd_n`` leave out the block's clock latency, as the block's constraints bound these pins (see Timing views below). Every port of every model now agrees with flat timing within the read-back's tolerance.
 * A few slacks moved, none by more than 0.6 ns. The readout outputs lost 0.58 ns of setup at ss (+5.549 ns), because ``rd_last`` also feeds the new toggle, and clk_rd hold at ff is +0.129 ns (+0.147).
@@ -876,7 +876,7 @@ The three resets are active low. Each is asserted asynchronously and released th
      - The data path restarts, samples are dropped, and both accumulator buffers are cleared by a sweep of 512 cycles, which ends before spectrum 0 reaches them. An open frame is closed with an abort word after the word presented has been taken. AXI goes on.
      - The first sample with ``smp_valid`` high after the synchronizer has released is sample 0. In the testbench that is the third clk_core edge after the pin rises.
 
-At power-up, assert all three resets with all four clocks running, and hold them for at least 20 clk_core cycles. Then release ``rst_rd_n`` and ``rst_cfg_n``, program the registers over AXI4-Lite, and release ``rst_core_n`` last, so that the first integration starts with the settings that you wrote. This is the order that the testbench uses. ``STATUS`` bits 2 and 3 read 1 while the core and the readout domain are in reset. Any reset can later be asserted alone, in mid-traffic, with the effects above, which the testbench covers for each reset.
+At power-up, assert all three resets with clk_core, clk_cfg and clk_rd running, and hold them for at least 20 clk_core cycles. Then release ``rst_rd_n`` and ``rst_cfg_n``, program the registers over AXI4-Lite, and release ``rst_core_n`` last, so that the first integration starts with the settings that you wrote. This is the order that the testbench uses. ``STATUS`` reads 0x4 while the core is in reset, and bit 3 reads 1 while the readout domain alone is in reset. Any reset can later be asserted alone, in mid-traffic, with the effects above, which the testbench covers for each reset.
 
 Keep ``test_mode`` and ``scan_en`` low in normal operation. While ``test_mode`` is high, every synchronized reset is held released and scan_clk clocks every register.
 

@@ -162,8 +162,8 @@ AXI4-Lite slave
 
 The slave handles one write and one read at a time, and the two are independent.
 
-* Write: ``axil_awready`` and ``axil_wready`` rise together for one cycle once ``axil_awvalid`` and ``axil_wvalid`` are both 1 and no write response is waiting. The address and data may arrive in either order and are held by the master until then. The register changes at that edge. ``axil_bvalid`` rises in the next cycle and holds until ``axil_bready``.
-* Read: ``axil_arready`` is 1 for one cycle when ``axil_arvalid`` is 1 and no read response is waiting. ``axil_rvalid`` and ``axil_rdata`` follow in the next cycle and hold until ``axil_rready``. The data are sampled at the edge that accepts the address.
+* Write: ``axil_awready`` and ``axil_wready`` rise together for one cycle, in the cycle after the one in which ``axil_awvalid`` and ``axil_wvalid`` are both 1 and no write response is waiting. The address and data may arrive in either order and are held by the master until then. The register changes at the edge that ends the ready cycle. ``axil_bvalid`` rises in the next cycle and holds until ``axil_bready``.
+* Read: ``axil_arready`` is 1 for one cycle, in the cycle after the one in which ``axil_arvalid`` is 1 and no read response is waiting. ``axil_rvalid`` and ``axil_rdata`` follow in the next cycle and hold until ``axil_rready``. The data are sampled at the edge that accepts the address.
 * Address bits 1 and 0 are ignored. An address in the map gives ``OKAY`` (0). Any other address gives ``SLVERR`` (2), reads 0 and writes nothing.
 * ``axil_wstrb`` selects the bytes that a write changes. For ``LOAD`` and ``IRQ_STATUS`` a bit acts only if its byte is enabled.
 * Writes to read-only registers change nothing and give ``OKAY``.
@@ -196,7 +196,7 @@ All registers are 32 bits wide. Bits not listed read 0 and ignore writes. The re
      - ``SPECTRA``
      - RW
      - 16
-     - [15:0] COUNT, spectra per integration under the count source; a write of 0 or 1 stores 2
+     - [15:0] COUNT, spectra per integration under the count source. A write that leaves COUNT at 0 or 1 after its byte strobes stores 2.
    * - 0x00C
      - ``SCALE``
      - RW
@@ -273,7 +273,7 @@ All registers are 32 bits wide. Bits not listed read 0 and ignore writes. The re
      - 0
      - [3:0] enable of each ``IRQ_STATUS`` bit
 
-The counters are 32 bits and wrap. ``irq`` is 1 while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both 1, from a register. ``STATUS[2]`` reads 1 while clk_core's domain is in reset, and the RO registers of clk_core then read their reset values.
+The counters are 32 bits and wrap. ``irq`` is 1 while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both 1. It is registered with the two, from their next values, so it changes at the clk_cfg edge at which an event, a clear or a write to ``IRQ_ENABLE`` changes them. ``STATUS[2]`` reads 1 while clk_core's domain is in reset, and the RO registers of clk_core then read their reset values.
 
 When requests meet
 ==================
@@ -294,7 +294,7 @@ When requests meet
    * - A shadow register written while a load is pending
      - The value held at the boundary is copied; the order is free.
    * - A write to ``SCALE`` while samples flow
-     - Spectra whose first sample is taken after the write use the new value; the one or two spectra in flight are not defined.
+     - Spectra whose first sample is taken after the write use the new value. The spectra in flight at the write, up to three, are not defined (specification, Fine FFT).
    * - A change of ``CONTROL.SOURCE`` or ``SPECTRA`` during an integration
      - ``SPECTRA`` is taken at the next candidate boundary. A changed source makes the next spectrum boundary a candidate and is taken there.
    * - Two updates to one accumulator word in consecutive cycles, or one cycle apart
