@@ -37,7 +37,7 @@ module dump (
   logic       taken_seen;
   logic       frame_taken;
   logic       judging;
-  logic [1:0] judge_count;
+  logic [2:0] judge_count;
   logic       judge_start;
   logic       judge_end;
 
@@ -78,10 +78,11 @@ module dump (
 
   // A frame still being written when the readout reset comes is lost at once.
   // One written whole is lost only if no take of its last word arrives through
-  // the synchronizer within the judging window, which covers the synchronizer
-  // from a take on the last clk_rd edge before the reset.
+  // the synchronizer within the judging window. The window covers a take on
+  // the last clk_rd edge before the reset, which the read side judges one
+  // clk_rd edge later, and the synchronizer after it.
   assign judge_start = outstanding & ~busy & fifo_flush & ~judging & ~frame_taken;
-  assign judge_end   = judging & (judge_count == 2'd2);
+  assign judge_end   = judging & (judge_count == 3'd4);
   assign lost        = outstanding & ((busy & fifo_flush) | (judge_end & ~frame_taken));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -117,16 +118,16 @@ module dump (
     if (!rst_n) begin
       taken_seen  <= 1'b0;
       judging     <= 1'b0;
-      judge_count <= 2'd0;
+      judge_count <= 3'd0;
     end else begin
       taken_seen <= taken_sync;
       if (judge_start) begin
         judging     <= 1'b1;
-        judge_count <= 2'd0;
+        judge_count <= 3'd0;
       end else if (judge_end || frame_taken) begin
         judging <= 1'b0;
       end else if (judging) begin
-        judge_count <= judge_count + 2'd1;
+        judge_count <= judge_count + 3'd1;
       end
     end
   end

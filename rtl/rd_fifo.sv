@@ -6,6 +6,7 @@ module rd_fifo (
   input  logic        wr_clk_free,
   input  logic        rst_core_n_raw,
   input  logic        rst_rd_n_raw,
+  input  logic        wr_core_rst_n,
   input  logic        test_mode,
   input  logic        fifo_write,
   input  logic [31:0] fifo_data,
@@ -19,6 +20,7 @@ module rd_fifo (
   // read side, clk_rd
   input  logic        rd_clk,
   input  logic        rd_rst_n,
+  input  logic        rd_in_reset,
   output logic [31:0] rd_data,
   output logic        rd_last,
   output logic        rd_abort,
@@ -29,12 +31,22 @@ module rd_fifo (
   localparam int DEPTH = 32;
 
   logic        pointer_rst_n_raw;
-  logic        wr_pointer_rst_n;
-  logic        rd_pointer_rst_n;
-  logic        rd_pointer_in_reset;
+  logic        flush_level;
+  logic        unused_wr_pointer_rst_n;
+  logic        rd_flush_level;
+  logic        unused_rd_pointer_rst_n;
   logic        unused_readout_rst_n;
   logic        rd_core_rst_n;
   logic        unused_rd_core_in_reset;
+
+  logic        flush_request;
+  logic        ack_seen;
+  logic        request_seen;
+  logic        flush_ack;
+  logic        rd_flush_level_q;
+  logic        rd_flush_wait;
+  logic        rd_flush;
+  logic        rd_blocked;
 
   logic [32:0] storage [DEPTH];
 
@@ -50,35 +62,35 @@ module rd_fifo (
   logic [5:0]  rd_bin_next;
   logic [5:0]  fetch_gray;
   logic        word_held;
-  logic        word_taken;
+  logic        taken;
+  logic        taken_last;
   logic [5:0]  done_bin;
   logic [5:0]  done_next;
   logic [5:0]  rd_gray;
   logic [5:0]  wr_gray_sync;
-  logic        pointers_ready;
   logic        fifo_empty;
   logic        output_free;
   logic        take_abort;
   logic        take_word;
   logic        abort_pending;
 
-  // Reset both pointers together
+  // Flush both pointers on either reset
   assign pointer_rst_n_raw = rst_core_n_raw & rst_rd_n_raw;
 
   reset_sync u_reset_sync_wr (
     .clk       (wr_clk_free),
     .rst_n_raw (pointer_rst_n_raw),
     .test_mode (test_mode),
-    .rst_n     (wr_pointer_rst_n),
-    .in_reset  (fifo_flush)
+    .rst_n     (unused_wr_pointer_rst_n),
+    .in_reset  (flush_level)
   );
 
   reset_sync u_reset_sync_rd (
     .clk       (rd_clk),
     .rst_n_raw (pointer_rst_n_raw),
     .test_mode (test_mode),
-    .rst_n     (rd_pointer_rst_n),
-    .in_reset  (rd_pointer_in_reset)
+    .rst_n     (unused_rd_pointer_rst_n),
+    .in_reset  (rd_flush_level)
   );
 
   // Core reset alone on the read clock, for the frame-taken toggle, which the
@@ -100,6 +112,52 @@ module rd_fifo (
     .in_reset  (readout_in_reset)
   );
 
+  // Flush handshake
+  // The pointers are cleared on clock edges from registered levels, never by
+  // a reset itself, because the dump and the output stage sample them and are
+  // not in every reset that flushes them. The two sides clear at different
+  // times, so the write side sends a request level for each flush and keeps
+  // it until the read side acknowledges, and each side stays flushed until
+  // the other has let go. A new request waits for the last acknowledge to end.
+  always_ff @(posedge wr_clk_free) begin
+    if (flush_request) begin
+      flush_request <= flush_level | ~ack_seen;
+    end else begin
+      flush_request <= flush_level & ~ack_seen;
+    end
+  end
+
+  assign fifo_flush = flush_level | flush_request | ack_seen;
+
+  sync_cell #(
+    .WIDTH (1)
+  ) u_sync_flush_request (
+    .clk   (rd_clk),
+    .rst_n (rd_rst_n),
+    .d     (flush_request),
+    .q     (request_seen)
+  );
+
+  // The read side also waits, after its own flush level rises, until the
+  // request of that reset arrives
+  always_ff @(posedge rd_clk) begin
+    flush_ack        <= request_seen;
+    rd_flush_level_q <= rd_flush_level;
+    rd_flush_wait    <= ((rd_flush_level & ~rd_flush_level_q) | rd_flush_wait) & ~request_seen;
+  end
+
+  sync_cell #(
+    .WIDTH (1)
+  ) u_sync_flush_ack (
+    .clk   (wr_clk_free),
+    .rst_n (wr_core_rst_n),
+    .d     (flush_ack),
+    .q     (ack_seen)
+  );
+
+  assign rd_flush   = rd_flush_level | request_seen;
+  assign rd_blocked = rd_flush | rd_flush_wait;
+
   // Store words on the dump clock
   always_ff @(posedge wr_clk) begin
     if (fifo_write) begin
@@ -107,11 +165,12 @@ module rd_fifo (
     end
   end
 
-  // Advance the write pointer
+  // Advance the write pointer. It runs on the free clock so that a flush
+  // clears it while no dump runs.
   assign wr_bin_next = wr_bin + 6'd1;
 
-  always_ff @(posedge wr_clk or negedge wr_pointer_rst_n) begin
-    if (!wr_pointer_rst_n) begin
+  always_ff @(posedge wr_clk_free) begin
+    if (fifo_flush) begin
       wr_bin  <= '0;
       wr_gray <= '0;
     end else if (fifo_write) begin
@@ -125,7 +184,7 @@ module rd_fifo (
     .WIDTH (6)
   ) u_sync_rd_gray (
     .clk   (wr_clk_free),
-    .rst_n (wr_pointer_rst_n),
+    .rst_n (1'b1),
     .d     (rd_gray),
     .q     (rd_gray_sync)
   );
@@ -137,14 +196,12 @@ module rd_fifo (
   end
 
   // Count the entries after this cycle's write. The read pointer may lag,
-  // which only makes both outputs more cautious. A flush clears drained at
-  // once, so that a frame still unread is seen as lost before the flush level
-  // rises a cycle later.
+  // which only makes both outputs more cautious.
   assign wr_bin_after = wr_bin + {5'd0, fifo_write};
   assign wr_used      = wr_bin_after - rd_bin_sync;
 
-  always_ff @(posedge wr_clk_free or negedge wr_pointer_rst_n) begin
-    if (!wr_pointer_rst_n) begin
+  always_ff @(posedge wr_clk_free) begin
+    if (fifo_flush) begin
       fifo_free    <= '0;
       fifo_drained <= 1'b0;
     end else begin
@@ -158,21 +215,9 @@ module rd_fifo (
     .WIDTH (6)
   ) u_sync_wr_gray (
     .clk   (rd_clk),
-    .rst_n (rd_pointer_rst_n),
+    .rst_n (1'b1),
     .d     (wr_gray),
     .q     (wr_gray_sync)
-  );
-
-  // Hold off FIFO words until the pointer reset has been seen to end. The
-  // output stage has its own reset, so a flush by the core reset alone
-  // reaches it only through this level.
-  sync_cell #(
-    .WIDTH (1)
-  ) u_sync_pointer_ready (
-    .clk   (rd_clk),
-    .rst_n (rd_rst_n),
-    .d     (~rd_pointer_in_reset),
-    .q     (pointers_ready)
   );
 
   // Choose the next word for the output register
@@ -180,25 +225,23 @@ module rd_fifo (
   assign fifo_empty  = (fetch_gray == wr_gray_sync);
   assign output_free = ~rd_valid | rd_ready;
   assign take_abort  = output_free & abort_pending;
-  assign take_word   = output_free & ~abort_pending & pointers_ready & ~fifo_empty;
+  assign take_word   = output_free & ~abort_pending & ~rd_blocked & ~fifo_empty;
 
   // Fetch from the storage
   assign rd_bin_next = rd_bin + 6'd1;
 
-  always_ff @(posedge rd_clk or negedge rd_pointer_rst_n) begin
-    if (!rd_pointer_rst_n) begin
+  always_ff @(posedge rd_clk) begin
+    if (rd_flush) begin
       rd_bin <= '0;
     end else if (take_word) begin
       rd_bin <= rd_bin_next;
     end
   end
 
-  // Free an entry only when the port takes its word, so that the write side
-  // sees a frame as drained only once its last word has left the core. A word
-  // that is still presented after a flush belongs to the old pointers and
-  // frees nothing.
-  always_ff @(posedge rd_clk or negedge rd_pointer_rst_n) begin
-    if (!rd_pointer_rst_n) begin
+  // Note a word of the FIFO that the port may take. A word that is still
+  // presented after a flush belongs to the old pointers and frees nothing.
+  always_ff @(posedge rd_clk) begin
+    if (rd_flush) begin
       word_held <= 1'b0;
     end else if (take_word) begin
       word_held <= 1'b1;
@@ -207,27 +250,36 @@ module rd_fifo (
     end
   end
 
-  assign word_taken = word_held & rd_ready;
-  assign done_next  = done_bin + 6'd1;
+  // Judge each take one edge later, against the readout reset level of the
+  // same edge. The readout reset clears rd_valid between edges, so a word
+  // presented when it comes was not taken at the next edge.
+  always_ff @(posedge rd_clk) begin
+    taken      <= word_held & rd_ready;
+    taken_last <= word_held & rd_ready & rd_last;
+  end
 
-  // Toggle once for each frame whose last word the port takes. The write side
-  // judges a frame cut by a readout reset from this toggle, because the reset
-  // clears the read pointer before the write side has seen it move.
-  always_ff @(posedge rd_clk or negedge rd_core_rst_n) begin
-    if (!rd_core_rst_n) begin
-      frame_taken_toggle <= 1'b0;
-    end else if (word_taken && rd_last) begin
-      frame_taken_toggle <= ~frame_taken_toggle;
+  assign done_next = done_bin + 6'd1;
+
+  // Free an entry once the port has taken its word, so that the write side
+  // sees a frame as drained only once its last word has left the core
+  always_ff @(posedge rd_clk) begin
+    if (rd_flush) begin
+      done_bin <= '0;
+      rd_gray  <= '0;
+    end else if (taken && !rd_in_reset) begin
+      done_bin <= done_next;
+      rd_gray  <= done_next ^ (done_next >> 1);
     end
   end
 
-  always_ff @(posedge rd_clk or negedge rd_pointer_rst_n) begin
-    if (!rd_pointer_rst_n) begin
-      done_bin <= '0;
-      rd_gray  <= '0;
-    end else if (word_taken) begin
-      done_bin <= done_next;
-      rd_gray  <= done_next ^ (done_next >> 1);
+  // Toggle once for each frame whose last word the port takes. The write side
+  // judges a frame cut by a readout reset from this toggle, because the reset
+  // flushes the read pointer before the write side has seen it move.
+  always_ff @(posedge rd_clk or negedge rd_core_rst_n) begin
+    if (!rd_core_rst_n) begin
+      frame_taken_toggle <= 1'b0;
+    end else if (taken_last && !rd_in_reset) begin
+      frame_taken_toggle <= ~frame_taken_toggle;
     end
   end
 
@@ -265,7 +317,7 @@ module rd_fifo (
       abort_pending <= 1'b1;
     end else if (take_abort) begin
       abort_pending <= 1'b0;
-    end else if (!pointers_ready && !rd_last) begin
+    end else if (rd_blocked && !rd_last) begin
       abort_pending <= 1'b1;
     end
   end

@@ -61,7 +61,7 @@ module spadebill #(
   logic        cfg_rst_n;
   logic        cfg_in_reset;
   logic        readout_rst_n;
-  logic        unused_readout_in_reset;
+  logic        readout_rd_in_reset;
 
   // Front end
   logic        pfb_valid;
@@ -176,7 +176,7 @@ module spadebill #(
     .rst_n_raw (rst_rd_n),
     .test_mode (test_mode),
     .rst_n     (readout_rst_n),
-    .in_reset  (unused_readout_in_reset)
+    .in_reset  (readout_rd_in_reset)
   );
 
   // Front end
@@ -330,6 +330,7 @@ module spadebill #(
     .wr_clk_free      (core_clk),
     .rst_core_n_raw   (rst_core_n),
     .rst_rd_n_raw     (rst_rd_n),
+    .wr_core_rst_n    (core_rst_n),
     .test_mode        (test_mode),
     .fifo_write       (fifo_write),
     .fifo_data        (fifo_data),
@@ -341,6 +342,7 @@ module spadebill #(
     .frame_taken_toggle (frame_taken_toggle),
     .rd_clk           (readout_clk),
     .rd_rst_n         (readout_rst_n),
+    .rd_in_reset      (readout_rd_in_reset),
     .rd_data          (rd_data),
     .rd_last          (rd_last),
     .rd_abort         (rd_abort),

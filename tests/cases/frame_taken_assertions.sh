@@ -104,7 +104,7 @@ grep -q '^BENCH PASS$' "$work/clean/run.log" || fail "no pass line in $work/clea
 echo "case: clean RTL passed with no failed assertion"
 
 # Toggle on every word taken, so that it changes on consecutive clk_rd edges
-prepare toggle_every_word rd_fifo.sv 's/end else if (word_taken \&\& rd_last) begin/end else if (word_taken) begin/'
+prepare toggle_every_word rd_fifo.sv 's/end else if (taken_last \&\& !rd_in_reset) begin/end else if (taken \&\& !rd_in_reset) begin/'
 simulate toggle_every_word
 expect_failure toggle_every_word "$toggle_site" any
 
