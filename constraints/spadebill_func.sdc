@@ -24,9 +24,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # clk_cfg alignment window
 # The chip may place clk_cfg up to CLK_CFG_WINDOW_NS from clk_core at the pins,
-# either way. The area-reduced derivative's build and sign-off configuration
-# set it to 0.17 ns; every other grade leaves it unset, at zero, so that its
-# constraints read as before. A window above zero adds to the uncertainty of
+# either way. The builds and sign-off configurations of the area-reduced
+# derivative, the low-power revision and the six-macro derivative set it to
+# 0.17 ns. The 90 MHz and 100 MHz grades leave it unset, at zero. A window above zero adds to the uncertainty of
 # every path between the two clocks, in both directions, for setup and hold.
 if {[info exists ::CLK_CFG_WINDOW_NS]} {
     set clk_cfg_window $::CLK_CFG_WINDOW_NS
