@@ -285,6 +285,8 @@ help:
 	@echo "make bench-checks    the testbench, coverage and mutants through sign-off"
 	@echo "make model-test       the reference model's self-check"
 	@echo "make frame-taken-case  show the frame-taken assertions firing on faulty RTL"
+	@echo "make reset-domains     no register samples another reset domain's register between edges"
+	@echo "make reset-domains-case  show that check listing the FIFO's old asynchronous pointer resets"
 	@echo "make early            constraints and taps of the placed design through sign-off"
 	@echo "make ci               every check of continuous integration"
 	@echo "make skew-schedule    the skew schedule table in doc/skew_schedule.rst (RUN=name COMMIT=hash)"
@@ -361,6 +363,21 @@ reset-xprop-case:
 # stands passing the same run
 frame-taken-case:
 	SIMULATOR="$(SIMULATOR)" WORK=$(BUILD)/frame_taken_case tests/cases/frame_taken_assertions.sh
+
+# No register samples a register that a reset it is not in clears between
+# edges, in the RTL of every grade built from the current readout FIFO
+RESET_DOMAINS_DESIGNS = design.json design_lp.json design_sixmacro.json
+
+.PHONY: reset-domains reset-domains-case
+reset-domains:
+	@for design in $(RESET_DOMAINS_DESIGNS); do \
+	    scripts/reset_domains.sh $$design $(BUILD)/reset_domains/$${design%.json} || exit 1; \
+	done
+
+# Show the check listing the registers that sampled the FIFO's asynchronously
+# reset pointers
+reset-domains-case:
+	WORK=$(BUILD)/reset_domains/case tests/cases/reset_domains_async_pointers.sh
 
 # ---------------------------------------------------------------- Whole build and sign-off
 

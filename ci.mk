@@ -12,6 +12,7 @@ CI_MAKE_bench = bench-checks
 CI_MAKE_place = place-checks place-checks-case check-floorplan check-floorplan-case scan-shift scan-shift-case
 CI_MAKE_scan-check = scan-check-placed
 CI_MAKE_simulations = reset-xprop reset-xprop-case frame-taken-case scan-clock scan-clock-case
+CI_MAKE_reset-domains = reset-domains reset-domains-case
 CI_MAKE_equivalence = equivalence EQUIVALENCE_NETLIST=$(PLACED_NETLIST)
 CI_MAKE_eco-equivalence = eco-synth-equivalence
 CI_MAKE_early = early
@@ -38,7 +39,7 @@ CI_MAKE_lockstep-sixmacro = lockstep-sixmacro-short lockstep-sixmacro-case
 CI_REVISION_PARTS = unit-proofs unit-proof-differences unit-proofs-case revision-place revision-simulations \
     revision-bench lockstep
 CI_PARTS = unit-proofs unit-proof-differences unit-proofs-case sixmacro-proofs sixmacro bench lockstep-sixmacro \
-    views place early equivalence eco-equivalence scan-check simulations grade-100 revision-place \
+    views place early equivalence eco-equivalence scan-check simulations reset-domains grade-100 revision-place \
     revision-simulations compact lockstep revision-bench
 
 # Parts that share a folder or a results file
