@@ -853,7 +853,7 @@ Every input is driven by a sky130_fd_sc_hd__buf_4 in the block's constraints, ev
 Resets
 ======
 
-The three resets are active low. Each is asserted asynchronously and released through a two-flop reset synchronizer in its own domain, so its clock must run for the release to take effect. The pointers of the readout FIFO are reset by both ``rst_core_n`` and ``rst_rd_n`` and released in both domains, so clk_core and clk_rd must both run while either of these resets ends.
+The three resets are active low. Each is asserted asynchronously and released through a two-flop reset synchronizer in its own domain, so its clock must run for the release to take effect. Either ``rst_core_n`` or ``rst_rd_n`` flushes the readout FIFO, whose two sides clear their pointers on their own clock edges and hand the flush over in both directions, so clk_core and clk_rd must both run from the assertion of either reset until a few cycles after its release.
 
 .. list-table:: Resets
    :header-rows: 1
