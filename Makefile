@@ -383,36 +383,16 @@ reset-domains-case:
 
 FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
 
-# Rebuild release 1.0's layout from the RTL to GDS, apply the functional ECO
-# of release 1.1 and the metal-only ECO of release 1.2, run the project's own
-# checks on the final design, then the whole sign-off. SIGNOFF_ARGS=--record
-# keeps its figures and --release applies the release bars; sign-off takes
-# only one of the two a run.
+# The 90 MHz grade is the 100 MHz grade's layout, built at clk_core 10.0 ns
+# with its checks, and signed off at 11.111 ns. SIGNOFF_ARGS=--record keeps
+# its figures and --release applies the release bars; sign-off takes only one
+# of the two a run. Releases 1.1 and 1.2 were ECOs on release 1.0's layout
+# that patched in the RTL of their day (flow/eco.mk, flow/metal_eco.mk and
+# flow/mask_compare.mk, with flow/eco and flow/metal_eco). Those files stay
+# here but no target of the build runs them: they reproduce the releases at
+# commit 91c0409, with make signoff-1.1 and make signoff there.
 signoff:
-	$(MAKE) views check-views synth
-	$(MAKE) place-checks check-floorplan
-	$(MAKE) gds skew-report
-	$(MAKE) eco eco-frozen-check
-	$(MAKE) metal-eco metal-start-check-case
-	$(MAKE) scan-check scan-check-case SCAN_CHECK_NETLIST=$(FINAL_NETLIST) SCAN_CHECK_SPARES=$(METAL_SPARES) \
-	    SCAN_CHECK_CHAINS=$(METAL_CHAINS)
-	$(MAKE) mask-compare mask-compare-case
-	SIMULATOR="$(SIMULATOR)" scripts/scan_shift_sim.sh $(FINAL_NETLIST) $(METAL_CHAINS) $(BUILD)/scan_shift_final
-	SIMULATOR="$(SIMULATOR)" WORK=$(BUILD)/xprop/final scripts/reset_xprop_sim.sh netlist $(FINAL_NETLIST)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
-
-# Release 1.1 as released: its layout, its own checks and its sign-off
-SIGNOFF_CONFIG_1_1 = signoff/$(TOP)_1_1.toml
-
-.PHONY: signoff-1.1
-signoff-1.1:
-	$(MAKE) views check-views synth
-	$(MAKE) place-checks check-floorplan
-	$(MAKE) gds skew-report
-	$(MAKE) eco eco-frozen-check eco-equivalence metal-start-check
-	SIMULATOR="$(SIMULATOR)" scripts/scan_shift_sim.sh $(ECO_RESULTS)/6_final.v $(LAYOUT_RESULTS)/scan_chains.txt $(BUILD)/scan_shift_1_1
-	SIMULATOR="$(SIMULATOR)" WORK=$(BUILD)/xprop/final_1_1 scripts/reset_xprop_sim.sh netlist $(ECO_RESULTS)/6_final.v
-	signoff run $(SIGNOFF_CONFIG_1_1) -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) GRADE=100 signoff-90-grade
 
 # Release 1.0 as released: its layout, its own checks and its sign-off
 SIGNOFF_CONFIG_1_0 = signoff/$(TOP)_1_0.toml

@@ -6,7 +6,7 @@ CI_LOGS = build/ci-logs
 # two to four cores busy and a unit proof part one
 CI_JOBS ?= 4
 
-# 90 MHz grade
+# Release 1.0's layout flow, and the RTL checks of the 90 MHz grade
 CI_MAKE_views = check-views check-views-bad models-test model-test
 CI_MAKE_bench = bench-checks
 CI_MAKE_place = place-checks place-checks-case check-floorplan check-floorplan-case scan-shift scan-shift-case
@@ -14,8 +14,7 @@ CI_MAKE_scan-check = scan-check-placed
 CI_MAKE_simulations = reset-xprop reset-xprop-case frame-taken-case scan-clock scan-clock-case
 CI_MAKE_reset-domains = reset-domains reset-domains-case
 CI_MAKE_equivalence = equivalence EQUIVALENCE_NETLIST=$(PLACED_NETLIST)
-CI_MAKE_eco-equivalence = eco-synth-equivalence
-CI_MAKE_early = early
+CI_MAKE_early = early SIGNOFF_CONFIG=signoff/$(TOP)_1_0.toml
 
 # 100 MHz grade and area-reduced derivative
 CI_MAKE_grade-100 = ci-100
@@ -39,7 +38,7 @@ CI_MAKE_lockstep-sixmacro = lockstep-sixmacro-short lockstep-sixmacro-case
 CI_REVISION_PARTS = unit-proofs unit-proof-differences unit-proofs-case revision-place revision-simulations \
     revision-bench lockstep
 CI_PARTS = unit-proofs unit-proof-differences unit-proofs-case sixmacro-proofs sixmacro bench lockstep-sixmacro \
-    views place early equivalence eco-equivalence scan-check simulations reset-domains grade-100 revision-place \
+    views place early equivalence scan-check simulations reset-domains grade-100 revision-place \
     revision-simulations compact lockstep revision-bench
 
 # Parts that share a folder or a results file
@@ -49,7 +48,7 @@ CI_PARTS = unit-proofs unit-proof-differences unit-proofs-case sixmacro-proofs s
 # calls place again; the parts beside it read only the placed netlist and
 # chain file, which that call leaves as they are.
 ci-part-place: ci-part-views
-ci-part-early ci-part-equivalence ci-part-eco-equivalence ci-part-scan-check ci-part-simulations: ci-part-place
+ci-part-early ci-part-equivalence ci-part-scan-check ci-part-simulations: ci-part-place
 ci-part-revision-simulations: ci-part-revision-place
 ci-part-unit-proof-differences: ci-part-unit-proofs
 ci-part-unit-proofs-case: ci-part-unit-proof-differences

@@ -96,6 +96,19 @@ signoff-100:
 
 signoff-grade:
 	@[ "$(GRADE)" = 100 ] || { echo "signoff-grade: run it as make signoff-100"; exit 1; }
+	$(MAKE) grade-layout
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+
+# The 90 MHz grade: the same layout and checks, signed off with clk_core at its
+# default period of 11.111 ns
+.PHONY: signoff-90-grade grade-layout
+signoff-90-grade:
+	@[ "$(GRADE)" = 100 ] || { echo "signoff-90-grade: run it as make signoff"; exit 1; }
+	$(MAKE) grade-layout
+	env -u CLK_CORE_PERIOD_NS signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS)
+
+# The grade's layout and the project's checks on it
+grade-layout:
 	$(MAKE) views check-views synth
 	$(MAKE) place-checks check-floorplan pin-compare path-classes
 	$(MAKE) gds skew-report
@@ -106,7 +119,6 @@ signoff-grade:
 	    SCAN_CHECK_EXCEPTIONS=flow/scan_exceptions_100.tsv
 	SIMULATOR="$(SIMULATOR)" scripts/scan_shift_sim.sh $(GRADE_FINAL_RESULTS)/6_final.v $(GRADE_CHAINS) $(BUILD)/scan_shift_final
 	SIMULATOR="$(SIMULATOR)" WORK=$(BUILD)/xprop/final scripts/reset_xprop_sim.sh netlist $(GRADE_FINAL_RESULTS)/6_final.v
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
 # Hand-off views of the grade, their read-back, and the abstract's pins and
 # outline against release 1.2's
