@@ -80,7 +80,7 @@ empty :=
 space := $(empty) $(empty)
 
 .DEFAULT_GOAL := help
-.PHONY: help views check-views check-views-bad models-test model-test synth counts bench bench-checks early ci reset-xprop reset-xprop-case frame-taken-case signoff clean FORCE
+.PHONY: help views check-views check-views-bad models-test model-test synth counts bench bench-checks early ci reset-xprop reset-xprop-case frame-taken-case fifo-assertions-case signoff clean FORCE
 
 # ---------------------------------------------------------------- Macro views
 
@@ -285,6 +285,7 @@ help:
 	@echo "make bench-checks    the testbench, coverage and mutants through sign-off"
 	@echo "make model-test       the reference model's self-check"
 	@echo "make frame-taken-case  show the frame-taken assertions firing on faulty RTL"
+	@echo "make fifo-assertions-case  show the FIFO pointer assertions firing on faulty RTL"
 	@echo "make reset-domains     no register samples another reset domain's register between edges"
 	@echo "make reset-domains-case  show that check listing the FIFO's old asynchronous pointer resets"
 	@echo "make early            constraints and taps of the placed design through sign-off"
@@ -363,6 +364,11 @@ reset-xprop-case:
 # stands passing the same run
 frame-taken-case:
 	SIMULATOR="$(SIMULATOR)" WORK=$(BUILD)/frame_taken_case tests/cases/frame_taken_assertions.sh
+
+# Show both FIFO pointer assertions firing on faulty RTL, and the RTL as it
+# stands passing the same run
+fifo-assertions-case:
+	SIMULATOR="$(SIMULATOR)" WORK=$(BUILD)/fifo_assertions_case tests/cases/fifo_assertions.sh
 
 # No register samples a register that a reset it is not in clears between
 # edges, in the RTL of every grade built from the current readout FIFO

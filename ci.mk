@@ -11,7 +11,7 @@ CI_MAKE_views = check-views check-views-bad models-test model-test
 CI_MAKE_bench = bench-checks
 CI_MAKE_place = place-checks place-checks-case check-floorplan check-floorplan-case scan-shift scan-shift-case
 CI_MAKE_scan-check = scan-check-placed
-CI_MAKE_simulations = reset-xprop reset-xprop-case frame-taken-case scan-clock scan-clock-case
+CI_MAKE_simulations = reset-xprop reset-xprop-case frame-taken-case fifo-assertions-case scan-clock scan-clock-case
 CI_MAKE_reset-domains = reset-domains reset-domains-case
 CI_MAKE_equivalence = equivalence EQUIVALENCE_NETLIST=$(PLACED_NETLIST)
 CI_MAKE_early = early SIGNOFF_CONFIG=signoff/$(TOP)_1_0.toml

@@ -323,6 +323,15 @@ module rd_fifo (
   end
 
   // Checks
+  // Outside a flush the write side writes only free entries, judged against
+  // the read side's own count of freed entries
+  assert property (@(posedge wr_clk_free) disable iff (fifo_flush !== 1'b0)
+    fifo_write |-> (6'(wr_bin - done_bin) < 6'(DEPTH)));
+
+  // Outside a flush the read side loads only words written since the last one
+  assert property (@(posedge rd_clk) disable iff (rd_blocked !== 1'b0 || fifo_flush !== 1'b0)
+    take_word |-> (6'(wr_bin - rd_bin) inside {[6'd1:6'(DEPTH)]}));
+
   // The frame-taken toggle holds for four read clock cycles between changes,
   // so that the two-flop synchronizer on clk_core takes every level
   assert property (@(posedge rd_clk) disable iff (rd_core_rst_n !== 1'b1)
