@@ -54,3 +54,11 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/pre_global_place_compact.tcl
 # 700 um from the pin, and its output broke the slew and capacitance limits at
 # ss (run compact_signoff_01).
 export WRITE_GATE_BUFFER_UM = 150
+
+# Global route
+# The share of met1 kept for pin access comes down from 0.45 to 0.40
+# (flow/hooks_route/pre_global_route.tcl). With the FIFO's flush handshake the
+# placement moved, and one met1 gcell edge beside the even bank's address
+# nets, at (2077, 980) um, held one track over the adjusted capacity with
+# free tracks left, where the router stops (run compact_route_13).
+export GRT_LOWER_ADJUSTMENTS = 0.40 0.35

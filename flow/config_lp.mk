@@ -51,7 +51,10 @@ export WRITE_GATE_BUFFER_UM = 150
 
 # Global route
 # The shares of met1 and met2 kept for pin access come down from 0.45 and
-# 0.35 to 0.40 and 0.30 (flow/hooks_route/pre_global_route.tcl): the word
-# clusters overflowed three gcell edges by one track each at the 90 MHz
-# grade's shares.
-export GRT_LOWER_ADJUSTMENTS = 0.40 0.30
+# 0.35 to 0.35 and 0.30, and met3's from 0.05 to none
+# (flow/hooks_route/pre_global_route.tcl). The word clusters overflowed
+# three gcell edges by one track each at the 90 MHz grade's shares, which
+# 0.40 on met1 cleared. With the FIFO's flush handshake the placement moved,
+# and one met1 and two met3 edges held one track over the adjusted capacity
+# with free tracks left, where the router stops (run lp_route_05).
+export GRT_LOWER_ADJUSTMENTS = 0.35 0.30 0.0

@@ -62,13 +62,16 @@ export CTS_REGION_GROUP_SPLIT = 2
 export CTS_REGION_GROUP_FANOUT = 16
 
 # Global route
-# The shares of met1 and met2 kept for pin access come down from the
-# low-power revision's 0.40 and 0.30 to 0.35 and 0.25. At 0.40, seven of the
-# ten gcell edges that global routing overflowed by one track were met1 edges
-# (run sixmacro_trial_02), and at 0.30 the last edge left, among the stage 5
-# words in the east band, was a met2 edge at 38 % of met2 in use (run
-# sixmacro_trial_06).
-export GRT_LOWER_ADJUSTMENTS = 0.35 0.25
+# The shares of met1 and met2 kept for pin access come down from the 90 MHz
+# grade's 0.45 and 0.35 to 0.30 and 0.25, and met3's from 0.05 to none. At
+# 0.40 on met1, seven of the ten gcell edges that global routing overflowed
+# by one track were met1 edges (run sixmacro_trial_02), and at 0.30 on met2
+# the last edge left, among the stage 5 words in the east band, was a met2
+# edge at 38 % of met2 in use (run sixmacro_trial_06). With the FIFO's flush
+# handshake the placement moved, and at 0.35 on met1 two met1 edges and one
+# met3 edge held one track over the adjusted capacity with free tracks left,
+# where the router stops (run sixmacro_route_01).
+export GRT_LOWER_ADJUSTMENTS = 0.30 0.25 0.0
 
 # Give the global router 100 rounds of rip-up and reroute, not 30. Over four
 # placements the last one or two gcell edges overflowed by one track each,

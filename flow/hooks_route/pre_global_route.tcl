@@ -15,14 +15,17 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
 
-# Keep less room on met1 and met2 in the low-power revision
-# GRT_LOWER_ADJUSTMENTS, set only there, gives the shares of met1 and met2.
-# Its word clusters put 32 register outputs and 32 data inputs in a few gcells
-# each, wired across the band to the read multiplexers and from the write
-# bus, and three gcell edges among the clusters under F4 and beside the
-# Doppler registers overflowed by one track each, with free tracks left.
+# Keep less room on the lower layers where a grade asks for it
+# GRT_LOWER_ADJUSTMENTS gives the shares of met1 and met2, and optionally of
+# met3 and met4. In the low-power revision the word clusters put 32 register
+# outputs and 32 data inputs in a few gcells each, wired across the band to
+# the read multiplexers and from the write bus, and three gcell edges among
+# the clusters under F4 and beside the Doppler registers overflowed by one
+# track each, with free tracks left.
 if {[info exists ::env(GRT_LOWER_ADJUSTMENTS)] && $::env(GRT_LOWER_ADJUSTMENTS) ne ""} {
-    lassign $::env(GRT_LOWER_ADJUSTMENTS) met1_share met2_share
-    set_global_routing_layer_adjustment met1 $met1_share
-    set_global_routing_layer_adjustment met2 $met2_share
+    foreach layer {met1 met2 met3 met4} share $::env(GRT_LOWER_ADJUSTMENTS) {
+        if {$share ne ""} {
+            set_global_routing_layer_adjustment $layer $share
+        }
+    }
 }
