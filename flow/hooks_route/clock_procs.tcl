@@ -6,6 +6,20 @@ foreach cell {clkbuf_1 buf_1 clkbuf_2 buf_2 clkdlybuf4s15_2 clkdlybuf4s18_2 clkb
     lappend ::hang_cells sky130_fd_sc_hd__$cell
 }
 
+# Inverters that a leaf of the tree may take in place of its own, slowest first
+set ::leaf_inverters {}
+foreach cell {clkinv_1 inv_1 clkinv_2 inv_2 clkinv_4 inv_4 inv_6 clkinv_8 inv_8 inv_12 clkinv_16 inv_16} {
+    lappend ::leaf_inverters sky130_fd_sc_hd__$cell
+}
+
+# Sizes that the trim tries on a cell, inverters for an inverter
+proc trim_cells {master} {
+    if {[regexp {^sky130_fd_sc_hd__(clk)?inv_[0-9]+$} $master]} {
+        return $::leaf_inverters
+    }
+    return $::hang_cells
+}
+
 # Midway between early and late arrival of the rising clock at a pin
 proc clock_arrival {pin {scene slow}} {
     sta::with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]

@@ -57,10 +57,12 @@ if {[info exists ::env(TRIM_READ_LEAVES)] && $::env(TRIM_READ_LEAVES)
             if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
                 continue
             }
+            # The builder may end a branch on an inverter, which then keeps to
+            # inverters when it is sized (run compact_route_14)
             set source [driver [$clock getNet]]
             if {$source eq "NULL"
-                    || ![regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} [[[$source getInst] getMaster] getName]]} {
-                error "post_detail_route: the clock of $name comes from no buffer"
+                    || ![regexp {^sky130_fd_sc_hd__(clk)?(buf|inv)_[0-9]+$} [[[$source getInst] getMaster] getName]]} {
+                error "post_detail_route: the clock of $name comes from no buffer or inverter"
             }
             dict lappend leaves [[$source getInst] getName] $name/CLK
             incr found
@@ -250,7 +252,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
         set original [[$buffer getMaster] getName]
         unset_dont_touch $buffer_name
         set choice [list $original [expr {$too_slow ? 1e9 : $before}]]
-        foreach cell $::hang_cells {
+        set sizes [trim_cells $original]
+        foreach cell $sizes {
             set offset [dict get $measured $buffer_name $cell]
             if {$bounded && [dict get $slews $buffer_name $cell] > $slew_bound} {
                 continue
@@ -294,7 +297,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
             set onto_root [expr {$above eq "NULL"
                 || [regexp {^sky130_fd_sc_hd__mux} [[[$above getInst] getMaster] getName]]}]
         }
-        if {[lindex $choice 1] > 0.05 && ([lindex $choice 0] eq [lindex $::hang_cells end] || $stuck) && $source ne "NULL"
+        if {[lindex $choice 1] > 0.05 && ([lindex $choice 0] eq [lindex $sizes end] || $stuck) && $source ne "NULL"
                 && !$onto_root
                 && [regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} [[[$source getInst] getMaster] getName]]} {
             set old_net [$input getNet]

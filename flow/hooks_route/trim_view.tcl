@@ -111,7 +111,7 @@ foreach job $jobs {
     catch {unset_dont_touch $buffer_name}
     puts $out [format "%s current %.4f %.4f" $buffer_name [expr {[observed_arrival $observed] - $reference}] \
         [load_slew $buffer_name]]
-    foreach cell $::hang_cells {
+    foreach cell [trim_cells $original] {
         replace_cell $buffer_name $cell
         puts $out [format "%s %s %.4f %.4f" $buffer_name $cell [expr {[observed_arrival $observed] - $reference}] \
             [load_slew $buffer_name]]
