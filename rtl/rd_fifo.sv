@@ -330,7 +330,7 @@ module rd_fifo (
 
   // Outside a flush the read side loads only words written since the last one
   assert property (@(posedge rd_clk) disable iff (rd_blocked !== 1'b0 || fifo_flush !== 1'b0)
-    take_word |-> (6'(wr_bin - rd_bin) inside {[6'd1:6'(DEPTH)]}));
+    take_word |-> (6'(wr_bin - rd_bin) != 6'd0) && (6'(wr_bin - rd_bin) <= 6'(DEPTH)));
 
   // The frame-taken toggle holds for four read clock cycles between changes,
   // so that the two-flop synchronizer on clk_core takes every level
