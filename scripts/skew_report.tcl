@@ -272,7 +272,11 @@ if {[info exists ::env(SKEW_GATED_CLASSES)] && $::env(SKEW_GATED_CLASSES)} {
                 if {[[$load getMaster] isBlock]} {
                     incr macro_pins
                 } elseif {[regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} $master]} {
-                    lappend pending [[$load findITerm X] getNet]
+                    # A buffer whose output drives nothing adds no register
+                    set output [[$load findITerm X] getNet]
+                    if {$output ne "NULL"} {
+                        lappend pending $output
+                    }
                 } else {
                     lappend found [get_full_name [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]]
                 }

@@ -237,6 +237,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
 
     set resized {}
+    set moved_onto [dict create]
     foreach job $jobs {
         lassign $job buffer_name pin_names
         if {![dict exists $measured $buffer_name current]} {
@@ -297,11 +298,22 @@ for {set round 1} {$round <= $rounds} {incr round} {
             set onto_root [expr {$above eq "NULL"
                 || [regexp {^sky130_fd_sc_hd__mux} [[[$above getInst] getMaster] getName]]}]
         }
-        if {[lindex $choice 1] > 0.05 && ([lindex $choice 0] eq [lindex $sizes end] || $stuck) && $source ne "NULL"
+        # A job moves only when more than 0.10 ns late, and only one job a
+        # round moves onto any one net. Moved at 0.05 ns, four leaves of the
+        # revision's read registers went onto one net in one round, which
+        # then made each of them 0.2 to 0.5 ns later, and they went on up the
+        # tree round after round (run lp_route_06).
+        set parent NULL
+        if {$source ne "NULL" && [[$source getInst] findITerm A] ne "NULL"} {
+            set parent [[[$source getInst] findITerm A] getNet]
+        }
+        set may_move [expr {[lindex $choice 1] > 0.10 && $parent ne "NULL"
+            && ![dict exists $moved_onto [$parent getName]]}]
+        if {$may_move && ([lindex $choice 0] eq [lindex $sizes end] || $stuck)
                 && !$onto_root
                 && [regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} [[[$source getInst] getMaster] getName]]} {
+            dict set moved_onto [$parent getName] 1
             set old_net [$input getNet]
-            set parent [[[$source getInst] findITerm A] getNet]
             unset_dont_touch $buffer_name
             $input disconnect
             $input connect $parent
@@ -332,6 +344,37 @@ for {set round 1} {$round <= $rounds} {incr round} {
             if {$buffer ni $resized} {
                 lappend resized $buffer
             }
+        } elseif {$may_move && [lindex $choice 0] eq [lindex $sizes end]
+                && !$onto_root && [lindex $sizes end] eq [lindex $::hang_cells end]
+                && [regexp {^sky130_fd_sc_hd__(clk)?inv_[0-9]+$} [[[$source getInst] getMaster] getName]]} {
+            dict set moved_onto [$parent getName] 1
+            # A late buffer whose net an inverter drives gives way to an
+            # inverter of its own on the net ahead of that inverter, which
+            # keeps its polarity and skips a stage. The builder's inverter
+            # leaves put F1 to F4's macro clock pins up to 0.39 ns late at
+            # the fastest buffer in the area-reduced derivative (run
+            # compact_route_15).
+            set old_net [$input getNet]
+            set output_net [driver_output $buffer]
+            set location [$buffer getLocation]
+            set inverter_cell [lindex $::leaf_inverters end]
+            unset_dont_touch $buffer_name
+            set resized [lsearch -all -inline -not -exact $resized $buffer]
+            odb::dbInst_destroy $buffer
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $inverter_cell] $buffer_name]
+            $buffer setLocation {*}$location
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $parent
+            [$buffer findITerm Y] connect $output_net
+            set_dont_touch $buffer_name
+            foreach net [list $old_net $parent $output_net] {
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            puts "post_detail_route: round $round $buffer_name becomes $inverter_cell on [$parent getName],\
+                ahead of [[$source getInst] getName]"
+            lappend resized $buffer
         }
     }
     if {[llength $resized] == 0} {

@@ -141,6 +141,20 @@ proc candidate {inst} {
 source [file join [need_env ROUTE_HOOKS] pre_global_route.tcl]
 global_route -start_incremental
 
+# Size cells up on the late paths first where setup at ss is under the margin
+# The routed layouts of the mended FIFO came out under it: the revision at
+# -0.231 ns on fft64's second twiddle multiplier, whose launch clock arrives
+# 0.4 ns after its capture clock (run lp_route_06), and the six-macro
+# derivative at +0.331 ns (run sixmacro_route_02). Sizing adds, removes and
+# moves no cell, and the resized cells are legalized and routed again below
+# with the shrunk ones.
+if {[dict get $before "setup WNS at ss (ns)"] < $setup_margin} {
+    say "setup at ss [dict get $before "setup WNS at ss (ns)"] ns is under the margin of $setup_margin ns, so cells on late paths are sized up first"
+    repair_timing -setup -setup_margin $setup_margin -sequence size
+    say [format "sized up: setup at ss %.3f ns, hold at ss %.3f ns and at ff %.3f ns" \
+        [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene slow] [sta::worst_slack -min -scene fast]]
+}
+
 # Shrink cells a size at a time, in batches from the most slack down
 # Each batch is timed as a whole at both corners on the routed parasitics,
 # and taken back if setup at ss falls under the margin, a hold falls under
