@@ -101,11 +101,20 @@ set root [[$mux findITerm X] getNet]
 set sinks {}
 set large_gates {}
 set read_gates {}
+# A gate counts its flip-flops alone, as the balance after the tree does, so
+# that a scan lockup latch on its net does not make it large: at 64
+# flip-flops and a latch, the Doppler rate gate of the six-macro derivative
+# was fed from the trunk and never balanced, and its registers came 1.0 ns
+# before the others (run sixmacro_route_02).
 foreach iterm [loads_of $root] {
     set output [[$iterm getInst] findITerm GCLK]
     set count 0
     if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        set count [llength [loads_of [$output getNet]]]
+        foreach load [loads_of [$output getNet]] {
+            if {[regexp {__s?df} [[[$load getInst] getMaster] getName]]} {
+                incr count
+            }
+        }
     }
     if {$count > 64} {
         lappend large_gates $iterm
