@@ -8,7 +8,8 @@
 
 METAL_WORK = $(abspath $(or $(BUILD),build))/metal_eco
 METAL_RESULTS = $(ROUTE_WORK)/results/sky130hd/spadebill/metal
-FINAL_RESULTS = $(if $(filter 100,$(GRADE)),$(ROUTE_WORK)/results/sky130hd/spadebill/hold,$(if $(filter compact,$(GRADE)),$(ROUTE_RESULTS),$(METAL_RESULTS)))
+# The final layout of each grade; the 90 MHz grade's is the 100 MHz grade's
+FINAL_RESULTS = $(if $(filter 100,$(GRADE)),$(ROUTE_WORK)/results/sky130hd/spadebill/hold,$(if $(filter compact,$(GRADE)),$(ROUTE_RESULTS),$(abspath build/grade_100)/route/results/sky130hd/spadebill/hold))
 METAL_REPORTS = $(ROUTE_WORK)/reports/sky130hd/spadebill/metal
 METAL_CHANGES = flow/metal_eco/scan_chains.tcl
 METAL_CHAINS = $(METAL_RESULTS)/scan_chains.txt

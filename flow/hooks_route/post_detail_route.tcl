@@ -344,7 +344,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
             if {$buffer ni $resized} {
                 lappend resized $buffer
             }
-        } elseif {$may_move && [lindex $choice 0] eq [lindex $sizes end]
+        } elseif {$may_move && ([lindex $choice 0] eq [lindex $sizes end] || $stuck)
                 && !$onto_root && [lindex $sizes end] eq [lindex $::hang_cells end]
                 && [regexp {^sky130_fd_sc_hd__(clk)?inv_[0-9]+$} [[[$source getInst] getMaster] getName]]} {
             dict set moved_onto [$parent getName] 1
