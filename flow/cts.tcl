@@ -64,6 +64,22 @@ proc loads_of {net} {
     return $loads
 }
 
+# Flip-flops on a gated net
+# A gate is sorted by its flip-flops alone, as the balance after the tree
+# counts them, so that a scan lockup latch on its net does not move it to
+# another class: at 64 flip-flops and a latch, the Doppler rate gate of the
+# six-macro derivative was fed from the trunk and never balanced, and its
+# registers came 1.0 ns before the others (run sixmacro_route_02).
+proc flop_count {net} {
+    set count 0
+    foreach load [loads_of $net] {
+        if {[regexp {__s?df} [[[$load getInst] getMaster] getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 # Find the word gates of the low-power revision
 # WORD_GATE_CELLS, set only there, names the sizes that a word gate may take.
 # A word gate clocks 64 registers or fewer and no macro pin. It stays a sink
@@ -82,7 +98,7 @@ proc is_word_gate {inst} {
             return 0
         }
     }
-    set count [llength [loads_of [$output getNet]]]
+    set count [flop_count [$output getNet]]
     return [expr {$count > 0 && $count <= 64}]
 }
 set ::word_gates {}
@@ -101,20 +117,11 @@ set root [[$mux findITerm X] getNet]
 set sinks {}
 set large_gates {}
 set read_gates {}
-# A gate counts its flip-flops alone, as the balance after the tree does, so
-# that a scan lockup latch on its net does not make it large: at 64
-# flip-flops and a latch, the Doppler rate gate of the six-macro derivative
-# was fed from the trunk and never balanced, and its registers came 1.0 ns
-# before the others (run sixmacro_route_02).
 foreach iterm [loads_of $root] {
     set output [[$iterm getInst] findITerm GCLK]
     set count 0
     if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        foreach load [loads_of [$output getNet]] {
-            if {[regexp {__s?df} [[[$load getInst] getMaster] getName]]} {
-                incr count
-            }
-        }
+        set count [flop_count [$output getNet]]
     }
     if {$count > 64} {
         lappend large_gates $iterm

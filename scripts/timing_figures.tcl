@@ -118,7 +118,8 @@ dict for {figure selection} $interfaces {
     }
 }
 
-# Flip-flops of the lost-count fix, which release 1.2 put on the scan chains
+# Flip-flops of the lost-count fix, which release 1.2 put on the scan chains,
+# with the judging window's third count bit of the flush handshake's mend
 # The tie cell that feeds a synchronizer's first stage can take that stage's
 # name, so only flip-flops count.
 set fix_cells {}
@@ -136,8 +137,8 @@ foreach pattern {u_dump.judge_count* u_dump.judging* u_dump.taken_seen* u_dump.u
     }
     lappend fix_cells {*}$found
 }
-if {[llength $fix_cells] != 9} {
-    puts "timing_figures: FAIL, [llength $fix_cells] lost-count flip-flops found, not 9"
+if {[llength $fix_cells] != 10} {
+    puts "timing_figures: FAIL, [llength $fix_cells] lost-count flip-flops found, not 10"
     exit 1
 }
 foreach check {setup hold} {

@@ -198,6 +198,16 @@ if {[info exists ::env(TRIM_FAST_RULES)] && $::env(TRIM_FAST_RULES) ne ""} {
 # slew is the wire's, and keep the trim as it was.
 set slew_bound [expr {[info exists ::env(TRIM_MAX_SLEW_NS)] ? $::env(TRIM_MAX_SLEW_NS) : ""}]
 set delayed [dict create]
+set moved_jobs [dict create]
+
+# Arrival of the rising clk_core edge at a pin, of either sense
+proc pin_clock_time {pin} {
+    sta::with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+    if {[regexp {\(clk_core \^\) [rf] (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    return ""
+}
 set trim_script [file join [file dirname [info script]] trim_view.tcl]
 set slow_libs $::env(SLOW_LIB_FILES)
 # The low-power revision sets TRIM_ROUNDS to 6 and TRIM_MOVE_LATE, and a job
@@ -274,7 +284,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
         if {[lindex $choice 0] ne $original} {
             lappend resized $buffer
         }
-        if {$bounded && [lindex $choice 1] < -0.05 && ![dict exists $delayed $buffer_name]} {
+        # A job that moved up the tree and came out early at every size
+        # takes the delay too: in the area-reduced derivative AE0's write
+        # clock moved onto the north feed and came out 0.42 ns early (run
+        # compact_route_17)
+        if {($bounded || [dict exists $moved_jobs $buffer_name]) && [lindex $choice 1] < -0.05
+                && ![dict exists $delayed $buffer_name]} {
             dict set delayed $buffer_name $round
             if {$buffer ni $resized} {
                 lappend resized $buffer
@@ -309,10 +324,24 @@ for {set round 1} {$round <= $rounds} {incr round} {
         }
         set may_move [expr {[lindex $choice 1] > 0.10 && $parent ne "NULL"
             && ![dict exists $moved_onto [$parent getName]]}]
+        # and only when the stage that it skips takes less than twice its
+        # lateness, so that it lands nearer its plan than it stands: AE0's
+        # write clock, 0.12 ns late, skipped a junction buffer of 0.5 ns
+        # and came out 0.42 ns early (run compact_route_17)
+        if {$may_move} {
+            set here [pin_clock_time [get_full_name [get_pins $buffer_name/A]]]
+            set ahead [pin_clock_time "[[$source getInst] getName]/A"]
+            if {$here ne "" && $ahead ne "" && $here - $ahead >= 2.0 * [lindex $choice 1]} {
+                set may_move 0
+                puts [format "post_detail_route: round %d %s stays, the stage ahead takes %.3f ns" $round \
+                    $buffer_name [expr {$here - $ahead}]]
+            }
+        }
         if {$may_move && ([lindex $choice 0] eq [lindex $sizes end] || $stuck)
                 && !$onto_root
                 && [regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} [[[$source getInst] getMaster] getName]]} {
             dict set moved_onto [$parent getName] 1
+            dict set moved_jobs $buffer_name 1
             set old_net [$input getNet]
             unset_dont_touch $buffer_name
             $input disconnect
@@ -348,6 +377,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
                 && !$onto_root && [lindex $sizes end] eq [lindex $::hang_cells end]
                 && [regexp {^sky130_fd_sc_hd__(clk)?inv_[0-9]+$} [[[$source getInst] getMaster] getName]]} {
             dict set moved_onto [$parent getName] 1
+            dict set moved_jobs $buffer_name 1
             # A late buffer whose net an inverter drives gives way to an
             # inverter of its own on the net ahead of that inverter, which
             # keeps its polarity and skips a stage. The builder's inverter

@@ -254,7 +254,10 @@ foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing [dict get $k
     say [format "  %-40s %5d" $kind $count]
 }
 if {[llength $resized] == 0} {
-    error "power_recovery: no cell was resized"
+    if {[dict get $before "setup WNS at ss (ns)"] >= $setup_margin} {
+        error "power_recovery: no cell was resized"
+    }
+    say "no cell was resized, since setup at ss stayed under the margin"
 }
 
 # Legalize the resized cells with every other cell locked
@@ -324,8 +327,11 @@ global_connect
 set after [figures]
 
 # Hold the result to its limits
-if {[dict get $after "setup WNS at ss (ns)"] < $setup_floor} {
-    error "power_recovery: setup at ss [dict get $after "setup WNS at ss (ns)"] ns is under $setup_floor ns"
+# A layout that came out of routing under the floor may not lose any of its
+# setup slack here
+set floor [expr {min($setup_floor, [dict get $before "setup WNS at ss (ns)"])}]
+if {[dict get $after "setup WNS at ss (ns)"] < $floor} {
+    error "power_recovery: setup at ss [dict get $after "setup WNS at ss (ns)"] ns is under $floor ns"
 }
 foreach figure {"hold WNS at ss (ns)" "hold WNS at ff (ns)"} {
     if {[dict get $after $figure] <= 0.0} {
