@@ -203,8 +203,13 @@ set moved_jobs [dict create]
 # Arrival of the rising clk_core edge at a pin, of either sense
 proc pin_clock_time {pin} {
     sta::with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
-    if {[regexp {\(clk_core \^\) [rf] (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-        return [expr {($early + $late) / 2.0}]
+    if {![regexp {\(clk_core \^\) r (\S+):(\S+) f (\S+):(\S+)} $text -> rise_early rise_late fall_early fall_late]} {
+        return ""
+    }
+    foreach {early late} [list $rise_early $rise_late $fall_early $fall_late] {
+        if {[string is double -strict $early] && [string is double -strict $late]} {
+            return [expr {($early + $late) / 2.0}]
+        }
     }
     return ""
 }
