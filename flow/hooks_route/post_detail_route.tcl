@@ -289,11 +289,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
         if {[lindex $choice 0] ne $original} {
             lappend resized $buffer
         }
-        # A job that moved up the tree and came out early at every size
-        # takes the delay too: in the area-reduced derivative AE0's write
-        # clock moved onto the north feed and came out 0.42 ns early (run
-        # compact_route_17)
-        if {($bounded || [dict exists $moved_jobs $buffer_name]) && [lindex $choice 1] < -0.05
+        # Where late jobs move, a job that moved up the tree and came out
+        # early at every size takes the delay too: in the area-reduced
+        # derivative AE0's write clock moved onto the north feed and came
+        # out 0.42 ns early (run compact_route_17)
+        if {($bounded || ($move_late && [dict exists $moved_jobs $buffer_name])) && [lindex $choice 1] < -0.05
                 && ![dict exists $delayed $buffer_name]} {
             dict set delayed $buffer_name $round
             if {$buffer ni $resized} {
@@ -318,22 +318,27 @@ for {set round 1} {$round <= $rounds} {incr round} {
             set onto_root [expr {$above eq "NULL"
                 || [regexp {^sky130_fd_sc_hd__mux} [[[$above getInst] getMaster] getName]]}]
         }
-        # A job moves only when more than 0.10 ns late, and only one job a
-        # round moves onto any one net. Moved at 0.05 ns, four leaves of the
-        # revision's read registers went onto one net in one round, which
-        # then made each of them 0.2 to 0.5 ns later, and they went on up the
-        # tree round after round (run lp_route_06).
+        # Where late jobs move (TRIM_MOVE_LATE), a job moves only when more
+        # than 0.10 ns late, and only one job a round moves onto any one
+        # net. Moved at 0.05 ns, four leaves of the revision's read registers
+        # went onto one net in one round, which then made each of them 0.2
+        # to 0.5 ns later, and they went on up the tree round after round
+        # (run lp_route_06).
         set parent NULL
         if {$source ne "NULL" && [[$source getInst] findITerm A] ne "NULL"} {
             set parent [[[$source getInst] findITerm A] getNet]
         }
-        set may_move [expr {[lindex $choice 1] > 0.10 && $parent ne "NULL"
-            && ![dict exists $moved_onto [$parent getName]]}]
-        # and only when the stage that it skips takes less than twice its
-        # lateness, so that it lands nearer its plan than it stands: AE0's
-        # write clock, 0.12 ns late, skipped a junction buffer of 0.5 ns
-        # and came out 0.42 ns early (run compact_route_17)
-        if {$may_move} {
+        if {$move_late} {
+            set may_move [expr {[lindex $choice 1] > 0.10 && $parent ne "NULL"
+                && ![dict exists $moved_onto [$parent getName]]}]
+        } else {
+            set may_move [expr {[lindex $choice 1] > 0.05 && $parent ne "NULL"}]
+        }
+        # There it also moves only when the stage that it skips takes less
+        # than twice its lateness, so that it lands nearer its plan than it
+        # stands: AE0's write clock, 0.12 ns late, skipped a junction buffer
+        # of 0.5 ns and came out 0.42 ns early (run compact_route_17)
+        if {$may_move && $move_late} {
             set here [pin_clock_time [get_full_name [get_pins $buffer_name/A]]]
             set ahead [pin_clock_time "[[$source getInst] getName]/A"]
             if {$here ne "" && $ahead ne "" && $here - $ahead >= 2.0 * [lindex $choice 1]} {
@@ -378,14 +383,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
             if {$buffer ni $resized} {
                 lappend resized $buffer
             }
-        } elseif {$may_move && ([lindex $choice 0] eq [lindex $sizes end] || $stuck)
+        } elseif {$may_move && $move_late && ([lindex $choice 0] eq [lindex $sizes end] || $stuck)
                 && !$onto_root && [lindex $sizes end] eq [lindex $::hang_cells end]
                 && [regexp {^sky130_fd_sc_hd__(clk)?inv_[0-9]+$} [[[$source getInst] getMaster] getName]]} {
             dict set moved_onto [$parent getName] 1
             dict set moved_jobs $buffer_name 1
-            # A late buffer whose net an inverter drives gives way to an
-            # inverter of its own on the net ahead of that inverter, which
-            # keeps its polarity and skips a stage. The builder's inverter
+            # Where late jobs move, a late buffer whose net an inverter
+            # drives gives way to an inverter of its own on the net ahead of
+            # that inverter, which keeps its polarity and skips a stage. The builder's inverter
             # leaves put F1 to F4's macro clock pins up to 0.39 ns late at
             # the fastest buffer in the area-reduced derivative (run
             # compact_route_15).
