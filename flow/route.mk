@@ -26,7 +26,8 @@ ROUTE_CTS_SETTINGS = \
     ROUTE_SDC_FILE=$(ROUTE_SDC) \
     CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
     $(if $(filter lp sixmacro,$(GRADE)),CTS_LEAF_GATES_TCL=$(CTS_LEAF_GATES_TCL)) \
-    CTS_BALANCE_GATES=$(if $(filter 100 compact lp sixmacro,$(GRADE)),1,0)
+    CTS_BALANCE_GATES=$(if $(filter 100 compact lp sixmacro,$(GRADE)),1,0) \
+    $(if $(filter compact,$(GRADE)),HANG_EARLY_NS=0.25)
 
 # Repair margins of every stage
 ROUTE_REPAIR_SETTINGS = \
@@ -44,13 +45,10 @@ ROUTE_GRT_SETTINGS = \
 # The 100 MHz grade and the later grades judge the trim of the read branches
 # at ss and ff. Trimmed at ss alone, the 100 MHz grade's AO1r came out
 # 0.163 ns early at ff against the schedule's 0.15 ns (run g100_route_04).
-# The area-reduced derivative moves late jobs up the tree, as the revision
-# does: on its new tree F3's and F4's macro clocks stayed 0.19 to 0.35 ns
-# late at their best size (run compact_route_16).
 ROUTE_DRT_SETTINGS = \
     ROUTE_RCX_SLOW=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
     $(if $(filter 100 compact lp sixmacro,$(GRADE)),TRIM_FAST_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre) \
-    $(if $(filter compact lp sixmacro,$(GRADE)),TRIM_READ_LEAVES=1 TRIM_MAX_SLEW_NS=0.20)$(if $(filter lp sixmacro,$(GRADE)), TRIM_LOOP_BRANCHES=1)$(if $(filter compact lp sixmacro,$(GRADE)), TRIM_MOVE_LATE=1 TRIM_ROUNDS=6)$(if $(filter sixmacro,$(GRADE)), TRIM_READ_MACROS="f1 f2") \
+    $(if $(filter compact lp sixmacro,$(GRADE)),TRIM_READ_LEAVES=1 TRIM_MAX_SLEW_NS=0.20)$(if $(filter lp sixmacro,$(GRADE)), TRIM_LOOP_BRANCHES=1 TRIM_MOVE_LATE=1 TRIM_ROUNDS=6)$(if $(filter lp,$(GRADE)), TRIM_DELAY_EARLY=1)$(if $(filter sixmacro,$(GRADE)), TRIM_READ_MACROS="f1 f2") \
     TRIM_VIEWER=$(ROUTE_VIEWER) \
     PRE_DETAIL_ROUTE_TCL=$(ROUTE_HOOKS)/pre_detail_route.tcl \
     POST_DETAIL_ROUTE_TCL=$(ROUTE_HOOKS)/post_detail_route.tcl \
