@@ -4,56 +4,47 @@ Spadebill-SPEC integration notes
 
 ``spadebill`` is one zoom spectrometer core, a flat hard block of 2,867.18 x 1,800.64 um on the sky130 high-density library with eight SRAM macros inside. The back-end chip carries four copies, one for each polarization and sub-band. Each copy takes its samples at the west edge from the digital downconverter beside it, sends its frames from the east edge to the packetizer, and is programmed over AXI4-Lite at the north edge. What the ports and registers do is given in the Spadebill-SPEC interface, and how the core works in the Spadebill-SPEC specification. These notes cover what you need to place, power, clock, reset and time the block on the chip.
 
-Unless a figure names another run, the figures here are of release 1.2 and come from run signoff_06, a rebuild from a clean checkout whose layout the release build (commit b7c85a9) repeated. Slacks by clock and interface were read on that layout with sign-off's extracted parasitics (``make timing-figures``). Figures of release 1.1 come from run signoff_04, and those of release 1.0 from run signoff_03.
+The 90 MHz grade and the 100 MHz grade share one layout, built with clk_core at 10.0 ns and signed off at both periods, so the two grades differ in their clocks and constraints only (100 MHz grade, below). Unless a figure names another run, the figures here are of that layout at 90 MHz and come from run signoff_07, its sign-off with clk_core at 11.111 ns (final DEF MD5 0cf36dac6d16241eec0b1439cc23206e, built with the flow of commit 89360ae from the RTL of commit fa5abb2 in runs g100_place_04, g100_route_05 and g100_hold_eco_05). Slacks by clock and interface were read on that layout with sign-off's extracted parasitics (``make timing-figures``). The clock tree figures come from the skew report of the final layout, which holds for both grades because the tree does not depend on the period.
 
 100 MHz grade
 =============
 
-``spadebill_100`` is the same core signed off at a clk_core period of 10.0 ns (100 MS/s), for a chip that pairs it with a 100 MS/s downconverter. It is a new implementation with new masks, built from the function of release 1.2 on the same die, with the same pins, macros and power grid, so that the chip's floorplan takes it unchanged. Its release is 2.0, and release 1.2 stays the release of the 90 MHz grade. Use one grade's views throughout a chip: the two layouts share no masks. The views come from ``make handoff-100`` into ``build/grade_100/handoff/``, under the same file names as the 90 MHz grade's.
+``spadebill_100`` is the same core signed off at a clk_core period of 10.0 ns (100 MS/s), for a chip that pairs it with a 100 MS/s downconverter. Its layout is the one that the 90 MHz grade uses, so the die, pins, macros, power grid, clock tree, scan chains and spare cells given in the rest of these notes hold for this grade too. The two grades' hand-offs have the same GDS, DEF, abstract, netlists, parasitics and timing models. Only the self-contained constraints differ, in the clock periods and the set_max_delay bounds, so take the constraints of your grade. The views come from ``make handoff-100`` into ``build/grade_100/handoff/``, under the same file names as the 90 MHz grade's. The grade's release 2.0 was an earlier layout (run g100_signoff_01), which the current layout replaces.
 
-Unless stated otherwise, the figures in this section come from run g100_signoff_01, the sign-off of the grade's final layout (commit 6cce56d), with slack by clock, crossing and interface read on sign-off's parasitics (``make timing-figures-100``).
+Unless stated otherwise, the figures in this section come from run g100_signoff_02, the sign-off of the layout with clk_core at 10.0 ns, with slack by clock, crossing and interface read on sign-off's parasitics (``make timing-figures-100``).
 
-What differs from the 90 MHz grade:
+What differs between the grades:
 
 .. list-table::
    :header-rows: 1
    :widths: 28 36 36
 
    * - Item
-     - 90 MHz grade (release 1.2)
+     - 90 MHz grade (run signoff_07)
      - 100 MHz grade
    * - ``clk_core`` and ``clk_cfg``
      - 11.111 ns and 22.222 ns
      - 10.0 ns and 20.0 ns, still divided by 2 and edge-aligned
-   * - clk_core insertion delay, latest register (mean) at ss
-     - 3.054 ns (2.963 ns)
-     - 3.476 ns (3.356 ns)
-   * - clk_core insertion delay at ff
-     - 1.170 ns (1.123 ns)
-     - 1.315 ns (1.258 ns)
-   * - Alignment of clk_cfg to clk_core at the pins
-     - within 0.17 ns either way
-     - clk_cfg up to 0.283 ns after or 0.198 ns before clk_core; keep it within 0.19 ns
+   * - Bound of the clk_rd crossings and of the reset pins
+     - 11.111 ns
+     - 10.0 ns
    * - ``rd_ready`` low time allowed a frame at the shortest integration of two spectra
      - about 6 us (22.76 us less a 16.4 us frame)
      - about 4.1 us (20.48 us less a 16.4 us frame)
    * - Bin width, coarse channels, spectrum time
      - 87.9 kHz, 5.625 MHz, 11.38 us
      - 97.66 kHz, 6.25 MHz, 10.24 us
+   * - Sustained throughput of the workload run
+     - 90.001 MS/s
+     - 100.0 MS/s
    * - Workload power at tt, and IR drop per rail
-     - 157.5 mW, 7.39 mV (0.41%)
-     - 171.6 mW, 8.47 mV (0.47%)
+     - 158.2 mW, 7.31 mV (0.41%)
+     - 171.6 mW, 8.06 mV (0.45%)
    * - Worst setup and hold of the block
-     - +0.888 ns (clk_core, ss), +0.076 ns (shift, ff)
-     - +0.809 ns (clk_cfg to clk_core, ss), +0.046 ns (shift, ff)
-   * - Scan chains
-     - 8 chains of 952 to 956 flip-flops
-     - 8 chains of 953 to 954 flip-flops, other cells in other places
-   * - Spare cells
-     - release 1.1's 390 cells in 30 clusters (Spadebill-SPEC spare cells)
-     - 390 cells in 30 clusters with the same template, placed for the grade's own logic; the list is ``spare_cells.tsv`` of the grade's placement results
+     - +1.949 ns (clk_core, ss), +0.068 ns (shift, ff)
+     - +0.838 ns (clk_core, ss), +0.068 ns (shift, ff)
 
-What stays: the die and core outline, every pin with its layer, shape and position, and so the abstract (``make handoff-check-100`` compares the grade's LEF with release 1.2's pin table: 188 pins, the supply straps and the macro size equal), the met5 supply straps and their 130 feed points a net, the port budgets in absolute nanoseconds, the modes, the reset pins and their order of release, the register map and the function, bit for bit. The same constraint files serve both grades: with ``CLK_CORE_PERIOD_NS`` set to 10.0 they give the grade's clocks, and every crossing and reset-pin bound becomes 10.0 ns. The self-contained constraints of the grade's hand-off carry these numbers.
+What stays: the die and core outline, every pin with its layer, shape and position, and so the abstract (``make handoff-check-100`` compares the LEF with release 1.2's pin table: 188 pins, the supply straps and the macro size equal), the met5 supply straps and their 130 feed points a net, the clock tree and its insertion delay, the scan chains, the spare cells, the port budgets in absolute nanoseconds, the modes, the reset pins and their order of release, the register map and the function, bit for bit. The same constraint files serve both grades: with ``CLK_CORE_PERIOD_NS`` set to 10.0 they give the grade's clocks, and every crossing and reset-pin bound becomes 10.0 ns. The self-contained constraints of the grade's hand-off carry these numbers.
 
 .. list-table:: Worst slack by clock, 100 MHz grade (ns)
    :header-rows: 1
@@ -66,30 +57,30 @@ What stays: the die and core outline, every pin with its layer, shape and positi
      - Hold at ff
    * - func
      - clk_core
-     - +0.809
-     - +0.324
-     - +3.976
-     - +0.065
+     - +0.838
+     - +0.449
+     - +3.996
+     - +0.104
    * - func
      - clk_cfg
-     - +2.596
-     - +0.475
-     - +3.997
-     - +0.111
+     - +2.522
+     - +0.429
+     - +3.955
+     - +0.107
    * - func
      - clk_rd
-     - +5.398
-     - +0.364
-     - +7.148
+     - +4.249
+     - +0.366
+     - +7.091
      - +0.111
    * - shift
      - scan_clk
-     - +6.462
-     - +0.283
-     - +8.691
-     - +0.046
+     - +4.249
+     - +0.315
+     - +7.972
+     - +0.068
 
-clk_core's worst setup path runs from ``u_cfg_regs.scale[0]`` (clk_cfg) into the first delay line of the coarse FFT. The clk_core and clk_cfg crossings had these slacks:
+clk_core's worst setup path runs from F1's read register into the second stage of the fine FFT (``u_fft64.u_f1.read_data[0]`` to ``u_fft64.u_stage2.stage_im[5]``), as in the 90 MHz grade. The worst setup of clk_rd and scan_clk at ss is the bound of ``rst_core_n`` at a reset synchronizer of the readout FIFO. The clk_core and clk_cfg crossings had these slacks:
 
 .. list-table:: clk_core and clk_cfg crossings, 100 MHz grade (ns)
    :header-rows: 1
@@ -99,19 +90,19 @@ clk_core's worst setup path runs from ``u_cfg_regs.scale[0]`` (clk_cfg) into the
      - Hold at ss
      - Hold at ff
    * - clk_cfg to clk_core
-     - +0.809
-     - +0.905
-     - +0.198
+     - +0.890
+     - +1.015
+     - +0.189
    * - clk_core to clk_cfg
-     - +2.596
-     - +0.848
-     - +0.283
+     - +2.522
+     - +1.138
+     - +0.377
 
-clk_cfg arriving late at the pins comes off the setup of clk_cfg to clk_core and the hold of clk_core to clk_cfg, so it may lag by up to 0.283 ns. Arriving early comes off the hold of clk_cfg to clk_core and the setup of clk_core to clk_cfg, so it may lead by up to 0.198 ns. The hold slacks already include the constraints' hold uncertainty of 0.05 ns. Keep the rising edges of the two clocks within 0.19 ns of each other at the pins of every copy, at every corner. Three clk_core to clk_cfg paths took a delay cell each in a scripted ECO on the routed layout to keep this window (run g100_hold_eco_04).
+clk_cfg arriving late at the pins comes off the setup of clk_cfg to clk_core and the hold of clk_core to clk_cfg, so it may lag by up to 0.377 ns. Arriving early comes off the hold of clk_cfg to clk_core and the setup of clk_core to clk_cfg, so it may lead by up to 0.189 ns. The hold slacks already include the constraints' hold uncertainty of 0.05 ns, and they are the same in both grades. Keep the rising edges of the two clocks within 0.17 ns of each other at the pins of every copy, at every corner, as for the 90 MHz grade. Three clk_core to clk_cfg paths took a delay cell each in a scripted ECO on the routed layout to keep this window (run g100_hold_eco_05), and the layout of both grades carries them.
 
-Port budgets of the grade, worst setup at ss and hold at ff: samples and strobe +3.409/+0.065, AXI in +4.115/+0.111, AXI out +7.360/+0.248, ``rd_ready`` +5.441/+0.189, readout out +6.114/+0.273 and ``scan_in`` +3.001/+0.107 ns in functional mode, and at least +24.119 ns of setup and +0.046 ns of hold in shift mode. The block's mean register arrival, to which the downconverter's tree should be balanced, is 3.359 ns after the clk_core pin at ss and 1.264 ns at ff.
+Port budgets of the grade, worst setup at ss and hold at ff: samples and strobe +3.343/+0.104, AXI in +4.141/+0.107, AXI out +7.325/+0.274, ``rd_ready`` +5.657/+0.209, readout out +5.865/+0.282 and ``scan_in`` +3.382/+0.124 ns in functional mode. The reset pins reach every register within 10.0 ns with +4.249 ns to spare at ss. In shift mode every port has at least +24.087 ns of setup and +0.068 ns of hold. The block's mean register arrival, to which the downconverter's tree should be balanced, is 2.811 ns after the clk_core pin at ss and 1.086 ns at ff, as in the 90 MHz grade.
 
-The grade's timing models agreed with flat timing in ``make handoff-check-100`` within 5 ps at every port of every model and within 0.5 ps at the reset pins (views of the final layout made before the release), against a tolerance of 20 ps. Its skew schedule is tabled in the Spadebill-SPEC skew schedule, 100 MHz grade: every group is planned at zero and lies within 0.15 ns of it at ss and ff.
+The grade's timing models agreed with flat timing in ``make handoff-check-100`` within 5 ps at every port of every model and within 0.5 ps at the reset pins, against a tolerance of 20 ps (views of the final layout, run g100_signoff_02). The layout's skew schedule is tabled in the Spadebill-SPEC skew schedule, 100 MHz grade: every group is planned at zero and lies within 0.103 ns of it at ss and within 0.114 ns at ff.
 
 Area-reduced derivative
 =======================
@@ -581,74 +572,14 @@ Scan and spares of the derivative
 
 The derivative has full scan in eight chains of 1,730 to 1,732 flip-flops (13,849 in all, the 6,144 memory flip-flops among them) with 12 lockup latches, on the same scan pins as release 1.2, and the same test modes. The chains are about 1.8 times release 4.0's 961 to 962, so a scan test takes about 1.8 times as many shift cycles; take the chain order from the derivative's hand-off. The memories' word gates pass the clock whenever ``scan_en`` is high, so every word shifts on every scan clock, and in shift mode ``scan_out`` differs from release 4.0's by construction. The derivative carries 390 spare cells in 30 clusters, fixed where the Spadebill-SPEC spare cells, six-macro derivative, lists them; none moved after placement.
 
-Release 1.2
-===========
+Layout and releases
+===================
 
-Release 1.2 is release 1.1's routed layout with a metal-only ECO that puts the nine flip-flops of the lost-count fix on the scan chains. Only the masks of the interconnect above the cells changed, so a chip that has release 1.1's base masks takes release 1.2 as a change of its metal masks. Replace all views of release 1.1 with those of release 1.2. Nothing on the chip's floorplan, grid, clocks or timing needs to change.
+The current layout of the 90 MHz grade is the 100 MHz grade's layout (100 MHz grade, above). It replaces the layout of releases 1.0 to 1.2, which was release 1.0's layout with a functional ECO in release 1.1 and a metal-only ECO in release 1.2. It is a new layout with new masks, built from RTL in which the readout FIFO's pointers are flushed on clock edges (Resets, below), so replace every view of release 1.2 with the current one.
 
-What changed:
+The die, every pin with its layer, shape and position, the met5 supply straps and their feed points, and the abstract are release 1.2's, so the chip's floorplan, grid and pin connections need no change. ``make pin-compare`` held the placed and the final DEF to release 1.2's pin table in run signoff_07, and ``make handoff-check-100`` held the LEF, which both grades share, to the same table. The cells inside the core, the clock tree, the scan chains and the spare cells are new, so take the chain order and the spare list from the current hand-off, not from release 1.2's.
 
-* Chains 0, 1 and 3 are three flip-flops longer (table in Scan, below), and every register of the block but the spares is now on a chain. Patterns written for release 1.1's chains do not fit release 1.2.
-* The ``rd_ready`` input keeps +4.306 ns of setup at ss within its 7 ns budget (release 1.1: +5.604 ns), because its path to ``frame_taken_toggle`` now passes through the spare multiplexer. The other worst slacks of the port budget table moved by 4 ps or less.
-* Six of the nine flip-flops take their D through a multiplexer selected by ``scan_en``, built from spare gates of clusters c27 and c28 that release 1.1 placed for such a fix (15 spare cells in all, with an inverter for the inverted scan enable at each cluster and a tie cell for a logic 1). The other three are second stages whose D is already the Q of the flip-flop ahead of them in the chain. The Spadebill-SPEC spare cells list names the spares now in use.
-* These masks changed: mcon, met1, via, met2, via2, met3, via3 and met4, with the metal fill on met2 to met4. Every other layer is identical to release 1.1, met5 and via4 included (table below, run signoff_06).
-
-What stayed: the pins, their order and shapes, the abstract, the outline, the placement of every cell, fill cells included, the clock trees, the met5 supply straps and their feed points, the port budgets, the constraints and the modes. Sign-off's frozen check compared the layout with release 1.1's and found no cell added, removed, resized or moved, and the clock tree unchanged. The worst setup and hold of the block did not move.
-
-.. list-table:: Layers that changed from release 1.1 (polygons and area of the XOR)
-   :header-rows: 1
-
-   * - Layer (GDS)
-     - Polygons
-     - Area (um2)
-   * - met3 fill (34/28)
-     - 539
-     - 654.028
-   * - met2 fill (41/28)
-     - 846
-     - 429.328
-   * - met4 fill (51/28)
-     - 1722
-     - 1219.508
-   * - mcon (67/44)
-     - 97
-     - 2.621
-   * - met1 (68/20)
-     - 175
-     - 174.918
-   * - via (68/44)
-     - 204
-     - 4.590
-   * - met2 (69/20)
-     - 146
-     - 179.276
-   * - via2 (69/44)
-     - 87
-     - 3.480
-   * - met3 (70/20)
-     - 60
-     - 550.972
-   * - via3 (70/44)
-     - 32
-     - 1.280
-   * - met4 (71/20)
-     - 16
-     - 191.046
-
-Release 1.1
-===========
-
-Release 1.1 is release 1.0's routed layout with a functional ECO. Replace all views of release 1.0 with those of release 1.1. Nothing on the chip's floorplan, grid or clocks needs to change.
-
-What changed:
-
-* ``LOST_COUNT`` and ``IRQ_STATUS.LOST`` are exact after a readout reset. A frame counts as lost if and only if its last word was not taken before ``rst_rd_n`` was asserted, and a frame already cut by ``rst_core_n`` never counts (specification, Dump and frame). In release 1.0 a reset within about three clk_core cycles after the last word was taken counted a delivered frame as lost. Inside the block, nine flip-flops and 160 cells carry the fix, and a new toggle crosses from clk_rd to clk_core through a two-flop synchronizer.
-* 390 spare cells in 30 clusters, tied off, let a later fix be made in the metal and via layers alone. The Spadebill-SPEC spare cells list gives each cell and its place.
-* The timing models' recovery arcs at ``rst_core_n``, ``rst_cfg_n`` and ``rst_rd_n`` leave out the block's clock latency, as the block's constraints bound these pins (see Timing views below). Every port of every model now agrees with flat timing within the read-back's tolerance.
-* A few slacks moved, none by more than 0.6 ns. The readout outputs lost 0.58 ns of setup at ss (+5.549 ns), because ``rd_last`` also feeds the new toggle, and clk_rd hold at ff is +0.129 ns (+0.147).
-
-What stayed: the pins, their order and shapes, the abstract, the outline, the placement of every release-1.0 cell, the clock trees and their insertion delays within 0.02 ns, the met5 supply straps and their feed points, the port budgets, the constraints, the scan chains and the modes. Sign-off's frozen check compared the layout with release 1.0's and found no release-1.0 cell moved or resized.
-
+The block carries 390 spare cells in 30 clusters, with the same cells in each cluster as release 1.1 had, so that a later fix can be made in the metal and via layers alone. They were placed among the current logic in run g100_place_04, and the Spadebill-SPEC spare cells, 100 MHz grade, gives each cell and its place in the final layout. The spares are not fixed in place, so the flow's later legalization and repair could shift them, and 21 spares of 7 clusters lie up to 5.4 um from where the list first put them.
 
 Abstract and keep-outs
 ======================
@@ -717,20 +648,20 @@ Join the chip grid to both ends of every strap, at the west and east core edges,
      - Value
      - Run
    * - Power of the sustained workload at tt, one copy
-     - 157.5 mW (estimate), of which the macros take 80.4 mW and the clock 18.0 mW
-     - signoff_06
+     - 158.2 mW (estimate), of which the macros take 80.4 mW and the clock 17.4 mW
+     - signoff_07
    * - Current in each rail, one copy
-     - 87.5 mA (estimate)
-     - signoff_06
+     - 87.9 mA (estimate)
+     - signoff_07
    * - Static IR drop inside the block
-     - VDD 7.39 mV (0.41%), VSS 7.33 mV (0.41%), worst near the core centre (estimate)
-     - signoff_06
+     - VDD 7.31 mV (0.41%), VSS 7.25 mV (0.40%), worst near the core centre (estimate)
+     - signoff_07
    * - Limit of the whole path from the chip's supply to a cell, per rail
      - 54 mV (3% of 1.8 V)
      - specification
    * - Left for the chip grid up to the strap ends, per rail
-     - about 46.6 mV (2.6%)
-     - signoff_06
+     - about 46.7 mV (2.6%)
+     - signoff_07
 
 The drops of the chip grid and of the block add, so the chip grid must keep its own drop at every strap end within what is left. The power and drop are estimates, because the SRAMs' power comes from their typical model and the 6 mW that the specification assumes for each active macro. The workload's activity comes from a simulation without cell delays, so glitch power is left out.
 
@@ -749,27 +680,27 @@ Clocks
    * - ``clk_core``
      - 11.111 ns
      - 90 MHz from the chip PLL. The sample port and ``integ_strobe`` are synchronous to it.
-     - 3.054 ns (2.963 ns)
-     - 1.170 ns (1.123 ns)
+     - 2.967 ns (2.811 ns)
+     - 1.122 ns (1.086 ns)
    * - ``clk_cfg``
      - 22.222 ns
      - ``clk_core`` divided by 2 in the chip clock unit, with its rising edges aligned to those of ``clk_core`` at the block's pins within 0.17 ns (below).
-     - mean 0.084 ns after that of ``clk_core``
-     - mean 0.022 ns before that of ``clk_core``
+     - mean 0.017 ns after that of ``clk_core``
+     - mean 0.066 ns before that of ``clk_core``
    * - ``clk_rd``
      - 16.0 ns
      - 62.5 MHz from the packetizer, asynchronous to both.
-     - mean 2.196 ns
-     - mean 0.792 ns
+     - mean 1.814 ns
+     - mean 0.636 ns
    * - ``scan_clk``
      - 40.0 ns
      - 25 MHz, scan shift only. It is not used while ``test_mode`` is low.
-     - mean 4.400 ns in shift mode
-     - mean 1.694 ns in shift mode
+     - mean 3.672 ns in shift mode
+     - mean 1.433 ns in shift mode
 
-The insertion delay of ``clk_core`` is measured from the pin to the register clock pins, midway between the early and late arrival, on the final layout with extracted parasitics (Spadebill-SPEC skew schedule). The clk_cfg figures are its mean arrival against that of the clk_core flip-flops outside the scheduled groups, and the clk_rd and scan_clk figures are the mean arrivals that sign-off measured. Balance the downconverter's tree so that its registers that feed the sample port are clocked near the block's mean register arrival, 2.963 ns after the pin at ss and 1.123 ns at ff. The block's limit is 3.5 ns at every corner.
+The insertion delay of ``clk_core`` is measured from the pin to the register clock pins, midway between the early and late arrival, on the final layout with extracted parasitics (Spadebill-SPEC skew schedule, 100 MHz grade, whose layout this is). The clk_cfg figures are its mean arrival against that of the clk_core flip-flops outside the scheduled groups, and the clk_rd and scan_clk figures are the mean arrivals that sign-off measured in run signoff_07. Balance the downconverter's tree so that its registers that feed the sample port are clocked near the block's mean register arrival, 2.811 ns after the pin at ss and 1.086 ns at ff. The block's limit is 3.5 ns at every corner. Every scheduled group lies within 0.103 ns of its plan at ss and 0.114 ns at ff, the 6,877 flip-flops outside the groups lie within 0.217 ns of each other at ss and 0.120 ns at ff, and the 268 hold buffers take 0.23% of the standard-cell area (1,117.3 um^2).
 
-``clk_cfg`` and ``clk_core`` are timed together inside the block, with no synchronizer between them, and the block's constraints take their edges as aligned at the pins. Any offset between the two pins comes straight off the slack of those crossings, and hold at ff binds it. clk_cfg can arrive up to 0.173 ns after clk_core (the hold slack from clk_core to clk_cfg) or up to 0.170 ns before it (the hold slack from clk_cfg to clk_core). These slacks already include the constraints' hold uncertainty of 0.05 ns. Keep the rising edges of the two clocks within 0.17 ns of each other at the pins of every copy, at every corner.
+``clk_cfg`` and ``clk_core`` are timed together inside the block, with no synchronizer between them, and the block's constraints take their edges as aligned at the pins. Any offset between the two pins comes straight off the slack of those crossings, and hold at ff binds it. clk_cfg can arrive up to 0.377 ns after clk_core (the hold slack from clk_core to clk_cfg) or up to 0.189 ns before it (the hold slack from clk_cfg to clk_core). These slacks already include the constraints' hold uncertainty of 0.05 ns. Keep the rising edges of the two clocks within 0.17 ns of each other at the pins of every copy, at every corner.
 
 .. list-table:: clk_core and clk_cfg crossings, worst slack (ns)
    :header-rows: 1
@@ -780,15 +711,15 @@ The insertion delay of ``clk_core`` is measured from the pin to the register clo
      - Setup at ff
      - Hold at ff
    * - clk_core to clk_cfg
-     - +2.820
-     - +0.548
-     - +4.410
-     - +0.173
+     - +3.078
+     - +1.138
+     - +4.511
+     - +0.377
    * - clk_cfg to clk_core
-     - +1.069
-     - +0.889
-     - +7.730
-     - +0.170
+     - +2.001
+     - +1.015
+     - +8.093
+     - +0.189
 
 Port budgets
 ============
@@ -810,45 +741,45 @@ Every port delay counts from the mean clock arrival at the block's registers, no
      - clk_core
      - 4.4 ns, 0 ns
      - sky130_fd_sc_hd__buf_4 driver
-     - +3.752, +0.133
+     - +4.454, +0.104
    * - AXI4-Lite, inputs
      - ``axil_*`` inputs
      - clk_cfg
      - 10 ns, 0 ns
      - buf_4 driver
-     - +6.413, +0.135
+     - +6.363, +0.107
    * - AXI4-Lite, outputs
      - ``axil_*`` outputs, ``irq``
      - clk_cfg
      - 10 ns, 0 ns
      - 10 fF load
-     - +9.731, +0.263
+     - +9.547, +0.274
    * - Readout, input
      - ``rd_ready``
      - clk_rd
      - 7 ns, 0 ns
      - buf_4 driver
-     - +4.306, +0.188
+     - +5.657, +0.209
    * - Readout, outputs
      - ``rd_data``, ``rd_last``, ``rd_abort``, ``rd_valid``
      - clk_rd
      - 8 ns, 0 ns
      - 20 fF load
-     - +5.550, +0.275
+     - +5.865, +0.282
    * - Resets
      - ``rst_core_n``, ``rst_cfg_n``, ``rst_rd_n``
      - none
      - at most 11.111 ns from the pin to any register, no removal check
      - buf_4 driver
-     - +5.267, no hold check
+     - +5.360, no hold check
    * - Scan, shift mode
      - every input but the resets, every output
      - scan_clk
      - 10 ns, 0 ns
      - buf_4 driver, 10 fF load (20 fF on the readout outputs)
-     - at least +24.149, +0.076 (``smp_q[0]``)
+     - at least +24.087, +0.068 (``smp_q[1]``)
 
-Every input is driven by a sky130_fd_sc_hd__buf_4 in the block's constraints, every output drives 10 fF, and the readout outputs drive 20 fF because the packetizer is across the die. A chip wire that loads an output more, or an input driver weaker than buf_4, takes from the slack given here. In functional mode ``scan_in`` and ``scan_out`` carry nothing. ``scan_in`` is timed like the sample port on clk_core so that no path is left unconstrained (+3.905 ns and +0.148 ns), and ``scan_out`` is held at 0 by ``scan_en``. The readout outputs come straight from registers, and the sample inputs are registered near the west edge.
+Every input is driven by a sky130_fd_sc_hd__buf_4 in the block's constraints, every output drives 10 fF, and the readout outputs drive 20 fF because the packetizer is across the die. A chip wire that loads an output more, or an input driver weaker than buf_4, takes from the slack given here. In functional mode ``scan_in`` and ``scan_out`` carry nothing. ``scan_in`` is timed like the sample port on clk_core so that no path is left unconstrained (+4.493 ns and +0.124 ns), and ``scan_out`` is held at 0 by ``scan_en``. The readout outputs come straight from registers, and the sample inputs are registered near the west edge.
 
 Resets
 ======
@@ -883,7 +814,7 @@ Keep ``test_mode`` and ``scan_en`` low in normal operation. While ``test_mode`` 
 Throughput
 ==========
 
-The core takes one sample per clk_core cycle and never pushes back. The sustained workload of the testbench measured 90.001 MS/s over at least eight integrations with their dumps, in the bench of run signoff_06 (the same figure as in releases 1.0 and 1.1). A frame of 1,025 words takes 16.4 us at one word per clk_rd cycle, and it must be read out before the next integration ends, or that integration's boundary is skipped and counted as an overrun. With the shortest integration of two spectra (22.8 us), the packetizer can therefore hold ``rd_ready`` low for only about 6 us of each frame.
+The core takes one sample per clk_core cycle and never pushes back. The sustained workload of the testbench measured 90.001 MS/s over at least eight integrations with their dumps, in the bench of run signoff_07. A frame of 1,025 words takes 16.4 us at one word per clk_rd cycle, and it must be read out before the next integration ends, or that integration's boundary is skipped and counted as an overrun. With the shortest integration of two spectra (22.8 us), the packetizer can therefore hold ``rd_ready`` low for only about 6 us of each frame.
 
 Timing at sign-off
 ==================
@@ -899,96 +830,75 @@ Timing at sign-off
      - Hold at ff
    * - func
      - clk_core
-     - +0.888
-     - +0.516
-     - +4.499
-     - +0.119
+     - +1.949
+     - +0.449
+     - +4.552
+     - +0.104
    * - func
      - clk_cfg
-     - +2.820
-     - +0.537
-     - +4.410
-     - +0.135
+     - +3.078
+     - +0.429
+     - +4.511
+     - +0.107
    * - func
      - clk_rd
-     - +4.306
-     - +0.612
-     - +6.985
-     - +0.181
+     - +5.360
+     - +0.366
+     - +7.091
+     - +0.111
    * - shift
      - scan_clk
-     - +5.267
-     - +0.355
-     - +9.052
-     - +0.076
+     - +5.360
+     - +0.315
+     - +9.083
+     - +0.068
 
-Setup here includes the recovery and maximum-delay checks, and hold includes removal. The worst setup path of the block runs inside the coarse FFT's twiddle multiplier, and the worst hold path from ``smp_q[0]`` into the filter bank in shift mode. In release 1.2 clk_rd lost 0.97 ns of setup at ss, on ``rd_ready`` to ``frame_taken_toggle``, whose D now passes through the spare gates of c28, and its worst hold at ff is +0.181 ns (release 1.1: +5.271 and +0.129 ns). At tt sign-off gave +3.914 ns of setup and +0.234 ns of hold in functional mode, and +7.972 ns and +0.148 ns in shift mode.
+Setup here includes the recovery and maximum-delay checks, and hold includes removal. The worst setup path of the block runs from F1's read register into the second stage of the fine FFT (``u_fft64.u_f1.read_data[0]`` to ``u_fft64.u_stage2.stage_im[5]``), and the worst hold path from ``smp_q[1]`` into the filter bank in shift mode. The worst setup of clk_rd and scan_clk at ss is the bound of ``rst_core_n`` at a reset synchronizer of the readout FIFO. At tt sign-off gave +4.068 ns of setup and +0.185 ns of hold in functional mode, and +8.012 ns and +0.148 ns in shift mode.
 
 Scan
 ====
 
-The block is full scan with mux-D flip-flops in eight chains, chain i from ``scan_in[i]`` to ``scan_out[i]``. Shift mode is ``test_mode`` = 1 and ``scan_en`` = 1, with scan_clk at 25 MHz on every register. A negative-level lockup latch (sky130_fd_sc_hd__dlxtn_1 or _2) sits where a chain passes from one clock tree to another. A lockup latch holds a bit for half a cycle and adds no stage, so a chain shifts in as many cycles as it has flip-flops. Macros and the unused spare flip-flops are not in the chains. Every other register is, which ``make scan-check`` confirms on the final netlist by tracing each chain through the registers' next-state logic in shift mode. The chain file that comes with the layout gives each chain's flip-flops in shift order, and the check holds it to the netlist.
+The block is full scan with mux-D flip-flops in eight chains, chain i from ``scan_in[i]`` to ``scan_out[i]``. Shift mode is ``test_mode`` = 1 and ``scan_en`` = 1, with scan_clk at 25 MHz on every register. A negative-level lockup latch (sky130_fd_sc_hd__dlxtn_1, _2 or _4) sits where a chain passes from one clock tree to another. A lockup latch holds a bit for half a cycle and adds no stage, so a chain shifts in as many cycles as it has flip-flops. Macros and the 60 unused spare flip-flops are not in the chains. Every other register is, with its scan multiplexer on ``scan_en``, which ``make scan-check`` confirms on the final netlist by tracing each chain through the registers' next-state logic in shift mode. The chain file that comes with the layout gives each chain's flip-flops in shift order, and the check holds it to the netlist.
 
-Release 1.2 added the nine flip-flops of the lost-count fix as three stretches, each on the flip-flops' own clock tree next to flip-flops that lie near them, so no lockup latch was added. Three of the nine are listed as exceptions of the mux-D rule in flow/scan_exceptions.tsv, because their D is the Q of the flip-flop ahead of them and they shift through D in both modes. The chains were flushed in simulation of the final netlist, 2,916 bits through each chain (run signoff_06).
-
-.. list-table:: Stretches added in release 1.2
-   :header-rows: 1
-   :widths: 8 28 30 34
-
-   * - Chain
-     - After
-     - Flip-flops, in shift order
-     - Before
-   * - 0
-     - ``u_accum.u_control.header_overrun`` (clk_core)
-     - ``u_dump.judge_count[0]``, ``u_dump.judge_count[1]``, ``u_dump.judging``
-     - ``u_doppler.even_address[0]``
-   * - 1
-     - ``u_dump.dump_word[5]`` (clk_core)
-     - ``u_dump.u_sync_frame_taken.stage1``, ``u_dump.u_sync_frame_taken.q``, ``u_dump.taken_seen``
-     - ``u_dump.dump_word[9]``
-   * - 3
-     - ``u_rd_fifo.u_reset_sync_rd.stage2`` (clk_rd)
-     - ``u_rd_fifo.u_reset_sync_rd_core.stage1``, ``u_rd_fifo.u_reset_sync_rd_core.stage2``, ``u_rd_fifo.frame_taken_toggle``
-     - ``u_rd_fifo.rd_bin[3]``
+In run signoff_07 the scan check found 7,640 flip-flops on the chains and 20 lockup latches, with no register listed as an exception, and the chains were flushed in simulation of the final netlist, 2,916 bits through each chain.
 
 .. list-table:: Scan chains
    :header-rows: 1
 
    * - Chain
-     - Flip-flops in release 1.2 (1.1)
+     - Flip-flops
      - Lockup latches
      - Trees passed, in shift order
    * - 0
-     - 956 (953)
-     - 4
-     - clk_core, clk_cfg, clk_core, clk_rd, clk_core
+     - 955
+     - 2
+     - clk_core, clk_cfg, clk_core
    * - 1
-     - 955 (952)
-     - 4
-     - clk_core, clk_rd, clk_core, clk_cfg, clk_core
+     - 956
+     - 2
+     - clk_core, clk_rd, clk_core
    * - 2
-     - 953 (953)
+     - 955
      - 2
      - clk_core, clk_cfg, clk_core
    * - 3
-     - 956 (953)
-     - 4
-     - clk_core, clk_rd, clk_core, clk_cfg, clk_core
+     - 954
+     - 2
+     - clk_core, clk_rd, clk_core
    * - 4
-     - 953 (953)
+     - 955
      - 4
-     - clk_core, clk_rd, clk_core, clk_cfg, clk_core
+     - clk_core, clk_cfg, clk_core, clk_rd, clk_core
    * - 5
-     - 952 (952)
+     - 955
      - 4
      - clk_core, clk_rd, clk_core, clk_cfg, clk_core
    * - 6
-     - 953 (953)
+     - 955
      - 2
      - clk_core, clk_cfg, clk_core
    * - 7
-     - 952 (952)
+     - 955
      - 2
      - clk_core, clk_cfg, clk_core
 
@@ -1025,13 +935,13 @@ Hand-off views
    * - spadebill_max.spef, spadebill_nom.spef, spadebill_min.spef
      - Parasitics extracted with the kit's max, nominal and min rules, to go with ss, tt and ff
    * - spadebill_func.sdc, spadebill_shift.sdc
-     - Self-contained constraints of each mode. Port delays are numbers against the clock ports, resolved with the clock arrival at ss for maximum delays and at ff for minimum delays, so setup at ss and hold at ff are exact. At other corners they are off by the change in arrival, and hold at ss reads about 1.8 ns worse than it is
+     - Self-contained constraints of each mode. Port delays are numbers against the clock ports, resolved with the clock arrival at ss for maximum delays and at ff for minimum delays, so setup at ss and hold at ff are exact. At other corners they are off by the change in arrival, and hold at ss reads about 1.7 ns worse than it is
    * - constraints/
      - The source constraints of each mode, which need sign-off's helper to resolve the mean clock arrival
    * - MANIFEST.tsv
      - Every file with its size, SHA-256, commit and run
 
-Time the chip at each corner with the block's model of that corner and mode. The models time each port against its clock pin, so they include the block's insertion delay, and they were written without the driving cell on the ports, so the chip's own driver counts instead. They carry no on-chip variation derate, so apply the chip's own to their arcs. The recovery arcs of the three reset pins leave out the block's clock latency, because the block's constraints bound these pins by set_max_delay without clock latency. If you time them against the chip's clock with the latency counted, the arcs are pessimistic by the block's clock latency at the reset synchronizers, at most 3.01 ns in functional mode and 4.19 ns in shift mode, both at ss. The release-1.0 models took that latency off these arcs and read up to 4.19 ns more slack than flat timing. The models of release 1.2 agreed with flat timing in ``make handoff-check`` within 0.5 ps at the reset pins and 4 ps at every other port of every model, against a tolerance of 20 ps (run release_1.2, views made at the release commit). The abstract is byte for byte that of release 1.1. For a flat check of the chip, read spadebill.v and the SPEF of the corner for each copy, with the kit's cell models and the SRAM views at 1.25 and 0.8 times typical (``make views``).
+Time the chip at each corner with the block's model of that corner and mode. The models time each port against its clock pin, so they include the block's insertion delay, and they were written without the driving cell on the ports, so the chip's own driver counts instead. They carry no on-chip variation derate, so apply the chip's own to their arcs. The recovery arcs of the three reset pins leave out the block's clock latency, because the block's constraints bound these pins by set_max_delay without clock latency. If you time them against the chip's clock with the latency counted, the arcs are pessimistic by the block's clock latency at the reset synchronizers. The models agreed with flat timing in ``make handoff-check`` within 0.5 ps at the reset pins and 5 ps at every other port of every model, against a tolerance of 20 ps (views of the final layout, run signoff_07). They are the same files as the 100 MHz grade's models, and so are the abstract, the GDS, the DEF and the netlists. For a flat check of the chip, read spadebill.v and the SPEF of the corner for each copy, with the kit's cell models and the SRAM views at 1.25 and 0.8 times typical (``make views``).
 
 What was not checked
 ====================
@@ -1041,5 +951,5 @@ What was not checked
 * Any orientation but R0.
 * SRAM timing and power beyond the typical model (SRAM models, above).
 * Glitch power, since the workload's activity comes from a simulation without cell delays.
-* DRC inside the SRAM macros, which the deck takes as black boxes, and metal density. The block's DRC count was 0 on the rest of the kit's deck in run signoff_06.
+* DRC inside the SRAM macros, which the deck takes as black boxes, and metal density. The block's DRC count was 0 on the rest of the kit's deck in run signoff_07, and LVS passed.
 * A capture mode of scan, test patterns and a stuck-at fault count. The scan check proves that every register shifts, not which faults patterns would find.

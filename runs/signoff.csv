@@ -1,18 +1,18 @@
 name,figure,value
 spadebill,bench_sustained_msps,90.0009
-spadebill,cell_area_um2,479088
+spadebill,cell_area_um2,486652
 spadebill,core_area_um2,5.06436e+06
 spadebill,die_area_um2,5.16276e+06
 spadebill,excepted_endpoints,168
 spadebill,exceptions,12
-spadebill,hold_slack_ns,0.076047
+spadebill,hold_slack_ns,0.068038
 spadebill,max_delays_ns,11.111
 spadebill,period_ns,11.111
-spadebill,power_mw,157.531
-spadebill,setup_slack_ns,0.888274
-spadebill,synth_cells,42504
-spadebill,timed_endpoints,32793
-spadebill,wire_length_um,2.19933e+06
+spadebill,power_mw,158.232
+spadebill,setup_slack_ns,1.94924
+spadebill,synth_cells,39589
+spadebill,timed_endpoints,32778
+spadebill,wire_length_um,2.2458e+06
 spadebill-1.0,bench_sustained_msps,90.0009
 spadebill-1.0,cell_area_um2,474803
 spadebill-1.0,core_area_um2,5.06436e+06
@@ -42,19 +42,19 @@ spadebill-1.1,synth_cells,38356
 spadebill-1.1,timed_endpoints,32792
 spadebill-1.1,wire_length_um,2.19632e+06
 spadebill_100,bench_sustained_msps,100
-spadebill_100,cell_area_um2,496456
+spadebill_100,cell_area_um2,486652
 spadebill_100,core_area_um2,5.06436e+06
 spadebill_100,die_area_um2,5.16276e+06
-spadebill_100,excepted_endpoints,156
+spadebill_100,excepted_endpoints,168
 spadebill_100,exceptions,12
-spadebill_100,hold_slack_ns,0.045738
+spadebill_100,hold_slack_ns,0.068038
 spadebill_100,max_delays_ns,10
 spadebill_100,period_ns,10
-spadebill_100,power_mw,171.62
-spadebill_100,setup_slack_ns,0.808572
-spadebill_100,synth_cells,39538
-spadebill_100,timed_endpoints,32794
-spadebill_100,wire_length_um,2.25356e+06
+spadebill_100,power_mw,171.636
+spadebill_100,setup_slack_ns,0.838243
+spadebill_100,synth_cells,39589
+spadebill_100,timed_endpoints,32778
+spadebill_100,wire_length_um,2.2458e+06
 spadebill_compact,bench_sustained_msps,90.0009
 spadebill_compact,cell_area_um2,468462
 spadebill_compact,core_area_um2,4.03643e+06
