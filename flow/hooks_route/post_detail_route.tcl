@@ -293,10 +293,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
         # early at every size takes the delay too: in the area-reduced
         # derivative AE0's write clock moved onto the north feed and came
         # out 0.42 ns early (run compact_route_17)
-        # TRIM_DELAY_EARLY, set only in the low-power revision, gives the
-        # delay to any job still early at its best size: the read gates of
-        # AE0 and AE1 came out about 0.2 ns early at ss and ff at every size
-        # (run lp_route_08).
+        # TRIM_DELAY_EARLY, set in the area-reduced derivative and the
+        # low-power revision, gives the delay to any job still early at its
+        # best size: the revision's read gates of AE0 and AE1 came out about
+        # 0.2 ns early at ss and ff at every size (run lp_route_08), and the
+        # derivative's F1 write clock, hung early, 0.27 ns early at the
+        # slowest (run compact_route_19).
         set delay_early [expr {[info exists ::env(TRIM_DELAY_EARLY)] && $::env(TRIM_DELAY_EARLY)}]
         if {($bounded || $delay_early || ($move_late && [dict exists $moved_jobs $buffer_name])) && [lindex $choice 1] < -0.05
                 && ![dict exists $delayed $buffer_name]} {
