@@ -341,21 +341,23 @@ foreach entry $pin_list {
 
 # Hang the other SRAM pins on their own trees, the read pins of the
 # accumulator macros behind their gates
-# HANG_EARLY_NS, set only in the area-reduced derivative, aims these pins
-# that much before the mean, since the trim after routing can slow a pin by
-# its size but speed it only by moving it up the tree. On the derivative's
-# tree of the mended FIFO, F1 to F4's macro clock pins came out of routing
-# 0.11 to 0.38 ns late at ss, past what the fastest size could take back
-# (run compact_route_15).
-set sram_target $core_mean
-if {[info exists ::env(HANG_EARLY_NS)] && $::env(HANG_EARLY_NS) ne ""} {
-    set sram_target [expr {$core_mean - $::env(HANG_EARLY_NS)}]
-}
+# HANG_EARLY_NS, set only in the area-reduced derivative, aims F1 to F4's
+# pins that much before the mean, since the trim after routing can slow a pin
+# by its size but speed it only by moving it up the tree. On the derivative's
+# tree of the mended FIFO, those macro clock pins came out of routing 0.11 to
+# 0.38 ns late at ss, past what the fastest size could take back (run
+# compact_route_15). Aimed early too, the accumulator read pins came out
+# early, and the delays that the trim put in front took them late (run
+# compact_route_20).
 foreach entry $pin_list {
     lassign $entry inst_name pin net_name
     set iterm [[$block findInst $inst_name] findITerm $pin]
     if {[$iterm getNet] ne "NULL"} {
         continue
+    }
+    set sram_target $core_mean
+    if {[info exists ::env(HANG_EARLY_NS)] && $::env(HANG_EARLY_NS) ne "" && [string match u_fft64.* $inst_name]} {
+        set sram_target [expr {$core_mean - $::env(HANG_EARLY_NS)}]
     }
     hang $iterm [tree_nets [$block findNet $net_name]] [get_pins $inst_name/$pin] $sram_target 0.0
 }
