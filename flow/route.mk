@@ -48,7 +48,7 @@ ROUTE_GRT_SETTINGS = \
 ROUTE_DRT_SETTINGS = \
     ROUTE_RCX_SLOW=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
     $(if $(filter 100 compact lp sixmacro,$(GRADE)),TRIM_FAST_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre) \
-    $(if $(filter compact lp sixmacro,$(GRADE)),TRIM_READ_LEAVES=1 TRIM_MAX_SLEW_NS=0.20)$(if $(filter lp sixmacro,$(GRADE)), TRIM_LOOP_BRANCHES=1 TRIM_MOVE_LATE=1 TRIM_ROUNDS=6)$(if $(filter compact lp,$(GRADE)), TRIM_DELAY_EARLY=1)$(if $(filter sixmacro,$(GRADE)), TRIM_READ_MACROS="f1 f2") \
+    $(if $(filter compact lp sixmacro,$(GRADE)),TRIM_READ_LEAVES=1 TRIM_MAX_SLEW_NS=0.20)$(if $(filter lp sixmacro,$(GRADE)), TRIM_LOOP_BRANCHES=1 TRIM_MOVE_LATE=1 TRIM_ROUNDS=6)$(if $(filter compact lp,$(GRADE)), TRIM_DELAY_EARLY=1)$(if $(filter compact,$(GRADE)), TRIM_DELAY_BEYOND_NS=0.12 TRIM_ROUNDS=6 TRIM_READ_BRANCHES=1)$(if $(filter sixmacro,$(GRADE)), TRIM_READ_MACROS="f1 f2") \
     TRIM_VIEWER=$(ROUTE_VIEWER) \
     PRE_DETAIL_ROUTE_TCL=$(ROUTE_HOOKS)/pre_detail_route.tcl \
     POST_DETAIL_ROUTE_TCL=$(ROUTE_HOOKS)/post_detail_route.tcl \

@@ -65,6 +65,7 @@ if {[info exists ::env(TRIM_READ_LEAVES)] && $::env(TRIM_READ_LEAVES)
                 error "post_detail_route: the clock of $name comes from no buffer or inverter"
             }
             dict lappend leaves [[$source getInst] getName] $name/CLK
+            dict set leaf_macro [[$source getInst] getName] $macro
             incr found
         }
         if {$found == 0} {
@@ -76,6 +77,47 @@ if {[info exists ::env(TRIM_READ_LEAVES)] && $::env(TRIM_READ_LEAVES)
         dict set leaf_jobs $leaf 1
     }
     puts "post_detail_route: [dict size $leaves] leaf buffers of the read registers of F1 to F4 trimmed too"
+
+    # The area-reduced derivative sets TRIM_READ_BRANCHES, and a buffer of
+    # the tree that drives read leaves of one macro alone is then trimmed
+    # too, judged by all their registers. F4's four read leaves hang on a
+    # buf_4 whose output slew is 0.5 ns at ss, and they stayed 0.17 to
+    # 0.18 ns late at every size for six rounds (run compact_route_22).
+    if {[info exists ::env(TRIM_READ_BRANCHES)] && $::env(TRIM_READ_BRANCHES)} {
+        set branch_jobs 0
+        set seen [dict create]
+        dict for {leaf pins} $leaves {
+            set source [driver [[[$block findInst $leaf] findITerm A] getNet]]
+            if {$source eq "NULL"} {
+                continue
+            }
+            set branch [$source getInst]
+            if {[dict exists $seen [$branch getName]]
+                    || ![regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} [[$branch getMaster] getName]]} {
+                continue
+            }
+            dict set seen [$branch getName] 1
+            set below {}
+            set alone 1
+            foreach iterm [[driver_output $branch] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set load [[$iterm getInst] getName]
+                if {![dict exists $leaves $load]
+                        || [dict get $leaf_macro $load] ne [dict get $leaf_macro $leaf]} {
+                    set alone 0
+                    break
+                }
+                lappend below {*}[dict get $leaves $load]
+            }
+            if {$alone} {
+                lappend jobs [list [$branch getName] $below]
+                incr branch_jobs
+            }
+        }
+        puts "post_detail_route: $branch_jobs branch buffers of read leaves trimmed too"
+    }
 }
 
 # The low-power revision sets TRIM_LOOP_BRANCHES, and the buffers of the tree
@@ -220,7 +262,9 @@ set slow_libs $::env(SLOW_LIB_FILES)
 # other size serves it better. A larger branch buffer slows the buf_2 above it, so the best size
 # of a late loop branch was often not the fastest one, and F3's leaf of four
 # read registers, 340 um from its buf_12, stayed 0.151 ns late at buf_8 for
-# three rounds (run lp_route_03).
+# three rounds (run lp_route_03). The area-reduced derivative sets
+# TRIM_ROUNDS to 6 too: in run compact_route_21 four of its jobs still changed
+# size in the fourth and last round.
 set rounds [expr {[info exists ::env(TRIM_ROUNDS)] && $::env(TRIM_ROUNDS) ne "" ? $::env(TRIM_ROUNDS) : 4}]
 set move_late [expr {[info exists ::env(TRIM_MOVE_LATE)] && $::env(TRIM_MOVE_LATE)}]
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -299,13 +343,52 @@ for {set round 1} {$round <= $rounds} {incr round} {
         # 0.2 ns early at ss and ff at every size (run lp_route_08), and the
         # derivative's F1 write clock, hung early, 0.27 ns early at the
         # slowest (run compact_route_19).
+        # TRIM_DELAY_BEYOND_NS, set in the area-reduced derivative, gives
+        # the delay only to a job earlier than that at its best size and in
+        # a round that another follows, and takes a delay out again from a
+        # job that is then more than 0.10 ns late at its best size. The
+        # clkbuf_1 in front of a hang buffer added 0.6 ns there: given to
+        # ten jobs 0.07 to 0.13 ns early in the first round, it left AO0's
+        # read pin 0.59 ns late at every size, and given in the last round
+        # to AE1's read pin, 0.12 ns early, 0.51 ns late (run
+        # compact_route_21).
         set delay_early [expr {[info exists ::env(TRIM_DELAY_EARLY)] && $::env(TRIM_DELAY_EARLY)}]
-        if {($bounded || $delay_early || ($move_late && [dict exists $moved_jobs $buffer_name])) && [lindex $choice 1] < -0.05
+        set delay_beyond 0.05
+        set delay_guarded [expr {[info exists ::env(TRIM_DELAY_BEYOND_NS)] && $::env(TRIM_DELAY_BEYOND_NS) ne ""}]
+        if {$delay_guarded} {
+            set delay_beyond $::env(TRIM_DELAY_BEYOND_NS)
+        }
+        if {($bounded || $delay_early || ($move_late && [dict exists $moved_jobs $buffer_name]))
+                && [lindex $choice 1] < -$delay_beyond
+                && !($delay_guarded && $round == $rounds)
                 && ![dict exists $delayed $buffer_name]} {
             dict set delayed $buffer_name $round
             if {$buffer ni $resized} {
                 lappend resized $buffer
             }
+        }
+        set ahead_inst [driver [[$buffer findITerm A] getNet]]
+        if {$delay_guarded && [lindex $choice 1] > 0.10 && $ahead_inst ne "NULL"
+                && [string match clock_leaf_delay* [[$ahead_inst getInst] getName]]} {
+            set delay_inst [$ahead_inst getInst]
+            set delay_net [[$buffer findITerm A] getNet]
+            set feed [[$delay_inst findITerm A] getNet]
+            unset_dont_touch $buffer_name
+            unset_dont_touch [$delay_inst getName]
+            [$buffer findITerm A] disconnect
+            odb::dbInst_destroy $delay_inst
+            odb::dbNet_destroy $delay_net
+            [$buffer findITerm A] connect $feed
+            set_dont_touch $buffer_name
+            if {[$feed getWire] ne "NULL"} {
+                odb::dbWire_destroy [$feed getWire]
+            }
+            puts "post_detail_route: round $round the delay in front of $buffer_name taken out"
+            if {$buffer ni $resized} {
+                lappend resized $buffer
+            }
+            # Its place in the job list is judged afresh next round
+            continue
         }
 
         # A group still late at the fastest size moves up the tree: the
