@@ -295,14 +295,14 @@ The derivative has full scan in eight chains of 948 to 958 flip-flops (7,630 in 
 Low-power revision
 ==================
 
-``spadebill_lp`` is a drop-in low-power revision of the 90 MHz grade. In functional mode it gives release 1.2's outputs at every port on every cycle, for any inputs, gaps, AXI traffic and resets, on release 1.2's die, pins and abstract, at a workload power 16.6 mW lower. Its release is 4.0. Its RTL keeps the function and replaces the shifting delay lines with circular buffers behind clock gates, and it adds gates on rarely written registers. It is a new layout with new masks, so replace every view of release 1.2 with the revision's. The chip's floorplan, grid, pin connections and clocks stay as they are. The views come from ``make handoff-lp`` into ``build/grade_lp/handoff/``, under the same file names as the 90 MHz grade's.
+``spadebill_lp`` is a drop-in low-power revision of the 90 MHz grade. In functional mode it gives release 1.2's outputs at every port on every cycle, for any inputs, gaps, AXI traffic and resets, on release 1.2's die, pins and abstract, at a workload power 17.1 mW lower. Its RTL keeps the function and replaces the shifting delay lines with circular buffers behind clock gates, and it adds gates on rarely written registers. It is a new layout with new masks, so a chip that takes it replaces every view of release 1.2 with the revision's. The chip's floorplan, grid, pin connections and clocks stay as they are. The views come from ``make handoff-lp`` into ``build/grade_lp/handoff/``, under the same file names as the 90 MHz grade's. The revision's release 4.0 (runs lp_recover_05 and lp_signoff_02) is a layout built from the RTL before the readout FIFO's mend.
 
-Unless stated otherwise, the figures in this section come from run lp_signoff_02, the sign-off of the revision's final layout (run lp_recover_05, built at commit 75ccf30), its skew report, and the slack by clock, crossing and interface read on sign-off's parasitics (``make GRADE=lp timing-figures``). The figures of release 1.2 are those of run signoff_06.
+Unless stated otherwise, the figures in this section come from run lp_signoff_03, the sign-off of the revision's current layout (final DEF MD5 d4e8c59fdb7b8fed0a37cbd5dc6a7cc1, built with the flow of commit 1fa0cd4 from the RTL of commit fa5abb2, whose readout FIFO is flushed on clock edges, in runs lp_route_09 and lp_recover_06), its skew report, and the slack by clock, crossing and interface read on sign-off's parasitics (``make GRADE=lp timing-figures``). Sign-off passed all 30 of its checks, but the skew report gives this layout a clk_core insertion delay of 3.784 ns at ss, over the specification's 3.5 ns. The layout is therefore not closed, and no hand-off views are made of it until it is. The figures of release 1.2 are those of run signoff_06.
 
 Outline, pins and abstract
 --------------------------
 
-The die (2,867.18 x 1,800.64 um), the core, the eight macros' places and orientations, the met5 supply straps and their feed points, the keep-outs and all 188 pins are release 1.2's. ``make pin-compare`` holds the placed and final DEF to release 1.2's pin table, position, layer and shape, and ``make handoff-check-lp`` holds the revision's LEF to the same table and to release 1.2's die size. The 390 spare cells stand in release 1.2's 30 clusters and are fixed there (Spadebill-SPEC spare cells, low-power revision). The cells inside the core differ, so the chip's ECOs must take their spares from the revision's list.
+The die (2,867.18 x 1,800.64 um), the core, the eight macros' places and orientations, the met5 supply straps and their feed points, the keep-outs and all 188 pins are release 1.2's. ``make pin-compare`` held the placed and the final DEF of this layout to release 1.2's pin table, position, layer and shape. ``make handoff-check-lp``, which holds the revision's LEF to the same table and to release 1.2's die size, has not been run on it, since no LEF was written. The 390 spare cells stand in 30 clusters where the Spadebill-SPEC spare cells, low-power revision, lists them, and none moved after placement. The cells inside the core differ, so the chip's ECOs must take their spares from the revision's list.
 
 Power and IR drop
 -----------------
@@ -312,18 +312,18 @@ Power and IR drop
 
    * - Figure
      - 90 MHz grade (release 1.2, run signoff_06)
-     - Low-power revision (run lp_signoff_02)
+     - Low-power revision (run lp_signoff_03)
    * - Power of the sustained workload at tt, one copy
      - 157.5 mW, 87.5 mA a rail
-     - 140.9 mW, 78.3 mA a rail
+     - 140.5 mW, 78.0 mA a rail
    * - Of which flip-flops, clock, combinational, macros
      - 36.8, 18.1, 22.3, 80.4 mW
-     - 23.2, 14.3, 23.1, 80.4 mW
+     - 23.1, 13.6, 23.3, 80.4 mW
    * - Static IR drop inside the block
      - VDD 7.39 mV (0.41%), VSS 7.33 mV (0.41%)
-     - VDD 6.83 mV (0.38%) at AO0, VSS 6.73 mV (0.37%) at F3
+     - VDD 6.78 mV (0.38%) at AO0, VSS 6.73 mV (0.37%) at F4
 
-Four copies draw about 66 mW less than four copies of release 1.2. The grid and its 130 feed points a net are release 1.2's, so the budget left for the chip grid is at least as large as before. As for every grade, these are estimates: the SRAMs' power comes from their typical model and the specification's 6 mW for each active macro, and the activity from a simulation without cell delays, so glitch power is left out. The SRAMs draw the same in both releases. The split by unit and class is in the specification's section "Low-power revision".
+Four copies draw about 68 mW less than four copies of release 1.2. The grid and its 130 feed points a net are release 1.2's, so the budget left for the chip grid is at least as large as before. As for every grade, these are estimates: the SRAMs' power comes from their typical model and the specification's 6 mW for each active macro, and the activity from a simulation without cell delays, so glitch power is left out. The SRAMs draw the same in both releases. The split by unit and class is in the specification's section "Low-power revision".
 
 Clocks and timing of the revision
 ---------------------------------
@@ -338,22 +338,22 @@ Clocks and timing of the revision
      - Insertion at ff, latest register (mean)
    * - ``clk_core``
      - 11.111 ns
-     - 3.391 ns (3.188 ns)
-     - 1.262 ns (1.183 ns)
+     - 3.784 ns (3.397 ns)
+     - 1.394 ns (1.271 ns)
    * - ``clk_cfg``
      - 22.222 ns
-     - mean 0.018 ns before that of ``clk_core``
-     - mean 0.066 ns before that of ``clk_core``
+     - mean 0.017 ns before that of ``clk_core``
+     - mean 0.077 ns before that of ``clk_core``
    * - ``clk_rd``
      - 16.0 ns
-     - mean 1.684 ns
-     - mean 0.597 ns
+     - mean 1.826 ns
+     - mean 0.663 ns
    * - ``scan_clk``
      - 40.0 ns
-     - mean 4.107 ns in shift mode
-     - mean 1.550 ns in shift mode
+     - mean 4.376 ns in shift mode
+     - mean 1.663 ns in shift mode
 
-The clock inputs, periods and relations are release 1.2's. The revision's clk_core tree is later: its mean register arrival is 3.188 ns after the pin at ss and 1.183 ns at ff, against 2.963 and 1.123 ns in release 1.2. If the downconverter's tree was balanced to release 1.2's mean, the sample port's hold at ff gains and its setup at ss loses about 0.2 ns. Its slack below already allows for that. The 2,560 words of the circular lines, their 176 read registers and the 444 other gated registers are clocked through 122 new clock gates at the leaves of the tree, and each class lies within the tree's skew limit (Spadebill-SPEC skew schedule, low-power revision).
+The clock inputs, periods and relations are release 1.2's. The revision's clk_core tree is later: its mean register arrival is 3.397 ns after the pin at ss and 1.271 ns at ff, against 2.963 and 1.123 ns in release 1.2. The sample port's slack below counts from the revision's own mean, so balance the downconverter's tree to it. Left balanced to release 1.2's mean, the downconverter would launch about 0.43 ns early at ss and 0.15 ns early at ff. The sample port's setup at ss gains that, and its hold at ff loses it, which is more than the +0.086 ns that it has. The 2,560 words of the circular lines, their 176 read registers and the 378 rarely written registers are clocked through 122 new clock gates at the leaves of the tree. The skew report gives the words, the read registers and 314 other gated registers as classes of their own, and each class lies within the tree's skew limit at ss and ff, as does every scheduled group (Spadebill-SPEC skew schedule, low-power revision).
 
 The chip may place clk_cfg up to 0.17 ns from clk_core at the pins, either way, as for the 90 MHz grade. The revision's constraints carry that window (``CLK_CFG_WINDOW_NS`` = 0.17), so repair and sign-off closed the crossings with it. The slacks below are read without the window, against the constraints' own hold uncertainty of 0.05 ns, and ``make GRADE=lp crossing-window`` holds each to 0.17 ns at least:
 
@@ -366,17 +366,17 @@ The chip may place clk_cfg up to 0.17 ns from clk_core at the pins, either way, 
      - Setup at ff
      - Hold at ff
    * - clk_core to clk_cfg
-     - +2.677
-     - +0.788
-     - +4.448
-     - +0.277
+     - +3.187
+     - +0.741
+     - +4.544
+     - +0.287
    * - clk_cfg to clk_core
-     - +0.536
-     - +1.444
-     - +7.644
-     - +0.344
+     - +0.595
+     - +1.424
+     - +7.609
+     - +0.325
 
-So clk_cfg may lag clk_core by up to 0.277 ns and lead it by up to 0.344 ns, both more than release 1.2's 0.173 and 0.170 ns. Keep the rising edges within 0.17 ns of each other at the pins, as before.
+So clk_cfg may lag clk_core by up to 0.287 ns and lead it by up to 0.325 ns, both more than release 1.2's 0.173 and 0.170 ns. Keep the rising edges within 0.17 ns of each other at the pins, as before.
 
 .. list-table:: Worst slack by clock, revision (ns)
    :header-rows: 1
@@ -389,44 +389,44 @@ So clk_cfg may lag clk_core by up to 0.277 ns and lead it by up to 0.344 ns, bot
      - Hold at ff
    * - func
      - clk_core
-     - +0.374
-     - +0.443
-     - +4.545
-     - +0.098
+     - +0.309
+     - +0.414
+     - +4.519
+     - +0.086
    * - func
      - clk_cfg
-     - +2.677
-     - +0.471
-     - +4.448
-     - +0.088
+     - +3.187
+     - +0.483
+     - +4.544
+     - +0.094
    * - func
      - clk_rd
-     - +5.308
-     - +0.407
-     - +6.983
-     - +0.135
+     - +5.409
+     - +0.324
+     - +7.037
+     - +0.093
    * - shift
      - scan_clk
-     - +7.149
-     - +0.223
-     - +9.677
-     - +0.056
+     - +7.045
+     - +0.317
+     - +9.662
+     - +0.045
 
-clk_core's worst setup path runs from a read register of the accumulator bank AE0 to the macro's write data (``u_accum.u_ae0.read_data[3]`` to ``din0[15]``). Port budgets of the revision, worst setup at ss and hold at ff, with release 1.2's in brackets: samples and strobe +4.375/+0.154 (+3.752/+0.133), AXI in +5.514/+0.088 (+6.413/+0.135), AXI out +9.492/+0.267 (+9.731/+0.263), ``rd_ready`` +5.308/+0.227 (+4.306/+0.188), readout out +5.674/+0.285 (+5.550/+0.275) and ``scan_in`` +4.555/+0.116 (+3.905/+0.148) ns in functional mode. The reset pins reach every register within 11.111 ns with +7.149 ns to spare at ss. In shift mode every port has at least +23.342 ns of setup and +0.056 ns of hold.
+clk_core's worst setup path runs from a read register of the accumulator bank AE0 to the macro's write data (``u_accum.u_ae0.read_data[6]`` to ``din0[14]``). Port budgets of the revision, worst setup at ss and hold at ff, with release 1.2's in brackets: samples and strobe +4.336/+0.086 (+3.752/+0.133), AXI in +5.803/+0.094 (+6.413/+0.135), AXI out +9.778/+0.318 (+9.731/+0.263), ``rd_ready`` +5.613/+0.237 (+4.306/+0.188), readout out +5.852/+0.295 (+5.550/+0.275) and ``scan_in`` +4.513/+0.109 (+3.905/+0.148) ns in functional mode. The reset pins reach every register within 11.111 ns with +7.045 ns to spare at ss. In shift mode every port has at least +23.471 ns of setup and +0.045 ns of hold.
 
-What differs in the timing models: the arcs are new, read from the revision's layout, and each port's figure moves with the later clock tree and the new paths as the budgets above show. The models have the same pins, the same arcs by port and the same modes and corners as release 1.2's, so the chip's scripts take them unchanged. They were written and read back as for the 90 MHz grade (Hand-off views, below). ``make handoff-check-lp`` timed each model against flat timing at the same corner: every port of the five models agreed within 7 ps and the reset pins within 0.5 ps, against a tolerance of 20 ps (views of the final layout, run lp_signoff_02).
+What differs in the timing models: the arcs are new, read from the revision's layout, and each port's figure moves with the later clock tree and the new paths as the budgets above show. The models have the same pins, the same arcs by port and the same modes and corners as release 1.2's, so the chip's scripts take them unchanged. ``make handoff-lp`` writes them and ``make handoff-check-lp`` reads them back and times each against flat timing, as for the 90 MHz grade (Hand-off views, below). Neither has been run on this layout.
 
 Scan and test
 -------------
 
-The revision has full scan in eight chains of 961 to 962 flip-flops (7,692 in all) with 10 lockup latches, on release 1.2's scan pins, with the same test modes. It has 62 flip-flops more than release 1.2 (the read registers and pointers of the circular lines, less the words that they replace), so its chains and patterns differ from release 1.2's. Take the chain order from the revision's hand-off. The 122 new clock gates pass the clock whenever ``scan_en`` is high, so every word shifts on every scan clock. In shift mode ``scan_out`` differs from release 1.2's by construction, and in capture mode the gated words load only as their gates enable them, as in functional mode.
+The revision has full scan in eight chains of 962 to 963 flip-flops (7,702 in all) with 10 lockup latches, on release 1.2's scan pins, with the same test modes. It has 72 flip-flops more than release 1.2 and 62 more than the 90 MHz grade's current layout (the read registers and pointers of the circular lines, less the words that they replace), so its chains and patterns differ from both. Take the chain order from the hand-off of this layout, not from release 4.0's. The 122 new clock gates pass the clock whenever ``scan_en`` is high, so every word shifts on every scan clock. In shift mode ``scan_out`` differs from release 1.2's by construction, and in capture mode the gated words load only as their gates enable them, as in functional mode.
 
 Six-macro derivative
 ====================
 
-``spadebill_sixmacro`` is release 4.0's function, cycle for cycle at every output port in functional mode, with the fine FFT's stage 3 and 4 delays (F3, F4) built as flip-flop memories in place of two 256-word SRAM macros. Its release is 5.0. It keeps release 4.0's clocks, modes, corners, port budgets, resets, register map and testbench, and release 1.2's pin sides, layers and order along each side, on an outline of its own: a new layout with new masks, a smaller die and new pin positions, so the chip's floorplan must be drawn for it. Use one grade's views throughout a chip. The views come from ``make handoff-sixmacro`` into ``build/grade_sixmacro/handoff/``, under the same file names as the 90 MHz grade's.
+``spadebill_sixmacro`` is release 4.0's function, cycle for cycle at every output port in functional mode, with the fine FFT's stage 3 and 4 delays (F3, F4) built as flip-flop memories in place of two 256-word SRAM macros. It keeps release 4.0's clocks, modes, corners, port budgets, resets, register map and testbench, and release 1.2's pin sides, layers and order along each side, on an outline of its own: a new layout with new masks, a smaller die and new pin positions, so the chip's floorplan must be drawn for it. Use one grade's views throughout a chip. The views come from ``make handoff-sixmacro`` into ``build/grade_sixmacro/handoff/``, under the same file names as the 90 MHz grade's. The derivative's release 5.0 was an earlier layout (run sixmacro_signoff_02), which the current layout replaces.
 
-Unless stated otherwise, the figures in this section come from run sixmacro_signoff_02, the sign-off of the derivative's final layout (run sixmacro_recover_02, final DEF MD5 593f4fadfbab4c520441601526230320, built at commit 2d20fac), its skew report, and the slack by clock, crossing and interface read on sign-off's parasitics (``make GRADE=sixmacro timing-figures``). Release 4.0's figures are those of run lp_signoff_02.
+Unless stated otherwise, the figures in this section come from run sixmacro_signoff_03, the sign-off of the derivative's final layout (final DEF MD5 4dcb2505bb0fbeffb018f7de0409c22f, built with the flow of commit 8fd8d15 from the RTL of commit fa5abb2 in runs sixmacro_place_01, sixmacro_route_04 and sixmacro_recover_03), its skew report, and the slack by clock, crossing and interface read on sign-off's parasitics (``make GRADE=sixmacro timing-figures``). Release 4.0's figures are those of run lp_signoff_02.
 
 Outline, macros and pins
 ------------------------
@@ -463,18 +463,18 @@ The grid is the 90 MHz grade's on the smaller core. There are 62 VDD and 63 VSS 
 
    * - Figure
      - Release 4.0 (run lp_signoff_02)
-     - Derivative (run sixmacro_signoff_02)
+     - Derivative (run sixmacro_signoff_03)
    * - Power of the sustained workload at tt, one copy
      - 140.9 mW
-     - 129.6 mW
+     - 130.2 mW
    * - Of which flip-flops, clock gates and buffers, combinational and physical, macros
      - 23.2, 14.3, 23.1, 80.4 mW
-     - 24.4, 17.5, 26.4, 61.4 mW
+     - 24.2, 17.4, 27.1, 61.4 mW
    * - Static IR drop inside the block
      - VDD 6.83 mV (0.38%), VSS 6.73 mV (0.37%)
-     - VDD 5.75 mV (0.32%), VSS 5.62 mV (0.31%), worst at AO0
+     - VDD 5.84 mV (0.32%), VSS 5.70 mV (0.32%), worst at AO0
 
-Four copies draw about 45 mW less than four copies of release 4.0. The two macros that go save 18.9 mW; the flip-flop memories, their clock and the deeper clock tree take part of that back. As for every grade, these are estimates: the SRAMs' power comes from their typical model and the specification's 6 mW for each active macro, and the activity from a simulation without cell delays, so glitch power is left out. The split by unit and class is in the derivative's generated power table of the final layout (``make GRADE=sixmacro power-breakdown-sixmacro``, read from sign-off's power report).
+Four copies draw about 43 mW less than four copies of release 4.0. The two macros that go save 18.9 mW; the flip-flop memories, their clock and the deeper clock tree take part of that back. As for every grade, these are estimates: the SRAMs' power comes from their typical model and the specification's 6 mW for each active macro, and the activity from a simulation without cell delays, so glitch power is left out. The split by unit and class is in the derivative's generated power table of the final layout (``make GRADE=sixmacro power-breakdown-sixmacro``, read from sign-off's power report).
 
 Clocks and timing of the derivative
 -----------------------------------
@@ -489,22 +489,22 @@ Clocks and timing of the derivative
      - Insertion at ff, latest register (mean)
    * - ``clk_core``
      - 11.111 ns
-     - 3.408 ns (3.223 ns)
-     - 1.268 ns (1.187 ns)
+     - 3.347 ns (3.216 ns)
+     - 1.228 ns (1.185 ns)
    * - ``clk_cfg``
      - 22.222 ns
-     - mean 0.005 ns after that of ``clk_core``
-     - mean 0.025 ns before that of ``clk_core``
+     - mean 0.067 ns before that of ``clk_core``
+     - mean 0.061 ns before that of ``clk_core``
    * - ``clk_rd``
      - 16.0 ns
-     - port registers at 1.621 ns (mean)
-     - port registers at 0.590 ns (mean)
+     - port registers at 1.764 ns (mean)
+     - port registers at 0.640 ns (mean)
    * - ``scan_clk``
      - 40.0 ns
-     - port registers at 4.623 ns (mean) in shift mode
-     - port registers at 1.745 ns (mean) in shift mode
+     - port registers at 4.631 ns (mean) in shift mode
+     - port registers at 1.744 ns (mean) in shift mode
 
-The clock inputs, periods and relations are release 4.0's. The derivative's clk_core tree is built in regions below the trunk (specification, Clock tree of the six-macro derivative); its mean register arrival is 3.223 ns after the pin at ss and 1.187 ns at ff, against release 4.0's 3.188 and 1.183 ns, 35 ps and 4 ps later. The sample port's slack below is read with that tree. Sign-off read the registers on the sample port at a mean of 3.227 ns at ss and 1.193 ns at ff. The 6,144 memory words lie within -0.079 to +0.146 ns of the reference at ss, and every scheduled group within its limit (Spadebill-SPEC skew schedule, six-macro derivative).
+The clock inputs, periods and relations are release 4.0's. The derivative's clk_core tree is built in regions below the trunk (specification, Clock tree of the six-macro derivative); its mean register arrival is 3.216 ns after the pin at ss and 1.185 ns at ff, against release 4.0's 3.188 and 1.183 ns, 28 ps and 2 ps later. The sample port's slack below is read with that tree. Sign-off read the registers on the sample port at a mean of 3.220 ns at ss and 1.191 ns at ff. The 6,144 memory words lie within -0.098 to +0.121 ns of the reference at ss, and every scheduled group within its limit (Spadebill-SPEC skew schedule, six-macro derivative).
 
 The chip may place clk_cfg up to 0.17 ns from clk_core at the pins, either way, as for the other grades. The derivative's constraints carry that window (``CLK_CFG_WINDOW_NS`` = 0.17), so repair and sign-off closed the crossings with it. The slacks below are read without the window, against the constraints' own hold uncertainty of 0.05 ns, and ``make GRADE=sixmacro crossing-window`` holds each to 0.17 ns at least:
 
@@ -517,17 +517,17 @@ The chip may place clk_cfg up to 0.17 ns from clk_core at the pins, either way, 
      - Setup at ff
      - Hold at ff
    * - clk_core to clk_cfg
-     - +2.672
-     - +1.120
-     - +4.576
-     - +0.347
+     - +2.891
+     - +1.090
+     - +4.532
+     - +0.342
    * - clk_cfg to clk_core
-     - +0.684
-     - +1.273
-     - +7.518
-     - +0.308
+     - +0.747
+     - +1.145
+     - +7.658
+     - +0.278
 
-So clk_cfg may lag clk_core by up to 0.347 ns and lead it by up to 0.308 ns. Keep the rising edges within 0.17 ns of each other at the pins, as before.
+So clk_cfg may lag clk_core by up to 0.342 ns and lead it by up to 0.278 ns. Keep the rising edges within 0.17 ns of each other at the pins, as before.
 
 .. list-table:: Worst slack by clock, derivative (ns)
    :header-rows: 1
@@ -540,37 +540,37 @@ So clk_cfg may lag clk_core by up to 0.347 ns and lead it by up to 0.308 ns. Kee
      - Hold at ff
    * - func
      - clk_core
-     - +0.397
-     - +0.521
-     - +4.561
-     - +0.105
+     - +0.532
+     - +0.502
+     - +4.563
+     - +0.100
    * - func
      - clk_cfg
-     - +2.672
-     - +0.594
-     - +4.576
-     - +0.139
+     - +2.891
+     - +0.541
+     - +4.532
+     - +0.103
    * - func
      - clk_rd
-     - +4.452
-     - +0.350
-     - +6.876
-     - +0.102
+     - +4.267
+     - +0.329
+     - +7.181
+     - +0.094
    * - shift
      - scan_clk
-     - +6.062
-     - +0.469
-     - +9.323
-     - +0.105
+     - +5.745
+     - +0.373
+     - +9.218
+     - +0.094
 
-clk_core's worst setup path runs inside the fine FFT, from the stage 3 twiddle product to the stage 3 butterfly (``u_fft64.u_twiddle1.product_ri[1]`` to ``u_fft64.u_stage3.stage_im[0]``). Port budgets of the derivative, worst setup at ss and hold at ff, with release 4.0's in brackets: samples and strobe +3.682/+0.194 (+4.375/+0.154), AXI in +6.924/+0.139 (+5.514/+0.088), AXI out +9.898/+0.282 (+9.492/+0.267), ``rd_ready`` +4.452/+0.349 (+5.308/+0.227), readout out +5.185/+0.280 (+5.674/+0.285) and ``scan_in`` +4.076/+0.175 (+4.555/+0.116) ns in functional mode. The reset pins reach every register within 11.111 ns with +6.062 ns to spare at ss. In shift mode every port has at least +24.578 ns of setup and +0.105 ns of hold.
+clk_core's worst setup path runs inside the coarse FFT's twiddle multiplier (``u_fft16.u_twiddle.operand_re[10]`` to ``u_fft16.u_twiddle.product_ri[27]``). Port budgets of the derivative, worst setup at ss and hold at ff, with release 4.0's in brackets: samples and strobe +3.902/+0.163 (+4.375/+0.154), AXI in +5.346/+0.103 (+5.514/+0.088), AXI out +9.619/+0.297 (+9.492/+0.267), ``rd_ready`` +4.267/+0.245 (+5.308/+0.227), readout out +6.249/+0.259 (+5.674/+0.285) and ``scan_in`` +4.380/+0.150 (+4.555/+0.116) ns in functional mode. The reset pins reach every register within 11.111 ns with +5.745 ns to spare at ss. In shift mode every port has at least +22.923 ns of setup and +0.094 ns of hold.
 
-What differs in the timing models: the arcs are new, read from the derivative's layout, and each port's figure moves as the budgets above show. The models have the same pins, the same arcs by port and the same modes and corners as release 4.0's, so the chip's scripts take them unchanged; the outline and pin positions are the derivative's own. ``make handoff-check-sixmacro`` timed each model against flat timing at the same corner: every compared port of the five models agreed within 4 ps and the reset pins within 0.5 ps, against a tolerance of 20 ps, and its LEF has release 1.2's 186 signal pins on the same sides and layers and in the same order along each side (views of the final layout, run sixmacro_signoff_02).
+What differs in the timing models: the arcs are new, read from the derivative's layout, and each port's figure moves as the budgets above show. The models have the same pins, the same arcs by port and the same modes and corners as release 4.0's, so the chip's scripts take them unchanged; the outline and pin positions are the derivative's own. ``make handoff-check-sixmacro`` timed each model against flat timing at the same corner: every compared port of the five models agreed within 4 ps and the reset pins within 0.5 ps, against a tolerance of 20 ps, and its LEF has release 1.2's 186 signal pins on the same sides and layers and in the same order along each side (views of the final layout, run sixmacro_signoff_03).
 
 Scan and spares of the derivative
 ---------------------------------
 
-The derivative has full scan in eight chains of 1,730 to 1,732 flip-flops (13,849 in all, the 6,144 memory flip-flops among them) with 12 lockup latches, on the same scan pins as release 1.2, and the same test modes. The chains are about 1.8 times release 4.0's 961 to 962, so a scan test takes about 1.8 times as many shift cycles; take the chain order from the derivative's hand-off. The memories' word gates pass the clock whenever ``scan_en`` is high, so every word shifts on every scan clock, and in shift mode ``scan_out`` differs from release 4.0's by construction. The derivative carries 390 spare cells in 30 clusters, fixed where the Spadebill-SPEC spare cells, six-macro derivative, lists them; none moved after placement.
+The derivative has full scan in eight chains of 1,731 to 1,734 flip-flops (13,859 in all, the 6,144 memory flip-flops among them) with 14 lockup latches, on the same scan pins as release 1.2, and the same test modes. The chains are about 1.8 times release 4.0's 961 to 962, so a scan test takes about 1.8 times as many shift cycles; take the chain order from the derivative's hand-off. The memories' word gates pass the clock whenever ``scan_en`` is high, so every word shifts on every scan clock, and in shift mode ``scan_out`` differs from release 4.0's by construction. The derivative carries 390 spare cells in 30 clusters, fixed where the Spadebill-SPEC spare cells, six-macro derivative, lists them; none moved after placement.
 
 Layout and releases
 ===================

@@ -2,9 +2,9 @@
 Spadebill-SPEC skew schedule, six-macro derivative
 ===================================================
 
-This is the clk_core skew schedule of ``spadebill_sixmacro`` as built in run sixmacro_recover_02, at commit 2d20fac. Each group's planned offset, and the reason for it, is given in the specification (Six-macro derivative, Clock tree of the six-macro derivative). The realized offsets are read from the skew schedule report of the final layout at ss and at ff (``make GRADE=sixmacro recover-skew-report``), and this file is generated from that report by scripts/skew_schedule_table.py (``make skew-schedule-sixmacro RUN=sixmacro_recover_02 COMMIT=2d20fac``), so edit the generator or the schedule rather than this file.
+This is the clk_core skew schedule of ``spadebill_sixmacro`` as built in run sixmacro_signoff_03, at commit 8fd8d15. Each group's planned offset, and the reason for it, is given in the specification (Six-macro derivative, Clock tree of the six-macro derivative). The realized offsets are read from the skew schedule report of the final layout at ss and at ff (``make GRADE=sixmacro recover-skew-report``), and this file is generated from that report by scripts/skew_schedule_table.py (``make skew-schedule-sixmacro RUN=sixmacro_signoff_03 COMMIT=8fd8d15``), so edit the generator or the schedule rather than this file.
 
-Offsets are in ns from the mean clk_core arrival of the flip-flops outside the groups, which was 3.224 ns at ss and 1.188 ns at ff. An arrival is taken midway between the early and late arrival at each clock pin. The parasitics were extracted with the kit's rule files, rules.openrcx.sky130A.max.calibre at ss and rules.openrcx.sky130A.min.calibre at ff.
+Offsets are in ns from the mean clk_core arrival of the flip-flops outside the groups, which was 3.216 ns at ss and 1.185 ns at ff. An arrival is taken midway between the early and late arrival at each clock pin. The parasitics were extracted with the kit's rule files, rules.openrcx.sky130A.max.calibre at ss and rules.openrcx.sky130A.min.calibre at ff.
 
 Groups
 ======
@@ -28,141 +28,141 @@ The realized offset is the mean over the group's members, with the earliest and 
    * - F1w
      - 1
      - 0.000
-     - 0.022
-     - 0.022
+     - -0.028
+     - 0.028
      - 0.000
-     - 0.030
-     - 0.030
+     - -0.004
+     - 0.004
      - 0.15
      - yes
    * - F2w
      - 1
      - 0.000
-     - -0.103
-     - 0.103
+     - -0.003
+     - 0.003
      - 0.000
-     - -0.026
-     - 0.026
+     - 0.004
+     - 0.004
      - 0.15
      - yes
    * - F1r
      - 34
      - 0.000
-     - 0.022 (-0.015 to 0.041)
-     - 0.041
+     - -0.008 (-0.014 to -0.005)
+     - 0.014
      - 0.000
-     - 0.029 (-0.010 to 0.032)
-     - 0.032
+     - 0.020 (0.006 to 0.024)
+     - 0.024
      - 0.15
      - yes
    * - F2r
      - 34
      - 0.000
-     - 0.002 (-0.022 to 0.006)
-     - 0.022
+     - 0.024 (-0.004 to 0.031)
+     - 0.031
      - 0.000
-     - 0.023 (0.016 to 0.026)
-     - 0.026
+     - 0.028 (0.009 to 0.030)
+     - 0.030
      - 0.15
      - yes
    * - AE0w
      - 1
      - 0.000
-     - -0.015
-     - 0.015
+     - -0.011
+     - 0.011
      - 0.000
-     - -0.041
-     - 0.041
+     - 0.009
+     - 0.009
      - 0.15
      - yes
    * - AO0w
      - 1
      - 0.000
-     - -0.027
-     - 0.027
+     - -0.017
+     - 0.017
      - 0.000
-     - -0.031
-     - 0.031
+     - -0.021
+     - 0.021
      - 0.15
      - yes
    * - AE1w
      - 1
      - 0.000
-     - -0.065
-     - 0.065
+     - -0.010
+     - 0.010
      - 0.000
-     - -0.032
-     - 0.032
+     - -0.014
+     - 0.014
      - 0.15
      - yes
    * - AO1w
      - 1
      - 0.000
-     - -0.049
-     - 0.049
+     - -0.005
+     - 0.005
      - 0.000
-     - -0.029
-     - 0.029
+     - -0.008
+     - 0.008
      - 0.15
      - yes
    * - AE0r
      - 34
      - 0.000
-     - -0.012 (-0.023 to 0.002)
-     - 0.023
+     - -0.039 (-0.053 to 0.021)
+     - 0.053
      - 0.000
-     - -0.039 (-0.044 to -0.034)
-     - 0.044
+     - -0.061 (-0.067 to -0.033)
+     - 0.067
      - 0.15
      - yes
    * - AO0r
      - 34
      - 0.000
-     - 0.009 (-0.004 to 0.029)
-     - 0.029
+     - -0.024 (-0.029 to 0.040)
+     - 0.040
      - 0.000
-     - -0.053 (-0.061 to -0.044)
-     - 0.061
+     - -0.084 (-0.086 to -0.068)
+     - 0.086
      - 0.15
      - yes
    * - AE1r
      - 34
      - 0.000
-     - 0.022 (0.015 to 0.028)
-     - 0.028
+     - 0.036 (0.021 to 0.041)
+     - 0.041
      - 0.000
-     - -0.049 (-0.052 to -0.047)
+     - -0.038 (-0.052 to -0.036)
      - 0.052
      - 0.15
      - yes
    * - AO1r
      - 34
      - 0.000
-     - -0.088 (-0.093 to 0.029)
-     - 0.093
+     - -0.114 (-0.123 to -0.001)
+     - 0.123
      - 0.000
-     - -0.084 (-0.087 to -0.037)
-     - 0.087
+     - -0.101 (-0.105 to -0.056)
+     - 0.105
      - 0.15
      - yes
    * - loop even
      - 208
      - 0.000
-     - -0.003 (-0.036 to 0.042)
-     - 0.042
+     - 0.033 (-0.038 to 0.087)
+     - 0.087
      - 0.000
-     - -0.003 (-0.015 to 0.009)
-     - 0.015
+     - 0.015 (0.004 to 0.030)
+     - 0.030
      - 0.15
      - yes
    * - loop odd
      - 208
      - 0.000
-     - -0.020 (-0.040 to 0.035)
-     - 0.040
+     - -0.020 (-0.045 to 0.084)
+     - 0.084
      - 0.000
-     - -0.007 (-0.014 to 0.006)
-     - 0.014
+     - 0.009 (-0.003 to 0.028)
+     - 0.028
      - 0.15
      - yes
 
@@ -183,28 +183,28 @@ The registers behind the derivative's small clock gates are given as four classe
      - Spread at ff
    * - memory words
      - 6,144
-     - 0.030 (-0.079 to 0.146)
-     - 0.225
-     - 0.001 (-0.029 to 0.046)
+     - 0.013 (-0.098 to 0.121)
+     - 0.219
+     - -0.002 (-0.038 to 0.037)
      - 0.075
    * - gated words
      - 2,560
-     - -0.026 (-0.147 to 0.105)
-     - 0.252
-     - -0.005 (-0.040 to 0.039)
-     - 0.079
+     - 0.023 (-0.122 to 0.131)
+     - 0.253
+     - 0.012 (-0.032 to 0.042)
+     - 0.074
    * - read registers
      - 176
-     - -0.038 (-0.120 to 0.033)
-     - 0.154
-     - -0.007 (-0.038 to 0.023)
-     - 0.061
+     - 0.005 (-0.125 to 0.100)
+     - 0.225
+     - 0.009 (-0.034 to 0.043)
+     - 0.076
    * - other gated registers
-     - 488
-     - 0.034 (-0.168 to 0.140)
-     - 0.308
-     - 0.003 (-0.087 to 0.049)
-     - 0.136
+     - 424
+     - -0.068 (-0.214 to 0.065)
+     - 0.279
+     - -0.042 (-0.105 to 0.011)
+     - 0.116
 
 Tree and hold buffers
 =====================
@@ -219,30 +219,30 @@ Tree and hold buffers
      - Limit
      - Within
    * - clk_core insertion delay, latest register (ns)
-     - 3.408
-     - 1.268
+     - 3.347
+     - 1.228
      - 3.5
      - yes
    * - clk_core insertion delay, mean of registers (ns)
-     - 3.223
-     - 1.187
+     - 3.216
+     - 1.185
      -
      -
    * - clk_cfg mean arrival from the reference (ns)
-     - 0.005
-     - -0.025
+     - -0.067
+     - -0.061
      -
      -
-   * - skew among the 13,158 flip-flops outside the groups (ns)
-     - 0.352
-     - 0.143
+   * - skew among the 13,162 flip-flops outside the groups (ns)
+     - 0.345
+     - 0.130
      - 0.6
      - yes
    * - hold buffers of standard-cell area (%)
-     - 0.18
-     - 0.18
+     - 0.17
+     - 0.17
      - under 8
      - yes
 
-The hold buffers are the 189 instances that hold repair named hold*, 1,244.9 um2 of 692,304.0 um2 of standard cells, in which fill, decap, tap and antenna cells are not counted. The skew report's verdict was PASS at ss and PASS at ff.
+The hold buffers are the 206 instances that hold repair named hold*, 1,203.7 um2 of 696,641.9 um2 of standard cells, in which fill, decap, tap and antenna cells are not counted. The skew report's verdict was PASS at ss and PASS at ff.
 

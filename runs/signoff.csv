@@ -56,44 +56,44 @@ spadebill_100,synth_cells,39589
 spadebill_100,timed_endpoints,32778
 spadebill_100,wire_length_um,2.2458e+06
 spadebill_compact,bench_sustained_msps,90.0009
-spadebill_compact,cell_area_um2,468462
+spadebill_compact,cell_area_um2,475248
 spadebill_compact,core_area_um2,4.03643e+06
 spadebill_compact,die_area_um2,4.12686e+06
 spadebill_compact,excepted_endpoints,160
 spadebill_compact,exceptions,12
-spadebill_compact,hold_slack_ns,0.078042
+spadebill_compact,hold_slack_ns,0.091363
 spadebill_compact,max_delays_ns,11.111
 spadebill_compact,period_ns,11.111
-spadebill_compact,power_mw,155.278
-spadebill_compact,setup_slack_ns,0.300465
-spadebill_compact,synth_cells,38003
-spadebill_compact,timed_endpoints,32794
-spadebill_compact,wire_length_um,2.17347e+06
+spadebill_compact,power_mw,156.167
+spadebill_compact,setup_slack_ns,0.668412
+spadebill_compact,synth_cells,38430
+spadebill_compact,timed_endpoints,32770
+spadebill_compact,wire_length_um,2.18981e+06
 spadebill_lp,bench_sustained_msps,90.0009
-spadebill_lp,cell_area_um2,466997
+spadebill_lp,cell_area_um2,468648
 spadebill_lp,core_area_um2,5.06436e+06
 spadebill_lp,die_area_um2,5.16276e+06
-spadebill_lp,excepted_endpoints,156
+spadebill_lp,excepted_endpoints,160
 spadebill_lp,exceptions,12
-spadebill_lp,hold_slack_ns,0.056328
+spadebill_lp,hold_slack_ns,0.045406
 spadebill_lp,max_delays_ns,11.111
 spadebill_lp,period_ns,11.111
-spadebill_lp,power_mw,140.933
-spadebill_lp,setup_slack_ns,0.36576
-spadebill_lp,synth_cells,37015
-spadebill_lp,timed_endpoints,33332
-spadebill_lp,wire_length_um,2.55315e+06
+spadebill_lp,power_mw,140.463
+spadebill_lp,setup_slack_ns,0.30871
+spadebill_lp,synth_cells,37776
+spadebill_lp,timed_endpoints,33312
+spadebill_lp,wire_length_um,2.51888e+06
 spadebill_sixmacro,bench_sustained_msps,90.0009
-spadebill_sixmacro,cell_area_um2,692424
+spadebill_sixmacro,cell_area_um2,696744
 spadebill_sixmacro,core_area_um2,4.67052e+06
 spadebill_sixmacro,die_area_um2,4.76503e+06
-spadebill_sixmacro,excepted_endpoints,156
+spadebill_sixmacro,excepted_endpoints,164
 spadebill_sixmacro,exceptions,12
-spadebill_sixmacro,hold_slack_ns,0.102494
+spadebill_sixmacro,hold_slack_ns,0.093618
 spadebill_sixmacro,max_delays_ns,11.111
 spadebill_sixmacro,period_ns,11.111
-spadebill_sixmacro,power_mw,129.632
-spadebill_sixmacro,setup_slack_ns,0.397203
-spadebill_sixmacro,synth_cells,49111
-spadebill_sixmacro,timed_endpoints,58168
-spadebill_sixmacro,wire_length_um,3.93923e+06
+spadebill_sixmacro,power_mw,130.177
+spadebill_sixmacro,setup_slack_ns,0.531632
+spadebill_sixmacro,synth_cells,50172
+spadebill_sixmacro,timed_endpoints,58152
+spadebill_sixmacro,wire_length_um,3.94801e+06
