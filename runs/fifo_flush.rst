@@ -78,6 +78,11 @@ as it stands passes the same ``overrun`` run. The short lock-step run
 pulse of 0.2 to 5 ns) passed with no port difference and neither assertion
 firing.
 
+The full lock-step run (``make lockstep``: eight seeds of 10,000,000 clk_core
+cycles at commit 919bf8f, whose RTL differs from the final one only in the
+text of the read-pointer assertion) passed with no port difference and no
+assertion firing, over 2,580 core, 1,196 register and 1,415 readout resets.
+
 What was not checked
 --------------------
 

@@ -87,3 +87,34 @@ sixmacro_recover_01,2026-12-25,0fe6891,6 final (power recovery),0.404,0.000,0.10
 sixmacro_signoff_01,2026-12-25,0fe6891,sign-off of recover_01,0.279,0.000,0.103,0,0,691625.8,50.42,SIGNOFF PASS 30 checks; setup at ss under the 0.3 ns kept after recovery; 129.52 mW
 sixmacro_recover_02,2026-12-25,2d20fac,6 final (power recovery),0.551,0.000,0.102,0,0,692304.0,50.43,batches held at +0.55 ns; 3486 cells shrunk; skew report passes at ss and ff (3.408 ns latest)
 sixmacro_signoff_02,2026-12-25,2d20fac,sign-off of recover_02,0.397,0.000,0.102,0,0,692424.1,50.43,SIGNOFF PASS 30 checks with --record; 129.63 mW; IR 0.319 %; final DEF 593f4fadfbab4c520441601526230320
+g100_route_04,2026-12-25,da288db,6 final (mended FIFO; trim of the read branches at ss),,,,0,0,,,skew report FAIL at ff: AO1r earliest member 0.163 ns early (0.147 at ss); global route without overflow
+g100_route_05,2026-12-25,89360ae,6 final (mended FIFO; trim at ss and ff),0.816,0.000,0.061,0,0,486556.6,49.97,skew report passes at ss and ff: insertion 2.967 ns; skew 0.217 ns; members within 0.114 ns of plan; the trim moved no job
+g100_hold_eco_05,2026-12-25,89360ae,6 final (crossing hold ECO on route_05),,,,0,0,,,three dlygate4sd1 cells at lost_seen load_done_seen overrun_seen; no other cell moved or changed; final DEF 0cf36dac6d16241eec0b1439cc23206e
+g100_signoff_02,2026-12-25,fa5abb2,sign-off of hold_eco_05 at 10.0 ns,0.838,0.000,0.068,0,0,486651.7,49.97,SIGNOFF PASS 30 checks with --record; 171.64 mW; IR 0.448 %; hand-off views within 5 ps of flat timing
+signoff_07,2026-12-25,fa5abb2,sign-off of hold_eco_05 as the 90 MHz grade at 11.111 ns,1.949,0.000,0.068,0,0,486651.7,49.97,SIGNOFF PASS 30 checks with --record; 158.23 mW; IR 0.406 %; hand-off views within 5 ps of flat timing
+compact_route_13,2026-12-25,da288db,5_1 global route (derivative; mended FIFO),,,,1,,,,one met1 edge over the adjusted capacity at (2077; 980) um beside the even bank's address nets; met1 pin-access share 0.45 to 0.40 after it
+compact_route_14,2026-12-25,89360ae,5_2 route (trim stopped),,,,0,,,,the trim stopped: F1's read registers hang on inverter leaves; leaves that are inverters sized among inverters after it
+compact_route_15,2026-12-25,8298316,6 final,,,,0,0,,,skew report FAIL at ss: F1 to F4 macro clock pins 0.11 to 0.38 ns late under inverters
+compact_route_18,2026-12-25,0e86ca7,6 final,,,,0,0,,,routes 16 to 18: late jobs moved up the tree took the accumulator groups 0.2 to 0.4 ns off in turn
+compact_route_19,2026-12-25,1fa0cd4,6 final,,,,0,0,,,skew report FAIL at ss on F1w alone: 0.27 ns early at the slowest buffer
+compact_route_20,2026-12-25,72d536a,6 final,,,,0,0,,,skew report FAIL: accumulator read groups 0.19 to 0.35 ns off after the delays
+compact_route_21,2026-12-25,3e21a92,6 final,0.599,0.000,0.089,0,0,475217.0,61.99,flow report figures; skew report FAIL at ss: AO0r 0.586; AE1r 0.513; AE0w 0.321; F4r 0.183; AO1r 0.157 ns; PASS at ff; eleven clkbuf_1 delays
+compact_signoff_03,2026-12-25,3e21a92,sign-off of route_21,0.668,0.000,0.092,0,0,475284.6,61.99,SIGNOFF PASS 30 checks with --record; 156.20 mW; layout not kept (skew report FAIL)
+compact_route_22,2026-12-25,f72d686 (working copy),6 final,,,,0,0,,,delays guarded: skew report FAIL at ss on F4r alone (0.183 ns; read leaves under a buf_4 of 0.5 ns slew)
+compact_route_23,2026-12-25,f72d686,6 final,0.599,0.000,0.088,0,0,475180.7,61.99,flow report figures; skew report PASS at ss and ff: insertion 3.201 ns; skew 0.285 ns; every member within 0.129 ns at ss; F4's read branch buf_4 to buf_6; final DEF 3586280ee5283a0661d32ef8aed6d8be
+lp_route_05,2026-12-25,da288db,5_1 global route (revision; mended FIFO),,,,3,,,,one met1 and two met3 edges over the adjusted capacity; met1 0.40 to 0.35 and met3 0.05 to none after it
+lp_route_06,2026-12-25,89360ae,6 final,-0.231,,,0,0,,,setup -0.231 ns at ss on fft64's second twiddle multiplier after the trim moved four read leaves onto one net in one round
+lp_route_07,2026-12-25,9bd0125,6 final,0.246,,,0,0,,,moves guarded at 0.10 ns and one a round onto a net
+lp_route_08,2026-12-25,8fd8d15,6 final,,,,0,0,,,skew report FAIL: AE0r and AE1r about 0.2 ns early at every size; insertion 3.774 ns
+lp_route_09,2026-12-25,1fa0cd4,6 final,0.571,0.000,0.084,0,0,478879.3,49.82,flow report figures; early jobs take a delay; groups within 0.112 ns at ss; insertion 3.784 ns at ss
+lp_recover_06,2026-12-25,1fa0cd4,6 final (power recovery on route_09),0.168,0.000,0.085,,0,468515.6,49.61,flow report figures (recovery's own timing +0.400 ns); 4895 cells resized; skew report FAIL at ss on the insertion delay alone (3.784 ns; mean 3.397 ns; skew 0.593 ns); PASS at ff
+lp_signoff_03,2026-12-25,1fa0cd4,sign-off of recover_06,0.309,0.000,0.045,0,0,468648.2,49.62,SIGNOFF PASS 30 checks with --record; 140.46 mW; IR 0.377 %; the revision stays open on the insertion delay
+lp_recover_07,2026-12-25,1fa0cd4 (working copy),power recovery with tree sizing (stopped),,,,,,,,the buffer after the trunk taken out brought the whole tree 0.13 ns earlier; stopped
+lp_recover_08,2026-12-25,1fa0cd4 (working copy),6 final (power recovery with tree sizing),,,,,0,468625.7,,skew report FAIL at ss: F1r +0.188; F2r -0.230 ns; insertion 3.572 ns
+lp_recover_13,2026-12-25,1fa0cd4 (working copy),power recovery with tree sizing and moves (stopped),,,,,,,,runs 09 to 13: sizing held by the groups and the hold; moved pins lost their extracted parasitics; 3.852 ns and hold -0.049 ns after 48 steps; the step was dropped
+sixmacro_route_01,2026-12-25,da288db,5_1 global route (mended FIFO),,,,3,,,,two met1 and one met3 edge over the adjusted capacity; met1 0.35 to 0.30 and met3 0.05 to none after it
+sixmacro_route_02,2026-12-25,89360ae,6 final,,,,0,0,,,skew 1.3 ns among unscheduled flip-flops: a lockup latch made the Doppler rate gate a large gate fed from the trunk
+sixmacro_route_03,2026-12-25,acd1d1b,6 final,,,,0,0,,,skew 1.48 ns: the same latch kept the gate out of the word gates
+sixmacro_route_04,2026-12-25,8fd8d15,6 final,0.475,0.000,0.093,0,0,707342.1,50.75,flow report figures; skew report PASS after recovery; global route without overflow
+sixmacro_recover_03,2026-12-25,8fd8d15,6 final (power recovery on route_04),0.351,0.000,0.096,,0,696641.9,50.52,flow report figures (recovery's own timing +0.652 to +0.555 ns); 5236 cells resized; skew report PASS at ss and ff: insertion 3.347 ns; skew 0.345 ns; members within 0.123 ns; final DEF 4dcb2505bb0fbeffb018f7de0409c22f
+sixmacro_signoff_03,2026-12-25,8fd8d15,sign-off of recover_03,0.532,0.000,0.094,0,0,696744.5,50.52,SIGNOFF PASS 30 checks with --record; 130.18 mW; IR 0.324 %; hand-off views within 4 ps of flat timing
