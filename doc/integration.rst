@@ -107,9 +107,9 @@ The grade's timing models agreed with flat timing in ``make handoff-check-100`` 
 Area-reduced derivative
 =======================
 
-``spadebill_compact`` is release 1.2's function at 90 MHz (the same clocks, modes, corners, port budgets, resets, register map and testbench) on a die one fifth smaller, for a chip that is priced by area. Its release is 3.0. It is a new layout with new masks, a new outline and new pin positions, so the chip's floorplan must be drawn for it: nothing of its abstract is interchangeable with the 90 MHz or 100 MHz grade's. Use one grade's views throughout a chip. The views come from ``make handoff-compact`` into ``build/grade_compact/handoff/``, under the same file names as the 90 MHz grade's.
+``spadebill_compact`` is release 1.2's function at 90 MHz (the same clocks, modes, corners, port budgets, resets, register map and testbench) on a die one fifth smaller, for a chip that is priced by area. It is a new layout with new masks, a new outline and new pin positions, so the chip's floorplan must be drawn for it: nothing of its abstract is interchangeable with the 90 MHz or 100 MHz grade's. Use one grade's views throughout a chip. The views come from ``make handoff-compact`` into ``build/grade_compact/handoff/``, under the same file names as the 90 MHz grade's. The derivative's release 3.0 was an earlier layout (run compact_signoff_02), built from the RTL before the readout FIFO's mend, which the current layout replaces.
 
-Unless stated otherwise, the figures in this section come from run compact_signoff_02, the sign-off of the derivative's final layout (final DEF MD5 706a63fa9f823fd77b46ec668c765c4f, built at commit 44dbdc1), its skew report, and the slack by clock, crossing and interface read on sign-off's parasitics (``make GRADE=compact timing-figures``).
+Unless stated otherwise, the figures in this section come from run compact_signoff_04, the sign-off of the derivative's final layout (final DEF MD5 3586280ee5283a0661d32ef8aed6d8be, built from the RTL of commit fa5abb2, whose readout FIFO is flushed on clock edges, placed and globally routed in run compact_route_13 and routed with the flow of commit f72d686 in run compact_route_23), its skew report, and the slack by clock, crossing and interface read on sign-off's parasitics (``make GRADE=compact timing-figures``).
 
 Outline and abstract
 --------------------
@@ -183,18 +183,18 @@ The grid is the 90 MHz grade's on the smaller core. There are 53 VDD and 53 VSS 
 
    * - Figure
      - 90 MHz grade (release 1.2, run signoff_06)
-     - Derivative (run compact_signoff_02)
+     - Derivative (run compact_signoff_04)
    * - Power of the sustained workload at tt, one copy
      - 157.5 mW, macros 80.4 mW, clock 18.0 mW
-     - 155.3 mW, macros 80.4 mW, clock 17.0 mW
+     - 156.2 mW, macros 80.4 mW, clock 17.0 mW
    * - Static IR drop inside the block
      - VDD 7.39 mV (0.41%), VSS 7.33 mV (0.41%)
-     - VDD 8.06 mV (0.45%), VSS 7.83 mV (0.44%), worst near the core centre
+     - VDD 8.32 mV (0.46%), VSS 8.06 mV (0.45%), worst near the core centre
    * - Left for the chip grid up to the strap ends, per rail, of 54 mV
      - about 46.6 mV
-     - about 45.9 mV
+     - about 45.7 mV
 
-The derivative has 106 feed points a net against 130, so its own drop is 0.7 mV higher. As in the 90 MHz grade, these are estimates: the SRAMs' power comes from their typical model and the specification's 6 mW for each active macro, and the activity from a simulation without cell delays.
+The derivative has 106 feed points a net against 130, so its own drop is 0.9 mV higher. As in the 90 MHz grade, these are estimates: the SRAMs' power comes from their typical model and the specification's 6 mW for each active macro, and the activity from a simulation without cell delays.
 
 Clocks and timing of the derivative
 -----------------------------------
@@ -209,22 +209,22 @@ Clocks and timing of the derivative
      - Insertion at ff, latest register (mean)
    * - ``clk_core``
      - 11.111 ns
-     - 3.301 ns (3.175 ns)
-     - 1.236 ns (1.204 ns)
+     - 3.201 ns (3.040 ns)
+     - 1.228 ns (1.163 ns)
    * - ``clk_cfg``
      - 22.222 ns
-     - mean 0.019 ns after that of ``clk_core``
-     - mean 0.055 ns before that of ``clk_core``
+     - mean 0.003 ns after that of ``clk_core``
+     - mean 0.049 ns before that of ``clk_core``
    * - ``clk_rd``
      - 16.0 ns
-     - mean 1.479 ns
-     - mean 0.525 ns
+     - mean 1.579 ns
+     - mean 0.573 ns
    * - ``scan_clk``
      - 40.0 ns
-     - mean 4.204 ns in shift mode
-     - mean 1.601 ns in shift mode
+     - mean 3.959 ns in shift mode
+     - mean 1.532 ns in shift mode
 
-Balance the downconverter's tree so that its registers that feed the sample port are clocked near the block's mean register arrival, 3.175 ns after the pin at ss and 1.204 ns at ff. Every scheduled group of the clock tree lies within 0.140 ns of its plan at ss and ff (Spadebill-SPEC skew schedule, area-reduced derivative).
+Balance the downconverter's tree so that its registers that feed the sample port are clocked near the block's mean register arrival, 3.040 ns after the pin at ss and 1.163 ns at ff. Every scheduled group of the clock tree lies within 0.129 ns of its plan at ss and ff (Spadebill-SPEC skew schedule, area-reduced derivative).
 
 The chip may place clk_cfg up to 0.17 ns from clk_core at the pins, either way, as for the 90 MHz grade. The derivative's constraints carry that window (``CLK_CFG_WINDOW_NS`` = 0.17, more setup and hold uncertainty on every clk_core and clk_cfg path), so repair and sign-off closed the crossings with it. The slacks below are read without the window, against the constraints' own hold uncertainty of 0.05 ns, and ``make crossing-window`` holds each to 0.17 ns at least:
 
@@ -237,17 +237,17 @@ The chip may place clk_cfg up to 0.17 ns from clk_core at the pins, either way, 
      - Setup at ff
      - Hold at ff
    * - clk_core to clk_cfg
-     - +3.014
-     - +0.757
-     - +4.509
-     - +0.275
+     - +2.418
+     - +0.938
+     - +4.299
+     - +0.345
    * - clk_cfg to clk_core
-     - +0.550
-     - +1.527
-     - +7.718
-     - +0.380
+     - +0.976
+     - +1.364
+     - +7.804
+     - +0.332
 
-So clk_cfg may lag clk_core by up to 0.275 ns (hold from clk_core to clk_cfg at ff) and lead it by up to 0.380 ns (hold from clk_cfg to clk_core at ff). Keep the rising edges of the two clocks within 0.17 ns of each other at the pins of every copy, at every corner, which leaves the block 0.105 ns of margin.
+So clk_cfg may lag clk_core by up to 0.345 ns (hold from clk_core to clk_cfg at ff) and lead it by up to 0.332 ns (hold from clk_cfg to clk_core at ff). Keep the rising edges of the two clocks within 0.17 ns of each other at the pins of every copy, at every corner, which leaves the block 0.162 ns of margin.
 
 .. list-table:: Worst slack by clock, derivative (ns)
    :header-rows: 1
@@ -260,37 +260,37 @@ So clk_cfg may lag clk_core by up to 0.275 ns (hold from clk_core to clk_cfg at 
      - Hold at ff
    * - func
      - clk_core
-     - +0.300
-     - +0.369
-     - +4.556
-     - +0.115
+     - +0.668
+     - +0.419
+     - +4.636
+     - +0.120
    * - func
      - clk_cfg
-     - +3.014
-     - +0.508
-     - +4.509
-     - +0.099
+     - +2.418
+     - +0.384
+     - +4.299
+     - +0.105
    * - func
      - clk_rd
-     - +4.819
-     - +0.288
-     - +7.157
-     - +0.091
+     - +5.233
+     - +0.355
+     - +7.072
+     - +0.099
    * - shift
      - scan_clk
-     - +6.975
-     - +0.310
-     - +9.609
-     - +0.078
+     - +5.233
+     - +0.328
+     - +9.009
+     - +0.091
 
-clk_core's worst setup path is the slope accumulator of ``u_doppler`` (``slope[0]`` to ``slope[31]``), a carry chain inside the block. Port budgets of the derivative, worst setup at ss and hold at ff: samples and strobe +4.425/+0.162, AXI in +6.131/+0.099, AXI out +9.157/+0.275, ``rd_ready`` +4.819/+0.253, readout out +6.133/+0.253 and ``scan_in`` +4.387/+0.148 ns in functional mode; the reset pins reach every register within 11.111 ns with +6.975 ns to spare at ss. In shift mode every port has at least +23.900 ns of setup and +0.078 ns of hold.
+clk_core's worst setup path runs inside the coarse FFT's twiddle multiplier (``u_fft16.u_twiddle.operand_re[2]`` to ``u_fft16.u_twiddle.product_rr[29]``). Port budgets of the derivative, worst setup at ss and hold at ff: samples and strobe +3.877/+0.135, AXI in +6.514/+0.105, AXI out +9.385/+0.263, ``rd_ready`` +5.313/+0.189, readout out +5.800/+0.269 and ``scan_in`` +4.494/+0.144 ns in functional mode; the reset pins reach every register within 11.111 ns with +5.233 ns to spare at ss. In shift mode every port has at least +24.221 ns of setup and +0.091 ns of hold.
 
-The derivative's timing models agreed with flat timing in ``make handoff-check-compact`` within 4 ps at every port of every model and within 0.5 ps at the reset pins, against a tolerance of 20 ps (views of the final layout made before the release), and its LEF has release 1.2's 186 signal pins on the same sides and layers and in the same order along each side.
+The derivative's timing models agreed with flat timing in ``make handoff-check-compact`` within 4 ps at every compared port of every model and within 0.5 ps at the reset pins, against a tolerance of 20 ps (views of the final layout, run compact_signoff_04), and its LEF has release 1.2's 186 signal pins on the same sides and layers and in the same order along each side.
 
 Scan and spares of the derivative
 ---------------------------------
 
-The derivative has full scan in eight chains of 948 to 958 flip-flops (7,630 in all) with 18 lockup latches, on the same scan pins as release 1.2, and the same test modes. The chains differ from release 1.2's, so take the chain order from the derivative's hand-off, not from the 90 MHz grade's. It carries 390 spare cells in 30 clusters, fixed where the Spadebill-SPEC spare cells, area-reduced derivative, lists them; none moved after placement.
+The derivative has full scan in eight chains of 954 to 956 flip-flops (7,640 in all) with 16 lockup latches, on the same scan pins as release 1.2, and the same test modes. The chains differ from release 1.2's and from release 3.0's, so take the chain order from the hand-off of this layout, not from the 90 MHz grade's. It carries 390 spare cells in 30 clusters, fixed where the Spadebill-SPEC spare cells, area-reduced derivative, lists them; none moved after placement.
 
 Low-power revision
 ==================
