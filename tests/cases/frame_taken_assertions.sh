@@ -27,8 +27,8 @@ done
 mapfile -t design < <(sed -n 's/^ *"rtl\/\([^"]*\)",\{0,1\}$/\1/p' "$repo/design.json")
 [[ ${#design[@]} -gt 0 ]] || fail "no RTL listed in design.json"
 
-# Find the two assertions in the sources
-toggle_line=$(grep -n 'assert property (@(posedge rd_clk)' "$repo/rtl/rd_fifo.sv" | cut -d: -f1 || true)
+# Find the two assertions in the sources, the toggle one by its reset
+toggle_line=$(grep -n 'assert property (@(posedge rd_clk) disable iff (rd_core_rst_n' "$repo/rtl/rd_fifo.sv" | cut -d: -f1 || true)
 take_line=$(grep -n '^ *!frame_taken || outstanding);' "$repo/rtl/dump.sv" | cut -d: -f1 || true)
 [[ $toggle_line =~ ^[0-9]+$ ]] || fail "no single toggle assertion found in rtl/rd_fifo.sv"
 [[ $take_line =~ ^[0-9]+$ ]] || fail "no single take assertion found in rtl/dump.sv"
