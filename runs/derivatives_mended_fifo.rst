@@ -142,7 +142,38 @@ latest register, one change at a time, was tried on the routed layout
   session, so the later steps were timed on wrong wires (lp_recover_13:
   3.852 ns and hold -0.049 ns after 48 steps).
 
-The revision needs its tree built again, with its delays judged on routed
-wires, and that was not done. Its layout, sign-off figures and documents
-are those of lp_recover_06.
+The tree was then built again from the same placement without the two
+smallest cells, buf_2 and clkinv_2, in the builder's list (run lp_route_10,
+flow 579ba1d with that list for the revision alone). The builder's estimate
+of the mean came to 3.003 ns against 3.224 ns, and routed, the mean register
+came to 3.205 ns against 3.397 ns, but the layout was not kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At ss
+     - lp_route_09
+     - lp_route_10
+   * - Latest register
+     - 3.784 ns
+     - 3.580 ns (u_fft64's fifth delay line pointers, behind a buffer that drives one other buffer)
+   * - Registers after 3.5 ns
+     - 1,135
+     - 144
+   * - Skew among unscheduled flip-flops
+     - 0.593 ns
+     - 0.624 ns, over 0.6 ns
+   * - Worst group member
+     - 0.112 ns (F4r)
+     - 0.203 ns (F3r: two read leaves 0.15 and 0.21 ns late at every size in the sixth round)
+   * - Power recovery
+     - passed
+     - stopped: after the rerouting one net, driven by a repair buffer with antenna diodes, came to 1.56 ns of slew at ss, over the constraints' 1.5 ns
+
+The list change was taken back, so the flow builds lp_route_09's tree.
+The revision's next layout needs, besides a tree without the small cells,
+F3's read branch trimmed as the derivative's F4 branch is, the late
+single-load buffers judged on routed wires, and power recovery kept off the
+repair buffers' nets. Its layout, sign-off figures and documents are those
+of lp_recover_06.
 

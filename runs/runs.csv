@@ -119,3 +119,4 @@ sixmacro_route_04,2026-12-25,8fd8d15,6 final,0.475,0.000,0.093,0,0,707342.1,50.7
 sixmacro_recover_03,2026-12-25,8fd8d15,6 final (power recovery on route_04),0.351,0.000,0.096,,0,696641.9,50.52,flow report figures (recovery's own timing +0.652 to +0.555 ns); 5236 cells resized; skew report PASS at ss and ff: insertion 3.347 ns; skew 0.345 ns; members within 0.123 ns; final DEF 4dcb2505bb0fbeffb018f7de0409c22f
 sixmacro_signoff_03,2026-12-25,8fd8d15,sign-off of recover_03,0.532,0.000,0.094,0,0,696744.5,50.52,SIGNOFF PASS 30 checks with --record; 130.18 mW; IR 0.324 %; hand-off views within 4 ps of flat timing
 g100_rebuild_01,2026-12-25,f72d686,6 final (make GRADE=100 grade-layout in a clean clone with an empty build folder),,,,0,0,,,skew reports PASS; scan shift and reset simulations PASS; final DEF 0cf36dac6d16241eec0b1439cc23206e; identical to g100_hold_eco_05
+lp_route_10,2026-12-25,579ba1d (working copy; builder's list without buf_2 and clkinv_2),6 final,0.716,0.000,0.078,0,0,475702.5,49.76,flow report figures; skew report FAIL at ss: insertion 3.580 ns (144 registers after 3.5 ns); skew 0.624 ns; F3r 0.203 ns; mean 3.205 ns; PASS at ff; power recovery stopped on one net's slew (1.56 ns); not kept

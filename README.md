@@ -167,7 +167,7 @@ The [integration notes](doc/integration.rst) cover pins, the abstract, clocks, b
 
 The 90 MHz and 100 MHz grades, the area-reduced derivative and the six-macro derivative were laid out again on the mended RTL, and each layout passes the whole sign-off and its skew report. The low-power revision's new layout passes the whole sign-off, but its skew report misses the clk_core insertion delay, so the revision is open. None of the new layouts has been released. These weaknesses remain open:
 
-* The low-power revision's clk_core insertion delay is 3.784 ns at ss, over the specification's 3.5 ns (run lp_recover_06, skew report). The tree builder balanced the revision's placement on estimates with chains of buf_2, which routing made late, so 1,135 registers arrive after 3.5 ns while the skew among the unscheduled flip-flops, 0.593 ns, keeps its limit. A step that sized and moved the tree's buffers on the routed layout was tried and dropped, and the tree needs building again with its delays judged on routed wires (run record "Derivative, revision and six-macro derivative on the mended FIFO"). Release 4.0 remains the revision's released layout.
+* The low-power revision's clk_core insertion delay is 3.784 ns at ss, over the specification's 3.5 ns (run lp_recover_06, skew report). The tree builder balanced the revision's placement on estimates with chains of buf_2, which routing made late, so 1,135 registers arrive after 3.5 ns while the skew among the unscheduled flip-flops, 0.593 ns, keeps its limit. A step that sized and moved the tree's buffers on the routed layout was tried and dropped. A tree built without buf_2 and clkinv_2 brought the mean register 0.19 ns earlier but still left 144 registers after 3.5 ns, a skew of 0.624 ns and F3r 0.203 ns off its plan (run lp_route_10, not kept), so the revision's tree needs more work (run record "Derivative, revision and six-macro derivative on the mended FIFO"). Release 4.0 remains the revision's released layout.
 
 * Releases 1.0 to 5.0 carry a reset-domain fault of the readout FIFO. Its pointer reset (the AND of `rst_core_n` and `rst_rd_n`) cleared the free count, the drained flag, both pointers and their synchronizers between clock edges, while the dump, the output stage and the frame-taken toggle, in other reset domains, sampled them. A readout reset near a clk_core edge could make the dump skip words of a buffer that it then left unzeroed, so that a later frame from that buffer carried stale sums; a core reset near a clk_rd edge could corrupt the presented word or end a cut frame without its abort word; a readout reset just before a clk_rd edge could count an untaken frame as delivered. `make reset-domains` lists 44 registers of release 1.0's sources. Release 1.0 keeps its sources and its MD5 sum: at commit 8fd8d15, `make signoff-1.0` from a clean clone rebuilt its final DEF at f133a3c5.... The current layouts are built from the mended RTL (run record "Readout FIFO flushed on clock edges").
 * No proof covers the FIFO's flush handshake. Its order of events is reasoned from the RTL, and the bench's reset runs, the lock-step runs with their random and short resets and two assertions on the pointers exercise it; a zero-delay simulation orders a reset before or after each edge and cannot show a race at an edge. The reset-domain check is structural and takes a register without a reset to be unused after its own domain's reset, which it does not verify.
