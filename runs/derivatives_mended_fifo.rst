@@ -116,6 +116,11 @@ Results
      - FAIL at ss on the insertion delay alone: latest register 3.784 ns, over 3.5 ns; mean 3.397 ns, skew 0.593 ns; every group within 0.112 ns; PASS at ff
      - lp_signoff_03: SIGNOFF PASS, 30 checks, recorded; the revision stays open on the insertion delay
 
+The final layouts of the derivative and the six-macro derivative were each
+built again from a clean clone of commit 120489a with an empty build folder
+(runs compact_rebuild_01 and sixmacro_rebuild_01), and their final DEFs came
+out identical, MD5 3586280e... and 4dcb2505....
+
 The revision's tree is the builder's on placement estimates. It balanced
 the branches with chains of buf_2, and routed, those chains came out late:
 a buf_2 at the fifth level drives five branches in 0.60 ns, and four buf_2 in

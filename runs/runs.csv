@@ -120,3 +120,5 @@ sixmacro_recover_03,2026-12-25,8fd8d15,6 final (power recovery on route_04),0.35
 sixmacro_signoff_03,2026-12-25,8fd8d15,sign-off of recover_03,0.532,0.000,0.094,0,0,696744.5,50.52,SIGNOFF PASS 30 checks with --record; 130.18 mW; IR 0.324 %; hand-off views within 4 ps of flat timing
 g100_rebuild_01,2026-12-25,f72d686,6 final (make GRADE=100 grade-layout in a clean clone with an empty build folder),,,,0,0,,,skew reports PASS; scan shift and reset simulations PASS; final DEF 0cf36dac6d16241eec0b1439cc23206e; identical to g100_hold_eco_05
 lp_route_10,2026-12-25,579ba1d (working copy; builder's list without buf_2 and clkinv_2),6 final,0.716,0.000,0.078,0,0,475702.5,49.76,flow report figures; skew report FAIL at ss: insertion 3.580 ns (144 registers after 3.5 ns); skew 0.624 ns; F3r 0.203 ns; mean 3.205 ns; PASS at ff; power recovery stopped on one net's slew (1.56 ns); not kept
+compact_rebuild_01,2026-12-25,120489a,6 final (make GRADE=compact gds skew-report in a clean clone with an empty build folder),,,,0,0,,,skew report PASS at ss and ff; final DEF 3586280ee5283a0661d32ef8aed6d8be; identical to compact_route_23
+sixmacro_rebuild_01,2026-12-25,120489a,6 final (make GRADE=sixmacro power-recovery recover-skew-report in a clean clone with an empty build folder),,,,0,0,,,skew report PASS at ss and ff; final DEF 4dcb2505bb0fbeffb018f7de0409c22f; identical to sixmacro_recover_03

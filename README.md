@@ -172,7 +172,7 @@ The 90 MHz and 100 MHz grades, the area-reduced derivative and the six-macro der
 * Releases 1.0 to 5.0 carry a reset-domain fault of the readout FIFO. Its pointer reset (the AND of `rst_core_n` and `rst_rd_n`) cleared the free count, the drained flag, both pointers and their synchronizers between clock edges, while the dump, the output stage and the frame-taken toggle, in other reset domains, sampled them. A readout reset near a clk_core edge could make the dump skip words of a buffer that it then left unzeroed, so that a later frame from that buffer carried stale sums; a core reset near a clk_rd edge could corrupt the presented word or end a cut frame without its abort word; a readout reset just before a clk_rd edge could count an untaken frame as delivered. `make reset-domains` lists 44 registers of release 1.0's sources. Release 1.0 keeps its sources and its MD5 sum: at commit 8fd8d15, `make signoff-1.0` from a clean clone rebuilt its final DEF at f133a3c5.... The current layouts are built from the mended RTL (run record "Readout FIFO flushed on clock edges").
 * No proof covers the FIFO's flush handshake. Its order of events is reasoned from the RTL, and the bench's reset runs, the lock-step runs with their random and short resets and two assertions on the pointers exercise it; a zero-delay simulation orders a reset before or after each edge and cannot show a race at an edge. The reset-domain check is structural and takes a register without a reset to be unused after its own domain's reset, which it does not verify.
 * After `rst_core_n` the read side can still load one word from the FIFO at the first clk_rd edge after the assertion, before its registered flush level rises; it then keeps that word and closes the frame with the abort word (specification, Resets). The testbench's core-reset cases hold `rd_ready` low at the reset, so none takes such a word.
-* Only the layout of the 90 MHz and 100 MHz grades was rebuilt from a clean clone: at commit f72d686, with an empty build folder, `make GRADE=100 grade-layout` gave the same final DEF (MD5 0cf36dac...). The derivatives' layouts were built in working copies of the repository whose files matched the commits named in their run records, and the later commits change shared scripts only in ways that the record argues their stages do not reach.
+* The low-power revision's current layout was not rebuilt from a clean clone. It was built in a working copy whose files matched commit 1fa0cd4, and the later commits change shared scripts only in ways that its run record argues the revision's stages do not reach. The other layouts were each rebuilt from a clean clone with an empty build folder and came out identical: the 90 MHz and 100 MHz grades' at commit f72d686 (`make GRADE=100 grade-layout`, final DEF 0cf36dac...), and the area-reduced and six-macro derivatives' at commit 120489a (final DEF 3586280e... and 4dcb2505...).
 * The low-power revision's equality with the 90 MHz grade at the ports rests on the lock-step simulation, which covers what its stimulus reaches, and on the unit proofs; no proof covers the whole block. After a core reset in mid-spectrum, the FFT units' data outputs differ while their `out_valid` is low, which the unit proofs exclude and `make unit-proof-differences` shows; the proofs model the clock gates as enables, the asynchronous reset as acting within the cycle and the SRAMs by their pins.
 * Every power figure here is an estimate that leaves out glitch power, and rests with IR drop on the SRAMs' typical-only Liberty and the specification's 6 mW a macro. The revision's read multiplexers of the circular lines switch once a step, and their glitches are not counted.
 * The skew report's class of other gated registers follows the cells of the tree, not the design, and the report judges clock arrivals but not slew; sign-off's electrical and clocks checks judge slew.
