@@ -203,6 +203,7 @@ include tools/tools.mk
 -include flow/grade.mk
 -include flow/compact.mk
 -include flow/lp.mk
+-include flow/lp_mend.mk
 -include flow/lp_handoff.mk
 -include flow/sixmacro_handoff.mk
 -include flow/sixmacro.mk

@@ -2,11 +2,11 @@
 
 # The low-power revision's views are written from the layout in LP_LAYOUT,
 # its build folder unless a copy of a final layout is named there. Its final
-# layout is the route folder's variant recover, after power recovery; the
-# variant base is the routed layout before it. The six-macro derivative's are
+# layout is the route folder's variant mend, release 4.0's layout with the
+# readout FIFO's mend (flow/lp_mend.mk). The six-macro derivative's are
 # written in the same way from SIXMACRO_LAYOUT and SIXMACRO_FINAL_VARIANT.
 LP_LAYOUT ?= build/grade_lp
-LP_FINAL_VARIANT ?= recover
+LP_FINAL_VARIANT ?= mend
 SIXMACRO_LAYOUT ?= build/grade_sixmacro
 SIXMACRO_FINAL_VARIANT ?= recover
 HANDOFF_BUILD = $(if $(filter lp,$(GRADE)),$(LP_LAYOUT),$(if $(filter sixmacro,$(GRADE)),$(SIXMACRO_LAYOUT),$(BUILD)))

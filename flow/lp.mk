@@ -22,10 +22,10 @@ ci-lp:
 
 # Workload power of the routed layout through sign-off's power check, in a
 # folder of its own, and its split by unit and class. LP_POWER_LAYOUT names
-# the route folder's variant: recover, the final layout, or base, the layout
-# before power recovery.
-LP_POWER_LAYOUT ?= recover
-LP_POWER_DIR = build/grade_lp/signoff-power$(if $(filter-out recover,$(LP_POWER_LAYOUT)),-$(LP_POWER_LAYOUT))
+# the route folder's variant: mend, the final layout, or another layout of
+# the revision's route folder.
+LP_POWER_LAYOUT ?= mend
+LP_POWER_DIR = build/grade_lp/signoff-power$(if $(filter-out mend,$(LP_POWER_LAYOUT)),-$(LP_POWER_LAYOUT))
 
 .PHONY: power-lp power-breakdown-lp
 power-lp:
@@ -34,21 +34,24 @@ power-lp:
 power-breakdown-lp:
 	$(MAKE) GRADE=lp power-breakdown POWER_SIGNOFF_DIR=$(LP_POWER_DIR) POWER_LIMITS=signoff/$(TOP)_lp.limits.toml
 
-# Scan check of the routed netlist, with the revision's exceptions, and its
-# failing cases
-LP_ROUTED = build/grade_lp/route/results/sky130hd/spadebill/recover
+# Scan check of the final netlist, with the revision's exceptions, and its
+# failing cases. The final layout is release 4.0's with the readout FIFO's
+# mend (flow/lp_mend.mk): its spare cells are the release's, and its chains
+# the release's as the ECO edited them.
+LP_ROUTED = build/grade_lp/route/results/sky130hd/spadebill/mend
 LP_PLACED = build/grade_lp/flow/results/sky130hd/spadebill/base
 
 .PHONY: scan-check-lp
 scan-check-lp:
 	$(MAKE) GRADE=lp scan-check scan-check-case SCAN_CHECK_NETLIST=$(LP_ROUTED)/6_final.v \
-	    SCAN_CHECK_SPARES=$(LP_PLACED)/spare_cells.tsv SCAN_CHECK_CHAINS=$(LP_PLACED)/scan_chains.txt \
+	    SCAN_CHECK_SPARES=$(LP40_PLACED)/spare_cells.tsv SCAN_CHECK_CHAINS=$(MEND_CHAINS) \
 	    SCAN_CHECK_EXCEPTIONS=flow/scan_exceptions_lp.tsv
 
 # Power recovery on the routed layout
 # Cells on paths with slack are downsized on the final database, the nets at
 # the resized cells are routed again, and the result is the variant "recover"
-# of the route folder, the revision's final layout. The stage times the block
+# of the route folder. Release 4.0's layout, which the revision's final
+# layout starts from (flow/lp_mend.mk), is such a variant. The stage times the block
 # on parasitics extracted from the routed DEF, one corner a session, and
 # stops if setup at ss falls under RECOVER_SETUP_FLOOR_NS or any hold misses.
 # Only cells with more than RECOVER_SLACK_ABOVE_NS of setup slack beyond the
@@ -65,7 +68,7 @@ RECOVER_SLACK_ABOVE_NS = 0.30
 RECOVER_SLEW_LIMIT_NS = 1.2
 RECOVER_SDC_SLEW_NS = $(shell awk '/^set_max_transition/ {print $$2}' $(ROUTE_SDC))
 ifeq ($(GRADE),lp)
-FINAL_RESULTS = $(RECOVER_RESULTS)
+FINAL_RESULTS = $(MEND_RESULTS)
 endif
 
 # Extract the routed DEF at one corner
@@ -111,9 +114,11 @@ recover-skew-report: $(RECOVER_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory skew-report SKEW_DEF=$(RECOVER_RESULTS)/6_final.def SKEW_OUT=$(RECOVER_REPORTS)/skew_6_final
 
 # The revision from the RTL to GDS, its own checks and the whole sign-off.
-# The skew report is judged on the final layout, after power recovery, which
-# keeps every clock cell as it was. SIGNOFF_ARGS=--record keeps its figures
-# and --release applies the release bars.
+# Release 4.0's layout is built at its commit, its final DEF checked against
+# the release's sum, and the readout FIFO's mend brought into it by the ECO
+# round (flow/lp_mend.mk). The skew report is judged on the final layout.
+# SIGNOFF_ARGS=--record keeps its figures and --release applies the release
+# bars.
 .PHONY: signoff-lp signoff-lp-grade
 signoff-lp:
 	$(MAKE) GRADE=lp signoff-lp-grade
@@ -121,12 +126,12 @@ signoff-lp:
 signoff-lp-grade:
 	@[ "$(GRADE)" = lp ] || { echo "signoff-lp-grade: run it as make signoff-lp"; exit 1; }
 	$(MAKE) views check-views synth
-	$(MAKE) place-checks check-floorplan pin-compare path-classes
-	$(MAKE) power-recovery recover-skew-report
-	$(MAKE) pin-compare PIN_COMPARE_DEF=$(RECOVER_RESULTS)/6_final.def
+	$(MAKE) lp-mend-start-check lp-mend-start-check-case
+	$(MAKE) lp-mend lp-mend-skew-report lp-mend-frozen-check
+	$(MAKE) pin-compare PIN_COMPARE_DEF=$(MEND_RESULTS)/6_final.def
 	$(MAKE) scan-check-lp
-	SIMULATOR="$(SIMULATOR)" scripts/scan_shift_sim.sh $(RECOVER_RESULTS)/6_final.v $(LP_PLACED)/scan_chains.txt $(BUILD)/scan_shift_final
-	SIMULATOR="$(SIMULATOR)" WORK=$(BUILD)/xprop/final scripts/reset_xprop_sim.sh netlist $(RECOVER_RESULTS)/6_final.v
+	SIMULATOR="$(SIMULATOR)" scripts/scan_shift_sim.sh $(MEND_RESULTS)/6_final.v $(MEND_CHAINS) $(BUILD)/scan_shift_final
+	SIMULATOR="$(SIMULATOR)" WORK=$(BUILD)/xprop/final scripts/reset_xprop_sim.sh netlist $(MEND_RESULTS)/6_final.v
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) timing-figures
 	$(MAKE) crossing-window

@@ -2,15 +2,16 @@
 
 # Final layout and documents
 # LP_LAYOUT (flow/handoff.mk) names the folder that holds the revision's
-# route and flow folders, build/grade_lp unless a copy of a final layout is
-# named, and LP_FINAL_VARIANT the route folder's variant that holds the final
-# layout and its skew reports. LP_DOC_DIR takes the generated documents
-# elsewhere than doc/, for a trial on such a copy.
+# route folder, build/grade_lp unless a copy of a final layout is named, and
+# LP_FINAL_VARIANT the route folder's variant that holds the final layout and
+# its skew reports. The placement, with its spare cells, is release 4.0's,
+# in the release's own build (flow/lp_mend.mk). LP_DOC_DIR takes the
+# generated documents elsewhere than doc/, for a trial on such a copy.
 LP_DOC_DIR ?= doc
 LP_FINAL = $(abspath $(LP_LAYOUT))/route/results/sky130hd/spadebill/$(LP_FINAL_VARIANT)
 LP_FINAL_REPORTS = $(abspath $(LP_LAYOUT))/route/reports/sky130hd/spadebill/$(LP_FINAL_VARIANT)
-LP_PLACED_RESULTS = $(abspath $(LP_LAYOUT))/flow/results/sky130hd/spadebill/base
-LP_PLACED_LOGS = $(abspath $(LP_LAYOUT))/flow/logs/sky130hd/spadebill/base
+LP_PLACED_RESULTS = $(LP40_PLACED)
+LP_PLACED_LOGS = $(LP40_BUILD)/flow/logs/sky130hd/spadebill/base
 
 # Work folders of the abstract's comparison and the spare cases
 ifeq ($(GRADE),lp)
@@ -30,7 +31,7 @@ handoff-check-lp:
 
 # Skew schedule table of the final layout
 # The reports are not rebuilt here: run the skew report on the final layout
-# first (make GRADE=lp recover-skew-report after power recovery).
+# first (make GRADE=lp lp-mend-skew-report).
 LP_SKEW_SS = $(LP_FINAL_REPORTS)/skew_6_final_ss.rpt
 LP_SKEW_FF = $(LP_FINAL_REPORTS)/skew_6_final_ff.rpt
 LP_SKEW_CASES = $(abspath $(LP_LAYOUT))/skew_schedule/cases

@@ -347,7 +347,7 @@ class Simulation:
 
 # The start netlist as text, with the patch's cells and wires added, the
 # changed registers' inputs rewired and the gates that then drive nothing removed
-def write_patched_netlist(path, start, cells, gates, register_adds, register_edits, clock_peers):
+def write_patched_netlist(path, start, cells, gates, register_adds, register_edits, clock_peers, removals=()):
     with open(start.path) as handle:
         text = handle.read()
 
@@ -393,10 +393,25 @@ def write_patched_netlist(path, start, cells, gates, register_adds, register_edi
     queue = []
     for name, pin, ref in register_edits:
         old = start.instances[name]["pins"][pin][0]
+        if ref[0] == "clock":
+            # The old clock's driver stays, whatever else it clocks
+            edits[name][pin] = spell(start.instances[clock_peers[name][0]]["pins"]["CLK"][0])
+            loads[old] -= 1
+            continue
         edits[name][pin] = signal(ref)
         loads[old] -= 1
         queue.append(old)
     removed = set()
+    # Registers that the new netlist no longer has go, with the gates that
+    # only they read
+    for name in removals:
+        instance = start.instances[name]
+        removed.add(name)
+        for pin, bits in instance["pins"].items():
+            if pin not in cells[instance["master"]]["outputs"]:
+                for bit in bits:
+                    loads[bit] -= 1
+                    queue.append(bit)
     while queue:
         net = queue.pop()
         if loads[net] > 0 or net not in start.driver:
@@ -414,6 +429,12 @@ def write_patched_netlist(path, start, cells, gates, register_adds, register_edi
                 for bit in bits:
                     loads[bit] -= 1
                     queue.append(bit)
+
+    for name in removals:
+        instance = start.instances[name]
+        for pin, bits in instance["pins"].items():
+            if pin in cells[instance["master"]]["outputs"] and any(loads[bit] > 0 for bit in bits):
+                fail(f"register {name} is removed, but its {pin} still has loads")
 
     # Edit the instance blocks of the text
     lines = text.split("\n")
@@ -476,6 +497,12 @@ def main():
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--inserted", nargs="*", default=[],
                         help="ports and registers that the layout added, such as scan outputs and lockup latches")
+    parser.add_argument("--start-synth",
+                        help="synthesized netlist that the start layout was built from; clock pins are compared "
+                             "against it, since the layout's tree adds clock gates that synthesis does not have")
+    parser.add_argument("--layout-changes", action="store_true",
+                        help="also patch registers that the new netlist removes, moves to another clock, or "
+                             "builds without the asynchronous reset or set of the start")
     args = parser.parse_args()
 
     cells = read_liberty(args.liberty)
@@ -485,6 +512,10 @@ def main():
     say(f"start netlist {len(start.instances)} instances, new netlist {len(new.instances)} instances")
     old_sim = Simulation(start, cells)
     new_sim = Simulation(new, cells)
+    if args.start_synth:
+        start_synth = Netlist(args.start_synth, cells, None)
+        start_synth_sim = Simulation(start_synth, cells)
+        say(f"start synthesized netlist {len(start_synth.instances)} instances, for the clock pins")
 
     # Registers by name, without the suffix that synthesis adds for the flip-flop kind
     def registers(netlist, simulation):
@@ -499,6 +530,28 @@ def main():
 
     old_registers = registers(start, old_sim)
     new_registers = registers(new, new_sim)
+    if args.start_synth:
+        synth_registers = registers(start_synth, start_synth_sim)
+
+    # The clock of a register as the start was synthesized, where a start
+    # netlist of synthesis is given
+    def old_clock(key):
+        if args.start_synth:
+            if key not in synth_registers:
+                fail(f"register {key} of the start layout is not in {args.start_synth}")
+            instance = start_synth.instances[synth_registers[key]]
+            return start_synth_sim.value(instance["pins"]["CLK"][0]) if "CLK" in instance["pins"] else None
+        instance = start.instances[old_registers[key]]
+        return old_sim.value(instance["pins"]["CLK"][0]) if "CLK" in instance["pins"] else None
+
+    def differs(key):
+        instance = new.instances[new_registers[key]]
+        pins = set(instance["pins"])
+        if args.start_synth:
+            pins.discard("CLK")
+            if "CLK" in instance["pins"] and old_clock(key) != new_sim.value(instance["pins"]["CLK"][0]):
+                return True
+        return old_sim.register(old_registers[key], pins) != new_sim.register(new_registers[key], pins)
     changed = []
     added = sorted(set(new_registers) - set(old_registers))
     removed = sorted(key for key in set(old_registers) - set(new_registers)
@@ -529,7 +582,7 @@ def main():
 
     for key in sorted(set(new_registers) & set(old_registers)):
         instance = new.instances[new_registers[key]]
-        if old_sim.register(old_registers[key], instance["pins"]) != new_sim.register(new_registers[key]) or \
+        if differs(key) or \
                 any(reaches_new(bits[0]) for pin, bits in instance["pins"].items()
                     if pin not in cells[instance["master"]]["outputs"]):
             changed.append(key)
@@ -555,7 +608,7 @@ def main():
                                                              for pattern in args.inserted)))
     if changed_sinks:
         fail(f"macro inputs or output ports change, which the patch does not handle: {changed_sinks[:5]}")
-    if removed:
+    if removed and not args.layout_changes:
         fail(f"registers removed, which the patch does not handle: {removed[:40]}")
 
     # The cones are copied whole down to registers, macros and ports. Gates of
@@ -615,15 +668,52 @@ def main():
         references[net] = result
         return result
 
+    # Registers of the start on a clock, judged on the start netlist itself,
+    # so that a register behind a clock gate that the layout added is no peer
+    def peers_of(clock):
+        return [old for old in old_registers.values() if "CLK" in start.instances[old]["pins"]
+                and old_sim.value(start.instances[old]["pins"]["CLK"][0]) == clock]
+
     register_edits = []
+    clock_peers = {}
     for key in changed:
         old_name, new_name = old_registers[key], new_registers[key]
         old_pins = old_sim.register(old_name, new.instances[new_name]["pins"])
         for pin, value in new_sim.register(new_name).items():
-            if old_pins.get(pin) != value or reaches_new(new.instances[new_name]["pins"][pin][0]):
-                if pin == "CLK":
+            if pin == "CLK" and args.start_synth:
+                if old_clock(key) == value[0]:
+                    continue
+            elif old_pins.get(pin) == value and not reaches_new(new.instances[new_name]["pins"][pin][0]):
+                continue
+            if pin == "CLK":
+                if not args.layout_changes:
                     fail(f"register {key} changes its clock, which the patch does not handle")
-                register_edits.append((old_name, pin, reference(new.instances[new_name]["pins"][pin][0])))
+                peers = peers_of(value[0])
+                if not peers:
+                    fail(f"no register of the start netlist has the new clock of {key}")
+                clock_peers[old_name] = peers
+                register_edits.append((old_name, pin, ("clock",)))
+                continue
+            register_edits.append((old_name, pin, reference(new.instances[new_name]["pins"][pin][0])))
+
+    # An asynchronous reset or set that the new register no longer has is
+    # held inactive on the start's register, which keeps its cell
+    dropped = 0
+    for key in sorted(set(new_registers) & set(old_registers)):
+        old_name, new_name = old_registers[key], new_registers[key]
+        for pin in ("RESET_B", "SET_B"):
+            if pin in new.instances[new_name]["pins"]:
+                if pin not in start.instances[old_name]["pins"]:
+                    fail(f"register {key} gains {pin}, which the patch does not handle")
+                continue
+            if pin in start.instances[old_name]["pins"] and \
+                    old_sim.value(start.instances[old_name]["pins"][pin][0]) != MASK:
+                if not args.layout_changes:
+                    fail(f"register {key} loses its {pin}, which the patch does not handle")
+                register_edits.append((old_name, pin, ("const", "1")))
+                dropped += 1
+    if dropped:
+        say(f"{dropped} asynchronous resets and sets held inactive")
         if function_of(start.instances[old_name]["master"]).removeprefix("s") != \
                 function_of(new.instances[new_name]["master"]):
             say(f"register {key} is {function_of(new.instances[new_name]['master'])} in the new netlist, "
@@ -631,7 +721,6 @@ def main():
 
     # New registers take their clock from a register of the start netlist on the same clock
     register_adds = []
-    clock_peers = {}
     for key in added:
         name = new_registers[key]
         instance = new.instances[name]
@@ -641,8 +730,7 @@ def main():
                 continue
             if pin == "CLK":
                 clock = new_sim.value(instance["pins"][pin][0])
-                peers = [old for old in old_registers.values() if "CLK" in start.instances[old]["pins"]
-                         and old_sim.value(start.instances[old]["pins"]["CLK"][0]) == clock]
+                peers = peers_of(clock)
                 if not peers:
                     fail(f"no register of the start netlist shares the clock of {key}")
                 clock_peers[name] = peers
@@ -656,15 +744,22 @@ def main():
     gates = [(f"{args.prefix}{index}", master, connections, outputs)
              for index, (master, connections, outputs) in enumerate(new_gates.values())]
     sources = list(new_gates)
+    removals = [old_registers[key] for key in removed]
     say(f"patch: {len(gates)} new gates, {len(register_edits)} register inputs rewired, "
-        f"{len(register_adds)} new registers")
+        f"{len(register_adds)} new registers, {len(removals)} registers removed")
 
     if args.netlist:
-        write_patched_netlist(args.netlist, start, cells, gates, register_adds, register_edits, clock_peers)
+        write_patched_netlist(args.netlist, start, cells, gates, register_adds, register_edits, clock_peers,
+                              removals)
 
     # Tcl lists for the layout session
     def tcl_ref(ref):
         return "{" + " ".join("{" + str(part) + "}" for part in ref) + "}"
+
+    # A new register takes its clock from the nearest of its peers. Release
+    # 1.1's patch listed the first 400; with the layout's own changes every
+    # peer is listed, so that the nearest is found wherever it stands.
+    peer_limit = None if args.layout_changes else 400
 
     with open(args.tcl or os.devnull, "w") as handle:
         handle.write("# Functional patch, generated by scripts/eco_patch.py\n")
@@ -678,12 +773,23 @@ def main():
         for name, master, connections, outputs in register_adds:
             pins = " ".join(f"{pin} {tcl_ref(ref)}" for pin, ref in connections)
             outs = " ".join(f"{pin} {{{net}}}" for pin, net in outputs.items())
-            peers = " ".join("{" + peer + "}" for peer in clock_peers[name][:400])
+            peers = " ".join("{" + peer + "}" for peer in clock_peers[name][:peer_limit])
             handle.write(f"  {{{{{name}}} {master} {{{pins}}} {{{outs}}} {{{peers}}}}}\n")
         handle.write("}\n\nset eco_register_edits {\n")
         for name, pin, ref in register_edits:
             handle.write(f"  {{{{{name}}} {pin} {tcl_ref(ref)}}}\n")
         handle.write("}\n")
+        if args.layout_changes:
+            # Peers of the registers that move to another clock, and the
+            # registers that the new netlist no longer has
+            handle.write("\nset eco_clock_peers {\n")
+            for name, peers in clock_peers.items():
+                if name in old_registers.values():
+                    handle.write(f"  {{{name}}} {{{' '.join('{' + peer + '}' for peer in peers)}}}\n")
+            handle.write("}\n\nset eco_register_removals {\n")
+            for name in removals:
+                handle.write(f"  {{{name}}}\n")
+            handle.write("}\n")
 
     with open(args.report, "w") as handle:
         handle.write(f"changed registers\t{len(changed)}\n")
@@ -691,6 +797,11 @@ def main():
             handle.write(f"  changed\t{key}\n")
         for key in added:
             handle.write(f"  added\t{key}\t{new_registers[key]}\n")
+        for key in removed:
+            handle.write(f"  removed\t{key}\t{old_registers[key]}\n")
+        for name, pin, ref in register_edits:
+            if ref[0] in ("clock", "const"):
+                handle.write(f"  edit\t{name}\t{pin}\t{ref[0]}{' ' + ref[1] if ref[0] == 'const' else ''}\n")
         handle.write(f"new gates\t{len(gates)}\n")
         for (name, master, connections, outputs), source in zip(gates, sources):
             handle.write(f"  gate\t{name}\t{master}\t{source}\n")

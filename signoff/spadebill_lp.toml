@@ -2,18 +2,29 @@
 # Release 1.2's function on release 1.2's die and pins at lower workload power,
 # with the clk_cfg alignment window in its constraints, built by make GRADE=lp
 # in build/grade_lp
-include = "signoff/spadebill_lp.limits.toml"
+include = ["signoff/spadebill_lp.limits.toml", "signoff/spadebill_lp_frozen.toml"]
 design = "design_lp.json"
 
-# The final layout is the route folder's variant "recover", after power
-# recovery; -D layout=base names the routed layout before it
+# The final layout is the route folder's variant "mend": release 4.0's
+# layout, built at the release's commit, with the readout FIFO's mend brought
+# in by a functional ECO (flow/lp_mend.mk). The synthesized netlist is the
+# release's with the same patch and its dead gates swept; the proofs take it
+# to the RTL and to the final netlist.
 [vars]
-layout = "recover"
+layout = "mend"
 
 [files]
-synth = "build/grade_lp/synth/spadebill.v"
+synth = "build/grade_lp/mend/patched/spadebill.v"
 def = "build/grade_lp/route/results/sky130hd/spadebill/$layout/6_final.def"
 gds = "build/grade_lp/route/results/sky130hd/spadebill/$layout/6_final.gds"
+
+# The mend is placed between the cells of release 4.0's layout, which stay
+# as released; the exceptions are generated (make GRADE=lp lp-mend-frozen-update)
+[frozen]
+start = "build/release_4_0/src/build/grade_lp/route/results/sky130hd/spadebill/recover/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["met5", "via4"]
+reason = "the readout FIFO's mend is placed between the cells of release 4.0's layout, whose placement, pins, outline, clock tree and met5 supply straps stay as released"
 
 # Modes
 # CLK_CFG_WINDOW_NS adds the 0.17 ns that the chip may place clk_cfg from

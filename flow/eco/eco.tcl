@@ -201,8 +201,21 @@ foreach cell $eco_cells {
     }
     lappend added_cells $inst
 }
+# On a layout with scan, ECO_SCAN_CHAINS_IN names the start's chain list, and
+# each new register is created as its kit scan twin (flow/eco/scan_eco.tcl)
+set scan_eco [expr {[info exists ::env(ECO_SCAN_CHAINS_IN)] && $::env(ECO_SCAN_CHAINS_IN) ne ""}]
+if {$scan_eco} {
+    source [file join [file dirname [info script]] scan_eco.tcl]
+    set scan_chains [scan_eco_read $::env(ECO_SCAN_CHAINS_IN)]
+}
 foreach register $eco_registers {
     lassign $register name master_name inputs outputs peers
+    if {$scan_eco} {
+        regsub {^sky130_fd_sc_hd__} $master_name {sky130_fd_sc_hd__s} master_name
+        if {[$db findMaster $master_name] eq "NULL"} {
+            error "eco: register $name has no scan twin $master_name"
+        }
+    }
     set inst [odb::dbInst_create $block [$db findMaster $master_name] [db_name $name]]
     if {$inst eq "NULL"} {
         error "eco: register $name exists already"
@@ -365,19 +378,77 @@ foreach cell [concat $eco_cells $eco_registers] {
     }
 }
 
+# A constant on a rewired register's pin comes from a tie cell of this round
+# within 30 um that feeds fewer than eight pins, or from a new one
+set shared_ties {}
+proc shared_tie_net {value place} {
+    global shared_ties dbu
+    set index 0
+    foreach tie $shared_ties {
+        lassign $tie tie_value tie_place net count
+        if {$tie_value == $value && $count < 8 && [distance $tie_place $place] <= 30 * $dbu} {
+            lset shared_ties $index 3 [expr {$count + 1}]
+            return $net
+        }
+        incr index
+    }
+    set net [tie_net $value $place]
+    lappend shared_ties [list $value $place $net 1]
+    return $net
+}
+
+# The leaf clock net of the nearest of a register's peers
+proc peer_clock_net {name peers place} {
+    global block
+    set net {}
+    set best_distance {}
+    foreach peer $peers {
+        set peer_inst [$block findInst $peer]
+        if {$peer_inst eq "NULL"} {
+            continue
+        }
+        set gap [distance [$peer_inst getLocation] $place]
+        if {$best_distance eq {} || $gap < $best_distance} {
+            set net [[$peer_inst findITerm CLK] getNet]
+            set best_distance $gap
+        }
+    }
+    if {$net eq {}} {
+        error "eco: no clock found for $name"
+    }
+    return $net
+}
+
 # Rewire the changed registers, keeping their old input nets for the sweep
+# A register that moves to another clock takes the leaf net of the nearest
+# register on that clock, and its old clock net is no sweep start. A reset
+# or set that the new netlist drops is tied inactive.
+if {![info exists eco_clock_peers]} {
+    set eco_clock_peers {}
+}
 set old_nets {}
+set clock_moved {}
 foreach edit $eco_register_edits {
     lassign $edit register_name pin ref
     set inst [$block findInst $register_name]
     set iterm [$inst findITerm $pin]
     set old [$iterm getNet]
     if {$old ne "NULL"} {
-        lappend old_nets $old
+        if {[lindex $ref 0] ne "clock"} {
+            lappend old_nets $old
+        }
         mark $old
     }
     if {[lindex $ref 0] eq "net"} {
         set net [start_net $ref]
+    } elseif {[lindex $ref 0] eq "const"} {
+        set net [shared_tie_net [lindex $ref 1] [$inst getLocation]]
+    } elseif {[lindex $ref 0] eq "clock"} {
+        if {![dict exists $eco_clock_peers $register_name]} {
+            error "eco: no peers listed for the new clock of $register_name"
+        }
+        set net [peer_clock_net $register_name [dict get $eco_clock_peers $register_name] [$inst getLocation]]
+        lappend clock_moved [list [$inst getName] [[$inst getMaster] getName]]
     } else {
         set net [nearest_copy [start_net $ref] [$inst getLocation]]
     }
@@ -385,7 +456,78 @@ foreach edit $eco_register_edits {
     $iterm connect $net
     mark $net
 }
-say "[llength $added_cells] cells added, [llength $eco_register_edits] register inputs rewired"
+say "[llength $added_cells] cells added, [llength $eco_register_edits] register inputs rewired, [llength $shared_ties] tie cells for constants"
+
+# Registers that the new netlist no longer has leave their scan chains and
+# go; their inputs other than the clock and scan pins start the sweep
+set removed_registers 0
+set removed_outputs {}
+set removed_register_cells {}
+if {[info exists eco_register_removals]} {
+    if {$scan_eco} {
+        set scan_chains [scan_eco_remove $scan_chains $eco_register_removals]
+    }
+    foreach name $eco_register_removals {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "eco: no register $name to remove"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            mark $net
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SCD SCE}} {
+                lappend old_nets $net
+            }
+            if {[$iterm isOutputSignal]} {
+                lappend removed_outputs [list $name $net]
+            }
+        }
+        lappend removed_register_cells [list [$inst getName] [[$inst getMaster] getName]]
+        odb::dbInst_destroy $inst
+        incr removed_registers
+    }
+    say "$removed_registers registers removed"
+}
+
+# New registers join the scan chains
+# A synchronizer's new first stage goes in with its new second stage right
+# behind it; registers are matched by name without the suffix that synthesis
+# adds for the flip-flop kind
+if {$scan_eco} {
+    set keys [dict create]
+    foreach register $eco_registers {
+        set name [lindex $register 0]
+        dict set keys [lindex [split $name $] 0] $name
+    }
+    set groups {}
+    set grouped [dict create]
+    foreach register $eco_registers {
+        set name [lindex $register 0]
+        set key [lindex [split $name $] 0]
+        if {[dict exists $grouped $key]} {
+            continue
+        }
+        set inst [$block findInst [db_name $name]]
+        if {[string match *.stage1 $key]} {
+            set second_key "[string range $key 0 end-7].q"
+            if {![dict exists $keys $second_key]} {
+                error "eco: synchronizer stage $name has no new second stage"
+            }
+            lappend groups [list $inst [$block findInst [db_name [dict get $keys $second_key]]]]
+            dict set grouped $second_key 1
+        } elseif {[string match *.q $key] && [dict exists $keys "[string range $key 0 end-2].stage1"]} {
+            continue
+        } else {
+            lappend groups [list $inst]
+        }
+        dict set grouped $key 1
+    }
+    set scan_chains [scan_eco_insert $scan_chains $groups]
+    say "[llength $groups] groups of new registers put in the scan chains"
+}
 
 # Sweep the gates that drive nothing now, back from the old input nets
 
@@ -447,6 +589,21 @@ while {[llength $queue]} {
 }
 say "[llength $removed] cells swept"
 
+# The outputs of the removed registers must be read by nothing now
+foreach item $removed_outputs {
+    lassign $item name net
+    if {[catch {$net getName}]} {
+        continue
+    }
+    if {[loads_of $net] > 0} {
+        error "eco: register $name is removed, but [$net getName] still has [loads_of $net] loads after the sweep"
+    }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        dict unset touched_nets [$net getName]
+        odb::dbNet_destroy $net
+    }
+}
+
 # Spare cells for later metal-only fixes, legalised with the new cells
 set spare_count 0
 if {[info exists ::env(ECO_SPARES_TCL)] && $::env(ECO_SPARES_TCL) ne ""} {
@@ -474,7 +631,13 @@ proc legalise_new_cells {} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+    # The rows are checked without the tie cells' padding: in the low-power
+    # revision's start the tree builder's load cells (antload*) abut tie
+    # cells already, as its power recovery found, and sign-off's DRC passed
+    # them. The legaliser above still pads the new tie cells.
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
     check_placement -verbose
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 }
 legalise_new_cells
 
@@ -503,10 +666,35 @@ foreach net [$block getNets] {
         lappend held_nets $net
     }
 }
+# The released cells are locked through the repair too: the repair moves
+# buffers at macro pins nearer to them even when they are held, as it did
+# with a load cell of the low-power revision's tree (antload2). A released
+# cell that moves all the same is put back, and the legaliser then works
+# round it.
+set repair_locked {}
+foreach inst $held_insts {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend repair_locked $inst
+    }
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin [need_env ECO_SETUP_MARGIN]
 repair_timing -hold -hold_margin [need_env ECO_HOLD_MARGIN]
+foreach inst $repair_locked {
+    $inst setPlacementStatus PLACED
+}
+set put_back 0
+foreach inst $held_insts {
+    set was [dict get $start_places [$inst getName]]
+    if {[lrange $was 0 2] ne [concat [$inst getLocation] [$inst getOrient]]} {
+        say "put back: [$inst getName], which the repair moved to [concat [$inst getLocation] [$inst getOrient]]"
+        $inst setLocation [lindex $was 0] [lindex $was 1]
+        $inst setOrient [lindex $was 2]
+        incr put_back
+    }
+}
 foreach inst $held_insts {
     $inst setDoNotTouch 0
 }
@@ -575,6 +763,7 @@ if {[check_antennas] > 0} {
 # Fill the rows again and join the supplies
 filler_placement [need_env FILL_CELLS]
 global_connect
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 check_placement -verbose
 set moved [count_moved]
 
@@ -591,6 +780,12 @@ puts $stream "cells_added\t[llength $new_cells]"
 puts $stream "patch_cells\t[llength $added_cells]"
 puts $stream "repair_buffers\t[expr {[llength $new_cells] - [llength $added_cells] - $spare_count}]"
 puts $stream "cells_removed\t[llength $removed]"
+if {[llength $removed_register_cells]} {
+    puts $stream "registers_removed\t[llength $removed_register_cells]"
+}
+if {[llength $clock_moved]} {
+    puts $stream "registers_moved_to_another_clock\t[llength $clock_moved]"
+}
 puts $stream "register_inputs_rewired\t[llength $eco_register_edits]"
 puts $stream "spare_cells\t$spare_count"
 puts $stream "cells_moved\t$moved"
@@ -603,10 +798,19 @@ foreach inst $new_cells {
     puts $stream [format "%s\t%s\t%s\t%.3f\t%.3f" $kind [$inst getName] [[$inst getMaster] getName] \
         [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
 }
-foreach item $removed {
+foreach item [concat $removed $removed_register_cells] {
     puts $stream "removed\t[lindex $item 0]\t[lindex $item 1]"
 }
+foreach item $clock_moved {
+    puts $stream "clock\t[lindex $item 0]\t[lindex $item 1]"
+}
 close $stream
+
+if {$scan_eco} {
+    scan_eco_check $scan_chains
+    scan_eco_write $scan_chains [need_env ECO_SCAN_CHAINS_OUT]
+    say "wrote the scan chains to [need_env ECO_SCAN_CHAINS_OUT]"
+}
 
 write_db [need_env ECO_OUT_DB]
 write_verilog [file join $out_dir eco.v]
