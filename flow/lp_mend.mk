@@ -43,6 +43,12 @@ MEND_SETUP_MARGIN = 1.2
 MEND_HOLD_MARGIN = 0.1
 # Release 4.0's shares of met1 and met2 for the incremental global route
 MEND_GRT_ADJUSTMENTS = 0.40 0.30
+# The write pointer's twelve flip-flops, moved to the free clock, hang on a
+# leaf buffer of their own (ECO_MOVED_LEAF in flow/eco/eco.tcl): on the
+# nearest leaf, a buf_4, they broke the clock slew limit at tt (205 ps
+# against 150 ps, run lp_signoff_04), and three on each of four leaves still
+# did (164 ps, run lp_mend_02). The new registers take at most three to a leaf.
+MEND_LEAF_ADDS = 3
 
 # Release 4.0's layout, by the flow of its commit
 # The copy is taken with git archive, so the clone needs the commit in its
@@ -106,7 +112,7 @@ $(MEND_RESULTS)/5_route.odb: $(MEND_WORK)/patch.tcl flow/eco/eco.tcl flow/eco/sc
 	    ECO_LIBS="$(MEND_LIBS)" ECO_FAST_LIBS="$(MEND_FAST_LIBS)" ECO_HOLD_MARGIN=$(MEND_HOLD_MARGIN) \
 	    ECO_SDC=$(LP40_FINAL)/5_route.sdc ROUTE_HOOKS=$(ROUTE_HOOKS) GRT_LOWER_ADJUSTMENTS="$(MEND_GRT_ADJUSTMENTS)" \
 	    ECO_SETUP_MARGIN=$(MEND_SETUP_MARGIN) ECO_SCAN_CHAINS_IN=$(LP40_PLACED)/scan_chains.txt \
-	    ECO_SCAN_CHAINS_OUT=$(MEND_CHAINS) \
+	    ECO_SCAN_CHAINS_OUT=$(MEND_CHAINS) ECO_LEAF_ADDS=$(MEND_LEAF_ADDS) ECO_MOVED_LEAF=1 \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd FILL_CELLS="$(foreach size,1 2 4 8,sky130_fd_sc_hd__fill_$(size))" \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(MEND_THREADS) flow/eco/eco.tcl > $(MEND_WORK)/eco.log 2>&1 \
 	    || { tail -40 $(MEND_WORK)/eco.log; exit 1; }

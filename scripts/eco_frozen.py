@@ -20,7 +20,7 @@ def main():
     parser.add_argument("--compare", default="make eco-frozen-check", help="the command that compares it")
     args = parser.parse_args()
 
-    removed, patch_flops, spare_flops, moved = [], [], [], []
+    removed, patch_flops, spare_flops, moved, leaves = [], [], [], [], []
     with open(args.cells) as stream:
         for number, line in enumerate(stream, 1):
             fields = line.rstrip("\n").split("\t")
@@ -33,6 +33,8 @@ def main():
                 removed.append(name)
             elif kind == "clock":
                 moved.append(name)
+            elif kind == "added" and name.startswith("eco_clock_leaf_"):
+                leaves.append(name)
             elif FLIP_FLOP.match(master):
                 (spare_flops if kind == "spare" else patch_flops).append(name)
     if not removed or not patch_flops or (not spare_flops and not args.no_spares):
@@ -62,7 +64,12 @@ def main():
                 "tied low until a metal-only fix uses them", spare_flops)),
         *([] if not moved else
           block(f"Moved on the clock tree: the {len(moved)} flip-flops that {args.fix} clocks from another "
-                "clock, each from the nearest leaf net of its new clock", moved)),
+                "clock" + (", from new leaf buffers" if leaves else ", each from the nearest leaf net of its new clock"),
+                moved)),
+        *([] if not leaves else
+          block((f"Added to the clock tree: the {len(leaves)} leaf buffers of the moved flip-flops, each a twin"
+                 if len(leaves) > 1 else "Added to the clock tree: the leaf buffer of the moved flip-flops, a twin")
+                + " of the nearest leaf of their new clock, fed from the same net", leaves)),
         "]",
     ]
     with open(args.output, "w") as stream:

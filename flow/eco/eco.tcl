@@ -324,6 +324,41 @@ foreach name [dict keys $places] {
     $inst setPlacementStatus PLACED
 }
 
+# The leaf clock net of the nearest of a register's peers
+# ECO_LEAF_ADDS, where set, caps the registers that the round adds to one
+# leaf net: the low-power revision's write pointer, moved to the free clock,
+# put 12 flip-flops on one buf_4 leaf and its clock slew at tt came to
+# 205 ps, over the limit of 150 ps. A register then takes the nearest peer
+# whose leaf has room. Unset, as in release 1.1's round, the nearest peer
+# serves.
+set leaf_adds [dict create]
+proc peer_clock_net {name peers place} {
+    global block leaf_adds
+    set cap [expr {[info exists ::env(ECO_LEAF_ADDS)] && $::env(ECO_LEAF_ADDS) ne "" ? $::env(ECO_LEAF_ADDS) : 0}]
+    set net {}
+    set best_distance {}
+    foreach peer $peers {
+        set peer_inst [$block findInst $peer]
+        if {$peer_inst eq "NULL"} {
+            continue
+        }
+        set leaf [[$peer_inst findITerm CLK] getNet]
+        if {$cap > 0 && [dict exists $leaf_adds [$leaf getName]] && [dict get $leaf_adds [$leaf getName]] >= $cap} {
+            continue
+        }
+        set gap [distance [$peer_inst getLocation] $place]
+        if {$best_distance eq {} || $gap < $best_distance} {
+            set net $leaf
+            set best_distance $gap
+        }
+    }
+    if {$net eq {}} {
+        error "eco: no clock found for $name"
+    }
+    dict incr leaf_adds [$net getName]
+    return $net
+}
+
 # Connect the inputs, each to the buffered copy of its signal nearest the cell
 proc nearest_copy {net place} {
     set best $net
@@ -352,22 +387,7 @@ foreach cell [concat $eco_cells $eco_registers] {
             set net [tie_net [lindex $ref 1] $place]
         } elseif {$kind eq "clock"} {
             # Clock from the leaf net of the nearest register on the same clock
-            set net {}
-            set best_distance {}
-            foreach peer $peers {
-                set peer_inst [$block findInst $peer]
-                if {$peer_inst eq "NULL"} {
-                    continue
-                }
-                set gap [distance [$peer_inst getLocation] $place]
-                if {$best_distance eq {} || $gap < $best_distance} {
-                    set net [[$peer_inst findITerm CLK] getNet]
-                    set best_distance $gap
-                }
-            }
-            if {$net eq {}} {
-                error "eco: no clock found for $name"
-            }
+            set net [peer_clock_net $name $peers $place]
         } elseif {$kind eq "net"} {
             set net [start_net $ref]
         } else {
@@ -397,28 +417,6 @@ proc shared_tie_net {value place} {
     return $net
 }
 
-# The leaf clock net of the nearest of a register's peers
-proc peer_clock_net {name peers place} {
-    global block
-    set net {}
-    set best_distance {}
-    foreach peer $peers {
-        set peer_inst [$block findInst $peer]
-        if {$peer_inst eq "NULL"} {
-            continue
-        }
-        set gap [distance [$peer_inst getLocation] $place]
-        if {$best_distance eq {} || $gap < $best_distance} {
-            set net [[$peer_inst findITerm CLK] getNet]
-            set best_distance $gap
-        }
-    }
-    if {$net eq {}} {
-        error "eco: no clock found for $name"
-    }
-    return $net
-}
-
 # Rewire the changed registers, keeping their old input nets for the sweep
 # A register that moves to another clock takes the leaf net of the nearest
 # register on that clock, and its old clock net is no sweep start. A reset
@@ -428,6 +426,8 @@ if {![info exists eco_clock_peers]} {
 }
 set old_nets {}
 set clock_moved {}
+set moved_leaf [expr {[info exists ::env(ECO_MOVED_LEAF)] && $::env(ECO_MOVED_LEAF)}]
+set moved_groups {}
 foreach edit $eco_register_edits {
     lassign $edit register_name pin ref
     set inst [$block findInst $register_name]
@@ -447,8 +447,14 @@ foreach edit $eco_register_edits {
         if {![dict exists $eco_clock_peers $register_name]} {
             error "eco: no peers listed for the new clock of $register_name"
         }
-        set net [peer_clock_net $register_name [dict get $eco_clock_peers $register_name] [$inst getLocation]]
         lappend clock_moved [list [$inst getName] [[$inst getMaster] getName]]
+        if {$moved_leaf} {
+            # Clocked below from a leaf buffer of its own
+            $iterm disconnect
+            dict lappend moved_groups [dict get $eco_clock_peers $register_name] $inst
+            continue
+        }
+        set net [peer_clock_net $register_name [dict get $eco_clock_peers $register_name] [$inst getLocation]]
     } else {
         set net [nearest_copy [start_net $ref] [$inst getLocation]]
     }
@@ -457,6 +463,59 @@ foreach edit $eco_register_edits {
     mark $net
 }
 say "[llength $added_cells] cells added, [llength $eco_register_edits] register inputs rewired, [llength $shared_ties] tie cells for constants"
+
+# Registers moved to another clock, where ECO_MOVED_LEAF is set, take a new
+# leaf buffer: a twin of the leaf that clocks the peer nearest their centre,
+# fed from the same net as that leaf, so that they arrive with its branch.
+# Hung on existing leaves, the low-power revision's twelve write-pointer
+# flip-flops broke the clock slew limit at tt (205 ps on one buf_4 leaf with
+# all twelve, 164 ps with three on each of four, against 150 ps). A twin of a
+# buf_4 that clocks more than eight registers is a buf_8.
+set leaf_count 0
+foreach {peers insts} $moved_groups {
+    set x 0
+    set y 0
+    foreach inst $insts {
+        lassign [$inst getLocation] ix iy
+        set x [expr {$x + $ix}]
+        set y [expr {$y + $iy}]
+    }
+    set centre [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+    set leaf_net [peer_clock_net "the moved registers" $peers $centre]
+    dict incr leaf_adds [$leaf_net getName] -1
+    set leaf_driver NULL
+    foreach iterm [$leaf_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf_driver [$iterm getInst]
+        }
+    }
+    if {$leaf_driver eq "NULL"} {
+        error "eco: leaf net [$leaf_net getName] has no driving cell"
+    }
+    set master_name [[$leaf_driver getMaster] getName]
+    if {![regexp {^sky130_fd_sc_hd__(clk)?(buf|inv)_[0-9]+$} $master_name]} {
+        error "eco: leaf [$leaf_driver getName] is a $master_name, no buffer or inverter"
+    }
+    if {$master_name eq "sky130_fd_sc_hd__buf_4" && [llength $insts] > 8} {
+        set master_name sky130_fd_sc_hd__buf_8
+    }
+    set input [[$leaf_driver findITerm A] getNet]
+    set twin [odb::dbInst_create $block [$db findMaster $master_name] "eco_clock_leaf_$leaf_count"]
+    set twin_net [odb::dbNet_create $block "eco_clock_leaf_${leaf_count}_net"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect $input
+    [$twin findITerm [expr {[regexp {inv} $master_name] ? "Y" : "X"}]] connect $twin_net
+    foreach inst $insts {
+        [$inst findITerm CLK] connect $twin_net
+    }
+    $twin setLocation {*}$centre
+    $twin setPlacementStatus PLACED
+    lappend added_cells $twin
+    mark $input
+    mark $twin_net
+    say "[llength $insts] registers moved to another clock hang on eco_clock_leaf_$leaf_count ($master_name), a twin of [$leaf_driver getName] fed from [$input getName]"
+    incr leaf_count
+}
 
 # Registers that the new netlist no longer has leave their scan chains and
 # go; their inputs other than the clock and scan pins start the sweep
