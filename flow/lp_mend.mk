@@ -152,3 +152,13 @@ lp-mend-frozen-check: $(MEND_RESULTS)/5_route.odb
 
 lp-mend-frozen-update: $(MEND_RESULTS)/5_route.odb
 	python3 scripts/eco_frozen.py $(MEND_REPORTS)/eco_cells.tsv $(LP_MEND_FROZEN_ARGS) --output $(LP_MEND_FROZEN)
+
+# Show the ECO's chain-link check refusing a list with two neighbours traded
+# and a layout with a link that skips an element
+.PHONY: lp-mend-scan-case
+lp-mend-scan-case: $(MEND_RESULTS)/6_final.odb
+	@mkdir -p $(MEND_WORK)/cases
+	SCAN_ECO_CASE_DB=$(MEND_RESULTS)/6_final.odb SCAN_ECO_CASE_CHAINS=$(MEND_CHAINS) \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/eco/scan_eco_case.tcl \
+	    > $(MEND_WORK)/cases/scan_eco_case.log 2>&1 || { tail -20 $(MEND_WORK)/cases/scan_eco_case.log; exit 1; }
+	@grep '^scan_eco_case:' $(MEND_WORK)/cases/scan_eco_case.log
