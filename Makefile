@@ -310,6 +310,8 @@ help:
 	@echo "make handoff-compact  the derivative's hand-off views; make handoff-check-compact reads them back"
 	@echo "make crossing-window  hold the clk_core and clk_cfg crossings of the timing figures to the 0.17 ns window"
 	@echo "make GRADE=compact TARGET  any other target in the derivative, such as place, band-density or congestion-map"
+	@echo "make signoff-lp       the low-power revision: release 4.0's layout with the readout FIFO's mend as an ECO, its checks and the whole sign-off"
+	@echo "make GRADE=lp lp-mend  the ECO of the readout FIFO's mend on release 4.0's layout, to GDS"
 	@echo "make clean            remove the build folders"
 
 clean:

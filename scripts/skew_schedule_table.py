@@ -261,7 +261,7 @@ def write_table(reports, run, commit, grade="90"):
     elif grade == "lp":
         title = "Spadebill-SPEC skew schedule, low-power revision"
         level, section, suffix = "spadebill_lp", "Low-power revision, Clock tree of the revision", "-lp"
-        report_target = "make GRADE=lp recover-skew-report"
+        report_target = "make GRADE=lp lp-mend-skew-report"
     elif grade == "sixmacro":
         title = "Spadebill-SPEC skew schedule, six-macro derivative"
         level, section, suffix = ("spadebill_sixmacro", "Six-macro derivative, Clock tree of the six-macro derivative",
