@@ -115,6 +115,10 @@ Results
      - lp_route_09 and power recovery lp_recover_06 (flow 1fa0cd4)
      - FAIL at ss on the insertion delay alone: latest register 3.784 ns, over 3.5 ns; mean 3.397 ns, skew 0.593 ns; every group within 0.112 ns; PASS at ff
      - lp_signoff_03: SIGNOFF PASS, 30 checks, recorded; the revision stays open on the insertion delay
+   * - Low-power revision, as an ECO on release 4.0
+     - lp_mend_03 (flow b31a76b), final DEF 8b42d3e3..., rebuilt identically from a clean clone (lp_rebuild_01)
+     - PASS at ss and ff: insertion 3.391 ns, skew 0.323 ns, every member within 0.118 ns
+     - lp_signoff_05: SIGNOFF PASS, 31 checks, recorded; the layout used
 
 The final layouts of the derivative and the six-macro derivative were each
 built again from a clean clone of commit 120489a with an empty build folder
@@ -176,9 +180,11 @@ came to 3.205 ns against 3.397 ns, but the layout was not kept:
      - stopped: after the rerouting one net, driven by a repair buffer with antenna diodes, came to 1.56 ns of slew at ss, over the constraints' 1.5 ns
 
 The list change was taken back, so the flow builds lp_route_09's tree.
-The revision's next layout needs, besides a tree without the small cells,
-F3's read branch trimmed as the derivative's F4 branch is, the late
+A new layout of the revision would need, besides a tree without the small
+cells, F3's read branch trimmed as the derivative's F4 branch is, the late
 single-load buffers judged on routed wires, and power recovery kept off the
-repair buffers' nets. Its layout, sign-off figures and documents are those
-of lp_recover_06.
+repair buffers' nets. The revision's layout was instead made as a functional
+ECO of the mend on release 4.0's layout, which keeps release 4.0's tree
+(run record "Low-power revision: the readout FIFO's mend as an ECO on
+release 4.0"); lp_recover_06 is not used.
 

@@ -122,3 +122,10 @@ g100_rebuild_01,2026-12-25,f72d686,6 final (make GRADE=100 grade-layout in a cle
 lp_route_10,2026-12-25,579ba1d (working copy; builder's list without buf_2 and clkinv_2),6 final,0.716,0.000,0.078,0,0,475702.5,49.76,flow report figures; skew report FAIL at ss: insertion 3.580 ns (144 registers after 3.5 ns); skew 0.624 ns; F3r 0.203 ns; mean 3.205 ns; PASS at ff; power recovery stopped on one net's slew (1.56 ns); not kept
 compact_rebuild_01,2026-12-25,120489a,6 final (make GRADE=compact gds skew-report in a clean clone with an empty build folder),,,,0,0,,,skew report PASS at ss and ff; final DEF 3586280ee5283a0661d32ef8aed6d8be; identical to compact_route_23
 sixmacro_rebuild_01,2026-12-25,120489a,6 final (make GRADE=sixmacro power-recovery recover-skew-report in a clean clone with an empty build folder),,,,0,0,,,skew report PASS at ss and ff; final DEF 4dcb2505bb0fbeffb018f7de0409c22f; identical to sixmacro_recover_03
+lp40_rebuild_01,2026-12-25,ccecd21,6 final (make GRADE=lp views synth place-checks power-recovery recover-skew-report in a clone of the release commit with an empty build folder),,,,0,0,,,final DEF 96464226717e03ab2fbfa3a51699ce9c; identical to lp_recover_05; skew report PASS: insertion 3.391 ns; skew 0.323 ns; the start of the revision's ECO
+lp_mend_01,2026-12-25,a102d45,6 final (functional ECO of the readout FIFO's mend on lp40_rebuild_01),0.134,0.000,0.037,,0,467150.5,49.59,flow report figures; 1172 cells added; 49 repair buffers; 1203 swept; 2 registers removed; 12 moved to the free clock; no released cell moved; 2485 nets rerouted; skew report PASS: insertion 3.391 ns; skew 0.323 ns; final DEF 1985b5ba9afb42db9699270804c4360f in two builds
+lp_signoff_04,2026-12-25,a102d45,whole sign-off on lp_mend_01 (working copy),0.366,0.000,0.058,0,0,467280,,SIGNOFF FAIL: 29 of 30; clock slew at tt 205.03 ps on 17 pins (the 12 moved flip-flops on one buf_4 leaf); 141.08 mW; not recorded
+lp_mend_02,2026-12-25,b31a76b (working copy; at most three moved flip-flops a leaf),6 final,,,,,0,,,sign-off's clock check (--only) FAIL: 163.61 ps on 9 pins; not kept
+lp_mend_03,2026-12-25,b31a76b,6 final (functional ECO; moved flip-flops on a new leaf buffer),,,,,0,,,sign-off's clock and frozen checks (--only) PASS; skew report PASS: insertion 3.391 ns at ss and 1.262 ns at ff; skew 0.323 and 0.163 ns; final DEF 8b42d3e3e5d5912562bd8f8ebee83485
+lp_rebuild_01,2026-12-25,b31a76b,6 final (make signoff-lp in a clean clone with an empty build folder and HOME),,,,0,0,,,release 4.0 rebuilt at ccecd21 (final DEF 96464226717e03ab2fbfa3a51699ce9c); ECO final DEF 8b42d3e3e5d5912562bd8f8ebee83485; identical to lp_mend_03; skew report PASS; frozen exceptions PASS; scan check; shift and reset simulations PASS
+lp_signoff_05,2026-12-25,b31a76b,whole sign-off on lp_rebuild_01,0.366,0.000,0.058,0,0,467301,49.59,SIGNOFF PASS (31 checks) with --record; 141.10 mW; IR 6.83/6.73 mV; crossings leave clk_cfg 0.277 ns lag and 0.344 ns lead; hand-off views at 970ea2d read back within 7 ps of flat timing

@@ -70,19 +70,19 @@ spadebill_compact,synth_cells,38430
 spadebill_compact,timed_endpoints,32770
 spadebill_compact,wire_length_um,2.18981e+06
 spadebill_lp,bench_sustained_msps,90.0009
-spadebill_lp,cell_area_um2,468648
+spadebill_lp,cell_area_um2,467301
 spadebill_lp,core_area_um2,5.06436e+06
 spadebill_lp,die_area_um2,5.16276e+06
 spadebill_lp,excepted_endpoints,160
 spadebill_lp,exceptions,12
-spadebill_lp,hold_slack_ns,0.045406
+spadebill_lp,hold_slack_ns,0.057957
 spadebill_lp,max_delays_ns,11.111
 spadebill_lp,period_ns,11.111
-spadebill_lp,power_mw,140.463
-spadebill_lp,setup_slack_ns,0.30871
-spadebill_lp,synth_cells,37776
+spadebill_lp,power_mw,141.104
+spadebill_lp,setup_slack_ns,0.36576
+spadebill_lp,synth_cells,37093
 spadebill_lp,timed_endpoints,33312
-spadebill_lp,wire_length_um,2.51888e+06
+spadebill_lp,wire_length_um,2.60877e+06
 spadebill_sixmacro,bench_sustained_msps,90.0009
 spadebill_sixmacro,cell_area_um2,696744
 spadebill_sixmacro,core_area_um2,4.67052e+06
