@@ -295,14 +295,14 @@ The derivative has full scan in eight chains of 954 to 956 flip-flops (7,640 in 
 Low-power revision
 ==================
 
-``spadebill_lp`` is a drop-in low-power revision of the 90 MHz grade. In functional mode it gives release 1.2's outputs at every port on every cycle, for any inputs, gaps, AXI traffic and resets, on release 1.2's die, pins and abstract, at a workload power 17.1 mW lower. Its RTL keeps the function and replaces the shifting delay lines with circular buffers behind clock gates, and it adds gates on rarely written registers. It is a new layout with new masks, so a chip that takes it replaces every view of release 1.2 with the revision's. The chip's floorplan, grid, pin connections and clocks stay as they are. The views come from ``make handoff-lp`` into ``build/grade_lp/handoff/``, under the same file names as the 90 MHz grade's. The revision's release 4.0 (runs lp_recover_05 and lp_signoff_02) is a layout built from the RTL before the readout FIFO's mend.
+``spadebill_lp`` is a drop-in low-power revision of the 90 MHz grade. In functional mode it gives release 1.2's outputs at every port on every cycle, for any inputs, gaps, AXI traffic and resets, on release 1.2's die, pins and abstract, at a workload power 17.1 mW lower. Its RTL keeps the function and replaces the shifting delay lines with circular buffers behind clock gates, and it adds gates on rarely written registers. It is a new layout with new masks, so a chip that takes it replaces every view of release 1.2 with the revision's. The chip's floorplan, grid, pin connections and clocks stay as they are. The views come from ``make handoff-lp`` into ``build/grade_lp/handoff/``, under the same file names as the 90 MHz grade's. The revision's layout is its release 4.0's (runs lp_recover_05 and lp_signoff_02), built from the RTL before the readout FIFO's mend, with the mend brought in by a functional ECO: every cell of release 4.0 keeps its place and size, the clock tree included, and only the mend's own cells and the nets whose pins changed are new (specification, Low-power revision, Layout of the revision).
 
-Unless stated otherwise, the figures in this section come from run lp_signoff_03, the sign-off of the revision's current layout (final DEF MD5 d4e8c59fdb7b8fed0a37cbd5dc6a7cc1, built with the flow of commit 1fa0cd4 from the RTL of commit fa5abb2, whose readout FIFO is flushed on clock edges, in runs lp_route_09 and lp_recover_06), its skew report, and the slack by clock, crossing and interface read on sign-off's parasitics (``make GRADE=lp timing-figures``). Sign-off passed all 30 of its checks, but the skew report gives this layout a clk_core insertion delay of 3.784 ns at ss, over the specification's 3.5 ns. The layout is therefore not closed, and no hand-off views are made of it until it is. The figures of release 1.2 are those of run signoff_06.
+Unless stated otherwise, the figures in this section come from run lp_signoff_05, the sign-off of the revision's layout (final DEF MD5 8b42d3e3e5d5912562bd8f8ebee83485, run lp_mend_03, built by ``make signoff-lp`` from a clean clone of commit b31a76b with the RTL of commit fa5abb2, whose readout FIFO is flushed on clock edges), its skew report, and the slack by clock, crossing and interface read on sign-off's parasitics (``make GRADE=lp timing-figures``). Sign-off passed all 31 of its checks, the frozen check against release 4.0's final DEF among them, and the skew report meets every target. The figures of release 1.2 are those of run signoff_06.
 
 Outline, pins and abstract
 --------------------------
 
-The die (2,867.18 x 1,800.64 um), the core, the eight macros' places and orientations, the met5 supply straps and their feed points, the keep-outs and all 188 pins are release 1.2's. ``make pin-compare`` held the placed and the final DEF of this layout to release 1.2's pin table, position, layer and shape. ``make handoff-check-lp``, which holds the revision's LEF to the same table and to release 1.2's die size, has not been run on it, since no LEF was written. The 390 spare cells stand in 30 clusters where the Spadebill-SPEC spare cells, low-power revision, lists them, and none moved after placement. The cells inside the core differ, so the chip's ECOs must take their spares from the revision's list.
+The die (2,867.18 x 1,800.64 um), the core, the eight macros' places and orientations, the met5 supply straps and their feed points, the keep-outs and all 188 pins are release 1.2's. ``make pin-compare`` held the placed and the final DEF of this layout to release 1.2's pin table, position, layer and shape. ``make handoff-check-lp`` held the revision's LEF to the same table and to release 1.2's die size. The 390 spare cells are release 4.0's and stand in 30 clusters where the Spadebill-SPEC spare cells, low-power revision, lists them; none moved after placement, and the ECO used none. The cells inside the core differ, so the chip's ECOs must take their spares from the revision's list.
 
 Power and IR drop
 -----------------
@@ -312,18 +312,18 @@ Power and IR drop
 
    * - Figure
      - 90 MHz grade (release 1.2, run signoff_06)
-     - Low-power revision (run lp_signoff_03)
+     - Low-power revision (run lp_signoff_05)
    * - Power of the sustained workload at tt, one copy
      - 157.5 mW, 87.5 mA a rail
-     - 140.5 mW, 78.0 mA a rail
+     - 141.1 mW, 78.4 mA a rail
    * - Of which flip-flops, clock, combinational, macros
      - 36.8, 18.1, 22.3, 80.4 mW
-     - 23.1, 13.6, 23.3, 80.4 mW
+     - 23.3, 14.4, 23.1, 80.4 mW
    * - Static IR drop inside the block
      - VDD 7.39 mV (0.41%), VSS 7.33 mV (0.41%)
-     - VDD 6.78 mV (0.38%) at AO0, VSS 6.73 mV (0.37%) at F4
+     - VDD 6.83 mV (0.38%) at AO0, VSS 6.73 mV (0.37%) at F3
 
-Four copies draw about 68 mW less than four copies of release 1.2. The grid and its 130 feed points a net are release 1.2's, so the budget left for the chip grid is at least as large as before. As for every grade, these are estimates: the SRAMs' power comes from their typical model and the specification's 6 mW for each active macro, and the activity from a simulation without cell delays, so glitch power is left out. The SRAMs draw the same in both releases. The split by unit and class is in the specification's section "Low-power revision".
+Four copies draw about 66 mW less than four copies of release 1.2. The grid and its 130 feed points a net are release 1.2's, so the budget left for the chip grid is at least as large as before. As for every grade, these are estimates: the SRAMs' power comes from their typical model and the specification's 6 mW for each active macro, and the activity from a simulation without cell delays, so glitch power is left out. The SRAMs draw the same in both releases. The split by unit and class is in the specification's section "Low-power revision".
 
 Clocks and timing of the revision
 ---------------------------------
@@ -338,22 +338,22 @@ Clocks and timing of the revision
      - Insertion at ff, latest register (mean)
    * - ``clk_core``
      - 11.111 ns
-     - 3.784 ns (3.397 ns)
-     - 1.394 ns (1.271 ns)
+     - 3.391 ns (3.194 ns)
+     - 1.262 ns (1.185 ns)
    * - ``clk_cfg``
      - 22.222 ns
-     - mean 0.017 ns before that of ``clk_core``
-     - mean 0.077 ns before that of ``clk_core``
+     - mean 0.023 ns before that of ``clk_core``
+     - mean 0.068 ns before that of ``clk_core``
    * - ``clk_rd``
      - 16.0 ns
-     - mean 1.826 ns
-     - mean 0.663 ns
+     - mean 1.741 ns of the 45 port registers
+     - mean 0.617 ns of the 45 port registers
    * - ``scan_clk``
      - 40.0 ns
-     - mean 4.376 ns in shift mode
-     - mean 1.663 ns in shift mode
+     - mean 4.112 ns of the 295 port registers in shift mode
+     - mean 1.552 ns of the 295 port registers in shift mode
 
-The clock inputs, periods and relations are release 1.2's. The revision's clk_core tree is later: its mean register arrival is 3.397 ns after the pin at ss and 1.271 ns at ff, against 2.963 and 1.123 ns in release 1.2. The sample port's slack below counts from the revision's own mean, so balance the downconverter's tree to it. Left balanced to release 1.2's mean, the downconverter would launch about 0.43 ns early at ss and 0.15 ns early at ff. The sample port's setup at ss gains that, and its hold at ff loses it, which is more than the +0.086 ns that it has. The 2,560 words of the circular lines, their 176 read registers and the 378 rarely written registers are clocked through 122 new clock gates at the leaves of the tree. The skew report gives the words, the read registers and 314 other gated registers as classes of their own, and each class lies within the tree's skew limit at ss and ff, as does every scheduled group (Spadebill-SPEC skew schedule, low-power revision).
+The clock inputs, periods and relations are release 1.2's. The revision's clk_core tree is later: its mean register arrival is 3.194 ns after the pin at ss and 1.185 ns at ff, against 2.963 and 1.123 ns in release 1.2. The sample port's slack below counts from the revision's own mean, so balance the downconverter's tree to it. Left balanced to release 1.2's mean, the downconverter would launch about 0.23 ns early at ss and 0.06 ns early at ff. The sample port's setup at ss gains that, and its hold at ff loses it, which leaves +0.09 ns of the +0.156 ns that it has. The 2,560 words of the circular lines, their 176 read registers and the 378 rarely written registers are clocked through 122 new clock gates at the leaves of the tree. The skew report gives the words, the read registers and 444 other gated registers as classes of their own, and each class lies within the tree's skew limit at ss and ff, as does every scheduled group (Spadebill-SPEC skew schedule, low-power revision).
 
 The chip may place clk_cfg up to 0.17 ns from clk_core at the pins, either way, as for the 90 MHz grade. The revision's constraints carry that window (``CLK_CFG_WINDOW_NS`` = 0.17), so repair and sign-off closed the crossings with it. The slacks below are read without the window, against the constraints' own hold uncertainty of 0.05 ns, and ``make GRADE=lp crossing-window`` holds each to 0.17 ns at least:
 
@@ -366,17 +366,17 @@ The chip may place clk_cfg up to 0.17 ns from clk_core at the pins, either way, 
      - Setup at ff
      - Hold at ff
    * - clk_core to clk_cfg
-     - +3.187
-     - +0.741
-     - +4.544
-     - +0.287
+     - +2.590
+     - +0.789
+     - +4.448
+     - +0.277
    * - clk_cfg to clk_core
-     - +0.595
-     - +1.424
-     - +7.609
-     - +0.325
+     - +0.536
+     - +1.444
+     - +7.644
+     - +0.344
 
-So clk_cfg may lag clk_core by up to 0.287 ns and lead it by up to 0.325 ns, both more than release 1.2's 0.173 and 0.170 ns. Keep the rising edges within 0.17 ns of each other at the pins, as before.
+So clk_cfg may lag clk_core by up to 0.277 ns and lead it by up to 0.344 ns, both more than release 1.2's 0.173 and 0.170 ns. Keep the rising edges within 0.17 ns of each other at the pins, as before.
 
 .. list-table:: Worst slack by clock, revision (ns)
    :header-rows: 1
@@ -389,37 +389,37 @@ So clk_cfg may lag clk_core by up to 0.287 ns and lead it by up to 0.325 ns, bot
      - Hold at ff
    * - func
      - clk_core
-     - +0.309
-     - +0.414
-     - +4.519
-     - +0.086
+     - +0.374
+     - +0.443
+     - +4.545
+     - +0.098
    * - func
      - clk_cfg
-     - +3.187
-     - +0.483
-     - +4.544
-     - +0.094
+     - +2.590
+     - +0.471
+     - +4.448
+     - +0.088
    * - func
      - clk_rd
-     - +5.409
-     - +0.324
-     - +7.037
-     - +0.093
+     - +2.440
+     - +0.469
+     - +6.832
+     - +0.135
    * - shift
      - scan_clk
-     - +7.045
-     - +0.317
-     - +9.662
-     - +0.045
+     - +7.157
+     - +0.228
+     - +9.679
+     - +0.058
 
-clk_core's worst setup path runs from a read register of the accumulator bank AE0 to the macro's write data (``u_accum.u_ae0.read_data[6]`` to ``din0[14]``). Port budgets of the revision, worst setup at ss and hold at ff, with release 1.2's in brackets: samples and strobe +4.336/+0.086 (+3.752/+0.133), AXI in +5.803/+0.094 (+6.413/+0.135), AXI out +9.778/+0.318 (+9.731/+0.263), ``rd_ready`` +5.613/+0.237 (+4.306/+0.188), readout out +5.852/+0.295 (+5.550/+0.275) and ``scan_in`` +4.513/+0.109 (+3.905/+0.148) ns in functional mode. The reset pins reach every register within 11.111 ns with +7.045 ns to spare at ss. In shift mode every port has at least +23.471 ns of setup and +0.045 ns of hold.
+clk_core's worst setup path runs from a read register of the accumulator bank AE0 to the macro's write data (``u_accum.u_ae0.read_data[3]`` to ``din0[15]``). clk_rd's worst setup path runs from ``rd_ready`` to the output register (``rd_data[10]``) through the output stage's load condition, which the ECO brought in with the mend; its +2.440 ns at ss is within the port's budget. Port budgets of the revision, worst setup at ss and hold at ff, with release 1.2's in brackets: samples and strobe +4.369/+0.156 (+3.752/+0.133), AXI in +5.514/+0.088 (+6.413/+0.135), AXI out +9.492/+0.267 (+9.731/+0.263), ``rd_ready`` +2.440/+0.379 (+4.306/+0.188), readout out +5.488/+0.320 (+5.550/+0.275) and ``scan_in`` +4.549/+0.118 (+3.905/+0.148) ns in functional mode. The reset pins reach every register within 11.111 ns with +7.157 ns to spare at ss. In shift mode every port has at least +23.203 ns of setup and +0.058 ns of hold.
 
-What differs in the timing models: the arcs are new, read from the revision's layout, and each port's figure moves with the later clock tree and the new paths as the budgets above show. The models have the same pins, the same arcs by port and the same modes and corners as release 1.2's, so the chip's scripts take them unchanged. ``make handoff-lp`` writes them and ``make handoff-check-lp`` reads them back and times each against flat timing, as for the 90 MHz grade (Hand-off views, below). Neither has been run on this layout.
+What differs in the timing models: the arcs are new, read from the revision's layout, and each port's figure moves with the later clock tree and the new paths as the budgets above show. The models have the same pins, the same arcs by port and the same modes and corners as release 1.2's, so the chip's scripts take them unchanged. ``make handoff-lp`` writes them and ``make handoff-check-lp`` reads them back and times each against flat timing, as for the 90 MHz grade (Hand-off views, below).
 
 Scan and test
 -------------
 
-The revision has full scan in eight chains of 962 to 963 flip-flops (7,702 in all) with 10 lockup latches, on release 1.2's scan pins, with the same test modes. It has 72 flip-flops more than release 1.2 and 62 more than the 90 MHz grade's current layout (the read registers and pointers of the circular lines, less the words that they replace), so its chains and patterns differ from both. Take the chain order from the hand-off of this layout, not from release 4.0's. The 122 new clock gates pass the clock whenever ``scan_en`` is high, so every word shifts on every scan clock. In shift mode ``scan_out`` differs from release 1.2's by construction, and in capture mode the gated words load only as their gates enable them, as in functional mode.
+The revision has full scan in eight chains of 960 to 973 flip-flops (7,702 in all) with 10 lockup latches, on release 1.2's scan pins, with the same test modes. They are release 4.0's chains with the mend's 12 new flip-flops put in and its 2 removed ones taken out, so chain 3 holds 973. The revision has 72 flip-flops more than release 1.2 and 62 more than the 90 MHz grade's current layout (the read registers and pointers of the circular lines, less the words that they replace), so its chains and patterns differ from both. Take the chain order from the hand-off of this layout, not from release 4.0's. The 122 new clock gates pass the clock whenever ``scan_en`` is high, so every word shifts on every scan clock. In shift mode ``scan_out`` differs from release 1.2's by construction, and in capture mode the gated words load only as their gates enable them, as in functional mode.
 
 Six-macro derivative
 ====================

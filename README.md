@@ -2,7 +2,7 @@
 
 Spadebill-SPEC is a Doppler-tracking zoom spectrometer core for a single-dish spectral-line back end, on the sky130 high-density cell library at 90 MHz. It takes one complex 8-bit sample per clock, splits the 90 MHz band into 1,024 bins of 87.9 kHz with a 16-branch polyphase filter bank and two pipeline FFTs, moves each bin by an offset and slope that advance every spectrum, and integrates the power in double-buffered SRAM banks. Finished integrations leave as 32-bit frames on a valid/ready stream, and the host programs the core over AXI4-Lite. The block `spadebill` is flat, with about 38,000 standard cells and eight SRAM macros. It comes in two speed grades with one layout on one die and pin set: the 90 MHz grade and the 100 MHz grade `spadebill_100`, the same layout signed off at clk_core periods of 11.111 ns and 10.0 ns, the latter for a 100 MS/s downconverter. The area-reduced derivative `spadebill_compact` is the 90 MHz grade's function on an outline one fifth smaller, 2,809.68 x 1,468.80 um, with the same pin sides and order. The low-power revision `spadebill_lp` is the 90 MHz grade's function, cycle for cycle at every port in functional mode, on the same die, pins and abstract, with delay lines as circular buffers behind clock gates and rarely written registers gated. The six-macro derivative `spadebill_sixmacro` is the revision's function with two of the fine FFT's delay lines in flip-flop memories and six SRAM macros, on an outline of its own.
 
-**The current layouts are built from RTL in which no reset changes a register between two edges of a clock that samples it from outside that reset** (specification, Resets). The readout FIFO's pointers are flushed on clock edges, with a request and acknowledge between its two sides, and `make reset-domains` checks the rule on the RTL of every grade. Releases 1.0 to 5.0 were built from the RTL before that mend and carry the fault that it removes, listed under Closed and open below. Every grade was therefore laid out again, and the tables below give the figures of these layouts. All but the low-power revision meet every target; the revision's clock tree misses the insertion delay and it stays open. The 90 MHz grade is no longer release 1.2's layout (release 1.0's with two ECOs): `make signoff` builds the 100 MHz grade's layout and signs it off at 11.111 ns. None of the current layouts has been released.
+**The current layouts are built from RTL in which no reset changes a register between two edges of a clock that samples it from outside that reset** (specification, Resets). The readout FIFO's pointers are flushed on clock edges, with a request and acknowledge between its two sides, and `make reset-domains` checks the rule on the RTL of every grade. Releases 1.0 to 5.0 were built from the RTL before that mend and carry the fault that it removes, listed under Closed and open below. Every grade's layout was therefore made again, and the tables below give the figures of these layouts, each of which meets every target. The low-power revision's is release 4.0's routed layout with the mend brought in by a functional ECO, since its own relaid clock tree missed the insertion delay. The 90 MHz grade is no longer release 1.2's layout (release 1.0's with two ECOs): `make signoff` builds the 100 MHz grade's layout and signs it off at 11.111 ns. None of the current layouts has been released.
 
 <img src="doc/layout_100.png" alt="Routed layout of spadebill and spadebill_100, the 90 MHz and 100 MHz grades" width="400"> <img src="doc/layout_compact.png" alt="Routed layout of spadebill_compact, area-reduced derivative" width="392">
 
@@ -24,7 +24,7 @@ Each release was signed off from a clean clone of its commit with an empty `buil
 | 4.0 | ccecd21 | low-power revision `spadebill_lp` | 96464226... | `make signoff-lp` at its commit |
 | 5.0 | ad3818d | six-macro derivative `spadebill_sixmacro` | 593f4fad... | `make signoff-sixmacro` at its commit |
 
-The ECOs of releases 1.1 and 1.2 patched the RTL of their day into release 1.0's layout. Their make files and scripts (flow/eco.mk, flow/metal_eco.mk, flow/mask_compare.mk, flow/eco/ and flow/metal_eco/) stay in the tree, but no target of the build or of continuous integration runs them: at later commits they would patch in RTL that the releases never had. Commit 91c0409 is the last at which they rebuild releases 1.1 and 1.2.
+The ECOs of releases 1.1 and 1.2 patched the RTL of their day into release 1.0's layout. Their make files (flow/eco.mk, flow/metal_eco.mk, flow/mask_compare.mk) and the metal-only ECO's scripts (flow/metal_eco/) stay in the tree, but no target of the build or of continuous integration runs them: at later commits they would patch in RTL that the releases never had. Commit 91c0409 is the last at which they rebuild releases 1.1 and 1.2. The functional ECO's scripts (flow/eco/, scripts/eco_patch.py, scripts/eco_frozen.py) now also bring the readout FIFO's mend into release 4.0's layout for the low-power revision (flow/lp_mend.mk); what the revision's round adds to them is switched on by its make file alone.
 
 The specification, the interface description and the review table are in [doc/](doc/). Run records are in [runs/](runs/). The synthesis, placement and routing, simulation and equivalence tools, with their versions and the step each one runs, are described in [tools/](tools/README.rst).
 
@@ -55,7 +55,7 @@ Every figure below is of the layout that both grades share: placement g100_place
 | Coverage of lines and branches | >= 90% | lines 99.15% (814 of 821), branches 98.56% | the same | met |
 | Mutants, all and control | >= 85%, >= 70% | 100%, 95% (one control survivor, listed) | the same | met |
 | DRC, LVS and antenna | clean | 0 (kit's KLayout deck, 236 rules, SRAMs as black boxes), LVS 0 opens and 0 shorts, antenna 0 | the same | met |
-| Equivalence | proved | final netlist equal to the synthesized netlist with scan held off (sign-off equiv) and to the RTL (sign-off rtl) | the same | met |
+| Equivalence | proved | final netlist equal to the synthesized netlist with scan held off (sign-off equiv); to the RTL (sign-off rtl) every output, clock, reset and macro input and all but 727 of 23,471 compare points proved, those 727, in the Doppler unit's fraction product, on 64 random runs of 20,000 cycles without a difference | the same | met; 727 points by simulation |
 | Reset domains | no crossing | `make reset-domains`: 0 of 488 registers read across reset domains | the same RTL | met |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, figures recorded | SIGNOFF PASS, 30 checks, figures recorded | met |
 
@@ -91,31 +91,34 @@ The hand-off views of this layout (`make handoff-compact`) were read back by `ma
 
 ## The low-power revision
 
-The revision's current layout, placement and route lp_route_09 with power recovery lp_recover_06, was built with the flow of commit 1fa0cd4 from the mended RTL (commit fa5abb2) and signed off in run lp_signoff_03 with `signoff run signoff/spadebill_lp.toml --record`: SIGNOFF PASS, 30 checks. Its skew report misses the clk_core insertion delay at ss, so the revision is open, and no hand-off views are made of this layout. Release 4.0 (runs lp_recover_05 and lp_signoff_02) is the revision's released layout, built from the RTL before the readout FIFO's mend. Every figure below is of run lp_signoff_03, its skew report and its timing figures on sign-off's parasitics (`make GRADE=lp timing-figures`), unless the row names another run. Release 1.2's figure follows in brackets where the two differ.
+The revision's layout is release 4.0's routed layout with the readout FIFO's mend brought in by a functional ECO (run record "Low-power revision: the readout FIFO's mend as an ECO on release 4.0"). `make signoff-lp` builds release 4.0's layout by the flow of its commit ccecd21, holds its final DEF to the release's MD5 sum, patches in the changed registers' fan-in cones from the mended RTL's synthesized netlist, puts the 12 new flip-flops on the scan chains, takes out the 2 that the mend removes, moves the write pointer's 12 flip-flops to the free clock on a leaf buffer of their own and ties the 62 resets that the mend drops inactive, places only the new cells and routes only the nets whose pins changed. Every other cell, the clock tree included, stays where release 4.0 put it, which sign-off's frozen check holds against the release's DEF. The layout, run lp_mend_03 (final DEF 8b42d3e3...), was rebuilt identically by `make signoff-lp THREADS=4 SIGNOFF_ARGS=--record` from a clean clone of commit b31a76b with an empty build folder and an empty HOME (run lp_rebuild_01), and signed off there in run lp_signoff_05: SIGNOFF PASS, 31 checks. A layout of the mended RTL from its own placement missed the insertion delay (3.784 ns in run lp_recover_06; run record "Derivative, revision and six-macro derivative on the mended FIFO"), and is not used. Every figure below is of run lp_signoff_05, its skew report and its timing figures on sign-off's parasitics (`make GRADE=lp timing-figures`), unless the row names another run. Release 1.2's figure follows in brackets where the two differ.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Workload power at tt | <= 145.0 mW | 140.46 mW: flip-flops 23.12, clock 13.63, combinational 23.32, SRAMs 80.39 mW (157.53 mW) ([table](doc/power_lp.rst)); the trial layout gave 141.90 mW before the RTL freeze; estimate | lp_signoff_03; lp_signoff_power_01 | met, estimate |
+| Workload power at tt | <= 145.0 mW | 141.10 mW: flip-flops 23.27, clock 14.36, combinational 23.08, SRAMs 80.38 mW (157.53 mW) ([table](doc/power_lp.rst)); release 4.0's layout before the mend gave 140.93 mW (lp_signoff_02); estimate | lp_signoff_05 | met, estimate |
 | Outputs equal to release 1.2's at every port on every cycle, functional mode | as stated | lock-step run of the revision beside the 90 MHz grade's RTL, both with the mended FIFO, at commit 919bf8f (its RTL differs from the final one only in the text of an assertion): 8 seeds of 10,000,000 cycles with gaps, AXI traffic, stalls and 2,580 core, 1,196 register and 1,415 readout resets, no port differed and no FIFO assertion fired, and `make lockstep-case` fails; each changed unit proved equal to release 1.2's from reset with free inputs and gaps, and with resets on any cycle at every output of the register units and the PFB and at the valid outputs of the FFTs (`make unit-proofs`, 15 unbounded proofs), each proof failing on a planted off-by-one pointer | fifo_flush; lp_function | met |
-| Locked testbench at 11.111 ns, coverage, mutants | pass; >= 90%; >= 85% and 70% | 17 of 17 runs; lines 99.17%, branches 98.59%; 29 of 30 (96.7%), control 19 of 20 (95.0%), the same control survivor as release 1.2 | lp_signoff_03 | met |
-| Die, pins and abstract of release 1.2 | equal | 5,162,759 um2; `make pin-compare` on the placed and final DEF: 188 pins and the die equal to release 1.2's; no LEF was made of this layout, so `make handoff-check-lp` has not run on it | lp_route_09, lp_signoff_03 | met on the DEF |
-| Setup, every clock, both modes, ss | slack >= 0 | +0.309 ns with the clk_cfg window in the constraints (+0.888); clk_core +0.309 ns without it, `u_accum.u_ae0.read_data[6]` to the macro's `din0[14]` | lp_signoff_03 | met |
-| Hold, every clock, both modes, ss and ff | slack >= 0 | +0.045 ns, shift at ff (+0.076); func at ff: clk_core +0.086, clk_cfg +0.094, clk_rd +0.093 ns | lp_signoff_03 | met |
-| clk_cfg alignment window | >= 0.17 ns each way | lag 0.287 ns, lead 0.325 ns through the constraints, no ECO (`make GRADE=lp crossing-window`) | lp_signoff_03 | met |
-| clk_core insertion delay | <= 3.5 ns | 3.784 ns at ss (3.054), 1.394 ns at ff (1.170); mean register 3.397 ns at ss. The tree was balanced on placement estimates with chains of buf_2, and after routing its latest registers, `u_fft16`'s twiddle registers behind a buf_2 that drives five branches, came 0.28 ns over. Sizing the tree buffers on the routed layout reached 3.52 ns at best on the router's estimates, and moving branches as well broke the scheduled groups and the hold at ff, so that step was dropped ([schedule](doc/skew_schedule_lp.rst)) | lp_recover_06 skew report; lp_recover_07 to 13 | open |
-| Skew among unscheduled flip-flops | <= 0.6 ns | 0.593 ns at ss (0.167), 0.215 ns at ff; gated words -0.205 to +0.190 ns of the reference at ss | lp_recover_06 skew report | met |
-| Scheduled offsets | <= 0.15 ns | every member within 0.112 ns at ss (F4r) and 0.128 ns at ff (AO1r) | lp_recover_06 skew report | met |
-| Hold buffers | < 8% | 0.43% (326 cells) | lp_recover_06 skew report | met |
-| Power recovery after routing | setup at ss >= +0.3 ns, hold at ff > 0 | 4,895 cells resized, standard cells 478,879 to 468,516 um2; on the stage's own parasitics setup at ss +0.663 to +0.400 ns and hold at ff +0.043 ns before and after; sign-off then read +0.309 and +0.045 ns; the power saved was not measured | lp_recover_06, lp_signoff_03 | met |
-| Slew, capacitance, fanout; clock slew | Liberty's and the SDC's; 150 ps at tt | every item within its limit; clock slew at most 129.4 ps at tt | lp_signoff_03 | met |
-| Full scan, spares | as stated | 8 chains of 962 to 963 (7,702 flip-flops), 10 lockup latches; scan check with its cases, shift simulation and four-state reset check of the final netlist pass; 390 spares in 30 clusters, none moved | lp_signoff_03 | met |
-| Static IR drop per rail | <= 3% | VDD 6.78 mV (0.38%), VSS 6.73 mV (0.37%) (7.39 and 7.33 mV); estimate | lp_signoff_03 | met, estimate |
-| Sustained throughput | >= 90.0 MS/s | 90.001 MS/s | lp_signoff_03 | met |
-| Standard cells | estimate | 37,776 synthesized (38,083), 7,702 flip-flops | lp_signoff_03 | met |
-| DRC, LVS, antenna, routing | clean | 0; 0 opens and 0 shorts over 416,732 instances; 0; 0 | lp_signoff_03 | met |
-| Equivalence | proved | final netlist equal to the revision's synthesized netlist with scan held off (sign-off equiv) and to its RTL (sign-off rtl) | lp_signoff_03 | met |
+| Locked testbench at 11.111 ns, coverage, mutants | pass; >= 90%; >= 85% and 70% | 17 of 17 runs; lines 99.17%, branches 98.59%; 29 of 30 (96.7%), control 19 of 20 (95.0%), the same control survivor as release 1.2 | lp_signoff_05 | met |
+| Die, pins and abstract of release 1.2 | equal | 5,162,759 um2; `make pin-compare` on the final DEF: 188 pins and the die equal to release 1.2's; `make handoff-check-lp`: the LEF's 188 pins and macro size equal to release 1.2's table; sign-off's frozen check: ports, pins, pin order and outline of release 4.0 unchanged | lp_signoff_05 | met |
+| Release 4.0's layout kept | placement, clock tree, met5 and via4 unchanged but for the patch | frozen check against release 4.0's final DEF: 0 changes outside its exceptions, which allow 1,205 removed cells in placement and 27 changes in the clock tree (12 new and 12 moved flip-flops, 2 removed and the new leaf buffer); the start's DEF had the release's MD5 sum (`make GRADE=lp lp-mend-start-check`, and its case refusing one moved cell) | lp_signoff_05 | met |
+| Setup, every clock, both modes, ss | slack >= 0 | +0.366 ns with the clk_cfg window in the constraints (+0.888), `u_cfg_regs.scale[0]` to `u_fft16.u_stage2.stage_im[0]`; clk_core +0.374 ns without it, `u_accum.u_ae0.read_data[3]` to the macro's `din0[15]` | lp_signoff_05 | met |
+| Hold, every clock, both modes, ss and ff | slack >= 0 | +0.058 ns, shift at ff (+0.076); func at ff: clk_core +0.098, clk_cfg +0.088, clk_rd +0.135 ns | lp_signoff_05 | met |
+| clk_cfg alignment window | >= 0.17 ns each way | lag 0.277 ns, lead 0.344 ns through the constraints, no ECO (`make GRADE=lp crossing-window`) | lp_signoff_05 | met |
+| clk_core insertion delay | <= 3.5 ns | 3.391 ns at ss (3.054), 1.262 ns at ff (1.170); mean register 3.194 ns at ss, release 4.0's tree ([schedule](doc/skew_schedule_lp.rst)) | lp_mend_03 skew report | met |
+| Skew among unscheduled flip-flops | <= 0.6 ns | 0.323 ns at ss (0.167), 0.163 ns at ff; gated words -0.128 to +0.149 ns of the reference at ss | lp_mend_03 skew report | met |
+| Scheduled offsets | <= 0.15 ns | every member within 0.110 ns at ss (AE1r) and 0.118 ns at ff (AE0r) | lp_mend_03 skew report | met |
+| Hold buffers | < 8% | 0.41% (304 cells) | lp_mend_03 skew report | met |
+| Power recovery after routing | setup at ss >= +0.3 ns, hold at ff > 0 | release 4.0's: 4,063 cells shrunk, -0.84 mW (lp_recover_05); the mend's 1,223 new cells (1,148 gates, 12 flip-flops, 12 tie cells, the leaf buffer and 50 repair buffers) keep synthesis's and repair's sizes | lp_recover_05, lp_mend_03 | met |
+| Slew, capacitance, fanout; clock slew | Liberty's and the SDC's; 150 ps at tt | every item within its limit; clock slew at most 128.4 ps at tt | lp_signoff_05 | met |
+| Full scan, spares | as stated | 8 chains of 960 to 973 (7,702 flip-flops), 10 lockup latches: release 4.0's chains with the mend's flip-flops put in and taken out, each link checked in the layout (`make GRADE=lp lp-mend-scan-case` shows that check refusing bad chains); scan check with its cases, shift simulation and four-state reset check of the final netlist pass; release 4.0's 390 spares in 30 clusters, none moved or used | lp_signoff_05 | met |
+| Static IR drop per rail | <= 3% | VDD 6.83 mV (0.38%), VSS 6.73 mV (0.37%) (7.39 and 7.33 mV); estimate | lp_signoff_05 | met, estimate |
+| Sustained throughput | >= 90.0 MS/s | 90.001 MS/s | lp_signoff_05 | met |
+| Standard cells | estimate | 37,093 in the synthesized netlist that sign-off reads, release 4.0's with the patch (37,784 in the mended RTL's own synthesis; 38,083), 7,702 flip-flops | lp_signoff_05 | met |
+| DRC, LVS, antenna, routing | clean | 0; 0 opens and 0 shorts over 415,729 instances; 0; 0 | lp_signoff_05 | met |
+| Equivalence | proved | final netlist equal to the synthesized netlist with scan held off (sign-off equiv, every output, register, clock, reset and macro input); to the RTL (sign-off rtl) every output, clock, reset and macro input and 6,984 of 7,710 registers' next states proved, the other 726 compare points, in the Doppler unit's fraction product, on 64 random runs of 20,000 cycles without a difference | lp_signoff_05 | met; 726 points by simulation |
 | Reset domains | no crossing | `make reset-domains`: 0 registers listed on the RTL of every grade (0 of the revision's 625) | fifo_flush | met |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, figures recorded | lp_signoff_03 | met |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, figures recorded, from a clean clone | lp_signoff_05 | met |
+
+The hand-off views of this layout (`make handoff-lp`, on the same build after the clone was moved to commit 970ea2d, which changes no step of the layout) were read back by `make handoff-check-lp`: every compared port of the five timing models lies within 7 ps of flat timing and the reset pins within 0.5 ps, against a tolerance of 20 ps, and the LEF's 188 pins and macro size equal release 1.2's table, with the comparison's failing cases refused.
 
 ## The six-macro derivative
 
@@ -161,18 +164,19 @@ The [layout picture](doc/layout_sixmacro.png) shows the current layout with its 
 
 `make handoff-100` and `make handoff-check-100` do the same for the 100 MHz grade in `build/grade_100/handoff/`, under the same file names, and also compare the grade's abstract with release 1.2's pins and outline. `make handoff-compact` and `make handoff-check-compact` do it for the derivative in `build/grade_compact/handoff/`, and compare its abstract's pins with release 1.2's by side, layer and order. `make handoff-lp` and `make handoff-check-lp` do it for the low-power revision in `build/grade_lp/handoff/`, and hold its abstract to release 1.2's pin table and die. `make handoff-sixmacro` and `make handoff-check-sixmacro` do it for the six-macro derivative in `build/grade_sixmacro/handoff/`, and hold its abstract's pins to release 1.2's sides, layers and order.
 
-The [integration notes](doc/integration.rst) cover pins, the abstract, clocks, budgets, resets, scan, power and how to read each view, what differs in the 100 MHz grade, the area-reduced derivative's outline, pin positions ([pin spans](doc/pins_compact.rst)), grid, power, clocks, window and timing, the low-power revision as a drop-in for release 1.2 (power and IR, clocks and window, what differs in the timing models, scan), and the six-macro derivative (outline and [pin spans](doc/pins_sixmacro.rst), macros, power and IR, clocks and window, timing models, scan chains). The skew schedules of the [90 MHz grade](doc/skew_schedule.rst), the [100 MHz grade](doc/skew_schedule_100.rst), the [derivative](doc/skew_schedule_compact.rst), the [low-power revision](doc/skew_schedule_lp.rst) and the [six-macro derivative](doc/skew_schedule_sixmacro.rst) table the planned and realized offset of every group at ss and ff, and the power tables of the [revision](doc/power_lp.rst) and the [six-macro derivative](doc/power_sixmacro.rst) split power by unit and class.
+The [integration notes](doc/integration.rst) cover pins, the abstract, clocks, budgets, resets, scan, power and how to read each view, what differs in the 100 MHz grade, the area-reduced derivative's outline, pin positions ([pin spans](doc/pins_compact.rst)), grid, power, clocks, window and timing, the low-power revision as a drop-in for release 1.2 (power and IR, clocks and window, what differs in the timing models, scan), and the six-macro derivative (outline and [pin spans](doc/pins_sixmacro.rst), macros, power and IR, clocks and window, timing models, scan chains). The skew schedules of the [90 MHz and 100 MHz grades](doc/skew_schedule_100.rst), whose current layout is one, the [derivative](doc/skew_schedule_compact.rst), the [low-power revision](doc/skew_schedule_lp.rst) and the [six-macro derivative](doc/skew_schedule_sixmacro.rst) table the planned and realized offset of every group at ss and ff, and the power tables of the [revision](doc/power_lp.rst) and the [six-macro derivative](doc/power_sixmacro.rst) split power by unit and class.
 
 ## Closed and open
 
-The 90 MHz and 100 MHz grades, the area-reduced derivative and the six-macro derivative were laid out again on the mended RTL, and each layout passes the whole sign-off and its skew report. The low-power revision's new layout passes the whole sign-off, but its skew report misses the clk_core insertion delay, so the revision is open. None of the new layouts has been released. These weaknesses remain open:
+The 90 MHz and 100 MHz grades, the area-reduced derivative and the six-macro derivative were laid out again on the mended RTL, and the low-power revision's layout is release 4.0's with the mend brought in by a functional ECO. Each layout passes the whole sign-off and its skew report, and each was rebuilt from a clean clone with an empty build folder and came out identical: the 90 MHz and 100 MHz grades' at commit f72d686 (`make GRADE=100 grade-layout`, final DEF 0cf36dac...), the area-reduced and six-macro derivatives' at commit 120489a (final DEF 3586280e... and 4dcb2505...), and the revision's at commit b31a76b (`make signoff-lp`, final DEF 8b42d3e3..., signed off in that build). None of the new layouts has been released. These weaknesses remain open:
 
-* The low-power revision's clk_core insertion delay is 3.784 ns at ss, over the specification's 3.5 ns (run lp_recover_06, skew report). The tree builder balanced the revision's placement on estimates with chains of buf_2, which routing made late, so 1,135 registers arrive after 3.5 ns while the skew among the unscheduled flip-flops, 0.593 ns, keeps its limit. A step that sized and moved the tree's buffers on the routed layout was tried and dropped. A tree built without buf_2 and clkinv_2 brought the mean register 0.19 ns earlier but still left 144 registers after 3.5 ns, a skew of 0.624 ns and F3r 0.203 ns off its plan (run lp_route_10, not kept), so the revision's tree needs more work (run record "Derivative, revision and six-macro derivative on the mended FIFO"). Release 4.0 remains the revision's released layout.
+* The low-power revision's clock tree is release 4.0's. A tree built for the mended RTL from its own placement missed the insertion delay (3.784 ns at ss in run lp_recover_06, 3.580 ns and a skew of 0.624 ns in run lp_route_10, over 3.5 and 0.6 ns; run record "Derivative, revision and six-macro derivative on the mended FIFO"), so a later change of the revision's RTL must again come in as an ECO on this layout or with a tree that meets the insertion delay. Building the layout needs release 4.0's commit in the clone's history, which a shallow clone lacks, and the ECO round is repeatable only at its fixed thread count of 8.
 
 * Releases 1.0 to 5.0 carry a reset-domain fault of the readout FIFO. Its pointer reset (the AND of `rst_core_n` and `rst_rd_n`) cleared the free count, the drained flag, both pointers and their synchronizers between clock edges, while the dump, the output stage and the frame-taken toggle, in other reset domains, sampled them. A readout reset near a clk_core edge could make the dump skip words of a buffer that it then left unzeroed, so that a later frame from that buffer carried stale sums; a core reset near a clk_rd edge could corrupt the presented word or end a cut frame without its abort word; a readout reset just before a clk_rd edge could count an untaken frame as delivered. `make reset-domains` lists 44 registers of release 1.0's sources. Release 1.0 keeps its sources and its MD5 sum: at commit 8fd8d15, `make signoff-1.0` from a clean clone rebuilt its final DEF at f133a3c5.... The current layouts are built from the mended RTL (run record "Readout FIFO flushed on clock edges").
 * No proof covers the FIFO's flush handshake. Its order of events is reasoned from the RTL, and the bench's reset runs, the lock-step runs with their random and short resets and two assertions on the pointers exercise it; a zero-delay simulation orders a reset before or after each edge and cannot show a race at an edge. The reset-domain check is structural and takes a register without a reset to be unused after its own domain's reset, which it does not verify.
 * After `rst_core_n` the read side can still load one word from the FIFO at the first clk_rd edge after the assertion, before its registered flush level rises; it then keeps that word and closes the frame with the abort word (specification, Resets). The testbench's core-reset cases hold `rd_ready` low at the reset, so none takes such a word.
-* The low-power revision's current layout was not rebuilt from a clean clone. It was built in a working copy whose files matched commit 1fa0cd4, and the later commits change shared scripts only in ways that its run record argues the revision's stages do not reach. The other layouts were each rebuilt from a clean clone with an empty build folder and came out identical: the 90 MHz and 100 MHz grades' at commit f72d686 (`make GRADE=100 grade-layout`, final DEF 0cf36dac...), and the area-reduced and six-macro derivatives' at commit 120489a (final DEF 3586280e... and 4dcb2505...).
+* The revision's ECO copies the changed registers' fan-in cones whole (1,148 gates, with the FIFO's storage read multiplexer and the lost count's incrementer) in place of reusing the release's gates, and the mend's cells keep synthesis's and repair's sizes, with no power recovery; the layout draws 0.17 mW more than release 4.0's. Which registers change was found on random patterns and by which registers read new ones; sign-off's proofs then hold the result to the RTL.
+* Sign-off's RTL check of every grade leaves about 730 compare points of the Doppler unit's fraction product (726 of 23,657 in the revision, 727 of 23,471 in the 90 MHz and 100 MHz grades) unproved and judges them on 64 random runs of 20,000 cycles, which found no difference; the rest of each final netlist is proved equal to the RTL, and the whole of it to the synthesized netlist.
 * The low-power revision's equality with the 90 MHz grade at the ports rests on the lock-step simulation, which covers what its stimulus reaches, and on the unit proofs; no proof covers the whole block. After a core reset in mid-spectrum, the FFT units' data outputs differ while their `out_valid` is low, which the unit proofs exclude and `make unit-proof-differences` shows; the proofs model the clock gates as enables, the asynchronous reset as acting within the cycle and the SRAMs by their pins.
 * Every power figure here is an estimate that leaves out glitch power, and rests with IR drop on the SRAMs' typical-only Liberty and the specification's 6 mW a macro. The revision's read multiplexers of the circular lines switch once a step, and their glitches are not counted.
 * The skew report's class of other gated registers follows the cells of the tree, not the design, and the report judges clock arrivals but not slew; sign-off's electrical and clocks checks judge slew.
@@ -196,7 +200,7 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It runs its parts four at a time (ci.mk), each with its own log in `build/ci-logs/` and a PASS or FAIL line, keeping in order only the parts that share a build folder or a results file. For the 90 MHz grade's RTL it checks the macro timing views and the reference model, runs the testbench with coverage and mutants through sign-off, checks the RTL of every grade for reset-domain crossings (`make reset-domains`) and shows that check listing the FIFO's former asynchronous pointer resets (`make reset-domains-case`), and shows the assertions of the frame-taken crossing and of the FIFO's pointers failing on planted faults. It takes release 1.0's layout flow through placement with its checks (constraints, macros, supplies, floorplan and scan targets, the scan check against the chain file, scan shift and reset simulations), proves the placed netlist equal to its RTL and runs the early sign-off on it with release 1.0's configuration. `make ci-100` takes the 100 MHz grade, whose layout both speed grades share, through its testbench at `+period_ns=10.0`, synthesis and placement at 10 ns with the placed, spare, floorplan, pin, path-class and scan checks and their failing cases, and its early sign-off, whose sdc check holds every bound to 10.0 ns. `make ci-compact` does the same for the area-reduced derivative on its own outline, with the floorplan check failing on the other grades' outline targets. For the low-power revision it runs its testbench, placement with its checks, its four-state reset check and capture-mode clock test, the unit proofs against the 90 MHz grade's units (`make unit-proofs`), the searches that find the expected difference after a later reset (`make unit-proof-differences`), the planted pointer faults (`make unit-proofs-case`) and the short lock-step run with its failing case. For the six-macro derivative it runs `make ci-sixmacro` (its testbench, placement with its checks and failing cases, and early sign-off), `make sixmacro-proofs sixmacro-proofs-case` and `make lockstep-sixmacro-short lockstep-sixmacro-case`. Run by .ci/run from a clean clone of commit 03623fc with an empty home folder, `make ci` passed its 20 parts in 1,730 s on this machine. Two checks need a routed layout and stay out of `make ci`: the crossing window's failing case, which names the 100 MHz grade's layout before the ECO of release 2.0 and runs at that release's commit, and the crossing windows of the derivative, the revision and the six-macro derivative, which their `make signoff-*` targets run after sign-off.
+It runs its parts four at a time (ci.mk), each with its own log in `build/ci-logs/` and a PASS or FAIL line, keeping in order only the parts that share a build folder or a results file. For the 90 MHz grade's RTL it checks the macro timing views and the reference model, runs the testbench with coverage and mutants through sign-off, checks the RTL of every grade for reset-domain crossings (`make reset-domains`) and shows that check listing the FIFO's former asynchronous pointer resets (`make reset-domains-case`), and shows the assertions of the frame-taken crossing and of the FIFO's pointers failing on planted faults. It takes release 1.0's layout flow through placement with its checks (constraints, macros, supplies, floorplan and scan targets, the scan check against the chain file, scan shift and reset simulations), proves the placed netlist equal to its RTL and runs the early sign-off on it with release 1.0's configuration. `make ci-100` takes the 100 MHz grade, whose layout both speed grades share, through its testbench at `+period_ns=10.0`, synthesis and placement at 10 ns with the placed, spare, floorplan, pin, path-class and scan checks and their failing cases, and its early sign-off, whose sdc check holds every bound to 10.0 ns. `make ci-compact` does the same for the area-reduced derivative on its own outline, with the floorplan check failing on the other grades' outline targets. For the low-power revision it runs its testbench, placement with its checks, its four-state reset check and capture-mode clock test, the unit proofs against the 90 MHz grade's units (`make unit-proofs`), the searches that find the expected difference after a later reset (`make unit-proof-differences`), the planted pointer faults (`make unit-proofs-case`) and the short lock-step run with its failing case. For the six-macro derivative it runs `make ci-sixmacro` (its testbench, placement with its checks and failing cases, and early sign-off), `make sixmacro-proofs sixmacro-proofs-case` and `make lockstep-sixmacro-short lockstep-sixmacro-case`. Run by .ci/run from a clean clone of commit 970ea2d with an empty home folder, `make ci` passed its 20 parts in 1,277 s on this machine. Two checks need a routed layout and stay out of `make ci`: the crossing window's failing case, which names the 100 MHz grade's layout before the ECO of release 2.0 and runs at that release's commit, and the crossing windows of the derivative, the revision and the six-macro derivative, which their `make signoff-*` targets run after sign-off.
 
 RTL freeze was declared at commit c2a0b3f, and the outline derived from that netlist is kept from then on. An RTL change after freeze needs a reason from a report, a review or a failing test, written in its commit. The lost-count fix of release 1.1 and the scan fix of release 1.2 reached the layout as ECOs on the released route. The FIFO's mend changed shared RTL of every grade, and each grade was laid out again (run record "Readout FIFO flushed on clock edges"). The release-1.0 sources of the changed files stay in rtl/release_1_0/ with their own source list.
 
@@ -224,11 +228,13 @@ Other targets:
 | `make signoff-compact` | the area-reduced derivative from a clean checkout: synthesis and layout on its own outline, its checks, the whole sign-off and the crossing window (`SIGNOFF_ARGS=--record` or `--release`) |
 | `make ci-compact`, `make handoff-compact`, `make handoff-check-compact` | the derivative through placement with its checks, and its hand-off views and their read-back |
 | `make GRADE=compact TARGET` | any other target in the derivative, such as `place`, `band-density`, `congestion-map`, `path-classes`, `pin-order` or `timing-figures` |
-| `make signoff-lp` | the low-power revision from a clean checkout: synthesis and layout on release 1.2's die and pins, power recovery, its checks, the whole sign-off, the timing figures and the crossing window (`SIGNOFF_ARGS=--record` or `--release`) |
+| `make signoff-lp` | the low-power revision from a clean checkout: synthesis, release 4.0's layout built at its commit and checked against its MD5 sum, the functional ECO of the readout FIFO's mend on it to GDS, the skew report, the frozen-exception and chain-link checks with their cases, its other checks, the whole sign-off, the timing figures and the crossing window (`SIGNOFF_ARGS=--record` or `--release`) |
 | `make ci-revision`, `make handoff-lp`, `make handoff-check-lp` | the revision through placement with its checks, its reset and clock tests, unit proofs and short lock-step run; its hand-off views and their read-back |
 | `make lockstep`, `make lockstep-short`, `make lockstep-case` | the 90 MHz grade's RTL and the revision side by side, every output port compared on every clock edge, and the comparison failing on a planted one-cycle difference |
 | `make unit-proofs`, `make unit-proofs-case` | the changed units proved equal to the 90 MHz grade's units, and each proof failing on a planted off-by-one pointer |
-| `make GRADE=lp power-recovery`, `make power-breakdown-lp-doc` | downsizing on slack on the routed revision, and the table of power by unit and class |
+| `make GRADE=lp lp-release-layout`, `make GRADE=lp lp-mend`, `make GRADE=lp lp-mend-skew-report` | release 4.0's layout by the flow of its commit; the ECO round on it to GDS with the patched synthesized netlist; the skew report of the result |
+| `make GRADE=lp lp-mend-frozen-check`, `make GRADE=lp lp-mend-scan-case`, `make GRADE=lp lp-mend-start-check-case` | the frozen exceptions against the round's cell list, the chain-link check refusing bad chains, and the start check refusing a start with one cell moved |
+| `make GRADE=lp power-recovery`, `make power-breakdown-lp-doc` | downsizing on slack on a layout of the revision routed from its own placement (release 4.0's layout was made so at its commit), and the table of power by unit and class |
 | `make GRADE=lp TARGET` | any other target in the revision, such as `place`, `path-classes`, `skew-report`, `timing-figures` or `crossing-window` |
 | `make GRADE=sixmacro TARGET` | any target in the six-macro derivative, such as `synth`, `place`, `check-floorplan`, `path-classes`, `grt`, `gds` or `skew-report` |
 | `make ci-sixmacro`, `make power-sixmacro`, `make power-breakdown-sixmacro` | the derivative's testbench and placement with its checks and early sign-off; sign-off's power check on its routed layout (`SIXMACRO_POWER_LAYOUT=recover` or `base`) and the table by unit and class |
