@@ -127,7 +127,7 @@ signoff-lp-grade:
 	@[ "$(GRADE)" = lp ] || { echo "signoff-lp-grade: run it as make signoff-lp"; exit 1; }
 	$(MAKE) views check-views synth
 	$(MAKE) lp-mend-start-check lp-mend-start-check-case
-	$(MAKE) lp-mend lp-mend-skew-report lp-mend-frozen-check lp-mend-scan-case
+	$(MAKE) lp-mend lp-mend-skew-report lp-mend-frozen-check lp-mend-frozen-check-case lp-mend-scan-case
 	$(MAKE) pin-compare PIN_COMPARE_DEF=$(MEND_RESULTS)/6_final.def
 	$(MAKE) scan-check-lp
 	SIMULATOR="$(SIMULATOR)" scripts/scan_shift_sim.sh $(MEND_RESULTS)/6_final.v $(MEND_CHAINS) $(BUILD)/scan_shift_final

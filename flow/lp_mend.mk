@@ -162,3 +162,12 @@ lp-mend-scan-case: $(MEND_RESULTS)/6_final.odb
 	    $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/eco/scan_eco_case.tcl \
 	    > $(MEND_WORK)/cases/scan_eco_case.log 2>&1 || { tail -20 $(MEND_WORK)/cases/scan_eco_case.log; exit 1; }
 	@grep '^scan_eco_case:' $(MEND_WORK)/cases/scan_eco_case.log
+
+# Show the comparison refusing an exception file with one name left out
+.PHONY: lp-mend-frozen-check-case
+lp-mend-frozen-check-case: $(MEND_RESULTS)/5_route.odb
+	@mkdir -p $(MEND_WORK)/cases
+	grep -v '"eco_clock_leaf_0",' $(LP_MEND_FROZEN) > $(MEND_WORK)/cases/frozen_short.toml
+	! cmp -s $(MEND_WORK)/cases/frozen_short.toml $(LP_MEND_FROZEN)
+	! $(MAKE) --no-print-directory lp-mend-frozen-check LP_MEND_FROZEN=$(MEND_WORK)/cases/frozen_short.toml
+	@echo "lp-mend-frozen-check-case: PASS, an exception file without the new leaf buffer was refused"
