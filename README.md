@@ -233,7 +233,7 @@ Other targets:
 | `make lockstep`, `make lockstep-short`, `make lockstep-case` | the 90 MHz grade's RTL and the revision side by side, every output port compared on every clock edge, and the comparison failing on a planted one-cycle difference |
 | `make unit-proofs`, `make unit-proofs-case` | the changed units proved equal to the 90 MHz grade's units, and each proof failing on a planted off-by-one pointer |
 | `make GRADE=lp lp-release-layout`, `make GRADE=lp lp-mend`, `make GRADE=lp lp-mend-skew-report` | release 4.0's layout by the flow of its commit; the ECO round on it to GDS with the patched synthesized netlist; the skew report of the result |
-| `make GRADE=lp lp-mend-frozen-check`, `make GRADE=lp lp-mend-scan-case`, `make GRADE=lp lp-mend-start-check-case` | the frozen exceptions against the round's cell list, the chain-link check refusing bad chains, and the start check refusing a start with one cell moved |
+| `make GRADE=lp lp-mend-frozen-check`, `make GRADE=lp lp-mend-frozen-check-case`, `make GRADE=lp lp-mend-scan-case`, `make GRADE=lp lp-mend-start-check-case` | the frozen exceptions against the round's cell list and the comparison refusing a file with one name left out, the chain-link check refusing bad chains, and the start check refusing a start with one cell moved |
 | `make GRADE=lp power-recovery`, `make power-breakdown-lp-doc` | downsizing on slack on a layout of the revision routed from its own placement (release 4.0's layout was made so at its commit), and the table of power by unit and class |
 | `make GRADE=lp TARGET` | any other target in the revision, such as `place`, `path-classes`, `skew-report`, `timing-figures` or `crossing-window` |
 | `make GRADE=sixmacro TARGET` | any target in the six-macro derivative, such as `synth`, `place`, `check-floorplan`, `path-classes`, `grt`, `gds` or `skew-report` |
