@@ -172,7 +172,7 @@ register's load, through logic that the ECO brought in, at +2.440 ns at ss,
 where release 4.0 had +5.308 ns. The hand-off's read-back passed: every
 compared port of the five models within 7 ps of flat timing, the reset pins
 within 0.5 ps, against a tolerance of 20 ps, and the LEF's 188 pins and size
-equal to release 1.2's table. The chain-link check's case passed. The skew
+equal to release 1.2's table. The chain-link check's case passed, and at commit c30c0de the frozen-exception comparison's new failing case (``make GRADE=lp lp-mend-frozen-check-case``) refused a file without the new leaf buffer on the same build. The skew
 schedule table, the spare cell document, the power table and the picture were
 generated from this build.
 
