@@ -181,3 +181,5 @@ Continuous integration
 
 ``.ci/run`` on a clean clone of commit 970ea2d with an empty HOME passed its
 20 parts in 1,277 s.
+After the frozen comparison's case was added, ``.ci/run`` on a clean clone
+of commit 1ad765a passed its 20 parts in 1,274 s.
