@@ -295,7 +295,7 @@ The derivative has full scan in eight chains of 954 to 956 flip-flops (7,640 in 
 Low-power revision
 ==================
 
-``spadebill_lp`` is a drop-in low-power revision of the 90 MHz grade. In functional mode it gives release 1.2's outputs at every port on every cycle, for any inputs, gaps, AXI traffic and resets, on release 1.2's die, pins and abstract, at a workload power 17.1 mW lower. Its RTL keeps the function and replaces the shifting delay lines with circular buffers behind clock gates, and it adds gates on rarely written registers. It is a new layout with new masks, so a chip that takes it replaces every view of release 1.2 with the revision's. The chip's floorplan, grid, pin connections and clocks stay as they are. The views come from ``make handoff-lp`` into ``build/grade_lp/handoff/``, under the same file names as the 90 MHz grade's. The revision's layout is its release 4.0's (runs lp_recover_05 and lp_signoff_02), built from the RTL before the readout FIFO's mend, with the mend brought in by a functional ECO: every cell of release 4.0 keeps its place and size, the clock tree included, and only the mend's own cells and the nets whose pins changed are new (specification, Low-power revision, Layout of the revision).
+``spadebill_lp`` is a drop-in low-power revision of the 90 MHz grade. In functional mode it gives release 1.2's outputs at every port on every cycle, for any inputs, gaps, AXI traffic and resets, on release 1.2's die, pins and abstract, at a workload power 16.4 mW lower. Its RTL keeps the function and replaces the shifting delay lines with circular buffers behind clock gates, and it adds gates on rarely written registers. It is a new layout with new masks, so a chip that takes it replaces every view of release 1.2 with the revision's. The chip's floorplan, grid, pin connections and clocks stay as they are. The views come from ``make handoff-lp`` into ``build/grade_lp/handoff/``, under the same file names as the 90 MHz grade's. The revision's layout is its release 4.0's (runs lp_recover_05 and lp_signoff_02), built from the RTL before the readout FIFO's mend, with the mend brought in by a functional ECO: every cell of release 4.0 keeps its place and size, the clock tree included, and only the mend's own cells and the nets whose pins changed are new (specification, Low-power revision, Layout of the revision).
 
 Unless stated otherwise, the figures in this section come from run lp_signoff_05, the sign-off of the revision's layout (final DEF MD5 8b42d3e3e5d5912562bd8f8ebee83485, run lp_mend_03, built by ``make signoff-lp`` from a clean clone of commit b31a76b with the RTL of commit fa5abb2, whose readout FIFO is flushed on clock edges), its skew report, and the slack by clock, crossing and interface read on sign-off's parasitics (``make GRADE=lp timing-figures``). Sign-off passed all 31 of its checks, the frozen check against release 4.0's final DEF among them, and the skew report meets every target. The figures of release 1.2 are those of run signoff_06.
 

@@ -2,7 +2,7 @@
 
 Spadebill-SPEC is a Doppler-tracking zoom spectrometer core for a single-dish spectral-line back end, on the sky130 high-density cell library at 90 MHz. It takes one complex 8-bit sample per clock, splits the 90 MHz band into 1,024 bins of 87.9 kHz with a 16-branch polyphase filter bank and two pipeline FFTs, moves each bin by an offset and slope that advance every spectrum, and integrates the power in double-buffered SRAM banks. Finished integrations leave as 32-bit frames on a valid/ready stream, and the host programs the core over AXI4-Lite. The block `spadebill` is flat, with about 38,000 standard cells and eight SRAM macros. It comes in two speed grades with one layout on one die and pin set: the 90 MHz grade and the 100 MHz grade `spadebill_100`, the same layout signed off at clk_core periods of 11.111 ns and 10.0 ns, the latter for a 100 MS/s downconverter. The area-reduced derivative `spadebill_compact` is the 90 MHz grade's function on an outline one fifth smaller, 2,809.68 x 1,468.80 um, with the same pin sides and order. The low-power revision `spadebill_lp` is the 90 MHz grade's function, cycle for cycle at every port in functional mode, on the same die, pins and abstract, with delay lines as circular buffers behind clock gates and rarely written registers gated. The six-macro derivative `spadebill_sixmacro` is the revision's function with two of the fine FFT's delay lines in flip-flop memories and six SRAM macros, on an outline of its own.
 
-**The current layouts are built from RTL in which no reset changes a register between two edges of a clock that samples it from outside that reset** (specification, Resets). The readout FIFO's pointers are flushed on clock edges, with a request and acknowledge between its two sides, and `make reset-domains` checks the rule on the RTL of every grade. Releases 1.0 to 5.0 were built from the RTL before that mend and carry the fault that it removes, listed under Closed and open below. Every grade's layout was therefore made again, and the tables below give the figures of these layouts, each of which meets every target. The low-power revision's is release 4.0's routed layout with the mend brought in by a functional ECO, since its own relaid clock tree missed the insertion delay. The 90 MHz grade is no longer release 1.2's layout (release 1.0's with two ECOs): `make signoff` builds the 100 MHz grade's layout and signs it off at 11.111 ns. None of the current layouts has been released.
+**The current layouts are built from RTL in which no reset changes a register between two edges of a clock that samples it from outside that reset** (specification, Resets). The readout FIFO's pointers are flushed on clock edges, with a request and acknowledge between its two sides, and `make reset-domains` checks the rule on the RTL of every grade. Releases 1.0 to 5.0 were built from the RTL before that mend and carry the fault that it removes, listed under Closed and open below. Every grade's layout was therefore made again, and the tables below give the figures of these layouts, each of which meets every target. The low-power revision's is release 4.0's routed layout with the mend brought in by a functional ECO. The 90 MHz grade is no longer release 1.2's layout (release 1.0's with two ECOs): `make signoff` builds the 100 MHz grade's layout and signs it off at 11.111 ns. None of the current layouts has been released.
 
 <img src="doc/layout_100.png" alt="Routed layout of spadebill and spadebill_100, the 90 MHz and 100 MHz grades" width="400"> <img src="doc/layout_compact.png" alt="Routed layout of spadebill_compact, area-reduced derivative" width="392">
 
@@ -91,7 +91,7 @@ The hand-off views of this layout (`make handoff-compact`) were read back by `ma
 
 ## The low-power revision
 
-The revision's layout is release 4.0's routed layout with the readout FIFO's mend brought in by a functional ECO (run record "Low-power revision: the readout FIFO's mend as an ECO on release 4.0"). `make signoff-lp` builds release 4.0's layout by the flow of its commit ccecd21, holds its final DEF to the release's MD5 sum, patches in the changed registers' fan-in cones from the mended RTL's synthesized netlist, puts the 12 new flip-flops on the scan chains, takes out the 2 that the mend removes, moves the write pointer's 12 flip-flops to the free clock on a leaf buffer of their own and ties the 62 resets that the mend drops inactive, places only the new cells and routes only the nets whose pins changed. Every other cell, the clock tree included, stays where release 4.0 put it, which sign-off's frozen check holds against the release's DEF. The layout, run lp_mend_03 (final DEF 8b42d3e3...), was rebuilt identically by `make signoff-lp THREADS=4 SIGNOFF_ARGS=--record` from a clean clone of commit b31a76b with an empty build folder and an empty HOME (run lp_rebuild_01), and signed off there in run lp_signoff_05: SIGNOFF PASS, 31 checks. A layout of the mended RTL from its own placement missed the insertion delay (3.784 ns in run lp_recover_06; run record "Derivative, revision and six-macro derivative on the mended FIFO"), and is not used. Every figure below is of run lp_signoff_05, its skew report and its timing figures on sign-off's parasitics (`make GRADE=lp timing-figures`), unless the row names another run. Release 1.2's figure follows in brackets where the two differ.
+The revision's layout is release 4.0's routed layout with the readout FIFO's mend brought in by a functional ECO (run record "Low-power revision: the readout FIFO's mend as an ECO on release 4.0"). `make signoff-lp` builds release 4.0's layout by the flow of its commit ccecd21, holds its final DEF to the release's MD5 sum, patches in the changed registers' fan-in cones from the mended RTL's synthesized netlist, puts the 12 new flip-flops on the scan chains, takes out the 2 that the mend removes, moves the write pointer's 12 flip-flops to the free clock on a leaf buffer of their own and ties the 62 resets that the mend drops inactive, places only the new cells and routes only the nets whose pins changed. Every other cell, the clock tree included, stays where release 4.0 put it, which sign-off's frozen check holds against the release's DEF. The layout, run lp_mend_03 (final DEF 8b42d3e3...), was rebuilt identically by `make signoff-lp THREADS=4 SIGNOFF_ARGS=--record` from a clean clone of commit b31a76b with an empty build folder and an empty HOME (run lp_rebuild_01), and signed off there in run lp_signoff_05: SIGNOFF PASS, 31 checks. Every figure below is of run lp_signoff_05, its skew report and its timing figures on sign-off's parasitics (`make GRADE=lp timing-figures`), unless the row names another run. Release 1.2's figure follows in brackets where the two differ.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
