@@ -227,6 +227,19 @@ bench:
 bench-checks:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench -j $(THREADS)
 
+# The testbench on release 1.0's own sources, whose readout units no other
+# bench run takes
+SIGNOFF_CONFIG_1_0 = signoff/$(TOP)_1_0.toml
+
+.PHONY: bench-1.0 bench-1.0-case
+bench-1.0:
+	signoff run $(SIGNOFF_CONFIG_1_0) --only lock,design,bench --out $(BUILD)/signoff-bench-1_0 -j $(THREADS)
+
+# Show the testbench failing on release 1.0's sources with the abort word
+# owed for ever, and passing the same run on them as they stand
+bench-1.0-case:
+	SIMULATOR="$(SIMULATOR)" WORK=$(BUILD)/release_1_0_abort_case tests/cases/release_1_0_abort_kept.sh
+
 # Constraints and taps of the placed design
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_RESULTS)/3_place.def --out $(BUILD)/signoff-early -j $(THREADS)
@@ -284,6 +297,8 @@ help:
 	@echo "make equivalence      prove a netlist equal to the RTL (EQUIVALENCE_NETLIST=...)"
 	@echo "make bench            the testbench through sign-off"
 	@echo "make bench-checks    the testbench, coverage and mutants through sign-off"
+	@echo "make bench-1.0       the testbench on release 1.0's own sources through sign-off"
+	@echo "make bench-1.0-case  show the testbench failing on release 1.0's sources with the abort word owed for ever"
 	@echo "make model-test       the reference model's self-check"
 	@echo "make frame-taken-case  show the frame-taken assertions firing on faulty RTL"
 	@echo "make fifo-assertions-case  show the FIFO pointer assertions firing on faulty RTL"
@@ -404,7 +419,6 @@ signoff:
 	$(MAKE) GRADE=100 signoff-90-grade
 
 # Release 1.0 as released: its layout, its own checks and its sign-off
-SIGNOFF_CONFIG_1_0 = signoff/$(TOP)_1_0.toml
 
 .PHONY: signoff-1.0
 signoff-1.0:

@@ -9,6 +9,7 @@ CI_JOBS ?= 4
 # Release 1.0's layout flow, and the RTL checks of the 90 MHz grade
 CI_MAKE_views = check-views check-views-bad models-test model-test
 CI_MAKE_bench = bench-checks
+CI_MAKE_release-bench = bench-1.0 bench-1.0-case
 CI_MAKE_place = place-checks place-checks-case check-floorplan check-floorplan-case scan-shift scan-shift-case
 CI_MAKE_scan-check = scan-check-placed
 CI_MAKE_simulations = reset-xprop reset-xprop-case frame-taken-case fifo-assertions-case scan-clock scan-clock-case
@@ -39,7 +40,7 @@ CI_REVISION_PARTS = unit-proofs unit-proof-differences unit-proofs-case revision
     revision-bench lockstep
 CI_PARTS = unit-proofs unit-proof-differences unit-proofs-case sixmacro-proofs sixmacro bench lockstep-sixmacro \
     views place early equivalence scan-check simulations reset-domains grade-100 revision-place \
-    revision-simulations compact lockstep revision-bench
+    revision-simulations compact lockstep revision-bench release-bench
 
 # Parts that share a folder or a results file
 # Placement reads the macro views that the views part builds. Every make call
