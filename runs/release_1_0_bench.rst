@@ -42,7 +42,10 @@ On the working copy of commit 842b286 with the new targets:
   on sources that no longer hold the line, it stopped with ``no single clear of
   abort_pending found``.
 
-Both targets now run in continuous integration as its part ``release-bench``.
+Both targets run in continuous integration as its part ``release-bench``.
+``.ci/run`` on a clean clone of commit bf899ba with an empty HOME passed its
+21 parts in 1,237 s; ``release-bench`` passed in 57 s, its bench check 16 of 16
+items in 56 s, and its case on the reset_rd run as above.
 
 What was not run
 ----------------

@@ -200,7 +200,7 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It runs its parts four at a time (ci.mk), each with its own log in `build/ci-logs/` and a PASS or FAIL line, keeping in order only the parts that share a build folder or a results file. For the 90 MHz grade's RTL it checks the macro timing views and the reference model, runs the testbench with coverage and mutants through sign-off, checks the RTL of every grade for reset-domain crossings (`make reset-domains`) and shows that check listing the FIFO's former asynchronous pointer resets (`make reset-domains-case`), and shows the assertions of the frame-taken crossing and of the FIFO's pointers failing on planted faults. It runs the testbench through sign-off on release 1.0's own sources (`make bench-1.0`), whose readout units no other run takes, and shows the testbench failing on those sources with the abort word owed for ever and passing the same run on them as they stand (`make bench-1.0-case`). It takes release 1.0's layout flow through placement with its checks (constraints, macros, supplies, floorplan and scan targets, the scan check against the chain file, scan shift and reset simulations), proves the placed netlist equal to its RTL and runs the early sign-off on it with release 1.0's configuration. `make ci-100` takes the 100 MHz grade, whose layout both speed grades share, through its testbench at `+period_ns=10.0`, synthesis and placement at 10 ns with the placed, spare, floorplan, pin, path-class and scan checks and their failing cases, and its early sign-off, whose sdc check holds every bound to 10.0 ns. `make ci-compact` does the same for the area-reduced derivative on its own outline, with the floorplan check failing on the other grades' outline targets. For the low-power revision it runs its testbench, placement with its checks, its four-state reset check and capture-mode clock test, the unit proofs against the 90 MHz grade's units (`make unit-proofs`), the searches that find the expected difference after a later reset (`make unit-proof-differences`), the planted pointer faults (`make unit-proofs-case`) and the short lock-step run with its failing case. For the six-macro derivative it runs `make ci-sixmacro` (its testbench, placement with its checks and failing cases, and early sign-off), `make sixmacro-proofs sixmacro-proofs-case` and `make lockstep-sixmacro-short lockstep-sixmacro-case`. Run by .ci/run from a clean clone of commit 1ad765a with an empty home folder, `make ci` passed its 20 parts in 1,274 s on this machine. Two checks need a routed layout and stay out of `make ci`: the crossing window's failing case, which names the 100 MHz grade's layout before the ECO of release 2.0 and runs at that release's commit, and the crossing windows of the derivative, the revision and the six-macro derivative, which their `make signoff-*` targets run after sign-off.
+It runs its parts four at a time (ci.mk), each with its own log in `build/ci-logs/` and a PASS or FAIL line, keeping in order only the parts that share a build folder or a results file. For the 90 MHz grade's RTL it checks the macro timing views and the reference model, runs the testbench with coverage and mutants through sign-off, checks the RTL of every grade for reset-domain crossings (`make reset-domains`) and shows that check listing the FIFO's former asynchronous pointer resets (`make reset-domains-case`), and shows the assertions of the frame-taken crossing and of the FIFO's pointers failing on planted faults. It runs the testbench through sign-off on release 1.0's own sources (`make bench-1.0`), whose readout units no other run takes, and shows the testbench failing on those sources with the abort word owed for ever and passing the same run on them as they stand (`make bench-1.0-case`). It takes release 1.0's layout flow through placement with its checks (constraints, macros, supplies, floorplan and scan targets, the scan check against the chain file, scan shift and reset simulations), proves the placed netlist equal to its RTL and runs the early sign-off on it with release 1.0's configuration. `make ci-100` takes the 100 MHz grade, whose layout both speed grades share, through its testbench at `+period_ns=10.0`, synthesis and placement at 10 ns with the placed, spare, floorplan, pin, path-class and scan checks and their failing cases, and its early sign-off, whose sdc check holds every bound to 10.0 ns. `make ci-compact` does the same for the area-reduced derivative on its own outline, with the floorplan check failing on the other grades' outline targets. For the low-power revision it runs its testbench, placement with its checks, its four-state reset check and capture-mode clock test, the unit proofs against the 90 MHz grade's units (`make unit-proofs`), the searches that find the expected difference after a later reset (`make unit-proof-differences`), the planted pointer faults (`make unit-proofs-case`) and the short lock-step run with its failing case. For the six-macro derivative it runs `make ci-sixmacro` (its testbench, placement with its checks and failing cases, and early sign-off), `make sixmacro-proofs sixmacro-proofs-case` and `make lockstep-sixmacro-short lockstep-sixmacro-case`. Run by .ci/run from a clean clone of commit bf899ba with an empty home folder, `make ci` passed its 21 parts in 1,237 s on this machine. Two checks need a routed layout and stay out of `make ci`: the crossing window's failing case, which names the 100 MHz grade's layout before the ECO of release 2.0 and runs at that release's commit, and the crossing windows of the derivative, the revision and the six-macro derivative, which their `make signoff-*` targets run after sign-off.
 
 RTL freeze was declared at commit c2a0b3f, and the outline derived from that netlist is kept from then on. An RTL change after freeze needs a reason from a report, a review or a failing test, written in its commit. The lost-count fix of release 1.1 and the scan fix of release 1.2 reached the layout as ECOs on the released route. The FIFO's mend changed shared RTL of every grade, and each grade was laid out again (run record "Readout FIFO flushed on clock edges"). The release-1.0 sources of the changed files stay in rtl/release_1_0/ with their own source list.
 
